@@ -1,0 +1,572 @@
+Chestnut-QPC interface
+======================
+
+This manual gives what is seen at the ports and registers of qpc_top and of its
+partition qpc_slice, the formats of every bus, the ordering guarantees, and what
+each reset does. A testbench that follows it needs no other document. The
+design's structure and its reasons are in the specification (doc/spec.rst).
+
+Conventions
+-----------
+
+Every core-clock interface of the top is valid/ready: a transfer happens on a
+rising edge of core_clk at which valid and ready are both high. Valid never
+waits for ready, and data is held while valid is high and ready is low. The two
+fabric channels use credits, and the register ring has no backpressure.
+
+Bit ranges are given as [msb:lsb]. Reserved fields are driven as zero and
+ignored on input. A queue ID (qid) is 14 bits. Times are in core_clk cycles
+unless stated.
+
+Top ports
+---------
+
+=================  =====  =====  =========  ========  ===========================================
+Port               Dir    Width  Edge       Clock     Meaning
+=================  =====  =====  =========  ========  ===========================================
+core_clk           in     1      south      core_clk  890 MHz core clock
+ring_clk           in     1      south      ring_clk  200 MHz register ring clock, asynchronous
+scan_clk           in     1      south      scan_clk  100 MHz shift clock
+core_rst_n         in     1      south      async     core reset, low active
+ring_rst_n         in     1      south      async     ring reset, low active
+test_mode          in     1      south      static    1 selects scan_clk for both clock domains
+scan_en            in     1      south      scan_clk  1 shifts the scan chains
+scan_in            in     8      south      scan_clk  scan chain inputs
+scan_out           out    8      south      scan_clk  scan chain outputs
+tr_cap_valid       in     1      west       core_clk  capsule descriptor valid
+tr_cap_ready       out    1      west       core_clk  capsule descriptor accepted
+tr_cap_data        in     128    west       core_clk  capsule descriptor
+tr_cqe_valid       out    1      west       core_clk  completion queue entry valid
+tr_cqe_ready       in     1      west       core_clk  completion queue entry taken
+tr_cqe_data        out    128    west       core_clk  completion queue entry
+be_cmd_valid       out    1      east       core_clk  command valid
+be_cmd_ready       in     1      east       core_clk  command taken
+be_cmd_data        out    128    east       core_clk  command
+be_cpl_valid       in     1      east       core_clk  backend completion valid
+be_cpl_ready       out    1      east       core_clk  backend completion accepted
+be_cpl_data        in     128    east       core_clk  backend completion
+fab_req_valid      out    1      north      core_clk  fabric request (fill request or eviction)
+fab_req_data       out    128    north      core_clk  fabric request
+fab_req_credit     in     1      north      core_clk  one request credit returned
+fab_fill_valid     in     1      north      core_clk  fill data valid
+fab_fill_data      in     128    north      core_clk  fill data
+fab_fill_credit    out    1      north      core_clk  one fill credit returned
+adm_evt_valid      in     1      south      core_clk  admin event valid
+adm_evt_ready      out    1      south      core_clk  admin event accepted
+adm_evt_data       in     64     south      core_clk  admin event
+adm_ack_valid      out    1      south      core_clk  admin acknowledgement valid
+adm_ack_ready      in     1      south      core_clk  admin acknowledgement taken
+adm_ack_data       out    64     south      core_clk  admin acknowledgement
+ring_in_valid      in     1      south      ring_clk  ring word valid
+ring_in_data       in     16     south      ring_clk  ring word
+ring_out_valid     out    1      south      ring_clk  ring word valid
+ring_out_data      out    16     south      ring_clk  ring word
+=================  =====  =====  =========  ========  ===========================================
+
+Every data input is captured by a register at the port, and every data output
+comes from a register, with no logic between port and register. tr_cap_ready,
+be_cpl_ready and adm_evt_ready are register outputs too.
+
+Queue mapping
+-------------
+
+A queue lives in exactly one slice, chosen by a hash of its ID. The set and tag
+together name the queue inside its slice.
+
+======  ====  =================================================================
+Field   Bits  Rule
+======  ====  =================================================================
+slice   3     qid[2:0] ^ qid[5:3] ^ qid[8:6] ^ qid[11:9] ^ {1'b0, qid[13:12]}
+set     7     qid[9:3]
+tag     4     qid[13:10]
+======  ====  =================================================================
+
+The slice is recovered from set and tag, because qid[2:0] equals slice ^
+qid[5:3] ^ qid[8:6] ^ qid[11:9] ^ {1'b0, qid[13:12]}, and all of those bits are
+in the set or the tag.
+
+Bus formats
+-----------
+
+Capsule descriptor (tr_cap_data)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  =====  ===========================================================
+Bits       Name   Meaning
+=========  =====  ===========================================================
+[15:0]     cid    NVMe command identifier, unique per queue among commands in flight
+[29:16]    qid    submission queue ID
+[31:30]    -      reserved
+[127:32]   body   command body, carried to the backend unchanged
+=========  =====  ===========================================================
+
+Command (be_cmd_data)
+~~~~~~~~~~~~~~~~~~~~~
+
+=========  =====  ===========================================================
+Bits       Name   Meaning
+=========  =====  ===========================================================
+[7:0]      slot   ordering slot in the slice
+[10:8]     slice  slice that dispatched the command
+[11]       gen    reset generation of that slice
+[15:12]    -      zero
+[29:16]    qid    queue ID
+[31:30]    -      zero
+[127:32]   body   command body from the capsule
+=========  =====  ===========================================================
+
+Bits [11:0] form the command tag, which the backend returns in its completion.
+
+Backend completion (be_cpl_data)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  =======  =========================================================
+Bits       Name     Meaning
+=========  =======  =========================================================
+[11:0]     tag      command tag from be_cmd_data[11:0]
+[15:12]    -        reserved
+[30:16]    status   NVMe status field (DNR, M, CRD, SCT, SC); zero is success
+[31]       -        reserved
+[63:32]    dw0      command-specific dword 0
+[127:64]   -        reserved
+=========  =======  =========================================================
+
+Completion queue entry (tr_cqe_data)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The NVMe completion queue entry, dwords 0 to 3.
+
+==========  =======  ========================================================
+Bits        Name     Meaning
+==========  =======  ========================================================
+[31:0]      dw0      dw0 of the completion (zero for a reject)
+[63:32]     -        zero
+[79:64]     sqhd     SQ head of the queue after the post that carries this entry
+[95:80]     sqid     queue ID, zero extended
+[111:96]    cid      command identifier
+[112]       phase    phase tag of the entry's CQ position
+[127:113]   status   status of the completion, or the reject status
+==========  =======  ========================================================
+
+Fabric request (fab_req_data)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  =======  =========================================================
+Bits       Name     Meaning
+=========  =======  =========================================================
+[1:0]      op       1 fill request, 2 eviction (write-back); 0 and 3 unused
+[15:2]     qid      queue ID
+[127:16]   record   context record (eviction); zero for a fill request
+=========  =======  =========================================================
+
+Fill data (fab_fill_data)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  =======  =========================================================
+Bits       Name     Meaning
+=========  =======  =========================================================
+[1:0]      op       1 (fill); other values are dropped and counted
+[15:2]     qid      queue ID of an outstanding fill request
+[127:16]   record   context record from the backing store
+=========  =======  =========================================================
+
+Context record
+~~~~~~~~~~~~~~
+
+The record is the context as held in the slice, bits [111:0] of the 128-bit
+context. Bits [127:112] of a cached context are zero.
+
+=========  ========  =======================================================
+Bits       Name      Meaning
+=========  ========  =======================================================
+[15:0]     sq_head   SQ head
+[31:16]    sq_tail   SQ tail
+[47:32]    cq_tail   CQ tail
+[63:48]    depth     queue size less one (0-based, as NVMe QSIZE); at least 1
+[79:64]    inflight  commands dispatched and not yet posted
+[80]       phase     phase tag of the next CQ position
+[82:81]    state     0 INVALID, 1 ACTIVE, 2 DRAINING; 3 is never written
+[111:83]   -         zero
+=========  ========  =======================================================
+
+A queue that was never created or has been deleted is held in the backing store
+as an INVALID record. An all-zero record is INVALID.
+
+Admin event (adm_evt_data)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  =======  =========================================================
+Bits       Name     Meaning
+=========  =======  =========================================================
+[1:0]      op       1 create, 2 delete; 0 and 3 are acknowledged with status 4
+[15:2]     qid      queue ID
+[31:16]    depth    queue size less one (create); a value of 0 is taken as 1
+[47:32]    -        reserved
+[63:48]    tag      request tag, returned in the acknowledgement
+=========  =======  =========================================================
+
+Admin acknowledgement (adm_ack_data)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  =======  =========================================================
+Bits       Name     Meaning
+=========  =======  =========================================================
+[1:0]      op       op of the event
+[15:2]     qid      queue ID
+[23:16]    status   0 done, 1 queue exists (create), 2 no such queue
+                    (delete), 3 already draining (delete), 4 bad op
+[47:24]    -        zero
+[63:48]    tag      tag of the event
+=========  =======  =========================================================
+
+Queue operations
+----------------
+
+Capsule
+~~~~~~~
+
+An accepted capsule for an ACTIVE queue whose SQ is not full is dispatched as
+one command on be_cmd. Dispatch advances sq_tail by one with wrap (the value
+after depth is 0) and increments inflight. The SQ is full when inflight equals
+depth, so a queue holds at most depth commands in flight.
+
+A capsule for a DRAINING queue, or for a full SQ, is rejected: it is not
+dispatched, and its completion queue entry is posted through the merge buffer
+like a backend completion, with dw0 zero and these statuses.
+
+========================  ============  ====================================
+Case                      status        NVMe meaning
+========================  ============  ====================================
+queue DRAINING            15'h4101      DNR, invalid queue identifier
+SQ full                   15'h0102      invalid queue size (SQ full)
+========================  ============  ====================================
+
+A capsule for an INVALID queue has no completion queue to post to, so it is
+dropped without any output and counted in CNT_INVALID.
+
+Backend completion
+~~~~~~~~~~~~~~~~~~
+
+A completion names its command by the tag. It is accepted when its slot holds a
+command in flight and the tag's generation equals the slice's current one; the
+slot is then freed and the completion enters the merge buffer. Any other
+completion (a second completion for one command, a completion sent across a core
+reset, an unused slot) is dropped without output and counted in CNT_DROPPED.
+
+Merge and post
+~~~~~~~~~~~~~~
+
+Every accepted completion and every reject gives exactly one entry on tr_cqe.
+Completions of one queue are folded into one merge-buffer entry, up to
+MERGE_FOLD_MAX of them (register, at most 4). An entry posts when the first of
+these happens:
+
+* it has waited MERGE_HOLD cycles since it opened,
+* it holds MERGE_FOLD_MAX completions,
+* the buffer has no free entry and a completion is waiting to enter it (the
+  oldest entry posts, and the completion waits for a free entry even when its
+  queue has an open entry),
+* its queue is deleted.
+
+An entry that has been chosen to post takes no further completions, so a later
+completion for the same queue opens a new entry, which posts after it.
+
+A post makes one context update and one completion queue entry for each folded
+completion, in the order they entered the entry. With n folded completions of
+which c came from the backend (n - c are rejects):
+
+* sq_head advances by c with wrap, and inflight drops by c,
+* cq_tail advances by n with wrap, and phase inverts when cq_tail wraps,
+* each entry carries the sq_head after the update and the phase of its own CQ
+  position, so entry i (from 0) of a post that starts at cq_tail t carries the
+  context's phase when t + i is at most depth, and its inverse otherwise.
+
+A newly created queue starts with sq_head, sq_tail, cq_tail and inflight at zero
+and phase 1, so the k-th completion queue entry of a queue since its creation
+(from 0) carries phase 1 when floor(k / (depth + 1)) is even.
+
+MERGE_FOLD_MAX of 1, or CTRL.MERGE_EN low, gives one post per completion.
+
+Create and delete
+~~~~~~~~~~~~~~~~~
+
+============  ============  =================================================
+Event         Queue state   Outcome
+============  ============  =================================================
+create        INVALID       install ACTIVE with the given depth, ack status 0
+create        ACTIVE        no change, ack status 1
+create        DRAINING      waits until the drain ends, then as INVALID
+delete        ACTIVE        if inflight is 0, becomes INVALID at once, leaves
+                            the cache and is written back to the store as an
+                            INVALID record (op 2), ack status 0; otherwise
+                            becomes DRAINING and is acknowledged with status 0
+                            when the post that brings inflight to zero has
+                            made it INVALID and written it back
+delete        DRAINING      ack status 3
+delete        INVALID       ack status 2
+============  ============  =================================================
+
+A waiting create holds back later admin events of its slice only. A slice holds
+at most eight draining queues, and a ninth delete waits until one ends.
+
+Every admin event that is accepted gets exactly one acknowledgement. Acks of one
+slice leave in the order their events were accepted, except that the ack of a
+delete that makes a queue DRAINING is sent when the drain ends, and later events
+may be acknowledged before it.
+
+Cache and fabric
+~~~~~~~~~~~~~~~~
+
+Any operation on a queue that is not cached takes the miss path: the slice
+chooses a victim way of the set, sends the victim's context as an eviction
+(op 2) if the way held a queue, then sends a fill request (op 1), and installs
+the fill data when it returns. Operations for the queue that arrive while the
+fill is outstanding wait and then run in their arrival order. The fabric sees,
+for one qid, requests in the order fill, eviction, fill, eviction and so on,
+never two fills without the eviction between them, and for one slice an
+eviction of a victim always leaves before the fill request that replaces it.
+
+The fabric may answer fill requests in any order. Fill data for a qid with no
+outstanding fill request is dropped and counted in CNT_DROPPED.
+
+Credits: the block holds one credit per request buffer place of the fabric. The
+credit count is zero after a core reset, and the fabric returns credits by
+pulsing fab_req_credit once per credit, at most one a cycle; each request sent
+uses one. The block grants fill credits the same way: after the core reset
+walk it pulses fab_fill_credit FILL_CREDITS (8) times, and once more each time
+it has taken a fill beat into a slice. The fabric must not send fill data
+without a credit. The block works with a single credit on either channel.
+
+Ordering
+--------
+
+==========================================  ===================================
+Requests that meet                          Outcome
+==========================================  ===================================
+capsules of one queue                       commands leave on be_cmd in tr_cap
+                                            order; rejects post in order with
+                                            that queue's other completions
+capsules of different queues                order free
+completions of one queue                    entries on tr_cqe in be_cpl order
+completions of different queues             order free
+capsule and completion on one queue, same   both take effect; the completion's
+cycle                                       post sees the capsule's dispatch
+                                            or not, order free
+two installs to one set                     both queues end up cached; order free
+eviction and later fill of one qid          eviction first, then fill request
+admin events of one slice                   in order, as in the table above
+register accesses                           one at a time, in ring order
+==========================================  ===================================
+
+Hit latency
+-----------
+
+A capsule for a cached ACTIVE queue whose SQ is not full, with no other traffic,
+shows its command on be_cmd_valid at most 12 cycles after the cycle of its
+tr_cap handshake (10 cycles in the design, counting the handshake cycle as 0).
+
+Throughput
+----------
+
+The block accepts one capsule and one completion per cycle when they are spread
+across slices. In the sustained workload of the testbench it accepts at least
+770 capsules per 1,000 cycles, which is 685 M capsules/s at 890 MHz.
+
+Register ring
+-------------
+
+The ring carries 16-bit words on ring_clk. A frame is three words on
+consecutive cycles with ring_in_valid high:
+
+=====  =========  ===========================================================
+Word   Bits       Meaning
+=====  =========  ===========================================================
+0      [15:14]    type: 1 read, 2 write, 3 response; 0 is never sent
+0      [13]       error (responses)
+0      [12:10]    stop: this block is stop 2
+0      [9:6]      target: 0 to 7 slice, 8 top
+0      [5:0]      register address
+1      [15:0]     data[31:16] (write data, read data in a response)
+2      [15:0]     data[15:0]
+=====  =========  ===========================================================
+
+A frame for another stop, and every response frame, is passed to ring_out with
+a delay of 2 ring_clk cycles. A read or write frame for stop 2 is taken off the
+ring and answered by one response frame: word 0 repeats type 3, the stop,
+target and address, with the error bit; words 1 and 2 carry the read data, or
+repeat the write data. The response leaves in the first three free output
+cycles; passing frames that arrive meanwhile wait and follow it. The ring master
+sends a new request to this stop only after the response to the previous one.
+
+An access is answered with the error bit set, and has no effect, when the target
+is 9 to 15, the address is not in the register map, the core domain is in reset
+or still in its reset walk, or the ring side has not yet seen the bridge idle
+after a ring reset.
+
+Registers
+---------
+
+All registers are 32 bits. Counters count core_clk events, wrap at 2^32, and
+are cleared by any write.
+
+Slice registers (targets 0 to 7, one set in each slice)
+
+=======  ================  ====  =======  ==================================
+Address  Name              Kind  Reset    Meaning
+=======  ================  ====  =======  ==================================
+0x00     CTRL              RW    0x1      [0] MERGE_EN: completions fold
+0x01     MERGE_HOLD        RW    16       [7:0] cycles an entry waits to post
+0x02     MERGE_FOLD_MAX    RW    4        [2:0] completions per entry; 0 acts as
+                                          1, and 5 to 7 act as 4
+0x03     STATUS            RO    -        [0] reset walk done, [4:1] miss
+                                          entries in use, [10:5] merge entries
+                                          in use, [14:11] draining queues
+0x08     CNT_CAPSULES      CNT   0        capsules taken by the slice
+0x09     CNT_HITS          CNT   0        lookups that hit
+0x0A     CNT_MISSES        CNT   0        fill requests sent
+0x0B     CNT_COMPLETIONS   CNT   0        backend completions accepted
+0x0C     CNT_DROPPED       CNT   0        completions and fills dropped
+0x0D     CNT_POSTS         CNT   0        merge posts
+0x0E     CNT_REJECTS       CNT   0        capsules rejected
+0x0F     CNT_EVICTIONS     CNT   0        evictions sent
+0x10     CNT_INVALID       CNT   0        capsules dropped for INVALID queues
+=======  ================  ====  =======  ==================================
+
+Top registers (target 8)
+
+=======  ================  ====  ============  ============================
+Address  Name              Kind  Reset         Meaning
+=======  ================  ====  ============  ============================
+0x00     ID                RO    0x51504301    block identifier
+0x01     SCRATCH           RW    0             no effect
+0x02     STATUS            RO    -             [7:0] reset walk done per slice
+0x03     REQ_CREDITS       RO    0             fabric request credits held
+=======  ================  ====  ============  ============================
+
+Writes to RO registers have no effect and no error. Addresses outside the map
+give an error response.
+
+Resets
+------
+
+Both resets assert asynchronously and are released synchronously in their own
+domain. At power-up both are asserted.
+
+Core reset
+~~~~~~~~~~
+
+A core reset is the reset of the block together with the backend and the fabric
+behind it. Every cached context, merge entry, parked operation and credit is
+lost; the backing store holds the state it had. While core_rst_n is low, and
+until the reset walk has written all 128 tag sets of every slice invalid (128
+cycles after release, plus a few cycles of reset distribution),
+tr_cap_ready, be_cpl_ready and adm_evt_ready are low, no output is valid, no fill
+credit is granted, and register accesses are answered with an error. The
+request credit count is zero and fabric credits return from the fabric after
+release. The generation of each slice inverts at each core reset, so
+completions of commands dispatched before the reset are dropped. The ring side
+is untouched.
+
+Ring reset
+~~~~~~~~~~
+
+A ring reset alone abandons the register access in flight, if any. The ring
+stop passes no frame while ring_rst_n is low. After release, every access for
+this stop is answered with an error until the ring side has seen the core side
+of the bridge idle, which takes at most a few tens of ring_clk cycles, and the
+response of the abandoned access is never sent. The core domain keeps running
+and traffic on the core ports is not disturbed.
+
+Modes
+-----
+
+In func mode test_mode and scan_en are low. In shift mode both are high, both
+clock domains run on scan_clk, and scan_in shifts through eight chains to
+scan_out; the ports of the core interfaces are then don't-care.
+
+Partition qpc_slice
+-------------------
+
+Every slice is the same hardened partition, instantiated with no parameter
+override. The top ties slice_id to the instance's number. Slices 0 to 3 form the
+south row and slices 4 to 7 the north row, each numbered from west to east.
+
+Every channel between the top and a slice is credit-based, so no ready signal
+crosses the boundary in the same cycle. On each input channel the slice grants
+one credit per place of its input queue by pulsing the channel's credit output
+after its reset walk, and once more each time it takes an item out of the queue.
+On each output channel the slice starts with OUT_CREDITS (2) credits after
+reset, sends an item only while it holds a credit, and gets one back on each
+pulse of the channel's credit input. The top must hold OUT_CREDITS places for
+each slice and output channel. All slice outputs are register outputs, and all
+slice inputs are captured by registers at the slice edge (wake and the scan
+inputs aside).
+
+===============  =====  =====  =============================================
+Port             Dir    Width  Meaning
+===============  =====  =====  =============================================
+clk              in     1      core clock (scan_clk in shift mode)
+rst              in     1      synchronous core reset, high active, a
+                               registered copy of the synchronized core reset
+wake             in     1      top has an item or pulse for this slice in
+                               this cycle; opens the slice clock gate
+slice_id         in     3      instance number
+init_done        out    1      reset walk done
+scan_en          in     1      scan shift enable
+scan_in          in     8      scan chain inputs
+scan_out         out    8      scan chain outputs
+cap_valid        in     1      capsule, tr_cap_data format
+cap_data         in     128
+cap_credit       out    1      capsule queue has one more free place (4 places)
+cpl_valid        in     1      backend completion, be_cpl_data[63:0]
+cpl_data         in     64
+cpl_credit       out    1      completion queue place freed (4 places)
+fill_valid       in     1      fill data, fab_fill_data format; never refused,
+fill_data        in     128    because a slice has at most 8 fills outstanding
+                               and holds 8 places
+adm_valid        in     1      admin event, adm_evt_data format
+adm_data         in     64
+adm_credit       out    1      admin queue place freed (2 places)
+cmd_valid        out    1      command, be_cmd_data format
+cmd_data         out    128
+cmd_credit       in     1      command credit returned
+cqe_valid        out    1      completion queue entry, tr_cqe_data format
+cqe_data         out    128
+cqe_credit       in     1      completion queue entry credit returned
+req_valid        out    1      fabric request, fab_req_data format
+req_data         out    128
+req_credit       in     1      fabric request credit returned (slice to top
+                               only; fabric credits are the top's)
+ack_valid        out    1      admin acknowledgement, adm_ack_data format
+ack_data         out    64
+ack_credit       in     1      acknowledgement credit returned
+chain_in_valid   in     1      register chain word in
+chain_in_data    in     48
+chain_out_valid  out    1      register chain word out
+chain_out_data   out    48
+===============  =====  =====  =============================================
+
+The top raises wake in every cycle in which any other input of the slice
+carries a valid or a credit pulse, and in every cycle while a register chain
+access is in flight. The slice keeps its clock running while it is in reset,
+while any queue, table entry or pipeline stage holds work, and while any of its
+output credits has not come back.
+
+Register chain word
+
+=========  =======  =========================================================
+Bits       Name     Meaning
+=========  =======  =========================================================
+[31:0]     data     write data, or read data in a response
+[37:32]    addr     register address
+[41:38]    target   slice number, 0 to 7
+[42]       write    1 write, 0 read
+[43]       resp     1 response, 0 request
+[44]       error    response only: the access failed
+[45]       epoch    copied from request to response
+[47:46]    -        zero
+=========  =======  =========================================================
+
+A slice passes every chain word to chain_out one cycle later, except a request
+whose target equals its slice_id, which it replaces by the response in that
+same slot. Only one access is on the chain at a time.

@@ -1,0 +1,217 @@
+Chestnut-QPC specification
+==========================
+
+Chestnut-QPC is the queue-pair context cache of a storage DPU that serves 16,384
+NVMe-over-fabrics I/O queue pairs. It holds 4,096 queue contexts in eight
+identical slices, dispatches each capsule of a cached queue to the backend as a
+command, folds the backend's completions of each queue into one context update,
+and returns one NVMe completion queue entry for each command. The fabric memory
+is the backing store of every context that is not cached.
+
+The block is implemented in ASAP7 at core_clk 890 MHz (1123.5 ps) as two levels:
+the partition qpc_slice, hardened once and placed eight times, and the top
+qpc_top, which holds the port logic, the distribution and merge networks, the
+register ring node and the clocking. What is seen at the ports and registers is
+in the interface manual (doc/interface.rst). This document gives the structure,
+the budgets behind it, and where it departs from the architecture plan.
+
+Slices and queue mapping
+------------------------
+
+A queue ID selects one slice by an XOR hash of its bits, and one of 128 sets of
+that slice by qid[9:3]. The remaining four bits are the tag. Each slice is
+4-way set associative, so it holds 512 contexts, and the hash spreads queues
+with consecutive IDs over all eight slices. The design follows the shared,
+distributed cache slices of "Piton: A 25-core Academic Manycore Research
+Processor" (section "Piton Architecture Overview"), where each slice owns a
+fixed part of the address space and the slices meet only at the network.
+
+A context is 128 bits and is stored as two 64-bit halves in a pair of 1R1W
+memories. Its fields and the 112-bit record sent to the fabric are given in the
+interface manual.
+
+Operations
+----------
+
+=============  ===============  ==============================================
+Operation      Source           Effect
+=============  ===============  ==============================================
+Capsule        tr_cap           On a hit on an ACTIVE queue with room in its
+                                SQ, takes an ordering slot, advances sq_tail,
+                                increments inflight and dispatches a command
+                                tagged with slice, slot and generation. A
+                                DRAINING or full queue rejects it through the
+                                merge buffer.
+Completion     be_cpl           Reads and frees the ordering slot named by the
+                                tag and inserts the completion into the merge
+                                buffer.
+Post           merge buffer     One context update for all completions of an
+                                entry, and one completion queue entry each.
+Fill install   fab_fill         Writes the context and tag into the way chosen
+                                at the miss and replays the parked operations
+                                in arrival order.
+Eviction       miss handling    Sends the victim's context to the fabric ahead
+                                of the fill request.
+Create         adm_evt          Installs an ACTIVE context after reading the
+                                queue's record from the store.
+Delete         adm_evt          Marks the queue DRAINING, or INVALID at once if
+                                nothing is in flight.
+Register       register ring    Reads or writes a slice or top register.
+=============  ===============  ==============================================
+
+Every operation on a queue that is not cached takes the miss path, posts and
+admin events included, so a queue has one owner at a time: its slice while
+cached, the store otherwise.
+
+Slice microarchitecture
+-----------------------
+
+A slice issues one operation per cycle through five stages.
+
+=====  =========  ============================================================
+Stage  Name       Work
+=====  =========  ============================================================
+S0     ingress    Edge registers and queues per operation type. A completion
+                  reads its ordering slot in a cycle in which issue does not
+                  write the slot table.
+S1     issue      Arbitration, set index to the tag, context and slot memories,
+                  miss-table search by queue ID.
+S2     lookup     Tag compare on four ways, 128-bit way select of the eight
+                  context memory outputs, forwarding from the operations two
+                  and three stages ahead.
+S3     update     Forward mux from the previous S3 result, pointer increments
+                  with wrap, phase, inflight and state. The result is
+                  registered, and commands, fabric requests and rejects are
+                  formed.
+S4     write      Context and tag writes, output registers at the slice edge.
+=====  =========  ============================================================
+
+Back-to-back operations on one queue run one per cycle. The only loop that must
+close in one cycle is the S3 result through a 2:1 forward mux back into S3.
+
+Pipeline rules
+~~~~~~~~~~~~~~
+
+* Only operations between S1 and the cycle after S4 pin a way. Merge-buffer and
+  drain-tracker entries pin nothing, so a DRAINING queue or one with pending
+  completions can be evicted and filled again.
+* S2 compares queue and set with the operation in S3. A lookup of a queue that
+  an older operation has missed on parks behind that operation's miss entry,
+  and a lookup that hits a way being installed or invalidated counts as a miss.
+* At most one tag-changing operation per set is between S1 and S4. The tag
+  memory has no write mask, so every tag change rewrites the whole set, and
+  lookups take the new tag word from S3 and S4.
+* A miss entry stays valid in a replaying state until its last parked operation
+  has issued, and new operations for its queue park behind it.
+* One miss entry and two parked places are kept for posts and deletes, so
+  completions always drain. A capsule issues only while a general miss entry
+  and parked place are free, and every operation issues only when its output
+  has a reserved place.
+* The slot memory is single-port. A capsule writes its slot at issue, and a
+  completion reads its slot in S0 only in cycles without that write.
+
+Memories
+~~~~~~~~
+
+===============  ====================  =====  ================================
+Memory           Macro                 Count  Organisation
+===============  ====================  =====  ================================
+Tag array        fakeram7_128x64       1      128 sets of four 16-bit ways
+Context store    fakeregfile_128x64    8      way w in macros 2w (bits 63:0)
+                                              and 2w+1 (bits 127:64)
+Ordering slots   fakeram7_256x32       1      CID and queue ID of each
+                                              command in flight
+===============  ====================  =====  ================================
+
+Every memory is reached through a wrapper in rtl/mem. The kit ships no usable
+simulation model for these macros, so the project has its own (models/): the
+contents are unknown at power-up, and the 1R1W model returns an unknown value
+for a read and a write of one address in the same cycle. The macros have
+typical-corner views only, so every timing figure that rests on them is an
+estimate.
+
+Top microarchitecture
+---------------------
+
+==========================  =================  ==============================
+Unit                        Place              Contents
+==========================  =================  ==============================
+Capsule distribution        west end of spine  port register, hash, spine
+                                               register, slice credits, wake
+Completion distribution     east end           port register, slice from the
+                                               command tag, spine register
+Fabric port                 spine centre,      request credits, fill buffer
+                            north side         and fill credits, fill
+                                               distribution by hash
+Admin port                  spine centre,      event distribution by hash,
+                            south side         acknowledgement merge
+Command merge               columns, then      round-robin, registered at
+                            east end           each level
+Completion entry merge      columns, then      round-robin, registered at
+                            west end           each level
+Fabric request merge        columns, then      round-robin, gated by fabric
+                            centre             credits
+Ring node                   south of centre    ring stop, bridge with epoch,
+                                               register chain, top registers
+Clock and reset             spine centre       clock muxes, reset
+                                               synchronizers, reset copies
+==========================  =================  ==============================
+
+Hit latency
+~~~~~~~~~~~
+
+=====  ============  ========================================
+Cycle  Where         Step
+=====  ============  ========================================
+0      top, west     tr_cap handshake
+1      top           port register, hash, slice select
+2      top spine     spine register at the slice's column
+3      slice S0      edge register
+4      slice S1      issue, memory addresses
+5      slice S2      memory read, tag compare, way select
+6      slice S3      update, command formed
+7      slice S4      edge register
+8      top spine     column merge register
+9      top, east     4:1 merge into the port register
+10     top, east     be_cmd_valid high
+=====  ============  ========================================
+
+The budget is 12 cycles, which leaves two for retiming stages that placement may
+call for.
+
+Clocks, resets and modes
+------------------------
+
+=========  ========================  ========================================
+Clock      Period                    Reaches
+=========  ========================  ========================================
+core_clk   1123.5 ps (890 MHz)       every slice and the top, ring node aside
+ring_clk   5.0 ns (200 MHz)          the ring stop, asynchronous to core_clk
+scan_clk   10.0 ns (100 MHz)         every scan flop in shift mode
+=========  ========================  ========================================
+
+The core_clk figure comes from the line rate: two 400GbE ports of minimum
+RoCEv2 frames of 146 bytes on the wire give 685 M capsules/s, and fills and
+evictions add 30%, so one operation per cycle per slice at 890 MHz leaves the
+slices about eight times the aggregate capsule rate, while the top's single
+capsule port at one per cycle carries 1.3 times the line rate.
+
+Two clock muxes at the top select scan_clk in place of core_clk and ring_clk
+when test_mode is high. In shift mode test_mode and scan_en are held high by
+case analysis, and in func mode both are low.
+
+Both resets assert asynchronously and are released through synchronizers in
+their own domains. Every other flop has a synchronous reset, so every flop but
+the synchronizers is a scan flop. Each slice receives a registered copy of the
+synchronized core reset.
+
+Power and clock gating
+----------------------
+
+Each slice gates its clock at its root. The gate is open while the slice is in
+reset, while it holds any work or owes credits, and while the top raises wake.
+The top raises wake for a slice from the same registers that carry an item or
+credit toward it, so the gate is open for the edge that captures the item at
+the slice edge, and it holds wake on every slice while a register chain access
+is in flight. An idle slice draws leakage and its root clock only. Leaf clock
+gates come from enables in the RTL.

@@ -1,0 +1,834 @@
+-- one slice at message level: two queues share one set of one way
+
+const
+  CAPSULES: 2;
+  ADMIN_EVENTS: 2;
+  DEPTH: 1;
+  FOLD_MAX: 2;
+  SLOTS: 2;
+  BACKEND_PLACES: 1;
+  CQE_PLACES: 2;
+  PARKED_PLACES: 2;
+
+type
+  Queue: scalarset(2);
+  Seq: 0 .. CAPSULES - 1;
+  Count: 0 .. CAPSULES;
+  Slot: 0 .. SLOTS - 1;
+  Event: 0 .. ADMIN_EVENTS - 1;
+  Pointer: 0 .. DEPTH;
+  Fold: 0 .. FOLD_MAX;
+  CqCount: 0 .. 2 * DEPTH + 1;
+
+  QueueState: enum { INVALID, ACTIVE, DRAINING };
+
+  Context: record
+    state: QueueState;
+    sq_head: Pointer;
+    sq_tail: Pointer;
+    cq_tail: Pointer;
+    inflight: Pointer;
+    phase: boolean;
+  end;
+
+  Outcome: enum { UNSENT, SENT, DISPATCHED, MERGED, POSTED, DONE, DROPPED };
+  AdminOp: enum { CREATE, DELETE };
+  AdminProgress: enum { UNSENT_EVENT, PENDING, DRAIN_WAIT, ACKED };
+  Status: enum { DONE_STATUS, QUEUE_EXISTS, NO_QUEUE, ALREADY_DRAINING };
+  OpKind: enum { CAPSULE, POST, ADMIN };
+  MissPhase: enum { EVICT, REQUEST, WAIT_FILL, REPLAY };
+  FabricOp: enum { FILL_REQUEST, EVICTION };
+
+  Parked: record
+    kind: OpKind;
+    seq: Seq;
+    event: Event;
+  end;
+
+  MergeItem: record
+    seq: Seq;
+    reject: boolean;
+  end;
+
+var
+  -- transport, admin and backend sides
+  outcome: array [Queue] of array [Seq] of Outcome;
+  sent: array [Queue] of Count;
+  last_dispatched: array [Queue] of Count;
+  expected_cqe: array [Queue] of record
+    count: Count;
+    seq: array [0 .. CAPSULES - 1] of Seq;
+  end;
+  cq_count: array [Queue] of CqCount;
+  truth: array [Queue] of Context;
+
+  event_op: array [Event] of AdminOp;
+  event_queue: array [Event] of Queue;
+  event_progress: array [Event] of AdminProgress;
+  events_sent: 0 .. ADMIN_EVENTS;
+
+  backend: array [0 .. BACKEND_PLACES - 1] of record
+    valid: boolean;
+    slot: Slot;
+  end;
+
+  -- channels
+  cap: record valid: boolean; queue: Queue; seq: Seq; end;
+  cpl: record valid: boolean; slot: Slot; end;
+  cmd: record valid: boolean; queue: Queue; seq: Seq; slot: Slot; end;
+  cqe: record
+    count: 0 .. CQE_PLACES;
+    item: array [0 .. CQE_PLACES - 1] of record
+      queue: Queue;
+      seq: Seq;
+      phase: boolean;
+    end;
+  end;
+  adm: record valid: boolean; event: Event; end;
+  ack: record valid: boolean; event: Event; status: Status; end;
+  request: record valid: boolean; op: FabricOp; queue: Queue; context: Context; end;
+  fill: record valid: boolean; queue: Queue; context: Context; end;
+  request_credits: 0 .. 1;
+  fill_credits: 0 .. 1;
+
+  -- fabric backing store
+  store: array [Queue] of record
+    owner: boolean;
+    context: Context;
+  end;
+
+  -- slice
+  line: record valid: boolean; queue: Queue; context: Context; end;
+  slots: array [Slot] of record valid: boolean; queue: Queue; seq: Seq; end;
+  miss: record busy: boolean; queue: Queue; phase: MissPhase; end;
+  parked: record
+    count: 0 .. PARKED_PLACES;
+    item: array [0 .. PARKED_PLACES - 1] of Parked;
+  end;
+  merge: record
+    valid: boolean;
+    selected: boolean;
+    parked: boolean;
+    queue: Queue;
+    count: Fold;
+    item: array [0 .. FOLD_MAX - 1] of MergeItem;
+  end;
+  draining: array [Queue] of boolean;
+  waiting_create: record valid: boolean; event: Event; end;
+  reserved_command: 0 .. 1;
+  reserved_merge: 0 .. 1;
+
+-- context helpers
+
+function Next(p: Pointer): Pointer;
+begin
+  if p = DEPTH then return 0; else return p + 1; end;
+end;
+
+function NewContext(): Context;
+var c: Context;
+begin
+  c.state := ACTIVE;
+  c.sq_head := 0;
+  c.sq_tail := 0;
+  c.cq_tail := 0;
+  c.inflight := 0;
+  c.phase := true;
+  return c;
+end;
+
+function InvalidContext(): Context;
+var c: Context;
+begin
+  c := NewContext();
+  c.state := INVALID;
+  c.phase := false;
+  return c;
+end;
+
+function ExpectedPhase(k: CqCount): boolean;
+begin
+  return k <= DEPTH;
+end;
+
+-- lookup
+
+function Hit(q: Queue): boolean;
+begin
+  return line.valid & line.queue = q & !(miss.busy);
+end;
+
+function MissOn(q: Queue): boolean;
+begin
+  return miss.busy & miss.queue = q;
+end;
+
+function GeneralParked(): 0 .. PARKED_PLACES;
+var n: 0 .. PARKED_PLACES;
+begin
+  n := 0;
+  for i: 0 .. PARKED_PLACES - 1 do
+    if i < parked.count & parked.item[i].kind = CAPSULE then n := n + 1; end;
+    if i < parked.count & parked.item[i].kind = ADMIN then
+      if event_op[parked.item[i].event] = CREATE then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+-- capsules and creates may take every parked place but the reserved one
+function CanPark(kind: OpKind; reserved: boolean): boolean;
+begin
+  if parked.count = PARKED_PLACES then return false; end;
+  if kind = CAPSULE & (cmd.valid | reserved_command > 0 | merge.valid | reserved_merge > 0) then
+    return false;
+  end;
+  if reserved then return true; end;
+  return GeneralParked() < PARKED_PLACES - 1;
+end;
+
+procedure Park(kind: OpKind; seq: Seq; event: Event);
+begin
+  parked.item[parked.count].kind := kind;
+  -- a parked capsule holds a command place and a merge place until it replays
+  if kind = CAPSULE then
+    parked.item[parked.count].seq := seq;
+    reserved_command := reserved_command + 1;
+    reserved_merge := reserved_merge + 1;
+  end;
+  if kind = ADMIN then parked.item[parked.count].event := event; end;
+  parked.count := parked.count + 1;
+end;
+
+procedure StartMiss(q: Queue);
+begin
+  miss.busy := true;
+  miss.queue := q;
+  if line.valid then miss.phase := EVICT; else miss.phase := REQUEST; end;
+end;
+
+function CanInsert(q: Queue): boolean;
+begin
+  if !merge.valid then return reserved_merge = 0; end;
+  return merge.queue = q & !merge.selected & merge.count < FOLD_MAX;
+end;
+
+procedure Insert(q: Queue; seq: Seq; reject: boolean);
+begin
+  if !merge.valid then
+    merge.valid := true;
+    merge.selected := false;
+    merge.parked := false;
+    merge.queue := q;
+    merge.count := 0;
+  end;
+  merge.item[merge.count].seq := seq;
+  merge.item[merge.count].reject := reject;
+  merge.count := merge.count + 1;
+
+  assert outcome[q][seq] = DISPATCHED | outcome[q][seq] = SENT "merge insert of a finished command";
+  outcome[q][seq] := MERGED;
+  expected_cqe[q].seq[expected_cqe[q].count] := seq;
+  expected_cqe[q].count := expected_cqe[q].count + 1;
+end;
+
+function FreeSlot(): boolean;
+begin
+  return exists s: Slot do !slots[s].valid end;
+end;
+
+function Completions(): Fold;
+var c: Fold;
+begin
+  c := 0;
+  for i: 0 .. FOLD_MAX - 1 do
+    if i < merge.count & !merge.item[i].reject then c := c + 1; end;
+  end;
+  return c;
+end;
+
+function Full(c: Context): boolean;
+begin
+  return c.inflight = DEPTH;
+end;
+
+-- whether an operation on the cached queue has room for its outputs
+function CanRun(kind: OpKind; q: Queue; event: Event): boolean;
+var c: Context;
+begin
+  c := line.context;
+  switch kind
+  case CAPSULE:
+    if c.state = INVALID then return true; end;
+    if c.state = DRAINING | Full(c) then return CanInsert(q); end;
+    return !cmd.valid & reserved_command = 0 & FreeSlot();
+  case POST:
+    if cqe.count + merge.count > CQE_PLACES then return false; end;
+    if c.state = DRAINING & c.inflight = Completions() then
+      return request_credits > 0 & !ack.valid;
+    end;
+    return true;
+  case ADMIN:
+    if event_op[event] = CREATE then
+      return c.state = DRAINING | !ack.valid;
+    end;
+    if c.state = ACTIVE & c.inflight = 0 then
+      return request_credits > 0 & !ack.valid;
+    end;
+    if c.state = ACTIVE then return true; end;
+    return !ack.valid;
+  end;
+end;
+
+procedure SendAck(event: Event; status: Status);
+begin
+  ack.valid := true;
+  ack.event := event;
+  ack.status := status;
+end;
+
+-- the line leaves as an INVALID record written back to the store
+procedure WriteBackInvalid(q: Queue);
+begin
+  line.context.state := INVALID;
+  truth[q] := line.context;
+  request.valid := true;
+  request.op := EVICTION;
+  request.queue := q;
+  request.context := line.context;
+  request_credits := request_credits - 1;
+  line.valid := false;
+  undefine line.queue;
+  undefine line.context;
+
+  -- operations still parked on the queue need the INVALID record filled again
+  if miss.busy & miss.queue = q then
+    if parked.count > 0 then
+      miss.phase := REQUEST;
+    else
+      undefine miss;
+      miss.busy := false;
+    end;
+  end;
+end;
+
+procedure Run(kind: OpKind; q: Queue; seq: Seq; event: Event);
+var
+  c: Context;
+  slot: Slot;
+  found: boolean;
+  n: Fold;
+  done: Fold;
+  k: CqCount;
+  p: Pointer;
+  flip: boolean;
+  posted: Seq;
+begin
+  assert line.valid & line.queue = q "operation runs on a line it does not own";
+  assert line.context = truth[q] "cached context differs from the last value written";
+  c := line.context;
+
+  switch kind
+  case CAPSULE:
+    if c.state = INVALID then
+      assert outcome[q][seq] = SENT "capsule seen twice";
+      outcome[q][seq] := DROPPED;
+    elsif c.state = DRAINING | Full(c) then
+      Insert(q, seq, true);
+    else
+      assert last_dispatched[q] <= seq "capsule dispatched out of order";
+      found := false;
+      for s: Slot do
+        if !found & !slots[s].valid then
+          slot := s;
+          found := true;
+        end;
+      end;
+      slots[slot].valid := true;
+      slots[slot].queue := q;
+      slots[slot].seq := seq;
+      cmd.valid := true;
+      cmd.queue := q;
+      cmd.seq := seq;
+      cmd.slot := slot;
+      outcome[q][seq] := DISPATCHED;
+      c.sq_tail := Next(c.sq_tail);
+      c.inflight := c.inflight + 1;
+    end;
+
+  case POST:
+    if c.state = INVALID then error "merge post reaches an INVALID queue"; end;
+    n := merge.count;
+    done := Completions();
+    assert c.inflight >= done "in-flight count would go below zero";
+    c.inflight := c.inflight - done;
+    for i: 0 .. FOLD_MAX - 1 do
+      if i < done then c.sq_head := Next(c.sq_head); end;
+    end;
+
+    for i: 0 .. FOLD_MAX - 1 do
+      if i < n then
+        k := cq_count[q];
+        assert c.phase = ExpectedPhase(k) "phase of the CQ position is wrong";
+        cqe.item[cqe.count].queue := q;
+        cqe.item[cqe.count].seq := merge.item[i].seq;
+        cqe.item[cqe.count].phase := c.phase;
+        cqe.count := cqe.count + 1;
+        posted := merge.item[i].seq;
+        outcome[q][posted] := POSTED;
+        if k = 2 * DEPTH + 1 then cq_count[q] := 0; else cq_count[q] := k + 1; end;
+        if c.cq_tail = DEPTH then c.phase := !c.phase; end;
+        c.cq_tail := Next(c.cq_tail);
+      end;
+    end;
+
+    merge.valid := false;
+    undefine merge;
+    merge.valid := false;
+    merge.count := 0;
+
+  case ADMIN:
+    if event_op[event] = CREATE then
+      if c.state = INVALID then
+        c := NewContext();
+        cq_count[q] := 0;
+        SendAck(event, DONE_STATUS);
+      elsif c.state = ACTIVE then
+        SendAck(event, QUEUE_EXISTS);
+      else
+        waiting_create.valid := true;
+        waiting_create.event := event;
+      end;
+    else
+      if c.state = ACTIVE & c.inflight = 0 then
+        line.context := c;
+        truth[q] := c;
+        WriteBackInvalid(q);
+        SendAck(event, DONE_STATUS);
+        return;
+      elsif c.state = ACTIVE then
+        c.state := DRAINING;
+        draining[q] := true;
+        event_progress[event] := DRAIN_WAIT;
+        if merge.valid & merge.queue = q then merge.selected := true; end;
+      elsif c.state = DRAINING then
+        SendAck(event, ALREADY_DRAINING);
+      else
+        SendAck(event, NO_QUEUE);
+      end;
+    end;
+  end;
+
+  line.context := c;
+  truth[q] := c;
+
+  -- the post that empties a DRAINING queue ends the drain
+  if kind = POST & c.state = DRAINING & c.inflight = 0 then
+    draining[q] := false;
+    WriteBackInvalid(q);
+    for e: Event do
+      if event_progress[e] = DRAIN_WAIT & event_queue[e] = q then
+        SendAck(e, DONE_STATUS);
+      end;
+    end;
+  end;
+end;
+
+-- an operation from an input: run on a hit, park behind a miss, or start one
+function CanIssue(kind: OpKind; q: Queue; event: Event; reserved: boolean): boolean;
+begin
+  if Hit(q) then return CanRun(kind, q, event); end;
+  if MissOn(q) then return CanPark(kind, reserved); end;
+  if miss.busy then return false; end;
+  return CanPark(kind, reserved);
+end;
+
+procedure Issue(kind: OpKind; q: Queue; seq: Seq; event: Event);
+begin
+  if Hit(q) then
+    Run(kind, q, seq, event);
+  else
+    if !miss.busy then StartMiss(q); end;
+    Park(kind, seq, event);
+  end;
+end;
+
+function Reserved(kind: OpKind; event: Event): boolean;
+begin
+  return kind = POST | (kind = ADMIN & event_op[event] = DELETE);
+end;
+
+function SliceIdle(): boolean;
+begin
+  return !miss.busy & parked.count = 0 & !merge.valid & !waiting_create.valid;
+end;
+
+startstate
+begin
+  undefine outcome;
+  for q: Queue do
+    for s: Seq do outcome[q][s] := UNSENT; end;
+    sent[q] := 0;
+    last_dispatched[q] := 0;
+    undefine expected_cqe[q];
+    expected_cqe[q].count := 0;
+    cq_count[q] := 0;
+    truth[q] := NewContext();
+    store[q].owner := true;
+    store[q].context := NewContext();
+    draining[q] := false;
+  end;
+
+  undefine event_op;
+  undefine event_queue;
+  for e: Event do event_progress[e] := UNSENT_EVENT; end;
+  events_sent := 0;
+
+  undefine backend;
+  for b: 0 .. BACKEND_PLACES - 1 do backend[b].valid := false; end;
+
+  undefine cap; cap.valid := false;
+  undefine cpl; cpl.valid := false;
+  undefine cmd; cmd.valid := false;
+  undefine cqe; cqe.count := 0;
+  undefine adm; adm.valid := false;
+  undefine ack; ack.valid := false;
+  undefine request; request.valid := false;
+  undefine fill; fill.valid := false;
+  request_credits := 1;
+  fill_credits := 1;
+
+  undefine line; line.valid := false;
+  undefine slots;
+  for s: Slot do slots[s].valid := false; end;
+  undefine miss; miss.busy := false;
+  undefine parked; parked.count := 0;
+  undefine merge; merge.valid := false; merge.count := 0;
+  undefine waiting_create; waiting_create.valid := false;
+  reserved_command := 0;
+  reserved_merge := 0;
+end;
+
+-- transport
+
+ruleset q: Queue do
+  rule "transport sends capsule"
+    !cap.valid & sent[q] < CAPSULES
+  ==>
+  begin
+    cap.valid := true;
+    cap.queue := q;
+    cap.seq := sent[q];
+    outcome[q][sent[q]] := SENT;
+    sent[q] := sent[q] + 1;
+  end;
+end;
+
+rule "transport takes completion queue entry"
+  cqe.count > 0
+==>
+var q: Queue; seq: Seq;
+begin
+  q := cqe.item[0].queue;
+  seq := cqe.item[0].seq;
+  if expected_cqe[q].count = 0 then error "completion queue entry that no command expects"; end;
+  assert expected_cqe[q].seq[0] = seq "completion queue entries out of order";
+  assert outcome[q][seq] = POSTED "completion queue entry for a command not posted";
+  outcome[q][seq] := DONE;
+
+  for i: 0 .. CAPSULES - 2 do
+    if i + 1 < expected_cqe[q].count then
+      expected_cqe[q].seq[i] := expected_cqe[q].seq[i + 1];
+    end;
+  end;
+  expected_cqe[q].count := expected_cqe[q].count - 1;
+  undefine expected_cqe[q].seq[expected_cqe[q].count];
+
+  for i: 0 .. CQE_PLACES - 2 do
+    if i + 1 < cqe.count then cqe.item[i] := cqe.item[i + 1]; end;
+  end;
+  cqe.count := cqe.count - 1;
+  undefine cqe.item[cqe.count];
+end;
+
+-- backend
+
+rule "backend takes command"
+  cmd.valid & exists b: 0 .. BACKEND_PLACES - 1 do !backend[b].valid end
+==>
+var placed: boolean;
+begin
+  if !slots[cmd.slot].valid then error "command for a free slot"; end;
+  assert last_dispatched[cmd.queue] <= cmd.seq "commands of one queue out of order";
+  last_dispatched[cmd.queue] := cmd.seq + 1;
+
+  placed := false;
+  for b: 0 .. BACKEND_PLACES - 1 do
+    if !placed & !backend[b].valid then
+      backend[b].valid := true;
+      backend[b].slot := cmd.slot;
+      placed := true;
+    end;
+  end;
+  undefine cmd;
+  cmd.valid := false;
+end;
+
+ruleset b: 0 .. BACKEND_PLACES - 1 do
+  rule "backend completes"
+    backend[b].valid & !cpl.valid
+  ==>
+  begin
+    cpl.valid := true;
+    cpl.slot := backend[b].slot;
+    undefine backend[b];
+    backend[b].valid := false;
+  end;
+end;
+
+-- admin
+
+ruleset q: Queue; op: AdminOp do
+  rule "admin sends event"
+    !adm.valid & events_sent < ADMIN_EVENTS
+  ==>
+  begin
+    event_op[events_sent] := op;
+    event_queue[events_sent] := q;
+    event_progress[events_sent] := PENDING;
+    adm.valid := true;
+    adm.event := events_sent;
+    events_sent := events_sent + 1;
+  end;
+end;
+
+rule "admin takes acknowledgement"
+  ack.valid
+==>
+var e: Event;
+begin
+  e := ack.event;
+  switch event_progress[e]
+  case PENDING:
+    for older: Event do
+      if older < e & event_progress[older] = PENDING then
+        error "acknowledgement overtakes an older event";
+      end;
+    end;
+  case DRAIN_WAIT:
+    assert ack.status = DONE_STATUS "drain ends with an error status";
+  else
+    error "acknowledgement that no event expects";
+  end;
+  event_progress[e] := ACKED;
+  undefine ack;
+  ack.valid := false;
+end;
+
+-- fabric
+
+rule "fabric takes request"
+  request.valid & (request.op = EVICTION | (fill_credits > 0 & !fill.valid))
+==>
+var q: Queue;
+begin
+  q := request.queue;
+  switch request.op
+  case EVICTION:
+    if store[q].owner then error "eviction of a context that the store holds"; end;
+    store[q].owner := true;
+    store[q].context := request.context;
+  case FILL_REQUEST:
+    if !store[q].owner then error "fill request before the eviction of its queue"; end;
+    store[q].owner := false;
+    fill.valid := true;
+    fill.queue := q;
+    fill.context := store[q].context;
+    fill_credits := fill_credits - 1;
+  end;
+  undefine request;
+  request.valid := false;
+  request_credits := request_credits + 1;
+end;
+
+-- slice
+
+rule "slice takes capsule"
+  cap.valid & CanIssue(CAPSULE, cap.queue, 0, false)
+==>
+begin
+  Issue(CAPSULE, cap.queue, cap.seq, 0);
+  undefine cap;
+  cap.valid := false;
+end;
+
+rule "slice takes completion"
+  cpl.valid & (!slots[cpl.slot].valid | CanInsert(slots[cpl.slot].queue))
+==>
+var s: Slot;
+begin
+  s := cpl.slot;
+  if !slots[s].valid then error "completion for a free slot"; end;
+  Insert(slots[s].queue, slots[s].seq, false);
+  undefine slots[s];
+  slots[s].valid := false;
+  undefine cpl;
+  cpl.valid := false;
+end;
+
+rule "merge entry selected"
+  merge.valid & !merge.selected
+==>
+begin
+  merge.selected := true;
+end;
+
+rule "merge post issues"
+  merge.valid & merge.selected & !merge.parked & CanIssue(POST, merge.queue, 0, true)
+==>
+begin
+  if Hit(merge.queue) then
+    Run(POST, merge.queue, 0, 0);
+  else
+    if !miss.busy then StartMiss(merge.queue); end;
+    Park(POST, 0, 0);
+    merge.parked := true;
+  end;
+end;
+
+rule "slice takes admin event"
+  adm.valid & !waiting_create.valid
+  & CanIssue(ADMIN, event_queue[adm.event], adm.event, Reserved(ADMIN, adm.event))
+==>
+begin
+  Issue(ADMIN, event_queue[adm.event], 0, adm.event);
+  undefine adm;
+  adm.valid := false;
+end;
+
+rule "waiting create issues again"
+  waiting_create.valid & !draining[event_queue[waiting_create.event]]
+  & CanIssue(ADMIN, event_queue[waiting_create.event], waiting_create.event, false)
+==>
+var e: Event;
+begin
+  e := waiting_create.event;
+  undefine waiting_create;
+  waiting_create.valid := false;
+  Issue(ADMIN, event_queue[e], 0, e);
+end;
+
+rule "slice sends eviction"
+  miss.busy & miss.phase = EVICT & request_credits > 0
+==>
+begin
+  request.valid := true;
+  request.op := EVICTION;
+  request.queue := line.queue;
+  request.context := line.context;
+  request_credits := request_credits - 1;
+  line.valid := false;
+  undefine line.queue;
+  undefine line.context;
+  miss.phase := REQUEST;
+end;
+
+rule "slice sends fill request"
+  miss.busy & miss.phase = REQUEST & request_credits > 0 & !request.valid
+==>
+begin
+  request.valid := true;
+  request.op := FILL_REQUEST;
+  request.queue := miss.queue;
+  undefine request.context;
+  request_credits := request_credits - 1;
+  miss.phase := WAIT_FILL;
+end;
+
+rule "slice takes fill"
+  fill.valid
+==>
+var q: Queue;
+begin
+  q := fill.queue;
+  if !(miss.busy & miss.queue = q & miss.phase = WAIT_FILL) then
+    error "fill data that no miss expects";
+  end;
+  if line.valid then error "fill installs over a valid line"; end;
+  assert fill.context = truth[q] "fill brings a stale context";
+  line.valid := true;
+  line.queue := q;
+  line.context := fill.context;
+  miss.phase := REPLAY;
+  undefine fill;
+  fill.valid := false;
+  fill_credits := fill_credits + 1;
+end;
+
+rule "slice replays parked operation"
+  miss.busy & miss.phase = REPLAY & parked.count > 0
+  & (parked.item[0].kind = CAPSULE
+     | CanRun(parked.item[0].kind, miss.queue,
+              (parked.item[0].kind = ADMIN ? parked.item[0].event : 0)))
+==>
+var p: Parked; q: Queue;
+begin
+  p := parked.item[0];
+  q := miss.queue;
+  for i: 0 .. PARKED_PLACES - 2 do
+    if i + 1 < parked.count then parked.item[i] := parked.item[i + 1]; end;
+  end;
+  parked.count := parked.count - 1;
+  undefine parked.item[parked.count];
+
+  switch p.kind
+  case CAPSULE:
+    assert !cmd.valid & !merge.valid "reserved place taken by another operation";
+    reserved_command := reserved_command - 1;
+    reserved_merge := reserved_merge - 1;
+    Run(CAPSULE, q, p.seq, 0);
+  case POST:
+    Run(POST, q, 0, 0);
+  case ADMIN:
+    Run(ADMIN, q, 0, p.event);
+  end;
+end;
+
+rule "miss entry retires"
+  miss.busy & miss.phase = REPLAY & parked.count = 0
+==>
+begin
+  undefine miss;
+  miss.busy := false;
+end;
+
+rule "all work finished"
+  SliceIdle() & !cap.valid & !cpl.valid & !cmd.valid & cqe.count = 0
+  & !adm.valid & !ack.valid & !request.valid & !fill.valid
+  & (forall b: 0 .. BACKEND_PLACES - 1 do !backend[b].valid end)
+  & (forall q: Queue do sent[q] = CAPSULES end)
+  & events_sent = ADMIN_EVENTS
+==>
+begin
+  for q: Queue do
+    for s: Seq do
+      assert outcome[q][s] = DONE | outcome[q][s] = DROPPED "a capsule never completed";
+    end;
+  end;
+  for e: Event do
+    assert event_progress[e] = ACKED "an admin event was never acknowledged";
+  end;
+end;
+
+-- every context is held in exactly one place
+ruleset q: Queue do
+  invariant "one owner per queue"
+    (store[q].owner ? 1 : 0)
+    + ((line.valid & line.queue = q) ? 1 : 0)
+    + ((request.valid & request.op = EVICTION & request.queue = q) ? 1 : 0)
+    + ((fill.valid & fill.queue = q) ? 1 : 0)
+    = 1;
+end;
+
+invariant "a busy miss owns its parked operations"
+  parked.count > 0 -> miss.busy;

@@ -1,0 +1,168 @@
+THREADS ?= 4
+BUILD ?= build
+SYNTH_EFFORT ?= medium
+
+include flow/common/platform.mk
+include tools/tools.mk
+
+export THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS LIB_SLOW LIB_FAST MACRO_LIBS DONT_USE
+
+SLICE := $(BUILD)/qpc_slice
+TOP := $(BUILD)/qpc_top
+
+RTL_LIB := $(sort $(wildcard rtl/lib/*.v) $(wildcard rtl/mem/*.v))
+RTL_SLICE := $(sort $(wildcard rtl/slice/*.v))
+RTL_TOP := $(sort $(wildcard rtl/top/*.v))
+FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl)) flow/common/platform.mk
+SLICE_SDC := constraints/qpc_slice.func.sdc
+SLICE_SDC_ALL := $(sort $(wildcard constraints/qpc_slice.*.sdc))
+TOP_SDC := constraints/qpc_top.func.sdc
+TOP_SDC_ALL := $(sort $(wildcard constraints/qpc_top.*.sdc))
+
+# the merge buffer depth, left to the RTL's default unless given
+SLICE_PARAMS := $(if $(MERGE_DEPTH),MERGE_DEPTH=$(MERGE_DEPTH))
+
+TOOL_VERSIONS := $(shell $(tool_versions) | sha256sum | cut -c1-16)
+
+.PHONY: all synth-slice synth-top floorplan-slice place-slice equiv-slice model bench \
+	route-slice route-top views signoff clean-slice FORCE
+.DELETE_ON_ERROR:
+
+all: place-slice
+
+# A stage reruns when the content of its inputs changes: each stamp holds a hash of the input
+# files and settings, and is rewritten only when that hash moves.
+define stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3) $(TOOL_VERSIONS)'; } | sha256sum > $$@.next
+	@if cmp -s $$@.next $$@; then rm $$@.next; else mv $$@.next $$@; fi
+endef
+
+# wall time of each step
+TIMES := $(abspath $(BUILD))/times.txt
+timed = { start=$$(date +%s); $(1); status=$$?; \
+	echo "$(2) $$(( $$(date +%s) - start )) s, exit $$status" >> $(TIMES); test $$status -eq 0; }
+
+# synthesis
+
+synth-slice: $(SLICE)/synth/netlist.v
+
+$(eval $(call stamp,$(SLICE)/synth.stamp,$(RTL_LIB) $(RTL_SLICE) $(SLICE_SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk flow/common/platform.mk,$(SLICE_PARAMS) $(SYNTH_EFFORT)))
+
+$(SLICE)/synth/netlist.v: export SYNTH_TOP := qpc_slice
+$(SLICE)/synth/netlist.v: export SYNTH_OUT := $(SLICE)/synth
+$(SLICE)/synth/netlist.v: export SYNTH_SOURCES := $(RTL_LIB) $(RTL_SLICE)
+$(SLICE)/synth/netlist.v: export SYNTH_PARAMS := $(SLICE_PARAMS)
+$(SLICE)/synth/netlist.v: export SYNTH_SDC := $(SLICE_SDC)
+$(SLICE)/synth/netlist.v: export SYNTH_LIBS := $(LIB_SLOW)
+$(SLICE)/synth/netlist.v: export SYNTH_MACRO_LIBS := $(MACRO_LIBS)
+$(SLICE)/synth/netlist.v: export SYNTH_DONT_USE := $(DONT_USE)
+$(SLICE)/synth/netlist.v: export SYNTH_THREADS := $(THREADS)
+$(SLICE)/synth/netlist.v: export SYNTH_EFFORT := $(SYNTH_EFFORT)
+$(SLICE)/synth/netlist.v: $(SLICE)/synth.stamp
+	@mkdir -p $(SLICE)/synth
+	@$(call timed,$(synth_run) > $(SLICE)/synth.log 2>&1,synth-slice) || { tail -20 $(SLICE)/synth.log; exit 1; }
+	@tclsh flow/common/count_cells.tcl $(SLICE)/synth/netlist.v qpc_slice $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) > $(SLICE)/synth/counts.txt
+	@cat $(SLICE)/synth/counts.txt
+
+synth-top: $(TOP)/synth/netlist.v
+
+$(eval $(call stamp,$(TOP)/synth.stamp,$(RTL_LIB) $(RTL_TOP) $(RTL_SLICE) $(TOP_SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk flow/common/platform.mk,$(SYNTH_EFFORT)))
+
+$(TOP)/synth/netlist.v: export SYNTH_TOP := qpc_top
+$(TOP)/synth/netlist.v: export SYNTH_OUT := $(TOP)/synth
+$(TOP)/synth/netlist.v: export SYNTH_SOURCES := $(RTL_LIB) $(RTL_TOP) $(RTL_SLICE)
+$(TOP)/synth/netlist.v: export SYNTH_BLACKBOXES := qpc_slice
+$(TOP)/synth/netlist.v: export SYNTH_SDC := $(TOP_SDC)
+$(TOP)/synth/netlist.v: export SYNTH_LIBS := $(LIB_SLOW)
+$(TOP)/synth/netlist.v: export SYNTH_MACRO_LIBS := $(MACRO_LIBS)
+$(TOP)/synth/netlist.v: export SYNTH_DONT_USE := $(DONT_USE)
+$(TOP)/synth/netlist.v: export SYNTH_THREADS := $(THREADS)
+$(TOP)/synth/netlist.v: export SYNTH_EFFORT := $(SYNTH_EFFORT)
+$(TOP)/synth/netlist.v: $(TOP)/synth.stamp
+	@mkdir -p $(TOP)/synth
+	@$(call timed,$(synth_run) > $(TOP)/synth.log 2>&1,synth-top) || { tail -20 $(TOP)/synth.log; exit 1; }
+	@tclsh flow/common/count_cells.tcl $(TOP)/synth/netlist.v qpc_top $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) > $(TOP)/synth/counts.txt
+	@cat $(TOP)/synth/counts.txt
+
+# slice layout: floorplan with grid, pins and scan flops, then placement with chains and spares
+
+SLICE_FLOW := flow/qpc_slice/setup.tcl flow/qpc_slice/pin_order.txt $(FLOW_COMMON) $(SLICE_SDC_ALL)
+
+floorplan-slice: $(SLICE)/floorplan.odb
+
+$(eval $(call stamp,$(SLICE)/floorplan.stamp,$(SLICE)/synth/netlist.v $(SLICE_FLOW) flow/qpc_slice/floorplan.tcl flow/qpc_slice/pdn.tcl tools/tools.mk))
+
+$(SLICE)/floorplan.odb: export FLOW_OUT := $(SLICE)
+$(SLICE)/floorplan.odb: export FLOW_NETLIST := $(SLICE)/synth/netlist.v
+$(SLICE)/floorplan.odb: export FLOW_SDC := $(SLICE_SDC)
+$(SLICE)/floorplan.odb: $(SLICE)/floorplan.stamp
+	@rm -f $(SLICE)/floorplan.summary
+	@$(call timed,$(call pnr_run,flow/qpc_slice/floorplan.tcl,$(SLICE)/floorplan.log) > /dev/null,floorplan-slice) \
+		|| { grep -i -A3 "fault\|error" $(SLICE)/floorplan.log | tail -30; exit 1; }
+	@cat $(SLICE)/floorplan.summary
+
+place-slice: $(SLICE)/place.odb
+
+$(eval $(call stamp,$(SLICE)/place.stamp,$(SLICE)/floorplan.odb $(SLICE_FLOW) flow/qpc_slice/place.tcl tools/tools.mk))
+
+$(SLICE)/place.odb: export FLOW_OUT := $(SLICE)
+$(SLICE)/place.odb: export FLOW_SDC := $(SLICE_SDC)
+$(SLICE)/place.odb: $(SLICE)/place.stamp
+	@rm -f $(SLICE)/place.summary
+	@$(call timed,$(call pnr_run,flow/qpc_slice/place.tcl,$(SLICE)/place.log) > /dev/null,place-slice) \
+		|| { grep -i -A3 "fault\|error" $(SLICE)/place.log | tail -30; exit 1; }
+	@cat $(SLICE)/place.summary
+
+# equivalence of the placed netlist with the RTL, scan outputs off and scan_en held low;
+# the checker refuses inputs in its own folder and paths through links, so it runs in the
+# real folder with its inputs one level down
+
+EQUIV_SLICE := $(SLICE)/equiv
+
+equiv-slice: $(EQUIV_SLICE)/passed
+
+$(eval $(call stamp,$(SLICE)/equiv.stamp,$(SLICE)/place.odb $(RTL_LIB) $(RTL_SLICE) $(EQUIV_TEMPLATE) tools/drop_ports.tcl tools/tools.mk,$(SLICE_PARAMS)))
+
+$(EQUIV_SLICE)/passed: $(SLICE)/equiv.stamp
+	@rm -rf $(EQUIV_SLICE) && mkdir -p $(EQUIV_SLICE)/in
+	@$(call ref_run,qpc_slice,$(EQUIV_SLICE)/in/ref.v,scan_out,$(SLICE_PARAMS),$(RTL_LIB) $(RTL_SLICE)) > $(EQUIV_SLICE)/ref.log 2>&1
+	@tclsh tools/drop_ports.tcl $(SLICE)/place.v $(EQUIV_SLICE)/in/net.v qpc_slice scan_out
+	@cp -r $(SLICE)/synth/stages $(EQUIV_SLICE)/in/stages
+	@sed -e "s|@TOP@|qpc_slice|g" -e "s|@CLOCKS@|'clk'|" -e "s|@RESET@|rst: 1|" -e "s|@CONSTANTS@|scan_en: 0|" \
+		-e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|1800|" \
+		-e "s|@LIBS@|$(shell echo $(LIB_SLOW) $(MACRO_LIBS) | sed "s/[^ ]*/'&'/g; s/ /, /g")|" \
+		$(EQUIV_TEMPLATE) > $(EQUIV_SLICE)/job.yaml
+	@cd $$(realpath $(EQUIV_SLICE)) && $(call timed,$(call equiv_run,job.yaml) > run.log 2>&1,equiv-slice) \
+		|| { tail -12 run.log; exit 1; }
+	@tail -3 $(EQUIV_SLICE)/run.log
+	@touch $@
+
+# behaviour
+
+model:
+	$(MAKE) -C model
+
+BENCH := $(BUILD)/bench
+BENCH_SEED ?= 1
+BENCH_FILES := $(wildcard tb/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard tb/*.sv))) \
+	$(sort $(wildcard models/*.v)) $(RTL_LIB) $(RTL_SLICE) $(RTL_TOP)
+
+bench:
+	@mkdir -p $(BENCH)
+	@printf '%s\n' $(BENCH_FILES) > $(BENCH)/files.f
+	@$(call timed,$(call sim_run,qpc_tb,$(BENCH_SEED),$(BENCH)/files.f) > $(BENCH)/sim.log 2>&1,bench) \
+		|| { tail -20 $(BENCH)/sim.log; exit 1; }
+	@tail -5 $(BENCH)/sim.log
+
+# later stages
+
+route-slice route-top views signoff:
+	@echo "$@: not written yet"
+	@exit 1
+
+clean-slice:
+	rm -rf $(SLICE)
+
+FORCE:

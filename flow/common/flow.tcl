@@ -1,0 +1,337 @@
+# flow library shared by qpc_slice and qpc_top
+# make passes the kit views, the design and the build folder in the environment
+
+proc flow_env {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set ::flow_out [flow_env FLOW_OUT build]
+set ::flow_faults {}
+file mkdir $::flow_out
+
+proc flow_fault {text} {
+  puts "flow fault: $text"
+  lappend ::flow_faults $text
+}
+
+# stops the step with an error when any check of the step failed
+proc flow_finish {} {
+  if {[llength $::flow_faults]} {
+    puts "[llength $::flow_faults] flow faults:"
+    foreach fault $::flow_faults {
+      puts "  $fault"
+    }
+    exit 1
+  }
+}
+
+# views
+
+proc flow_read_physical {} {
+  read_lef [flow_env TECH_LEF]
+  foreach lef [concat [flow_env CELL_LEFS] [flow_env MACRO_LEFS] [flow_env BLOCK_LEFS]] {
+    read_lef $lef
+  }
+}
+
+# slow for setup, fast for hold; the macros have one typical view, read in both
+proc flow_read_timing {{corners {slow fast}}} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set libs [flow_env [expr {$corner eq "slow" ? "LIB_SLOW" : "LIB_FAST"}]]
+    foreach lib [concat $libs [flow_env MACRO_LIBS] [flow_env BLOCK_LIBS_[string toupper $corner]]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  set_dont_use [flow_env DONT_USE]
+}
+
+proc flow_read_netlist {netlist top} {
+  read_verilog $netlist
+  link_design $top
+}
+
+# platform wire values, with clock nets on M5 rather than the platform's average
+proc flow_set_wires {} {
+  source [flow_env PLATFORM_DIR]/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# constraints, with every query that finds nothing counted as a fault
+proc flow_read_constraints {sdc} {
+  set ::flow_unmatched {}
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::flow_plain_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::flow_plain_QUERY {*}$args]
+      if {![llength $found] && "-quiet" ni $args} {
+        lappend ::flow_unmatched "QUERY $args"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $sdc} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::flow_plain_$query ::$query
+  }
+  if {$failed} {
+    flow_fault "constraints $sdc: $message"
+  }
+  foreach query $::flow_unmatched {
+    flow_fault "constraint matches nothing: [string range $query 0 120]"
+  }
+}
+
+# stages
+
+proc flow_save {stage} {
+  write_db $::flow_out/$stage.odb
+  write_def $::flow_out/$stage.def
+  write_verilog $::flow_out/$stage.v
+  write_sdc $::flow_out/$stage.sdc
+}
+
+proc flow_load {stage} {
+  read_db $::flow_out/$stage.odb
+}
+
+# reports
+
+proc flow_report_timing {stage} {
+  set report $::flow_out/$stage.timing.rpt
+  report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report
+  report_checks -path_delay max -format end -group_path_count 200 >> $report
+  set wns [sta::worst_slack_cmd max]
+  set tns [sta::total_negative_slack_cmd max]
+  set summary [format "%s: worst setup slack %.1f ps, total negative slack %.1f ps" $stage \
+    [sta::time_sta_ui $wns] [sta::time_sta_ui $tns]]
+  puts $summary
+  set handle [open $::flow_out/$stage.summary a]
+  puts $handle $summary
+  close $handle
+}
+
+proc flow_report_area {stage} {
+  report_design_area
+  set handle [open $::flow_out/$stage.summary a]
+  puts $handle "$stage: [flow_utilization]"
+  close $handle
+}
+
+proc flow_utilization {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set cells 0.0
+  set macros 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+      incr count
+    }
+  }
+  format "%d cells of %.0f um2, macros %.0f um2, core %.0f um2, utilization %.1f%%" $count $cells $macros \
+    $core_area [expr {100.0 * ($cells + $macros) / $core_area}]
+}
+
+# checks
+
+proc flow_check_unconstrained {stage} {
+  set report $::flow_out/$stage.unconstrained.rpt
+  check_setup -verbose -unconstrained_endpoints -no_clock > $report
+  set handle [open $report]
+  set text [string trim [read $handle]]
+  close $handle
+  if {$text ne ""} {
+    flow_fault "unconstrained endpoints or unclocked registers, see $report"
+  }
+}
+
+proc flow_check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+      flow_fault "macro $name is [$inst getPlacementStatus], not fixed"
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      flow_fault "macro $name lies outside the core"
+    }
+    foreach {other x0 y0 x1 y1} $boxes {
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        flow_fault "macro $name overlaps $other"
+      }
+    }
+    lappend boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+# every supply pin of every instance on a supply net that carries wires
+proc flow_check_supplies {} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$net isSpecial] || ![llength [$net getSWires]]} {
+        if {$open < 10} {
+          flow_fault "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a built supply net"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open >= 10} {
+    flow_fault "$open supply pins in all are not on a built supply net"
+  }
+}
+
+proc flow_check_placement {stage} {
+  if {[catch {check_placement -report_file_name $::flow_out/$stage.placement.rpt} message]} {
+    flow_fault "illegal placement: $message"
+  }
+}
+
+# pins in the committed order, spread along each edge with a gap between groups
+
+proc flow_pin_groups {file} {
+  set groups {}
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set ports {}
+    foreach word [lrange $line 1 end] {
+      if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $word -> name first last]} {
+        set step [expr {$last >= $first ? 1 : -1}]
+        for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+          lappend ports "$name\[$bit\]"
+        }
+      } else {
+        lappend ports $word
+      }
+    }
+    lappend groups [lindex $line 0] $ports
+  }
+  close $handle
+  return $groups
+}
+
+proc flow_tracks {layer_name horizontal} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {$horizontal} {
+    return [$grid getGridY]
+  }
+  return [$grid getGridX]
+}
+
+# edge layers: {north {M3 M5} west {M4 M6} ...}; margin and gap in um; spans {west {low high} ..}
+# in um narrow an edge to the stretch between low and high
+proc flow_place_pins {file edge_layers margin gap {spans {}}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set edges {}
+  foreach {edge ports} [flow_pin_groups $file] {
+    dict lappend edges $edge $ports
+  }
+  set placed {}
+  dict for {edge groups} $edges {
+    set horizontal [expr {$edge in {west east}}]
+    set low [expr {($horizontal ? [$die yMin] : [$die xMin]) + $margin * $dbu}]
+    set high [expr {($horizontal ? [$die yMax] : [$die xMax]) - $margin * $dbu}]
+    if {[dict exists $spans $edge]} {
+      lassign [dict get $spans $edge] from to
+      set low [expr {max($low, round($from * $dbu))}]
+      set high [expr {min($high, round($to * $dbu))}]
+    }
+    set count 0
+    foreach ports $groups {
+      incr count [llength $ports]
+    }
+    set gaps [expr {[llength $groups] - 1}]
+    set pitch [expr {double($high - $low - $gaps * $gap * $dbu) / max(1, $count - 1 + $gaps)}]
+    set pitch [expr {min($pitch, double($high - $low) / max(1, $count + $gaps))}]
+    set layers [dict get $edge_layers $edge]
+    set tracks {}
+    foreach layer $layers {
+      lappend tracks [flow_tracks $layer [expr {!$horizontal}]]
+    }
+    set used {}
+    set place $low
+    set index 0
+    foreach ports $groups {
+      foreach port $ports {
+        set which [expr {$index % [llength $layers]}]
+        set layer [lindex $layers $which]
+        set taken [expr {[dict exists $used $layer] ? [dict get $used $layer] : {}}]
+        set position [flow_free_track [lindex $tracks $which] $place $taken]
+        dict lappend used $layer $position
+        set at [expr {$position / double($dbu)}]
+        switch $edge {
+          north {set location [list $at [expr {[$die yMax] / double($dbu)}]]}
+          south {set location [list $at [expr {[$die yMin] / double($dbu)}]]}
+          west {set location [list [expr {[$die xMin] / double($dbu)}] $at]}
+          east {set location [list [expr {[$die xMax] / double($dbu)}] $at]}
+        }
+        if {[$block findBTerm $port] eq "NULL"} {
+          flow_fault "pin order names $port, which the design lacks"
+        } else {
+          place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+          lappend placed $port
+        }
+        set place [expr {$place + $pitch}]
+        incr index
+      }
+      set place [expr {$place + $gap * $dbu}]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set type [$bterm getSigType]
+    if {$type ne "POWER" && $type ne "GROUND" && [$bterm getName] ni $placed} {
+      flow_fault "port [$bterm getName] is missing from the pin order"
+    }
+  }
+}
+
+# nearest track to the wanted place that no pin on the layer holds yet
+proc flow_free_track {tracks wanted used} {
+  set best ""
+  foreach track $tracks {
+    if {$track in $used} {
+      continue
+    }
+    if {$best eq "" || abs($track - $wanted) < abs($best - $wanted)} {
+      set best $track
+    }
+    if {$track > $wanted && $best ne ""} {
+      break
+    }
+  }
+  return $best
+}

@@ -1,0 +1,38 @@
+source [file join [file dirname [info script]] .. common flow.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
+
+set top qpc_slice
+set pin_order [file join [file dirname [info script]] pin_order.txt]
+
+# outline: (macro area + expected final cell area) / 0.52, on the row and site grid;
+# the numbers are derived in the specification's floorplan section
+set die_width 124.200
+set die_height 126.360
+
+# context macros: way w in macros 2w (low half) and 2w + 1 (high half); a pair holds one half
+# of two ways, pin edges facing across a shared channel, so that the first level of the way
+# select sits between them
+set context_pairs {{0 2} {4 6} {1 3} {5 7}}
+set pair_channel 8.0
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+
+# keep-outs around every macro
+set macro_halo_x 1.0
+set macro_halo_y 1.0
+
+# pins
+set pin_layers {north {M3 M5} south {M3 M5} west {M4 M6} east {M4 M6}}
+set pin_margin 2.0
+set pin_group_gap 1.0
+
+# scan
+set scan_chains 8
+set spare_unit u_merge_buffer
+set spare_gates {NAND2x1_ASAP7_75t_R 8 NOR2x1_ASAP7_75t_R 8 INVx2_ASAP7_75t_R 6 AO22x1_ASAP7_75t_R 6 OAI21x1_ASAP7_75t_R 6 XOR2x1_ASAP7_75t_R 4 AND2x2_ASAP7_75t_R 4}
+set spare_flops {SDFHx1_ASAP7_75t_R 4}
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 24
+
+# placement
+set place_density 0.62

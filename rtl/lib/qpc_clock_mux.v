@@ -7,8 +7,8 @@ module qpc_clock_mux (
 
     wire functional_select;
 
-    // The kit has no multiplexer cell, so an and-or gate selects the clock.
-    // test_mode is static, so the select needs no glitch protection.
+    // An and-or gate selects the clock because the kit has no multiplexer
+    // cell. The select is static and needs no glitch protection.
     INVx2_ASAP7_75t_R u_select (
         .A(test_mode),
         .Y(functional_select)

@@ -6,8 +6,8 @@ module qpc_reset_sync (
 
     wire released;
 
-    // The cell has only an inverted output, so stage one presets and stage two
-    // clears. reset is then high from the assertion of reset_n until the
+    // Stage one presets and stage two clears, because the cell has only an
+    // inverted output. reset is high from the assertion of reset_n until the
     // second edge after its release.
     DFFASRHQNx1_ASAP7_75t_R u_stage1 (
         .CLK(clk),

@@ -6,7 +6,7 @@ module qpc_sync (
 
     wire first_n;
 
-    // both stages keep the inverted output, so the pair restores the polarity
+    // two inverting stages restore the polarity
     DFFHQNx1_ASAP7_75t_R u_stage1 (
         .CLK(clk),
         .D(data_in),

@@ -1,0 +1,127 @@
+`timescale 1ns/1ps
+
+module fabric_model (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         req_valid,
+  input  logic [127:0] req_data,
+  output logic         req_credit,
+  output logic         fill_valid,
+  output logic [127:0] fill_data,
+  input  logic         fill_credit
+);
+  import qpc_tb_pkg::*;
+
+  fill_t  fills [$];
+  longint returns [$];
+  int     credits_held;
+  int     fill_credits;
+  longint credit_pulses;
+  longint fills_sent;
+  bit     started;
+
+  initial begin
+    req_credit = 1'b0;
+    fill_valid = 1'b0;
+    fill_data = '0;
+  end
+
+  function automatic void restart();
+    fills.delete();
+    returns.delete();
+    credits_held = 0;
+    fill_credits = 0;
+    credit_pulses = 0;
+    fills_sent = 0;
+    started = 1'b0;
+    fab_outstanding = 0;
+  endfunction
+
+  initial restart();
+
+  // balance of the fill credit loop, for the end of a test
+  function automatic bit fill_credits_home();
+    return credit_pulses == longint'(FILL_CREDITS) + fills_sent;
+  endfunction
+
+  function automatic int credits_returned();
+    return credits_held;
+  endfunction
+
+  always @(posedge clk) begin
+    logic [13:0] qid;
+    int pick;
+
+    if (!rst_n) begin
+      restart();
+      req_credit <= 1'b0;
+      fill_valid <= 1'b0;
+    end else begin
+
+      // fill credits from the block
+      if (fill_credit) begin
+        fill_credits++;
+        credit_pulses++;
+        if (credit_pulses > longint'(FILL_CREDITS) + fills_sent)
+          fail($sformatf("block granted %0d fill credits after %0d fills, more than %0d places", credit_pulses, fills_sent, FILL_CREDITS));
+        if (!started) begin
+          started = 1'b1;
+          for (int place = 0; place < fab_places; place++) returns.push_back(cycle);
+        end
+      end
+
+      // requests, each on a credit that was on the wire a cycle earlier
+      if (req_valid) begin
+        if (credits_held <= 0)
+          fail($sformatf("fabric request %h without a credit", req_data[15:0]));
+        credits_held--;
+        request_seen(req_data);
+        qid = req_data[15:2];
+        if (req_data[1:0] == 2'd2) store[qid] = req_data[127:16];
+        if (req_data[1:0] == 2'd1) begin
+          fills.push_back('{qid: qid, due: 64'(cycle + fab_latency_min + ($urandom % (fab_latency_max - fab_latency_min + 1)))});
+          fab_outstanding++;
+        end
+        returns.push_back(cycle + 2);
+      end
+      if (req_credit) credits_held++;
+      if (fab_extra_credits > 0) begin
+        fab_extra_credits--;
+        returns.push_back(cycle);
+      end
+      if (returns.size() > 0 && returns[0] <= cycle) begin
+        void'(returns.pop_front());
+        req_credit <= 1'b1;
+      end else begin
+        req_credit <= 1'b0;
+      end
+
+      // fill data, in any order, within the credits that this fabric uses
+      fill_valid <= 1'b0;
+      if (fill_credits > FILL_CREDITS - fab_window) begin
+        if (fab_script.size() > 0) begin
+          fill_valid <= 1'b1;
+          fill_data <= fab_script.pop_front();
+          fill_credits--;
+          fills_sent++;
+        end else begin
+          pick = -1;
+          for (int index = 0; index < fills.size(); index++)
+            if (pick < 0 && longint'(fills[index].due) <= cycle && !fab_fill_hold[fills[index].qid]) pick = index;
+          if (pick >= 0) begin
+            qid = fills[pick].qid;
+            fills.delete(pick);
+            fab_outstanding--;
+            fill_valid <= 1'b1;
+            fill_data <= {store[qid], qid, 2'd1};
+            fill_credits--;
+            fills_sent++;
+            last_filled = qid;
+            last_filled_cycle = cycle;
+          end
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1361 @@
+`timescale 1ns/1ps
+
+module qpc_tb;
+  import qpc_tb_pkg::*;
+
+  real core_period = 1.1235;
+  longint cycle_limit = 200000;
+
+  logic         core_clk = 1'b0;
+  logic         ring_clk = 1'b0;
+  logic         scan_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         ring_rst_n = 1'b0;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  logic         tr_cap_valid;
+  logic         tr_cap_ready;
+  logic [127:0] tr_cap_data;
+  logic         tr_cqe_valid;
+  logic         tr_cqe_ready;
+  logic [127:0] tr_cqe_data;
+  logic         be_cmd_valid;
+  logic         be_cmd_ready;
+  logic [127:0] be_cmd_data;
+  logic         be_cpl_valid;
+  logic         be_cpl_ready;
+  logic [127:0] be_cpl_data;
+  logic         fab_req_valid;
+  logic [127:0] fab_req_data;
+  logic         fab_req_credit;
+  logic         fab_fill_valid;
+  logic [127:0] fab_fill_data;
+  logic         fab_fill_credit;
+  logic         adm_evt_valid;
+  logic         adm_evt_ready;
+  logic [63:0]  adm_evt_data;
+  logic         adm_ack_valid;
+  logic         adm_ack_ready;
+  logic [63:0]  adm_ack_data;
+  logic         ring_in_valid = 1'b0;
+  logic [15:0]  ring_in_data = '0;
+  logic         ring_out_valid;
+  logic [15:0]  ring_out_data;
+
+  logic         expect_idle = 1'b0;
+
+  qpc_top dut (
+    .core_clk        (core_clk),
+    .ring_clk        (ring_clk),
+    .scan_clk        (scan_clk),
+    .core_rst_n      (core_rst_n),
+    .ring_rst_n      (ring_rst_n),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .tr_cap_valid    (tr_cap_valid),
+    .tr_cap_ready    (tr_cap_ready),
+    .tr_cap_data     (tr_cap_data),
+    .tr_cqe_valid    (tr_cqe_valid),
+    .tr_cqe_ready    (tr_cqe_ready),
+    .tr_cqe_data     (tr_cqe_data),
+    .be_cmd_valid    (be_cmd_valid),
+    .be_cmd_ready    (be_cmd_ready),
+    .be_cmd_data     (be_cmd_data),
+    .be_cpl_valid    (be_cpl_valid),
+    .be_cpl_ready    (be_cpl_ready),
+    .be_cpl_data     (be_cpl_data),
+    .fab_req_valid   (fab_req_valid),
+    .fab_req_data    (fab_req_data),
+    .fab_req_credit  (fab_req_credit),
+    .fab_fill_valid  (fab_fill_valid),
+    .fab_fill_data   (fab_fill_data),
+    .fab_fill_credit (fab_fill_credit),
+    .adm_evt_valid   (adm_evt_valid),
+    .adm_evt_ready   (adm_evt_ready),
+    .adm_evt_data    (adm_evt_data),
+    .adm_ack_valid   (adm_ack_valid),
+    .adm_ack_ready   (adm_ack_ready),
+    .adm_ack_data    (adm_ack_data),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data)
+  );
+
+  transport_model u_transport (
+    .clk       (core_clk),
+    .cap_valid (tr_cap_valid),
+    .cap_ready (tr_cap_ready),
+    .cap_data  (tr_cap_data),
+    .cqe_valid (tr_cqe_valid),
+    .cqe_ready (tr_cqe_ready),
+    .cqe_data  (tr_cqe_data)
+  );
+
+  backend_model u_backend (
+    .clk       (core_clk),
+    .cmd_valid (be_cmd_valid),
+    .cmd_ready (be_cmd_ready),
+    .cmd_data  (be_cmd_data),
+    .cpl_valid (be_cpl_valid),
+    .cpl_ready (be_cpl_ready),
+    .cpl_data  (be_cpl_data)
+  );
+
+  fabric_model u_fabric (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .req_valid   (fab_req_valid),
+    .req_data    (fab_req_data),
+    .req_credit  (fab_req_credit),
+    .fill_valid  (fab_fill_valid),
+    .fill_data   (fab_fill_data),
+    .fill_credit (fab_fill_credit)
+  );
+
+  admin_model u_admin (
+    .clk       (core_clk),
+    .evt_valid (adm_evt_valid),
+    .evt_ready (adm_evt_ready),
+    .evt_data  (adm_evt_data),
+    .ack_valid (adm_ack_valid),
+    .ack_ready (adm_ack_ready),
+    .ack_data  (adm_ack_data)
+  );
+
+  port_monitor u_monitor (
+    .clk             (core_clk),
+    .core_rst_n      (core_rst_n),
+    .tr_cap_ready    (tr_cap_ready),
+    .tr_cqe_valid    (tr_cqe_valid),
+    .tr_cqe_ready    (tr_cqe_ready),
+    .tr_cqe_data     (tr_cqe_data),
+    .be_cmd_valid    (be_cmd_valid),
+    .be_cmd_ready    (be_cmd_ready),
+    .be_cmd_data     (be_cmd_data),
+    .be_cpl_ready    (be_cpl_ready),
+    .fab_req_valid   (fab_req_valid),
+    .fab_fill_credit (fab_fill_credit),
+    .adm_evt_ready   (adm_evt_ready),
+    .adm_ack_valid   (adm_ack_valid),
+    .adm_ack_ready   (adm_ack_ready),
+    .adm_ack_data    (adm_ack_data),
+    .expect_idle     (expect_idle)
+  );
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.1235;
+  end
+
+  always begin
+    #(core_period / 2.0);
+    core_clk = ~core_clk;
+  end
+
+  initial begin
+    #1.3;
+    forever begin
+      #2.5;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    if (cycle > cycle_limit) begin
+      $display("ERROR cycle %0d: watchdog, test %s did not finish", cycle, test_name);
+      report_outstanding();
+      $display("BENCH FAIL");
+      $error("watchdog");
+      $finish;
+    end
+  end
+
+  // register ring master
+
+  typedef struct packed {
+    logic [47:0] frame;
+    logic [63:0] sent;
+  } passing_t;
+
+  longint       ring_cycle;
+  int           ring_reset_age;
+  logic [15:0]  ring_words [$];
+  longint       ring_frame_start;
+  passing_t     ring_passing [$];
+  bit           ring_busy;
+  logic [9:0]   ring_expect;
+  bit           ring_answered;
+  bit           ring_answer_error;
+  logic [31:0]  ring_answer_data;
+  longint       ring_last_sent;
+
+  always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
+
+  function automatic void ring_frame_seen(logic [15:0] head, logic [15:0] high, logic [15:0] low);
+    longint delay;
+    if (ring_passing.size() > 0 && ring_passing[0].frame == {head, high, low}) begin
+      delay = ring_frame_start - longint'(ring_passing[0].sent);
+      if (delay < 2 || delay > 5)
+        fail($sformatf("ring frame %h passed after %0d ring cycles", {head, high, low}, delay));
+      void'(ring_passing.pop_front());
+    end else if (head[15:14] == 2'd3 && head[12:10] == 3'd2) begin
+      if (!ring_busy)
+        fail($sformatf("ring response %h with no access outstanding", {head, high, low}));
+      else if (head[9:0] != ring_expect)
+        fail($sformatf("ring response for target %0d address %h, expected target %0d address %h", head[9:6], head[5:0], ring_expect[9:6], ring_expect[5:0]));
+      else begin
+        ring_busy = 1'b0;
+        ring_answered = 1'b1;
+        ring_answer_error = head[13];
+        ring_answer_data = {high, low};
+      end
+    end else begin
+      fail($sformatf("unexpected ring frame %h", {head, high, low}));
+    end
+  endfunction
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_reset_age++;
+      ring_words.delete();
+      if (ring_reset_age > 2 && ring_out_valid !== 1'b0) fail("ring_out_valid during ring reset");
+    end else begin
+      ring_reset_age = 0;
+      if (ring_out_valid === 1'b1) begin
+        if (ring_words.size() == 0) ring_frame_start = ring_cycle;
+        ring_words.push_back(ring_out_data);
+        if (ring_words.size() == 3) begin
+          ring_frame_seen(ring_words[0], ring_words[1], ring_words[2]);
+          ring_words.delete();
+        end
+      end else begin
+        if (ring_out_valid !== 1'b0) fail("unknown ring_out_valid");
+        if (ring_words.size() != 0) fail("ring frame cut short");
+        ring_words.delete();
+      end
+    end
+  end
+
+  task automatic ring_send(input logic [15:0] head, input logic [15:0] high, input logic [15:0] low);
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b1;
+    ring_in_data <= head;
+    ring_last_sent = ring_cycle + 1;
+    @(posedge ring_clk);
+    ring_in_data <= high;
+    @(posedge ring_clk);
+    ring_in_data <= low;
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b0;
+    ring_in_data <= '0;
+  endtask
+
+  task automatic ring_pass(input logic [15:0] head, input logic [15:0] high, input logic [15:0] low);
+    ring_send(head, high, low);
+    ring_passing.push_back('{frame: {head, high, low}, sent: 64'(ring_last_sent)});
+  endtask
+
+  task automatic ring_start(input logic [1:0] kind, input int target, input logic [5:0] address, input logic [31:0] data);
+    ring_busy = 1'b1;
+    ring_answered = 1'b0;
+    ring_expect = {target[3:0], address};
+    ring_send({kind, 1'b0, 3'd2, target[3:0], address}, data[31:16], data[15:0]);
+  endtask
+
+  task automatic ring_finish(input logic [1:0] kind, input logic [31:0] data, output bit error, output logic [31:0] read_data);
+    int waited;
+    waited = 0;
+    while (!ring_answered && waited < 400) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (!ring_answered) begin
+      fail($sformatf("no ring response for target %0d address %h", ring_expect[9:6], ring_expect[5:0]));
+      ring_busy = 1'b0;
+      error = 1'b1;
+      read_data = '0;
+      return;
+    end
+    error = ring_answer_error;
+    read_data = ring_answer_data;
+    if (kind == 2'd2 && read_data != data)
+      fail($sformatf("write response for target %0d address %h carries %h, not the data %h", ring_expect[9:6], ring_expect[5:0], read_data, data));
+  endtask
+
+  task automatic ring_access(input logic [1:0] kind, input int target, input logic [5:0] address, input logic [31:0] data,
+                             output bit error, output logic [31:0] read_data);
+    ring_start(kind, target, address, data);
+    ring_finish(kind, data, error, read_data);
+  endtask
+
+  task automatic reg_read(input int target, input logic [5:0] address, output logic [31:0] data);
+    bit error;
+    ring_access(2'd1, target, address, 32'd0, error, data);
+    if (error) fail($sformatf("read of target %0d address %h answered with an error", target, address));
+  endtask
+
+  task automatic reg_write(input int target, input logic [5:0] address, input logic [31:0] data);
+    bit error;
+    logic [31:0] echo;
+    ring_access(2'd2, target, address, data, error, echo);
+    if (error) fail($sformatf("write of target %0d address %h answered with an error", target, address));
+    if (target < SLICES) begin
+      case (address)
+        REG_CTRL: reg_ctrl[target] = data & 32'h1;
+        REG_MERGE_HOLD: reg_hold[target] = data & 32'hff;
+        REG_MERGE_FOLD_MAX: reg_fold[target] = data & 32'h7;
+        REG_CNT_CAPSULES: cnt_capsules[target] = 0;
+        REG_CNT_MISSES: cnt_misses[target] = 0;
+        REG_CNT_COMPLETIONS: cnt_completions[target] = 0;
+        REG_CNT_DROPPED: cnt_dropped[target] = 0;
+        REG_CNT_POSTS: cnt_entries[target] = 0;
+        REG_CNT_REJECTS: cnt_rejects[target] = 0;
+        REG_CNT_EVICTIONS: cnt_evictions[target] = 0;
+        REG_CNT_INVALID: cnt_invalid[target] = 0;
+        default: ;
+      endcase
+    end
+  endtask
+
+  task automatic expect_reg(input int target, input logic [5:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    reg_read(target, address, data);
+    if (data !== expected)
+      fail($sformatf("target %0d %s reads %h, expected %h", target, name, data, expected));
+  endtask
+
+  task automatic expect_error(input logic [1:0] kind, input int target, input logic [5:0] address);
+    bit error;
+    logic [31:0] data;
+    ring_access(kind, target, address, 32'h0000_0000, error, data);
+    if (!error) fail($sformatf("access %0d to target %0d address %h was not answered with an error", kind, target, address));
+  endtask
+
+  // the ring side answers with errors until it has seen the bridge idle
+  task automatic ring_wait_ready();
+    bit error;
+    logic [31:0] data;
+    for (int attempt = 0; attempt < 30; attempt++) begin
+      ring_access(2'd1, TOP_TARGET, TOP_ID, 32'd0, error, data);
+      if (!error) begin
+        if (data !== BLOCK_ID) fail($sformatf("ID reads %h", data));
+        return;
+      end
+    end
+    fail("register ring still answers with errors");
+  endtask
+
+  task automatic check_slice_counters(input int slice);
+    logic [31:0] posts;
+    int limit;
+    expect_reg(slice, REG_STATUS, 32'h1, "STATUS");
+    expect_reg(slice, REG_CNT_CAPSULES, 32'(cnt_capsules[slice]), "CNT_CAPSULES");
+    expect_reg(slice, REG_CNT_MISSES, 32'(cnt_misses[slice]), "CNT_MISSES");
+    expect_reg(slice, REG_CNT_COMPLETIONS, 32'(cnt_completions[slice]), "CNT_COMPLETIONS");
+    expect_reg(slice, REG_CNT_DROPPED, 32'(cnt_dropped[slice]), "CNT_DROPPED");
+    expect_reg(slice, REG_CNT_REJECTS, 32'(cnt_rejects[slice]), "CNT_REJECTS");
+    expect_reg(slice, REG_CNT_EVICTIONS, 32'(cnt_evictions[slice]), "CNT_EVICTIONS");
+    expect_reg(slice, REG_CNT_INVALID, 32'(cnt_invalid[slice]), "CNT_INVALID");
+    reg_read(slice, REG_CNT_POSTS, posts);
+    limit = fold_limit(slice);
+    if (longint'(posts) > cnt_entries[slice] || longint'(posts) * limit < cnt_entries[slice])
+      fail($sformatf("slice %0d CNT_POSTS reads %0d for %0d entries", slice, posts, cnt_entries[slice]));
+  endtask
+
+  task automatic check_top_registers();
+    expect_reg(TOP_TARGET, TOP_ID, BLOCK_ID, "ID");
+    expect_reg(TOP_TARGET, TOP_STATUS, 32'hff, "STATUS");
+    expect_reg(TOP_TARGET, TOP_REQ_CREDITS, 32'(u_fabric.credits_held), "REQ_CREDITS");
+  endtask
+
+  // test helpers
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic void defaults();
+    cap_rate = 0;
+    cap_cold_permille = 0;
+    cap_pool.delete();
+    cap_cold_pool.delete();
+    cap_noise = 1'b1;
+    cqe_ready_pct = 100;
+    cqe_block = 1'b0;
+    cmd_ready_pct = 100;
+    cmd_block = 1'b0;
+    be_latency_min = 8;
+    be_latency_max = 64;
+    be_error_pct = 5;
+    be_hold_all = 1'b0;
+    fab_places = 8;
+    fab_window = FILL_CREDITS;
+    fab_latency_min = 16;
+    fab_latency_max = 48;
+    fab_extra_credits = 0;
+    ack_ready_pct = 100;
+    ack_block = 1'b0;
+  endfunction
+
+  task automatic wait_core_ready();
+    while (!u_monitor.core_ready) @(posedge core_clk);
+    cycles(24);
+  endtask
+
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        repeat (4) @(posedge ring_clk);
+        #1.1;
+        ring_rst_n = 1'b1;
+      end
+    join_none
+    cycles(20);
+    core_reset_model();
+    #(core_period * 0.4);
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    ring_wait_ready();
+  endtask
+
+  task automatic core_reset(input int length);
+    #(core_period * 0.3);
+    core_rst_n = 1'b0;
+    cycles(length);
+    core_reset_model();
+    #(core_period * 0.4);
+    core_rst_n = 1'b1;
+  endtask
+
+  function automatic bit all_open(int list[$]);
+    foreach (list[index])
+      if (!q_open[list[index]]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic create_queues(input int list[$], input int depth);
+    int waited;
+    foreach (list[index]) adm_script.push_back(admin_event(1, list[index], depth));
+    waited = 0;
+    while (!all_open(list) && waited < 40 * list.size() + 4000) begin
+      cycles(8);
+      waited += 8;
+    end
+    if (!all_open(list)) fail($sformatf("%0d creates not acknowledged", list.size()));
+  endtask
+
+  function automatic bit ports_quiet();
+    return !tr_cap_valid && !be_cpl_valid && !adm_evt_valid && !tr_cqe_valid && !be_cmd_valid && !fab_req_valid && !adm_ack_valid;
+  endfunction
+
+  task automatic settle(input int limit);
+    int waited;
+    waited = 0;
+    while (!(model_settled() && ports_quiet()) && waited < limit) begin
+      cycles(16);
+      waited += 16;
+    end
+    if (!(model_settled() && ports_quiet())) begin
+      fail($sformatf("block did not settle within %0d cycles", limit));
+      report_outstanding();
+    end
+    cycles(64);
+  endtask
+
+  task automatic wait_dispatched(input int qid, input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (q_dispatched[qid] < count && waited < limit) begin
+      cycles(4);
+      waited += 4;
+    end
+    if (q_dispatched[qid] < count)
+      fail($sformatf("queue %0d dispatched %0d commands, expected %0d", qid, q_dispatched[qid], count));
+  endtask
+
+  task automatic wait_invalid(input int qid, input int limit);
+    int waited;
+    waited = 0;
+    while (q_state[qid] != STATE_INVALID && waited < limit) begin
+      cycles(4);
+      waited += 4;
+    end
+    if (q_state[qid] != STATE_INVALID) fail($sformatf("delete of queue %0d not acknowledged", qid));
+  endtask
+
+  task automatic send_capsules(input int qid, input int count);
+    for (int index = 0; index < count; index++) cap_script.push_back('{qid: 14'(qid), not_before: 64'd0});
+  endtask
+
+  task automatic finish_test();
+    cap_rate = 0;
+    cqe_block = 1'b0;
+    cmd_block = 1'b0;
+    ack_block = 1'b0;
+    cqe_ready_pct = 100;
+    cmd_ready_pct = 100;
+    ack_ready_pct = 100;
+    be_hold_all = 1'b0;
+    for (int qid = 0; qid < QUEUES; qid++) q_hold[qid] = 1'b0;
+    void'(release_held(-1, 1 << 30, 4));
+    settle(20000);
+    settle_maybe_dropped();
+    if (!u_fabric.fill_credits_home())
+      fail($sformatf("fill credits not all returned: %0d granted for %0d fills", u_fabric.credit_pulses, u_fabric.fills_sent));
+    $display("FIGURE cycles %0d", cycle);
+    $display("test %s: %0d capsules, %0d commands, %0d entries, %0d fills, %0d evictions, %0d acknowledgements",
+             test_name, total_capsules, total_commands, total_entries, total_fills, total_evictions, total_acks);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%s: %0d errors", test_name, errors);
+    end
+    $finish;
+  endtask
+
+  function automatic int pick_uncached(int list[$]);
+    foreach (list[index])
+      if (!fab_cached[list[index]]) return list[index];
+    return -1;
+  endfunction
+
+  function automatic int pick_cached(int list[$]);
+    foreach (list[index])
+      if (fab_cached[list[index]]) return list[index];
+    return -1;
+  endfunction
+
+  typedef int queue_list_t[$];
+
+  function automatic queue_list_t one(int qid);
+    queue_list_t list;
+    list.push_back(qid);
+    return list;
+  endfunction
+
+  function automatic job_t held_job(int qid);
+    foreach (be_held[index])
+      if (int'(be_held[index].qid) == qid) return be_held[index];
+    fail($sformatf("no command of queue %0d held", qid));
+    return '0;
+  endfunction
+
+  // sustained workload at line rate
+
+  task automatic test_workload();
+    int hot[$];
+    int cold[$];
+    int all[$];
+    longint start_capsules;
+    longint start_fills;
+    longint start_cycle;
+    longint accepted;
+    longint fills;
+    int rate;
+    cycle_limit = 60000;
+    power_up();
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int set = 0; set < 12; set++) begin
+        for (int tag = 0; tag < 4; tag++) hot.push_back(qid_of(slice, set * 5 + 3, tag));
+        cold.push_back(qid_of(slice, set * 5 + 3, 4));
+      end
+    all = {hot, cold};
+    fab_latency_min = 8;
+    fab_latency_max = 24;
+    create_queues(all, 63);
+
+    be_latency_min = 32;
+    be_latency_max = 160;
+    be_error_pct = 3;
+    fab_latency_min = 16;
+    fab_latency_max = 48;
+    cap_pool = hot;
+    cap_cold_pool = cold;
+    cap_cold_permille = 70;
+    cap_rate = 100;
+    cycles(1000);
+
+    start_capsules = total_capsules;
+    start_fills = total_fills;
+    start_cycle = cycle;
+    $display("FIGURE window_start_ns %0d", longint'($realtime));
+    cycles(4000);
+    accepted = total_capsules - start_capsules;
+    fills = total_fills - start_fills;
+    rate = int'(accepted * 1000 / (cycle - start_cycle));
+    $display("FIGURE window_end_ns %0d", longint'($realtime));
+    $display("FIGURE capsules_per_kcycle %0d", rate);
+    $display("FIGURE fill_permille %0d", accepted > 0 ? fills * 1000 / accepted : 0);
+    $display("workload window of %0d cycles after 1000 of warm-up: %0d capsules, %0d fills", cycle - start_cycle, accepted, fills);
+    if (rate < 770) fail($sformatf("sustained workload took %0d capsules per 1000 cycles, below 770", rate));
+    cap_rate = 0;
+    settle(20000);
+    check_slice_counters(0);
+    check_slice_counters(5);
+    finish_test();
+  endtask
+
+  // idle block with register reads in the middle
+
+  task automatic test_idle();
+    int pool[$];
+    cycle_limit = 40000;
+    power_up();
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int tag = 0; tag < 3; tag++) pool.push_back(qid_of(slice, 64 + tag, tag));
+    create_queues(pool, 31);
+    cap_pool = pool;
+    cap_rate = 50;
+    cycles(600);
+    cap_rate = 0;
+    settle(10000);
+
+    expect_idle = 1'b1;
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    cycles(1500);
+    check_slice_counters(0);
+    check_slice_counters(7);
+    check_top_registers();
+    cycles(1500);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    expect_idle = 1'b0;
+
+    cap_rate = 50;
+    cycles(300);
+    cap_rate = 0;
+    settle(10000);
+    check_slice_counters(7);
+    finish_test();
+  endtask
+
+  // one hot queue back to back, then pointer wrap and merge settings
+
+  task automatic test_hot();
+    int hot;
+    int wrap;
+    int fold;
+    int hot_slice;
+    int fold_slice;
+    longint start_capsules;
+    longint start_cycle;
+    longint commands;
+    logic [31:0] posts;
+    logic [31:0] completions;
+    cycle_limit = 40000;
+    power_up();
+    hot = qid_of(2, 17, 3);
+    wrap = qid_of(5, 40, 9);
+    fold = qid_of(6, 3, 1);
+    hot_slice = 2;
+    fold_slice = 6;
+    create_queues(one(hot), 1023);
+    create_queues(one(wrap), 7);
+    create_queues(one(fold), 255);
+    cycles(100);
+
+    // hit latency without contention
+    be_latency_min = 20;
+    be_latency_max = 20;
+    for (int trial = 0; trial < 4; trial++) begin
+      commands = total_commands;
+      send_capsules(hot, 1);
+      while (total_commands == commands) cycles(1);
+      assert (last_latency <= HIT_LATENCY_MAX)
+      else fail($sformatf("hit latency %0d cycles, above %0d", last_latency, HIT_LATENCY_MAX));
+      $display("hit latency %0d cycles", last_latency);
+      cycles(80);
+    end
+
+    // back to back on one queue
+    be_latency_min = 4;
+    be_latency_max = 40;
+    cap_pool = one(hot);
+    cap_rate = 100;
+    start_capsules = total_capsules;
+    start_cycle = cycle;
+    cycles(1500);
+    $display("FIGURE hot_capsules_per_kcycle %0d", (total_capsules - start_capsules) * 1000 / (cycle - start_cycle));
+    cap_rate = 0;
+    settle(6000);
+
+    // pointer wrap and phase at depth 7
+    cap_pool = one(wrap);
+    cap_rate = 100;
+    cycles(800);
+    cap_rate = 0;
+    settle(6000);
+
+    // completions fold while the hold is long
+    reg_write(fold_slice, REG_MERGE_HOLD, 32'd64);
+    reg_write(fold_slice, REG_CNT_POSTS, 32'd0);
+    reg_write(fold_slice, REG_CNT_COMPLETIONS, 32'd0);
+    reg_write(fold_slice, REG_CNT_REJECTS, 32'd0);
+    be_latency_min = 2;
+    be_latency_max = 12;
+    cap_pool = one(fold);
+    cap_rate = 100;
+    cycles(800);
+    cap_rate = 0;
+    settle(6000);
+    reg_read(fold_slice, REG_CNT_POSTS, posts);
+    reg_read(fold_slice, REG_CNT_COMPLETIONS, completions);
+    $display("folding: %0d completions in %0d posts", completions, posts);
+    if (longint'(completions) != cnt_completions[fold_slice])
+      fail($sformatf("CNT_COMPLETIONS reads %0d, expected %0d", completions, cnt_completions[fold_slice]));
+    if (posts * 2 > completions)
+      fail($sformatf("only %0d completions folded into %0d posts with MERGE_HOLD 64", completions, posts));
+
+    // no merging with MERGE_EN low
+    reg_write(fold_slice, REG_CTRL, 32'd0);
+    reg_write(fold_slice, REG_CNT_POSTS, 32'd0);
+    reg_write(fold_slice, REG_CNT_COMPLETIONS, 32'd0);
+    expect_reg(fold_slice, REG_CNT_POSTS, 32'd0, "CNT_POSTS after clear");
+    cap_rate = 100;
+    cycles(400);
+    cap_rate = 0;
+    settle(6000);
+    reg_read(fold_slice, REG_CNT_POSTS, posts);
+    reg_read(fold_slice, REG_CNT_COMPLETIONS, completions);
+    if (posts != completions || longint'(posts) != cnt_entries[fold_slice])
+      fail($sformatf("MERGE_EN low: %0d posts for %0d completions and %0d entries", posts, completions, cnt_entries[fold_slice]));
+
+    // two completions an entry, then a setting that acts as four
+    reg_write(fold_slice, REG_CTRL, 32'd1);
+    reg_write(fold_slice, REG_MERGE_FOLD_MAX, 32'd2);
+    reg_write(fold_slice, REG_CNT_POSTS, 32'd0);
+    cap_rate = 100;
+    cycles(400);
+    cap_rate = 0;
+    settle(6000);
+    check_slice_counters(fold_slice);
+    reg_write(fold_slice, REG_MERGE_FOLD_MAX, 32'd7);
+    expect_reg(fold_slice, REG_MERGE_FOLD_MAX, 32'd7, "MERGE_FOLD_MAX");
+    expect_reg(fold_slice, REG_CTRL, 32'd1, "CTRL");
+    expect_reg(fold_slice, REG_MERGE_HOLD, 32'd64, "MERGE_HOLD");
+    expect_reg(hot_slice, REG_MERGE_HOLD, 32'd16, "MERGE_HOLD");
+    cap_rate = 100;
+    cycles(400);
+    cap_rate = 0;
+    settle(6000);
+    check_slice_counters(hot_slice);
+    finish_test();
+  endtask
+
+  // misses, installs and replays on cold queues
+
+  task automatic test_cold();
+    int set_a[$];
+    int set_b[$];
+    int first;
+    int second;
+    int victim;
+    int cold;
+    int resident[$];
+    int burst[$];
+    longint mark;
+    longint fills;
+    cycle_limit = 60000;
+    power_up();
+    for (int tag = 0; tag < 8; tag++) set_a.push_back(qid_of(3, 9, tag));
+    for (int tag = 0; tag < 6; tag++) set_b.push_back(qid_of(6, 100, tag));
+    create_queues(set_a, 31);
+    create_queues(set_b, 31);
+    be_latency_min = 10;
+    be_latency_max = 40;
+    fab_latency_min = 20;
+    fab_latency_max = 40;
+    cycles(50);
+
+    // bursts to cold queues expect one fill each
+    first = pick_uncached(set_a);
+    second = -1;
+    foreach (set_a[index])
+      if (!fab_cached[set_a[index]] && set_a[index] != first && second < 0) second = set_a[index];
+    cold = pick_uncached(set_b);
+    burst = {first, first, first, second, second, cold, first, cold, second, first};
+    foreach (burst[index]) send_capsules(burst[index], 1);
+    settle(4000);
+
+    // two fills to one set in consecutive cycles
+    first = pick_uncached(set_a);
+    second = -1;
+    foreach (set_a[index])
+      if (!fab_cached[set_a[index]] && set_a[index] != first && second < 0) second = set_a[index];
+    fab_fill_hold[first] = 1'b1;
+    fab_fill_hold[second] = 1'b1;
+    send_capsules(first, 1);
+    send_capsules(second, 1);
+    while (!(fab_cached[first] && fab_cached[second])) cycles(1);
+    cycles(60);
+    fab_fill_hold[first] = 1'b0;
+    fab_fill_hold[second] = 1'b0;
+    settle(4000);
+    fills = total_fills;
+    send_capsules(first, 2);
+    send_capsules(second, 2);
+    settle(4000);
+    if (total_fills != fills) fail("a queue installed by back-to-back fills to one set missed again");
+
+    // a capsule for the victim 0 to 11 cycles after the install
+    for (int delay = 0; delay < 12; delay++) begin
+      cold = pick_uncached(set_a);
+      fab_fill_hold[cold] = 1'b1;
+      mark = cycle;
+      send_capsules(cold, 1);
+      while (!fab_cached[cold]) cycles(1);
+      if (last_evicted_cycle < mark) begin
+        fail("miss in a full set without an eviction");
+        victim = pick_cached(set_a);
+      end else begin
+        victim = last_evicted;
+      end
+      cycles(5);
+      fab_fill_hold[cold] = 1'b0;
+      while (!(last_filled == cold && last_filled_cycle > mark)) cycles(1);
+      cycles(delay);
+      send_capsules(victim, 2);
+      send_capsules(cold, 1);
+      settle(4000);
+    end
+
+    // parked capsules, then new ones 1 to 20 cycles after the install
+    cold = pick_uncached(set_b);
+    fab_fill_hold[cold] = 1'b1;
+    mark = cycle;
+    send_capsules(cold, 3);
+    while (!fab_cached[cold]) cycles(1);
+    cycles(10);
+    fab_fill_hold[cold] = 1'b0;
+    while (!(last_filled == cold && last_filled_cycle > mark)) cycles(1);
+    for (int delay = 1; delay <= 20; delay++)
+      cap_script.push_back('{qid: 14'(cold), not_before: 64'(last_filled_cycle + delay)});
+    settle(4000);
+
+    // a write to the least recent way while a miss picks its victim
+    for (int gap = 0; gap < 6; gap++) begin
+      resident.delete();
+      foreach (set_a[index])
+        if (fab_cached[set_a[index]]) resident.push_back(set_a[index]);
+      if (resident.size() != WAYS) fail($sformatf("set holds %0d queues after settling", resident.size()));
+      for (int index = 1; index < resident.size(); index++) send_capsules(resident[index], 1);
+      settle(2000);
+      cold = pick_uncached(set_a);
+      send_capsules(resident[0], 1);
+      cap_script.push_back('{qid: 14'(cold), not_before: 64'(cycle + 2 + gap)});
+      settle(4000);
+    end
+
+    // a hit right after all this still meets the latency
+    victim = pick_cached(set_b);
+    mark = total_commands;
+    send_capsules(victim, 1);
+    while (total_commands == mark) cycles(1);
+    assert (last_latency <= HIT_LATENCY_MAX)
+    else fail($sformatf("hit latency %0d cycles, above %0d", last_latency, HIT_LATENCY_MAX));
+    settle(2000);
+    check_slice_counters(3);
+    check_slice_counters(6);
+    finish_test();
+  endtask
+
+  // deletes under load
+
+  task automatic test_drain();
+    int draining[$];
+    int storm;
+    int pool[$];
+    int fresh[$];
+    int waiting;
+    int ninth[$];
+    logic [31:0] status;
+    cycle_limit = 80000;
+    power_up();
+    for (int tag = 0; tag < 4; tag++) draining.push_back(qid_of(5, 20, tag));
+    storm = qid_of(5, 20, 4);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      pool.push_back(qid_of(slice, 90, 0));
+      pool.push_back(qid_of(slice, 91, 1));
+    end
+    create_queues(draining, 15);
+    create_queues(one(storm), 15);
+    create_queues(pool, 31);
+    cycles(50);
+
+    // four deletes in one set, then a storm to a fifth queue
+    foreach (draining[index]) begin
+      q_hold[draining[index]] = 1'b1;
+      send_capsules(draining[index], 2);
+    end
+    foreach (draining[index]) wait_dispatched(draining[index], 2, 2000);
+    foreach (draining[index]) adm_script.push_back(admin_event(2, draining[index], 0));
+    cycles(80);
+    reg_read(5, REG_STATUS, status);
+    if (status[14:11] != 4'd4) fail($sformatf("slice 5 STATUS shows %0d draining queues, expected 4", status[14:11]));
+    be_latency_min = 4;
+    be_latency_max = 20;
+    cap_pool = one(storm);
+    cap_rate = 100;
+    cycles(400);
+    if (q_dispatched[storm] < 100)
+      fail($sformatf("queue %0d dispatched only %0d commands while its set drained", storm, q_dispatched[storm]));
+    foreach (draining[index]) begin
+      q_hold[draining[index]] = 1'b0;
+      void'(release_held(draining[index], 2, 10));
+      cycles(50);
+    end
+    foreach (draining[index]) wait_invalid(draining[index], 4000);
+    cap_rate = 0;
+    settle(6000);
+
+    // create, delete and drain in mid-traffic
+    be_latency_min = 8;
+    be_latency_max = 64;
+    cap_pool = pool;
+    cap_rate = 60;
+    for (int index = 0; index < 4; index++) fresh.push_back(qid_of(index * 2, 77, 2 + index));
+    create_queues(fresh, 63);
+    foreach (fresh[index]) cap_pool.push_back(fresh[index]);
+    cycles(300);
+    cap_pool = pool;
+    foreach (fresh[index]) wait_dispatched(fresh[index], q_expect_high[fresh[index]], 2000);
+    foreach (fresh[index]) adm_script.push_back(admin_event(2, fresh[index], 0));
+    foreach (fresh[index]) wait_invalid(fresh[index], 4000);
+    foreach (fresh[index]) send_capsules(fresh[index], 1);
+    cycles(100);
+    create_queues(fresh, 15);
+    foreach (fresh[index]) cap_pool.push_back(fresh[index]);
+    cycles(300);
+
+    // acknowledgement statuses
+    adm_script.push_back(admin_event(1, pool[3], 31));
+    adm_script.push_back(admin_event(2, qid_of(4, 2, 15), 0));
+    adm_script.push_back(admin_event(0, pool[5], 0));
+    adm_script.push_back(admin_event(3, pool[6], 0));
+    waiting = qid_of(1, 33, 6);
+    create_queues(one(waiting), 31);
+    q_hold[waiting] = 1'b1;
+    send_capsules(waiting, 1);
+    wait_dispatched(waiting, 1, 2000);
+    adm_script.push_back(admin_event(2, waiting, 0));
+    adm_script.push_back(admin_event(2, waiting, 0));
+    adm_script.push_back(admin_event(1, waiting, 9));
+    cycles(200);
+    q_hold[waiting] = 1'b0;
+    void'(release_held(waiting, 1, 4));
+    while (!q_open[waiting]) cycles(4);
+    cap_pool.push_back(waiting);
+    cycles(300);
+    cap_rate = 0;
+    settle(6000);
+
+    // a ninth delete waits for a drain to end
+    for (int index = 0; index < 9; index++) ninth.push_back(qid_of(4, 60 + index, 0));
+    create_queues(ninth, 7);
+    foreach (ninth[index]) begin
+      q_hold[ninth[index]] = 1'b1;
+      send_capsules(ninth[index], 1);
+    end
+    foreach (ninth[index]) wait_dispatched(ninth[index], 1, 2000);
+    foreach (ninth[index]) adm_script.push_back(admin_event(2, ninth[index], 0));
+    cycles(150);
+    reg_read(4, REG_STATUS, status);
+    if (status[14:11] != 4'd8) fail($sformatf("slice 4 STATUS shows %0d draining queues, expected 8", status[14:11]));
+    foreach (ninth[index]) begin
+      q_hold[ninth[index]] = 1'b0;
+      void'(release_held(ninth[index], 1, 4));
+      cycles(30);
+    end
+    foreach (ninth[index]) wait_invalid(ninth[index], 4000);
+    settle(6000);
+    check_slice_counters(4);
+    check_slice_counters(5);
+    finish_test();
+  endtask
+
+  // rejects, error completions and dropped completions and fills
+
+  task automatic test_errors();
+    int full;
+    int closing;
+    int behind;
+    int select;
+    int never;
+    int pool[$];
+    int holder;
+    job_t job;
+    logic [127:0] word;
+    cycle_limit = 80000;
+    power_up();
+    full = qid_of(1, 11, 2);
+    closing = qid_of(2, 12, 3);
+    behind = qid_of(3, 13, 4);
+    select = qid_of(4, 14, 5);
+    never = qid_of(6, 15, 6);
+    holder = qid_of(7, 16, 7);
+    for (int slice = 0; slice < SLICES; slice++) pool.push_back(qid_of(slice, 100, 1));
+    create_queues(one(full), 3);
+    create_queues(one(closing), 7);
+    create_queues(one(behind), 2);
+    create_queues(one(select), 63);
+    create_queues(one(holder), 15);
+    create_queues(pool, 31);
+    cycles(50);
+
+    // full SQ
+    q_hold[full] = 1'b1;
+    send_capsules(full, 3);
+    wait_dispatched(full, 3, 2000);
+    send_capsules(full, 2);
+    cycles(100);
+    if (q_rejected[full] != 2) fail($sformatf("queue %0d: %0d rejects for two capsules to a full SQ", full, q_rejected[full]));
+    q_hold[full] = 1'b0;
+    void'(release_held(full, 3, 5));
+    settle(3000);
+
+    // DRAINING queue, then the same queue INVALID
+    q_hold[closing] = 1'b1;
+    send_capsules(closing, 1);
+    wait_dispatched(closing, 1, 2000);
+    adm_script.push_back(admin_event(2, closing, 0));
+    cycles(50);
+    send_capsules(closing, 2);
+    cycles(100);
+    if (q_rejected[closing] != 2) fail($sformatf("queue %0d: %0d rejects for two capsules while draining", closing, q_rejected[closing]));
+    q_hold[closing] = 1'b0;
+    void'(release_held(closing, 1, 5));
+    wait_invalid(closing, 2000);
+    send_capsules(closing, 1);
+    send_capsules(never, 3);
+    settle(3000);
+
+    // error completions fold with successes
+    for (int slice = 0; slice < SLICES; slice++) reg_write(slice, REG_MERGE_HOLD, 32'd40);
+    be_error_pct = 40;
+    be_latency_min = 2;
+    be_latency_max = 30;
+    cap_pool = pool;
+    cap_rate = 100;
+    cycles(600);
+    cap_rate = 0;
+    settle(4000);
+    be_error_pct = 5;
+    for (int slice = 0; slice < SLICES; slice++) reg_write(slice, REG_MERGE_HOLD, 32'd16);
+
+    // completions for free slots, the wrong generation and twice for one command
+    q_hold[holder] = 1'b1;
+    send_capsules(holder, 2);
+    wait_dispatched(holder, 2, 2000);
+    cycles(20);
+    job = held_job(holder);
+    word = completion_word(job);
+    word[11] = ~word[11];
+    be_script.push_back(word);
+    job.tag[7:0] = job.tag[7:0] + 8'd97;
+    if (slot_busy[job.tag[10:8]][job.tag[7:0]]) job.tag[7:0] = job.tag[7:0] + 8'd31;
+    be_script.push_back(completion_word(job));
+    cycles(60);
+    job = held_job(holder);
+    q_hold[holder] = 1'b0;
+    void'(release_held(holder, 2, 2));
+    settle(3000);
+    be_script.push_back(completion_word(job));
+    cycles(60);
+
+    // fills nobody asked for
+    word = {store[pool[2]], 14'(pool[2]), 2'd1};
+    fab_script.push_back(word);
+    cnt_dropped[slice_of(14'(pool[2]))]++;
+    word = {store[pool[3]], 14'(pool[3]), 2'd2};
+    fab_script.push_back(word);
+    cnt_dropped[slice_of(14'(pool[3]))]++;
+    word = {112'd0, 14'(never), 2'd0};
+    fab_script.push_back(word);
+    cnt_dropped[slice_of(14'(never))]++;
+    word = {store[pool[4]], 14'(pool[4]), 2'd3};
+    fab_script.push_back(word);
+    cnt_dropped[slice_of(14'(pool[4]))]++;
+    settle(3000);
+
+    // a reject behind a completion that waits in the merge buffer
+    reg_write(3, REG_MERGE_HOLD, 32'd100);
+    q_hold[behind] = 1'b1;
+    send_capsules(behind, 2);
+    wait_dispatched(behind, 2, 2000);
+    void'(complete_held_now(behind, 15'd0));
+    cycles(12);
+    send_capsules(behind, 1);
+    cycles(200);
+    if (q_rejected[behind] != 1) fail($sformatf("queue %0d: %0d rejects for a capsule while its completion was held in the merge buffer", behind, q_rejected[behind]));
+    q_hold[behind] = 1'b0;
+    void'(release_held(behind, 1, 2));
+    settle(3000);
+    reg_write(3, REG_MERGE_HOLD, 32'd16);
+
+    // an error completion around the cycle its queue's entry is chosen to post
+    q_hold[select] = 1'b1;
+    for (int offset = -3; offset <= 4; offset++) begin
+      send_capsules(select, 3);
+      wait_dispatched(select, q_expect_high[select], 2000);
+      void'(complete_held_now(select, 15'd0));
+      cycles(16 + offset);
+      void'(complete_held_now(select, 15'h0281));
+      cycles(1);
+      void'(complete_held_now(select, 15'd0));
+      cycles(80);
+    end
+    q_hold[select] = 1'b0;
+    settle(3000);
+
+    for (int slice = 1; slice < SLICES; slice++) check_slice_counters(slice);
+    finish_test();
+  endtask
+
+  // each output held in turn, and the fewest fabric credits
+
+  task automatic test_backpressure();
+    int pool[$];
+    int extra[$];
+    longint mark;
+    longint entries;
+    cycle_limit = 80000;
+    fab_places = 1;
+    fab_window = 1;
+    power_up();
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int tag = 0; tag < 6; tag++) pool.push_back(qid_of(slice, 30 + slice, tag));
+    fab_latency_min = 4;
+    fab_latency_max = 12;
+    create_queues(pool, 31);
+
+    // one credit on each fabric channel
+    be_latency_min = 8;
+    be_latency_max = 80;
+    cap_pool = pool;
+    cap_rate = 60;
+    mark = total_commands;
+    cycles(1500);
+    if (total_commands - mark < 300) fail($sformatf("only %0d commands in 1500 cycles with one fabric credit", total_commands - mark));
+    cap_rate = 0;
+    settle(6000);
+    fab_extra_credits = 7;
+    fab_window = FILL_CREDITS;
+    cycles(20);
+
+    // completion queue entries held
+    cap_rate = 100;
+    cycles(200);
+    cqe_block = 1'b1;
+    mark = total_commands;
+    cycles(400);
+    if (total_commands - mark < 100) fail($sformatf("only %0d commands while tr_cqe was held", total_commands - mark));
+    cqe_block = 1'b0;
+    cycles(200);
+
+    // commands held
+    cmd_block = 1'b1;
+    entries = total_entries;
+    cycles(400);
+    if (total_entries - entries < 20) fail($sformatf("only %0d entries while be_cmd was held", total_entries - entries));
+    cmd_block = 1'b0;
+    cycles(200);
+
+    // acknowledgements held
+    for (int slice = 0; slice < SLICES; slice++) extra.push_back(qid_of(slice, 110, 3));
+    ack_block = 1'b1;
+    foreach (extra[index]) adm_script.push_back(admin_event(1, extra[index], 31));
+    mark = total_commands;
+    entries = total_entries;
+    cycles(300);
+    if (total_commands - mark < 100 || total_entries - entries < 50)
+      fail($sformatf("%0d commands and %0d entries while adm_ack was held", total_commands - mark, total_entries - entries));
+    ack_block = 1'b0;
+    while (!all_open(extra)) cycles(8);
+    foreach (extra[index]) cap_pool.push_back(extra[index]);
+
+    // all outputs ready half the time
+    cqe_ready_pct = 50;
+    cmd_ready_pct = 50;
+    ack_ready_pct = 50;
+    cycles(1000);
+    cap_rate = 0;
+    check_top_registers();
+    finish_test();
+  endtask
+
+  // a core reset alone in mid-traffic
+
+  task automatic test_core_reset();
+    int pool[$];
+    int cold[$];
+    int doomed;
+    int first;
+    bit error;
+    logic [31:0] data;
+    cycle_limit = 60000;
+    power_up();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int tag = 0; tag < 4; tag++) pool.push_back(qid_of(slice, 50 + slice, tag));
+      for (int tag = 4; tag < 6; tag++) cold.push_back(qid_of(slice, 50 + slice, tag));
+    end
+    create_queues({pool, cold}, 31);
+    cap_pool = pool;
+    cap_cold_pool = cold;
+    cap_cold_permille = 200;
+    cap_rate = 100;
+    cycles(800);
+    be_hold_all = 1'b1;
+    cycles(150);
+
+    // a queue whose stored context has nothing in flight can be deleted after the reset
+    doomed = -1;
+    first = -1;
+    foreach (pool[index])
+      if (store[pool[index]].state == STATE_ACTIVE && store[pool[index]].inflight == 16'd0 && doomed < 0) doomed = pool[index];
+    foreach (cold[index])
+      if (store[cold[index]].state == STATE_ACTIVE && store[cold[index]].inflight == 16'd0 && doomed < 0) doomed = cold[index];
+    if (doomed < 0) doomed = pool[0];
+    foreach (cold[index])
+      if (store[cold[index]].state == STATE_ACTIVE && cold[index] != doomed && first < 0) first = cold[index];
+    if (first < 0) first = pool[1];
+    $display("reset with %0d commands held in the backend; queue %0d is deleted and queue %0d takes the first capsule", be_held.size(), doomed, first);
+
+    cap_rate = 0;
+    fork
+      core_reset(24);
+      begin
+        cycles(12);
+        be_hold_all = 1'b0;
+        void'(release_held(-1, 1 << 30, 0));
+        cap_script.push_back('{qid: 14'(first), not_before: 64'd0});
+        adm_script.push_back(admin_event(2, doomed, 0));
+      end
+    join
+
+    // the ring is answered with errors during the walk
+    ring_access(2'd1, 3, REG_STATUS, 32'd0, error, data);
+    if (!error) fail("register read during the reset walk was not answered with an error");
+    wait_core_ready();
+    wait_invalid(doomed, 4000);
+
+    // stale completions are dropped and fresh traffic runs
+    settle(6000);
+    create_queues({pool, cold}, 31);
+    cap_rate = 100;
+    cycles(800);
+    cap_rate = 0;
+    settle(6000);
+    check_slice_counters(1);
+    check_slice_counters(6);
+    finish_test();
+  endtask
+
+  // a ring reset alone in mid-access to the farthest slice
+
+  task automatic test_ring_reset();
+    int pool[$];
+    bit error;
+    logic [31:0] data;
+    logic [31:0] hold;
+    int attempts;
+    cycle_limit = 60000;
+    power_up();
+    for (int slice = 0; slice < SLICES; slice++) pool.push_back(qid_of(slice, 5, 5));
+    create_queues(pool, 31);
+    cap_pool = pool;
+    cap_rate = 50;
+
+    reg_write(TOP_TARGET, TOP_SCRATCH, 32'h1234_5678);
+    expect_reg(TOP_TARGET, TOP_SCRATCH, 32'h1234_5678, "SCRATCH");
+    reg_write(7, REG_MERGE_HOLD, 32'h20);
+    expect_reg(7, REG_MERGE_HOLD, 32'h20, "MERGE_HOLD");
+
+    // frames for other stops and responses pass through
+    ring_pass({2'd1, 1'b0, 3'd5, 4'd1, 6'h08}, 16'h0000, 16'h0000);
+    ring_pass({2'd3, 1'b0, 3'd1, 4'd7, 6'h02}, 16'hbeef, 16'h0042);
+    ring_pass({2'd2, 1'b0, 3'd0, 4'd3, 6'h01}, 16'h5555, 16'haaaa);
+    expect_reg(7, REG_CTRL, 32'h1, "CTRL");
+    repeat (12) @(posedge ring_clk);
+    if (ring_passing.size() != 0) fail($sformatf("%0d ring frames for other stops not passed", ring_passing.size()));
+
+    // errors and read-only registers
+    expect_error(2'd1, 9, 6'h00);
+    expect_error(2'd1, 15, 6'h00);
+    expect_error(2'd1, 0, 6'h3f);
+    expect_error(2'd1, 7, 6'h04);
+    expect_error(2'd2, TOP_TARGET, 6'h04);
+    ring_access(2'd2, TOP_TARGET, TOP_ID, 32'h0, error, data);
+    if (error) fail("write to ID answered with an error");
+    expect_reg(TOP_TARGET, TOP_ID, BLOCK_ID, "ID after a write");
+
+    for (int trial = 0; trial < 3; trial++) begin
+      if (trial == 1)
+        ring_start(2'd2, 7, REG_MERGE_HOLD, 32'h30);
+      else
+        ring_start(2'd1, trial == 0 ? 7 : 0, trial == 0 ? REG_CNT_CAPSULES : REG_STATUS, 32'd0);
+      repeat (1 + trial) @(posedge ring_clk);
+      #1.7;
+      ring_rst_n = 1'b0;
+      ring_busy = 1'b0;
+      ring_in_valid <= 1'b0;
+      repeat (4) @(posedge ring_clk);
+      #1.7;
+      ring_rst_n = 1'b1;
+
+      // the first access after release is refused, and the old response never appears
+      ring_access(2'd1, TOP_TARGET, TOP_SCRATCH, 32'd0, error, data);
+      if (!error) fail($sformatf("access in the first ring cycle after a ring reset answered without error (data %h)", data));
+      attempts = 0;
+      while (error && attempts < 20) begin
+        ring_access(2'd1, TOP_TARGET, TOP_SCRATCH, 32'd0, error, data);
+        attempts++;
+      end
+      if (error) fail("ring still refuses accesses 20 attempts after a ring reset");
+      else if (data !== 32'h1234_5678) fail($sformatf("SCRATCH reads %h after a ring reset", data));
+      reg_read(7, REG_MERGE_HOLD, hold);
+      if (hold != 32'h20 && hold != 32'h30) fail($sformatf("slice 7 MERGE_HOLD reads %h after an abandoned write", hold));
+      reg_hold[7] = hold;
+    end
+
+    cap_rate = 0;
+    settle(6000);
+    check_slice_counters(7);
+    check_slice_counters(0);
+    finish_test();
+  endtask
+
+  initial begin
+    string name;
+    if (!$value$plusargs("test=%s", name)) name = "workload";
+    test_name = name;
+    defaults();
+    model_init();
+    case (name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "hot": test_hot();
+      "cold": test_cold();
+      "drain": test_drain();
+      "errors": test_errors();
+      "backpressure": test_backpressure();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      default: begin
+        $display("unknown test %s", name);
+        $display("BENCH FAIL");
+        $error("unknown test");
+        $finish;
+      end
+    endcase
+  end
+
+endmodule

@@ -1,0 +1,900 @@
+`timescale 1ns/1ps
+
+package qpc_tb_pkg;
+
+  localparam int QUEUES = 16384;
+  localparam int SLICES = 8;
+  localparam int SETS = 128;
+  localparam int WAYS = 4;
+  localparam int SLOTS = 256;
+  localparam int FILL_CREDITS = 8;
+  localparam int HIT_LATENCY_MAX = 12;
+
+  localparam logic [14:0] STATUS_DRAINING = 15'h4101;
+  localparam logic [14:0] STATUS_FULL = 15'h0102;
+
+  localparam logic [1:0] STATE_INVALID = 2'd0;
+  localparam logic [1:0] STATE_ACTIVE = 2'd1;
+  localparam logic [1:0] STATE_DRAINING = 2'd2;
+
+  localparam logic [7:0] ACK_DONE = 8'd0;
+  localparam logic [7:0] ACK_EXISTS = 8'd1;
+  localparam logic [7:0] ACK_NO_QUEUE = 8'd2;
+  localparam logic [7:0] ACK_DRAINING = 8'd3;
+  localparam logic [7:0] ACK_BAD_OP = 8'd4;
+
+  // register map
+  localparam logic [5:0] REG_CTRL = 6'h00;
+  localparam logic [5:0] REG_MERGE_HOLD = 6'h01;
+  localparam logic [5:0] REG_MERGE_FOLD_MAX = 6'h02;
+  localparam logic [5:0] REG_STATUS = 6'h03;
+  localparam logic [5:0] REG_CNT_CAPSULES = 6'h08;
+  localparam logic [5:0] REG_CNT_HITS = 6'h09;
+  localparam logic [5:0] REG_CNT_MISSES = 6'h0A;
+  localparam logic [5:0] REG_CNT_COMPLETIONS = 6'h0B;
+  localparam logic [5:0] REG_CNT_DROPPED = 6'h0C;
+  localparam logic [5:0] REG_CNT_POSTS = 6'h0D;
+  localparam logic [5:0] REG_CNT_REJECTS = 6'h0E;
+  localparam logic [5:0] REG_CNT_EVICTIONS = 6'h0F;
+  localparam logic [5:0] REG_CNT_INVALID = 6'h10;
+  localparam logic [5:0] TOP_ID = 6'h00;
+  localparam logic [5:0] TOP_SCRATCH = 6'h01;
+  localparam logic [5:0] TOP_STATUS = 6'h02;
+  localparam logic [5:0] TOP_REQ_CREDITS = 6'h03;
+  localparam int TOP_TARGET = 8;
+  localparam logic [31:0] BLOCK_ID = 32'h5150_4301;
+
+  typedef struct packed {
+    logic [28:0] zero;
+    logic [1:0]  state;
+    logic        phase;
+    logic [15:0] inflight;
+    logic [15:0] depth;
+    logic [15:0] cq_tail;
+    logic [15:0] sq_tail;
+    logic [15:0] sq_head;
+  } record_t;
+
+  // a capsule waiting for its command, or for its reject when the SQ may be full
+  typedef struct packed {
+    logic [15:0] cid;
+    logic [95:0] body;
+    logic        either;
+    logic [63:0] accepted;
+  } capsule_t;
+
+  typedef struct packed {
+    logic [15:0] cid;
+    logic [14:0] status;
+    logic [31:0] dw0;
+    logic [63:0] accepted;
+  } entry_t;
+
+  typedef struct packed {
+    logic [63:0] data;
+    logic        deferred;
+  } ack_t;
+
+  typedef struct packed {
+    logic [11:0] tag;
+    logic [13:0] qid;
+    logic [15:0] cid;
+    logic [14:0] status;
+    logic [31:0] dw0;
+    logic [63:0] due;
+  } job_t;
+
+  typedef struct packed {
+    logic [13:0] qid;
+    logic [63:0] due;
+  } fill_t;
+
+  typedef struct packed {
+    logic [13:0] qid;
+    logic [63:0] not_before;
+  } script_t;
+
+  longint cycle;
+  int errors;
+  int error_limit = 25;
+  string test_name;
+
+  // queue contexts as the outputs have shown them
+  logic [1:0]  q_state [QUEUES];
+  logic [15:0] q_depth [QUEUES];
+  record_t     q_base [QUEUES];
+  int          q_dispatched [QUEUES];
+  int          q_completed [QUEUES];
+  int          q_posted [QUEUES];
+  int          q_entries [QUEUES];
+  int          q_post_head [QUEUES];
+  int          q_expect_high [QUEUES];
+  int          q_expect_low [QUEUES];
+  int          q_rejected [QUEUES];
+  bit          q_open [QUEUES];
+  bit          q_hold [QUEUES];
+  bit          q_create_waiting [QUEUES];
+  logic [15:0] q_create_depth [QUEUES];
+  logic [15:0] q_next_cid [QUEUES];
+  capsule_t    q_pending [QUEUES][$];
+  entry_t      q_completions [QUEUES][$];
+  entry_t      q_rejects [QUEUES][$];
+  capsule_t    q_maybe_dropped [QUEUES][$];
+
+  // fabric view and backing store
+  bit          fab_cached [QUEUES];
+  record_t     store [QUEUES];
+  int          set_cached [SLICES][SETS];
+
+  // ordering slots and generations
+  bit          slot_busy [SLICES][SLOTS];
+  logic        slot_gen [SLICES][SLOTS];
+  logic [13:0] slot_qid [SLICES][SLOTS];
+  logic [15:0] slot_cid [SLICES][SLOTS];
+  bit          gen_known [SLICES];
+  logic        gen_value [SLICES];
+  bit          gen_before_known [SLICES];
+  logic        gen_before [SLICES];
+
+  ack_t        ack_expect [SLICES][$];
+
+  // slice registers and counters
+  logic [31:0] reg_ctrl [SLICES];
+  logic [31:0] reg_hold [SLICES];
+  logic [31:0] reg_fold [SLICES];
+  longint      cnt_capsules [SLICES];
+  longint      cnt_misses [SLICES];
+  longint      cnt_completions [SLICES];
+  longint      cnt_dropped [SLICES];
+  longint      cnt_rejects [SLICES];
+  longint      cnt_evictions [SLICES];
+  longint      cnt_invalid [SLICES];
+  longint      cnt_entries [SLICES];
+
+  // totals and events for the tests
+  longint      total_capsules;
+  longint      total_commands;
+  longint      total_entries;
+  longint      total_fills;
+  longint      total_evictions;
+  longint      total_acks;
+  longint      last_latency;
+  logic [13:0] last_evicted;
+  longint      last_evicted_cycle;
+  logic [13:0] last_filled;
+  longint      last_filled_cycle;
+  longint      last_command_cycle;
+
+  // transport knobs
+  int          cap_rate;
+  int          cap_cold_permille;
+  int          cap_pool [$];
+  int          cap_cold_pool [$];
+  script_t     cap_script [$];
+  bit          cap_noise;
+  int          cqe_ready_pct;
+  bit          cqe_block;
+
+  // backend knobs
+  int          cmd_ready_pct;
+  bit          cmd_block;
+  int          be_latency_min;
+  int          be_latency_max;
+  int          be_error_pct;
+  bit          be_hold_all;
+  job_t        be_jobs [$];
+  job_t        be_held [$];
+  logic [127:0] be_script [$];
+
+  // fabric knobs
+  int          fab_places;
+  int          fab_window;
+  int          fab_latency_min;
+  int          fab_latency_max;
+  int          fab_extra_credits;
+  bit          fab_fill_hold [QUEUES];
+  logic [127:0] fab_script [$];
+  int          fab_outstanding;
+
+  // admin knobs
+  logic [63:0] adm_script [$];
+  int          ack_ready_pct;
+  bit          ack_block;
+  logic [15:0] adm_next_tag;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= error_limit) begin
+      $display("too many errors");
+      $display("BENCH FAIL");
+      $error("%s: %0d errors", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic logic [2:0] slice_of(logic [13:0] qid);
+    return qid[2:0] ^ qid[5:3] ^ qid[8:6] ^ qid[11:9] ^ {1'b0, qid[13:12]};
+  endfunction
+
+  function automatic logic [6:0] set_of(logic [13:0] qid);
+    return qid[9:3];
+  endfunction
+
+  function automatic logic [13:0] qid_of(int slice, int set, int tag);
+    logic [13:0] qid;
+    qid = {tag[3:0], set[6:0], 3'b000};
+    qid[2:0] = slice[2:0] ^ qid[5:3] ^ qid[8:6] ^ qid[11:9] ^ {1'b0, qid[13:12]};
+    return qid;
+  endfunction
+
+  function automatic int modulus(int qid);
+    return int'(q_depth[qid]) + 1;
+  endfunction
+
+  function automatic logic [15:0] head_at(int qid, int count);
+    return 16'((int'(q_base[qid].sq_head) + count) % modulus(qid));
+  endfunction
+
+  function automatic logic [15:0] tail_at(int qid, int count);
+    return 16'((int'(q_base[qid].sq_tail) + count) % modulus(qid));
+  endfunction
+
+  function automatic logic [15:0] cq_at(int qid, int count);
+    return 16'((int'(q_base[qid].cq_tail) + count) % modulus(qid));
+  endfunction
+
+  // phase of the CQ position that lies count entries past the base
+  function automatic logic phase_at(int qid, int count);
+    int wraps;
+    wraps = (int'(q_base[qid].cq_tail) + count) / modulus(qid);
+    return q_base[qid].phase ^ wraps[0];
+  endfunction
+
+  function automatic int fold_limit(int slice);
+    int limit;
+    if (reg_ctrl[slice][0] == 1'b0) return 1;
+    limit = int'(reg_fold[slice][2:0]);
+    if (limit == 0) limit = 1;
+    if (limit > 4) limit = 4;
+    return limit;
+  endfunction
+
+  function automatic int inflight_high(int qid);
+    return int'(q_base[qid].inflight) + q_expect_high[qid] - q_posted[qid];
+  endfunction
+
+  function automatic int inflight_low(int qid);
+    return int'(q_base[qid].inflight) + q_expect_low[qid] - q_completed[qid];
+  endfunction
+
+  function automatic bit queue_idle(int qid);
+    return q_pending[qid].size() == 0 && q_completions[qid].size() == 0 && q_rejects[qid].size() == 0;
+  endfunction
+
+  function automatic void clear_counts(int qid);
+    q_dispatched[qid] = 0;
+    q_completed[qid] = 0;
+    q_posted[qid] = 0;
+    q_entries[qid] = 0;
+    q_post_head[qid] = 0;
+    q_expect_high[qid] = 0;
+    q_expect_low[qid] = 0;
+    q_rejected[qid] = 0;
+  endfunction
+
+  function automatic void queue_fresh(int qid, logic [15:0] depth);
+    if (!queue_idle(qid))
+      $display("bench: queue %0d created again with entries outstanding", qid);
+    q_state[qid] = STATE_ACTIVE;
+    q_depth[qid] = (depth == 16'd0) ? 16'd1 : depth;
+    q_base[qid] = '0;
+    q_base[qid].phase = 1'b1;
+    q_base[qid].state = STATE_ACTIVE;
+    q_base[qid].depth = q_depth[qid];
+    clear_counts(qid);
+    q_maybe_dropped[qid].delete();
+  endfunction
+
+  function automatic void slice_registers_reset(int slice);
+    reg_ctrl[slice] = 32'h1;
+    reg_hold[slice] = 32'd16;
+    reg_fold[slice] = 32'd4;
+    cnt_capsules[slice] = 0;
+    cnt_misses[slice] = 0;
+    cnt_completions[slice] = 0;
+    cnt_dropped[slice] = 0;
+    cnt_rejects[slice] = 0;
+    cnt_evictions[slice] = 0;
+    cnt_invalid[slice] = 0;
+    cnt_entries[slice] = 0;
+  endfunction
+
+  // a core reset loses every cached context, so each queue restarts from its stored record
+  function automatic void core_reset_model();
+    for (int qid = 0; qid < QUEUES; qid++) begin
+      q_pending[qid].delete();
+      q_completions[qid].delete();
+      q_rejects[qid].delete();
+      q_maybe_dropped[qid].delete();
+      q_base[qid] = store[qid];
+      q_state[qid] = (store[qid].state == STATE_ACTIVE || store[qid].state == STATE_DRAINING) ? store[qid].state : STATE_INVALID;
+      q_depth[qid] = (store[qid].depth == 16'd0) ? 16'd1 : store[qid].depth;
+      clear_counts(qid);
+      q_open[qid] = (q_state[qid] == STATE_ACTIVE);
+      q_hold[qid] = 1'b0;
+      q_create_waiting[qid] = 1'b0;
+      fab_cached[qid] = 1'b0;
+      fab_fill_hold[qid] = 1'b0;
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int slot = 0; slot < SLOTS; slot++) slot_busy[slice][slot] = 1'b0;
+      for (int set = 0; set < SETS; set++) set_cached[slice][set] = 0;
+      if (gen_known[slice]) begin
+        gen_before_known[slice] = 1'b1;
+        gen_before[slice] = gen_value[slice];
+      end
+      gen_known[slice] = 1'b0;
+      ack_expect[slice].delete();
+      slice_registers_reset(slice);
+    end
+  endfunction
+
+  function automatic void model_init();
+    for (int qid = 0; qid < QUEUES; qid++) begin
+      store[qid] = '0;
+      q_next_cid[qid] = 16'(qid * 7);
+    end
+    for (int slice = 0; slice < SLICES; slice++) gen_before_known[slice] = 1'b0;
+    core_reset_model();
+  endfunction
+
+  // capsules
+
+  function automatic void capsule_accepted(logic [127:0] data);
+    logic [13:0] qid;
+    int slice;
+    capsule_t capsule;
+    entry_t reject;
+    qid = data[29:16];
+    slice = slice_of(qid);
+    cnt_capsules[slice]++;
+    total_capsules++;
+    capsule.cid = data[15:0];
+    capsule.body = data[127:32];
+    capsule.either = 1'b0;
+    capsule.accepted = 64'(cycle);
+    reject.cid = data[15:0];
+    reject.dw0 = '0;
+    reject.accepted = 64'(cycle);
+    case (q_state[qid])
+      STATE_ACTIVE: begin
+        if (inflight_high(qid) < int'(q_depth[qid])) begin
+          q_pending[qid].push_back(capsule);
+          q_expect_high[qid]++;
+          q_expect_low[qid]++;
+        end else if (q_hold[qid] && inflight_low(qid) >= int'(q_depth[qid])) begin
+          reject.status = STATUS_FULL;
+          q_rejects[qid].push_back(reject);
+        end else begin
+          capsule.either = 1'b1;
+          q_pending[qid].push_back(capsule);
+          q_expect_high[qid]++;
+        end
+      end
+      STATE_DRAINING: begin
+        if (q_hold[qid]) begin
+          reject.status = STATUS_DRAINING;
+          q_rejects[qid].push_back(reject);
+        end else begin
+          q_maybe_dropped[qid].push_back(capsule);
+        end
+      end
+      default: cnt_invalid[slice]++;
+    endcase
+  endfunction
+
+  function automatic void command_seen(logic [127:0] data, longint first_cycle);
+    logic [13:0] qid;
+    logic [2:0] slice;
+    logic [7:0] slot;
+    logic gen;
+    bit found;
+    capsule_t capsule;
+    entry_t reject;
+    slot = data[7:0];
+    slice = data[10:8];
+    gen = data[11];
+    qid = data[29:16];
+    total_commands++;
+    last_command_cycle = cycle;
+    if (data[15:12] != 4'd0 || data[31:30] != 2'd0)
+      fail($sformatf("command for queue %0d has nonzero reserved bits %h", qid, data[31:0]));
+    if (slice != slice_of(qid))
+      fail($sformatf("command for queue %0d names slice %0d, expected %0d", qid, slice, slice_of(qid)));
+    if (gen_known[slice] && gen != gen_value[slice])
+      fail($sformatf("slice %0d changed its generation to %0d without a reset", slice, gen));
+    if (!gen_known[slice]) begin
+      if (gen_before_known[slice] && gen == gen_before[slice])
+        fail($sformatf("slice %0d kept generation %0d across a core reset", slice, gen));
+      gen_known[slice] = 1'b1;
+      gen_value[slice] = gen;
+    end
+    if (slot_busy[slice][slot])
+      fail($sformatf("slice %0d slot %0d given to queue %0d while still in flight for queue %0d", slice, slot, qid, slot_qid[slice][slot]));
+
+    found = 1'b0;
+    while (q_pending[qid].size() > 0 && !found) begin
+      capsule = q_pending[qid][0];
+      if (capsule.body == data[127:32]) begin
+        found = 1'b1;
+        void'(q_pending[qid].pop_front());
+        if (capsule.either) q_expect_low[qid]++;
+      end else if (capsule.either) begin
+        // a later capsule went out, so this one was rejected as full
+        void'(q_pending[qid].pop_front());
+        q_expect_high[qid]--;
+        reject.cid = capsule.cid;
+        reject.status = STATUS_FULL;
+        reject.dw0 = '0;
+        reject.accepted = capsule.accepted;
+        q_rejects[qid].push_back(reject);
+      end else begin
+        break;
+      end
+    end
+    if (!found) begin
+      int position;
+      position = -1;
+      for (int index = 0; index < q_pending[qid].size(); index++)
+        if (position < 0 && q_pending[qid][index].body == data[127:32]) position = index;
+      if (position >= 0) begin
+        fail($sformatf("queue %0d command for cid %h left ahead of cid %h", qid, q_pending[qid][position].cid, q_pending[qid][0].cid));
+        capsule = q_pending[qid][position];
+        q_pending[qid].delete(position);
+        if (capsule.either) q_expect_low[qid]++;
+      end else begin
+        fail($sformatf("command for queue %0d with body %h matches no capsule", qid, data[127:32]));
+        return;
+      end
+    end
+    last_latency = first_cycle - longint'(capsule.accepted);
+    if (int'(q_base[qid].inflight) + q_dispatched[qid] - q_completed[qid] >= int'(q_depth[qid]))
+      fail($sformatf("queue %0d dispatched with %0d commands in flight at depth %0d", qid, int'(q_base[qid].inflight) + q_dispatched[qid] - q_completed[qid], q_depth[qid]));
+    q_dispatched[qid]++;
+    slot_busy[slice][slot] = 1'b1;
+    slot_gen[slice][slot] = gen;
+    slot_qid[slice][slot] = qid;
+    slot_cid[slice][slot] = capsule.cid;
+  endfunction
+
+  function automatic void completion_accepted(logic [127:0] data);
+    logic [7:0] slot;
+    logic [2:0] slice;
+    logic gen;
+    logic [13:0] qid;
+    entry_t entry;
+    slot = data[7:0];
+    slice = data[10:8];
+    gen = data[11];
+    if (slot_busy[slice][slot] && slot_gen[slice][slot] == gen) begin
+      qid = slot_qid[slice][slot];
+      slot_busy[slice][slot] = 1'b0;
+      entry.cid = slot_cid[slice][slot];
+      entry.status = data[30:16];
+      entry.dw0 = data[63:32];
+      entry.accepted = 64'(cycle);
+      q_completions[qid].push_back(entry);
+      q_completed[qid]++;
+      cnt_completions[slice]++;
+    end else begin
+      cnt_dropped[slice]++;
+    end
+  endfunction
+
+  function automatic void entry_seen(logic [127:0] data);
+    logic [31:0] dw0;
+    logic [15:0] sqhd;
+    logic [13:0] qid;
+    logic [15:0] cid;
+    logic phase;
+    logic [14:0] status;
+    entry_t entry;
+    bit matched;
+    bit from_backend;
+    int slice;
+    int limit;
+    int low;
+    int high;
+    int chosen;
+    dw0 = data[31:0];
+    sqhd = data[79:64];
+    qid = data[93:80];
+    cid = data[111:96];
+    phase = data[112];
+    status = data[127:113];
+    slice = slice_of(qid);
+    total_entries++;
+    if (data[63:32] != 32'd0 || data[95:94] != 2'd0)
+      fail($sformatf("entry for queue %0d has nonzero reserved bits %h", qid, data));
+
+    matched = 1'b0;
+    from_backend = 1'b0;
+    if (q_rejects[qid].size() > 0 && q_rejects[qid][0].cid == cid && q_rejects[qid][0].status == status && dw0 == 32'd0) begin
+      entry = q_rejects[qid].pop_front();
+      matched = 1'b1;
+    end
+    if (!matched && status == STATUS_DRAINING && dw0 == 32'd0) begin
+      for (int index = 0; index < q_maybe_dropped[qid].size(); index++)
+        if (q_maybe_dropped[qid][index].cid == cid) begin
+          entry.cid = cid;
+          entry.accepted = q_maybe_dropped[qid][index].accepted;
+          q_maybe_dropped[qid].delete(index);
+          matched = 1'b1;
+          break;
+        end
+    end
+    if (!matched && status == STATUS_FULL && dw0 == 32'd0) begin
+      int position;
+      position = -1;
+      for (int index = 0; index < q_pending[qid].size(); index++)
+        if (position < 0 && q_pending[qid][index].either && q_pending[qid][index].cid == cid) position = index;
+      if (position >= 0) begin
+        // rejects leave in order, so earlier undecided capsules were dispatched
+        for (int index = 0; index < position; index++)
+          if (q_pending[qid][index].either) begin
+            q_pending[qid][index].either = 1'b0;
+            q_expect_low[qid]++;
+          end
+        entry.cid = cid;
+        entry.accepted = q_pending[qid][position].accepted;
+        q_pending[qid].delete(position);
+        q_expect_high[qid]--;
+        matched = 1'b1;
+      end
+    end
+    if (!matched && q_completions[qid].size() > 0) begin
+      entry = q_completions[qid][0];
+      if (entry.cid == cid && entry.status == status && entry.dw0 == dw0) begin
+        void'(q_completions[qid].pop_front());
+        matched = 1'b1;
+        from_backend = 1'b1;
+      end
+    end
+    if (!matched) begin
+      string expected;
+      expected = "";
+      if (q_completions[qid].size() > 0)
+        expected = $sformatf("%s completion cid %h status %h dw0 %h;", expected, q_completions[qid][0].cid, q_completions[qid][0].status, q_completions[qid][0].dw0);
+      if (q_rejects[qid].size() > 0)
+        expected = $sformatf("%s reject cid %h status %h;", expected, q_rejects[qid][0].cid, q_rejects[qid][0].status);
+      fail($sformatf("unexpected entry for queue %0d cid %h status %h dw0 %h, expected:%s", qid, cid, status, dw0, expected));
+      return;
+    end
+
+    if (!from_backend) begin
+      q_rejected[qid]++;
+      cnt_rejects[slice]++;
+      if (q_completions[qid].size() > 0 && q_completions[qid][0].accepted + 8 < entry.accepted)
+        fail($sformatf("reject cid %h of queue %0d posted ahead of completion cid %h accepted %0d cycles before its capsule", cid, qid, q_completions[qid][0].cid, entry.accepted - q_completions[qid][0].accepted));
+    end
+
+    if (phase !== phase_at(qid, q_entries[qid]))
+      fail($sformatf("entry %0d of queue %0d (cid %h) has phase %0d, expected %0d", q_entries[qid], qid, cid, phase, phase_at(qid, q_entries[qid])));
+
+    // sq head of the post that carries this entry
+    limit = fold_limit(slice);
+    if ((from_backend && q_posted[qid] + 1 <= q_post_head[qid]) || (!from_backend && q_posted[qid] < q_post_head[qid])) begin
+      if (sqhd !== head_at(qid, q_post_head[qid]))
+        fail($sformatf("entry cid %h of queue %0d has sqhd %0d, expected %0d from the same post", cid, qid, sqhd, head_at(qid, q_post_head[qid])));
+    end else begin
+      low = from_backend ? q_posted[qid] + 1 : q_post_head[qid];
+      high = low + limit - 1;
+      if (!from_backend && high > q_post_head[qid] + limit - 1) high = q_post_head[qid] + limit - 1;
+      if (high > q_completed[qid]) high = q_completed[qid];
+      if (high < low) high = low;
+      chosen = -1;
+      for (int count = low; count <= high; count++)
+        if (chosen < 0 && sqhd == head_at(qid, count)) chosen = count;
+      if (chosen < 0) begin
+        fail($sformatf("entry cid %h of queue %0d has sqhd %0d, expected one of %0d to %0d", cid, qid, sqhd, head_at(qid, low), head_at(qid, high)));
+        chosen = low;
+      end
+      q_post_head[qid] = chosen;
+    end
+    if (from_backend) q_posted[qid]++;
+    q_entries[qid]++;
+    cnt_entries[slice]++;
+  endfunction
+
+  // admin events
+
+  function automatic logic [63:0] ack_word(logic [63:0] event_data, logic [7:0] status);
+    return {event_data[63:48], 24'd0, status, event_data[15:0]};
+  endfunction
+
+  function automatic void admin_accepted(logic [63:0] data);
+    logic [1:0] op;
+    logic [13:0] qid;
+    int slice;
+    ack_t ack;
+    op = data[1:0];
+    qid = data[15:2];
+    slice = slice_of(qid);
+    ack.deferred = 1'b0;
+    case (op)
+      2'd1: begin
+        if (q_state[qid] == STATE_INVALID) begin
+          ack.data = ack_word(data, ACK_DONE);
+          queue_fresh(qid, data[31:16]);
+          q_open[qid] = 1'b0;
+        end else if (q_state[qid] == STATE_ACTIVE) begin
+          ack.data = ack_word(data, ACK_EXISTS);
+        end else begin
+          ack.data = ack_word(data, ACK_DONE);
+          ack.deferred = 1'b1;
+          q_create_waiting[qid] = 1'b1;
+          q_create_depth[qid] = data[31:16];
+        end
+      end
+      2'd2: begin
+        if (q_state[qid] == STATE_ACTIVE) begin
+          ack.data = ack_word(data, ACK_DONE);
+          ack.deferred = 1'b1;
+          q_state[qid] = STATE_DRAINING;
+          q_open[qid] = 1'b0;
+        end else if (q_state[qid] == STATE_DRAINING) begin
+          ack.data = ack_word(data, ACK_DRAINING);
+        end else begin
+          ack.data = ack_word(data, ACK_NO_QUEUE);
+        end
+      end
+      default: ack.data = ack_word(data, ACK_BAD_OP);
+    endcase
+    ack_expect[slice].push_back(ack);
+  endfunction
+
+  function automatic void ack_seen(logic [63:0] data);
+    logic [13:0] qid;
+    int slice;
+    bit matched;
+    qid = data[15:2];
+    slice = slice_of(qid);
+    total_acks++;
+    if (data[47:24] != 24'd0)
+      fail($sformatf("acknowledgement %h has nonzero reserved bits", data));
+    matched = 1'b0;
+    for (int index = 0; index < ack_expect[slice].size(); index++) begin
+      if (ack_expect[slice][index].data == data) begin
+        matched = 1'b1;
+        ack_expect[slice].delete(index);
+        break;
+      end
+      if (!ack_expect[slice][index].deferred) break;
+    end
+    if (!matched) begin
+      fail($sformatf("unexpected acknowledgement %h (op %0d queue %0d status %0d), next expected %h", data, data[1:0], qid, data[23:16],
+                     ack_expect[slice].size() > 0 ? ack_expect[slice][0].data : 64'd0));
+      return;
+    end
+    if (data[1:0] == 2'd2 && data[23:16] == ACK_DONE) begin
+      if (q_pending[qid].size() > 0 || int'(q_base[qid].inflight) + q_dispatched[qid] != q_completed[qid])
+        fail($sformatf("delete of queue %0d acknowledged with %0d commands not completed", qid, int'(q_base[qid].inflight) + q_dispatched[qid] - q_completed[qid]));
+      q_state[qid] = STATE_INVALID;
+    end
+    if (data[1:0] == 2'd1 && data[23:16] == ACK_DONE) begin
+      if (q_create_waiting[qid]) begin
+        q_create_waiting[qid] = 1'b0;
+        queue_fresh(qid, q_create_depth[qid]);
+      end
+      q_open[qid] = 1'b1;
+    end
+  endfunction
+
+  // fabric requests
+
+  function automatic bit count_matches(int qid, logic [15:0] value, int low, int high, int which);
+    for (int count = low; count <= high; count++) begin
+      if (which == 0 && value == head_at(qid, count)) return 1'b1;
+      if (which == 1 && value == tail_at(qid, count)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void eviction_check(logic [13:0] qid, record_t record);
+    int tail_low;
+    int tail_high;
+    int head_low;
+    int head_high;
+    int cq_low;
+    int cq_high;
+    int undecided;
+    bit cq_ok;
+    int span;
+    if (record.zero != 29'd0)
+      fail($sformatf("eviction of queue %0d has nonzero bits above the state", qid));
+    if (q_state[qid] == STATE_INVALID) begin
+      if (record.state != STATE_INVALID)
+        fail($sformatf("eviction of queue %0d carries state %0d, the queue is INVALID", qid, record.state));
+      return;
+    end
+    if (record.state == STATE_INVALID) begin
+      if (q_state[qid] != STATE_DRAINING || q_pending[qid].size() > 0 || int'(q_base[qid].inflight) + q_dispatched[qid] != q_completed[qid])
+        fail($sformatf("queue %0d written back INVALID while state %0d with %0d commands not completed", qid, q_state[qid], int'(q_base[qid].inflight) + q_dispatched[qid] - q_completed[qid]));
+      return;
+    end
+    if (record.state != q_state[qid])
+      fail($sformatf("eviction of queue %0d carries state %0d, expected %0d", qid, record.state, q_state[qid]));
+    if (record.depth != q_depth[qid] && !(q_depth[qid] == 16'd1 && record.depth == 16'd0))
+      fail($sformatf("eviction of queue %0d carries depth %0d, expected %0d", qid, record.depth, q_depth[qid]));
+    undecided = q_pending[qid].size();
+    span = modulus(qid);
+    tail_low = q_dispatched[qid];
+    tail_high = q_dispatched[qid] + undecided;
+    head_low = q_post_head[qid] > q_posted[qid] ? q_post_head[qid] : q_posted[qid];
+    head_high = q_completed[qid];
+    cq_low = q_entries[qid];
+    cq_high = q_entries[qid] + (q_completed[qid] - q_posted[qid]) + q_rejects[qid].size() + q_maybe_dropped[qid].size() + undecided;
+    if (tail_high - tail_low < span && !count_matches(qid, record.sq_tail, tail_low, tail_high, 1))
+      fail($sformatf("eviction of queue %0d carries sq_tail %0d, expected %0d to %0d", qid, record.sq_tail, tail_at(qid, tail_low), tail_at(qid, tail_high)));
+    if (head_high - head_low < span && !count_matches(qid, record.sq_head, head_low, head_high, 0))
+      fail($sformatf("eviction of queue %0d carries sq_head %0d, expected %0d to %0d", qid, record.sq_head, head_at(qid, head_low), head_at(qid, head_high)));
+    if (int'(record.inflight) > int'(q_depth[qid]) || 16'((int'(record.sq_tail) - int'(record.sq_head) + span) % span) != record.inflight)
+      fail($sformatf("eviction of queue %0d carries inflight %0d with sq_head %0d and sq_tail %0d at depth %0d", qid, record.inflight, record.sq_head, record.sq_tail, q_depth[qid]));
+    if (int'(record.inflight) < int'(q_base[qid].inflight) + tail_low - head_high || int'(record.inflight) > int'(q_base[qid].inflight) + tail_high - head_low)
+      fail($sformatf("eviction of queue %0d carries inflight %0d, expected %0d to %0d", qid, record.inflight, int'(q_base[qid].inflight) + tail_low - head_high, int'(q_base[qid].inflight) + tail_high - head_low));
+    cq_ok = 1'b0;
+    for (int count = cq_low; count <= cq_high; count++)
+      if (record.cq_tail == cq_at(qid, count) && record.phase == phase_at(qid, count)) cq_ok = 1'b1;
+    if (!cq_ok)
+      fail($sformatf("eviction of queue %0d carries cq_tail %0d phase %0d, expected cq_tail %0d phase %0d or up to %0d later entries", qid, record.cq_tail, record.phase, cq_at(qid, cq_low), phase_at(qid, cq_low), cq_high - cq_low));
+  endfunction
+
+  function automatic void request_seen(logic [127:0] data);
+    logic [1:0] op;
+    logic [13:0] qid;
+    int slice;
+    int set;
+    record_t record;
+    op = data[1:0];
+    qid = data[15:2];
+    record = data[127:16];
+    slice = slice_of(qid);
+    set = set_of(qid);
+    case (op)
+      2'd1: begin
+        total_fills++;
+        cnt_misses[slice]++;
+        if (data[127:16] != '0)
+          fail($sformatf("fill request for queue %0d carries a nonzero record", qid));
+        if (fab_cached[qid])
+          fail($sformatf("second fill request for queue %0d without an eviction between", qid));
+        else if (set_cached[slice][set] >= WAYS)
+          fail($sformatf("fill request for queue %0d while slice %0d set %0d already holds %0d queues", qid, slice, set, set_cached[slice][set]));
+        fab_cached[qid] = 1'b1;
+        set_cached[slice][set]++;
+      end
+      2'd2: begin
+        total_evictions++;
+        cnt_evictions[slice]++;
+        if (!fab_cached[qid]) begin
+          fail($sformatf("eviction of queue %0d, which was not filled", qid));
+        end else begin
+          fab_cached[qid] = 1'b0;
+          set_cached[slice][set]--;
+        end
+        eviction_check(qid, record);
+        last_evicted = qid;
+        last_evicted_cycle = cycle;
+      end
+      default: fail($sformatf("fabric request with op %0d", op));
+    endcase
+  endfunction
+
+  function automatic bit model_settled();
+    for (int qid = 0; qid < QUEUES; qid++)
+      if (!queue_idle(qid)) return 1'b0;
+    for (int slice = 0; slice < SLICES; slice++)
+      if (ack_expect[slice].size() > 0) return 1'b0;
+    return be_jobs.size() == 0 && be_script.size() == 0 && fab_outstanding == 0 && fab_script.size() == 0
+           && cap_script.size() == 0 && adm_script.size() == 0;
+  endfunction
+
+  function automatic void report_outstanding();
+    int shown;
+    shown = 0;
+    for (int qid = 0; qid < QUEUES; qid++) begin
+      if (!queue_idle(qid) && shown < 8) begin
+        shown++;
+        $display("  queue %0d: %0d capsules without command, %0d completions and %0d rejects without entry",
+                 qid, q_pending[qid].size(), q_completions[qid].size(), q_rejects[qid].size());
+      end
+    end
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int index = 0; index < ack_expect[slice].size(); index++)
+        $display("  slice %0d: acknowledgement %h not seen", slice, ack_expect[slice][index].data);
+    $display("  backend %0d jobs, %0d held, fabric %0d fills outstanding", be_jobs.size(), be_held.size(), fab_outstanding);
+  endfunction
+
+  // stimulus helpers
+
+  function automatic logic [63:0] admin_event(int op, int qid, int depth);
+    logic [63:0] data;
+    data[1:0] = op[1:0];
+    data[15:2] = qid[13:0];
+    data[31:16] = depth[15:0];
+    data[47:32] = cap_noise ? 16'($urandom) : 16'd0;
+    data[63:48] = adm_next_tag;
+    adm_next_tag++;
+    return data;
+  endfunction
+
+  function automatic logic [127:0] completion_word(job_t job);
+    logic [127:0] data;
+    data = {$urandom, $urandom, $urandom, $urandom};
+    data[11:0] = job.tag;
+    data[30:16] = job.status;
+    data[63:32] = job.dw0;
+    if (!cap_noise) begin
+      data[15:12] = 4'd0;
+      data[31] = 1'b0;
+      data[127:64] = '0;
+    end
+    return data;
+  endfunction
+
+  // held commands of one queue (or of all, for a negative qid) complete after the given latency
+  function automatic int release_held(int qid, int count, int latency);
+    int released;
+    int index;
+    job_t job;
+    released = 0;
+    index = 0;
+    while (index < be_held.size() && released < count) begin
+      if (qid < 0 || int'(be_held[index].qid) == qid) begin
+        job = be_held[index];
+        job.due = 64'(cycle + latency);
+        be_jobs.push_back(job);
+        be_held.delete(index);
+        released++;
+      end else begin
+        index++;
+      end
+    end
+    return released;
+  endfunction
+
+  // the oldest held command of a queue completes at once with the given status
+  function automatic bit complete_held_now(int qid, logic [14:0] status);
+    job_t job;
+    for (int index = 0; index < be_held.size(); index++) begin
+      if (int'(be_held[index].qid) == qid) begin
+        job = be_held[index];
+        job.status = status;
+        be_held.delete(index);
+        be_script.push_back(completion_word(job));
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int held_count(int qid);
+    int count;
+    count = 0;
+    foreach (be_held[index])
+      if (qid < 0 || int'(be_held[index].qid) == qid) count++;
+    return count;
+  endfunction
+
+  // capsules that were accepted for a queue while its drain could end become drops
+  function automatic void settle_maybe_dropped();
+    int slice;
+    for (int qid = 0; qid < QUEUES; qid++) begin
+      slice = slice_of(14'(qid));
+      cnt_invalid[slice] = cnt_invalid[slice] + q_maybe_dropped[qid].size();
+      q_maybe_dropped[qid].delete();
+    end
+  endfunction
+
+endpackage

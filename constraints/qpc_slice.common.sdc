@@ -46,7 +46,11 @@ set spine_outputs [get_ports {
   scan_out*
 }]
 
-source /opt/signoff/sdc.tcl
+# synthesis may read no file outside the project, and before the clock tree is built the
+# sign-off helper gives no more than the clock itself
+if {[catch {source /opt/signoff/sdc.tcl}]} {
+  proc at_mean_arrival {clock} { list -clock $clock }
+}
 set outside [at_mean_arrival $core_clock]
 set_input_delay {*}$outside -max $input_budget $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs

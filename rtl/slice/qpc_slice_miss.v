@@ -1,0 +1,369 @@
+module qpc_slice_miss (
+  input  wire         clk,
+  input  wire         rst,
+
+  input  wire [13:0]  capsule_qid,
+  output wire         capsule_found,
+  output wire [2:0]   capsule_entry,
+  input  wire [13:0]  post_qid,
+  output wire         post_found,
+  output wire [2:0]   post_entry,
+  input  wire [13:0]  admin_qid,
+  output wire         admin_found,
+  output wire [2:0]   admin_entry,
+
+  input  wire         fill_valid,
+  input  wire [15:0]  fill_key,
+  output wire         install_valid,
+  output wire [2:0]   install_entry,
+  output wire [1:0]   install_way,
+
+  input  wire         held_entry_valid,
+  input  wire [2:0]   held_entry,
+  input  wire         held_place_valid,
+  input  wire [3:0]   held_place,
+  output reg  [3:0]   entry_free,
+  output reg  [4:0]   place_free,
+  output reg  [2:0]   next_entry,
+  output reg  [3:0]   next_place,
+
+  output reg          alloc_valid,
+  output reg  [2:0]   alloc_entry,
+  output wire [13:0]  alloc_qid,
+
+  input  wire         capsule_ok,
+  input  wire         post_ok,
+  input  wire         admin_ok,
+  output reg          replay_valid,
+  output wire [2:0]   replay_entry,
+  output wire         replay_list,
+  output wire [2:0]   replay_kind,
+  output wire [127:0] replay_payload,
+  output wire [13:0]  replay_qid,
+
+  input  wire         issue_replay,
+  input  wire         issue_alloc,
+  input  wire         issue_install,
+  input  wire         issue_target_valid,
+  input  wire [2:0]   issue_target_entry,
+
+  input  wire         park_valid,
+  input  wire         park_new,
+  input  wire [2:0]   park_entry,
+  input  wire         park_list,
+  input  wire [3:0]   park_place,
+  input  wire [2:0]   park_kind,
+  input  wire [127:0] park_payload,
+  input  wire [13:0]  park_qid,
+  input  wire         retire_valid,
+  input  wire [2:0]   retire_entry,
+  input  wire         retire_list,
+  input  wire         retire_hit,
+  input  wire         alloc_done,
+  input  wire [2:0]   alloc_done_entry,
+  input  wire         alloc_done_found,
+  input  wire [1:0]   alloc_done_way,
+
+  input  wire [6:0]   lookup_set,
+  output reg  [3:0]   fill_ways,
+  output reg  [3:0]   replay_ways,
+
+  output reg  [3:0]   used,
+  output wire         busy
+);
+
+  localparam [1:0] STATE_ALLOC  = 2'd0;
+  localparam [1:0] STATE_FILL   = 2'd1;
+  localparam [1:0] STATE_REPLAY = 2'd2;
+
+  localparam [2:0] KIND_CAPSULE = 3'd0;
+
+  // entries
+  reg  [7:0]   valid;
+  reg  [1:0]   state [0:7];
+  reg  [7:0]   alloc_busy;
+  reg  [13:0]  qid [0:7];
+  reg  [1:0]   way [0:7];
+
+  // lists, two an entry: general operations, then posts
+  reg  [3:0]   head [0:15];
+  reg  [3:0]   tail [0:15];
+  reg  [4:0]   count [0:15];
+  reg  [15:0]  list_busy;
+  reg  [2:0]   head_kind [0:15];
+
+  // parked places
+  reg  [15:0]  place_used;
+  reg  [2:0]   kind [0:15];
+  reg  [127:0] payload [0:15];
+  reg  [3:0]   next [0:15];
+
+  reg  [7:0]   capsule_match;
+  reg  [7:0]   post_match;
+  reg  [7:0]   admin_match;
+  reg  [7:0]   install_match;
+  wire         install_found;
+  reg  [15:0]  eligible;
+  reg  [3:0]   round_robin;
+  reg  [3:0]   pick;
+  reg  [3:0]   candidate;
+  reg  [7:0]   retire_now;
+  reg  [7:0]   waiting;
+  wire [3:0]   park_index;
+  wire [3:0]   retire_index;
+  wire [3:0]   replay_index;
+  integer      e;
+  integer      k;
+
+  // searches by queue ID
+  always @* begin
+    for (e = 0; e < 8; e = e + 1) begin
+      capsule_match[e] = valid[e] & (qid[e] == capsule_qid);
+      post_match[e] = valid[e] & (qid[e] == post_qid);
+      admin_match[e] = valid[e] & (qid[e] == admin_qid);
+      install_match[e] = valid[e] & (state[e] == STATE_FILL) & (qid[e] == fill_key[15:2]);
+    end
+  end
+
+  assign install_valid = fill_valid & (fill_key[1:0] == 2'd1) & install_found;
+
+  qpc_slice_encode8 u_capsule_entry (
+    .one_hot (capsule_match),
+    .found   (capsule_found),
+    .index   (capsule_entry)
+  );
+
+  qpc_slice_encode8 u_post_entry (
+    .one_hot (post_match),
+    .found   (post_found),
+    .index   (post_entry)
+  );
+
+  qpc_slice_encode8 u_admin_entry (
+    .one_hot (admin_match),
+    .found   (admin_found),
+    .index   (admin_entry)
+  );
+
+  qpc_slice_encode8 u_install_entry (
+    .one_hot (install_match),
+    .found   (install_found),
+    .index   (install_entry)
+  );
+
+  assign install_way = way[install_entry];
+
+  // free entries and places, less the ones held by the operation in S2
+  always @* begin
+    entry_free = 4'd0;
+    next_entry = 3'd0;
+    for (e = 7; e >= 0; e = e - 1) begin
+      if (!valid[e] && !(held_entry_valid && held_entry == e[2:0])) begin
+        entry_free = entry_free + 4'd1;
+        next_entry = e[2:0];
+      end
+    end
+  end
+
+  always @* begin
+    place_free = 5'd0;
+    next_place = 4'd0;
+    for (k = 15; k >= 0; k = k - 1) begin
+      if (!place_used[k] && !(held_place_valid && held_place == k[3:0])) begin
+        place_free = place_free + 5'd1;
+        next_place = k[3:0];
+      end
+    end
+  end
+
+  // alloc candidate
+  always @* begin
+    alloc_valid = 1'b0;
+    alloc_entry = 3'd0;
+    for (e = 7; e >= 0; e = e - 1) begin
+      if (valid[e] && state[e] == STATE_ALLOC && !alloc_busy[e] && !list_busy[2*e] && !list_busy[2*e+1]) begin
+        alloc_valid = 1'b1;
+        alloc_entry = e[2:0];
+      end
+    end
+  end
+
+  assign alloc_qid = qid[alloc_entry];
+
+  // replay candidate, round robin over the lists
+  always @* begin
+    for (k = 0; k < 16; k = k + 1) begin
+      eligible[k] = valid[k/2] & (state[k/2] == STATE_REPLAY) & (count[k] != 5'd0) & ~list_busy[k];
+      if (k % 2 == 1) begin
+        eligible[k] = eligible[k] & post_ok;
+      end else if (head_kind[k] == KIND_CAPSULE) begin
+        eligible[k] = eligible[k] & capsule_ok;
+      end else begin
+        eligible[k] = eligible[k] & admin_ok;
+      end
+    end
+  end
+
+  always @* begin
+    replay_valid = 1'b0;
+    pick = 4'd0;
+    for (k = 15; k >= 0; k = k - 1) begin
+      candidate = round_robin + k[3:0];
+      if (eligible[candidate]) begin
+        replay_valid = 1'b1;
+        pick = candidate;
+      end
+    end
+  end
+
+  assign replay_index = pick;
+  assign replay_entry = pick[3:1];
+  assign replay_list = pick[0];
+  assign replay_kind = head_kind[pick];
+  assign replay_payload = payload[head[pick]];
+  assign replay_qid = qid[pick[3:1]];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      round_robin <= 4'd0;
+    end else if (issue_replay) begin
+      round_robin <= pick + 4'd1;
+    end else begin
+      round_robin <= round_robin + 4'd1;
+    end
+  end
+
+  // ways held by fills and by replaying entries of the set in S2
+  always @* begin
+    fill_ways = 4'd0;
+    replay_ways = 4'd0;
+    for (e = 0; e < 8; e = e + 1) begin
+      if (valid[e] && qid[e][9:3] == lookup_set) begin
+        if (state[e] == STATE_FILL) begin
+          fill_ways[way[e]] = 1'b1;
+        end
+        if (state[e] == STATE_REPLAY) begin
+          replay_ways[way[e]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // an entry retires once both lists are empty and no operation on its way to
+  // park on it is left in S1 or S2
+  always @* begin
+    for (e = 0; e < 8; e = e + 1) begin
+      retire_now[e] = valid[e] & (state[e] == STATE_REPLAY)
+                    & (count[2*e] == 5'd0) & (count[2*e+1] == 5'd0)
+                    & ~list_busy[2*e] & ~list_busy[2*e+1]
+                    & ~(issue_target_valid & (issue_target_entry == e[2:0]))
+                    & ~(park_valid & (park_entry == e[2:0]));
+      waiting[e] = valid[e] & (state[e] != STATE_FILL);
+    end
+  end
+
+  assign park_index = {park_entry, park_list};
+  assign retire_index = {retire_entry, retire_list};
+
+  // entry state
+  always @(posedge clk) begin
+    if (rst) begin
+      valid <= 8'd0;
+      alloc_busy <= 8'd0;
+      for (e = 0; e < 8; e = e + 1) begin
+        state[e] <= STATE_ALLOC;
+      end
+    end else begin
+      for (e = 0; e < 8; e = e + 1) begin
+        if (retire_now[e]) begin
+          valid[e] <= 1'b0;
+        end
+      end
+      if (park_valid && park_new) begin
+        valid[park_entry] <= 1'b1;
+        state[park_entry] <= STATE_ALLOC;
+        alloc_busy[park_entry] <= 1'b0;
+      end
+      if (issue_alloc) begin
+        alloc_busy[alloc_entry] <= 1'b1;
+      end
+      if (issue_install) begin
+        state[install_entry] <= STATE_REPLAY;
+      end
+      if (alloc_done) begin
+        alloc_busy[alloc_done_entry] <= 1'b0;
+        if (alloc_done_found) begin
+          state[alloc_done_entry] <= STATE_FILL;
+        end
+      end
+      // a replay that misses finds its queue invalidated by an older replay,
+      // so the entry fetches the record again and its lists stay in order
+      if (retire_valid && !retire_hit && state[retire_entry] == STATE_REPLAY) begin
+        state[retire_entry] <= STATE_ALLOC;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (park_valid && park_new) begin
+      qid[park_entry] <= park_qid;
+    end
+    if (alloc_done && alloc_done_found) begin
+      way[alloc_done_entry] <= alloc_done_way;
+    end
+  end
+
+  // lists
+  always @(posedge clk) begin
+    if (rst) begin
+      list_busy <= 16'd0;
+      place_used <= 16'd0;
+      for (k = 0; k < 16; k = k + 1) begin
+        count[k] <= 5'd0;
+      end
+    end else begin
+      if (issue_replay) begin
+        list_busy[replay_index] <= 1'b1;
+      end
+      if (retire_valid) begin
+        list_busy[retire_index] <= 1'b0;
+      end
+      if (park_valid) begin
+        count[park_index] <= count[park_index] + 5'd1;
+        place_used[park_place] <= 1'b1;
+      end
+      if (retire_valid && retire_hit) begin
+        count[retire_index] <= count[retire_index] - 5'd1;
+        place_used[head[retire_index]] <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (park_valid) begin
+      kind[park_place] <= park_kind;
+      payload[park_place] <= park_payload;
+      tail[park_index] <= park_place;
+      if (count[park_index] == 5'd0) begin
+        head[park_index] <= park_place;
+        head_kind[park_index] <= park_kind;
+      end else begin
+        next[tail[park_index]] <= park_place;
+      end
+    end
+    if (retire_valid && retire_hit) begin
+      head[retire_index] <= next[head[retire_index]];
+      head_kind[retire_index] <= kind[next[head[retire_index]]];
+    end
+  end
+
+  always @* begin
+    used = 4'd0;
+    for (e = 0; e < 8; e = e + 1) begin
+      used = used + {3'd0, valid[e]};
+    end
+  end
+
+  assign busy = |waiting;
+
+endmodule

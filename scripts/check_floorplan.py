@@ -13,9 +13,9 @@ PASS_CELLS = re.compile(r"^(BUF|INV|HB|CKINV)")
 SCAN_FLOPS = re.compile(r"^SDF")
 
 # utilization windows around the target, in points, by the stage of the placement
-# cells still grow 8 to 24% after global placement (clock tree, repair, hold buffers), which
-# with the slice's share of macro area moves the figure by up to about 6 points
-WINDOWS = {"global": (-7.0, 3.0), "final": (-3.0, 3.0)}
+# cells still grow 8 to 24% between placement and routing (clock tree, timing and hold repair),
+# which with the slice's share of macro area moves the figure by up to about 6 points
+WINDOWS = {"placed": (-7.0, 3.0), "final": (-3.0, 3.0)}
 
 
 class Report:
@@ -315,7 +315,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first")
     parser.add_argument("--flow", action="append", default=[], help="flow scripts that set the routing layers")
-    parser.add_argument("--stage", choices=sorted(WINDOWS), default="global")
+    parser.add_argument("--stage", choices=sorted(WINDOWS), default="placed")
     parser.add_argument("--utilization", type=float, default=52.0)
     parser.add_argument("--keepout", type=float, default=0.5, help="least keep-out around a macro, um")
     parser.add_argument("--spine", choices=SIDES, default="north", help="the slice edge that faces the spine")

@@ -180,6 +180,7 @@ module qpc_top (
     ) u_capsule (
         .clk(core_clock),
         .rst(west_reset),
+        .port_reset(core_reset),
         .enable(all_done),
         .port_valid(tr_cap_valid),
         .port_ready(tr_cap_ready),
@@ -198,6 +199,7 @@ module qpc_top (
     ) u_completion (
         .clk(core_clock),
         .rst(east_reset),
+        .port_reset(core_reset),
         .enable(all_done),
         .port_valid(be_cpl_valid),
         .port_ready(be_cpl_ready),
@@ -211,6 +213,7 @@ module qpc_top (
     qpc_top_fill u_fill (
         .clk(core_clock),
         .rst(centre_reset),
+        .port_reset(core_reset),
         .enable(all_done),
         .port_valid(fab_fill_valid),
         .port_data(fab_fill_data),
@@ -224,6 +227,7 @@ module qpc_top (
     ) u_request_end (
         .clk(core_clock),
         .rst(centre_reset),
+        .port_reset(core_reset),
         .column_valid(request_column_valid),
         .column_data(request_column_data),
         .column_taken(request_column_taken),
@@ -244,6 +248,7 @@ module qpc_top (
     ) u_admin (
         .clk(core_clock),
         .rst(centre_reset),
+        .port_reset(core_reset),
         .enable(all_done),
         .port_valid(adm_evt_valid),
         .port_ready(adm_evt_ready),
@@ -258,6 +263,7 @@ module qpc_top (
     ) u_ack_end (
         .clk(core_clock),
         .rst(centre_reset),
+        .port_reset(core_reset),
         .column_valid(ack_column_valid),
         .column_data(ack_column_data),
         .column_taken(ack_column_taken),
@@ -274,6 +280,7 @@ module qpc_top (
     ) u_command_end (
         .clk(core_clock),
         .rst(east_reset),
+        .port_reset(core_reset),
         .column_valid(command_column_valid),
         .column_data(command_column_data),
         .column_taken(command_column_taken),
@@ -290,6 +297,7 @@ module qpc_top (
     ) u_cqe_end (
         .clk(core_clock),
         .rst(west_reset),
+        .port_reset(core_reset),
         .column_valid(cqe_column_valid),
         .column_data(cqe_column_data),
         .column_taken(cqe_column_taken),

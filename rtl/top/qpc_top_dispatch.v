@@ -6,6 +6,7 @@ module qpc_top_dispatch #(
 ) (
     input  wire               clk,
     input  wire               rst,
+    input  wire               port_reset,
     input  wire               enable,
     input  wire               port_valid,
     output reg                port_ready,
@@ -109,11 +110,12 @@ module qpc_top_dispatch #(
         end
     end
 
-    // Ready is a register and must assume that an item arrives in every
+    // Ready falls at the first edge of a core reset, one cycle ahead of the
+    // rest of the unit. It is a register and must assume that an item arrives in every
     // cycle in which it is high. Two held places then cover the item at the
     // port and the one behind it.
     always @(posedge clk) begin
-        if (rst)
+        if (rst | port_reset)
             port_ready <= 1'b0;
         else
             port_ready <= enable & (port_ready ? hold_count_next == 2'd0 : hold_count_next != 2'd2);

@@ -1,6 +1,7 @@
 module qpc_top_fill (
     input  wire         clk,
     input  wire         rst,
+    input  wire         port_reset,
     input  wire         enable,
     input  wire         port_valid,
     input  wire [127:0] port_data,
@@ -64,12 +65,17 @@ module qpc_top_fill (
         if (rst) begin
             started <= 1'b0;
             owed <= 4'd0;
-            port_credit <= 1'b0;
         end else begin
             started <= enable;
             owed <= owed + grant + {3'd0, forward} - {3'd0, give};
-            port_credit <= give;
         end
+    end
+
+    always @(posedge clk) begin
+        if (rst | port_reset)
+            port_credit <= 1'b0;
+        else
+            port_credit <= give;
     end
 
 endmodule

@@ -3,6 +3,7 @@ module qpc_top_merge_end #(
 ) (
     input  wire               clk,
     input  wire               rst,
+    input  wire               port_reset,
     input  wire [3:0]         column_valid,
     input  wire [4*WIDTH-1:0] column_data,
     output reg  [3:0]         column_taken,
@@ -45,15 +46,19 @@ module qpc_top_merge_end #(
     assign out_free = ~out_valid | out_ready;
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst | port_reset)
             out_valid <= 1'b0;
-            skid_valid <= 1'b0;
-        end else if (out_free) begin
+        else if (out_free)
             out_valid <= skid_valid | grant_valid;
+    end
+
+    always @(posedge clk) begin
+        if (rst)
             skid_valid <= 1'b0;
-        end else if (grant_valid) begin
+        else if (out_free)
+            skid_valid <= 1'b0;
+        else if (grant_valid)
             skid_valid <= 1'b1;
-        end
     end
 
     always @(posedge clk) begin

@@ -3,6 +3,7 @@ module qpc_top_request_end #(
 ) (
     input  wire               clk,
     input  wire               rst,
+    input  wire               port_reset,
     input  wire [3:0]         column_valid,
     input  wire [4*WIDTH-1:0] column_data,
     output reg  [3:0]         column_taken,
@@ -38,13 +39,18 @@ module qpc_top_request_end #(
     always @(posedge clk) begin
         if (rst) begin
             column_taken <= 4'd0;
-            out_valid <= 1'b0;
             credit_count <= 8'd0;
         end else begin
             column_taken <= grant_valid ? 4'd1 << grant_index : 4'd0;
-            out_valid <= grant_valid;
             credit_count <= credit_count + {7'd0, credit_q} - {7'd0, grant_valid};
         end
+    end
+
+    always @(posedge clk) begin
+        if (rst | port_reset)
+            out_valid <= 1'b0;
+        else
+            out_valid <= grant_valid;
     end
 
     always @(posedge clk) begin

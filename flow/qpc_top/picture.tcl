@@ -1,9 +1,7 @@
-set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
-read_lef $lef_dir/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(BLOCK_LEFS)] {
+  read_lef $lef
 }
-read_lef $::env(SLICE_LEF)
 read_def $::env(PICTURE_DEF)
 
 # slices and placed cells, without the supply mesh that would hide them

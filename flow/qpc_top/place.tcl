@@ -1,11 +1,45 @@
-source $::env(FLOW_DIR)/qpc_top/setup.tcl
-set ::env(TOP_DB) $::env(TOP_OUT_DIR)/pdn.odb
-read_top_design
-set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] setup.tcl]
+
+flow_read_physical
+flow_read_timing slow
+flow_load floorplan
+flow_read_constraints [flow_env FLOW_SDC]
+flow_set_wires
 
 # global placement, timed against the tree still to be built
-set density [expr {[info exists ::env(TOP_PLACE_DENSITY)] ? $::env(TOP_PLACE_DENSITY) : 0.45}]
-global_placement -timing_driven -routability_driven -virtual_cts -density $density -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -virtual_cts -density $place_density -pad_left 1 -pad_right 1
+
+# the top's scan flops in eight bands along the spine, each chain running from slice 7
+# east to west and then to its scan_out pin
+set block [ord::get_db_block]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set flops [lsort -integer -index 2 $flops]
+set total [llength $flops]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {$chain * $total / $scan_chains}]
+  set last [expr {($chain + 1) * $total / $scan_chains - 1}]
+  set band [lsort -integer -decreasing -index 1 [lrange $flops $first $last]]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set net [$port getNet]
+  $port disconnect
+  foreach flop $band {
+    set inst [lindex $flop 0]
+    set scan_input [$inst findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} {
+      $scan_input disconnect
+    }
+    $scan_input connect $net
+    set net [flow_scan_output $inst]
+  }
+  $port connect $net
+}
+puts "scan: $total top flops on $scan_chains chains behind slice 7"
 
 # electrical repair and legal sites
 estimate_parasitics -placement
@@ -13,51 +47,34 @@ repair_design
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
 detailed_placement
-check_placement -verbose
 
-write_db $::env(TOP_OUT_DIR)/place.odb
-write_def $::env(TOP_OUT_DIR)/place.def
-
-# timing with placement wires and ideal clocks
+flow_check_placement place
+flow_check_macros
+flow_check_supplies
+flow_check_unconstrained place
 estimate_parasitics -placement
-set reports $::env(TOP_OUT_DIR)/reports
-file mkdir $reports
-report_worst_slack -max > $reports/place_slack.txt
-report_worst_slack -min >> $reports/place_slack.txt
-report_tns >> $reports/place_slack.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/place_slack.txt
-report_checks -path_delay max -group_path_count 20 -format end > $reports/place_ends.txt
-report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/place_paths.txt
-report_design_area >> $reports/place_slack.txt
+flow_report_timing place
+flow_report_area place
 
-# wires that cross the centre of the spine, against the tracks the spine was sized for
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+# nets across the centre of the die, against the figure the spine was sized for
 set centre [expr {[[$block getDieArea] xMax] / 2}]
 set crossing 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
     continue
   }
-  set west 0
-  set east 0
+  set sides {}
   foreach iterm [$net getITerms] {
-    if {[[$iterm getBBox] xMin] < $centre} {
-      set west 1
-    } else {
-      set east 1
-    }
+    dict set sides [expr {[[$iterm getBBox] xMin] < $centre}] 1
   }
   foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    if {[$box xMin] < $centre} {
-      set west 1
-    } else {
-      set east 1
-    }
+    dict set sides [expr {[[$bterm getBBox] xMin] < $centre}] 1
   }
-  incr crossing [expr {$west && $east}]
+  incr crossing [expr {[dict size $sides] == 2}]
 }
-set file [open $reports/place_slack.txt a]
-puts $file "nets across the centre of the spine: $crossing"
-close $file
+set summary [open $::flow_out/place.summary a]
+puts $summary "place: $crossing nets across the centre, spine sized for $spine_wires"
+close $summary
+
+flow_save place
+flow_finish

@@ -166,3 +166,86 @@ clean-slice:
 	rm -rf $(SLICE)
 
 FORCE:
+
+# top layout: floorplan with the slices, grid, pins and scan flops, then placement with the
+# top's chains. The slice is seen through the slice flow's views once they are written, and
+# until then through an abstract and timing view made from its placed database.
+
+TOP_FLOW := flow/qpc_top/setup.tcl $(FLOW_COMMON) $(TOP_SDC_ALL)
+
+ifneq ($(wildcard $(SLICE)/views/qpc_slice.lef),)
+TOP_BLOCK_LEF := $(SLICE)/views/qpc_slice.lef
+TOP_BLOCK_LIB := $(SLICE)/views/qpc_slice_SS.lib
+else
+TOP_BLOCK_LEF := $(TOP)/slice/qpc_slice.lef
+TOP_BLOCK_LIB := $(TOP)/slice/qpc_slice_SS.lib
+endif
+
+.PHONY: floorplan-top place-top ir-top picture-top
+
+$(eval $(call stamp,$(TOP)/slice.stamp,$(SLICE)/place.odb $(SLICE_SDC_ALL) flow/qpc_top/slice_views.tcl $(FLOW_COMMON) tools/tools.mk))
+
+$(TOP)/slice/qpc_slice.lef: export FLOW_OUT := $(TOP)/slice
+$(TOP)/slice/qpc_slice.lef: export SLICE_DB := $(SLICE)/place.odb
+$(TOP)/slice/qpc_slice.lef: export SLICE_SDC := $(SLICE_SDC)
+$(TOP)/slice/qpc_slice.lef: export QPC_NO_DRIVERS := 1
+$(TOP)/slice/qpc_slice.lef: export BLOCK_LEFS :=
+$(TOP)/slice/qpc_slice.lef: export BLOCK_LIBS_SLOW :=
+$(TOP)/slice/qpc_slice.lef: $(TOP)/slice.stamp
+	@mkdir -p $(TOP)/slice
+	@$(call timed,$(call pnr_run,flow/qpc_top/slice_views.tcl,$(TOP)/slice/views.log) > /dev/null,slice-views-top) \
+		|| { grep -i -A3 "fault\|error" $(TOP)/slice/views.log | tail -30; exit 1; }
+
+$(TOP)/slice/qpc_slice_SS.lib: $(TOP)/slice/qpc_slice.lef
+
+floorplan-top: $(TOP)/floorplan.odb
+
+$(eval $(call stamp,$(TOP)/floorplan.stamp,$(TOP)/synth/netlist.v $(TOP_BLOCK_LEF) $(TOP_BLOCK_LIB) $(TOP_FLOW) flow/qpc_top/floorplan.tcl flow/qpc_top/pdn.tcl flow/qpc_top/bumps.tcl tools/tools.mk))
+
+$(TOP)/floorplan.odb: export FLOW_OUT := $(TOP)
+$(TOP)/floorplan.odb: export FLOW_NETLIST := $(TOP)/synth/netlist.v
+$(TOP)/floorplan.odb: export FLOW_SDC := $(TOP_SDC)
+$(TOP)/floorplan.odb: export BLOCK_LEFS := $(TOP_BLOCK_LEF)
+$(TOP)/floorplan.odb: export BLOCK_LIBS_SLOW := $(TOP_BLOCK_LIB)
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+	@rm -f $(TOP)/floorplan.summary
+	@$(call timed,$(call pnr_run,flow/qpc_top/floorplan.tcl,$(TOP)/floorplan.log) > /dev/null,floorplan-top) \
+		|| { grep -i -A3 "fault\|error" $(TOP)/floorplan.log | tail -30; exit 1; }
+	@grep "^floorplan:\|off the top" $(TOP)/floorplan.log
+	@cat $(TOP)/floorplan.summary
+
+place-top: $(TOP)/place.odb
+
+$(eval $(call stamp,$(TOP)/place.stamp,$(TOP)/floorplan.odb $(TOP_FLOW) flow/qpc_top/place.tcl tools/tools.mk))
+
+$(TOP)/place.odb: export FLOW_OUT := $(TOP)
+$(TOP)/place.odb: export FLOW_SDC := $(TOP_SDC)
+$(TOP)/place.odb: export BLOCK_LEFS := $(TOP_BLOCK_LEF)
+$(TOP)/place.odb: export BLOCK_LIBS_SLOW := $(TOP_BLOCK_LIB)
+$(TOP)/place.odb: $(TOP)/place.stamp
+	@rm -f $(TOP)/place.summary
+	@$(call timed,$(call pnr_run,flow/qpc_top/place.tcl,$(TOP)/place.log) > /dev/null,place-top) \
+		|| { grep -i -A3 "fault\|error" $(TOP)/place.log | tail -30; exit 1; }
+	@cat $(TOP)/place.summary
+
+# static drop of the top's grid from the bumps, on the placed top
+ir-top: export FLOW_OUT := $(TOP)
+ir-top: export FLOW_SDC := $(TOP_SDC)
+ir-top: export BLOCK_LEFS := $(TOP_BLOCK_LEF)
+ir-top: export BLOCK_LIBS_SLOW := $(TOP_BLOCK_LIB)
+ir-top: export IR_STAGE := place
+ir-top: $(TOP)/place.odb
+	@$(call timed,$(call pnr_run,flow/qpc_top/ir.tcl,$(TOP)/ir.log) > /dev/null,ir-top) \
+		|| { grep -i -A3 "fault\|error" $(TOP)/ir.log | tail -30; exit 1; }
+	@grep -E "^Net|Worstcase IR|Percentage" $(TOP)/ir.log
+
+# the README's picture of the placed top
+picture-top: doc/qpc_top_placed.png
+
+doc/qpc_top_placed.png: export BLOCK_LEFS := $(TOP_BLOCK_LEF)
+doc/qpc_top_placed.png: export PICTURE_DEF := $(TOP)/place.def
+doc/qpc_top_placed.png: export PICTURE_PNG := $(abspath doc/qpc_top_placed.png)
+doc/qpc_top_placed.png: export PICTURE_WIDTH := 800
+doc/qpc_top_placed.png: $(TOP)/place.odb flow/qpc_top/picture.tcl
+	@QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/qpc_top/picture.tcl > $(TOP)/picture.log 2>&1 \
+		|| { tail -5 $(TOP)/picture.log; exit 1; }

@@ -72,7 +72,7 @@ module qpc_slice_cqe (
   assign item = rd_items[63*index +: 63];
   assign current = started ? position : cq_start;
   assign current_phase = started ? position_phase : phase_start;
-  assign send = record_valid & (credits != 2'd0);
+  assign send = record_valid & ((credits != 2'd0) | credit_edge);
   assign last = ({1'b0, index} + 3'd1) >= count;
 
   always @(posedge clk) begin

@@ -28,7 +28,7 @@ module qpc_slice_egress #(
 
   // a push goes straight to the edge register when nothing waits ahead of it,
   // which keeps a command to the ten-cycle hit latency
-  assign send = (credits != 2'd0) & (queued | push);
+  assign send = ((credits != 2'd0) | credit_edge) & (queued | push);
   assign send_head = send & queued;
   assign bypass = send & ~queued;
   assign used = {{(4-INDEX_BITS){1'b0}}, count} + {3'd0, reserved};

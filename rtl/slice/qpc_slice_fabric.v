@@ -53,7 +53,7 @@ module qpc_slice_fabric (
   assign fill_qid = head[13:0];
 
   // the victim's eviction leaves ahead of the fill request for its way
-  assign send = queued & (credits != 2'd0);
+  assign send = queued & ((credits != 2'd0) | credit_edge);
   assign send_evict = send & evict & ~evict_sent;
   assign pop = send & (~fill | ~evict | evict_sent);
 

@@ -87,10 +87,13 @@ module qpc_slice_miss (
 
   // lists, two an entry: general operations, then posts
   reg  [3:0]   head [0:15];
+  reg  [3:0]   second [0:15];
   reg  [3:0]   tail [0:15];
   reg  [4:0]   count [0:15];
   reg  [15:0]  list_busy;
   reg  [2:0]   head_kind [0:15];
+  reg  [2:0]   second_kind [0:15];
+  reg  [2:0]   next_kind [0:15];
 
   // parked places
   reg  [15:0]  place_used;
@@ -112,6 +115,8 @@ module qpc_slice_miss (
   wire [3:0]   park_index;
   wire [3:0]   retire_index;
   wire [3:0]   replay_index;
+  wire [3:0]   replay_place;
+  wire [3:0]   retire_second;
   integer      e;
   integer      k;
 
@@ -191,12 +196,15 @@ module qpc_slice_miss (
   assign alloc_qid = qid[alloc_entry];
 
   // replay candidate, round robin over the lists
+  // a list issues its second operation while the first is in S2, since a
+  // first that misses makes the second miss too and both stay parked in order
   always @* begin
     for (k = 0; k < 16; k = k + 1) begin
-      eligible[k] = valid[k/2] & (state[k/2] == STATE_REPLAY) & (count[k] != 5'd0) & ~list_busy[k];
+      next_kind[k] = list_busy[k] ? second_kind[k] : head_kind[k];
+      eligible[k] = valid[k/2] & (state[k/2] == STATE_REPLAY) & (count[k] > {4'd0, list_busy[k]});
       if (k % 2 == 1) begin
         eligible[k] = eligible[k] & post_ok;
-      end else if (head_kind[k] == KIND_CAPSULE) begin
+      end else if (next_kind[k] == KIND_CAPSULE) begin
         eligible[k] = eligible[k] & capsule_ok;
       end else begin
         eligible[k] = eligible[k] & admin_ok;
@@ -219,8 +227,9 @@ module qpc_slice_miss (
   assign replay_index = pick;
   assign replay_entry = pick[3:1];
   assign replay_list = pick[0];
-  assign replay_kind = head_kind[pick];
-  assign replay_payload = payload[head[pick]];
+  assign replay_place = list_busy[pick] ? second[pick] : head[pick];
+  assign replay_kind = next_kind[pick];
+  assign replay_payload = payload[replay_place];
   assign replay_qid = qid[pick[3:1]];
 
   always @(posedge clk) begin
@@ -264,6 +273,7 @@ module qpc_slice_miss (
 
   assign park_index = {park_entry, park_list};
   assign retire_index = {retire_entry, retire_list};
+  assign retire_second = next[second[retire_index]];
 
   // entry state
   always @(posedge clk) begin
@@ -322,11 +332,11 @@ module qpc_slice_miss (
         count[k] <= 5'd0;
       end
     end else begin
-      if (issue_replay) begin
-        list_busy[replay_index] <= 1'b1;
-      end
       if (retire_valid) begin
         list_busy[retire_index] <= 1'b0;
+      end
+      if (issue_replay) begin
+        list_busy[replay_index] <= 1'b1;
       end
       if (park_valid) begin
         count[park_index] <= count[park_index] + 5'd1;
@@ -350,10 +360,16 @@ module qpc_slice_miss (
       end else begin
         next[tail[park_index]] <= park_place;
       end
+      if (count[park_index] == 5'd1) begin
+        second[park_index] <= park_place;
+        second_kind[park_index] <= park_kind;
+      end
     end
     if (retire_valid && retire_hit) begin
-      head[retire_index] <= next[head[retire_index]];
-      head_kind[retire_index] <= kind[next[head[retire_index]]];
+      head[retire_index] <= second[retire_index];
+      head_kind[retire_index] <= second_kind[retire_index];
+      second[retire_index] <= retire_second;
+      second_kind[retire_index] <= kind[retire_second];
     end
   end
 

@@ -9,9 +9,10 @@ flow_set_wires
 # global placement, timed against the tree still to be built
 global_placement -timing_driven -routability_driven -virtual_cts -density $place_density -pad_left 1 -pad_right 1
 
-# the top's scan flops in eight bands along the spine, each chain running from slice 7
-# east to west and then to its scan_out pin
+# the top's scan flops in eight bands along the spine; each chain runs from slice 7 west to
+# the centre, jumps to the west end and comes back, so that it ends beside its scan_out pin
 set block [ord::get_db_block]
+set centre [expr {[[$block getDieArea] xMax] / 2}]
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -24,7 +25,16 @@ set total [llength $flops]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $total / $scan_chains}]
   set last [expr {($chain + 1) * $total / $scan_chains - 1}]
-  set band [lsort -integer -decreasing -index 1 [lrange $flops $first $last]]
+  set east {}
+  set west {}
+  foreach flop [lrange $flops $first $last] {
+    if {[lindex $flop 1] >= $centre} {
+      lappend east $flop
+    } else {
+      lappend west $flop
+    }
+  }
+  set band [concat [lsort -integer -decreasing -index 1 $east] [lsort -integer -increasing -index 1 $west]]
   set port [$block findBTerm "scan_out\[$chain\]"]
   set net [$port getNet]
   $port disconnect
@@ -57,7 +67,6 @@ flow_report_timing place
 flow_report_area place
 
 # nets across the centre of the die, against the figure the spine was sized for
-set centre [expr {[[$block getDieArea] xMax] / 2}]
 set crossing 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {

@@ -171,10 +171,7 @@ module qpc_top_ring_stop (
                     end
                 end
                 WAIT: begin
-                    if (~core_up_seen) begin
-                        response_error <= 1'b1;
-                        state <= RESPOND;
-                    end else if (bridge_idle) begin
+                    if (bridge_idle) begin
                         bridge_request <= 1'b1;
                         state <= REQUEST;
                     end
@@ -210,8 +207,6 @@ module qpc_top_ring_stop (
 
     always @(posedge clk) begin
         if (state == IDLE & request_done)
-            response_data <= 32'd0;
-        else if (state == WAIT & ~core_up_seen)
             response_data <= 32'd0;
         else if (state == REQUEST & acknowledge_seen)
             response_data <= bridge_read_data;

@@ -1,0 +1,51 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+flow_read_physical
+flow_read_timing slow
+flow_load [flow_env ROUTE_FROM place]
+flow_read_constraints [flow_env FLOW_SDC]
+flow_set_wires
+
+# global routes, with the platform's derating of every layer
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $::flow_out/route.congestion.rpt -allow_congestion -verbose
+
+# use of the spine's horizontal layers where they cross the centre of the die
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set centre [expr {[[$block getDieArea] xMax] / 2}]
+set spine_low 0
+set spine_high [[$block getDieArea] yMax]
+foreach inst [top_slices] {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set spine_low [expr {max($spine_low, [$box yMax])}]
+  } else {
+    set spine_high [expr {min($spine_high, [$box yMin])}]
+  }
+}
+set summary [open $::flow_out/route.summary a]
+foreach layer {M2 M4 M6} {
+  set pitch [[[ord::get_db_tech] findLayer $layer] getPitch]
+  set tracks [expr {($spine_high - $spine_low) / $pitch}]
+  set nets 0
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[[$guide getLayer] getName] eq $layer && [$box xMin] < $centre && [$box xMax] > $centre
+          && [$box yMax] > $spine_low && [$box yMin] < $spine_high} {
+        incr nets
+        break
+      }
+    }
+  }
+  puts $summary [format "route: %s across the centre of the spine, %d nets on %d tracks (%.0f%%)" \
+    $layer $nets $tracks [expr {100.0 * $nets / $tracks}]]
+}
+close $summary
+
+estimate_parasitics -global_routing
+flow_report_timing route
+flow_save route
+flow_finish

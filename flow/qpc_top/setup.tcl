@@ -19,6 +19,12 @@ set scan_skip {*_sync.u_stage*}
 # placement
 set place_density 0.45
 
+# clock tree: the top's share of the 100 ps budget through the hierarchy
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_skew 40
+set hold_margin 5
+
 # M8 and M9 carry no resistance in the platform, and the grid analysis needs it
 proc top_upper_layer_rc {} {
   set_layer_rc -layer M8 -resistance 8.4e-3

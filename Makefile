@@ -181,7 +181,7 @@ TOP_BLOCK_LEF := $(TOP)/slice/qpc_slice.lef
 TOP_BLOCK_LIB := $(TOP)/slice/qpc_slice_SS.lib
 endif
 
-.PHONY: floorplan-top place-top ir-top picture-top
+.PHONY: floorplan-top place-top cts-top ir-top picture-top
 
 $(eval $(call stamp,$(TOP)/slice.stamp,$(SLICE)/place.odb $(SLICE_SDC_ALL) flow/qpc_top/slice_views.tcl $(FLOW_COMMON) tools/tools.mk))
 
@@ -227,6 +227,20 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 	@$(call timed,$(call pnr_run,flow/qpc_top/place.tcl,$(TOP)/place.log) > /dev/null,place-top) \
 		|| { grep -i -A3 "fault\|error" $(TOP)/place.log | tail -30; exit 1; }
 	@cat $(TOP)/place.summary
+
+cts-top: $(TOP)/cts.odb
+
+$(eval $(call stamp,$(TOP)/cts.stamp,$(TOP)/place.odb $(TOP_FLOW) flow/qpc_top/cts.tcl tools/tools.mk))
+
+$(TOP)/cts.odb: export FLOW_OUT := $(TOP)
+$(TOP)/cts.odb: export FLOW_SDC := $(TOP_SDC)
+$(TOP)/cts.odb: export BLOCK_LEFS := $(TOP_BLOCK_LEF)
+$(TOP)/cts.odb: export BLOCK_LIBS_SLOW := $(TOP_BLOCK_LIB)
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	@rm -f $(TOP)/cts.summary
+	@$(call timed,$(call pnr_run,flow/qpc_top/cts.tcl,$(TOP)/cts.log) > /dev/null,cts-top) \
+		|| { grep -i -A3 "fault\|error" $(TOP)/cts.log | tail -30; exit 1; }
+	@cat $(TOP)/cts.summary
 
 # static drop of the top's grid from the bumps, on the placed top
 ir-top: export FLOW_OUT := $(TOP)

@@ -44,3 +44,28 @@ define_pdn_grid -name slices -macro -cells {qpc_slice} -voltage_domains CORE -gr
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# the taps on one slice, in its own coordinates, to feed the slice's own drop analysis
+set slice [lindex [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [top_slices]] 0]
+set slice_box [$slice getBBox]
+foreach net {VDD VSS} {
+  set taps [open $::flow_out/slice_taps_$net.txt w]
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M6"} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x > [$slice_box xMin] && $x < [$slice_box xMax] && $y > [$slice_box yMin] && $y < [$slice_box yMax]} {
+        puts $taps [format {["M6", %.3f, %.3f],} [expr {($x - [$slice_box xMin]) / double($dbu)}] \
+          [expr {($y - [$slice_box yMin]) / double($dbu)}]]
+      }
+    }
+  }
+  close $taps
+}

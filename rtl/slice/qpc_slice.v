@@ -45,6 +45,9 @@ module qpc_slice #(
 );
 
   localparam [2:0] KIND_CAPSULE = 3'd0;
+  localparam [2:0] KIND_BAD     = 3'd4;
+  localparam [2:0] KIND_INSTALL = 3'd5;
+  localparam [2:0] KIND_ALLOC   = 3'd6;
 
   wire         gated_clk;
   reg          reset;
@@ -52,6 +55,7 @@ module qpc_slice #(
   reg          generation;
   wire         hold_generation;
   reg  [7:0]   walk_count;
+  reg          walk_done;
   wire         walking;
   wire         busy;
 
@@ -88,16 +92,22 @@ module qpc_slice #(
   end
 
   // tag invalidate walk
+  // init_done has a flop of its own, since the count also drives the clock
+  // gate and the tag memory and is too slow for the output budget
   always @(posedge gated_clk) begin
     if (reset) begin
       walk_count <= 8'd0;
-    end else if (walking) begin
-      walk_count <= walk_count + 8'd1;
+      walk_done <= 1'b0;
+    end else begin
+      if (walking) begin
+        walk_count <= walk_count + 8'd1;
+      end
+      walk_done <= walk_count[7];
     end
   end
 
   assign walking = ~walk_count[7];
-  assign init_done = walk_count[7];
+  assign init_done = walk_done;
 
   // ingress
   wire         capsule_valid;
@@ -169,6 +179,12 @@ module qpc_slice #(
   wire         s2_hold_entry;
   wire         s2_hold_place;
   wire [2:0]   s2_drain_index;
+  wire         s2_ahead1;
+  wire         s2_ahead2;
+  wire [3:0]   s2_fresh2;
+  wire [3:0]   s2_fresh3;
+  wire [3:0]   s2_fill_ways;
+  wire [3:0]   s2_replay_ways;
 
   wire         s3_valid;
   wire [2:0]   s3_kind;
@@ -199,8 +215,6 @@ module qpc_slice #(
   wire [6:0]   s4_tag_set;
   wire [63:0]  s4_tag_word;
   wire         s5_context_write;
-  wire [6:0]   s5_set;
-  wire [1:0]   s5_way;
   wire [127:0] s5_context;
 
   // memories
@@ -304,7 +318,7 @@ module qpc_slice #(
     .reject_qid    (reject_qid),
     .reject_cid    (reject_cid),
     .reject_status (reject_status),
-    .reserved      ({1'b0, s2_hold_reject} + {1'b0, s3_hold_reject}),
+    .reserved      ({1'b0, s2_hold_reject} + {1'b0, s3_hold_reject} + {1'b0, reject_push}),
     .room          (reject_room),
     .ins_valid     (ins_valid),
     .ins_ready     (ins_ready),
@@ -373,6 +387,17 @@ module qpc_slice #(
   wire         eviction_event;
   wire         invalid_event;
   wire         fill_drop;
+  reg  [8:0]   events;
+
+  // event pulses reach the counters a cycle late, away from the S3 paths
+  always @(posedge gated_clk) begin
+    if (reset) begin
+      events <= 9'd0;
+    end else begin
+      events <= {invalid_event, eviction_event, reject_event, post_valid & post_ready,
+                 dropped_event | fill_drop, accepted_event, miss_event, hit_event, capsule_event};
+    end
+  end
   wire [3:0]   miss_used;
   wire [3:0]   drain_used;
 
@@ -388,15 +413,15 @@ module qpc_slice #(
     .cfg_enable      (cfg_enable),
     .cfg_hold        (cfg_hold),
     .cfg_fold_max    (cfg_fold_max),
-    .ev_capsule      (capsule_event),
-    .ev_hit          (hit_event),
-    .ev_miss         (miss_event),
-    .ev_completion   (accepted_event),
-    .ev_dropped      (dropped_event | fill_drop),
-    .ev_post         (post_valid & post_ready),
-    .ev_reject       (reject_event),
-    .ev_eviction     (eviction_event),
-    .ev_invalid      (invalid_event),
+    .ev_capsule      (events[0]),
+    .ev_hit          (events[1]),
+    .ev_miss         (events[2]),
+    .ev_completion   (events[3]),
+    .ev_dropped      (events[4]),
+    .ev_post         (events[5]),
+    .ev_reject       (events[6]),
+    .ev_eviction     (events[7]),
+    .ev_invalid      (events[8]),
     .st_miss_used    (miss_used),
     .st_merge_used   (merge_used),
     .st_drain_used   (drain_used),
@@ -420,9 +445,6 @@ module qpc_slice #(
   wire         alloc_valid;
   wire [2:0]   alloc_entry;
   wire [13:0]  alloc_qid;
-  wire         capsule_ok;
-  wire         post_ok;
-  wire         admin_ok;
   wire         replay_valid;
   wire [2:0]   replay_entry;
   wire         replay_list;
@@ -432,8 +454,6 @@ module qpc_slice #(
   wire         issue_replay;
   wire         issue_alloc;
   wire         issue_install;
-  wire         issue_target_valid;
-  wire [2:0]   issue_target_entry;
   wire         park_valid;
   wire         park_new;
   wire [2:0]   park_entry;
@@ -482,9 +502,6 @@ module qpc_slice #(
     .alloc_valid        (alloc_valid),
     .alloc_entry        (alloc_entry),
     .alloc_qid          (alloc_qid),
-    .capsule_ok         (capsule_ok),
-    .post_ok            (post_ok),
-    .admin_ok           (admin_ok),
     .replay_valid       (replay_valid),
     .replay_entry       (replay_entry),
     .replay_list        (replay_list),
@@ -494,8 +511,8 @@ module qpc_slice #(
     .issue_replay       (issue_replay),
     .issue_alloc        (issue_alloc),
     .issue_install      (issue_install),
-    .issue_target_valid (issue_target_valid),
-    .issue_target_entry (issue_target_entry),
+    .s2_parking         (s2_valid & s2_found & ~s2_replay & (s2_kind != KIND_INSTALL) & (s2_kind != KIND_ALLOC) & (s2_kind != KIND_BAD)),
+    .s2_target          (s2_entry),
     .park_valid         (park_valid),
     .park_new           (park_new),
     .park_entry         (park_entry),
@@ -512,7 +529,6 @@ module qpc_slice #(
     .alloc_done_entry   (alloc_done_entry),
     .alloc_done_found   (alloc_done_found),
     .alloc_done_way     (alloc_done_way),
-    .lookup_set         (s2_qid[9:3]),
     .fill_ways          (fill_ways),
     .replay_ways        (replay_ways),
     .used               (miss_used),
@@ -578,8 +594,8 @@ module qpc_slice #(
 
   qpc_slice_egress #(
     .WIDTH      (128),
-    .DEPTH      (4),
-    .INDEX_BITS (2),
+    .DEPTH      (2),
+    .INDEX_BITS (1),
     .CREDITS    (2)
   ) u_command_out (
     .clk        (gated_clk),
@@ -604,7 +620,7 @@ module qpc_slice #(
     .rst        (reset),
     .push       (ack_push),
     .push_data  (ack_push_data),
-    .reserved   ({1'b0, s2_hold_ack} + {1'b0, s3_hold_ack}),
+    .reserved   ({1'b0, s2_hold_ack} + {1'b0, s3_hold_ack} + {1'b0, ack_push}),
     .room       (ack_room),
     .credit_in  (ack_credit),
     .out_valid  (ack_valid),
@@ -617,7 +633,7 @@ module qpc_slice #(
     .rst         (reset),
     .record_push (record_push),
     .record_data (record_data),
-    .reserved    ({1'b0, s2_hold_record} + {1'b0, s3_hold_record}),
+    .reserved    ({1'b0, s2_hold_record} + {1'b0, s3_hold_record} + {1'b0, record_push}),
     .room        (record_room),
     .rd_entry    (rd_entry),
     .rd_items    (rd_items),
@@ -634,7 +650,7 @@ module qpc_slice #(
     .rst        (reset),
     .push       (request_push),
     .push_data  (request_data),
-    .reserved   ({1'b0, s2_hold_request} + {1'b0, s3_hold_request}),
+    .reserved   ({1'b0, s2_hold_request} + {1'b0, s3_hold_request} + {1'b0, request_push}),
     .room       (request_room),
     .req_credit (req_credit),
     .req_valid  (req_valid),
@@ -692,14 +708,9 @@ module qpc_slice #(
     .replay_kind        (replay_kind),
     .replay_payload     (replay_payload),
     .replay_qid         (replay_qid),
-    .capsule_ok         (capsule_ok),
-    .post_ok            (post_ok),
-    .admin_ok           (admin_ok),
     .issue_replay       (issue_replay),
     .issue_alloc        (issue_alloc),
     .issue_install      (issue_install),
-    .issue_target_valid (issue_target_valid),
-    .issue_target_entry (issue_target_entry),
     .post_draining      (post_draining),
     .replay_draining    (replay_draining),
     .admin_draining     (admin_draining),
@@ -716,6 +727,13 @@ module qpc_slice #(
     .s3_kind            (s3_kind),
     .s3_set             (s3_qid[9:3]),
     .s3_change          (s3_change),
+    .s3_write           (s3_write),
+    .s3_way             (s3_way),
+    .s4_context_write   (s4_context_write),
+    .s4_set             (s4_set),
+    .s4_way             (s4_way),
+    .fill_ways          (fill_ways),
+    .replay_ways        (replay_ways),
     .admin_done         (admin_done),
     .admin_bounce       (admin_bounce),
     .issue              (issue),
@@ -740,6 +758,12 @@ module qpc_slice #(
     .s2_hold_entry      (s2_hold_entry),
     .s2_hold_place      (s2_hold_place),
     .s2_drain_index     (s2_drain_index),
+    .s2_ahead1          (s2_ahead1),
+    .s2_ahead2          (s2_ahead2),
+    .s2_fresh2          (s2_fresh2),
+    .s2_fresh3          (s2_fresh3),
+    .s2_fill_ways       (s2_fill_ways),
+    .s2_replay_ways     (s2_replay_ways),
     .busy               (issue_busy)
   );
 
@@ -765,21 +789,18 @@ module qpc_slice #(
     .s2_hold_ack      (s2_hold_ack),
     .s2_hold_request  (s2_hold_request),
     .s2_drain_index   (s2_drain_index),
+    .s2_ahead1        (s2_ahead1),
+    .s2_ahead2        (s2_ahead2),
+    .s2_fresh2        (s2_fresh2),
+    .s2_fresh3        (s2_fresh3),
+    .s2_fill_ways     (s2_fill_ways),
+    .s2_replay_ways   (s2_replay_ways),
     .tag_data         (tag_data),
     .context_data     (context_data),
-    .s4_context_write (s4_context_write),
-    .s4_set           (s4_set),
-    .s4_way           (s4_way),
     .s4_context       (s4_context),
     .s4_tag_write     (s4_tag_write),
-    .s4_tag_set       (s4_tag_set),
     .s4_tag_word      (s4_tag_word),
-    .s5_context_write (s5_context_write),
-    .s5_set           (s5_set),
-    .s5_way           (s5_way),
     .s5_context       (s5_context),
-    .fill_ways        (fill_ways),
-    .replay_ways      (replay_ways),
     .park_valid       (park_valid),
     .park_new         (park_new),
     .park_entry       (park_entry),
@@ -877,8 +898,6 @@ module qpc_slice #(
     .s4_tag_set         (s4_tag_set),
     .s4_tag_word        (s4_tag_word),
     .s5_context_write   (s5_context_write),
-    .s5_set             (s5_set),
-    .s5_way             (s5_way),
     .s5_context         (s5_context)
   );
 
@@ -886,6 +905,7 @@ module qpc_slice #(
   assign busy = walking | ingress_busy | slots_busy | insert_busy | issue_busy
               | s3_valid | s3_parked | s4_context_write | s4_tag_write | s5_context_write
               | miss_busy | command_busy | ack_busy | cqe_busy | fabric_busy
-              | merge_busy | regs_busy | flush_valid;
+              | merge_busy | regs_busy | flush_valid | (|events)
+              | reject_push | record_push | ack_push | request_push | ~walk_done;
 
 endmodule

@@ -19,6 +19,8 @@ module qpc_slice_cqe (
   output wire         busy
 );
 
+  wire        queued;
+  wire [70:0] queued_record;
   wire        record_valid;
   wire [70:0] record;
   wire [1:0]  record_count;
@@ -52,10 +54,15 @@ module qpc_slice_cqe (
     .push       (record_push),
     .push_data  (record_data),
     .pop        (send & last),
-    .head_valid (record_valid),
-    .head_data  (record),
+    .head_valid (queued),
+    .head_data  (queued_record),
     .count      (record_count)
   );
+
+  // a record pushed into an empty queue gives its first entry in the same
+  // cycle, and it is popped at once when that entry is its last
+  assign record_valid = queued | record_push;
+  assign record = queued ? queued_record : record_data;
 
   assign room = ({1'b0, record_count} + {1'b0, reserved}) < 3'd2;
 
@@ -106,6 +113,6 @@ module qpc_slice_cqe (
     end
   end
 
-  assign busy = record_valid | cqe_valid | free_valid | credit_edge | (credits != 2'd2);
+  assign busy = queued | record_push | cqe_valid | free_valid | credit_edge | (credits != 2'd2);
 
 endmodule

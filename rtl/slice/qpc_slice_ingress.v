@@ -74,7 +74,7 @@ module qpc_slice_ingress (
   assign capsule_event = cap_edge_valid;
 
   // input queues
-  qpc_slice_fifo #(
+  qpc_slice_shift_fifo #(
     .WIDTH      (128),
     .DEPTH      (4),
     .INDEX_BITS (2)
@@ -89,7 +89,7 @@ module qpc_slice_ingress (
     .count      (capsule_count)
   );
 
-  qpc_slice_fifo #(
+  qpc_slice_shift_fifo #(
     .WIDTH      (64),
     .DEPTH      (4),
     .INDEX_BITS (2)
@@ -119,7 +119,7 @@ module qpc_slice_ingress (
     .count      (fill_count)
   );
 
-  qpc_slice_fifo #(
+  qpc_slice_shift_fifo #(
     .WIDTH      (64),
     .DEPTH      (2),
     .INDEX_BITS (1)

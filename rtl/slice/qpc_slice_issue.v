@@ -45,14 +45,9 @@ module qpc_slice_issue (
   input  wire [2:0]   replay_kind,
   input  wire [127:0] replay_payload,
   input  wire [13:0]  replay_qid,
-  output wire         capsule_ok,
-  output wire         post_ok,
-  output wire         admin_ok,
   output wire         issue_replay,
   output wire         issue_alloc,
   output wire         issue_install,
-  output wire         issue_target_valid,
-  output wire [2:0]   issue_target_entry,
 
   input  wire         post_draining,
   input  wire         replay_draining,
@@ -72,6 +67,13 @@ module qpc_slice_issue (
   input  wire [2:0]   s3_kind,
   input  wire [6:0]   s3_set,
   input  wire         s3_change,
+  input  wire         s3_write,
+  input  wire [1:0]   s3_way,
+  input  wire         s4_context_write,
+  input  wire [6:0]   s4_set,
+  input  wire [1:0]   s4_way,
+  input  wire [3:0]   fill_ways,
+  input  wire [3:0]   replay_ways,
   input  wire         admin_done,
   input  wire         admin_bounce,
 
@@ -98,6 +100,12 @@ module qpc_slice_issue (
   output reg          s2_hold_entry,
   output reg          s2_hold_place,
   output reg  [2:0]   s2_drain_index,
+  output reg          s2_ahead1,
+  output reg          s2_ahead2,
+  output reg  [3:0]   s2_fresh2,
+  output reg  [3:0]   s2_fresh3,
+  output reg  [3:0]   s2_fill_ways,
+  output reg  [3:0]   s2_replay_ways,
 
   output wire         busy
 );
@@ -197,9 +205,6 @@ module qpc_slice_issue (
   assign admin_room = (admin_kind == KIND_BAD) | ((admin_kind == KIND_DELETE) ? reserved_room_admin : general_room_admin);
   assign admin_change = (admin_kind == KIND_DELETE);
 
-  assign capsule_ok = capsule_needs;
-  assign post_ok = record_room;
-  assign admin_ok = ack_room & request_room & drain_free;
 
   assign replay_change = (replay_kind == KIND_DELETE) | ((replay_kind == KIND_POST) & replay_may_drain);
   assign replay_needs = (replay_kind == KIND_CAPSULE) ? capsule_needs
@@ -239,9 +244,6 @@ module qpc_slice_issue (
   assign issue_replay = pick_replay;
   assign issue_alloc = pick_alloc;
   assign issue_install = pick_install;
-  assign issue_target_valid = (pick_admin & (admin_kind != KIND_BAD) & admin_found)
-                            | (pick_post & post_found) | (pick_capsule & capsule_found);
-  assign issue_target_entry = pick_admin ? admin_entry : pick_post ? post_entry_found : capsule_entry;
 
   // selected operation
   always @* begin
@@ -332,6 +334,8 @@ module qpc_slice_issue (
   end
 
   // S2 register
+  // the set compares against the operations ahead are made here, so that S2
+  // keeps only an AND in front of its forwarding and victim choice
   always @(posedge clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
@@ -371,6 +375,12 @@ module qpc_slice_issue (
       s2_slot <= slot;
       s2_way <= next_way;
       s2_drain_index <= next_drain_index;
+      s2_ahead1 <= s2_valid & (s2_qid[9:3] == next_qid[9:3]);
+      s2_ahead2 <= (s3_set == next_qid[9:3]);
+      s2_fresh2 <= {4{s3_valid & s3_write & (s3_set == next_qid[9:3])}} & (4'd1 << s3_way);
+      s2_fresh3 <= {4{s4_context_write & (s4_set == next_qid[9:3])}} & (4'd1 << s4_way);
+      s2_fill_ways <= pick_alloc ? fill_ways : 4'd0;
+      s2_replay_ways <= pick_alloc ? replay_ways : 4'd0;
     end
   end
 

@@ -20,24 +20,20 @@ module qpc_slice_lookup (
   input  wire         s2_hold_ack,
   input  wire         s2_hold_request,
   input  wire [2:0]   s2_drain_index,
+  input  wire         s2_ahead1,
+  input  wire         s2_ahead2,
+  input  wire [3:0]   s2_fresh2,
+  input  wire [3:0]   s2_fresh3,
+  input  wire [3:0]   s2_fill_ways,
+  input  wire [3:0]   s2_replay_ways,
 
   input  wire [63:0]  tag_data,
   input  wire [511:0] context_data,
 
-  input  wire         s4_context_write,
-  input  wire [6:0]   s4_set,
-  input  wire [1:0]   s4_way,
   input  wire [127:0] s4_context,
   input  wire         s4_tag_write,
-  input  wire [6:0]   s4_tag_set,
   input  wire [63:0]  s4_tag_word,
-  input  wire         s5_context_write,
-  input  wire [6:0]   s5_set,
-  input  wire [1:0]   s5_way,
   input  wire [127:0] s5_context,
-
-  input  wire [3:0]   fill_ways,
-  input  wire [3:0]   replay_ways,
 
   output wire         park_valid,
   output wire         park_new,
@@ -124,7 +120,9 @@ module qpc_slice_lookup (
   reg  [2:0]   lru [0:127];
   wire [2:0]   lru_bits;
   wire         touch;
+  wire [6:0]   touch_set;
   wire [1:0]   touch_way;
+  reg          s3_touch;
   integer      w;
   integer      s;
 
@@ -133,8 +131,8 @@ module qpc_slice_lookup (
   assign lookup = (s2_kind == KIND_CAPSULE) | (s2_kind == KIND_POST) | (s2_kind == KIND_CREATE) | (s2_kind == KIND_DELETE);
 
   // tag word, newest first: the S3 install or alloc, then the S4 write
-  assign tag_word = (s3_valid & s3_tag_forward & (s3_qid[9:3] == set)) ? s3_tag_word
-                  : (s4_tag_write & (s4_tag_set == set)) ? s4_tag_word
+  assign tag_word = (s2_ahead1 & s3_valid & s3_tag_forward) ? s3_tag_word
+                  : (s2_ahead2 & s4_tag_write) ? s4_tag_word
                   : tag_data;
 
   // tag compare and forwarded contexts
@@ -142,16 +140,14 @@ module qpc_slice_lookup (
     for (w = 0; w < 4; w = w + 1) begin
       way_valid[w] = tag_word[16*w+15];
       way_hit[w] = way_valid[w] & (tag_word[16*w+3 -: 4] == tag);
-      if (s4_context_write && s4_set == set && s4_way == w[1:0]) begin
+      if (s2_fresh2[w]) begin
         way_context[w] = s4_context;
-      end else if (s5_context_write && s5_set == set && s5_way == w[1:0]) begin
+      end else if (s2_fresh3[w]) begin
         way_context[w] = s5_context;
       end else begin
         way_context[w] = {context_data[128*w+127 -: 64], context_data[128*w+63 -: 64]};
       end
-      pinned[w] = (s3_valid & s3_write & (s3_qid[9:3] == set) & (s3_way == w[1:0]))
-                | (s4_context_write & (s4_set == set) & (s4_way == w[1:0]))
-                | (s5_context_write & (s5_set == set) & (s5_way == w[1:0]));
+      pinned[w] = (s2_ahead1 & s3_valid & s3_write & (s3_way == w[1:0])) | s2_fresh2[w] | s2_fresh3[w];
     end
   end
 
@@ -184,8 +180,8 @@ module qpc_slice_lookup (
   assign lru_way = lru_bits[0] ? {1'b1, lru_bits[2]} : {1'b0, lru_bits[1]};
 
   always @* begin
-    candidates = ~pinned & ~fill_ways;
-    choice = (|(candidates & ~replay_ways)) ? (candidates & ~replay_ways) : candidates;
+    candidates = ~pinned & ~s2_fill_ways;
+    choice = (|(candidates & ~s2_replay_ways)) ? (candidates & ~s2_replay_ways) : candidates;
     empty = choice & ~way_valid;
     victim = 4'd0;
     if (|empty) begin
@@ -232,21 +228,22 @@ module qpc_slice_lookup (
     end
   end
 
-  // replacement state
-  assign touch = s2_valid & (((s2_kind == KIND_INSTALL)) | (lookup & hit & ~park));
-  assign touch_way = target_way;
+  // replacement state, written from the S3 register to keep it off the S2 path
+  assign touch = proceed & ((s2_kind == KIND_INSTALL) | (lookup & hit));
+  assign touch_set = s3_qid[9:3];
+  assign touch_way = s3_way;
 
   always @(posedge clk) begin
     if (rst) begin
       for (s = 0; s < 128; s = s + 1) begin
         lru[s] <= 3'd0;
       end
-    end else if (touch) begin
-      lru[set][0] <= ~touch_way[1];
+    end else if (s3_touch) begin
+      lru[touch_set][0] <= ~touch_way[1];
       if (touch_way[1]) begin
-        lru[set][2] <= ~touch_way[0];
+        lru[touch_set][2] <= ~touch_way[0];
       end else begin
-        lru[set][1] <= ~touch_way[0];
+        lru[touch_set][1] <= ~touch_way[0];
       end
     end
   end
@@ -255,6 +252,7 @@ module qpc_slice_lookup (
   always @(posedge clk) begin
     if (rst) begin
       s3_valid <= 1'b0;
+      s3_touch <= 1'b0;
       s3_parked <= 1'b0;
       s3_write <= 1'b0;
       s3_change <= 1'b0;
@@ -266,6 +264,7 @@ module qpc_slice_lookup (
       s3_hold_request <= 1'b0;
     end else begin
       s3_valid <= proceed;
+      s3_touch <= touch;
       s3_parked <= park;
       s3_write <= proceed & write_context;
       s3_change <= proceed & s2_change;
@@ -286,7 +285,7 @@ module qpc_slice_lookup (
       s3_slot <= s2_slot;
       s3_way <= target_way;
       s3_context <= selected;
-      s3_forward <= s3_valid & s3_write & (s3_qid[9:3] == set) & (s3_way == target_way) & lookup & hit;
+      s3_forward <= s2_ahead1 & s3_valid & s3_write & (s3_way == target_way) & lookup & hit;
       s3_tag_word <= new_tag_word;
       s3_evict <= victim_valid;
       s3_victim_qid <= victim_qid;

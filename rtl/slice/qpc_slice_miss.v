@@ -22,8 +22,8 @@ module qpc_slice_miss (
   input  wire [2:0]   held_entry,
   input  wire         held_place_valid,
   input  wire [3:0]   held_place,
-  output reg  [3:0]   entry_free,
-  output reg  [4:0]   place_free,
+  output wire [3:0]   entry_free,
+  output wire [4:0]   place_free,
   output reg  [2:0]   next_entry,
   output reg  [3:0]   next_place,
 
@@ -31,10 +31,7 @@ module qpc_slice_miss (
   output reg  [2:0]   alloc_entry,
   output wire [13:0]  alloc_qid,
 
-  input  wire         capsule_ok,
-  input  wire         post_ok,
-  input  wire         admin_ok,
-  output reg          replay_valid,
+  output wire         replay_valid,
   output wire [2:0]   replay_entry,
   output wire         replay_list,
   output wire [2:0]   replay_kind,
@@ -44,8 +41,8 @@ module qpc_slice_miss (
   input  wire         issue_replay,
   input  wire         issue_alloc,
   input  wire         issue_install,
-  input  wire         issue_target_valid,
-  input  wire [2:0]   issue_target_entry,
+  input  wire         s2_parking,
+  input  wire [2:0]   s2_target,
 
   input  wire         park_valid,
   input  wire         park_new,
@@ -64,7 +61,6 @@ module qpc_slice_miss (
   input  wire         alloc_done_found,
   input  wire [1:0]   alloc_done_way,
 
-  input  wire [6:0]   lookup_set,
   output reg  [3:0]   fill_ways,
   output reg  [3:0]   replay_ways,
 
@@ -77,6 +73,7 @@ module qpc_slice_miss (
   localparam [1:0] STATE_REPLAY = 2'd2;
 
   localparam [2:0] KIND_CAPSULE = 3'd0;
+
 
   // entries
   reg  [7:0]   valid;
@@ -98,8 +95,12 @@ module qpc_slice_miss (
   // parked places
   reg  [15:0]  place_used;
   reg  [2:0]   kind [0:15];
-  reg  [127:0] payload [0:15];
+  reg  [111:0] payload [0:15];
+  wire [111:0] replay_word;
   reg  [3:0]   next [0:15];
+
+  // a parked capsule keeps its CID and body; its queue ID is the entry's, and
+  // every other kind fits in the low 112 bits
 
   reg  [7:0]   capsule_match;
   reg  [7:0]   post_match;
@@ -108,10 +109,16 @@ module qpc_slice_miss (
   wire         install_found;
   reg  [15:0]  eligible;
   reg  [3:0]   round_robin;
+  reg          pick_found;
   reg  [3:0]   pick;
   reg  [3:0]   candidate;
+  reg          chosen_valid;
+  reg  [3:0]   chosen;
   reg  [7:0]   retire_now;
   reg  [7:0]   waiting;
+  reg  [3:0]   retiring;
+  reg  [3:0]   free_entries;
+  reg  [4:0]   free_places;
   wire [3:0]   park_index;
   wire [3:0]   retire_index;
   wire [3:0]   replay_index;
@@ -123,9 +130,9 @@ module qpc_slice_miss (
   // searches by queue ID
   always @* begin
     for (e = 0; e < 8; e = e + 1) begin
-      capsule_match[e] = valid[e] & (qid[e] == capsule_qid);
-      post_match[e] = valid[e] & (qid[e] == post_qid);
-      admin_match[e] = valid[e] & (qid[e] == admin_qid);
+      capsule_match[e] = valid[e] & ~retire_now[e] & (qid[e] == capsule_qid);
+      post_match[e] = valid[e] & ~retire_now[e] & (qid[e] == post_qid);
+      admin_match[e] = valid[e] & ~retire_now[e] & (qid[e] == admin_qid);
       install_match[e] = valid[e] & (state[e] == STATE_FILL) & (qid[e] == fill_key[15:2]);
     end
   end
@@ -158,26 +165,43 @@ module qpc_slice_miss (
 
   assign install_way = way[install_entry];
 
-  // free entries and places, less the ones held by the operation in S2
+  // free entries and places, less the ones held by the operation in S2; the
+  // counts are kept in registers to keep them off the issue path
+  assign entry_free = free_entries - {3'd0, held_entry_valid};
+  assign place_free = free_places - {4'd0, held_place_valid};
+
   always @* begin
-    entry_free = 4'd0;
     next_entry = 3'd0;
     for (e = 7; e >= 0; e = e - 1) begin
       if (!valid[e] && !(held_entry_valid && held_entry == e[2:0])) begin
-        entry_free = entry_free + 4'd1;
         next_entry = e[2:0];
       end
     end
   end
 
   always @* begin
-    place_free = 5'd0;
     next_place = 4'd0;
     for (k = 15; k >= 0; k = k - 1) begin
       if (!place_used[k] && !(held_place_valid && held_place == k[3:0])) begin
-        place_free = place_free + 5'd1;
         next_place = k[3:0];
       end
+    end
+  end
+
+  always @* begin
+    retiring = 4'd0;
+    for (e = 0; e < 8; e = e + 1) begin
+      retiring = retiring + {3'd0, retire_now[e]};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      free_entries <= 4'd8;
+      free_places <= 5'd16;
+    end else begin
+      free_entries <= free_entries + retiring - {3'd0, park_valid & park_new};
+      free_places <= free_places + {4'd0, retire_valid & retire_hit} - {4'd0, park_valid};
     end
   end
 
@@ -197,57 +221,64 @@ module qpc_slice_miss (
 
   // replay candidate, round robin over the lists
   // a list issues its second operation while the first is in S2, since a
-  // first that misses makes the second miss too and both stay parked in order
+  // first that misses makes the second miss too and both stay parked in order.
+  // the pick reads no output room, so a candidate whose output is full waits
+  // and the round robin moves past it in the next cycle
   always @* begin
     for (k = 0; k < 16; k = k + 1) begin
       next_kind[k] = list_busy[k] ? second_kind[k] : head_kind[k];
       eligible[k] = valid[k/2] & (state[k/2] == STATE_REPLAY) & (count[k] > {4'd0, list_busy[k]});
-      if (k % 2 == 1) begin
-        eligible[k] = eligible[k] & post_ok;
-      end else if (next_kind[k] == KIND_CAPSULE) begin
-        eligible[k] = eligible[k] & capsule_ok;
-      end else begin
-        eligible[k] = eligible[k] & admin_ok;
-      end
     end
   end
 
   always @* begin
-    replay_valid = 1'b0;
+    pick_found = 1'b0;
     pick = 4'd0;
     for (k = 15; k >= 0; k = k - 1) begin
       candidate = round_robin + k[3:0];
       if (eligible[candidate]) begin
-        replay_valid = 1'b1;
+        pick_found = 1'b1;
         pick = candidate;
       end
     end
   end
 
-  assign replay_index = pick;
-  assign replay_entry = pick[3:1];
-  assign replay_list = pick[0];
-  assign replay_place = list_busy[pick] ? second[pick] : head[pick];
-  assign replay_kind = next_kind[pick];
-  assign replay_payload = payload[replay_place];
-  assign replay_qid = qid[pick[3:1]];
+  // the list is chosen a cycle ahead and checked again when it is offered, so
+  // a list issued in the previous cycle offers its second operation
+  assign replay_valid = chosen_valid & eligible[chosen];
+  assign replay_index = chosen;
+  assign replay_entry = chosen[3:1];
+  assign replay_list = chosen[0];
+  assign replay_place = list_busy[chosen] ? second[chosen] : head[chosen];
+  assign replay_kind = next_kind[chosen];
+  assign replay_word = payload[replay_place];
+  assign replay_payload = (next_kind[chosen] == KIND_CAPSULE)
+                        ? {replay_word[111:16], 2'b00, qid[chosen[3:1]], replay_word[15:0]}
+                        : {16'd0, replay_word};
+  assign replay_qid = qid[chosen[3:1]];
 
   always @(posedge clk) begin
     if (rst) begin
       round_robin <= 4'd0;
-    end else if (issue_replay) begin
-      round_robin <= pick + 4'd1;
+      chosen_valid <= 1'b0;
+      chosen <= 4'd0;
     end else begin
-      round_robin <= round_robin + 4'd1;
+      chosen_valid <= pick_found;
+      chosen <= pick;
+      if (issue_replay) begin
+        round_robin <= chosen + 4'd1;
+      end else begin
+        round_robin <= round_robin + 4'd1;
+      end
     end
   end
 
-  // ways held by fills and by replaying entries of the set in S2
+  // ways held by fills and by replaying entries, in the set of the alloc candidate
   always @* begin
     fill_ways = 4'd0;
     replay_ways = 4'd0;
     for (e = 0; e < 8; e = e + 1) begin
-      if (valid[e] && qid[e][9:3] == lookup_set) begin
+      if (valid[e] && qid[e][9:3] == alloc_qid[9:3]) begin
         if (state[e] == STATE_FILL) begin
           fill_ways[way[e]] = 1'b1;
         end
@@ -258,15 +289,14 @@ module qpc_slice_miss (
     end
   end
 
-  // an entry retires once both lists are empty and no operation on its way to
-  // park on it is left in S1 or S2
+  // an entry retires once both lists are empty and the operation in S2 is not
+  // about to park on it; from that cycle on the searches no longer see it
   always @* begin
     for (e = 0; e < 8; e = e + 1) begin
       retire_now[e] = valid[e] & (state[e] == STATE_REPLAY)
                     & (count[2*e] == 5'd0) & (count[2*e+1] == 5'd0)
                     & ~list_busy[2*e] & ~list_busy[2*e+1]
-                    & ~(issue_target_valid & (issue_target_entry == e[2:0]))
-                    & ~(park_valid & (park_entry == e[2:0]));
+                    & ~(s2_parking & (s2_target == e[2:0]));
       waiting[e] = valid[e] & (state[e] != STATE_FILL);
     end
   end
@@ -352,7 +382,7 @@ module qpc_slice_miss (
   always @(posedge clk) begin
     if (park_valid) begin
       kind[park_place] <= park_kind;
-      payload[park_place] <= park_payload;
+      payload[park_place] <= (park_kind == KIND_CAPSULE) ? {park_payload[127:32], park_payload[15:0]} : park_payload[111:0];
       tail[park_index] <= park_place;
       if (count[park_index] == 5'd0) begin
         head[park_index] <= park_place;

@@ -45,8 +45,12 @@ module qpc_slice_slots (
   wire         read;
   wire         drop;
   wire [76:0]  done_data;
+  wire [76:0]  read_word;
+  wire         done_queued;
+  wire [76:0]  queued_data;
   wire [1:0]   done_count;
   wire         done_pop;
+  wire         direct;
   reg  [255:0] taken;
   reg          free_found;
   reg  [7:0]   free_index;
@@ -55,8 +59,9 @@ module qpc_slice_slots (
   // S0 check and slot read
   assign head_slot = completion_data[7:0];
   assign head_match = slot_valid[head_slot] & (completion_data[11] == generation);
-  assign done_pop = done_valid & done_ready;
-  assign read_room = ({1'b0, done_count} + {2'd0, read_valid} - {2'd0, done_pop}) < 3'd2;
+  assign done_pop = done_queued & done_ready;
+  assign direct = read_valid & ~done_queued & done_ready;
+  assign read_room = ({1'b0, done_count} + {2'd0, read_valid & ~direct} - {2'd0, done_pop}) < 3'd2;
   assign drop = completion_valid & ~head_match;
   assign read = completion_valid & head_match & ~capsule_write & read_room;
   assign completion_pop = drop | read;
@@ -87,8 +92,10 @@ module qpc_slice_slots (
     end
   end
 
-  // the read data is caught the cycle after the read, because a capsule write
-  // may reach the macro in the next cycle
+  // the read data goes to the merge insert in the cycle after the read, or is
+  // caught then, because a capsule write may reach the macro in the next cycle
+  assign read_word = {ram_data[29:16], ram_data[15:0], read_status, read_dw0};
+
   qpc_slice_fifo #(
     .WIDTH      (77),
     .DEPTH      (2),
@@ -96,13 +103,16 @@ module qpc_slice_slots (
   ) u_done_queue (
     .clk        (clk),
     .rst        (rst),
-    .push       (read_valid),
-    .push_data  ({ram_data[29:16], ram_data[15:0], read_status, read_dw0}),
+    .push       (read_valid & ~direct),
+    .push_data  (read_word),
     .pop        (done_pop),
-    .head_valid (done_valid),
-    .head_data  (done_data),
+    .head_valid (done_queued),
+    .head_data  (queued_data),
     .count      (done_count)
   );
+
+  assign done_valid = done_queued | read_valid;
+  assign done_data = done_queued ? queued_data : read_word;
 
   assign done_qid = done_data[76:63];
   assign done_cid = done_data[62:47];
@@ -160,6 +170,6 @@ module qpc_slice_slots (
     end
   end
 
-  assign busy = read_valid | done_valid;
+  assign busy = read_valid | done_queued;
 
 endmodule

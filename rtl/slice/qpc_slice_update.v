@@ -24,16 +24,16 @@ module qpc_slice_update (
 
   output wire         command_push,
   output wire [127:0] command_data,
-  output wire         reject_push,
-  output wire [13:0]  reject_qid,
-  output wire [15:0]  reject_cid,
-  output wire [14:0]  reject_status,
-  output wire         record_push,
-  output wire [70:0]  record_data,
-  output wire         ack_push,
-  output wire [63:0]  ack_data,
-  output wire         request_push,
-  output wire [141:0] request_data,
+  output reg          reject_push,
+  output reg  [13:0]  reject_qid,
+  output reg  [15:0]  reject_cid,
+  output reg  [14:0]  reject_status,
+  output reg          record_push,
+  output reg  [70:0]  record_data,
+  output reg          ack_push,
+  output reg  [63:0]  ack_data,
+  output reg          request_push,
+  output reg  [141:0] request_data,
   output wire         drain_add,
   output wire [2:0]   drain_add_index,
   output wire [15:0]  drain_add_tag,
@@ -60,8 +60,6 @@ module qpc_slice_update (
   output reg  [6:0]   s4_tag_set,
   output reg  [63:0]  s4_tag_word,
   output reg          s5_context_write,
-  output reg  [6:0]   s5_set,
-  output reg  [1:0]   s5_way,
   output reg  [127:0] s5_context
 );
 
@@ -214,21 +212,40 @@ module qpc_slice_update (
   assign dispatch_valid = dispatch;
   assign dispatch_slot = s3_slot;
 
-  assign reject_push = reject;
-  assign reject_qid = s3_qid;
-  assign reject_cid = s3_payload[15:0];
-  assign reject_status = draining ? 15'h4101 : 15'h0102;
+  // every output but the command leaves from a register after S3, which keeps
+  // the update off the paths into the output queues
+  always @(posedge clk) begin
+    if (rst) begin
+      reject_push <= 1'b0;
+      record_push <= 1'b0;
+      ack_push <= 1'b0;
+      request_push <= 1'b0;
+    end else begin
+      reject_push <= reject;
+      record_push <= is_post;
+      ack_push <= (is_create & ~draining) | (is_delete & ~delete_later) | is_bad | drain_end;
+      request_push <= is_alloc | delete_now | drain_end;
+    end
+  end
 
-  assign record_push = is_post;
-  assign record_data = {entry, s3_qid, head_next, cq_tail, depth, phase, count};
-
-  assign ack_push = (is_create & ~draining) | (is_delete & ~delete_later) | is_bad | drain_end;
-  assign ack_data = drain_end ? {drain_tag, 24'd0, 8'd0, s3_qid, 2'd2}
-                  : {s3_payload[63:48], 24'd0, admin_status, s3_qid, s3_payload[1:0]};
-
-  assign request_push = is_alloc | delete_now | drain_end;
-  assign request_data = is_alloc ? {s3_evict, s3_victim_qid, s3_context[111:0], 1'b1, s3_qid}
-                      : {1'b1, s3_qid, result[111:0], 1'b0, s3_qid};
+  always @(posedge clk) begin
+    if (s3_valid) begin
+      reject_qid <= s3_qid;
+      reject_cid <= s3_payload[15:0];
+      reject_status <= draining ? 15'h4101 : 15'h0102;
+      record_data <= {entry, s3_qid, head_next, cq_tail, depth, phase, count};
+      if (drain_end) begin
+        ack_data <= {drain_tag, 24'd0, 8'd0, s3_qid, 2'd2};
+      end else begin
+        ack_data <= {s3_payload[63:48], 24'd0, admin_status, s3_qid, s3_payload[1:0]};
+      end
+      if (is_alloc) begin
+        request_data <= {s3_evict, s3_victim_qid, s3_context[111:0], 1'b1, s3_qid};
+      end else begin
+        request_data <= {1'b1, s3_qid, result[111:0], 1'b0, s3_qid};
+      end
+    end
+  end
 
   assign drain_add = delete_later;
   assign drain_add_index = s3_drain_index;
@@ -280,8 +297,6 @@ module qpc_slice_update (
       s4_tag_set <= s3_qid[9:3];
       s4_tag_word <= s3_tag_word;
     end
-    s5_set <= s4_set;
-    s5_way <= s4_way;
     s5_context <= s4_context;
   end
 

@@ -24,7 +24,7 @@ proc macros_of {cell} {
 }
 
 proc snap {value step} {
-  expr {round($value / $step) * $step}
+  expr {floor($value / $step + 1e-9) * $step}
 }
 
 proc macro_size {name} {

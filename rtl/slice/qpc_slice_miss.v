@@ -99,8 +99,8 @@ module qpc_slice_miss (
   wire [111:0] replay_word;
   reg  [3:0]   next [0:15];
 
-  // a parked capsule keeps its CID and body; its queue ID is the entry's, and
-  // every other kind fits in the low 112 bits
+  // a parked capsule keeps its CID and body without the queue ID, which the
+  // entry holds, and every other kind fits in the low 112 bits
 
   reg  [7:0]   capsule_match;
   reg  [7:0]   post_match;
@@ -165,8 +165,8 @@ module qpc_slice_miss (
 
   assign install_way = way[install_entry];
 
-  // free entries and places, less the ones held by the operation in S2; the
-  // counts are kept in registers to keep them off the issue path
+  // free entries and places less the ones held by the operation in S2, with
+  // the counts in registers to keep them off the issue path
   assign entry_free = free_entries - {3'd0, held_entry_valid};
   assign place_free = free_places - {4'd0, held_place_valid};
 
@@ -220,10 +220,8 @@ module qpc_slice_miss (
   assign alloc_qid = qid[alloc_entry];
 
   // replay candidate, round robin over the lists
-  // a list issues its second operation while the first is in S2, since a
-  // first that misses makes the second miss too and both stay parked in order.
-  // the pick reads no output room, so a candidate whose output is full waits
-  // and the round robin moves past it in the next cycle
+  // a list may issue its second operation while the first is in S2, because a
+  // first that misses makes the second miss too and both stay parked in order
   always @* begin
     for (k = 0; k < 16; k = k + 1) begin
       next_kind[k] = list_busy[k] ? second_kind[k] : head_kind[k];
@@ -290,7 +288,7 @@ module qpc_slice_miss (
   end
 
   // an entry retires once both lists are empty and the operation in S2 is not
-  // about to park on it; from that cycle on the searches no longer see it
+  // about to park on it, and the searches stop seeing it in that cycle
   always @* begin
     for (e = 0; e < 8; e = e + 1) begin
       retire_now[e] = valid[e] & (state[e] == STATE_REPLAY)

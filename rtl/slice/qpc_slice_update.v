@@ -75,7 +75,7 @@ module qpc_slice_update (
   localparam [1:0] STATE_ACTIVE   = 2'd1;
   localparam [1:0] STATE_DRAINING = 2'd2;
 
-  wire [127:0] base;
+  wire [127:0] current;
   wire [15:0]  sq_head;
   wire [15:0]  sq_tail;
   wire [15:0]  cq_tail;
@@ -123,14 +123,14 @@ module qpc_slice_update (
   reg  [127:0] result;
   wire         tag_write;
 
-  assign base = s3_forward ? s4_context : s3_context;
-  assign sq_head = base[15:0];
-  assign sq_tail = base[31:16];
-  assign cq_tail = base[47:32];
-  assign depth = base[63:48];
-  assign inflight = base[79:64];
-  assign phase = base[80];
-  assign state = base[82:81];
+  assign current = s3_forward ? s4_context : s3_context;
+  assign sq_head = current[15:0];
+  assign sq_tail = current[31:16];
+  assign cq_tail = current[47:32];
+  assign depth = current[63:48];
+  assign inflight = current[79:64];
+  assign phase = current[80];
+  assign state = current[82:81];
   assign active = (state == STATE_ACTIVE);
   assign draining = (state == STATE_DRAINING);
 
@@ -179,9 +179,9 @@ module qpc_slice_update (
                       : is_bad ? 8'd4
                       : 8'd0;
 
-  // new base
+  // new context
   always @* begin
-    result = base;
+    result = current;
     if (is_install) begin
       result = s3_context;
     end else if (dispatch) begin

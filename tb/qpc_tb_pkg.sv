@@ -159,9 +159,9 @@ package qpc_tb_pkg;
   longint      total_evictions;
   longint      total_acks;
   longint      last_latency;
-  logic [13:0] last_evicted;
+  int          last_evicted = -1;
   longint      last_evicted_cycle;
-  logic [13:0] last_filled;
+  int          last_filled = -1;
   longint      last_filled_cycle;
   longint      last_command_cycle;
 
@@ -200,7 +200,7 @@ package qpc_tb_pkg;
   logic [63:0] adm_script [$];
   int          ack_ready_pct;
   bit          ack_block;
-  logic [15:0] adm_next_tag;
+  bit   [15:0] adm_next_tag = 16'd1;
 
   function automatic void fail(string message);
     errors++;

@@ -62,9 +62,8 @@ foreach inst $slices {
     place_macro -macro_name $name -location [list $x $north_y] -orientation MX -exact
   }
   $inst setPlacementStatus FIRM
-  set halo [expr {round($slice_halo * $dbu)}]
-  odb::dbBox_create $inst $halo $halo $halo $halo
 }
+
 # slice pins on the top's tracks
 set off_track {}
 foreach layer {M3 M4 M5 M6} {
@@ -100,8 +99,15 @@ foreach layer {M3 M5} {
   }
 }
 
+# halos that take the rows out of the channels, which carry the wires to the north and south
+# pins and the chains between slices, and leave a margin along the spine
+set halo_x [expr {int(floor($channel / 2.0 * $dbu))}]
+set halo_y [expr {round($slice_halo * $dbu)}]
+foreach inst $slices {
+  odb::dbBox_create $inst $halo_x $halo_y $halo_x $halo_y
+}
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $slice_halo -halo_width_y $slice_halo
+  -halo_width_x [expr {$halo_x / double($dbu)}] -halo_width_y $slice_halo
 
 source [file join [file dirname [info script]] pdn.tcl]
 

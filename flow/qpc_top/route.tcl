@@ -2,7 +2,8 @@ source [file join [file dirname [info script]] setup.tcl]
 
 flow_read_physical
 flow_read_timing slow
-flow_load [flow_env ROUTE_FROM place]
+flow_load [flow_env ROUTE_FROM cts]
+set ::clock_tree_built 1
 flow_read_constraints [flow_env FLOW_SDC]
 flow_set_wires
 
@@ -45,7 +46,30 @@ foreach layer {M2 M4 M6} {
 }
 close $summary
 
+# repair on the global routes, which the changed nets follow
 estimate_parasitics -global_routing
-flow_report_timing route
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+flow_report_timing groute
+
+# detailed routes, with the router's checks at the end
+if {[flow_env ROUTE_DETAIL 1]} {
+  detailed_route -output_drc $::flow_out/route.drc.rpt -droute_time_limit [flow_env ROUTE_TIME_LIMIT 3600]
+  set markers 0
+  if {[file exists $::flow_out/route.drc.rpt]} {
+    set handle [open $::flow_out/route.drc.rpt]
+    set markers [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+  }
+  set summary [open $::flow_out/route.summary a]
+  puts $summary "route: $markers violations left by the router"
+  close $summary
+  estimate_parasitics -global_routing
+  flow_report_timing route
+}
 flow_save route
 flow_finish

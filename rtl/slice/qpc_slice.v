@@ -117,7 +117,7 @@ module qpc_slice #(
   wire [63:0]  completion_data;
   wire         completion_pop;
   wire         fill_head_valid;
-  wire [127:0] fill_head_data;
+  wire [98:0]  fill_head_data;
   wire         fill_pop;
   wire         admin_valid;
   wire [63:0]  admin_data;
@@ -192,7 +192,7 @@ module qpc_slice #(
   wire [127:0] s3_payload;
   wire [7:0]   s3_slot;
   wire [1:0]   s3_way;
-  wire [127:0] s3_context;
+  wire [82:0]  s3_context;
   wire         s3_forward;
   wire         s3_write;
   wire         s3_change;
@@ -210,12 +210,12 @@ module qpc_slice #(
   wire         s4_context_write;
   wire [6:0]   s4_set;
   wire [1:0]   s4_way;
-  wire [127:0] s4_context;
+  wire [82:0]  s4_context;
   wire         s4_tag_write;
   wire [6:0]   s4_tag_set;
   wire [63:0]  s4_tag_word;
   wire         s5_context_write;
-  wire [127:0] s5_context;
+  wire [82:0]  s5_context;
 
   // memories
   wire [63:0]  tag_data;
@@ -242,7 +242,7 @@ module qpc_slice #(
         .read_data     (context_data[64*m +: 64]),
         .write         (s4_context_write & (s4_way == WAY[1:0])),
         .write_address (s4_set),
-        .write_data    (s4_context[64*(m%2) +: 64])
+        .write_data    ((m % 2 == 0) ? s4_context[63:0] : {45'd0, s4_context[82:64]})
       );
     end
   endgenerate
@@ -387,17 +387,6 @@ module qpc_slice #(
   wire         eviction_event;
   wire         invalid_event;
   wire         fill_drop;
-  reg  [8:0]   events;
-
-  // event pulses reach the counters a cycle late, away from the S3 paths
-  always @(posedge gated_clk) begin
-    if (reset) begin
-      events <= 9'd0;
-    end else begin
-      events <= {invalid_event, eviction_event, reject_event, post_valid & post_ready,
-                 dropped_event | fill_drop, accepted_event, miss_event, hit_event, capsule_event};
-    end
-  end
   wire [3:0]   miss_used;
   wire [3:0]   drain_used;
 
@@ -413,15 +402,15 @@ module qpc_slice #(
     .cfg_enable      (cfg_enable),
     .cfg_hold        (cfg_hold),
     .cfg_fold_max    (cfg_fold_max),
-    .ev_capsule      (events[0]),
-    .ev_hit          (events[1]),
-    .ev_miss         (events[2]),
-    .ev_completion   (events[3]),
-    .ev_dropped      (events[4]),
-    .ev_post         (events[5]),
-    .ev_reject       (events[6]),
-    .ev_eviction     (events[7]),
-    .ev_invalid      (events[8]),
+    .ev_capsule      (capsule_event),
+    .ev_hit          (hit_event),
+    .ev_miss         (miss_event),
+    .ev_completion   (accepted_event),
+    .ev_dropped      (dropped_event | fill_drop),
+    .ev_post         (post_valid & post_ready),
+    .ev_reject       (reject_event),
+    .ev_eviction     (eviction_event),
+    .ev_invalid      (invalid_event),
     .st_miss_used    (miss_used),
     .st_merge_used   (merge_used),
     .st_drain_used   (drain_used),
@@ -682,7 +671,7 @@ module qpc_slice #(
     .admin_pop          (admin_pop),
     .fill_valid         (fill_head_valid),
     .fill_qid           (fill_head_data[15:2]),
-    .fill_record        (fill_head_data[127:16]),
+    .fill_record        ({29'd0, fill_head_data[98:16]}),
     .fill_pop           (fill_pop),
     .fill_drop          (fill_drop),
     .completion_drop    (dropped_event),
@@ -901,11 +890,12 @@ module qpc_slice #(
     .s5_context         (s5_context)
   );
 
-  // clock stays on while any work or credit is outstanding
+  // clock stays on while any work or credit is outstanding, from registers
+  // only, because the enable is needed early at the root gate
   assign busy = walking | ingress_busy | slots_busy | insert_busy | issue_busy
               | s3_valid | s3_parked | s4_context_write | s4_tag_write | s5_context_write
               | miss_busy | command_busy | ack_busy | cqe_busy | fabric_busy
-              | merge_busy | regs_busy | flush_valid | (|events)
+              | merge_busy | regs_busy | flush_valid
               | reject_push | record_push | ack_push | request_push | ~walk_done;
 
 endmodule

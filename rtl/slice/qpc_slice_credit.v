@@ -16,7 +16,7 @@ module qpc_slice_credit #(
   // the grants of every place wait for the reset walk, so no credit leaves while
   // the tag array is still being cleared
   assign grant = enable & ((owed != {COUNT_BITS{1'b0}}) | take);
-  assign busy = grant | credit | take | (owed != {COUNT_BITS{1'b0}});
+  assign busy = credit | (owed != {COUNT_BITS{1'b0}});
 
   always @(posedge clk) begin
     if (rst) begin

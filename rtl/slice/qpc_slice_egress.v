@@ -33,7 +33,7 @@ module qpc_slice_egress #(
   assign bypass = send & ~queued;
   assign used = {{(4-INDEX_BITS){1'b0}}, count} + {3'd0, reserved};
   assign room = (used < DEPTH);
-  assign busy = queued | out_valid | push | credit_edge | (credits != CREDITS[1:0]);
+  assign busy = queued | out_valid | credit_edge | (credits != CREDITS[1:0]);
 
   qpc_slice_fifo #(
     .WIDTH      (WIDTH),

@@ -10,7 +10,10 @@ module qpc_slice_ingress (
   input  wire [63:0]  cpl_data,
   output wire         cpl_credit,
   input  wire         fill_valid,
+  // record bits above the 83 bits of fields are zero and are not kept
+  // verilator lint_off UNUSEDSIGNAL
   input  wire [127:0] fill_data,
+  // verilator lint_on UNUSEDSIGNAL
   input  wire         adm_valid,
   input  wire [63:0]  adm_data,
   output wire         adm_credit,
@@ -22,7 +25,7 @@ module qpc_slice_ingress (
   output wire [63:0]  completion_data,
   input  wire         completion_pop,
   output wire         fill_head_valid,
-  output wire [127:0] fill_head_data,
+  output wire [98:0]  fill_head_data,
   input  wire         fill_pop,
   output wire         admin_valid,
   output wire [63:0]  admin_data,
@@ -37,7 +40,7 @@ module qpc_slice_ingress (
   reg         cpl_edge_valid;
   reg [63:0]  cpl_edge_data;
   reg         fill_edge_valid;
-  reg [127:0] fill_edge_data;
+  reg [98:0]  fill_edge_data;
   reg         adm_edge_valid;
   reg [63:0]  adm_edge_data;
 
@@ -67,7 +70,7 @@ module qpc_slice_ingress (
   always @(posedge clk) begin
     cap_edge_data <= cap_data;
     cpl_edge_data <= cpl_data;
-    fill_edge_data <= fill_data;
+    fill_edge_data <= fill_data[98:0];
     adm_edge_data <= adm_data;
   end
 
@@ -105,7 +108,7 @@ module qpc_slice_ingress (
   );
 
   qpc_slice_fifo #(
-    .WIDTH      (128),
+    .WIDTH      (99),
     .DEPTH      (8),
     .INDEX_BITS (3)
   ) u_fill_queue (

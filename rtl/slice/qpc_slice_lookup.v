@@ -28,12 +28,16 @@ module qpc_slice_lookup (
   input  wire [3:0]   s2_replay_ways,
 
   input  wire [63:0]  tag_data,
+  // a context holds 83 bits of fields and zeros above them, so the upper
+  // bits of every second macro are never read
+  // verilator lint_off UNUSEDSIGNAL
   input  wire [511:0] context_data,
+  // verilator lint_on UNUSEDSIGNAL
 
-  input  wire [127:0] s4_context,
+  input  wire [82:0]  s4_context,
   input  wire         s4_tag_write,
   input  wire [63:0]  s4_tag_word,
-  input  wire [127:0] s5_context,
+  input  wire [82:0]  s5_context,
 
   output wire         park_valid,
   output wire         park_new,
@@ -58,7 +62,7 @@ module qpc_slice_lookup (
   output reg  [127:0] s3_payload,
   output reg  [7:0]   s3_slot,
   output reg  [1:0]   s3_way,
-  output reg  [127:0] s3_context,
+  output reg  [82:0]  s3_context,
   output reg          s3_forward,
   output reg          s3_write,
   output reg          s3_change,
@@ -90,7 +94,7 @@ module qpc_slice_lookup (
   reg  [3:0]   way_valid;
   reg  [3:0]   way_hit;
   reg  [3:0]   pinned;
-  reg  [127:0] way_context [0:3];
+  reg  [82:0]  way_context [0:3];
   wire         hit;
   wire [1:0]   hit_way;
   wire         same_as_s3;
@@ -108,7 +112,7 @@ module qpc_slice_lookup (
   wire         victim_valid;
 
   reg  [3:0]   select;
-  reg  [127:0] selected;
+  reg  [82:0]  selected;
   wire [1:0]   target_way;
   reg  [63:0]  new_tag_word;
   wire         write_context;
@@ -145,7 +149,7 @@ module qpc_slice_lookup (
       end else if (s2_fresh3[w]) begin
         way_context[w] = s5_context;
       end else begin
-        way_context[w] = {context_data[128*w+127 -: 64], context_data[128*w+63 -: 64]};
+        way_context[w] = {context_data[128*w+82 -: 19], context_data[128*w+63 -: 64]};
       end
       pinned[w] = (s2_ahead1 & s3_valid & s3_write & (s3_way == w[1:0])) | s2_fresh2[w] | s2_fresh3[w];
     end
@@ -210,12 +214,12 @@ module qpc_slice_lookup (
 
   always @* begin
     select = (s2_kind == KIND_ALLOC) ? victim : way_hit;
-    selected = 128'd0;
+    selected = 83'd0;
     for (w = 0; w < 4; w = w + 1) begin
-      selected = selected | ({128{select[w]}} & way_context[w]);
+      selected = selected | ({83{select[w]}} & way_context[w]);
     end
     if (s2_kind == KIND_INSTALL) begin
-      selected = s2_payload;
+      selected = s2_payload[82:0];
     end
   end
 

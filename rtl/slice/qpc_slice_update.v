@@ -10,7 +10,7 @@ module qpc_slice_update (
   input  wire [127:0] s3_payload,
   input  wire [7:0]   s3_slot,
   input  wire [1:0]   s3_way,
-  input  wire [127:0] s3_context,
+  input  wire [82:0]  s3_context,
   input  wire         s3_forward,
   input  wire         s3_write,
   input  wire [63:0]  s3_tag_word,
@@ -55,12 +55,12 @@ module qpc_slice_update (
   output reg          s4_context_write,
   output reg  [6:0]   s4_set,
   output reg  [1:0]   s4_way,
-  output reg  [127:0] s4_context,
+  output reg  [82:0]  s4_context,
   output reg          s4_tag_write,
   output reg  [6:0]   s4_tag_set,
   output reg  [63:0]  s4_tag_word,
   output reg          s5_context_write,
-  output reg  [127:0] s5_context
+  output reg  [82:0]  s5_context
 );
 
   localparam [2:0] KIND_CAPSULE = 3'd0;
@@ -75,7 +75,7 @@ module qpc_slice_update (
   localparam [1:0] STATE_ACTIVE   = 2'd1;
   localparam [1:0] STATE_DRAINING = 2'd2;
 
-  wire [127:0] current;
+  wire [82:0]  current;
   wire [15:0]  sq_head;
   wire [15:0]  sq_tail;
   wire [15:0]  cq_tail;
@@ -120,7 +120,7 @@ module qpc_slice_update (
   wire         delete_later;
   wire [7:0]   admin_status;
 
-  reg  [127:0] result;
+  reg  [82:0]  result;
   wire         tag_write;
 
   assign current = s3_forward ? s4_context : s3_context;
@@ -196,7 +196,7 @@ module qpc_slice_update (
         result[82:81] = STATE_INVALID;
       end
     end else if (create_new) begin
-      result = {45'd0, STATE_ACTIVE, 1'b1, 16'd0, create_depth, 48'd0};
+      result = {STATE_ACTIVE, 1'b1, 16'd0, create_depth, 48'd0};
     end else if (delete_now) begin
       result[82:81] = STATE_INVALID;
     end else if (delete_later) begin
@@ -240,9 +240,9 @@ module qpc_slice_update (
         ack_data <= {s3_payload[63:48], 24'd0, admin_status, s3_qid, s3_payload[1:0]};
       end
       if (is_alloc) begin
-        request_data <= {s3_evict, s3_victim_qid, s3_context[111:0], 1'b1, s3_qid};
+        request_data <= {s3_evict, s3_victim_qid, 29'd0, s3_context, 1'b1, s3_qid};
       end else begin
-        request_data <= {1'b1, s3_qid, result[111:0], 1'b0, s3_qid};
+        request_data <= {1'b1, s3_qid, 29'd0, result, 1'b0, s3_qid};
       end
     end
   end

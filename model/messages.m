@@ -1,5 +1,3 @@
--- one slice at message level: two queues share one set of one way
-
 const
   CAPSULES: 2;
   ADMIN_EVENTS: 2;
@@ -320,8 +318,6 @@ var
   n: Fold;
   done: Fold;
   k: CqCount;
-  p: Pointer;
-  flip: boolean;
   posted: Seq;
 begin
   assert line.valid & line.queue = q "operation runs on a line it does not own";
@@ -400,7 +396,7 @@ begin
         waiting_create.event := event;
       end;
     else
-      if c.state = ACTIVE & c.inflight = 0 then
+      if c.state = ACTIVE & c.inflight = 0 & !(merge.valid & merge.queue = q) then
         line.context := c;
         truth[q] := c;
         WriteBackInvalid(q);

@@ -1,5 +1,6 @@
 # tclsh count_cells.tcl NETLIST TOP LEF..
-# cells, flops, area and SLVT share of a flat netlist, by unit (the first level of an instance name)
+# cells, flops, area and SLVT share of a flat netlist, by unit (the first level of an instance
+# name, copies of a generate loop together)
 lassign $argv netlist top
 set lefs [lrange $argv 2 end]
 
@@ -36,7 +37,7 @@ foreach line [split [string range $text $start $stop] "\n"] {
     continue
   }
   set name [string trimleft $name "\\"]
-  set unit [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "(top)"}]
+  set unit [expr {[string first . $name] > 0 ? [regsub {\[\d+\]$} [lindex [split $name .] 0] ""] : "(top)"}]
   foreach key [list $unit total] {
     if {[regexp {^(fake|qpc_)} $cell]} {
       add $key macros 1

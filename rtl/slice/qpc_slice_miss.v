@@ -117,6 +117,7 @@ module qpc_slice_miss (
   reg  [7:0]   retire_now;
   reg  [7:0]   waiting;
   reg  [3:0]   retiring;
+  reg  [2:0]   alloc_wait;
   reg  [3:0]   free_entries;
   reg  [4:0]   free_places;
   wire [3:0]   park_index;
@@ -206,11 +207,23 @@ module qpc_slice_miss (
   end
 
   // alloc candidate
+  // an alloc that found every way pinned or waiting for a fill is tried again
+  // only after eight cycles, so that it does not take every other issue slot
+  always @(posedge clk) begin
+    if (rst) begin
+      alloc_wait <= 3'd0;
+    end else if (alloc_done && !alloc_done_found) begin
+      alloc_wait <= 3'd7;
+    end else if (alloc_wait != 3'd0) begin
+      alloc_wait <= alloc_wait - 3'd1;
+    end
+  end
+
   always @* begin
     alloc_valid = 1'b0;
     alloc_entry = 3'd0;
     for (e = 7; e >= 0; e = e - 1) begin
-      if (valid[e] && state[e] == STATE_ALLOC && !alloc_busy[e] && !list_busy[2*e] && !list_busy[2*e+1]) begin
+      if (valid[e] && state[e] == STATE_ALLOC && !alloc_busy[e] && !list_busy[2*e] && !list_busy[2*e+1] && alloc_wait == 3'd0) begin
         alloc_valid = 1'b1;
         alloc_entry = e[2:0];
       end

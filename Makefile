@@ -242,6 +242,19 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 		|| { grep -i -A3 "fault\|error" $(TOP)/cts.log | tail -30; exit 1; }
 	@cat $(TOP)/cts.summary
 
+# global and detailed routes of the top, with repair on the global routes
+$(eval $(call stamp,$(TOP)/route.stamp,$(TOP)/cts.odb $(TOP_FLOW) flow/qpc_top/route.tcl tools/tools.mk))
+
+$(TOP)/route.odb: export FLOW_OUT := $(TOP)
+$(TOP)/route.odb: export FLOW_SDC := $(TOP_SDC)
+$(TOP)/route.odb: export BLOCK_LEFS := $(TOP_BLOCK_LEF)
+$(TOP)/route.odb: export BLOCK_LIBS_SLOW := $(TOP_BLOCK_LIB)
+$(TOP)/route.odb: $(TOP)/route.stamp
+	@rm -f $(TOP)/route.summary $(TOP)/groute.summary
+	@$(call timed,$(call pnr_run,flow/qpc_top/route.tcl,$(TOP)/route.log) > /dev/null,route-top) \
+		|| { grep -i -A3 "fault\|error" $(TOP)/route.log | tail -30; exit 1; }
+	@cat $(TOP)/groute.summary $(TOP)/route.summary
+
 # static drop of the top's grid from the bumps, on the placed top
 ir-top: export FLOW_OUT := $(TOP)
 ir-top: export FLOW_SDC := $(TOP_SDC)

@@ -116,7 +116,7 @@ var
   reserved_command: 0 .. 1;
   reserved_merge: 0 .. 1;
 
--- context helpers
+-- context arithmetic
 
 function Next(p: Pointer): Pointer;
 begin

@@ -430,7 +430,7 @@ begin
   end;
 end;
 
--- an operation from an input: run on a hit, park behind a miss, or start one
+-- an input operation runs on a hit, parks behind a miss, or starts one
 function CanIssue(kind: OpKind; q: Queue; event: Event; reserved: boolean): boolean;
 begin
   if Hit(q) then return CanRun(kind, q, event); end;

@@ -450,7 +450,7 @@ begin
   merge[e].valid := false;
 end;
 
--- S3 work: the update and the outputs
+-- S3 update and outputs
 
 procedure Update(var op: Operation);
 var c: Context; n: Fold; done: Fold; e: Entry;

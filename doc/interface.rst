@@ -269,7 +269,8 @@ these happens:
 * its queue is deleted.
 
 An entry that has been chosen to post takes no further completions, so a later
-completion for the same queue opens a new entry, which posts after it.
+completion for the same queue opens a new entry, which posts after it. Entries
+of one queue post in the order they opened.
 
 A post makes one context update and one completion queue entry for each folded
 completion, in the order they entered the entry. With n folded completions of
@@ -296,12 +297,15 @@ Event         Queue state   Outcome
 create        INVALID       install ACTIVE with the given depth, ack status 0
 create        ACTIVE        no change, ack status 1
 create        DRAINING      waits until the drain ends, then as INVALID
-delete        ACTIVE        if inflight is 0, becomes INVALID at once, leaves
-                            the cache and is written back to the store as an
-                            INVALID record (op 2), ack status 0; otherwise
-                            becomes DRAINING and is acknowledged with status 0
-                            when the post that brings inflight to zero has
-                            made it INVALID and written it back
+delete        ACTIVE        if inflight is 0 and no completion or reject of
+                            the queue waits in the merge buffer, becomes
+                            INVALID at once, leaves the cache and is written
+                            back to the store as an INVALID record (op 2), ack
+                            status 0; otherwise becomes DRAINING and is
+                            acknowledged with status 0 when the post that
+                            leaves inflight at zero, with no entry of the
+                            queue pending, has made it INVALID and written it
+                            back
 delete        DRAINING      ack status 3
 delete        INVALID       ack status 2
 ============  ============  =================================================
@@ -325,6 +329,11 @@ fill is outstanding wait and then run in their arrival order. The fabric sees,
 for one qid, requests in the order fill, eviction, fill, eviction and so on,
 never two fills without the eviction between them, and for one slice an
 eviction of a victim always leaves before the fill request that replaces it.
+
+A create sends a fill request when its queue is not cached, because the
+store's record tells whether the queue exists. The write-back of a deleted
+queue may be followed by a fill request for the same qid, when operations for
+it arrived during the delete.
 
 The fabric may answer fill requests in any order. Fill data for a qid with no
 outstanding fill request is dropped and counted in CNT_DROPPED.

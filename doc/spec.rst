@@ -110,6 +110,23 @@ Pipeline rules
 * The slot memory is single-port. A capsule writes its slot at issue, and a
   completion reads its slot in S0 only in cycles without that write.
 
+The protocol models (doc/models.rst) added six rules that the plan did not
+state. Each closes a counterexample that the models found.
+
+* A post counts as a tag-changing operation while a delete of its queue is
+  between S1 and S4, because it may end the drain.
+* A drain ends, and a delete of an idle queue invalidates it, only when no
+  merge entry of the queue is pending, so a reject posted after the last
+  completion never reaches an INVALID queue.
+* A merge entry that reaches the fold limit is chosen in the cycle it fills,
+  and entries of one queue are chosen and posted oldest first.
+* A miss entry stays until its last replayed operation has passed S2, so a
+  newer operation of the queue cannot hit ahead of the replay.
+* A victim way is left out of the tag compare from its choice until the
+  install, so a queue never matches two ways.
+* A parked capsule keeps a command place and a merge place reserved until it
+  replays, so a replay that rejects always finds room.
+
 Memories
 ~~~~~~~~
 

@@ -131,6 +131,7 @@ proc flow_utilization {} {
   set cells 0.0
   set macros 0.0
   set count 0
+  set slvt 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -139,10 +140,13 @@ proc flow_utilization {} {
     } else {
       set cells [expr {$cells + $area}]
       incr count
+      if {[string match *_SL [$master getName]]} {
+        incr slvt
+      }
     }
   }
-  format "%d cells of %.0f um2, macros %.0f um2, core %.0f um2, utilization %.1f%%" $count $cells $macros \
-    $core_area [expr {100.0 * ($cells + $macros) / $core_area}]
+  format "%d cells of %.0f um2, macros %.0f um2, core %.0f um2, utilization %.1f%%, SLVT %.1f%% of cells" \
+    $count $cells $macros $core_area [expr {100.0 * ($cells + $macros) / $core_area}] [expr {100.0 * $slvt / max(1, $count)}]
 }
 
 # checks
@@ -334,4 +338,76 @@ proc flow_free_track {tracks wanted used} {
     }
   }
   return $best
+}
+
+proc flow_report_hold {stage} {
+  set report $::flow_out/$stage.hold.rpt
+  report_checks -path_delay min -group_path_count 20 -digits 1 > $report
+  set summary [format "%s: worst hold slack %.1f ps, total negative hold slack %.1f ps" $stage \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  puts $summary
+  set handle [open $::flow_out/$stage.summary a]
+  puts $handle $summary
+  close $handle
+}
+
+# clock tree
+
+# the clock pins of every macro leave their nets; returns {iterm net ..}
+proc flow_detach_macro_clocks {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+        lappend detached $iterm [$iterm getNet]
+        $iterm disconnect
+      }
+    }
+  }
+  return $detached
+}
+
+# each macro clock pin joins the nearest net of the tree one level above the register
+# leaves; with no tree on its net it goes back where it was
+proc flow_attach_macro_clocks {detached} {
+  set block [ord::get_db_block]
+  set branches {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set feeds_buffer 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[regexp {^(BUF|CKINV|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        set feeds_buffer 1
+      }
+    }
+    if {$driver ne "" && $feeds_buffer} {
+      lappend branches [flow_located_inst $driver] $net
+    }
+  }
+  foreach {iterm original} $detached {
+    lassign [flow_located_inst [$iterm getInst]] x y
+    set best $original
+    set distance ""
+    foreach {place net} $branches {
+      set gap [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+      if {$distance eq "" || $gap < $distance} {
+        set best $net
+        set distance $gap
+      }
+    }
+    $iterm connect $best
+  }
+}
+
+proc flow_located_inst {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }

@@ -37,3 +37,11 @@ set scan_enable_fanout 24
 
 # placement
 set place_density 0.62
+
+# clock tree, timed with clock wires on M5
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set setup_margin 20
+set hold_margin 10

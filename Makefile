@@ -24,7 +24,7 @@ SLICE_PARAMS := $(if $(MERGE_DEPTH),MERGE_DEPTH=$(MERGE_DEPTH))
 
 TOOL_VERSIONS := $(shell $(tool_versions) | sha256sum | cut -c1-16)
 
-.PHONY: all synth-slice synth-top floorplan-slice place-slice equiv-slice model bench \
+.PHONY: all synth-slice synth-top floorplan-slice place-slice cts-slice equiv-slice model bench \
 	route-slice route-top views signoff clean-slice FORCE
 .DELETE_ON_ERROR:
 
@@ -114,6 +114,18 @@ $(SLICE)/place.odb: $(SLICE)/place.stamp
 	@$(call timed,$(call pnr_run,flow/qpc_slice/place.tcl,$(SLICE)/place.log) > /dev/null,place-slice) \
 		|| { grep -i -A3 "fault\|error" $(SLICE)/place.log | tail -30; exit 1; }
 	@cat $(SLICE)/place.summary
+
+cts-slice: $(SLICE)/cts.odb
+
+$(eval $(call stamp,$(SLICE)/cts.stamp,$(SLICE)/place.odb $(SLICE_FLOW) flow/qpc_slice/cts.tcl tools/tools.mk))
+
+$(SLICE)/cts.odb: export FLOW_OUT := $(SLICE)
+$(SLICE)/cts.odb: export FLOW_SDC := $(SLICE_SDC)
+$(SLICE)/cts.odb: $(SLICE)/cts.stamp
+	@rm -f $(SLICE)/cts.summary
+	@$(call timed,$(call pnr_run,flow/qpc_slice/cts.tcl,$(SLICE)/cts.log) > /dev/null,cts-slice) \
+		|| { grep -i -A3 "fault\|error" $(SLICE)/cts.log | tail -30; exit 1; }
+	@cat $(SLICE)/cts.summary
 
 # equivalence of the placed netlist with the RTL, scan outputs off and scan_en held low;
 # the checker refuses inputs in its own folder and paths through links, so it runs in the

@@ -124,6 +124,18 @@ module qpc_slice_issue (
   reg          prefer_capsule;
 
   wire         can_issue;
+  wire [6:0]   s2_set;
+  wire         behind_install;
+  wire         behind_alloc;
+  wire         behind_replay;
+  wire         behind_admin;
+  wire         behind_post;
+  wire         behind_capsule;
+  wire         change_install;
+  wire         change_alloc;
+  wire         change_replay;
+  wire         change_admin;
+  wire         change_post;
   wire         delete_in_flight;
   wire [13:0]  capsule_qid;
   wire [13:0]  admin_qid;
@@ -173,15 +185,20 @@ module qpc_slice_issue (
   reg  [2:0]   next_drain_index;
 
   // set hazards
-  function blocked;
-    input [6:0] set;
-    input       change;
-    begin
-      blocked = (s2_valid & s2_conditional & (s2_qid[9:3] == set))
-              | (change & s2_valid & s2_change & (s2_qid[9:3] == set))
-              | (change & s3_valid & s3_change & (s3_set == set));
-    end
-  endfunction
+  // nothing follows a conditional invalidation of its set directly, and a tag
+  // change waits while another one of its set is in S2 or S3
+  assign s2_set = s2_qid[9:3];
+  assign behind_install = s2_valid & s2_conditional & (s2_set == fill_qid[9:3]);
+  assign behind_alloc = s2_valid & s2_conditional & (s2_set == alloc_qid[9:3]);
+  assign behind_replay = s2_valid & s2_conditional & (s2_set == replay_qid[9:3]);
+  assign behind_admin = s2_valid & s2_conditional & (s2_set == admin_qid[9:3]);
+  assign behind_post = s2_valid & s2_conditional & (s2_set == post_qid[9:3]);
+  assign behind_capsule = s2_valid & s2_conditional & (s2_set == capsule_qid[9:3]);
+  assign change_install = (s2_valid & s2_change & (s2_set == fill_qid[9:3])) | (s3_valid & s3_change & (s3_set == fill_qid[9:3]));
+  assign change_alloc = (s2_valid & s2_change & (s2_set == alloc_qid[9:3])) | (s3_valid & s3_change & (s3_set == alloc_qid[9:3]));
+  assign change_replay = (s2_valid & s2_change & (s2_set == replay_qid[9:3])) | (s3_valid & s3_change & (s3_set == replay_qid[9:3]));
+  assign change_admin = (s2_valid & s2_change & (s2_set == admin_qid[9:3])) | (s3_valid & s3_change & (s3_set == admin_qid[9:3]));
+  assign change_post = (s2_valid & s2_change & (s2_set == post_qid[9:3])) | (s3_valid & s3_change & (s3_set == post_qid[9:3]));
 
   assign can_issue = init_done & ~tag_write_now;
   assign delete_in_flight = (s2_valid & (s2_kind == KIND_DELETE)) | (s3_valid & (s3_kind == KIND_DELETE));
@@ -205,7 +222,6 @@ module qpc_slice_issue (
   assign admin_room = (admin_kind == KIND_BAD) | ((admin_kind == KIND_DELETE) ? reserved_room_admin : general_room_admin);
   assign admin_change = (admin_kind == KIND_DELETE);
 
-
   assign replay_change = (replay_kind == KIND_DELETE) | ((replay_kind == KIND_POST) & replay_may_drain);
   assign replay_needs = (replay_kind == KIND_CAPSULE) ? capsule_needs
                       : (replay_kind == KIND_POST) ? (record_room & (~replay_may_drain | (ack_room & request_room)))
@@ -213,15 +229,14 @@ module qpc_slice_issue (
                       : ack_room;
 
   // ready by source
-  assign ready_install = can_issue & install_valid & ~blocked(fill_qid[9:3], 1'b1);
-  assign ready_alloc = can_issue & alloc_valid & request_room & ~blocked(alloc_qid[9:3], 1'b1);
-  assign ready_replay = can_issue & replay_valid & replay_needs & ~blocked(replay_qid[9:3], replay_change);
+  assign ready_install = can_issue & install_valid & ~behind_install & ~change_install;
+  assign ready_alloc = can_issue & alloc_valid & request_room & ~behind_alloc & ~change_alloc;
+  assign ready_replay = can_issue & replay_valid & replay_needs & ~behind_replay & ~(replay_change & change_replay);
   assign ready_admin = can_issue & admin_valid & ~admin_busy & ~(admin_retry & admin_draining)
-                     & admin_needs & admin_room & ~blocked(admin_qid[9:3], admin_change);
+                     & admin_needs & admin_room & ~behind_admin & ~(admin_change & change_admin);
   assign ready_post = can_issue & post_valid & post_needs & reserved_room_post
-                    & ~blocked(post_qid[9:3], post_may_drain);
-  assign ready_capsule = can_issue & capsule_valid & capsule_needs & general_room_capsule
-                       & ~blocked(capsule_qid[9:3], 1'b0);
+                    & ~behind_post & ~(post_may_drain & change_post);
+  assign ready_capsule = can_issue & capsule_valid & capsule_needs & general_room_capsule & ~behind_capsule;
 
   // fixed priority, then completions and capsules in turn
   assign pick_install = ready_install;

@@ -21,7 +21,7 @@ module port_monitor (
 );
   import qpc_tb_pkg::*;
 
-  localparam int RESET_GRACE = 8;
+  localparam int RESET_GRACE = 1;
   localparam int WALK_MIN = 128;
   localparam int WALK_MAX = 128 + 40;
 

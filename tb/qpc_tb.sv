@@ -261,6 +261,26 @@ module qpc_tb;
     ring_in_data <= '0;
   endtask
 
+  // frames for other stops back to back, with no idle word between them
+  task automatic ring_pass_burst(input int count, input int seed);
+    logic [47:0] frame;
+    for (int index = 0; index < count; index++) begin
+      frame = {2'd1 + 2'(index % 3), 1'b0, 3'(index % 2 == 0 ? 3 : 6), 4'(index), 6'(seed + index), 16'(seed * 977 + index), 16'(index * 4099)};
+      if (frame[47:46] == 2'd3) frame[44:42] = 3'd4;
+      @(posedge ring_clk);
+      ring_in_valid <= 1'b1;
+      ring_in_data <= frame[47:32];
+      @(posedge ring_clk);
+      ring_in_data <= frame[31:16];
+      @(posedge ring_clk);
+      ring_in_data <= frame[15:0];
+      ring_passing.push_back('{frame: frame, sent: 64'(ring_in_start)});
+    end
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b0;
+    ring_in_data <= '0;
+  endtask
+
   task automatic ring_pass(input logic [15:0] head, input logic [15:0] high, input logic [15:0] low);
     ring_send(head, high, low);
     ring_passing.push_back('{frame: {head, high, low}, sent: 64'(ring_in_start)});
@@ -655,6 +675,7 @@ module qpc_tb;
     longint commands;
     logic [31:0] posts;
     logic [31:0] completions;
+    logic [31:0] hits;
     cycle_limit = 40000;
     power_up();
     hot = qid_of(2, 17, 3);
@@ -680,7 +701,10 @@ module qpc_tb;
       cycles(80);
     end
 
-    // back to back on one queue
+    // back to back on one queue, where every capsule and post hits
+    reg_write(hot_slice, REG_CNT_HITS, 32'd0);
+    reg_write(hot_slice, REG_CNT_CAPSULES, 32'd0);
+    reg_write(hot_slice, REG_CNT_POSTS, 32'd0);
     be_latency_min = 4;
     be_latency_max = 40;
     cap_pool = one(hot);
@@ -691,6 +715,11 @@ module qpc_tb;
     $display("FIGURE hot_capsules_per_kcycle %0d", (total_capsules - start_capsules) * 1000 / (cycle - start_cycle));
     cap_rate = 0;
     settle(6000);
+    reg_read(hot_slice, REG_CNT_HITS, hits);
+    reg_read(hot_slice, REG_CNT_POSTS, posts);
+    expect_reg(hot_slice, REG_CNT_CAPSULES, 32'(cnt_capsules[hot_slice]), "CNT_CAPSULES");
+    if (longint'(hits) != cnt_capsules[hot_slice] + longint'(posts))
+      fail($sformatf("CNT_HITS reads %0d for %0d capsules and %0d posts to a cached queue", hits, cnt_capsules[hot_slice], posts));
 
     // pointer wrap and phase at depth 7
     cap_pool = one(wrap);
@@ -766,6 +795,7 @@ module qpc_tb;
     int cold;
     int resident[$];
     int burst[$];
+    int crowded[$];
     longint mark;
     longint fills;
     cycle_limit = 60000;
@@ -859,6 +889,21 @@ module qpc_tb;
       settle(4000);
     end
 
+    // eight queues of one set at full rate
+    for (int tag = 0; tag < 8; tag++) crowded.push_back(qid_of(1, 45, tag));
+    create_queues(crowded, 31);
+    fab_latency_min = 4;
+    fab_latency_max = 16;
+    be_latency_min = 4;
+    be_latency_max = 30;
+    cap_pool = crowded;
+    cap_cold_pool = set_a;
+    cap_cold_permille = 100;
+    cap_rate = 100;
+    cycles(2000);
+    cap_rate = 0;
+    settle(6000);
+
     // a hit right after all this still meets the latency
     victim = pick_cached(set_b);
     mark = total_commands;
@@ -867,6 +912,7 @@ module qpc_tb;
     assert (last_latency <= HIT_LATENCY_MAX)
     else fail($sformatf("hit latency %0d cycles, above %0d", last_latency, HIT_LATENCY_MAX));
     settle(2000);
+    check_slice_counters(1);
     check_slice_counters(3);
     check_slice_counters(6);
     finish_test();
@@ -881,6 +927,7 @@ module qpc_tb;
     int fresh[$];
     int waiting;
     int ninth[$];
+    int crowd[$];
     logic [31:0] status;
     cycle_limit = 80000;
     power_up();
@@ -920,6 +967,31 @@ module qpc_tb;
     foreach (draining[index]) wait_invalid(draining[index], 4000);
     cap_rate = 0;
     settle(6000);
+
+    // a post for an evicted queue drains while capsule misses hold every general miss entry
+    for (int tag = 0; tag < 5; tag++) crowd.push_back(qid_of(2, 70, tag));
+    create_queues(crowd, 15);
+    waiting = crowd[0];
+    q_hold[waiting] = 1'b1;
+    send_capsules(waiting, 1);
+    wait_dispatched(waiting, 1, 2000);
+    for (int round = 0; round < 8 && fab_cached[waiting]; round++) begin
+      for (int index = 1; index < crowd.size(); index++)
+        if (!fab_cached[crowd[index]]) send_capsules(crowd[index], 1);
+      settle(3000);
+    end
+    if (fab_cached[waiting]) fail($sformatf("queue %0d stayed cached", waiting));
+    for (int index = 0; index < 10; index++) begin
+      fab_fill_hold[qid_of(2, 80 + index, 5)] = 1'b1;
+      send_capsules(qid_of(2, 80 + index, 5), 1);
+    end
+    cycles(150);
+    q_hold[waiting] = 1'b0;
+    void'(release_held(waiting, 1, 2));
+    for (int waited = 0; waited < 800 && q_posted[waiting] == 0; waited += 4) cycles(4);
+    if (q_posted[waiting] == 0) fail($sformatf("completion of evicted queue %0d did not post while fills for capsules were withheld", waiting));
+    for (int index = 0; index < 10; index++) fab_fill_hold[qid_of(2, 80 + index, 5)] = 1'b0;
+    settle(4000);
 
     // create, delete and drain in mid-traffic
     be_latency_min = 8;
@@ -1222,7 +1294,15 @@ module qpc_tb;
     cap_rate = 100;
     cycles(800);
     be_hold_all = 1'b1;
-    cycles(150);
+    cycles(100);
+
+    // outputs held, so that the port and merge registers are full when the reset comes
+    cqe_block = 1'b1;
+    cmd_block = 1'b1;
+    ack_block = 1'b1;
+    adm_script.push_back(admin_event(1, pool[2], 31));
+    adm_script.push_back(admin_event(1, pool[7], 31));
+    cycles(50);
 
     // a queue whose stored context has nothing in flight can be deleted after the reset
     doomed = -1;
@@ -1239,13 +1319,18 @@ module qpc_tb;
 
     cap_rate = 0;
     fork
-      core_reset(24);
+      core_reset(200);
       begin
         cycles(12);
+        cqe_block = 1'b0;
+        cmd_block = 1'b0;
+        ack_block = 1'b0;
         be_hold_all = 1'b0;
         void'(release_held(-1, 1 << 30, 0));
         cap_script.push_back('{qid: 14'(first), not_before: 64'd0});
         adm_script.push_back(admin_event(2, doomed, 0));
+        ring_access(2'd1, TOP_TARGET, TOP_ID, 32'd0, error, data);
+        if (!error) fail("register read during a core reset was not answered with an error");
       end
     join
 
@@ -1275,6 +1360,8 @@ module qpc_tb;
     logic [31:0] data;
     logic [31:0] hold;
     int attempts;
+    longint request_start;
+    longint answer_cycles;
     cycle_limit = 60000;
     power_up();
     for (int slice = 0; slice < SLICES; slice++) pool.push_back(qid_of(slice, 5, 5));
@@ -1295,6 +1382,18 @@ module qpc_tb;
     repeat (12) @(posedge ring_clk);
     if (ring_passing.size() != 0) fail($sformatf("%0d ring frames for other stops not passed", ring_passing.size()));
 
+    // frames for other stops while a response leaves
+    for (int trial = 0; trial < 4; trial++) begin
+      ring_start(2'd1, 7 - trial * 2, REG_CTRL, 32'd0);
+      repeat (trial * 3) @(posedge ring_clk);
+      ring_pass_burst(5, 11 + trial);
+      ring_finish(2'd1, 32'd0, error, data);
+      if (error || data !== 32'h1) fail($sformatf("CTRL of slice %0d read as %h (error %0d) among passing frames", 7 - trial * 2, data, error));
+      repeat (16) @(posedge ring_clk);
+      if (ring_passing.size() != 0) fail($sformatf("%0d ring frames for other stops lost around a response", ring_passing.size()));
+      ring_passing.delete();
+    end
+
     // errors and read-only registers
     expect_error(2'd1, 9, 6'h00);
     expect_error(2'd1, 15, 6'h00);
@@ -1305,24 +1404,35 @@ module qpc_tb;
     if (error) fail("write to ID answered with an error");
     expect_reg(TOP_TARGET, TOP_ID, BLOCK_ID, "ID after a write");
 
-    for (int trial = 0; trial < 3; trial++) begin
+    // response time of the farthest slice
+    ring_start(2'd1, 7, REG_CNT_CAPSULES, 32'd0);
+    request_start = ring_in_start;
+    ring_finish(2'd1, 32'd0, error, data);
+    answer_cycles = ring_frame_start - request_start;
+    $display("slice 7 answers %0d ring cycles after the request starts", answer_cycles);
+
+    for (int trial = 0; trial < 4; trial++) begin
       if (trial == 1)
         ring_start(2'd2, 7, REG_MERGE_HOLD, 32'h30);
       else
-        ring_start(2'd1, trial == 0 ? 7 : 0, trial == 0 ? REG_CNT_CAPSULES : REG_STATUS, 32'd0);
-      repeat (1 + trial) @(posedge ring_clk);
+        ring_start(2'd1, trial == 2 ? 0 : 7, trial == 2 ? REG_STATUS : REG_CNT_CAPSULES, 32'd0);
+      request_start = ring_in_start;
+      repeat (trial) @(posedge ring_clk);
       #1.7;
       ring_rst_n = 1'b0;
       ring_busy = 1'b0;
       ring_in_valid <= 1'b0;
-      repeat (4) @(posedge ring_clk);
+      repeat (trial == 3 ? 1 : 4) @(posedge ring_clk);
       #1.7;
       ring_rst_n = 1'b1;
 
-      // the first access after release is refused, and the old response never appears
+      // the first access after release is refused while the old one may still be on the chain,
+      // and the old response never appears
       ring_access(2'd1, TOP_TARGET, TOP_SCRATCH, 32'd0, error, data);
       if (!error && data !== 32'h1234_5678)
         fail($sformatf("access in the first ring cycle after a ring reset read SCRATCH as %h", data));
+      if (trial == 3 && !error && ring_frame_start - request_start < answer_cycles)
+        fail($sformatf("access answered %0d ring cycles after an abandoned access that takes %0d, before the bridge could be idle", ring_frame_start - request_start, answer_cycles));
       attempts = 0;
       while (error && attempts < 20) begin
         ring_access(2'd1, TOP_TARGET, TOP_SCRATCH, 32'd0, error, data);

@@ -524,6 +524,23 @@ module qpc_slice #(
     .busy               (miss_busy)
   );
 
+  // rejects still to post, by queue
+  wire [7:0]   rejects_pending;
+  wire         reject_add;
+  wire [2:0]   reject_remove;
+  wire         reject_track_room;
+
+  qpc_slice_rejects u_rejects (
+    .clk      (gated_clk),
+    .rst      (reset),
+    .reserved ({1'b0, s2_hold_reject} + {1'b0, s3_hold_reject}),
+    .room     (reject_track_room),
+    .qid      (s3_qid),
+    .pending  (rejects_pending),
+    .add      (reject_add),
+    .remove   (reject_remove)
+  );
+
   // drain tracker
   wire         post_draining;
   wire         replay_draining;
@@ -707,6 +724,7 @@ module qpc_slice #(
     .drain_free_index   (drain_free_index),
     .command_room       (command_room),
     .reject_room        (reject_room),
+    .reject_track_room  (reject_track_room),
     .record_room        (record_room),
     .ack_room           (ack_room),
     .request_room       (request_room),
@@ -848,6 +866,9 @@ module qpc_slice #(
     .s3_evict           (s3_evict),
     .s3_victim_qid      (s3_victim_qid),
     .s3_drain_index     (s3_drain_index),
+    .rejects_pending    (rejects_pending),
+    .reject_add         (reject_add),
+    .reject_remove      (reject_remove),
     .drain_hit          (update_draining),
     .drain_index        (update_drain_index),
     .drain_tag          (update_drain_tag),

@@ -57,6 +57,7 @@ module qpc_slice_issue (
 
   input  wire         command_room,
   input  wire         reject_room,
+  input  wire         reject_track_room,
   input  wire         record_room,
   input  wire         ack_room,
   input  wire         request_room,
@@ -214,7 +215,7 @@ module qpc_slice_issue (
   assign reserved_room_post = (place_free > 5'd0) & (post_found | (entry_free > 4'd0));
 
   // outputs each kind may need
-  assign capsule_needs = command_room & reject_room & slot_valid;
+  assign capsule_needs = command_room & reject_room & reject_track_room & slot_valid;
   assign post_may_drain = post_draining | delete_in_flight;
   assign post_needs = record_room & (~post_may_drain | (ack_room & request_room));
   assign replay_may_drain = replay_draining | delete_in_flight;

@@ -18,6 +18,9 @@ module qpc_slice_update (
   input  wire [13:0]  s3_victim_qid,
   input  wire [2:0]   s3_drain_index,
 
+  input  wire [7:0]   rejects_pending,
+  output wire         reject_add,
+  output wire [2:0]   reject_remove,
   input  wire         drain_hit,
   input  wire [2:0]   drain_index,
   input  wire [15:0]  drain_tag,
@@ -112,6 +115,7 @@ module qpc_slice_update (
   wire [15:0]  cq_next;
   wire         phase_next;
   wire [15:0]  inflight_post;
+  wire [2:0]   post_rejects;
   wire         drain_end;
 
   wire [15:0]  create_depth;
@@ -166,13 +170,17 @@ module qpc_slice_update (
                  : cq_sum[15:0];
   assign phase_next = ((cq_sum >= span) & (cq_sum < {span[16:0], 1'b0})) ? ~phase : phase;
   assign inflight_post = inflight - {13'd0, backend};
-  assign drain_end = is_post & draining & (inflight_post == 16'd0);
+  assign post_rejects = count - backend;
+
+  // a queue is invalidated only with nothing of it left to post, counting the
+  // rejects still on their way, so that no reject posts to an INVALID queue
+  assign drain_end = is_post & draining & (inflight_post == 16'd0) & (rejects_pending == {5'd0, post_rejects});
 
   // admin
   assign create_depth = (s3_payload[31:16] == 16'd0) ? 16'd1 : s3_payload[31:16];
   assign create_new = is_create & ~active & ~draining;
-  assign delete_now = is_delete & active & (inflight == 16'd0);
-  assign delete_later = is_delete & active & (inflight != 16'd0);
+  assign delete_now = is_delete & active & (inflight == 16'd0) & (rejects_pending == 8'd0);
+  assign delete_later = is_delete & active & ~delete_now;
   assign admin_status = (is_create & active) ? 8'd1
                       : (is_delete & draining) ? 8'd3
                       : (is_delete & ~active) ? 8'd2
@@ -259,6 +267,8 @@ module qpc_slice_update (
   assign hit_event = s3_valid & ((s3_kind == KIND_CAPSULE) | (s3_kind == KIND_POST) | (s3_kind == KIND_CREATE) | (s3_kind == KIND_DELETE));
   assign miss_event = is_alloc;
   assign reject_event = reject;
+  assign reject_add = reject;
+  assign reject_remove = is_post ? post_rejects : 3'd0;
   assign eviction_event = (is_alloc & s3_evict) | delete_now | drain_end;
   assign invalid_event = is_capsule & ~active & ~draining;
 

@@ -12,23 +12,40 @@ CHAIN_EAST = ("chain_out_", "scan_out")
 PASS_CELLS = re.compile(r"^(BUF|INV|HB|CKINV)")
 SCAN_FLOPS = re.compile(r"^SDF")
 
-# utilization windows around the target, in points, by the stage of the placement
-# cells still grow 8 to 24% between placement and routing (clock tree, timing and hold repair),
-# which with the slice's share of macro area moves the figure by up to about 6 points
-WINDOWS = {"placed": (-7.0, 3.0), "final": (-3.0, 3.0)}
+# the final utilization may lie 3 points either side of the target, about a tenth of the cell
+# area, which is what one closing run or the ECO moves it by
+TOLERANCE = 3.0
+
+# cells still grow 8 to 24% between placement and the final layout (clock tree, timing and hold
+# repair), so a placed layout is judged by the final figure that this growth gives
+GROWTH = (0.08, 0.24)
+STAGES = ("placed", "final")
 
 
 class Report:
-    def __init__(self):
-        self.failed = 0
-        self.passed = 0
+    def __init__(self, prefix, pending):
+        self.prefix = prefix
+        self.pending = pending
+        self.counts = {"PASS": 0, "OPEN": 0, "FAIL": 0}
 
     def item(self, name, good, detail):
-        print(f"{'PASS' if good else 'FAIL'}  {name}  {detail}")
-        if good:
-            self.passed += 1
-        else:
-            self.failed += 1
+        reason = self.pending.pop(self.prefix + name, None)
+        if good and reason is not None:
+            good, detail = False, f"{detail}; nothing fails under the pending row {self.prefix + name}, so remove it"
+        status = "PASS" if good else "OPEN" if reason is not None else "FAIL"
+        self.counts[status] += 1
+        print(f"{status}  {name}  {detail}" + (f" [open: {reason}]" if status == "OPEN" else ""))
+
+
+def pending_rows(path, prefix):
+    rows = {}
+    if path:
+        with open(path) as text:
+            for line in text:
+                words = line.split(None, 1)
+                if words and words[0].startswith(prefix):
+                    rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
 
 
 def microns(block, value):
@@ -77,16 +94,19 @@ def facing_gap(one, other, side):
 def check_utilization(block, report, target, stage):
     core = block.getCoreArea()
     core_area = microns(block, core.dx()) * microns(block, core.dy())
-    used = 0.0
+    cells = macros = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.getType() in ("CORE_SPACER", "CORE_ANTENNACELL"):
-            continue
-        used += microns(block, master.getWidth()) * microns(block, master.getHeight())
-    percent = 100.0 * used / core_area
-    low, high = (target + edge for edge in WINDOWS[stage])
-    report.item("utilization", low <= percent <= high,
-                f"{percent:.1f}% of a {core_area:.0f} um2 core, {stage} placement window {low:g} to {high:g}%")
+        area = microns(block, master.getWidth()) * microns(block, master.getHeight())
+        if master.isBlock():
+            macros += area
+        elif master.getType() not in ("CORE_SPACER", "CORE_ANTENNACELL"):
+            cells += area
+    percent = 100.0 * (cells + macros) / core_area
+    low, high = (percent + 100.0 * cells * growth / core_area for growth in (GROWTH if stage == "placed" else (0.0, 0.0)))
+    expected = f", {low:.1f} to {high:.1f}% expected in the final layout" if stage == "placed" else ""
+    report.item("utilization", low <= target + TOLERANCE and high >= target - TOLERANCE,
+                f"{percent:.1f}% of a {core_area:.0f} um2 core{expected} (target {target:g} +- {TOLERANCE:g})")
 
 
 def corners(box):
@@ -315,7 +335,8 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first")
     parser.add_argument("--flow", action="append", default=[], help="flow scripts that set the routing layers")
-    parser.add_argument("--stage", choices=sorted(WINDOWS), default="placed")
+    parser.add_argument("--stage", choices=STAGES, default="placed")
+    parser.add_argument("--pending", help="list of open items, whose floorplan/LEVEL/ITEM rows stand open")
     parser.add_argument("--utilization", type=float, default=52.0)
     parser.add_argument("--keepout", type=float, default=0.5, help="least keep-out around a macro, um")
     parser.add_argument("--spine", choices=SIDES, default="north", help="the slice edge that faces the spine")
@@ -330,7 +351,8 @@ def main():
         odb.read_lef(db, path)
     odb.read_def(db.getTech(), options.layout)
     block = db.getChip().getBlock()
-    report = Report()
+    prefix = f"floorplan/{options.level}/"
+    report = Report(prefix, pending_rows(options.pending, prefix))
 
     if options.level == "slice":
         check_utilization(block, report, options.utilization, options.stage)
@@ -345,8 +367,12 @@ def main():
         check_layers(block, report, "M7", options.flow)
     check_chains(block, report, options.chains)
 
-    print(f"{report.passed} passed, {report.failed} failed")
-    sys.exit(1 if report.failed else 0)
+    for key in report.pending:
+        report.counts["FAIL"] += 1
+        print(f"FAIL  {key}  the pending row names no item of this check")
+    print(f"{report.counts['OPEN']} open")
+    print(f"{report.counts['PASS']} passed, {report.counts['FAIL']} failed")
+    sys.exit(1 if report.counts["FAIL"] else 0)
 
 
 if __name__ == "__main__":

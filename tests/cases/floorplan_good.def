@@ -5,7 +5,7 @@ DESIGN floorplan_good ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 46000 46000 ) ;
 ROW ROW_0 asap7sc7p5t 1000 1000 N DO 815 BY 1 STEP 54 0 ;
-ROW ROW_162 asap7sc7p5t 1000 44740 FS DO 815 BY 1 STEP 54 0 ;
+ROW ROW_154 asap7sc7p5t 1000 42580 FS DO 815 BY 1 STEP 54 0 ;
 COMPONENTS 11 ;
 - u_ctx0 fakeregfile_128x64 + PLACED ( 2000 2000 ) FN + HALO 1000 1000 1000 1000 ;
 - u_ctx1 fakeregfile_128x64 + PLACED ( 18360 2000 ) N + HALO 1000 1000 1000 1000 ;

@@ -190,7 +190,8 @@ Bits       Name      Meaning
 =========  ========  =======================================================
 
 A queue that was never created or has been deleted is held in the backing store
-as an INVALID record. An all-zero record is INVALID.
+as an INVALID record. An all-zero record is INVALID. The write-back of a deleted
+queue keeps its pointer fields and sets state to INVALID.
 
 Admin event (adm_evt_data)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -277,10 +278,11 @@ completion, in the order they entered the entry. With n folded completions of
 which c came from the backend (n - c are rejects):
 
 * sq_head advances by c with wrap, and inflight drops by c,
-* cq_tail advances by n with wrap, and phase inverts when cq_tail wraps,
+* cq_tail advances by n with wrap, and phase inverts each time cq_tail wraps
+  (twice in one post when depth is 1 and n is 4),
 * each entry carries the sq_head after the update and the phase of its own CQ
-  position, so entry i (from 0) of a post that starts at cq_tail t carries the
-  context's phase when t + i is at most depth, and its inverse otherwise.
+  position: entry i (from 0) of a post that starts at cq_tail t carries the
+  context's phase inverted once for each wrap between t and t + i.
 
 A newly created queue starts with sq_head, sq_tail, cq_tail and inflight at zero
 and phase 1, so the k-th completion queue entry of a queue since its creation
@@ -364,6 +366,9 @@ cycle                                       post sees the capsule's dispatch
 two installs to one set                     both queues end up cached; order free
 eviction and later fill of one qid          eviction first, then fill request
 admin events of one slice                   in order, as in the table above
+capsule and admin event on one queue        order free, except that a capsule
+                                            accepted after the event's
+                                            acknowledgement sees the event
 register accesses                           one at a time, in ring order
 ==========================================  ===================================
 

@@ -15,8 +15,11 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 flow_read_constraints [flow_env FLOW_SDC]
 
-# setup, then hold with a small margin, on placement wires
+# the tree moves the clock muxes to its root in the spine, away from test_mode's pin
 estimate_parasitics -placement
+repair_design -case_ports
+
+# setup, then hold with a small margin, on placement wires
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -52,8 +52,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 puts "scan: $total top flops on $scan_chains chains behind slice 7"
 
 # electrical repair and legal sites
+# test_mode and scan_en are held by case analysis, and their nets are repaired all the same
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
 detailed_placement

@@ -58,7 +58,7 @@ flow_report_timing groute
 
 # detailed routes, with the router's checks at the end
 if {[flow_env ROUTE_DETAIL 1]} {
-  detailed_route -output_drc $::flow_out/route.drc.rpt -droute_time_limit [flow_env ROUTE_TIME_LIMIT 3600]
+  detailed_route -output_drc $::flow_out/route.drc.rpt -droute_time_limit [flow_env ROUTE_TIME_LIMIT 3600] -spread_off_track
   set markers 0
   if {[file exists $::flow_out/route.drc.rpt]} {
     set handle [open $::flow_out/route.drc.rpt]

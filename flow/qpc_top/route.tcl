@@ -57,19 +57,18 @@ estimate_parasitics -global_routing
 flow_report_timing groute
 
 # detailed routes, with the router's checks at the end
-if {[flow_env ROUTE_DETAIL 1]} {
-  detailed_route -output_drc $::flow_out/route.drc.rpt -droute_time_limit [flow_env ROUTE_TIME_LIMIT 3600] -spread_off_track
-  set markers 0
-  if {[file exists $::flow_out/route.drc.rpt]} {
-    set handle [open $::flow_out/route.drc.rpt]
-    set markers [regexp -all -line {^violation type} [read $handle]]
-    close $handle
-  }
-  set summary [open $::flow_out/route.summary a]
-  puts $summary "route: $markers violations left by the router"
-  close $summary
-  estimate_parasitics -global_routing
-  flow_report_timing route
+detailed_route -output_drc $::flow_out/route.drc.rpt -droute_time_limit [flow_env ROUTE_TIME_LIMIT 3600]
+set markers 0
+if {[file exists $::flow_out/route.drc.rpt]} {
+  set handle [open $::flow_out/route.drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $handle]]
+  close $handle
 }
+set summary [open $::flow_out/route.summary a]
+puts $summary "route: $markers violations left by the router"
+close $summary
+estimate_parasitics -global_routing
+flow_report_timing route
+
 flow_save route
 flow_finish

@@ -127,6 +127,18 @@ $(SLICE)/cts.odb: $(SLICE)/cts.stamp
 		|| { grep -i -A3 "fault\|error" $(SLICE)/cts.log | tail -30; exit 1; }
 	@cat $(SLICE)/cts.summary
 
+route-slice: $(SLICE)/route.odb
+
+$(eval $(call stamp,$(SLICE)/route.stamp,$(SLICE)/cts.odb $(SLICE_FLOW) flow/qpc_slice/route.tcl tools/tools.mk))
+
+$(SLICE)/route.odb: export FLOW_OUT := $(SLICE)
+$(SLICE)/route.odb: export FLOW_SDC := $(SLICE_SDC)
+$(SLICE)/route.odb: $(SLICE)/route.stamp
+	@rm -f $(SLICE)/route.summary
+	@$(call timed,$(call pnr_run,flow/qpc_slice/route.tcl,$(SLICE)/route.log) > /dev/null,route-slice) \
+		|| { grep -i -A3 "fault\|error" $(SLICE)/route.log | tail -30; cat $(SLICE)/route.summary; exit 1; }
+	@cat $(SLICE)/route.summary
+
 # equivalence of the placed netlist with the RTL, scan outputs off and scan_en held low;
 # the checker refuses inputs in its own folder and paths through links, so it runs in the
 # real folder with its inputs one level down
@@ -168,9 +180,11 @@ bench:
 		|| { tail -20 $(BENCH)/sim.log; exit 1; }
 	@tail -5 $(BENCH)/sim.log
 
+route-top: $(TOP)/route.odb
+
 # later stages
 
-route-slice route-top views signoff:
+views signoff:
 	@echo "$@: not written yet"
 	@exit 1
 

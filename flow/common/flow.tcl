@@ -411,3 +411,66 @@ proc flow_located_inst {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+
+# routing overflow in the global route's congestion report, by the channels between macros
+proc flow_report_overflow {stage} {
+  set summary "$stage: global route overflow"
+  set report $::flow_out/$stage.congestion.rpt
+  set boxes {}
+  if {[file exists $report]} {
+    set handle [open $report]
+    set excess 1
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+        set excess [expr {$usage - $capacity}]
+      }
+      if {[regexp {bbox = \(\s*([\d.]+),\s*([\d.]+)\s*\) - \(\s*([\d.]+),\s*([\d.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+        lappend boxes [list $x0 $y0 $x1 $y1 $excess]
+      }
+    }
+    close $handle
+  }
+  set total 0
+  foreach box $boxes {
+    incr total [lindex $box 4]
+  }
+  append summary " $total tracks in [llength $boxes] gcell edges; by macro channel"
+  foreach {name x0 y0 x1 y1} [flow_macro_channels] {
+    set excess 0
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1 over
+      if {$bx0 < $x1 && $x0 < $bx1 && $by0 < $y1 && $y0 < $by1} {
+        incr excess $over
+      }
+    }
+    append summary " $name $excess"
+  }
+  puts $summary
+  set handle [open $::flow_out/$stage.summary a]
+  puts $handle $summary
+  close $handle
+}
+
+# the gaps between macros that stand side by side in one row, west to east, in um
+proc flow_macro_channels {} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set channels {}
+  dict for {bottom macros} $rows {
+    set macros [lsort -integer -index 0 $macros]
+    set index 0
+    foreach west [lrange $macros 0 end-1] east [lrange $macros 1 end] {
+      lappend channels "channel[incr index]@[format %.1f [expr {$bottom / $dbu}]]" \
+        [expr {[lindex $west 1] / $dbu}] [expr {$bottom / $dbu}] [expr {[lindex $east 0] / $dbu}] \
+        [expr {min([lindex $west 2], [lindex $east 2]) / $dbu}]
+    }
+  }
+  return $channels
+}

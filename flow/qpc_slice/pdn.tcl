@@ -15,9 +15,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # the macros' supply pins are M4 bars across their width: two pairs of M5 straps on every
-# macro, 8.36 um being the narrowest, join them to the M6 straps
+# macro, 8.36 um being the narrowest, join them to the M6 straps. The offset keeps the straps
+# 2 um inside either edge, clear of the signal pins' vias on the pin edge in both orientations.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 4.0 -offset 1.0
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 4.0 -offset 3.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

@@ -45,3 +45,12 @@ set clock_cluster_size 24
 set clock_cluster_diameter 40
 set setup_margin 20
 set hold_margin 10
+
+# routing
+set route_adjustment 0.25
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

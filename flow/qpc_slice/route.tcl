@@ -1,0 +1,32 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+flow_read_physical
+flow_read_timing {slow fast}
+flow_load cts
+set ::clock_tree_built 1
+flow_read_constraints [flow_env FLOW_SDC]
+flow_set_wires
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 $route_adjustment
+global_route -congestion_report_file [flow_env FLOW_OUT]/route.congestion.rpt
+flow_report_overflow route
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+detailed_route -output_drc [flow_env FLOW_OUT]/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M6
+filler_placement $fill_cells
+flow_check_placement route
+
+extract_parasitics -ext_model_file [flow_env PLATFORM_DIR]/rcx_patterns.rules
+flow_report_timing route
+flow_report_hold route
+flow_report_area route
+flow_save route
+flow_finish

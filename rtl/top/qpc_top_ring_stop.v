@@ -33,6 +33,7 @@ module qpc_top_ring_stop (
     reg  [1:0]  in_index;
     reg         taking;
     reg         capturing;
+    reg         dropping;
     wire        first_word;
     wire        word_for_stop;
     wire        take_word;
@@ -73,11 +74,12 @@ module qpc_top_ring_stop (
         in_data <= ring_in_data;
     end
 
-    // frame position of the word in the port register
+    // Frames are followed through a ring reset and find their place again at
+    // the first idle cycle. A request whose first word arrives while the
+    // synchronized reset is still high is taken and answered, and a passing
+    // frame that starts in reset is dropped whole.
     always @(posedge clk) begin
-        if (rst)
-            in_index <= 2'd0;
-        else if (in_valid & in_index != 2'd2)
+        if (in_valid & in_index != 2'd2)
             in_index <= in_index + 2'd1;
         else
             in_index <= 2'd0;
@@ -86,18 +88,16 @@ module qpc_top_ring_stop (
     assign first_word = in_index == 2'd0;
     assign word_for_stop = in_data[12:10] == STOP & (in_data[15:14] == 2'd1 | in_data[15:14] == 2'd2);
     assign take_word = in_valid & (first_word ? word_for_stop : taking);
-    assign pass_word = in_valid & ~take_word;
+    assign pass_word = in_valid & ~take_word & ~(first_word ? rst : dropping);
 
     // A request that arrives before the previous one is answered breaks the
     // ring protocol. It is taken off the ring and dropped, so that the words
     // held for the bridge stay stable.
     always @(posedge clk) begin
-        if (rst) begin
-            taking <= 1'b0;
-            capturing <= 1'b0;
-        end else if (in_valid & first_word) begin
+        if (in_valid & first_word) begin
             taking <= word_for_stop;
             capturing <= word_for_stop & state == IDLE;
+            dropping <= rst;
         end
     end
 

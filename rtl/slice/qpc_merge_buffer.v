@@ -76,25 +76,24 @@ module qpc_merge_buffer #(
   end
 
   // flush register
-  reg        flush_pending;
-  reg [13:0] flush_pending_qid;
+  reg flush_pending;
+  reg flush_same_queue;
 
   always @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       flush_pending <= 1'b0;
-    else
+      flush_same_queue <= 1'b0;
+    end
+    else begin
       flush_pending <= flush_valid;
-  end
-
-  always @(posedge clk) begin
-    if (flush_valid)
-      flush_pending_qid <= flush_qid;
+      flush_same_queue <= flush_valid & (flush_qid == ins_qid);
+    end
   end
 
   // entry state
   reg [DEPTH-1:0]       entry_valid;
   reg [DEPTH-1:0]       entry_open;
-  reg [DEPTH-1:0]       entry_posted;
+  reg [DEPTH-1:0]       entry_picked;
   reg [DEPTH*14-1:0]    entry_qid;
   reg [DEPTH*3-1:0]     entry_count;
   reg [DEPTH*3-1:0]     entry_backend;
@@ -132,6 +131,22 @@ module qpc_merge_buffer #(
     end
   endgenerate
 
+  // queue-ID match
+  // the insert and the flush are compared with the entry queue IDs as they are
+  // registered. an entry opening in that cycle is compared with the queue ID it
+  // takes, so back-to-back inserts of one queue fold.
+  reg [DEPTH-1:0] insert_match;
+  reg [DEPTH-1:0] flush_match;
+
+  always @(posedge clk) begin
+    for (i = 0; i < DEPTH; i = i + 1) begin
+      if (accept)
+        insert_match[i] <= allocate[i] ? (pending_qid == ins_qid) : (entry_qid[14*i +: 14] == ins_qid);
+      if (flush_valid)
+        flush_match[i] <= allocate[i] ? (pending_qid == flush_qid) : (entry_qid[14*i +: 14] == flush_qid);
+    end
+  end
+
   // entry conditions
   reg [DEPTH-1:0] insert_hit;
   reg [DEPTH-1:0] flush_hit;
@@ -151,8 +166,8 @@ module qpc_merge_buffer #(
 
   always @(*) begin
     for (i = 0; i < DEPTH; i = i + 1) begin
-      insert_hit[i] = entry_open[i] & (entry_qid[14*i +: 14] == pending_qid);
-      flush_hit[i] = entry_open[i] & flush_pending & (entry_qid[14*i +: 14] == flush_pending_qid);
+      insert_hit[i] = entry_open[i] & insert_match[i];
+      flush_hit[i] = entry_open[i] & flush_pending & flush_match[i];
       expired[i] = entry_age[8*i +: 8] >= cfg_hold;
       full[i] = entry_count[3*i +: 3] >= fold_limit;
       freed[i] = free_valid & (free_entry == i[4:0]);
@@ -196,7 +211,7 @@ module qpc_merge_buffer #(
   assign open_new = pending_valid & ~(|fold);
   assign allocate = {DEPTH{open_new}} & first_free;
   assign target = fold | allocate;
-  assign seal_on_open = flush_pending & (flush_pending_qid == pending_qid);
+  assign seal_on_open = flush_same_queue;
 
   // entry flags
   always @(posedge clk) begin
@@ -273,8 +288,12 @@ module qpc_merge_buffer #(
   // post selection
   // sealed entries post oldest first. this keeps the order of one queue,
   // because a queue opens its next entry only once its previous one is sealed.
+  // the next post is picked a cycle ahead into a one-hot candidate register to
+  // keep the order search and the field mux in separate cycles.
   reg  [DEPTH-1:0] waiting;
-  reg  [DEPTH-1:0] post_pick;
+  reg  [DEPTH-1:0] oldest_waiting;
+  reg  [DEPTH-1:0] candidate;
+  reg              candidate_valid;
   reg  [13:0]      pick_qid;
   reg  [4:0]       pick_entry;
   reg  [2:0]       pick_count;
@@ -285,14 +304,39 @@ module qpc_merge_buffer #(
   reg  [2:0]       post_count_reg;
   reg  [2:0]       post_backend_reg;
   wire             post_load;
+  wire             candidate_load;
 
   always @(*) begin
-    waiting = entry_valid & ~entry_open & ~entry_posted;
+    waiting = entry_valid & ~entry_open & ~entry_picked;
     for (i = 0; i < DEPTH; i = i + 1) begin
-      post_pick[i] = waiting[i];
+      oldest_waiting[i] = waiting[i];
       for (j = 0; j < DEPTH; j = j + 1)
-        post_pick[i] = post_pick[i] & (~waiting[j] | ahead[i*DEPTH+j]);
+        oldest_waiting[i] = oldest_waiting[i] & (~waiting[j] | ahead[i*DEPTH+j]);
     end
+  end
+
+  assign post_load = ~post_valid_reg | post_ready;
+  assign candidate_load = post_load | ~candidate_valid;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      candidate_valid <= 1'b0;
+      candidate <= {DEPTH{1'b0}};
+    end
+    else if (candidate_load) begin
+      candidate_valid <= |waiting;
+      candidate <= oldest_waiting;
+    end
+  end
+
+  // an entry leaves the waiting set when it becomes the candidate
+  always @(posedge clk) begin
+    if (rst)
+      entry_picked <= {DEPTH{1'b0}};
+    else if (candidate_load)
+      entry_picked <= (entry_picked | oldest_waiting) & ~freed;
+    else
+      entry_picked <= entry_picked & ~freed;
   end
 
   always @(*) begin
@@ -301,7 +345,7 @@ module qpc_merge_buffer #(
     pick_count = 3'd0;
     pick_backend = 3'd0;
     for (i = 0; i < DEPTH; i = i + 1) begin
-      if (post_pick[i]) begin
+      if (candidate[i]) begin
         pick_qid = pick_qid | entry_qid[14*i +: 14];
         pick_entry = pick_entry | i[4:0];
         pick_count = pick_count | entry_count[3*i +: 3];
@@ -310,22 +354,11 @@ module qpc_merge_buffer #(
     end
   end
 
-  assign post_load = ~post_valid_reg | post_ready;
-
-  always @(posedge clk) begin
-    if (rst)
-      entry_posted <= {DEPTH{1'b0}};
-    else if (post_load)
-      entry_posted <= (entry_posted | post_pick) & ~freed;
-    else
-      entry_posted <= entry_posted & ~freed;
-  end
-
   always @(posedge clk) begin
     if (rst)
       post_valid_reg <= 1'b0;
     else if (post_load)
-      post_valid_reg <= |waiting;
+      post_valid_reg <= candidate_valid;
   end
 
   always @(posedge clk) begin

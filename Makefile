@@ -207,7 +207,7 @@ TOP_BLOCK_LEF := $(TOP)/slice/qpc_slice.lef
 TOP_BLOCK_LIB := $(TOP)/slice/qpc_slice_SS.lib
 endif
 
-.PHONY: floorplan-top place-top cts-top ir-top picture-top
+.PHONY: floorplan-top place-top cts-top ir-top ir-flat-top picture-top
 
 $(eval $(call stamp,$(TOP)/slice.stamp,$(SLICE)/place.odb $(SLICE_SDC_ALL) flow/qpc_top/slice_views.tcl $(FLOW_COMMON) tools/tools.mk))
 
@@ -291,6 +291,19 @@ ir-top: $(TOP)/place.odb
 	@$(call timed,$(call pnr_run,flow/qpc_top/ir.tcl,$(TOP)/ir.log) > /dev/null,ir-top) \
 		|| { grep -i -A3 "fault\|error" $(TOP)/ir.log | tail -30; exit 1; }
 	@grep -E "^Net|Worstcase IR|Percentage" $(TOP)/ir.log
+
+# one static drop analysis of both levels' grids at once, with every slice copied flat into the top
+ir-flat-top: export FLOW_OUT := $(TOP)/flat
+ir-flat-top: export FLAT_DEF := $(TOP)/flat/flat.def
+ir-flat-top: export BLOCK_LIBS_SLOW :=
+ir-flat-top: $(TOP)/place.odb $(SLICE)/place.odb
+	@mkdir -p $(TOP)/flat
+	@openroad -python -exit flow/qpc_top/flat_grid.py $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TOP_BLOCK_LEF),--lef $(lef)) \
+		--top $(TOP)/place.def --slice $(SLICE)/place.def --out $(TOP)/flat/flat.def > $(TOP)/flat/flat.log 2>&1 \
+		|| { tail -5 $(TOP)/flat/flat.log; exit 1; }
+	@$(call timed,$(call pnr_run,flow/qpc_top/ir_flat.tcl,$(TOP)/flat/ir.log) > /dev/null,ir-flat-top) \
+		|| { grep -i -A3 "fault\|error" $(TOP)/flat/ir.log | tail -30; exit 1; }
+	@cat $(TOP)/flat/ir_flat.summary
 
 # the README's picture of the placed top
 picture-top: doc/qpc_top_placed.png

@@ -4,3 +4,4 @@ top-place-1,2026-12-19,global route,-0.376,-10.002,-0.020,0,,6092
 top-place-2,2026-12-19,global route,-0.129,-12.548,-0.005,5,,7597
 top-route-1,2026-12-19,detailed route,0.116,0.000,0.018,1,498,7527
 top-route-2,2026-12-19,detailed route,0.125,0.000,0.025,0,26,7573
+top-grid-2,2026-12-19,placement,,,,,,

@@ -26,9 +26,9 @@ module admin_model (
       holding = 1'b0;
     end
     if (!holding) begin
-      if (adm_script.size() > 0) begin
+      if (adm_script.size() > 0 && longint'(adm_script[0].not_before) <= cycle) begin
         evt_valid <= 1'b1;
-        evt_data <= adm_script.pop_front();
+        evt_data <= adm_script.pop_front().data;
       end else begin
         evt_valid <= 1'b0;
       end

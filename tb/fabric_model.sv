@@ -89,7 +89,7 @@ module fabric_model (
         fab_extra_credits--;
         returns.push_back(cycle);
       end
-      if (returns.size() > 0 && returns[0] <= cycle) begin
+      if (returns.size() > 0 && returns[0] <= cycle && !fab_credit_hold) begin
         void'(returns.pop_front());
         req_credit <= 1'b1;
       end else begin

@@ -424,6 +424,7 @@ module qpc_tb;
     fab_latency_min = 16;
     fab_latency_max = 48;
     fab_extra_credits = 0;
+    fab_credit_hold = 1'b0;
     ack_ready_pct = 100;
     ack_block = 1'b0;
   endfunction
@@ -468,7 +469,7 @@ module qpc_tb;
 
   task automatic create_queues(input int list[$], input int depth);
     int waited;
-    foreach (list[index]) adm_script.push_back(admin_event(1, list[index], depth));
+    foreach (list[index]) admin_push(1, list[index], depth);
     waited = 0;
     while (!all_open(list) && waited < 40 * list.size() + 4000) begin
       cycles(8);
@@ -928,6 +929,9 @@ module qpc_tb;
     int waiting;
     int ninth[$];
     int crowd[$];
+    int closing;
+    int first;
+    int second;
     logic [31:0] status;
     cycle_limit = 80000;
     power_up();
@@ -948,7 +952,7 @@ module qpc_tb;
       send_capsules(draining[index], 2);
     end
     foreach (draining[index]) wait_dispatched(draining[index], 2, 2000);
-    foreach (draining[index]) adm_script.push_back(admin_event(2, draining[index], 0));
+    foreach (draining[index]) admin_push(2, draining[index], 0);
     cycles(80);
     reg_read(5, REG_STATUS, status);
     if (status[14:11] != 4'd4) fail($sformatf("slice 5 STATUS shows %0d draining queues, expected 4", status[14:11]));
@@ -981,17 +985,48 @@ module qpc_tb;
       settle(3000);
     end
     if (fab_cached[waiting]) fail($sformatf("queue %0d stayed cached", waiting));
+    closing = qid_of(2, 71, 0);
+    create_queues(one(closing), 15);
+    q_hold[closing] = 1'b1;
+    send_capsules(closing, 1);
+    wait_dispatched(closing, 1, 2000);
+    admin_push(2, closing, 0);
     for (int index = 0; index < 10; index++) begin
       fab_fill_hold[qid_of(2, 80 + index, 5)] = 1'b1;
       send_capsules(qid_of(2, 80 + index, 5), 1);
     end
     cycles(150);
+    admin_push(1, qid_of(2, 95, 3), 31);
     q_hold[waiting] = 1'b0;
     void'(release_held(waiting, 1, 2));
     for (int waited = 0; waited < 800 && q_posted[waiting] == 0; waited += 4) cycles(4);
     if (q_posted[waiting] == 0) fail($sformatf("completion of evicted queue %0d did not post while fills for capsules were withheld", waiting));
     for (int index = 0; index < 10; index++) fab_fill_hold[qid_of(2, 80 + index, 5)] = 1'b0;
+    q_hold[closing] = 1'b0;
+    void'(release_held(closing, 1, 2));
+    wait_invalid(closing, 3000);
     settle(4000);
+
+    // a delete and a miss in one set a few cycles apart
+    for (int offset = -3; offset <= 3; offset++) begin
+      crowd.delete();
+      for (int tag = 0; tag < 6; tag++) crowd.push_back(qid_of(3, 100 + offset + 3, tag));
+      create_queues(crowd, 15);
+      settle(3000);
+      first = pick_cached(crowd);
+      second = pick_uncached(crowd);
+      if (offset < 0) begin
+        send_capsules(second, 1);
+        admin_push(2, first, 0, -offset);
+      end else begin
+        admin_push(2, first, 0);
+        cap_script.push_back('{qid: 14'(second), not_before: 64'(cycle + offset)});
+      end
+      wait_invalid(first, 3000);
+      settle(3000);
+      foreach (crowd[index]) if (crowd[index] != first) send_capsules(crowd[index], 2);
+      settle(4000);
+    end
 
     // create, delete and drain in mid-traffic
     be_latency_min = 8;
@@ -1004,7 +1039,7 @@ module qpc_tb;
     cycles(300);
     cap_pool = pool;
     foreach (fresh[index]) wait_dispatched(fresh[index], q_expect_high[fresh[index]], 2000);
-    foreach (fresh[index]) adm_script.push_back(admin_event(2, fresh[index], 0));
+    foreach (fresh[index]) admin_push(2, fresh[index], 0);
     foreach (fresh[index]) wait_invalid(fresh[index], 4000);
     foreach (fresh[index]) send_capsules(fresh[index], 1);
     cycles(100);
@@ -1013,18 +1048,18 @@ module qpc_tb;
     cycles(300);
 
     // acknowledgement statuses
-    adm_script.push_back(admin_event(1, pool[3], 31));
-    adm_script.push_back(admin_event(2, qid_of(4, 2, 15), 0));
-    adm_script.push_back(admin_event(0, pool[5], 0));
-    adm_script.push_back(admin_event(3, pool[6], 0));
+    admin_push(1, pool[3], 31);
+    admin_push(2, qid_of(4, 2, 15), 0);
+    admin_push(0, pool[5], 0);
+    admin_push(3, pool[6], 0);
     waiting = qid_of(1, 33, 6);
     create_queues(one(waiting), 31);
     q_hold[waiting] = 1'b1;
     send_capsules(waiting, 1);
     wait_dispatched(waiting, 1, 2000);
-    adm_script.push_back(admin_event(2, waiting, 0));
-    adm_script.push_back(admin_event(2, waiting, 0));
-    adm_script.push_back(admin_event(1, waiting, 9));
+    admin_push(2, waiting, 0);
+    admin_push(2, waiting, 0);
+    admin_push(1, waiting, 9);
     cycles(200);
     q_hold[waiting] = 1'b0;
     void'(release_held(waiting, 1, 4));
@@ -1034,6 +1069,28 @@ module qpc_tb;
     cap_rate = 0;
     settle(6000);
 
+    // a delete around the arrival of its queue's last completions
+    for (int offset = -4; offset <= 4; offset++) begin
+      closing = qid_of(6, 50 + offset + 4, 1);
+      create_queues(one(closing), 15);
+      q_hold[closing] = 1'b1;
+      send_capsules(closing, 3);
+      wait_dispatched(closing, 3, 2000);
+      cycles(20);
+      if (offset < 0) begin
+        void'(release_held(closing, 3, 0));
+        cycles(-offset);
+        admin_push(2, closing, 0);
+      end else begin
+        admin_push(2, closing, 0);
+        cycles(offset);
+        void'(release_held(closing, 3, 0));
+      end
+      q_hold[closing] = 1'b0;
+      wait_invalid(closing, 2000);
+    end
+    settle(4000);
+
     // a ninth delete waits for a drain to end
     for (int index = 0; index < 9; index++) ninth.push_back(qid_of(4, 60 + index, 0));
     create_queues(ninth, 7);
@@ -1042,7 +1099,7 @@ module qpc_tb;
       send_capsules(ninth[index], 1);
     end
     foreach (ninth[index]) wait_dispatched(ninth[index], 1, 2000);
-    foreach (ninth[index]) adm_script.push_back(admin_event(2, ninth[index], 0));
+    foreach (ninth[index]) admin_push(2, ninth[index], 0);
     cycles(150);
     reg_read(4, REG_STATUS, status);
     if (status[14:11] != 4'd8) fail($sformatf("slice 4 STATUS shows %0d draining queues, expected 8", status[14:11]));
@@ -1068,6 +1125,7 @@ module qpc_tb;
     int never;
     int pool[$];
     int holder;
+    int flood[$];
     job_t job;
     logic [127:0] word;
     cycle_limit = 80000;
@@ -1102,7 +1160,7 @@ module qpc_tb;
     q_hold[closing] = 1'b1;
     send_capsules(closing, 1);
     wait_dispatched(closing, 1, 2000);
-    adm_script.push_back(admin_event(2, closing, 0));
+    admin_push(2, closing, 0);
     cycles(50);
     send_capsules(closing, 2);
     cycles(100);
@@ -1177,6 +1235,26 @@ module qpc_tb;
     settle(3000);
     reg_write(3, REG_MERGE_HOLD, 32'd16);
 
+    // rejects from six full queues of one slice at once, beside two queues that dispatch
+    for (int tag = 0; tag < 6; tag++) flood.push_back(qid_of(5, 60 + tag, 2));
+    create_queues(flood, 1);
+    create_queues(one(qid_of(5, 66, 2)), 63);
+    create_queues(one(qid_of(5, 67, 2)), 63);
+    reg_write(5, REG_MERGE_HOLD, 32'd40);
+    foreach (flood[index]) begin
+      q_hold[flood[index]] = 1'b1;
+      send_capsules(flood[index], 1);
+    end
+    foreach (flood[index]) wait_dispatched(flood[index], 1, 2000);
+    for (int index = 0; index < 240; index++)
+      send_capsules(index % 4 == 3 ? qid_of(5, 66 + (index / 4) % 2, 2) : flood[index % 6], 1);
+    while (cap_script.size() > 0) cycles(8);
+    cycles(200);
+    foreach (flood[index]) q_hold[flood[index]] = 1'b0;
+    void'(release_held(-1, 1 << 30, 2));
+    settle(6000);
+    reg_write(5, REG_MERGE_HOLD, 32'd16);
+
     // an error completion around the cycle its queue's entry is chosen to post
     q_hold[select] = 1'b1;
     for (int offset = -3; offset <= 4; offset++) begin
@@ -1198,20 +1276,46 @@ module qpc_tb;
 
   // each output held in turn, and the fewest fabric credits
 
+  // creates of idle queues that exist, spread over a window, so that acknowledgements keep coming
+  function automatic void admin_trickle(int list[$], int count, int gap);
+    for (int index = 0; index < count; index++) admin_push(1, list[index % list.size()], 31, index * gap);
+  endfunction
+
+  task automatic hold_and_count(input int length, output longint commands, output longint entries, output longint acks);
+    cycles(length / 2);
+    commands = total_commands;
+    entries = total_entries;
+    acks = total_acks;
+    cycles(length - length / 2);
+    commands = total_commands - commands;
+    entries = total_entries - entries;
+    acks = total_acks - acks;
+  endtask
+
   task automatic test_backpressure();
     int pool[$];
+    int full[$];
+    int cached[$];
     int extra[$];
+    int quiet[$];
     longint mark;
+    longint commands;
     longint entries;
-    cycle_limit = 80000;
+    longint acks;
+    cycle_limit = 120000;
     fab_places = 1;
     fab_window = 1;
     power_up();
-    for (int slice = 0; slice < SLICES; slice++)
+    for (int slice = 0; slice < SLICES; slice++) begin
       for (int tag = 0; tag < 6; tag++) pool.push_back(qid_of(slice, 30 + slice, tag));
+      full.push_back(qid_of(slice, 40 + slice, 1));
+      quiet.push_back(qid_of(slice, 120, 2));
+    end
     fab_latency_min = 4;
     fab_latency_max = 12;
     create_queues(pool, 31);
+    create_queues(full, 2);
+    create_queues(quiet, 31);
 
     // one credit on each fabric channel
     be_latency_min = 8;
@@ -1227,36 +1331,71 @@ module qpc_tb;
     fab_window = FILL_CREDITS;
     cycles(20);
 
-    // completion queue entries held
+    // full queues keep rejects coming, and long backend latencies keep completions coming
+    foreach (full[index]) q_hold[full[index]] = 1'b1;
+    foreach (full[index]) send_capsules(full[index], 2);
+    foreach (full[index]) wait_dispatched(full[index], 2, 2000);
+    cap_cold_pool = full;
+    cap_cold_permille = 50;
+    be_latency_min = 64;
+    be_latency_max = 400;
     cap_rate = 100;
-    cycles(200);
-    cqe_block = 1'b1;
-    mark = total_commands;
-    cycles(400);
-    if (total_commands - mark < 100) fail($sformatf("only %0d commands while tr_cqe was held", total_commands - mark));
-    cqe_block = 1'b0;
-    cycles(200);
-
-    // commands held
-    cmd_block = 1'b1;
-    entries = total_entries;
-    cycles(400);
-    if (total_entries - entries < 20) fail($sformatf("only %0d entries while be_cmd was held", total_entries - entries));
-    cmd_block = 1'b0;
-    cycles(200);
-
-    // acknowledgements held
-    for (int slice = 0; slice < SLICES; slice++) extra.push_back(qid_of(slice, 110, 3));
-    ack_block = 1'b1;
-    foreach (extra[index]) adm_script.push_back(admin_event(1, extra[index], 31));
-    mark = total_commands;
-    entries = total_entries;
     cycles(300);
-    if (total_commands - mark < 100 || total_entries - entries < 50)
-      fail($sformatf("%0d commands and %0d entries while adm_ack was held", total_commands - mark, total_entries - entries));
+
+    // completion queue entries held: commands go on while reject places last, acknowledgements go on
+    cqe_block = 1'b1;
+    admin_trickle(quiet, 60, 10);
+    mark = total_commands;
+    hold_and_count(600, commands, entries, acks);
+    if (total_commands - mark < 100) fail($sformatf("only %0d commands while tr_cqe was held", total_commands - mark));
+    if (acks < 10) fail($sformatf("only %0d acknowledgements in the second half of a tr_cqe hold", acks));
+    cqe_block = 1'b0;
+    cycles(400);
+
+    // commands held: entries and acknowledgements go on
+    cmd_block = 1'b1;
+    admin_trickle(quiet, 60, 10);
+    hold_and_count(600, commands, entries, acks);
+    if (entries < 30) fail($sformatf("only %0d entries in the second half of a be_cmd hold", entries));
+    if (acks < 10) fail($sformatf("only %0d acknowledgements in the second half of a be_cmd hold", acks));
+    cmd_block = 1'b0;
+    cycles(400);
+
+    // acknowledgements held: commands and entries go on
+    for (int slice = 0; slice < SLICES; slice++) extra.push_back(qid_of(slice, 110, 3));
+    for (int set = 111; set < 117; set++) extra.push_back(qid_of(3, set, 3));
+    ack_block = 1'b1;
+    foreach (extra[index]) admin_push(1, extra[index], 31);
+    admin_trickle(quiet, 30, 10);
+    hold_and_count(600, commands, entries, acks);
+    if (commands < 100 || entries < 50)
+      fail($sformatf("%0d commands and %0d entries in the second half of an adm_ack hold", commands, entries));
     ack_block = 1'b0;
     while (!all_open(extra)) cycles(8);
+
+    // fabric credits held back: hits, entries and acknowledgements of cached queues go on
+    cap_rate = 0;
+    foreach (full[index]) q_hold[full[index]] = 1'b0;
+    void'(release_held(-1, 1 << 30, 8));
+    be_latency_min = 8;
+    be_latency_max = 200;
+    settle(8000);
+    foreach (pool[index])
+      if (fab_cached[pool[index]]) cached.push_back(pool[index]);
+    cap_pool = cached;
+    cap_cold_pool.delete();
+    cap_rate = 100;
+    cycles(100);
+    fab_credit_hold = 1'b1;
+    admin_trickle(quiet, 60, 10);
+    hold_and_count(600, commands, entries, acks);
+    if (commands < 100 || entries < 30 || acks < 10)
+      fail($sformatf("%0d commands, %0d entries and %0d acknowledgements in the second half of a fabric credit hold", commands, entries, acks));
+    fab_credit_hold = 1'b0;
+    cap_pool = pool;
     foreach (extra[index]) cap_pool.push_back(extra[index]);
+    cap_cold_pool = full;
+    cycles(200);
 
     // all outputs ready half the time
     cqe_ready_pct = 50;
@@ -1267,7 +1406,7 @@ module qpc_tb;
     cqe_ready_pct = 100;
     cmd_ready_pct = 100;
     ack_ready_pct = 100;
-    settle(6000);
+    settle(8000);
     check_top_registers();
     finish_test();
   endtask
@@ -1300,8 +1439,8 @@ module qpc_tb;
     cqe_block = 1'b1;
     cmd_block = 1'b1;
     ack_block = 1'b1;
-    adm_script.push_back(admin_event(1, pool[2], 31));
-    adm_script.push_back(admin_event(1, pool[7], 31));
+    admin_push(1, pool[2], 31);
+    admin_push(1, pool[7], 31);
     cycles(50);
 
     // a queue whose stored context has nothing in flight can be deleted after the reset
@@ -1328,7 +1467,7 @@ module qpc_tb;
         be_hold_all = 1'b0;
         void'(release_held(-1, 1 << 30, 0));
         cap_script.push_back('{qid: 14'(first), not_before: 64'd0});
-        adm_script.push_back(admin_event(2, doomed, 0));
+        admin_push(2, doomed, 0);
         ring_access(2'd1, TOP_TARGET, TOP_ID, 32'd0, error, data);
         if (!error) fail("register read during a core reset was not answered with an error");
       end
@@ -1411,18 +1550,18 @@ module qpc_tb;
     answer_cycles = ring_frame_start - request_start;
     $display("slice 7 answers %0d ring cycles after the request starts", answer_cycles);
 
-    for (int trial = 0; trial < 4; trial++) begin
-      if (trial == 1)
+    for (int trial = 0; trial < 12; trial++) begin
+      if (trial % 4 == 1)
         ring_start(2'd2, 7, REG_MERGE_HOLD, 32'h30);
       else
-        ring_start(2'd1, trial == 2 ? 0 : 7, trial == 2 ? REG_STATUS : REG_CNT_CAPSULES, 32'd0);
+        ring_start(2'd1, trial % 4 == 2 ? 0 : 7, trial % 4 == 2 ? REG_STATUS : REG_CNT_CAPSULES, 32'd0);
       request_start = ring_in_start;
-      repeat (trial) @(posedge ring_clk);
+      repeat (trial % 4 + trial / 4) @(posedge ring_clk);
       #1.7;
       ring_rst_n = 1'b0;
       ring_busy = 1'b0;
       ring_in_valid <= 1'b0;
-      repeat (trial == 3 ? 1 : 4) @(posedge ring_clk);
+      repeat (trial % 4 == 3 ? 1 : 1 + trial / 3) @(posedge ring_clk);
       #1.7;
       ring_rst_n = 1'b1;
 
@@ -1431,7 +1570,7 @@ module qpc_tb;
       ring_access(2'd1, TOP_TARGET, TOP_SCRATCH, 32'd0, error, data);
       if (!error && data !== 32'h1234_5678)
         fail($sformatf("access in the first ring cycle after a ring reset read SCRATCH as %h", data));
-      if (trial == 3 && !error && ring_frame_start - request_start < answer_cycles)
+      if (trial % 4 == 3 && !error && ring_frame_start - request_start < answer_cycles)
         fail($sformatf("access answered %0d ring cycles after an abandoned access that takes %0d, before the bridge could be idle", ring_frame_start - request_start, answer_cycles));
       attempts = 0;
       while (error && attempts < 20) begin

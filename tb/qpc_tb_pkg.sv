@@ -94,6 +94,11 @@ package qpc_tb_pkg;
     logic [63:0] not_before;
   } script_t;
 
+  typedef struct packed {
+    logic [63:0] data;
+    logic [63:0] not_before;
+  } admin_script_t;
+
   longint cycle;
   int errors;
   int error_limit = 25;
@@ -114,6 +119,7 @@ package qpc_tb_pkg;
   bit          q_open [QUEUES];
   bit          q_hold [QUEUES];
   bit          q_create_waiting [QUEUES];
+  bit          q_delete_seen [QUEUES];
   logic [15:0] q_create_depth [QUEUES];
   logic [15:0] q_next_cid [QUEUES];
   capsule_t    q_pending [QUEUES][$];
@@ -193,11 +199,12 @@ package qpc_tb_pkg;
   int          fab_latency_max;
   int          fab_extra_credits;
   bit          fab_fill_hold [QUEUES];
+  bit          fab_credit_hold;
   logic [127:0] fab_script [$];
   int          fab_outstanding;
 
   // admin knobs
-  logic [63:0] adm_script [$];
+  admin_script_t adm_script [$];
   int          ack_ready_pct;
   bit          ack_block;
   bit   [15:0] adm_next_tag = 16'd1;
@@ -642,6 +649,7 @@ package qpc_tb_pkg;
           ack.data = ack_word(data, ACK_DONE);
           ack.deferred = 1'b1;
           q_state[qid] = STATE_DRAINING;
+          q_delete_seen[qid] = 1'b0;
           q_open[qid] = 1'b0;
         end else if (q_state[qid] == STATE_DRAINING) begin
           ack.data = ack_word(data, ACK_DRAINING);
@@ -723,8 +731,12 @@ package qpc_tb_pkg;
         fail($sformatf("queue %0d written back INVALID while state %0d with %0d commands not completed", qid, q_state[qid], int'(q_base[qid].inflight) + q_dispatched[qid] - q_completed[qid]));
       return;
     end
-    if (record.state != q_state[qid])
+    // a delete that was accepted may not have reached the slice before this eviction
+    if (q_state[qid] == STATE_DRAINING && !q_delete_seen[qid] && record.state == STATE_ACTIVE) begin
+    end else if (record.state != q_state[qid]) begin
       fail($sformatf("eviction of queue %0d carries state %0d, expected %0d", qid, record.state, q_state[qid]));
+    end
+    if (record.state == STATE_DRAINING) q_delete_seen[qid] = 1'b1;
     if (record.depth != q_depth[qid] && !(q_depth[qid] == 16'd1 && record.depth == 16'd0))
       fail($sformatf("eviction of queue %0d carries depth %0d, expected %0d", qid, record.depth, q_depth[qid]));
     undecided = q_pending[qid].size();
@@ -827,6 +839,10 @@ package qpc_tb_pkg;
     data[63:48] = adm_next_tag;
     adm_next_tag++;
     return data;
+  endfunction
+
+  function automatic void admin_push(int op, int qid, int depth, int delay = 0);
+    adm_script.push_back('{data: admin_event(op, qid, depth), not_before: 64'(cycle + delay)});
   endfunction
 
   function automatic logic [127:0] completion_word(job_t job);

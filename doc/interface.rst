@@ -264,9 +264,10 @@ these happens:
 
 * it has waited MERGE_HOLD cycles since it opened,
 * it holds MERGE_FOLD_MAX completions,
-* the buffer has no free entry and a completion is waiting to enter it (the
-  oldest entry posts, and the completion waits for a free entry even when its
-  queue has an open entry),
+* the buffer has no free entry, a completion is waiting to enter it, and no
+  entry already chosen to post is still to free its place (the oldest open
+  entry posts, and the completion waits for a free entry even when its queue
+  has an open entry),
 * its queue is deleted.
 
 An entry that has been chosen to post takes no further completions, so a later
@@ -288,7 +289,9 @@ A newly created queue starts with sq_head, sq_tail, cq_tail and inflight at zero
 and phase 1, so the k-th completion queue entry of a queue since its creation
 (from 0) carries phase 1 when floor(k / (depth + 1)) is even.
 
-MERGE_FOLD_MAX of 1, or CTRL.MERGE_EN low, gives one post per completion.
+MERGE_FOLD_MAX of 1, or CTRL.MERGE_EN low, gives one post per completion. An
+entry that posts by age leaves the slice at most MERGE_HOLD + 8 cycles after
+its first completion entered the slice, when no output is blocked.
 
 Create and delete
 ~~~~~~~~~~~~~~~~~
@@ -421,7 +424,8 @@ Registers
 ---------
 
 All registers are 32 bits. Counters count core_clk events, wrap at 2^32, and
-are cleared by any write.
+are cleared by any write; an event in the cycle of the clearing write is not
+counted. The read data of an error response is zero.
 
 Slice registers (targets 0 to 7, one set in each slice)
 
@@ -513,8 +517,9 @@ On each output channel the slice starts with OUT_CREDITS (2) credits after
 reset, sends an item only while it holds a credit, and gets one back on each
 pulse of the channel's credit input. The top must hold OUT_CREDITS places for
 each slice and output channel. All slice outputs are register outputs, and all
-slice inputs are captured by registers at the slice edge (wake and the scan
-inputs aside).
+slice inputs are captured by registers at the slice edge, except wake, the scan
+inputs and chain_in, which passes the register decode in front of the
+chain_out register.
 
 ===============  =====  =====  =============================================
 Port             Dir    Width  Meaning

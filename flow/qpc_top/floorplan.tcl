@@ -23,18 +23,18 @@ if {$channel > $channel_most} {
   error "channel of $channel um is over $channel_most um"
 }
 
-# spine from the wires that cross its centre on the M4 and M6 tracks, in whole rows
-set row_height 0.27
+# spine from the wires that cross its centre, at the planned share of the M4 and M6 tracks
 set tracks_per_um [expr {1.0 / 0.048 + 1.0 / 0.064}]
-set spine [expr {$spine_wires / ($spine_track_use * $tracks_per_um)}]
-set spine [expr {ceil($spine / $row_height - 1e-9) * $row_height}]
+set spine_least [expr {$spine_wires / ($spine_track_use * $tracks_per_um)}]
 
 # rows of slices on the routing grids: the south row on the M4 and M6 tracks, the mirrored
-# north row on the M4 tracks alone, because mirroring moves M4 and M6 out of step by 8 nm
+# north row on the M4 tracks alone, because mirroring moves M4 and M6 out of step by 8 nm;
+# the spine is rounded up to put the north row there
+set row_height 0.27
 set margin_x [expr {4 * $pitch_unit}]
 set south_y [expr {ceil(16 * $row_height / 0.192) * 0.192}]
-set north_top [expr {round(($south_y + 2 * $slice_height + $spine) * $dbu)}]
-set north_top [expr {$north_top - ($north_top - 24) % 48}]
+set north_top [expr {round(ceil(($south_y + 2 * $slice_height + $spine_least) * $dbu))}]
+set north_top [expr {$north_top + (24 - $north_top % 48) % 48}]
 set north_y [expr {$north_top / double($dbu) - $slice_height}]
 set spine [expr {$north_y - $south_y - $slice_height}]
 set die_width [expr {2 * $margin_x + 3 * $slice_pitch + $slice_width}]

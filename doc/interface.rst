@@ -411,8 +411,9 @@ A frame for another stop, and every response frame, is passed to ring_out with
 a delay of 2 ring_clk cycles. A read or write frame for stop 2 is taken off the
 ring and answered by one response frame: word 0 repeats type 3, the stop,
 target and address, with the error bit; words 1 and 2 carry the read data, or
-repeat the write data. The response leaves in the first three free output
-cycles; passing frames that arrive meanwhile wait and follow it. The ring master
+repeat the write data; the read data of an error response is zero. The
+response leaves in the first three free output cycles; passing frames that
+arrive meanwhile wait up to three more cycles and follow it. The ring master
 sends a new request to this stop only after the response to the previous one.
 
 An access is answered with the error bit set, and has no effect, when the target
@@ -458,7 +459,8 @@ Address  Name              Kind  Reset         Meaning
 0x00     ID                RO    0x51504301    block identifier
 0x01     SCRATCH           RW    0             no effect
 0x02     STATUS            RO    -             [7:0] reset walk done per slice
-0x03     REQ_CREDITS       RO    0             fabric request credits held
+0x03     REQ_CREDITS       RO    0             fabric request credits held,
+                                                 at most 255
 =======  ================  ====  ============  ============================
 
 Writes to RO registers have no effect and no error. Addresses outside the map
@@ -480,8 +482,11 @@ until the reset walk has written all 128 tag sets of every slice invalid (128
 cycles after release, plus a few cycles of reset distribution),
 tr_cap_ready, be_cpl_ready and adm_evt_ready are low, no output is valid, no fill
 credit is granted, and register accesses are answered with an error. The
+readies, the output valids and fab_fill_credit fall at the first core_clk edge
+after core_rst_n falls, so a transfer offered at that edge is lost. The
 request credit count is zero and fabric credits return from the fabric after
-release. The generation of each slice inverts at each core reset, so
+release; request credits pulsed within four core_clk cycles after core_rst_n
+rises are lost. The generation of each slice inverts at each core reset, so
 completions of commands dispatched before the reset are dropped. The ring side
 is untouched.
 

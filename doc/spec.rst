@@ -188,13 +188,13 @@ Cycle  Where         Step
 5      slice S2      memory read, tag compare, way select
 6      slice S3      update, command formed
 7      slice S4      edge register
-8      top spine     column merge register
-9      top, east     4:1 merge into the port register
-10     top, east     be_cmd_valid high
+8      top spine     the slice's place in the command merge
+9      top spine     column register
+10     top, east     4:1 merge into the port register, be_cmd_valid high
 =====  ============  ========================================
 
 The budget is 12 cycles, which leaves two for retiming stages that placement may
-call for.
+call for. The testbench asserts the bound on every uncontended hit.
 
 Clocks, resets and modes
 ------------------------
@@ -232,3 +232,44 @@ credit toward it, so the gate is open for the edge that captures the item at
 the slice edge, and it holds wake on every slice while a register chain access
 is in flight. An idle slice draws leakage and its root clock only. Leaf clock
 gates come from enables in the RTL.
+
+Departures from the plan
+------------------------
+
+=====================================  ========================================
+Change                                 Reason
+=====================================  ========================================
+Every channel between the top and a    No ready signal crosses the slice
+slice uses credits (slice inputs:      boundary in the cycle it is used, so
+4 capsule, 4 completion, 2 admin       the spine paths are register to
+places; slice outputs: 2 places at     register and the slice's port budgets
+the top for each slice and channel).   are simple.
+A create reads the queue's record      The store alone knows whether a queue
+from the store before it installs.     that is not cached exists.
+A capsule for an INVALID queue is      The queue has no completion queue to
+dropped and counted, not rejected.     post an entry to.
+A reject advances neither sq_tail nor  It was never dispatched, so only the CQ
+inflight, and its post advances        position is used.
+cq_tail only.
+The reset generation bit has no        Its only job is to differ across a
+reset and inverts at each core reset.  reset, so no reset value can serve.
+A miss issues a separate allocate      It keeps victim choice out of the S2
+operation that chooses the victim,     way select path, and a victim's tag
+invalidates its tag and sends the      leaves the compare at once, which
+eviction and fill request as one       closes the models' double-match case.
+two-beat request.
+Each miss entry holds two parked       Posts never wait behind a capsule that
+lists, one for posts and one for       is blocked on be_cmd, so completions
+capsules and admin events, replayed    always drain. A parked capsule gives up
+independently.                         its output reservations and takes them
+                                       again at replay, in place of keeping
+                                       them while parked.
+No fill buffer at the top; fill beats  The slice always has room for its own
+go straight to their slice and the     outstanding fills, so a second buffer
+fill credit returns when the beat is   adds only latency and flops.
+forwarded.
+A column passes one item every two     The grant reaches the column a cycle
+cycles.                                late; spread traffic still reaches 977
+                                       capsules per 1,000 cycles, and one hot
+                                       queue runs at one every two cycles.
+=====================================  ========================================

@@ -507,6 +507,13 @@ module qpc_tb;
       fail($sformatf("queue %0d dispatched %0d commands, expected %0d", qid, q_dispatched[qid], count));
   endtask
 
+  task automatic send_and_dispatch(input int qid, input int count);
+    int target;
+    target = q_dispatched[qid] + count;
+    send_capsules(qid, count);
+    wait_dispatched(qid, target, 2000);
+  endtask
+
   task automatic wait_invalid(input int qid, input int limit);
     int waited;
     waited = 0;
@@ -665,6 +672,19 @@ module qpc_tb;
 
   // one hot queue back to back, then pointer wrap and merge settings
 
+  task automatic single_entry_latency_task(input int qid, output longint latency);
+    longint mark;
+    q_hold[qid] = 1'b1;
+    send_and_dispatch(qid, 1);
+    cycles(20);
+    mark = total_entries;
+    void'(complete_held_now(qid, 15'd0));
+    q_hold[qid] = 1'b0;
+    while (total_entries == mark) cycles(1);
+    latency = last_entry_latency;
+    cycles(20);
+  endtask
+
   task automatic test_hot();
     int hot;
     int wrap;
@@ -677,6 +697,10 @@ module qpc_tb;
     logic [31:0] posts;
     logic [31:0] completions;
     logic [31:0] hits;
+    longint latency_short;
+    longint latency_long;
+    longint mark;
+    int crowd[$];
     cycle_limit = 40000;
     power_up();
     hot = qid_of(2, 17, 3);
@@ -762,6 +786,39 @@ module qpc_tb;
     reg_read(fold_slice, REG_CNT_COMPLETIONS, completions);
     if (posts != completions || longint'(posts) != cnt_entries[fold_slice])
       fail($sformatf("MERGE_EN low: %0d posts for %0d completions and %0d entries", posts, completions, cnt_entries[fold_slice]));
+
+    // an entry waits MERGE_HOLD cycles, unless it is full or the buffer is
+    reg_write(fold_slice, REG_CTRL, 32'd1);
+    single_entry_latency_task(fold, latency_short);
+    reg_write(fold_slice, REG_MERGE_HOLD, 32'd40);
+    single_entry_latency_task(fold, latency_long);
+    $display("one completion reaches tr_cqe %0d cycles after be_cpl with MERGE_HOLD 64, %0d with 40", latency_short, latency_long);
+    if (latency_long < 40 || latency_short - latency_long < 23 || latency_short - latency_long > 25)
+      fail($sformatf("entry latency %0d with MERGE_HOLD 64 and %0d with 40", latency_short, latency_long));
+    reg_write(fold_slice, REG_MERGE_HOLD, 32'd200);
+    q_hold[fold] = 1'b1;
+    send_and_dispatch(fold, 4);
+    mark = total_entries;
+    void'(release_held(fold, 4, 0));
+    while (total_entries < mark + 4) cycles(1);
+    if (last_entry_latency > 60) fail($sformatf("four folded completions posted %0d cycles after the last arrived", last_entry_latency));
+    for (int set = 0; set < 34; set++) crowd.push_back(qid_of(fold_slice, set, 7));
+    create_queues(crowd, 15);
+    foreach (crowd[index]) begin
+      q_hold[crowd[index]] = 1'b1;
+      send_capsules(crowd[index], 1);
+    end
+    foreach (crowd[index]) wait_dispatched(crowd[index], 1, 2000);
+    cycles(20);
+    mark = total_entries;
+    foreach (crowd[index]) void'(complete_held_now(crowd[index], 15'd0));
+    while (total_entries == mark) cycles(1);
+    if (last_entry_latency > 150 || last_entry_qid != crowd[0])
+      fail($sformatf("first post of a full merge buffer was queue %0d after %0d cycles, expected queue %0d well before MERGE_HOLD", last_entry_qid, last_entry_latency, crowd[0]));
+    foreach (crowd[index]) q_hold[crowd[index]] = 1'b0;
+    q_hold[fold] = 1'b0;
+    settle(6000);
+    reg_write(fold_slice, REG_MERGE_HOLD, 32'd64);
 
     // two completions an entry, then a setting that acts as four
     reg_write(fold_slice, REG_CTRL, 32'd1);
@@ -1038,6 +1095,7 @@ module qpc_tb;
     foreach (fresh[index]) cap_pool.push_back(fresh[index]);
     cycles(300);
     cap_pool = pool;
+    cycles(20);
     foreach (fresh[index]) wait_dispatched(fresh[index], q_expect_high[fresh[index]], 2000);
     foreach (fresh[index]) admin_push(2, fresh[index], 0);
     foreach (fresh[index]) wait_invalid(fresh[index], 4000);
@@ -1258,8 +1316,7 @@ module qpc_tb;
     // an error completion around the cycle its queue's entry is chosen to post
     q_hold[select] = 1'b1;
     for (int offset = -3; offset <= 4; offset++) begin
-      send_capsules(select, 3);
-      wait_dispatched(select, q_expect_high[select], 2000);
+      send_and_dispatch(select, 3);
       void'(complete_held_now(select, 15'd0));
       cycles(16 + offset);
       void'(complete_held_now(select, 15'h0281));

@@ -170,6 +170,8 @@ package qpc_tb_pkg;
   int          last_filled = -1;
   longint      last_filled_cycle;
   longint      last_command_cycle;
+  longint      last_entry_latency;
+  int          last_entry_qid = -1;
 
   // transport knobs
   int          cap_rate;
@@ -609,7 +611,11 @@ package qpc_tb_pkg;
       end
       q_post_head[qid] = chosen;
     end
-    if (from_backend) q_posted[qid]++;
+    if (from_backend) begin
+      q_posted[qid]++;
+      last_entry_latency = cycle - longint'(entry.accepted);
+      last_entry_qid = qid;
+    end
     q_entries[qid]++;
     cnt_entries[slice]++;
   endfunction

@@ -5,3 +5,5 @@ top-place-2,2026-12-19,global route,-0.129,-12.548,-0.005,5,,7597
 top-route-1,2026-12-19,detailed route,0.116,0.000,0.018,1,498,7527
 top-route-2,2026-12-19,detailed route,0.125,0.000,0.025,0,26,7573
 top-grid-2,2026-12-19,placement,,,,,,
+top-place-3,2026-12-19,placement,-0.283,-62.501,,,,7430
+top-cts-3,2026-12-19,clock tree,0.081,0.000,0.012,,,7534

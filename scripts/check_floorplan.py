@@ -294,11 +294,14 @@ def check_chains(block, report, expected):
                 break
             visited[key] = name
         lengths.append(length)
-    off = sorted(flops - visited.keys())
+    blocks = {f"{inst.getName()}/{iterm.getMTerm().getName()}" for inst in block.getInsts() if inst.getMaster().isBlock()
+              for iterm in inst.getITerms() if port_base(iterm.getMTerm().getName()) == "scan_in"}
+    off = sorted(flops - visited.keys()) + sorted(blocks - visited.keys())
     report.item("chains", len(starts) == expected and not faults,
                 f"{len(starts)} chains (wanted {expected}), {min(lengths, default=0)} to {max(lengths, default=0)} flops long"
                 + (f"; {'; '.join(faults[:4])}" if faults else ""))
-    report.item("chains/flops", not off, f"{len(flops)} scan flops, {len(off)} on no chain" + (f": {', '.join(off[:4])}" if off else ""))
+    report.item("chains/flops", not off, f"{len(flops)} scan flops and {len(blocks)} block scan inputs, {len(off)} on no chain"
+                + (f": {', '.join(off[:4])}" if off else ""))
 
 
 def flow_top_layer(paths):

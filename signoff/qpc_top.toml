@@ -1,6 +1,13 @@
 include = "signoff/qpc_top.limits.toml"
 design = "design.json"
 
+# the slice's views; an early run may point them at the interim views of the placed slice
+[vars]
+slice_lef = "build/qpc_slice/views/qpc_slice.lef"
+slice_slow = "build/qpc_slice/views/qpc_slice_SS.lib"
+slice_typical = "build/qpc_slice/views/qpc_slice_TT.lib"
+slice_fast = "build/qpc_slice/views/qpc_slice_FF.lib"
+
 [files]
 synth = "build/qpc_top/synth/netlist.v"
 def = "build/qpc_top/final.def"
@@ -30,9 +37,9 @@ output_ns = [0.0, 0.45]
 
 [[macro]]
 name = "qpc_slice"
-lef = "build/qpc_slice/views/qpc_slice.lef"
+lef = "$slice_lef"
 gds = "build/qpc_slice/final.gds"
-lib = { slow = "build/qpc_slice/views/qpc_slice_SS.lib", typical = "build/qpc_slice/views/qpc_slice_TT.lib", fast = "build/qpc_slice/views/qpc_slice_FF.lib" }
+lib = { slow = "$slice_slow", typical = "$slice_typical", fast = "$slice_fast" }
 
 [[macro]]
 name = "fakeram7_128x64"

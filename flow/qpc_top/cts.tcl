@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 flow_read_physical
-flow_read_timing slow
+flow_read_timing {slow fast}
 flow_load place
 flow_read_constraints [flow_env FLOW_SDC]
 flow_set_wires

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # the routed base top, timed with the revised slice's views; the slice abstract must not change,
 # because the top's macros, tree, grid and placement are frozen
 flow_read_physical
-flow_read_timing slow
+flow_read_timing {slow fast}
 flow_load route
 set ::clock_tree_built 1
 flow_read_constraints [flow_env FLOW_SDC]

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 flow_read_physical
-flow_read_timing slow
+flow_read_timing {slow fast}
 flow_load [flow_env ROUTE_FROM cts]
 set ::clock_tree_built 1
 flow_read_constraints [flow_env FLOW_SDC]

@@ -1,9 +1,11 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # the slice as the top sees it until the slice flow writes its own views, from its placed
-# database with a trial clock tree, so that the clock pin has the tree's load and delay
+# database with a trial clock tree, so that the clock pin has the tree's load and delay;
+# one corner a session, because a second corner would lend its delays to the first
+set corner [flow_env VIEW_CORNER slow]
 flow_read_physical
-flow_read_timing slow
+flow_read_timing $corner
 read_db [flow_env SLICE_DB]
 read_sdc [flow_env SLICE_SDC]
 flow_set_wires
@@ -11,6 +13,12 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc [flow_env SLICE_SDC]
+
+if {$corner eq "fast"} {
+  estimate_parasitics -placement
+  write_timing_model -library_name qpc_slice -corner fast $::flow_out/qpc_slice_FF.lib
+  exit
+}
 
 # the abstract's blockages reach 23 nm past the outline and over the edge pins, so that
 # every wire into a pin shorts them; clip them 50 nm inside the outline, behind the pins

@@ -202,9 +202,11 @@ TOP_FLOW := flow/qpc_top/setup.tcl $(FLOW_COMMON) $(TOP_SDC_ALL)
 ifneq ($(wildcard $(SLICE)/views/qpc_slice.lef),)
 TOP_BLOCK_LEF := $(SLICE)/views/qpc_slice.lef
 TOP_BLOCK_LIB := $(SLICE)/views/qpc_slice_SS.lib
+TOP_BLOCK_LIB_FAST := $(SLICE)/views/qpc_slice_FF.lib
 else
 TOP_BLOCK_LEF := $(TOP)/slice/qpc_slice.lef
 TOP_BLOCK_LIB := $(TOP)/slice/qpc_slice_SS.lib
+TOP_BLOCK_LIB_FAST := $(TOP)/slice/qpc_slice_FF.lib
 endif
 
 .PHONY: floorplan-top place-top cts-top ir-top ir-flat-top picture-top
@@ -223,6 +225,19 @@ $(TOP)/slice/qpc_slice.lef: $(TOP)/slice.stamp
 		|| { grep -i -A3 "fault\|error" $(TOP)/slice/views.log | tail -30; exit 1; }
 
 $(TOP)/slice/qpc_slice_SS.lib: $(TOP)/slice/qpc_slice.lef
+
+$(TOP)/slice/qpc_slice_FF.lib: export FLOW_OUT := $(TOP)/slice
+$(TOP)/slice/qpc_slice_FF.lib: export SLICE_DB := $(SLICE)/place.odb
+$(TOP)/slice/qpc_slice_FF.lib: export SLICE_SDC := $(SLICE_SDC)
+$(TOP)/slice/qpc_slice_FF.lib: export QPC_NO_DRIVERS := 1
+$(TOP)/slice/qpc_slice_FF.lib: export VIEW_CORNER := fast
+$(TOP)/slice/qpc_slice_FF.lib: export BLOCK_LEFS :=
+$(TOP)/slice/qpc_slice_FF.lib: export BLOCK_LIBS_SLOW :=
+$(TOP)/slice/qpc_slice_FF.lib: export BLOCK_LIBS_FAST :=
+$(TOP)/slice/qpc_slice_FF.lib: $(TOP)/slice.stamp
+	@mkdir -p $(TOP)/slice
+	@$(call timed,$(call pnr_run,flow/qpc_top/slice_views.tcl,$(TOP)/slice/views_fast.log) > /dev/null,slice-views-fast-top) \
+		|| { grep -i -A3 "fault\|error" $(TOP)/slice/views_fast.log | tail -30; exit 1; }
 
 floorplan-top: $(TOP)/floorplan.odb
 
@@ -256,12 +271,13 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 
 cts-top: $(TOP)/cts.odb
 
-$(eval $(call stamp,$(TOP)/cts.stamp,$(TOP)/place.odb $(TOP_FLOW) flow/qpc_top/cts.tcl tools/tools.mk))
+$(eval $(call stamp,$(TOP)/cts.stamp,$(TOP)/place.odb $(TOP_BLOCK_LIB_FAST) $(TOP_FLOW) flow/qpc_top/cts.tcl tools/tools.mk))
 
 $(TOP)/cts.odb: export FLOW_OUT := $(TOP)
 $(TOP)/cts.odb: export FLOW_SDC := $(TOP_SDC)
 $(TOP)/cts.odb: export BLOCK_LEFS := $(TOP_BLOCK_LEF)
 $(TOP)/cts.odb: export BLOCK_LIBS_SLOW := $(TOP_BLOCK_LIB)
+$(TOP)/cts.odb: export BLOCK_LIBS_FAST := $(TOP_BLOCK_LIB_FAST)
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	@rm -f $(TOP)/cts.summary
 	@$(call timed,$(call pnr_run,flow/qpc_top/cts.tcl,$(TOP)/cts.log) > /dev/null,cts-top) \
@@ -275,6 +291,7 @@ $(TOP)/route.odb: export FLOW_OUT := $(TOP)
 $(TOP)/route.odb: export FLOW_SDC := $(TOP_SDC)
 $(TOP)/route.odb: export BLOCK_LEFS := $(TOP_BLOCK_LEF)
 $(TOP)/route.odb: export BLOCK_LIBS_SLOW := $(TOP_BLOCK_LIB)
+$(TOP)/route.odb: export BLOCK_LIBS_FAST := $(TOP_BLOCK_LIB_FAST)
 $(TOP)/route.odb: $(TOP)/route.stamp
 	@rm -f $(TOP)/route.summary $(TOP)/groute.summary
 	@$(call timed,$(call pnr_run,flow/qpc_top/route.tcl,$(TOP)/route.log) > /dev/null,route-top) \

@@ -1352,7 +1352,6 @@ module qpc_tb;
   task automatic test_backpressure();
     int pool[$];
     int full[$];
-    int cached[$];
     int extra[$];
     int quiet[$];
     longint mark;
@@ -1423,6 +1422,7 @@ module qpc_tb;
     for (int set = 111; set < 117; set++) extra.push_back(qid_of(3, set, 3));
     ack_block = 1'b1;
     foreach (extra[index]) admin_push(1, extra[index], 31);
+    for (int round = 0; round < 4; round++) foreach (quiet[index]) admin_push(1, quiet[index], 31);
     admin_trickle(quiet, 30, 10);
     hold_and_count(600, commands, entries, acks);
     if (commands < 100 || entries < 50)
@@ -1437,13 +1437,17 @@ module qpc_tb;
     be_latency_min = 8;
     be_latency_max = 200;
     settle(8000);
-    foreach (pool[index])
-      if (fab_cached[pool[index]]) cached.push_back(pool[index]);
-    cap_pool = cached;
+    cap_pool = quiet;
     cap_cold_pool.delete();
     cap_rate = 100;
     cycles(100);
+
+    // misses that no other traffic waits behind fill the request output
     fab_credit_hold = 1'b1;
+    for (int set = 121; set < 124; set++)
+      for (int slice = 0; slice < SLICES; slice++) send_capsules(qid_of(slice, set, 0), 1);
+    foreach (pool[index])
+      if (!fab_cached[pool[index]] && q_state[pool[index]] == STATE_ACTIVE) send_capsules(pool[index], 1);
     admin_trickle(quiet, 60, 10);
     hold_and_count(600, commands, entries, acks);
     if (commands < 100 || entries < 30 || acks < 10)

@@ -7,3 +7,7 @@ top-route-2,2026-12-19,detailed route,0.125,0.000,0.025,0,26,7573
 top-grid-2,2026-12-19,placement,,,,,,
 top-place-3,2026-12-19,placement,-0.283,-62.501,,,,7430
 top-cts-3,2026-12-19,clock tree,0.081,0.000,0.012,,,7534
+slice-size-1,2026-12-20,synthesis,,,,,,7488
+slice-place-1,2026-12-20,global placement,0.069,0.000,,,,7798
+slice-cts-1,2026-12-20,clock tree,0.010,0.000,0.010,,,8251
+slice-route-1,2026-12-20,detailed route,,,,27,1275,

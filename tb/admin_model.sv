@@ -35,7 +35,7 @@ module admin_model (
     end
 
     if (ack_valid && ack_ready) ack_seen(ack_data);
-    ack_ready <= !ack_block && (($urandom % 100) < ack_ready_pct);
+    ack_ready <= !ack_block && (($urandom % 100) < ack_ready_percent);
   end
 
 endmodule

@@ -11,8 +11,8 @@ module backend_model (
 );
   import qpc_tb_pkg::*;
 
-  longint first_seen;
-  bit was_waiting;
+  longint first_seen = 0;
+  bit was_waiting = 1'b0;
 
   initial begin
     cmd_ready = 1'b0;
@@ -22,7 +22,7 @@ module backend_model (
   end
 
   function automatic logic [14:0] draw_status();
-    if (($urandom % 100) < be_error_pct) return 15'(($urandom % 32'h7ffe) + 1);
+    if (($urandom % 100) < be_error_percent) return 15'(($urandom % 32'h7ffe) + 1);
     return 15'd0;
   endfunction
 
@@ -56,13 +56,13 @@ module backend_model (
       job.status = draw_status();
       job.dw0 = $urandom;
       job.due = 64'(cycle + be_latency_min + ($urandom % (be_latency_max - be_latency_min + 1)));
-      if (be_hold_all || q_hold[job.qid])
+      if (be_hold_all || queue_hold[job.qid])
         be_held.push_back(job);
       else
         be_jobs.push_back(job);
     end
     was_waiting = cmd_valid && !cmd_ready;
-    cmd_ready <= !cmd_block && (($urandom % 100) < cmd_ready_pct);
+    cmd_ready <= !cmd_block && (($urandom % 100) < cmd_ready_percent);
 
     // completions
     holding = cpl_valid;

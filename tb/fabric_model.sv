@@ -14,11 +14,11 @@ module fabric_model (
 
   fill_t  fills [$];
   longint returns [$];
-  int     credits_held;
-  int     fill_credits;
-  longint credit_pulses;
-  longint fills_sent;
-  bit     started;
+  int     credits_held = 0;
+  int     fill_credits = 0;
+  longint credit_pulses = 0;
+  longint fills_sent = 0;
+  bit     started = 1'b0;
 
   initial begin
     req_credit = 1'b0;

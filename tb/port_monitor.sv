@@ -25,14 +25,14 @@ module port_monitor (
   localparam int WALK_MIN = 128;
   localparam int WALK_MAX = 128 + 40;
 
-  int reset_age;
-  int release_age;
-  bit walking;
-  bit core_ready;
-  int walk_cycles;
-  bit cqe_waiting;
-  bit cmd_waiting;
-  bit ack_waiting;
+  int reset_age = 0;
+  int release_age = 0;
+  bit walking = 1'b0;
+  bit core_ready = 1'b0;
+  int walk_cycles = 0;
+  bit cqe_waiting = 1'b0;
+  bit cmd_waiting = 1'b0;
+  bit ack_waiting = 1'b0;
   logic [127:0] cqe_held;
   logic [127:0] cmd_held;
   logic [63:0] ack_held;

@@ -99,33 +99,33 @@ package qpc_tb_pkg;
     logic [63:0] not_before;
   } admin_script_t;
 
-  longint cycle;
-  int errors;
+  longint cycle = 0;
+  int errors = 0;
   int error_limit = 25;
   string test_name;
 
   // queue contexts as the outputs have shown them
-  logic [1:0]  q_state [QUEUES];
-  logic [15:0] q_depth [QUEUES];
-  record_t     q_base [QUEUES];
-  int          q_dispatched [QUEUES];
-  int          q_completed [QUEUES];
-  int          q_posted [QUEUES];
-  int          q_entries [QUEUES];
-  int          q_post_head [QUEUES];
-  int          q_expect_high [QUEUES];
-  int          q_expect_low [QUEUES];
-  int          q_rejected [QUEUES];
-  bit          q_open [QUEUES];
-  bit          q_hold [QUEUES];
-  bit          q_create_waiting [QUEUES];
-  bit          q_delete_seen [QUEUES];
-  logic [15:0] q_create_depth [QUEUES];
-  logic [15:0] q_next_cid [QUEUES];
-  capsule_t    q_pending [QUEUES][$];
-  entry_t      q_completions [QUEUES][$];
-  entry_t      q_rejects [QUEUES][$];
-  capsule_t    q_maybe_dropped [QUEUES][$];
+  logic [1:0]  queue_state [QUEUES];
+  logic [15:0] queue_depth [QUEUES];
+  record_t     queue_base [QUEUES];
+  int          queue_dispatched [QUEUES];
+  int          queue_completed [QUEUES];
+  int          queue_posted [QUEUES];
+  int          queue_entries [QUEUES];
+  int          queue_post_head [QUEUES];
+  int          queue_expect_high [QUEUES];
+  int          queue_expect_low [QUEUES];
+  int          queue_rejected [QUEUES];
+  bit          queue_open [QUEUES];
+  bit          queue_hold [QUEUES];
+  bit          queue_create_waiting [QUEUES];
+  bit          queue_delete_seen [QUEUES];
+  logic [15:0] queue_create_depth [QUEUES];
+  logic [15:0] queue_next_cid [QUEUES];
+  capsule_t    queue_pending [QUEUES][$];
+  entry_t      queue_completions [QUEUES][$];
+  entry_t      queue_rejects [QUEUES][$];
+  capsule_t    queue_maybe_dropped [QUEUES][$];
 
   // fabric view and backing store
   bit          fab_cached [QUEUES];
@@ -158,57 +158,57 @@ package qpc_tb_pkg;
   longint      cnt_entries [SLICES];
 
   // totals and events for the tests
-  longint      total_capsules;
-  longint      total_commands;
-  longint      total_entries;
-  longint      total_fills;
-  longint      total_evictions;
-  longint      total_acks;
-  longint      last_latency;
+  longint      total_capsules = 0;
+  longint      total_commands = 0;
+  longint      total_entries = 0;
+  longint      total_fills = 0;
+  longint      total_evictions = 0;
+  longint      total_acks = 0;
+  longint      last_latency = 0;
   int          last_evicted = -1;
-  longint      last_evicted_cycle;
+  longint      last_evicted_cycle = 0;
   int          last_filled = -1;
-  longint      last_filled_cycle;
-  longint      last_command_cycle;
-  longint      last_entry_latency;
+  longint      last_filled_cycle = 0;
+  longint      last_command_cycle = 0;
+  longint      last_entry_latency = 0;
   int          last_entry_qid = -1;
 
   // transport knobs
-  int          cap_rate;
-  int          cap_cold_permille;
+  int          cap_rate = 0;
+  int          cap_cold_permille = 0;
   int          cap_pool [$];
   int          cap_cold_pool [$];
   script_t     cap_script [$];
-  bit          cap_noise;
-  int          cqe_ready_pct;
-  bit          cqe_block;
+  bit          cap_noise = 1'b0;
+  int          cqe_ready_percent = 0;
+  bit          cqe_block = 1'b0;
 
   // backend knobs
-  int          cmd_ready_pct;
-  bit          cmd_block;
-  int          be_latency_min;
-  int          be_latency_max;
-  int          be_error_pct;
-  bit          be_hold_all;
+  int          cmd_ready_percent = 0;
+  bit          cmd_block = 1'b0;
+  int          be_latency_min = 0;
+  int          be_latency_max = 0;
+  int          be_error_percent = 0;
+  bit          be_hold_all = 1'b0;
   job_t        be_jobs [$];
   job_t        be_held [$];
   logic [127:0] be_script [$];
 
   // fabric knobs
-  int          fab_places;
-  int          fab_window;
-  int          fab_latency_min;
-  int          fab_latency_max;
-  int          fab_extra_credits;
+  int          fab_places = 0;
+  int          fab_window = 0;
+  int          fab_latency_min = 0;
+  int          fab_latency_max = 0;
+  int          fab_extra_credits = 0;
   bit          fab_fill_hold [QUEUES];
-  bit          fab_credit_hold;
+  bit          fab_credit_hold = 1'b0;
   logic [127:0] fab_script [$];
-  int          fab_outstanding;
+  int          fab_outstanding = 0;
 
   // admin knobs
   admin_script_t adm_script [$];
-  int          ack_ready_pct;
-  bit          ack_block;
+  int          ack_ready_percent = 0;
+  bit          ack_block = 1'b0;
   bit   [15:0] adm_next_tag = 16'd1;
 
   function automatic void fail(string message);
@@ -238,26 +238,26 @@ package qpc_tb_pkg;
   endfunction
 
   function automatic int modulus(int qid);
-    return int'(q_depth[qid]) + 1;
+    return int'(queue_depth[qid]) + 1;
   endfunction
 
   function automatic logic [15:0] head_at(int qid, int count);
-    return 16'((int'(q_base[qid].sq_head) + count) % modulus(qid));
+    return 16'((int'(queue_base[qid].sq_head) + count) % modulus(qid));
   endfunction
 
   function automatic logic [15:0] tail_at(int qid, int count);
-    return 16'((int'(q_base[qid].sq_tail) + count) % modulus(qid));
+    return 16'((int'(queue_base[qid].sq_tail) + count) % modulus(qid));
   endfunction
 
   function automatic logic [15:0] cq_at(int qid, int count);
-    return 16'((int'(q_base[qid].cq_tail) + count) % modulus(qid));
+    return 16'((int'(queue_base[qid].cq_tail) + count) % modulus(qid));
   endfunction
 
   // phase of the CQ position that lies count entries past the base
   function automatic logic phase_at(int qid, int count);
     int wraps;
-    wraps = (int'(q_base[qid].cq_tail) + count) / modulus(qid);
-    return q_base[qid].phase ^ wraps[0];
+    wraps = (int'(queue_base[qid].cq_tail) + count) / modulus(qid);
+    return queue_base[qid].phase ^ wraps[0];
   endfunction
 
   function automatic int fold_limit(int slice);
@@ -270,39 +270,39 @@ package qpc_tb_pkg;
   endfunction
 
   function automatic int inflight_high(int qid);
-    return int'(q_base[qid].inflight) + q_expect_high[qid] - q_posted[qid];
+    return int'(queue_base[qid].inflight) + queue_expect_high[qid] - queue_posted[qid];
   endfunction
 
   function automatic int inflight_low(int qid);
-    return int'(q_base[qid].inflight) + q_expect_low[qid] - q_completed[qid];
+    return int'(queue_base[qid].inflight) + queue_expect_low[qid] - queue_completed[qid];
   endfunction
 
   function automatic bit queue_idle(int qid);
-    return q_pending[qid].size() == 0 && q_completions[qid].size() == 0 && q_rejects[qid].size() == 0;
+    return queue_pending[qid].size() == 0 && queue_completions[qid].size() == 0 && queue_rejects[qid].size() == 0;
   endfunction
 
   function automatic void clear_counts(int qid);
-    q_dispatched[qid] = 0;
-    q_completed[qid] = 0;
-    q_posted[qid] = 0;
-    q_entries[qid] = 0;
-    q_post_head[qid] = 0;
-    q_expect_high[qid] = 0;
-    q_expect_low[qid] = 0;
-    q_rejected[qid] = 0;
+    queue_dispatched[qid] = 0;
+    queue_completed[qid] = 0;
+    queue_posted[qid] = 0;
+    queue_entries[qid] = 0;
+    queue_post_head[qid] = 0;
+    queue_expect_high[qid] = 0;
+    queue_expect_low[qid] = 0;
+    queue_rejected[qid] = 0;
   endfunction
 
   function automatic void queue_fresh(int qid, logic [15:0] depth);
     if (!queue_idle(qid))
       $display("bench: queue %0d created again with entries outstanding", qid);
-    q_state[qid] = STATE_ACTIVE;
-    q_depth[qid] = (depth == 16'd0) ? 16'd1 : depth;
-    q_base[qid] = '0;
-    q_base[qid].phase = 1'b1;
-    q_base[qid].state = STATE_ACTIVE;
-    q_base[qid].depth = q_depth[qid];
+    queue_state[qid] = STATE_ACTIVE;
+    queue_depth[qid] = (depth == 16'd0) ? 16'd1 : depth;
+    queue_base[qid] = '0;
+    queue_base[qid].phase = 1'b1;
+    queue_base[qid].state = STATE_ACTIVE;
+    queue_base[qid].depth = queue_depth[qid];
     clear_counts(qid);
-    q_maybe_dropped[qid].delete();
+    queue_maybe_dropped[qid].delete();
   endfunction
 
   function automatic void slice_registers_reset(int slice);
@@ -322,17 +322,17 @@ package qpc_tb_pkg;
   // a core reset loses every cached context, so each queue restarts from its stored record
   function automatic void core_reset_model();
     for (int qid = 0; qid < QUEUES; qid++) begin
-      q_pending[qid].delete();
-      q_completions[qid].delete();
-      q_rejects[qid].delete();
-      q_maybe_dropped[qid].delete();
-      q_base[qid] = store[qid];
-      q_state[qid] = (store[qid].state == STATE_ACTIVE || store[qid].state == STATE_DRAINING) ? store[qid].state : STATE_INVALID;
-      q_depth[qid] = (store[qid].depth == 16'd0) ? 16'd1 : store[qid].depth;
+      queue_pending[qid].delete();
+      queue_completions[qid].delete();
+      queue_rejects[qid].delete();
+      queue_maybe_dropped[qid].delete();
+      queue_base[qid] = store[qid];
+      queue_state[qid] = (store[qid].state == STATE_ACTIVE || store[qid].state == STATE_DRAINING) ? store[qid].state : STATE_INVALID;
+      queue_depth[qid] = (store[qid].depth == 16'd0) ? 16'd1 : store[qid].depth;
       clear_counts(qid);
-      q_open[qid] = (q_state[qid] == STATE_ACTIVE);
-      q_hold[qid] = 1'b0;
-      q_create_waiting[qid] = 1'b0;
+      queue_open[qid] = (queue_state[qid] == STATE_ACTIVE);
+      queue_hold[qid] = 1'b0;
+      queue_create_waiting[qid] = 1'b0;
       fab_cached[qid] = 1'b0;
       fab_fill_hold[qid] = 1'b0;
     end
@@ -352,7 +352,7 @@ package qpc_tb_pkg;
   function automatic void model_init();
     for (int qid = 0; qid < QUEUES; qid++) begin
       store[qid] = '0;
-      q_next_cid[qid] = 16'(qid * 7);
+      queue_next_cid[qid] = 16'(qid * 7);
     end
     for (int slice = 0; slice < SLICES; slice++) gen_before_known[slice] = 1'b0;
     core_reset_model();
@@ -376,27 +376,27 @@ package qpc_tb_pkg;
     reject.cid = data[15:0];
     reject.dw0 = '0;
     reject.accepted = 64'(cycle);
-    case (q_state[qid])
+    case (queue_state[qid])
       STATE_ACTIVE: begin
-        if (inflight_high(qid) < int'(q_depth[qid])) begin
-          q_pending[qid].push_back(capsule);
-          q_expect_high[qid]++;
-          q_expect_low[qid]++;
-        end else if (q_hold[qid] && inflight_low(qid) >= int'(q_depth[qid])) begin
+        if (inflight_high(qid) < int'(queue_depth[qid])) begin
+          queue_pending[qid].push_back(capsule);
+          queue_expect_high[qid]++;
+          queue_expect_low[qid]++;
+        end else if (queue_hold[qid] && inflight_low(qid) >= int'(queue_depth[qid])) begin
           reject.status = STATUS_FULL;
-          q_rejects[qid].push_back(reject);
+          queue_rejects[qid].push_back(reject);
         end else begin
           capsule.either = 1'b1;
-          q_pending[qid].push_back(capsule);
-          q_expect_high[qid]++;
+          queue_pending[qid].push_back(capsule);
+          queue_expect_high[qid]++;
         end
       end
       STATE_DRAINING: begin
-        if (q_hold[qid]) begin
+        if (queue_hold[qid]) begin
           reject.status = STATUS_DRAINING;
-          q_rejects[qid].push_back(reject);
+          queue_rejects[qid].push_back(reject);
         end else begin
-          q_maybe_dropped[qid].push_back(capsule);
+          queue_maybe_dropped[qid].push_back(capsule);
         end
       end
       default: cnt_invalid[slice]++;
@@ -433,21 +433,21 @@ package qpc_tb_pkg;
       fail($sformatf("slice %0d slot %0d given to queue %0d while still in flight for queue %0d", slice, slot, qid, slot_qid[slice][slot]));
 
     found = 1'b0;
-    while (q_pending[qid].size() > 0 && !found) begin
-      capsule = q_pending[qid][0];
+    while (queue_pending[qid].size() > 0 && !found) begin
+      capsule = queue_pending[qid][0];
       if (capsule.body == data[127:32]) begin
         found = 1'b1;
-        void'(q_pending[qid].pop_front());
-        if (capsule.either) q_expect_low[qid]++;
+        void'(queue_pending[qid].pop_front());
+        if (capsule.either) queue_expect_low[qid]++;
       end else if (capsule.either) begin
         // a later capsule went out, so this one was rejected as full
-        void'(q_pending[qid].pop_front());
-        q_expect_high[qid]--;
+        void'(queue_pending[qid].pop_front());
+        queue_expect_high[qid]--;
         reject.cid = capsule.cid;
         reject.status = STATUS_FULL;
         reject.dw0 = '0;
         reject.accepted = capsule.accepted;
-        q_rejects[qid].push_back(reject);
+        queue_rejects[qid].push_back(reject);
       end else begin
         break;
       end
@@ -455,22 +455,22 @@ package qpc_tb_pkg;
     if (!found) begin
       int position;
       position = -1;
-      for (int index = 0; index < q_pending[qid].size(); index++)
-        if (position < 0 && q_pending[qid][index].body == data[127:32]) position = index;
+      for (int index = 0; index < queue_pending[qid].size(); index++)
+        if (position < 0 && queue_pending[qid][index].body == data[127:32]) position = index;
       if (position >= 0) begin
-        fail($sformatf("queue %0d command for cid %h left ahead of cid %h", qid, q_pending[qid][position].cid, q_pending[qid][0].cid));
-        capsule = q_pending[qid][position];
-        q_pending[qid].delete(position);
-        if (capsule.either) q_expect_low[qid]++;
+        fail($sformatf("queue %0d command for cid %h left ahead of cid %h", qid, queue_pending[qid][position].cid, queue_pending[qid][0].cid));
+        capsule = queue_pending[qid][position];
+        queue_pending[qid].delete(position);
+        if (capsule.either) queue_expect_low[qid]++;
       end else begin
         fail($sformatf("command for queue %0d with body %h matches no capsule", qid, data[127:32]));
         return;
       end
     end
     last_latency = first_cycle - longint'(capsule.accepted);
-    if (int'(q_base[qid].inflight) + q_dispatched[qid] - q_completed[qid] >= int'(q_depth[qid]))
-      fail($sformatf("queue %0d dispatched with %0d commands in flight at depth %0d", qid, int'(q_base[qid].inflight) + q_dispatched[qid] - q_completed[qid], q_depth[qid]));
-    q_dispatched[qid]++;
+    if (int'(queue_base[qid].inflight) + queue_dispatched[qid] - queue_completed[qid] >= int'(queue_depth[qid]))
+      fail($sformatf("queue %0d dispatched with %0d commands in flight at depth %0d", qid, int'(queue_base[qid].inflight) + queue_dispatched[qid] - queue_completed[qid], queue_depth[qid]));
+    queue_dispatched[qid]++;
     slot_busy[slice][slot] = 1'b1;
     slot_gen[slice][slot] = gen;
     slot_qid[slice][slot] = qid;
@@ -493,8 +493,8 @@ package qpc_tb_pkg;
       entry.status = data[30:16];
       entry.dw0 = data[63:32];
       entry.accepted = 64'(cycle);
-      q_completions[qid].push_back(entry);
-      q_completed[qid]++;
+      queue_completions[qid].push_back(entry);
+      queue_completed[qid]++;
       cnt_completions[slice]++;
     end else begin
       cnt_dropped[slice]++;
@@ -529,16 +529,16 @@ package qpc_tb_pkg;
 
     matched = 1'b0;
     from_backend = 1'b0;
-    if (q_rejects[qid].size() > 0 && q_rejects[qid][0].cid == cid && q_rejects[qid][0].status == status && dw0 == 32'd0) begin
-      entry = q_rejects[qid].pop_front();
+    if (queue_rejects[qid].size() > 0 && queue_rejects[qid][0].cid == cid && queue_rejects[qid][0].status == status && dw0 == 32'd0) begin
+      entry = queue_rejects[qid].pop_front();
       matched = 1'b1;
     end
     if (!matched && status == STATUS_DRAINING && dw0 == 32'd0) begin
-      for (int index = 0; index < q_maybe_dropped[qid].size(); index++)
-        if (q_maybe_dropped[qid][index].cid == cid) begin
+      for (int index = 0; index < queue_maybe_dropped[qid].size(); index++)
+        if (queue_maybe_dropped[qid][index].cid == cid) begin
           entry.cid = cid;
-          entry.accepted = q_maybe_dropped[qid][index].accepted;
-          q_maybe_dropped[qid].delete(index);
+          entry.accepted = queue_maybe_dropped[qid][index].accepted;
+          queue_maybe_dropped[qid].delete(index);
           matched = 1'b1;
           break;
         end
@@ -546,26 +546,26 @@ package qpc_tb_pkg;
     if (!matched && status == STATUS_FULL && dw0 == 32'd0) begin
       int position;
       position = -1;
-      for (int index = 0; index < q_pending[qid].size(); index++)
-        if (position < 0 && q_pending[qid][index].either && q_pending[qid][index].cid == cid) position = index;
+      for (int index = 0; index < queue_pending[qid].size(); index++)
+        if (position < 0 && queue_pending[qid][index].either && queue_pending[qid][index].cid == cid) position = index;
       if (position >= 0) begin
         // rejects leave in order, so earlier undecided capsules were dispatched
         for (int index = 0; index < position; index++)
-          if (q_pending[qid][index].either) begin
-            q_pending[qid][index].either = 1'b0;
-            q_expect_low[qid]++;
+          if (queue_pending[qid][index].either) begin
+            queue_pending[qid][index].either = 1'b0;
+            queue_expect_low[qid]++;
           end
         entry.cid = cid;
-        entry.accepted = q_pending[qid][position].accepted;
-        q_pending[qid].delete(position);
-        q_expect_high[qid]--;
+        entry.accepted = queue_pending[qid][position].accepted;
+        queue_pending[qid].delete(position);
+        queue_expect_high[qid]--;
         matched = 1'b1;
       end
     end
-    if (!matched && q_completions[qid].size() > 0) begin
-      entry = q_completions[qid][0];
+    if (!matched && queue_completions[qid].size() > 0) begin
+      entry = queue_completions[qid][0];
       if (entry.cid == cid && entry.status == status && entry.dw0 == dw0) begin
-        void'(q_completions[qid].pop_front());
+        void'(queue_completions[qid].pop_front());
         matched = 1'b1;
         from_backend = 1'b1;
       end
@@ -573,34 +573,34 @@ package qpc_tb_pkg;
     if (!matched) begin
       string expected;
       expected = "";
-      if (q_completions[qid].size() > 0)
-        expected = $sformatf("%s completion cid %h status %h dw0 %h;", expected, q_completions[qid][0].cid, q_completions[qid][0].status, q_completions[qid][0].dw0);
-      if (q_rejects[qid].size() > 0)
-        expected = $sformatf("%s reject cid %h status %h;", expected, q_rejects[qid][0].cid, q_rejects[qid][0].status);
+      if (queue_completions[qid].size() > 0)
+        expected = $sformatf("%s completion cid %h status %h dw0 %h;", expected, queue_completions[qid][0].cid, queue_completions[qid][0].status, queue_completions[qid][0].dw0);
+      if (queue_rejects[qid].size() > 0)
+        expected = $sformatf("%s reject cid %h status %h;", expected, queue_rejects[qid][0].cid, queue_rejects[qid][0].status);
       fail($sformatf("unexpected entry for queue %0d cid %h status %h dw0 %h, expected:%s", qid, cid, status, dw0, expected));
       return;
     end
 
     if (!from_backend) begin
-      q_rejected[qid]++;
+      queue_rejected[qid]++;
       cnt_rejects[slice]++;
-      if (q_completions[qid].size() > 0 && q_completions[qid][0].accepted + 8 < entry.accepted)
-        fail($sformatf("reject cid %h of queue %0d posted ahead of completion cid %h accepted %0d cycles before its capsule", cid, qid, q_completions[qid][0].cid, entry.accepted - q_completions[qid][0].accepted));
+      if (queue_completions[qid].size() > 0 && queue_completions[qid][0].accepted + 8 < entry.accepted)
+        fail($sformatf("reject cid %h of queue %0d posted ahead of completion cid %h accepted %0d cycles before its capsule", cid, qid, queue_completions[qid][0].cid, entry.accepted - queue_completions[qid][0].accepted));
     end
 
-    if (phase !== phase_at(qid, q_entries[qid]))
-      fail($sformatf("entry %0d of queue %0d (cid %h) has phase %0d, expected %0d", q_entries[qid], qid, cid, phase, phase_at(qid, q_entries[qid])));
+    if (phase !== phase_at(qid, queue_entries[qid]))
+      fail($sformatf("entry %0d of queue %0d (cid %h) has phase %0d, expected %0d", queue_entries[qid], qid, cid, phase, phase_at(qid, queue_entries[qid])));
 
     // sq head of the post that carries this entry
     limit = fold_limit(slice);
-    if ((from_backend && q_posted[qid] + 1 <= q_post_head[qid]) || (!from_backend && q_posted[qid] < q_post_head[qid])) begin
-      if (sqhd !== head_at(qid, q_post_head[qid]))
-        fail($sformatf("entry cid %h of queue %0d has sqhd %0d, expected %0d from the same post", cid, qid, sqhd, head_at(qid, q_post_head[qid])));
+    if ((from_backend && queue_posted[qid] + 1 <= queue_post_head[qid]) || (!from_backend && queue_posted[qid] < queue_post_head[qid])) begin
+      if (sqhd !== head_at(qid, queue_post_head[qid]))
+        fail($sformatf("entry cid %h of queue %0d has sqhd %0d, expected %0d from the same post", cid, qid, sqhd, head_at(qid, queue_post_head[qid])));
     end else begin
-      low = from_backend ? q_posted[qid] + 1 : q_post_head[qid];
+      low = from_backend ? queue_posted[qid] + 1 : queue_post_head[qid];
       high = low + limit - 1;
-      if (!from_backend && high > q_post_head[qid] + limit - 1) high = q_post_head[qid] + limit - 1;
-      if (high > q_completed[qid]) high = q_completed[qid];
+      if (!from_backend && high > queue_post_head[qid] + limit - 1) high = queue_post_head[qid] + limit - 1;
+      if (high > queue_completed[qid]) high = queue_completed[qid];
       if (high < low) high = low;
       chosen = -1;
       for (int count = low; count <= high; count++)
@@ -609,14 +609,14 @@ package qpc_tb_pkg;
         fail($sformatf("entry cid %h of queue %0d has sqhd %0d, expected one of %0d to %0d", cid, qid, sqhd, head_at(qid, low), head_at(qid, high)));
         chosen = low;
       end
-      q_post_head[qid] = chosen;
+      queue_post_head[qid] = chosen;
     end
     if (from_backend) begin
-      q_posted[qid]++;
+      queue_posted[qid]++;
       last_entry_latency = cycle - longint'(entry.accepted);
       last_entry_qid = qid;
     end
-    q_entries[qid]++;
+    queue_entries[qid]++;
     cnt_entries[slice]++;
   endfunction
 
@@ -637,27 +637,27 @@ package qpc_tb_pkg;
     ack.deferred = 1'b0;
     case (op)
       2'd1: begin
-        if (q_state[qid] == STATE_INVALID) begin
+        if (queue_state[qid] == STATE_INVALID) begin
           ack.data = ack_word(data, ACK_DONE);
           queue_fresh(qid, data[31:16]);
-          q_open[qid] = 1'b0;
-        end else if (q_state[qid] == STATE_ACTIVE) begin
+          queue_open[qid] = 1'b0;
+        end else if (queue_state[qid] == STATE_ACTIVE) begin
           ack.data = ack_word(data, ACK_EXISTS);
         end else begin
           ack.data = ack_word(data, ACK_DONE);
           ack.deferred = 1'b1;
-          q_create_waiting[qid] = 1'b1;
-          q_create_depth[qid] = data[31:16];
+          queue_create_waiting[qid] = 1'b1;
+          queue_create_depth[qid] = data[31:16];
         end
       end
       2'd2: begin
-        if (q_state[qid] == STATE_ACTIVE) begin
+        if (queue_state[qid] == STATE_ACTIVE) begin
           ack.data = ack_word(data, ACK_DONE);
           ack.deferred = 1'b1;
-          q_state[qid] = STATE_DRAINING;
-          q_delete_seen[qid] = 1'b0;
-          q_open[qid] = 1'b0;
-        end else if (q_state[qid] == STATE_DRAINING) begin
+          queue_state[qid] = STATE_DRAINING;
+          queue_delete_seen[qid] = 1'b0;
+          queue_open[qid] = 1'b0;
+        end else if (queue_state[qid] == STATE_DRAINING) begin
           ack.data = ack_word(data, ACK_DRAINING);
         end else begin
           ack.data = ack_word(data, ACK_NO_QUEUE);
@@ -692,16 +692,16 @@ package qpc_tb_pkg;
       return;
     end
     if (data[1:0] == 2'd2 && data[23:16] == ACK_DONE) begin
-      if (q_pending[qid].size() > 0 || int'(q_base[qid].inflight) + q_dispatched[qid] != q_completed[qid])
-        fail($sformatf("delete of queue %0d acknowledged with %0d commands not completed", qid, int'(q_base[qid].inflight) + q_dispatched[qid] - q_completed[qid]));
-      q_state[qid] = STATE_INVALID;
+      if (queue_pending[qid].size() > 0 || int'(queue_base[qid].inflight) + queue_dispatched[qid] != queue_completed[qid])
+        fail($sformatf("delete of queue %0d acknowledged with %0d commands not completed", qid, int'(queue_base[qid].inflight) + queue_dispatched[qid] - queue_completed[qid]));
+      queue_state[qid] = STATE_INVALID;
     end
     if (data[1:0] == 2'd1 && data[23:16] == ACK_DONE) begin
-      if (q_create_waiting[qid]) begin
-        q_create_waiting[qid] = 1'b0;
-        queue_fresh(qid, q_create_depth[qid]);
+      if (queue_create_waiting[qid]) begin
+        queue_create_waiting[qid] = 1'b0;
+        queue_fresh(qid, queue_create_depth[qid]);
       end
-      q_open[qid] = 1'b1;
+      queue_open[qid] = 1'b1;
     end
   endfunction
 
@@ -727,40 +727,38 @@ package qpc_tb_pkg;
     int span;
     if (record.zero != 29'd0)
       fail($sformatf("eviction of queue %0d has nonzero bits above the state", qid));
-    if (q_state[qid] == STATE_INVALID) begin
+    if (queue_state[qid] == STATE_INVALID) begin
       if (record.state != STATE_INVALID)
         fail($sformatf("eviction of queue %0d carries state %0d, the queue is INVALID", qid, record.state));
       return;
     end
     if (record.state == STATE_INVALID) begin
-      if (q_state[qid] != STATE_DRAINING || q_pending[qid].size() > 0 || int'(q_base[qid].inflight) + q_dispatched[qid] != q_completed[qid])
-        fail($sformatf("queue %0d written back INVALID while state %0d with %0d commands not completed", qid, q_state[qid], int'(q_base[qid].inflight) + q_dispatched[qid] - q_completed[qid]));
+      if (queue_state[qid] != STATE_DRAINING || queue_pending[qid].size() > 0 || int'(queue_base[qid].inflight) + queue_dispatched[qid] != queue_completed[qid])
+        fail($sformatf("queue %0d written back INVALID while state %0d with %0d commands not completed", qid, queue_state[qid], int'(queue_base[qid].inflight) + queue_dispatched[qid] - queue_completed[qid]));
       return;
     end
     // a delete that was accepted may not have reached the slice before this eviction
-    if (q_state[qid] == STATE_DRAINING && !q_delete_seen[qid] && record.state == STATE_ACTIVE) begin
-    end else if (record.state != q_state[qid]) begin
-      fail($sformatf("eviction of queue %0d carries state %0d, expected %0d", qid, record.state, q_state[qid]));
-    end
-    if (record.state == STATE_DRAINING) q_delete_seen[qid] = 1'b1;
-    if (record.depth != q_depth[qid] && !(q_depth[qid] == 16'd1 && record.depth == 16'd0))
-      fail($sformatf("eviction of queue %0d carries depth %0d, expected %0d", qid, record.depth, q_depth[qid]));
-    undecided = q_pending[qid].size();
+    if (record.state != queue_state[qid] && !(queue_state[qid] == STATE_DRAINING && !queue_delete_seen[qid] && record.state == STATE_ACTIVE))
+      fail($sformatf("eviction of queue %0d carries state %0d, expected %0d", qid, record.state, queue_state[qid]));
+    if (record.state == STATE_DRAINING) queue_delete_seen[qid] = 1'b1;
+    if (record.depth != queue_depth[qid] && !(queue_depth[qid] == 16'd1 && record.depth == 16'd0))
+      fail($sformatf("eviction of queue %0d carries depth %0d, expected %0d", qid, record.depth, queue_depth[qid]));
+    undecided = queue_pending[qid].size();
     span = modulus(qid);
-    tail_low = q_dispatched[qid];
-    tail_high = q_dispatched[qid] + undecided;
-    head_low = q_post_head[qid] > q_posted[qid] ? q_post_head[qid] : q_posted[qid];
-    head_high = q_completed[qid];
-    cq_low = q_entries[qid];
-    cq_high = q_entries[qid] + (q_completed[qid] - q_posted[qid]) + q_rejects[qid].size() + q_maybe_dropped[qid].size() + undecided;
+    tail_low = queue_dispatched[qid];
+    tail_high = queue_dispatched[qid] + undecided;
+    head_low = queue_post_head[qid] > queue_posted[qid] ? queue_post_head[qid] : queue_posted[qid];
+    head_high = queue_completed[qid];
+    cq_low = queue_entries[qid];
+    cq_high = queue_entries[qid] + (queue_completed[qid] - queue_posted[qid]) + queue_rejects[qid].size() + queue_maybe_dropped[qid].size() + undecided;
     if (tail_high - tail_low < span && !count_matches(qid, record.sq_tail, tail_low, tail_high, 1))
       fail($sformatf("eviction of queue %0d carries sq_tail %0d, expected %0d to %0d", qid, record.sq_tail, tail_at(qid, tail_low), tail_at(qid, tail_high)));
     if (head_high - head_low < span && !count_matches(qid, record.sq_head, head_low, head_high, 0))
       fail($sformatf("eviction of queue %0d carries sq_head %0d, expected %0d to %0d", qid, record.sq_head, head_at(qid, head_low), head_at(qid, head_high)));
-    if (int'(record.inflight) > int'(q_depth[qid]) || 16'((int'(record.sq_tail) - int'(record.sq_head) + span) % span) != record.inflight)
-      fail($sformatf("eviction of queue %0d carries inflight %0d with sq_head %0d and sq_tail %0d at depth %0d", qid, record.inflight, record.sq_head, record.sq_tail, q_depth[qid]));
-    if (int'(record.inflight) < int'(q_base[qid].inflight) + tail_low - head_high || int'(record.inflight) > int'(q_base[qid].inflight) + tail_high - head_low)
-      fail($sformatf("eviction of queue %0d carries inflight %0d, expected %0d to %0d", qid, record.inflight, int'(q_base[qid].inflight) + tail_low - head_high, int'(q_base[qid].inflight) + tail_high - head_low));
+    if (int'(record.inflight) > int'(queue_depth[qid]) || 16'((int'(record.sq_tail) - int'(record.sq_head) + span) % span) != record.inflight)
+      fail($sformatf("eviction of queue %0d carries inflight %0d with sq_head %0d and sq_tail %0d at depth %0d", qid, record.inflight, record.sq_head, record.sq_tail, queue_depth[qid]));
+    if (int'(record.inflight) < int'(queue_base[qid].inflight) + tail_low - head_high || int'(record.inflight) > int'(queue_base[qid].inflight) + tail_high - head_low)
+      fail($sformatf("eviction of queue %0d carries inflight %0d, expected %0d to %0d", qid, record.inflight, int'(queue_base[qid].inflight) + tail_low - head_high, int'(queue_base[qid].inflight) + tail_high - head_low));
     cq_ok = 1'b0;
     for (int count = cq_low; count <= cq_high; count++)
       if (record.cq_tail == cq_at(qid, count) && record.phase == phase_at(qid, count)) cq_ok = 1'b1;
@@ -825,7 +823,7 @@ package qpc_tb_pkg;
       if (!queue_idle(qid) && shown < 8) begin
         shown++;
         $display("  queue %0d: %0d capsules without command, %0d completions and %0d rejects without entry",
-                 qid, q_pending[qid].size(), q_completions[qid].size(), q_rejects[qid].size());
+                 qid, queue_pending[qid].size(), queue_completions[qid].size(), queue_rejects[qid].size());
       end
     end
     for (int slice = 0; slice < SLICES; slice++)
@@ -914,8 +912,8 @@ package qpc_tb_pkg;
     int slice;
     for (int qid = 0; qid < QUEUES; qid++) begin
       slice = slice_of(14'(qid));
-      cnt_invalid[slice] = cnt_invalid[slice] + q_maybe_dropped[qid].size();
-      q_maybe_dropped[qid].delete();
+      cnt_invalid[slice] = cnt_invalid[slice] + queue_maybe_dropped[qid].size();
+      queue_maybe_dropped[qid].delete();
     end
   endfunction
 

@@ -19,17 +19,17 @@ module transport_model (
 
   function automatic logic [127:0] make_capsule(logic [13:0] qid);
     logic [127:0] data;
-    data[15:0] = q_next_cid[qid];
+    data[15:0] = queue_next_cid[qid];
     data[29:16] = qid;
     data[31:30] = cap_noise ? 2'($urandom) : 2'd0;
     data[127:32] = {$urandom, $urandom, $urandom};
-    q_next_cid[qid] = q_next_cid[qid] + 16'd1;
+    queue_next_cid[qid] = queue_next_cid[qid] + 16'd1;
     return data;
   endfunction
 
   // a queue may take one more capsule while the host still has room in its SQ
   function automatic bit has_room(int qid);
-    return q_open[qid] && q_state[qid] == STATE_ACTIVE && inflight_high(qid) < int'(q_depth[qid]);
+    return queue_open[qid] && queue_state[qid] == STATE_ACTIVE && inflight_high(qid) < int'(queue_depth[qid]);
   endfunction
 
   function automatic bit next_capsule(output logic [127:0] data);
@@ -73,7 +73,7 @@ module transport_model (
     end
 
     if (cqe_valid && cqe_ready) entry_seen(cqe_data);
-    cqe_ready <= !cqe_block && (($urandom % 100) < cqe_ready_pct);
+    cqe_ready <= !cqe_block && (($urandom % 100) < cqe_ready_percent);
   end
 
 endmodule

@@ -215,7 +215,7 @@ Bits       Name     Meaning
 [1:0]      op       op of the event
 [15:2]     qid      queue ID
 [23:16]    status   0 done, 1 queue exists (create), 2 no such queue
-                    (delete), 3 already draining (delete), 4 bad op
+                    (delete), 3 queue draining (create or delete), 4 bad op
 [47:24]    -        zero
 [63:48]    tag      tag of the event
 =========  =======  =========================================================
@@ -243,7 +243,9 @@ SQ full                   15'h0102      invalid queue size (SQ full)
 ========================  ============  ====================================
 
 A capsule for an INVALID queue has no completion queue to post to, so it is
-dropped without any output and counted in CNT_INVALID.
+dropped without any output and counted in CNT_INVALID. The INVALID record that
+its fill brought is not cached (unless a create of the queue waits for it), so
+stray capsules do not evict live contexts; each one costs a fill request.
 
 Backend completion
 ~~~~~~~~~~~~~~~~~~
@@ -264,10 +266,11 @@ these happens:
 
 * it has waited MERGE_HOLD cycles since it opened,
 * it holds MERGE_FOLD_MAX completions,
-* the buffer has no free entry, a completion is waiting to enter it, and no
-  entry already chosen to post is still to free its place (the oldest open
-  entry posts, and the completion waits for a free entry even when its queue
-  has an open entry),
+* the buffer has no free entry, a completion or a capsule (which keeps a
+  place for a possible reject) is waiting for one, and no entry already chosen
+  to post is about to free its place; a chosen entry whose post waits for a
+  fill does not count (the oldest open entry posts, and the completion waits
+  for a free entry even when its queue has an open entry),
 * its queue is deleted.
 
 An entry that has been chosen to post takes no further completions, so a later
@@ -301,7 +304,8 @@ Event         Queue state   Outcome
 ============  ============  =================================================
 create        INVALID       install ACTIVE with the given depth, ack status 0
 create        ACTIVE        no change, ack status 1
-create        DRAINING      waits until the drain ends, then as INVALID
+create        DRAINING      no change, ack status 3; the host retries after
+                            the delete's acknowledgement
 delete        ACTIVE        if inflight is 0 and no completion or reject of
                             the queue waits in the merge buffer, becomes
                             INVALID at once, leaves the cache and is written
@@ -315,8 +319,9 @@ delete        DRAINING      ack status 3
 delete        INVALID       ack status 2
 ============  ============  =================================================
 
-A waiting create holds back later admin events of its slice only. A slice holds
-at most eight draining queues, and a ninth delete waits until one ends.
+A slice holds at most eight draining queues, and a ninth delete waits until
+one ends, holding back later admin events of its slice and, once the slice's
+admin places are full, admin events of every slice.
 
 Every admin event that is accepted gets exactly one acknowledgement. Acks of one
 slice leave in the order their events were accepted, except that the ack of a
@@ -346,7 +351,8 @@ outstanding fill request is dropped and counted in CNT_DROPPED.
 Credits: the block holds one credit per request buffer place of the fabric. The
 credit count is zero after a core reset, and the fabric returns credits by
 pulsing fab_req_credit once per credit, at most one a cycle; each request sent
-uses one. The block grants fill credits the same way: after the core reset
+uses one. After a core reset the fabric returns its first request credit no
+earlier than the first fab_fill_credit pulse. The block grants fill credits the same way: after the core reset
 walk it pulses fab_fill_credit FILL_CREDITS (8) times, and once more each time
 it has taken a fill beat into a slice. The fabric must not send fill data
 without a credit. The block works with a single credit on either channel.
@@ -481,13 +487,14 @@ lost; the backing store holds the state it had. While core_rst_n is low, and
 until the reset walk has written all 128 tag sets of every slice invalid (128
 cycles after release, plus a few cycles of reset distribution),
 tr_cap_ready, be_cpl_ready and adm_evt_ready are low, no output is valid, no fill
-credit is granted, and register accesses are answered with an error. The
-readies, the output valids and fab_fill_credit fall at the first core_clk edge
-after core_rst_n falls, so a transfer offered at that edge is lost. The
+credit is granted, and register accesses are answered with an error. No
+handshake completes at any core_clk edge at which core_rst_n is low. The
 request credit count is zero and fabric credits return from the fabric after
-release; request credits pulsed within four core_clk cycles after core_rst_n
-rises are lost. The generation of each slice inverts at each core reset, so
-completions of commands dispatched before the reset are dropped. The ring side
+release. A register access in flight when core_rst_n falls is answered with
+an error, and whether its write took effect is undefined. The generation of each slice inverts at each core reset, so
+completions of commands dispatched before the reset are dropped. A single bit
+cannot tell two resets from none, so the backend must not return a completion
+of a command dispatched before the last two core resets. The ring side
 is untouched.
 
 Ring reset
@@ -496,7 +503,8 @@ Ring reset
 A ring reset alone abandons the register access in flight, if any. The ring
 stop passes no frame while ring_rst_n is low. After release, every access for
 this stop is answered with an error until the ring side has seen the core side
-of the bridge idle, which takes at most a few tens of ring_clk cycles, and the
+of the bridge idle (whether the abandoned access's write took effect is
+undefined), which takes at most a few tens of ring_clk cycles, and the
 response of the abandoned access is never sent. The core domain keeps running
 and traffic on the core ports is not disturbed.
 

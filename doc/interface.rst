@@ -245,7 +245,7 @@ SQ full                   15'h0102      invalid queue size (SQ full)
 A capsule for an INVALID queue has no completion queue to post to, so it is
 dropped without any output and counted in CNT_INVALID. The INVALID record that
 its fill brought is not cached (unless a create of the queue waits for it), so
-stray capsules do not evict live contexts; each one costs a fill request.
+the way it was given stays free for the next miss of its set.
 
 Backend completion
 ~~~~~~~~~~~~~~~~~~

@@ -33,7 +33,7 @@ all: place-slice
 # A stage reruns when the content of its inputs changes: each stamp holds a hash of the input
 # files and settings, and is rewritten only when that hash moves.
 define stamp
-$(1): $(2) FORCE
+$(1): $(2) FORCE | $(MACRO_LEFS)
 	@mkdir -p $$(@D)
 	@{ sha256sum $(2); echo '$(3) $(TOOL_VERSIONS)'; } | sha256sum > $$@.next
 	@if cmp -s $$@.next $$@; then rm $$@.next; else mv $$@.next $$@; fi
@@ -43,6 +43,16 @@ endef
 TIMES := $(abspath $(BUILD))/times.txt
 timed = { start=$$(date +%s); $(1); status=$$?; \
 	echo "$(2) $$(( $$(date +%s) - start )) s, exit $$status" >> $(TIMES); test $$status -eq 0; }
+
+# The context macro's view leaves a 0.1 um strip of M4 unobstructed along each side edge,
+# beside its M4 supply bars, and the router's wires into the pins there break end-of-line
+# rules. The layout reads a copy whose M4 obstruction covers the whole macro, as the other
+# two macros' views do.
+$(BUILD)/views/fakeregfile_128x64.lef: $(LEF_DIR)/fakeregfile_128x64.lef
+	@mkdir -p $(@D)
+	@sed 's/^\( *\)RECT 0.1 0 8.260 33.600 ;$$/\1RECT 0 0 8.360 33.600 ;/' $< > $@.next
+	@if cmp -s $< $@.next; then rm $@.next; echo "no M4 obstruction to widen in $<"; exit 1; fi
+	@mv $@.next $@
 
 # synthesis
 
@@ -88,7 +98,7 @@ $(TOP)/synth/netlist.v: $(TOP)/synth.stamp
 
 # slice layout: floorplan with grid, pins and scan flops, then placement with chains and spares
 
-SLICE_FLOW := flow/qpc_slice/setup.tcl flow/qpc_slice/pin_order.txt $(FLOW_COMMON) $(SLICE_SDC_ALL)
+SLICE_FLOW := flow/qpc_slice/setup.tcl flow/qpc_slice/pin_order.txt $(FLOW_COMMON) $(SLICE_SDC_ALL) $(MACRO_LEFS)
 
 floorplan-slice: $(SLICE)/floorplan.odb
 

@@ -17,7 +17,7 @@ LIB_FAST := $(call corner_libs,FF)
 # the macros have one typical view, read at both corners
 MACROS := fakeregfile_128x64 fakeram7_128x64 fakeram7_256x32
 MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
-MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+MACRO_LEFS := $(BUILD)/views/fakeregfile_128x64.lef $(LEF_DIR)/fakeram7_128x64.lef $(LEF_DIR)/fakeram7_256x32.lef
 
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

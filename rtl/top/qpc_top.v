@@ -47,6 +47,9 @@ module qpc_top (
     wire                         ring_clock;
     wire                         core_reset;
     wire                         ring_reset;
+    wire                         west_port_reset;
+    wire                         east_port_reset;
+    wire                         north_port_reset;
     wire [7:0]                   slice_reset;
     wire [3:0]                   column_reset;
     wire                         west_reset;
@@ -158,6 +161,28 @@ module qpc_top (
         .reset(ring_reset)
     );
 
+    // One more synchronizer at each port edge gates the readies, valids and
+    // fill credit there. It asserts with core_rst_n, so that no handshake
+    // completes at an edge in reset, and it sits beside the port registers to
+    // keep the gate off the long wires. The south ports use the core one.
+    qpc_reset_sync u_west_reset_sync (
+        .clk(core_clock),
+        .reset_n(core_rst_n),
+        .reset(west_port_reset)
+    );
+
+    qpc_reset_sync u_east_reset_sync (
+        .clk(core_clock),
+        .reset_n(core_rst_n),
+        .reset(east_port_reset)
+    );
+
+    qpc_reset_sync u_north_reset_sync (
+        .clk(core_clock),
+        .reset_n(core_rst_n),
+        .reset(north_port_reset)
+    );
+
     qpc_top_reset u_reset (
         .clk(core_clock),
         .core_reset(core_reset),
@@ -180,7 +205,7 @@ module qpc_top (
     ) u_capsule (
         .clk(core_clock),
         .rst(west_reset),
-        .port_reset(core_reset),
+        .port_reset(west_port_reset),
         .enable(all_done),
         .port_valid(tr_cap_valid),
         .port_ready(tr_cap_ready),
@@ -199,7 +224,7 @@ module qpc_top (
     ) u_completion (
         .clk(core_clock),
         .rst(east_reset),
-        .port_reset(core_reset),
+        .port_reset(east_port_reset),
         .enable(all_done),
         .port_valid(be_cpl_valid),
         .port_ready(be_cpl_ready),
@@ -213,7 +238,7 @@ module qpc_top (
     qpc_top_fill u_fill (
         .clk(core_clock),
         .rst(centre_reset),
-        .port_reset(core_reset),
+        .port_reset(north_port_reset),
         .enable(all_done),
         .port_valid(fab_fill_valid),
         .port_data(fab_fill_data),
@@ -227,7 +252,7 @@ module qpc_top (
     ) u_request_end (
         .clk(core_clock),
         .rst(centre_reset),
-        .port_reset(core_reset),
+        .port_reset(north_port_reset),
         .column_valid(request_column_valid),
         .column_data(request_column_data),
         .column_taken(request_column_taken),
@@ -280,7 +305,7 @@ module qpc_top (
     ) u_command_end (
         .clk(core_clock),
         .rst(east_reset),
-        .port_reset(core_reset),
+        .port_reset(east_port_reset),
         .column_valid(command_column_valid),
         .column_data(command_column_data),
         .column_taken(command_column_taken),
@@ -297,7 +322,7 @@ module qpc_top (
     ) u_cqe_end (
         .clk(core_clock),
         .rst(west_reset),
-        .port_reset(core_reset),
+        .port_reset(west_port_reset),
         .column_valid(cqe_column_valid),
         .column_data(cqe_column_data),
         .column_taken(cqe_column_taken),

@@ -9,7 +9,7 @@ module qpc_top_dispatch #(
     input  wire               port_reset,
     input  wire               enable,
     input  wire               port_valid,
-    output reg                port_ready,
+    output wire               port_ready,
     input  wire [WIDTH-1:0]   port_data,
     output reg  [7:0]         slice_valid,
     output wire [4*WIDTH-1:0] column_data,
@@ -20,6 +20,7 @@ module qpc_top_dispatch #(
 
     reg                  port_valid_q;
     reg  [WIDTH-1:0]     port_data_q;
+    reg                  ready_register;
     reg                  ready_q;
     wire                 accepted;
     wire [2:0]           port_slice;
@@ -110,16 +111,19 @@ module qpc_top_dispatch #(
         end
     end
 
-    // Ready falls at the first edge of a core reset, one cycle ahead of the
-    // rest of the unit. It is a register and must assume that an item arrives in every
-    // cycle in which it is high. Two held places then cover the item at the
-    // port and the one behind it.
+    // The ready register must assume that an item arrives in every cycle in
+    // which it is high. Two held places then cover the item at the port and
+    // the one behind it.
     always @(posedge clk) begin
         if (rst | port_reset)
-            port_ready <= 1'b0;
+            ready_register <= 1'b0;
         else
-            port_ready <= enable & (port_ready ? hold_count_next == 2'd0 : hold_count_next != 2'd2);
+            ready_register <= enable & (ready_register ? hold_count_next == 2'd0 : hold_count_next != 2'd2);
     end
+
+    // port_reset asserts with core_rst_n, so ready falls at once and no
+    // handshake completes at an edge in reset
+    assign port_ready = ready_register & ~port_reset;
 
     // credits for the slice input queues
     always @(posedge clk) begin

@@ -5,7 +5,7 @@ module qpc_top_fill (
     input  wire         enable,
     input  wire         port_valid,
     input  wire [127:0] port_data,
-    output reg          port_credit,
+    output wire         port_credit,
     output reg  [7:0]   slice_valid,
     output wire [511:0] column_data
 );
@@ -19,6 +19,7 @@ module qpc_top_fill (
     wire [7:0]   forward_slice;
     reg  [127:0] column_register [0:3];
     reg          started;
+    reg          credit_register;
     reg  [3:0]   owed;
     wire         give;
     wire [3:0]   grant;
@@ -73,9 +74,11 @@ module qpc_top_fill (
 
     always @(posedge clk) begin
         if (rst | port_reset)
-            port_credit <= 1'b0;
+            credit_register <= 1'b0;
         else
-            port_credit <= give;
+            credit_register <= give;
     end
+
+    assign port_credit = credit_register & ~port_reset;
 
 endmodule

@@ -7,7 +7,7 @@ module qpc_top_merge_end #(
     input  wire [3:0]         column_valid,
     input  wire [4*WIDTH-1:0] column_data,
     output reg  [3:0]         column_taken,
-    output reg                out_valid,
+    output wire               out_valid,
     input  wire               out_ready,
     output reg  [WIDTH-1:0]   out_data
 );
@@ -17,6 +17,7 @@ module qpc_top_merge_end #(
     wire [1:0]       grant_index;
     wire [WIDTH-1:0] selected;
     wire             out_free;
+    reg              valid_register;
     reg              skid_valid;
     reg  [WIDTH-1:0] skid_data;
 
@@ -43,14 +44,16 @@ module qpc_top_merge_end #(
     end
 
     // port register and one skid place, which keep out_ready off the arbiter
-    assign out_free = ~out_valid | out_ready;
+    assign out_free = ~valid_register | out_ready;
 
     always @(posedge clk) begin
         if (rst | port_reset)
-            out_valid <= 1'b0;
+            valid_register <= 1'b0;
         else if (out_free)
-            out_valid <= skid_valid | grant_valid;
+            valid_register <= skid_valid | grant_valid;
     end
+
+    assign out_valid = valid_register & ~port_reset;
 
     always @(posedge clk) begin
         if (rst)

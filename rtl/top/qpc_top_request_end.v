@@ -7,13 +7,14 @@ module qpc_top_request_end #(
     input  wire [3:0]         column_valid,
     input  wire [4*WIDTH-1:0] column_data,
     output reg  [3:0]         column_taken,
-    output reg                out_valid,
+    output wire               out_valid,
     output reg  [WIDTH-1:0]   out_data,
     input  wire               credit,
     output reg  [7:0]         credit_count
 );
 
     reg              credit_q;
+    reg              valid_register;
     wire [3:0]       eligible;
     wire             grant_valid;
     wire [1:0]       grant_index;
@@ -48,10 +49,12 @@ module qpc_top_request_end #(
 
     always @(posedge clk) begin
         if (rst | port_reset)
-            out_valid <= 1'b0;
+            valid_register <= 1'b0;
         else
-            out_valid <= grant_valid;
+            valid_register <= grant_valid;
     end
+
+    assign out_valid = valid_register & ~port_reset;
 
     always @(posedge clk) begin
         if (grant_valid)

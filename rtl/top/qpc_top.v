@@ -439,6 +439,7 @@ module qpc_top (
     qpc_top_chain_master u_chain_master (
         .clk(core_clock),
         .rst(centre_reset),
+        .core_reset(core_reset),
         .slice_done(slice_done),
         .all_done(all_done),
         .request_credits(request_credits),

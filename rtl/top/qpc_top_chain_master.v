@@ -1,6 +1,7 @@
 module qpc_top_chain_master (
     input  wire        clk,
     input  wire        rst,
+    input  wire        core_reset,
     input  wire [7:0]  slice_done,
     input  wire        all_done,
     input  wire [7:0]  request_credits,
@@ -42,6 +43,7 @@ module qpc_top_chain_master (
     reg         write;
     reg  [31:0] write_data;
     reg         epoch;
+    reg         flush;
     reg  [31:0] scratch;
     reg  [31:0] top_read_data;
     reg         top_error;
@@ -94,8 +96,19 @@ module qpc_top_chain_master (
     // access sequence, four-phase against the ring side
     assign chain_response = chain_in_valid & chain_in_data[43];
 
+    // core_reset asserts with core_rst_n, so an access cut by the reset is
+    // never acknowledged as done at an edge in reset. A request still raised
+    // after the reset is the one it cut or one that came during it, and is
+    // answered with an error without being executed.
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst | core_reset)
+            flush <= 1'b1;
+        else if (~request_seen)
+            flush <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (rst | core_reset) begin
             state <= IDLE;
             bridge_acknowledge <= 1'b0;
             bridge_busy <= 1'b0;
@@ -105,7 +118,12 @@ module qpc_top_chain_master (
             chain_out_valid <= 1'b0;
             case (state)
                 IDLE: begin
-                    if (request_seen) begin
+                    if (request_seen & flush) begin
+                        bridge_busy <= 1'b1;
+                        bridge_error <= 1'b1;
+                        bridge_acknowledge <= 1'b1;
+                        state <= ACKNOWLEDGE;
+                    end else if (request_seen) begin
                         bridge_busy <= 1'b1;
                         state <= EXECUTE;
                     end
@@ -143,7 +161,9 @@ module qpc_top_chain_master (
     end
 
     always @(posedge clk) begin
-        if (state == EXECUTE & ~all_done)
+        if (state == IDLE & request_seen & flush)
+            bridge_read_data <= 32'd0;
+        else if (state == EXECUTE & ~all_done)
             bridge_read_data <= 32'd0;
         else if (top_access)
             bridge_read_data <= top_read_data;
@@ -174,7 +194,7 @@ module qpc_top_chain_master (
     end
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst | core_reset)
             core_up <= 1'b0;
         else
             core_up <= 1'b1;

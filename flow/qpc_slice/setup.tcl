@@ -23,7 +23,8 @@ set macro_halo_x 1.0
 set macro_halo_y 1.0
 
 # pins
-set pin_layers {north {M3 M5} south {M3 M5} west {M4 M6} east {M4 M6}}
+# side pins on M4 alone: M6 pins of the mirrored north row fall off the top's M6 tracks
+set pin_layers {north {M3 M5} south {M3 M5} west {M4} east {M4}}
 set pin_margin 2.0
 set pin_group_gap 1.0
 

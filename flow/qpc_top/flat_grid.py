@@ -1,6 +1,3 @@
-"""Writes one flat layout of the top's grid: the top with each slice's cells, macros and
-supply wires copied into it, for a static drop analysis of both levels at once."""
-
 import argparse
 
 import odb
@@ -82,7 +79,8 @@ def flatten(block, tech, slice_block, inst):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Copies each slice's cells, macros and supply wires into the top, "
+                                     "for one drop analysis of both levels' grids.")
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first")
     parser.add_argument("--top", required=True, help="top layout with its grid (DEF)")
     parser.add_argument("--slice", required=True, help="slice layout with its grid (DEF)")

@@ -5,7 +5,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M7 pitch of 18 pairs a slice pitch, the first VDD strap 1.872 um into each slice, on an M7 track
+# M7 pitch of 18 pairs a slice pitch, the first VDD strap 1.872 um into each slice and each VSS
+# strap the nearest track short of halfway to the next VDD strap
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slice_x [lsort -real -unique [lmap inst [top_slices] {expr {[lindex [$inst getOrigin] 0] / double($dbu)}}]]
@@ -13,7 +14,7 @@ set slice_pitch [expr {[lindex $slice_x 1] - [lindex $slice_x 0]}]
 set m7_pitch [expr {$slice_pitch / $straps_per_slice}]
 set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set m7_offset [expr {[lindex $slice_x 0] + 1.872 - $core_x}]
-set m7_gap [expr {58 * $m7_track}]
+set m7_gap [expr {(ceil($m7_pitch / 2 / $m7_track - 1e-6) - 1) * $m7_track}]
 
 # rails and straps of the top's own rows
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins {M9}

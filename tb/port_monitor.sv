@@ -86,8 +86,9 @@ module port_monitor (
     if (core_ready && be_cmd_valid && $isunknown(be_cmd_data)) fail("unknown bits in a command");
     if (core_ready && adm_ack_valid && $isunknown(adm_ack_data)) fail("unknown bits in an acknowledgement");
 
-    if (expect_idle && outputs[4:0] !== 5'd0)
-      fail($sformatf("output valid or credit while the block is idle (outputs %b)", outputs));
+    // an idle block takes a transfer on every input at once
+    if (expect_idle && outputs !== 8'b1110_0000)
+      fail($sformatf("block idle but outputs are %b (readies, fill credit, valids)", outputs));
 
     // held transfers keep valid and data
     if (core_rst_n && reset_age == 0 && core_ready) begin

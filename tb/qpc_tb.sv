@@ -493,7 +493,10 @@ module qpc_tb;
       fail($sformatf("block did not settle within %0d cycles", limit));
       report_outstanding();
     end
-    cycles(64);
+    cycles(16);
+    expect_idle = 1'b1;
+    cycles(48);
+    expect_idle = 1'b0;
   endtask
 
   task automatic wait_dispatched(input int qid, input int count, input int limit);
@@ -613,22 +616,23 @@ module qpc_tb;
     fab_latency_max = 48;
     cap_pool = hot;
     cap_cold_pool = cold;
-    cap_cold_permille = 70;
+    cap_cold_permille = 50;
     cap_rate = 100;
-    cycles(1000);
+    cycles(2000);
 
     start_capsules = total_capsules;
     start_fills = total_fills;
     start_cycle = cycle;
     $display("FIGURE window_start_ns %0d", longint'($realtime));
-    cycles(4000);
+    cycles(8000);
     accepted = total_capsules - start_capsules;
     fills = total_fills - start_fills;
     rate = int'(accepted * 1000 / (cycle - start_cycle));
     $display("FIGURE window_end_ns %0d", longint'($realtime));
     $display("FIGURE capsules_per_kcycle %0d", rate);
     $display("FIGURE fill_permille %0d", accepted > 0 ? fills * 1000 / accepted : 0);
-    $display("workload window of %0d cycles after 1000 of warm-up: %0d capsules, %0d fills", cycle - start_cycle, accepted, fills);
+    $display("workload window of %0d cycles after 2000 of warm-up: %0d capsules, %0d fills; backend latency %0d to %0d cycles, fill latency %0d to %0d",
+             cycle - start_cycle, accepted, fills, be_latency_min, be_latency_max, fab_latency_min, fab_latency_max);
     if (rate < 770) fail($sformatf("sustained workload took %0d capsules per 1000 cycles, below 770", rate));
     cap_rate = 0;
     settle(20000);

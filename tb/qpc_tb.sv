@@ -705,6 +705,8 @@ module qpc_tb;
     longint latency_long;
     longint mark;
     int crowd[$];
+    int first_posted;
+    logic [31:0] status;
     cycle_limit = 40000;
     power_up();
     hot = qid_of(2, 17, 3);
@@ -799,26 +801,44 @@ module qpc_tb;
     $display("one completion reaches tr_cqe %0d cycles after be_cpl with MERGE_HOLD 64, %0d with 40", latency_short, latency_long);
     if (latency_long < 40 || latency_short - latency_long < 23 || latency_short - latency_long > 25)
       fail($sformatf("entry latency %0d with MERGE_HOLD 64 and %0d with 40", latency_short, latency_long));
-    reg_write(fold_slice, REG_MERGE_HOLD, 32'd200);
-    queue_hold[fold] = 1'b1;
-    send_and_dispatch(fold, 4);
-    mark = total_entries;
-    void'(release_held(fold, 4, 0));
-    while (total_entries < mark + 4) cycles(1);
-    if (last_entry_latency > 60) fail($sformatf("four folded completions posted %0d cycles after the last arrived", last_entry_latency));
+    reg_write(fold_slice, REG_MERGE_HOLD, 32'd255);
     for (int set = 0; set < 34; set++) crowd.push_back(qid_of(fold_slice, set, 7));
     create_queues(crowd, 15);
+    queue_hold[fold] = 1'b1;
+    send_and_dispatch(fold, 4);
     foreach (crowd[index]) begin
       queue_hold[crowd[index]] = 1'b1;
       send_capsules(crowd[index], 1);
     end
     foreach (crowd[index]) wait_dispatched(crowd[index], 1, 2000);
     cycles(20);
+
+    // the fold queue opens an entry before the oldest crowd queue, then fills it and posts at once
     mark = total_entries;
-    foreach (crowd[index]) void'(complete_held_now(crowd[index], 15'd0));
-    while (total_entries == mark) cycles(1);
-    if (last_entry_latency > 150 || last_entry_qid != crowd[0])
-      fail($sformatf("first post of a full merge buffer was queue %0d after %0d cycles, expected queue %0d well before MERGE_HOLD", last_entry_qid, last_entry_latency, crowd[0]));
+    void'(complete_held_now(fold, 15'd0));
+    cycles(4);
+    void'(complete_held_now(crowd[0], 15'd0));
+    cycles(4);
+    for (int index = 0; index < 3; index++) void'(complete_held_now(fold, 15'd0));
+    while (total_entries < mark + 4) cycles(1);
+    if (last_entry_latency > 60) fail($sformatf("four folded completions posted %0d cycles after the last arrived", last_entry_latency));
+
+    // the rest of the crowd overfills the buffer, and each completion that finds it full posts the oldest entry alone
+    mark = total_entries;
+    first_posted = -1;
+    for (int index = 1; index < crowd.size(); index++) begin
+      void'(complete_held_now(crowd[index], 15'd0));
+      cycles(4);
+      if (first_posted < 0 && total_entries > mark) first_posted = last_entry_qid;
+    end
+    cycles(60);
+    if (first_posted < 0 && total_entries > mark) first_posted = last_entry_qid;
+    if (first_posted != crowd[0])
+      fail($sformatf("first post of a full merge buffer was queue %0d, expected the oldest entry, queue %0d", first_posted, crowd[0]));
+    reg_read(fold_slice, REG_STATUS, status);
+    $display("merge buffer holds %0d entries after %0d posts", status[10:5], total_entries - mark);
+    if (int'(status[10:5]) + int'(total_entries - mark) != crowd.size() || status[10:5] < 8 || status[10:5] > 32)
+      fail($sformatf("merge buffer holds %0d entries after %0d of %0d single completions posted", status[10:5], total_entries - mark, crowd.size()));
     foreach (crowd[index]) queue_hold[crowd[index]] = 1'b0;
     queue_hold[fold] = 1'b0;
     settle(6000);

@@ -25,7 +25,7 @@ SLICE_PARAMS := $(if $(MERGE_DEPTH),MERGE_DEPTH=$(MERGE_DEPTH))
 TOOL_VERSIONS := $(shell $(tool_versions) | sha256sum | cut -c1-16)
 
 .PHONY: all synth-slice synth-top floorplan-slice place-slice cts-slice equiv-slice model bench \
-	route-slice route-top views signoff clean-slice FORCE
+	route-slice route-top views views-slice signoff clean-slice FORCE
 .DELETE_ON_ERROR:
 
 all: place-slice
@@ -192,9 +192,37 @@ bench:
 
 route-top: $(TOP)/route.odb
 
+# hand-off views of the slice: abstract, timing views a corner a session, from constraints
+# without port drivers, parasitics, netlist, constraints, and the GDS
+
+views: views-slice
+
+views-slice: $(SLICE)/final.gds
+
+$(eval $(call stamp,$(SLICE)/views.stamp,$(SLICE)/route.odb $(SLICE_FLOW) flow/qpc_slice/views.tcl tools/tools.mk))
+
+$(SLICE)/views/qpc_slice_SS.lib: export FLOW_OUT := $(SLICE)
+$(SLICE)/views/qpc_slice_SS.lib: export FLOW_SDC := $(SLICE_SDC)
+$(SLICE)/views/qpc_slice_SS.lib: export QPC_NO_DRIVERS := 1
+$(SLICE)/views/qpc_slice_SS.lib: $(SLICE)/views.stamp
+	@rm -f $(SLICE)/views_SS.summary $(SLICE)/views_FF.summary
+	@$(call timed,VIEW_CORNER=fast $(call pnr_run,flow/qpc_slice/views.tcl,$(SLICE)/views_FF.log) > /dev/null,views-slice-fast) \
+		|| { grep -i -A3 "fault\|error" $(SLICE)/views_FF.log | tail -30; exit 1; }
+	@$(call timed,VIEW_CORNER=slow $(call pnr_run,flow/qpc_slice/views.tcl,$(SLICE)/views_SS.log) > /dev/null,views-slice-slow) \
+		|| { grep -i -A3 "fault\|error" $(SLICE)/views_SS.log | tail -30; exit 1; }
+	@cat $(SLICE)/views_SS.summary $(SLICE)/views_FF.summary
+
+$(SLICE)/views/qpc_slice_FF.lib $(SLICE)/views/qpc_slice.lef $(SLICE)/final.def: $(SLICE)/views/qpc_slice_SS.lib
+
+$(SLICE)/final.gds: $(SLICE)/final.def flow/common/gds.py
+	@$(call timed,klayout -zz -r flow/common/gds.py -rd tech=$(LAYOUT_TECH) -rd def=$(SLICE)/final.def \
+		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" -rd top=qpc_slice -rd out=$@ \
+		> $(SLICE)/gds.log 2>&1,gds-slice) || { tail -5 $(SLICE)/gds.log; exit 1; }
+	@tail -1 $(SLICE)/gds.log
+
 # later stages
 
-views signoff:
+signoff:
 	@echo "$@: not written yet"
 	@exit 1
 

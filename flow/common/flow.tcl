@@ -477,3 +477,33 @@ proc flow_macro_channels {} {
   }
   return $channels
 }
+
+# hand-off views
+
+# an abstract whose blockages stop 50 nm inside the outline, behind the edge pins: as written
+# they reach 23 nm past the outline and over the pins, so that every wire into a pin would
+# short them
+proc flow_write_abstract {path} {
+  write_abstract_lef -bloat_occupied_layers $path.full
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set width [expr {[[$block getDieArea] xMax] / $dbu}]
+  set height [expr {[[$block getDieArea] yMax] / $dbu}]
+  set input [open $path.full]
+  set output [open $path w]
+  set in_blockage 0
+  foreach line [split [read $input] "\n"] {
+    if {[string trim $line] eq "OBS"} {
+      set in_blockage 1
+    } elseif {$in_blockage && [string trim $line] eq "END"} {
+      set in_blockage 0
+    } elseif {$in_blockage && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      set line [format "     RECT %.3f %.3f %.3f %.3f ;" [expr {max($x0, 0.05)}] [expr {max($y0, 0.05)}] \
+        [expr {min($x1, $width - 0.05)}] [expr {min($y1, $height - 0.05)}]]
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  file delete $path.full
+}

@@ -21,6 +21,8 @@ MACRO_LEFS := $(BUILD)/views/fakeregfile_128x64.lef $(LEF_DIR)/fakeram7_128x64.l
 
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # no scan twin (DFFHQx4, DFFLQx4), scan flops come later, asynchronous flops only where written,
 # and the platform's small drive strengths stay out to ease congestion

@@ -862,6 +862,19 @@ module qpc_tb;
     cycles(400);
     cap_rate = 0;
     settle(6000);
+
+    // a fold limit of 0 acts as 1
+    reg_write(fold_slice, REG_MERGE_FOLD_MAX, 32'd0);
+    reg_write(fold_slice, REG_CNT_POSTS, 32'd0);
+    reg_write(fold_slice, REG_CNT_COMPLETIONS, 32'd0);
+    cap_rate = 100;
+    cycles(400);
+    cap_rate = 0;
+    settle(6000);
+    reg_read(fold_slice, REG_CNT_POSTS, posts);
+    reg_read(fold_slice, REG_CNT_COMPLETIONS, completions);
+    if (posts != completions || longint'(posts) != cnt_entries[fold_slice])
+      fail($sformatf("MERGE_FOLD_MAX 0: %0d posts for %0d completions and %0d entries", posts, completions, cnt_entries[fold_slice]));
     check_slice_counters(hot_slice);
     finish_test();
   endtask
@@ -1013,6 +1026,7 @@ module qpc_tb;
     int closing;
     int first;
     int second;
+    longint mark;
     logic [31:0] status;
     cycle_limit = 80000;
     power_up();
@@ -1077,31 +1091,39 @@ module qpc_tb;
       send_capsules(qid_of(2, 80 + index, 5), 1);
     end
     cycles(150);
+    fab_fill_hold[qid_of(2, 95, 3)] = 1'b1;
     admin_push(1, qid_of(2, 95, 3), 31);
+    cycles(30);
     queue_hold[waiting] = 1'b0;
     void'(release_held(waiting, 1, 2));
     for (int waited = 0; waited < 800 && queue_posted[waiting] == 0; waited += 4) cycles(4);
     if (queue_posted[waiting] == 0) fail($sformatf("completion of evicted queue %0d did not post while fills for capsules were withheld", waiting));
     for (int index = 0; index < 10; index++) fab_fill_hold[qid_of(2, 80 + index, 5)] = 1'b0;
+    fab_fill_hold[qid_of(2, 95, 3)] = 1'b0;
     queue_hold[closing] = 1'b0;
     void'(release_held(closing, 1, 2));
     wait_invalid(closing, 3000);
     settle(4000);
 
-    // a delete and a miss in one set a few cycles apart
-    for (int offset = -3; offset <= 3; offset++) begin
+    // a delete and an install in one set a few cycles apart
+    for (int offset = -6; offset <= 6; offset++) begin
       crowd.delete();
-      for (int tag = 0; tag < 6; tag++) crowd.push_back(qid_of(3, 100 + offset + 3, tag));
+      for (int tag = 0; tag < 6; tag++) crowd.push_back(qid_of(3, 100 + offset + 6, tag));
       create_queues(crowd, 15);
       settle(3000);
       first = pick_cached(crowd);
       second = pick_uncached(crowd);
+      fab_fill_hold[second] = 1'b1;
+      send_capsules(second, 1);
+      while (!fab_cached[second]) cycles(1);
+      cycles(60);
       if (offset < 0) begin
-        send_capsules(second, 1);
+        fab_fill_hold[second] = 1'b0;
         admin_push(2, first, 0, -offset);
       end else begin
         admin_push(2, first, 0);
-        cap_script.push_back('{qid: 14'(second), not_before: 64'(cycle + offset)});
+        cycles(offset);
+        fab_fill_hold[second] = 1'b0;
       end
       wait_invalid(first, 3000);
       settle(3000);
@@ -1172,6 +1194,24 @@ module qpc_tb;
       wait_invalid(closing, 2000);
     end
     settle(4000);
+
+    // a delete posts its queue's open entry without waiting for MERGE_HOLD
+    reg_write(6, REG_MERGE_HOLD, 32'd255);
+    closing = qid_of(6, 70, 2);
+    create_queues(one(closing), 15);
+    queue_hold[closing] = 1'b1;
+    send_and_dispatch(closing, 2);
+    cycles(20);
+    void'(complete_held_now(closing, 15'd0));
+    void'(complete_held_now(closing, 15'd0));
+    queue_hold[closing] = 1'b0;
+    cycles(30);
+    mark = cycle;
+    admin_push(2, closing, 0);
+    wait_invalid(closing, 2000);
+    if (cycle - mark > 150) fail($sformatf("delete of queue %0d with an open merge entry acknowledged after %0d cycles", closing, cycle - mark));
+    reg_write(6, REG_MERGE_HOLD, 32'd16);
+    settle(3000);
 
     // a ninth delete waits for a drain to end
     for (int index = 0; index < 9; index++) ninth.push_back(qid_of(4, 60 + index, 0));

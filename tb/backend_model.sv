@@ -52,7 +52,6 @@ module backend_model (
       command_seen(cmd_data, first_seen);
       job.tag = cmd_data[11:0];
       job.qid = cmd_data[29:16];
-      job.cid = 16'd0;
       job.status = draw_status();
       job.dw0 = $urandom;
       job.due = 64'(cycle + be_latency_min + ($urandom % (be_latency_max - be_latency_min + 1)));

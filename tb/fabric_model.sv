@@ -37,15 +37,9 @@ module fabric_model (
     fab_outstanding = 0;
   endfunction
 
-  initial restart();
-
   // balance of the fill credit loop, for the end of a test
   function automatic bit fill_credits_home();
     return credit_pulses == longint'(FILL_CREDITS) + fills_sent;
-  endfunction
-
-  function automatic int credits_returned();
-    return credits_held;
   endfunction
 
   always @(posedge clk) begin

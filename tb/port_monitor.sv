@@ -29,7 +29,6 @@ module port_monitor (
   int release_age = 0;
   bit walking = 1'b0;
   bit core_ready = 1'b0;
-  int walk_cycles = 0;
   bit cqe_waiting = 1'b0;
   bit cmd_waiting = 1'b0;
   bit ack_waiting = 1'b0;
@@ -67,7 +66,6 @@ module port_monitor (
         if (outputs !== 8'd0) begin
           walking = 1'b0;
           core_ready = 1'b1;
-          walk_cycles = release_age;
           if (release_age < WALK_MIN)
             fail($sformatf("core ports came up %0d cycles after reset release, before the %0d-set walk could end (outputs %b)", release_age, WALK_MIN, outputs));
         end else if (release_age == WALK_MAX) begin

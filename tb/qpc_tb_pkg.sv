@@ -78,7 +78,6 @@ package qpc_tb_pkg;
   typedef struct packed {
     logic [11:0] tag;
     logic [13:0] qid;
-    logic [15:0] cid;
     logic [14:0] status;
     logic [31:0] dw0;
     logic [63:0] due;
@@ -169,7 +168,6 @@ package qpc_tb_pkg;
   longint      last_evicted_cycle = 0;
   int          last_filled = -1;
   longint      last_filled_cycle = 0;
-  longint      last_command_cycle = 0;
   longint      last_entry_latency = 0;
   int          last_entry_qid = -1;
 
@@ -416,7 +414,6 @@ package qpc_tb_pkg;
     gen = data[11];
     qid = data[29:16];
     total_commands++;
-    last_command_cycle = cycle;
     if (data[15:12] != 4'd0 || data[31:30] != 2'd0)
       fail($sformatf("command for queue %0d has nonzero reserved bits %h", qid, data[31:0]));
     if (slice != slice_of(qid))

@@ -646,6 +646,10 @@ module qpc_tb;
   task automatic test_idle();
     int pool[$];
     cycle_limit = 40000;
+
+    // a capsule and an event wait at the ports from power-up, so they are taken in the first ready cycle
+    send_capsules(qid_of(4, 9, 9), 1);
+    admin_push(1, qid_of(3, 64, 0), 31);
     power_up();
     for (int slice = 0; slice < SLICES; slice++)
       for (int tag = 0; tag < 3; tag++) pool.push_back(qid_of(slice, 64 + tag, tag));

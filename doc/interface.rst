@@ -65,7 +65,8 @@ ring_out_data      out    16     south      ring_clk  ring word
 
 Every data input is captured by a register at the port, and every data output
 comes from a register, with no logic between port and register. tr_cap_ready,
-be_cpl_ready and adm_evt_ready are register outputs too.
+be_cpl_ready, adm_evt_ready, the output valids and fab_fill_credit come from
+registers through one gate that closes as soon as core_rst_n falls.
 
 Queue mapping
 -------------
@@ -490,8 +491,8 @@ tr_cap_ready, be_cpl_ready and adm_evt_ready are low, no output is valid, no fil
 credit is granted, and register accesses are answered with an error. No
 handshake completes at any core_clk edge at which core_rst_n is low. The
 request credit count is zero and fabric credits return from the fabric after
-release. A register access in flight when core_rst_n falls is answered with
-an error, and whether its write took effect is undefined. The generation of each slice inverts at each core reset, so
+release. A register access that the core side has not completed when core_rst_n falls
+is answered with an error, and whether its write took effect is undefined. The generation of each slice inverts at each core reset, so
 completions of commands dispatched before the reset are dropped. A single bit
 cannot tell two resets from none, so the backend must not return a completion
 of a command dispatched before the last two core resets. The ring side

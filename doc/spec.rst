@@ -218,7 +218,12 @@ when test_mode is high. In shift mode test_mode and scan_en are held high by
 case analysis, and in func mode both are low.
 
 Both resets assert asynchronously and are released through synchronizers in
-their own domains. Every other flop has a synchronous reset, so every flop but
+their own domains. The core reset has four synchronizers, one beside each port
+edge, whose asserting output closes the readies, output valids and fill credit
+of that edge at once, so that no handshake completes at an edge while the
+reset is low. The core half of the register bridge resets from the same
+signal and answers a request that a reset cut with an error, without running
+it after release. Every other flop has a synchronous reset, so every flop but
 the synchronizers is a scan flop. Each slice receives a registered copy of the
 synchronized core reset.
 

@@ -1,5 +1,5 @@
 module qpc_slice #(
-  parameter MERGE_DEPTH = 16
+  parameter MERGE_DEPTH = 8
 ) (
   input  wire         clk,
   input  wire         rst,

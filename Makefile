@@ -5,7 +5,7 @@ SYNTH_EFFORT ?= medium
 include flow/common/platform.mk
 include tools/tools.mk
 
-export THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS LIB_SLOW LIB_FAST MACRO_LIBS DONT_USE
+export THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS LIB_SLOW LIB_TYPICAL LIB_FAST MACRO_LIBS DONT_USE
 
 SLICE := $(BUILD)/qpc_slice
 TOP := $(BUILD)/qpc_top
@@ -205,14 +205,16 @@ $(SLICE)/views/qpc_slice_SS.lib: export FLOW_OUT := $(SLICE)
 $(SLICE)/views/qpc_slice_SS.lib: export FLOW_SDC := $(SLICE_SDC)
 $(SLICE)/views/qpc_slice_SS.lib: export QPC_NO_DRIVERS := 1
 $(SLICE)/views/qpc_slice_SS.lib: $(SLICE)/views.stamp
-	@rm -f $(SLICE)/views_SS.summary $(SLICE)/views_FF.summary
+	@rm -f $(SLICE)/views_SS.summary $(SLICE)/views_TT.summary $(SLICE)/views_FF.summary
 	@$(call timed,VIEW_CORNER=fast $(call pnr_run,flow/qpc_slice/views.tcl,$(SLICE)/views_FF.log) > /dev/null,views-slice-fast) \
 		|| { grep -i -A3 "fault\|error" $(SLICE)/views_FF.log | tail -30; exit 1; }
+	@$(call timed,VIEW_CORNER=typical $(call pnr_run,flow/qpc_slice/views.tcl,$(SLICE)/views_TT.log) > /dev/null,views-slice-typical) \
+		|| { grep -i -A3 "fault\|error" $(SLICE)/views_TT.log | tail -30; exit 1; }
 	@$(call timed,VIEW_CORNER=slow $(call pnr_run,flow/qpc_slice/views.tcl,$(SLICE)/views_SS.log) > /dev/null,views-slice-slow) \
 		|| { grep -i -A3 "fault\|error" $(SLICE)/views_SS.log | tail -30; exit 1; }
-	@cat $(SLICE)/views_SS.summary $(SLICE)/views_FF.summary
+	@cat $(SLICE)/views_SS.summary $(SLICE)/views_TT.summary $(SLICE)/views_FF.summary
 
-$(SLICE)/views/qpc_slice_FF.lib $(SLICE)/views/qpc_slice.lef $(SLICE)/final.def: $(SLICE)/views/qpc_slice_SS.lib
+$(SLICE)/views/qpc_slice_FF.lib $(SLICE)/views/qpc_slice_TT.lib $(SLICE)/views/qpc_slice.lef $(SLICE)/final.def: $(SLICE)/views/qpc_slice_SS.lib
 
 $(SLICE)/final.gds: $(SLICE)/final.def flow/common/gds.py
 	@$(call timed,klayout -zz -r flow/common/gds.py -rd tech=$(LAYOUT_TECH) -rd def=$(SLICE)/final.def \
@@ -247,7 +249,7 @@ TOP_BLOCK_LIB := $(TOP)/slice/qpc_slice_SS.lib
 TOP_BLOCK_LIB_FAST := $(TOP)/slice/qpc_slice_FF.lib
 endif
 
-.PHONY: floorplan-top place-top cts-top ir-top ir-flat-top picture-top
+.PHONY: floorplan-top place-top cts-top gds-top ir-top ir-flat-top picture-top
 
 $(eval $(call stamp,$(TOP)/slice.stamp,$(SLICE)/place.odb $(SLICE_SDC_ALL) flow/qpc_top/slice_views.tcl $(FLOW_COMMON) tools/tools.mk))
 
@@ -335,6 +337,17 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 	@$(call timed,$(call pnr_run,flow/qpc_top/route.tcl,$(TOP)/route.log) > /dev/null,route-top) \
 		|| { grep -i -A3 "fault\|error" $(TOP)/route.log | tail -30; exit 1; }
 	@cat $(TOP)/groute.summary $(TOP)/route.summary
+
+$(TOP)/final.def: $(TOP)/route.odb
+
+# the GDS of the routed top, with the slice's own layout in every slice
+gds-top: $(TOP)/final.gds
+
+$(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds flow/common/gds.py
+	@$(call timed,klayout -zz -r flow/common/gds.py -rd tech=$(LAYOUT_TECH) -rd def=$(TOP)/final.def \
+		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TOP_BLOCK_LEF)" -rd gds="$(CELL_GDS) $(SLICE)/final.gds" \
+		-rd top=qpc_top -rd out=$@ > $(TOP)/gds.log 2>&1,gds-top) || { tail -5 $(TOP)/gds.log; exit 1; }
+	@tail -1 $(TOP)/gds.log
 
 # static drop of the top's grid from the bumps, on the placed top
 ir-top: export FLOW_OUT := $(TOP)

@@ -37,11 +37,11 @@ proc flow_read_physical {} {
   }
 }
 
-# slow for setup, fast for hold; the macros have one typical view, read in both
+# slow for setup, fast for hold, typical for views; the macros have one typical view, read in each
 proc flow_read_timing {{corners {slow fast}}} {
   define_corners {*}$corners
   foreach corner $corners {
-    set libs [flow_env [expr {$corner eq "slow" ? "LIB_SLOW" : "LIB_FAST"}]]
+    set libs [flow_env [dict get {slow LIB_SLOW typical LIB_TYPICAL fast LIB_FAST} $corner]]
     foreach lib [concat $libs [flow_env MACRO_LIBS] [flow_env BLOCK_LIBS_[string toupper $corner]]] {
       read_liberty -corner $corner $lib
     }
@@ -506,4 +506,11 @@ proc flow_write_abstract {path} {
   close $input
   close $output
   file delete $path.full
+}
+
+# extracted parasitics for the timer, which takes them only through a SPEF file
+proc flow_extract {stage} {
+  extract_parasitics -ext_model_file [flow_env PLATFORM_DIR]/rcx_patterns.rules
+  write_spef $::flow_out/$stage.spef
+  read_spef $::flow_out/$stage.spef
 }

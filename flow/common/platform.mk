@@ -12,6 +12,7 @@ corner_libs = $(foreach vt,$(VOLTAGE_THRESHOLDS), \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 LIB_SLOW := $(call corner_libs,SS)
+LIB_TYPICAL := $(call corner_libs,TT)
 LIB_FAST := $(call corner_libs,FF)
 
 # the macros have one typical view, read at both corners

@@ -156,8 +156,8 @@ proc flow_buffer_tree {net_name cell fanout} {
     foreach group [flow_split $loads $fanout] {
       set name "${net_name}_tree${level}_[llength $next]"
       regsub -all {[\[\]]} $name _ name
-      set buffer [odb::dbInst_create $block [flow_master $cell] $name]
-      set output [flow_net $name]
+      set buffer [odb::dbInst_create $block [flow_master $cell] ${name}_buffer]
+      set output [flow_net ${name}_net]
       set x 0
       set y 0
       foreach load $group {

@@ -12,8 +12,9 @@ flow_set_wires
 set macro_clocks [flow_detach_macro_clocks]
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance
 flow_attach_macro_clocks $macro_clocks
+repair_clock_nets
 
 # port budgets count from the mean arrival at the registers once the tree stands
 set ::clock_tree_built 1

@@ -12,6 +12,9 @@ global_placement -timing_driven -density $place_density
 flow_add_spares $spare_unit $spare_gates $spare_flops scan_en
 flow_scan_stitch $scan_chains
 flow_buffer_tree scan_en $scan_enable_buffer $scan_enable_fanout
+
+# a buffer on every port, after the chains have reached theirs
+buffer_ports
 global_connect
 
 # the placement that counts, timing-driven at the slow corner with the constraints' derates

@@ -24,7 +24,7 @@ detailed_route -output_drc [flow_env FLOW_OUT]/route.drc.rpt -bottom_routing_lay
 filler_placement $fill_cells
 flow_check_placement route
 
-extract_parasitics -ext_model_file [flow_env PLATFORM_DIR]/rcx_patterns.rules
+flow_extract route
 flow_report_timing route
 flow_report_hold route
 flow_report_area route

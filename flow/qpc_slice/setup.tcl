@@ -44,6 +44,7 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_cluster_size 24
 set clock_cluster_diameter 40
+set clock_buffer_distance 50
 set setup_margin 20
 set hold_margin 10
 

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # one corner a session: with a second corner loaded, its delays leak into the first view
 set corner [flow_env VIEW_CORNER slow]
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 set views [flow_env FLOW_OUT]/views
 file mkdir $views
 
@@ -12,9 +12,8 @@ flow_load route
 set ::clock_tree_built 1
 flow_read_constraints [flow_env FLOW_SDC]
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file [flow_env PLATFORM_DIR]/rcx_patterns.rules
-
-write_spef $views/qpc_slice_$tag.spef
+flow_extract views_$tag
+file rename -force [flow_env FLOW_OUT]/views_$tag.spef $views/qpc_slice_$tag.spef
 write_timing_model -library_name qpc_slice -corner $corner $views/qpc_slice_$tag.lib
 flow_report_timing views_$tag
 

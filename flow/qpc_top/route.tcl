@@ -56,8 +56,15 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 flow_report_timing groute
 
-# detailed routes, with the router's checks at the end
-detailed_route -output_drc $::flow_out/route.drc.rpt -droute_time_limit [flow_env ROUTE_TIME_LIMIT 3600]
+# detailed routes, then setup and hold on extracted wires; design repair stays off, as on
+# the global routes
+detailed_route -droute_time_limit [flow_env ROUTE_TIME_LIMIT 3600]
+repair_routed_timing -skip_design -hold_margin 0 \
+  -extract_args [list -ext_model_file [flow_env PLATFORM_DIR]/rcx_patterns.rules]
+filler_placement $fill_cells
+
+# what the router's checks still find
+detailed_route -check_only -output_drc $::flow_out/route.drc.rpt
 set markers 0
 if {[file exists $::flow_out/route.drc.rpt]} {
   set handle [open $::flow_out/route.drc.rpt]
@@ -67,8 +74,13 @@ if {[file exists $::flow_out/route.drc.rpt]} {
 set summary [open $::flow_out/route.summary a]
 puts $summary "route: $markers violations left by the router"
 close $summary
-estimate_parasitics -global_routing
-flow_report_timing route
 
+flow_check_placement route
+flow_check_supplies
+flow_extract route
+flow_report_timing route
+flow_report_hold route
+flow_report_area route
 flow_save route
+flow_save final
 flow_finish

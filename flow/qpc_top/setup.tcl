@@ -25,6 +25,14 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_skew 40
 set hold_margin 5
 
+# filler and decap cells after routing
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
 # M8 and M9 carry no resistance in the platform, and the grid analysis needs it
 proc top_upper_layer_rc {} {
   set_layer_rc -layer M8 -resistance 8.4e-3

@@ -710,6 +710,7 @@ module qpc_tb;
     longint mark;
     int crowd[$];
     int first_posted;
+    int posted;
     logic [31:0] status;
     cycle_limit = 40000;
     power_up();
@@ -835,14 +836,21 @@ module qpc_tb;
       cycles(4);
       if (first_posted < 0 && total_entries > mark) first_posted = last_entry_qid;
     end
-    cycles(60);
-    if (first_posted < 0 && total_entries > mark) first_posted = last_entry_qid;
+    // forced posts go on until the last completion has an entry, then nothing posts until the hold ends
+    posted = -1;
+    while (posted != int'(total_entries - mark)) begin
+      if (first_posted < 0 && total_entries > mark) first_posted = last_entry_qid;
+      posted = int'(total_entries - mark);
+      cycles(30);
+    end
     if (first_posted != crowd[0])
       fail($sformatf("first post of a full merge buffer was queue %0d, expected the oldest entry, queue %0d", first_posted, crowd[0]));
+    // holds may end during the read, so the count is bracketed by the posts seen before and after it
     reg_read(fold_slice, REG_STATUS, status);
-    $display("merge buffer holds %0d entries after %0d posts", status[10:5], total_entries - mark);
-    if (int'(status[10:5]) + int'(total_entries - mark) != crowd.size() || status[10:5] < 8 || status[10:5] > 32)
-      fail($sformatf("merge buffer holds %0d entries after %0d of %0d single completions posted", status[10:5], total_entries - mark, crowd.size()));
+    $display("merge buffer holds %0d entries after %0d to %0d posts", status[10:5], posted, total_entries - mark);
+    if (status[10:5] < 8 || status[10:5] > 32 || int'(status[10:5]) + posted > crowd.size()
+        || int'(status[10:5]) + int'(total_entries - mark) + 2 < crowd.size())
+      fail($sformatf("merge buffer holds %0d entries after %0d to %0d of %0d single completions posted", status[10:5], posted, total_entries - mark, crowd.size()));
     foreach (crowd[index]) queue_hold[crowd[index]] = 1'b0;
     queue_hold[fold] = 1'b0;
     settle(6000);

@@ -38,6 +38,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set net [$port getNet]
   $port disconnect
+  # the net from slice 7 would keep the port's name and read as a second driver of the port
+  $net rename "slice7_scan_out_$chain"
   foreach flop $band {
     set inst [lindex $flop 0]
     set scan_input [$inst findITerm SI]

@@ -12,6 +12,7 @@ slice-place-1,2026-12-20,global placement,0.069,0.000,,,,7798
 slice-cts-1,2026-12-20,clock tree,0.010,0.000,0.010,,,8251
 slice-route-1,2026-12-20,detailed route,,,,27,1275,
 top-route-3,2026-12-20,detailed route,0.113,0.000,0.012,0,18,7744
-slice-route-2,2026-12-20,detailed route,0.035,0.000,0.012,21,0,8197
+slice-route-2,2026-12-20,detailed route,,,,21,0,8197
 top-route-4,2026-12-20,detailed route,0.008,0.000,0.008,0,24,8139
 top-route-5,2026-12-20,detailed route,0.053,0.000,0.011,0,0,7728
+top-route-6,2026-12-20,detailed route,0.067,0.000,0.010,0,24,9577

@@ -544,7 +544,6 @@ module qpc_slice #(
   // drain tracker
   wire         post_draining;
   wire         replay_draining;
-  wire         admin_draining;
   wire         update_draining;
   wire [2:0]   update_drain_index;
   wire [15:0]  update_drain_tag;
@@ -563,8 +562,6 @@ module qpc_slice #(
     .post_hit     (post_draining),
     .replay_qid   (replay_qid),
     .replay_hit   (replay_draining),
-    .admin_qid    (admin_data[15:2]),
-    .admin_hit    (admin_draining),
     .update_qid   (s3_qid),
     .update_hit   (update_draining),
     .update_index (update_drain_index),
@@ -666,7 +663,6 @@ module qpc_slice #(
 
   // S1 issue
   wire         admin_done;
-  wire         admin_bounce;
   wire         issue_busy;
 
   qpc_slice_issue u_issue (
@@ -719,7 +715,6 @@ module qpc_slice #(
     .issue_install      (issue_install),
     .post_draining      (post_draining),
     .replay_draining    (replay_draining),
-    .admin_draining     (admin_draining),
     .drain_free         (drain_free),
     .drain_free_index   (drain_free_index),
     .command_room       (command_room),
@@ -742,7 +737,6 @@ module qpc_slice #(
     .fill_ways          (fill_ways),
     .replay_ways        (replay_ways),
     .admin_done         (admin_done),
-    .admin_bounce       (admin_bounce),
     .issue              (issue),
     .issue_set          (issue_set),
     .s2_valid           (s2_valid),
@@ -894,7 +888,6 @@ module qpc_slice #(
     .dispatch_valid     (dispatch_valid),
     .dispatch_slot      (dispatch_slot),
     .admin_done         (admin_done),
-    .admin_bounce       (admin_bounce),
     .hit_event          (hit_event),
     .miss_event         (miss_event),
     .reject_event       (reject_event),

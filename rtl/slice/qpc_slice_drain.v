@@ -6,8 +6,6 @@ module qpc_slice_drain (
   output wire        post_hit,
   input  wire [13:0] replay_qid,
   output wire        replay_hit,
-  input  wire [13:0] admin_qid,
-  output wire        admin_hit,
   input  wire [13:0] update_qid,
   output wire        update_hit,
   output wire [2:0]  update_index,
@@ -31,7 +29,6 @@ module qpc_slice_drain (
   reg  [15:0] tag [0:7];
   reg  [7:0]  post_match;
   reg  [7:0]  replay_match;
-  reg  [7:0]  admin_match;
   reg  [7:0]  update_match;
   integer     i;
 
@@ -40,14 +37,12 @@ module qpc_slice_drain (
     for (i = 0; i < 8; i = i + 1) begin
       post_match[i] = valid[i] & (qid[i] == post_qid);
       replay_match[i] = valid[i] & (qid[i] == replay_qid);
-      admin_match[i] = valid[i] & (qid[i] == admin_qid);
       update_match[i] = valid[i] & (qid[i] == update_qid);
     end
   end
 
   assign post_hit = |post_match;
   assign replay_hit = |replay_match;
-  assign admin_hit = |admin_match;
   qpc_slice_encode8 u_update_index (
     .one_hot (update_match),
     .found   (update_hit),

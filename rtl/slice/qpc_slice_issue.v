@@ -51,7 +51,6 @@ module qpc_slice_issue (
 
   input  wire         post_draining,
   input  wire         replay_draining,
-  input  wire         admin_draining,
   input  wire         drain_free,
   input  wire [2:0]   drain_free_index,
 
@@ -76,7 +75,6 @@ module qpc_slice_issue (
   input  wire [3:0]   fill_ways,
   input  wire [3:0]   replay_ways,
   input  wire         admin_done,
-  input  wire         admin_bounce,
 
   output wire         issue,
   output wire [6:0]   issue_set,
@@ -121,7 +119,6 @@ module qpc_slice_issue (
 
   reg          s2_conditional;
   reg          admin_busy;
-  reg          admin_retry;
   reg          prefer_capsule;
 
   wire         can_issue;
@@ -233,8 +230,8 @@ module qpc_slice_issue (
   assign ready_install = can_issue & install_valid & ~behind_install & ~change_install;
   assign ready_alloc = can_issue & alloc_valid & request_room & ~behind_alloc & ~change_alloc;
   assign ready_replay = can_issue & replay_valid & replay_needs & ~behind_replay & ~(replay_change & change_replay);
-  assign ready_admin = can_issue & admin_valid & ~admin_busy & ~(admin_retry & admin_draining)
-                     & admin_needs & admin_room & ~behind_admin & ~(admin_change & change_admin);
+  assign ready_admin = can_issue & admin_valid & ~admin_busy & admin_needs & admin_room
+                     & ~behind_admin & ~(admin_change & change_admin);
   assign ready_post = can_issue & post_valid & post_needs & reserved_room_post
                     & ~behind_post & ~(post_may_drain & change_post);
   assign ready_capsule = can_issue & capsule_valid & capsule_needs & general_room_capsule & ~behind_capsule;
@@ -404,17 +401,12 @@ module qpc_slice_issue (
   always @(posedge clk) begin
     if (rst) begin
       admin_busy <= 1'b0;
-      admin_retry <= 1'b0;
       prefer_capsule <= 1'b0;
     end else begin
       if (pick_admin) begin
         admin_busy <= 1'b1;
-        admin_retry <= 1'b0;
       end else if (admin_done) begin
         admin_busy <= 1'b0;
-      end else if (admin_bounce) begin
-        admin_busy <= 1'b0;
-        admin_retry <= 1'b1;
       end
       if (pick_capsule) begin
         prefer_capsule <= 1'b0;

@@ -47,7 +47,6 @@ module qpc_slice_update (
   output wire         dispatch_valid,
   output wire [7:0]   dispatch_slot,
   output wire         admin_done,
-  output wire         admin_bounce,
 
   output wire         hit_event,
   output wire         miss_event,
@@ -182,7 +181,7 @@ module qpc_slice_update (
   assign delete_now = is_delete & active & (inflight == 16'd0) & (rejects_pending == 8'd0);
   assign delete_later = is_delete & active & ~delete_now;
   assign admin_status = (is_create & active) ? 8'd1
-                      : (is_delete & draining) ? 8'd3
+                      : ((is_create | is_delete) & draining) ? 8'd3
                       : (is_delete & ~active) ? 8'd2
                       : is_bad ? 8'd4
                       : 8'd0;
@@ -231,7 +230,7 @@ module qpc_slice_update (
     end else begin
       reject_push <= reject;
       record_push <= is_post;
-      ack_push <= (is_create & ~draining) | (is_delete & ~delete_later) | is_bad | drain_end;
+      ack_push <= is_create | (is_delete & ~delete_later) | is_bad | drain_end;
       request_push <= is_alloc | delete_now | drain_end;
     end
   end
@@ -261,8 +260,7 @@ module qpc_slice_update (
   assign drain_remove = drain_end & drain_hit;
   assign drain_remove_index = drain_index;
 
-  assign admin_done = (is_create & ~draining) | is_delete | is_bad;
-  assign admin_bounce = is_create & draining;
+  assign admin_done = is_create | is_delete | is_bad;
 
   assign hit_event = s3_valid & ((s3_kind == KIND_CAPSULE) | (s3_kind == KIND_POST) | (s3_kind == KIND_CREATE) | (s3_kind == KIND_DELETE));
   assign miss_event = is_alloc;

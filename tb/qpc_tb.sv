@@ -1260,6 +1260,7 @@ module qpc_tb;
     int pool[$];
     int holder;
     int flood[$];
+    longint mark;
     job_t job;
     logic [127:0] word;
     cycle_limit = 80000;
@@ -1402,6 +1403,17 @@ module qpc_tb;
     end
     queue_hold[select] = 1'b0;
     settle(3000);
+
+    // every slice still dispatches at full rate after its rejects have posted
+    foreach (flood[index]) cap_pool.push_back(flood[index]);
+    cap_pool.push_back(qid_of(5, 66, 2));
+    cap_pool.push_back(qid_of(5, 67, 2));
+    mark = total_commands;
+    cap_rate = 100;
+    cycles(600);
+    cap_rate = 0;
+    if (total_commands - mark < 300) fail($sformatf("only %0d commands in 600 cycles after the rejects", total_commands - mark));
+    settle(4000);
 
     for (int slice = 1; slice < SLICES; slice++) check_slice_counters(slice);
     finish_test();

@@ -112,6 +112,7 @@ module fabric_model (
             fills_sent++;
             last_filled = qid;
             last_filled_cycle = cycle;
+            fill_sent(qid);
           end
         end
       end

@@ -21,7 +21,6 @@ module port_monitor (
 );
   import qpc_tb_pkg::*;
 
-  localparam int RESET_GRACE = 1;
   localparam int WALK_MIN = 128;
   localparam int WALK_MAX = 128 + 40;
 
@@ -74,7 +73,7 @@ module port_monitor (
       end
     end
 
-    quiet = (!core_rst_n && reset_age > RESET_GRACE) || (core_rst_n && walking);
+    quiet = !core_rst_n || walking;
     if (quiet && outputs !== 8'd0)
       fail($sformatf("ready, valid or credit during reset or the reset walk (outputs %b)", outputs));
 

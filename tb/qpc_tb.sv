@@ -360,6 +360,7 @@ module qpc_tb;
     logic [31:0] data;
     ring_access(kind, target, address, 32'h0000_0000, error, data);
     if (!error) fail($sformatf("access %0d to target %0d address %h was not answered with an error", kind, target, address));
+    else if (kind == 2'd1 && data !== 32'd0) fail($sformatf("error response to a read of target %0d address %h carries %h", target, address, data));
   endtask
 
   // the ring side answers with errors until it has seen the bridge idle
@@ -707,6 +708,7 @@ module qpc_tb;
     logic [31:0] hits;
     longint latency_short;
     longint latency_long;
+    longint latency_direct;
     longint mark;
     int crowd[$];
     int first_posted;
@@ -799,13 +801,16 @@ module qpc_tb;
       fail($sformatf("MERGE_EN low: %0d posts for %0d completions and %0d entries", posts, completions, cnt_entries[fold_slice]));
 
     // an entry waits MERGE_HOLD cycles, unless it is full or the buffer is
+    single_entry_latency_task(fold, latency_direct);
     reg_write(fold_slice, REG_CTRL, 32'd1);
     single_entry_latency_task(fold, latency_short);
     reg_write(fold_slice, REG_MERGE_HOLD, 32'd40);
     single_entry_latency_task(fold, latency_long);
-    $display("one completion reaches tr_cqe %0d cycles after be_cpl with MERGE_HOLD 64, %0d with 40", latency_short, latency_long);
+    $display("one completion reaches tr_cqe %0d cycles after be_cpl with MERGE_HOLD 64, %0d with 40 and %0d unmerged", latency_short, latency_long, latency_direct);
     if (latency_long < 40 || latency_short - latency_long < 23 || latency_short - latency_long > 25)
       fail($sformatf("entry latency %0d with MERGE_HOLD 64 and %0d with 40", latency_short, latency_long));
+    if (latency_short - latency_direct > 64 + 8)
+      fail($sformatf("entry waited %0d cycles longer with MERGE_HOLD 64 than unmerged, more than the hold and 8", latency_short - latency_direct));
     reg_write(fold_slice, REG_MERGE_HOLD, 32'd255);
     for (int set = 0; set < 34; set++) crowd.push_back(qid_of(fold_slice, set, 7));
     create_queues(crowd, 15);
@@ -1179,7 +1184,8 @@ module qpc_tb;
     cycles(200);
     queue_hold[waiting] = 1'b0;
     void'(release_held(waiting, 1, 4));
-    while (!queue_open[waiting]) cycles(4);
+    wait_invalid(waiting, 2000);
+    create_queues(one(waiting), 9);
     cap_pool.push_back(waiting);
     cycles(300);
     cap_rate = 0;
@@ -1605,6 +1611,7 @@ module qpc_tb;
     $display("reset with %0d commands held in the backend; queue %0d is deleted and queue %0d takes the first capsule", be_held.size(), doomed, first);
 
     cap_rate = 0;
+    ring_start(2'd1, 7, REG_CNT_CAPSULES, 32'd0);
     fork
       core_reset(200);
       begin
@@ -1616,6 +1623,8 @@ module qpc_tb;
         void'(release_held(-1, 1 << 30, 0));
         cap_script.push_back('{qid: 14'(first), not_before: 64'd0});
         admin_push(2, doomed, 0);
+        ring_finish(2'd1, 32'd0, error, data);
+        if (!error) fail("register read cut by a core reset was not answered with an error");
         ring_access(2'd1, TOP_TARGET, TOP_ID, 32'd0, error, data);
         if (!error) fail("register read during a core reset was not answered with an error");
       end
@@ -1624,6 +1633,7 @@ module qpc_tb;
     // the ring is answered with errors during the walk
     ring_access(2'd1, 3, REG_STATUS, 32'd0, error, data);
     if (!error) fail("register read during the reset walk was not answered with an error");
+    else if (data !== 32'd0) fail($sformatf("error response during the reset walk carries %h", data));
     wait_core_ready();
     wait_invalid(doomed, 4000);
 

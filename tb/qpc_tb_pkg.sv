@@ -117,9 +117,8 @@ package qpc_tb_pkg;
   int          queue_rejected [QUEUES];
   bit          queue_open [QUEUES];
   bit          queue_hold [QUEUES];
-  bit          queue_create_waiting [QUEUES];
+  bit          queue_create_pending [QUEUES];
   bit          queue_delete_seen [QUEUES];
-  logic [15:0] queue_create_depth [QUEUES];
   logic [15:0] queue_next_cid [QUEUES];
   capsule_t    queue_pending [QUEUES][$];
   entry_t      queue_completions [QUEUES][$];
@@ -128,6 +127,7 @@ package qpc_tb_pkg;
 
   // fabric view and backing store
   bit          fab_cached [QUEUES];
+  bit          fab_maybe [QUEUES];
   record_t     store [QUEUES];
   int          set_cached [SLICES][SETS];
 
@@ -330,8 +330,9 @@ package qpc_tb_pkg;
       clear_counts(qid);
       queue_open[qid] = (queue_state[qid] == STATE_ACTIVE);
       queue_hold[qid] = 1'b0;
-      queue_create_waiting[qid] = 1'b0;
+      queue_create_pending[qid] = 1'b0;
       fab_cached[qid] = 1'b0;
+      fab_maybe[qid] = 1'b0;
       fab_fill_hold[qid] = 1'b0;
     end
     for (int slice = 0; slice < SLICES; slice++) begin
@@ -638,13 +639,11 @@ package qpc_tb_pkg;
           ack.data = ack_word(data, ACK_DONE);
           queue_fresh(qid, data[31:16]);
           queue_open[qid] = 1'b0;
+          queue_create_pending[qid] = 1'b1;
         end else if (queue_state[qid] == STATE_ACTIVE) begin
           ack.data = ack_word(data, ACK_EXISTS);
         end else begin
-          ack.data = ack_word(data, ACK_DONE);
-          ack.deferred = 1'b1;
-          queue_create_waiting[qid] = 1'b1;
-          queue_create_depth[qid] = data[31:16];
+          ack.data = ack_word(data, ACK_DRAINING);
         end
       end
       2'd2: begin
@@ -694,10 +693,7 @@ package qpc_tb_pkg;
       queue_state[qid] = STATE_INVALID;
     end
     if (data[1:0] == 2'd1 && data[23:16] == ACK_DONE) begin
-      if (queue_create_waiting[qid]) begin
-        queue_create_waiting[qid] = 1'b0;
-        queue_fresh(qid, queue_create_depth[qid]);
-      end
+      queue_create_pending[qid] = 1'b0;
       queue_open[qid] = 1'b1;
     end
   endfunction
@@ -732,13 +728,15 @@ package qpc_tb_pkg;
     if (record.state == STATE_INVALID) begin
       if (queue_state[qid] != STATE_DRAINING || queue_pending[qid].size() > 0 || int'(queue_base[qid].inflight) + queue_dispatched[qid] != queue_completed[qid])
         fail($sformatf("queue %0d written back INVALID while state %0d with %0d commands not completed", qid, queue_state[qid], int'(queue_base[qid].inflight) + queue_dispatched[qid] - queue_completed[qid]));
-      return;
+      if (record.inflight != 16'd0)
+        fail($sformatf("queue %0d written back INVALID with inflight %0d", qid, record.inflight));
     end
     // a delete that was accepted may not have reached the slice before this eviction
-    if (record.state != queue_state[qid] && !(queue_state[qid] == STATE_DRAINING && !queue_delete_seen[qid] && record.state == STATE_ACTIVE))
+    if (record.state != queue_state[qid] && record.state != STATE_INVALID
+        && !(queue_state[qid] == STATE_DRAINING && !queue_delete_seen[qid] && record.state == STATE_ACTIVE))
       fail($sformatf("eviction of queue %0d carries state %0d, expected %0d", qid, record.state, queue_state[qid]));
     if (record.state == STATE_DRAINING) queue_delete_seen[qid] = 1'b1;
-    if (record.depth != queue_depth[qid] && !(queue_depth[qid] == 16'd1 && record.depth == 16'd0))
+    if (record.state != STATE_INVALID && record.depth != queue_depth[qid] && !(queue_depth[qid] == 16'd1 && record.depth == 16'd0))
       fail($sformatf("eviction of queue %0d carries depth %0d, expected %0d", qid, record.depth, queue_depth[qid]));
     undecided = queue_pending[qid].size();
     span = modulus(qid);
@@ -785,16 +783,19 @@ package qpc_tb_pkg;
         else if (set_cached[slice][set] >= WAYS)
           fail($sformatf("fill request for queue %0d while slice %0d set %0d already holds %0d queues", qid, slice, set, set_cached[slice][set]));
         fab_cached[qid] = 1'b1;
+        fab_maybe[qid] = 1'b0;
         set_cached[slice][set]++;
       end
       2'd2: begin
         total_evictions++;
         cnt_evictions[slice]++;
-        if (!fab_cached[qid]) begin
-          fail($sformatf("eviction of queue %0d, which was not filled", qid));
-        end else begin
+        if (fab_cached[qid]) begin
           fab_cached[qid] = 1'b0;
           set_cached[slice][set]--;
+        end else if (fab_maybe[qid]) begin
+          fab_maybe[qid] = 1'b0;
+        end else begin
+          fail($sformatf("eviction of queue %0d, which was not filled", qid));
         end
         eviction_check(qid, record);
         last_evicted = qid;
@@ -802,6 +803,16 @@ package qpc_tb_pkg;
       end
       default: fail($sformatf("fabric request with op %0d", op));
     endcase
+  endfunction
+
+  // the record of a never-created or deleted queue is not cached unless a create waits for it,
+  // and a create or capsule arriving with the fill decides, so either outcome is allowed
+  function automatic void fill_sent(logic [13:0] qid);
+    if (store[qid].state == STATE_INVALID && !queue_create_pending[qid] && fab_cached[qid]) begin
+      fab_cached[qid] = 1'b0;
+      fab_maybe[qid] = 1'b1;
+      set_cached[slice_of(qid)][set_of(qid)]--;
+    end
   endfunction
 
   function automatic bit model_settled();

@@ -170,6 +170,7 @@ module qpc_slice #(
   wire [3:0]   s2_place;
   wire [7:0]   s2_slot;
   wire [1:0]   s2_way;
+  wire         s2_void;
   wire         s2_change;
   wire         s2_hold_command;
   wire         s2_hold_reject;
@@ -427,6 +428,7 @@ module qpc_slice #(
   wire         install_valid;
   wire [2:0]   install_entry;
   wire [1:0]   install_way;
+  wire         install_void;
   wire [3:0]   entry_free;
   wire [4:0]   place_free;
   wire [2:0]   next_entry;
@@ -440,6 +442,7 @@ module qpc_slice #(
   wire [2:0]   replay_kind;
   wire [127:0] replay_payload;
   wire [13:0]  replay_qid;
+  wire         replay_void;
   wire         issue_replay;
   wire         issue_alloc;
   wire         issue_install;
@@ -477,9 +480,11 @@ module qpc_slice #(
     .admin_entry        (admin_entry),
     .fill_valid         (fill_head_valid),
     .fill_key           (fill_head_data[15:0]),
+    .fill_state         (fill_head_data[98:97]),
     .install_valid      (install_valid),
     .install_entry      (install_entry),
     .install_way        (install_way),
+    .install_void       (install_void),
     .held_entry_valid   (s2_hold_entry),
     .held_entry         (s2_entry),
     .held_place_valid   (s2_hold_place),
@@ -497,6 +502,7 @@ module qpc_slice #(
     .replay_kind        (replay_kind),
     .replay_payload     (replay_payload),
     .replay_qid         (replay_qid),
+    .replay_void        (replay_void),
     .issue_replay       (issue_replay),
     .issue_alloc        (issue_alloc),
     .issue_install      (issue_install),
@@ -697,6 +703,7 @@ module qpc_slice #(
     .install_valid      (install_valid),
     .install_entry      (install_entry),
     .install_way        (install_way),
+    .install_void       (install_void),
     .entry_free         (entry_free),
     .place_free         (place_free),
     .next_entry         (next_entry),
@@ -710,6 +717,7 @@ module qpc_slice #(
     .replay_kind        (replay_kind),
     .replay_payload     (replay_payload),
     .replay_qid         (replay_qid),
+    .replay_void        (replay_void),
     .issue_replay       (issue_replay),
     .issue_alloc        (issue_alloc),
     .issue_install      (issue_install),
@@ -750,6 +758,7 @@ module qpc_slice #(
     .s2_place           (s2_place),
     .s2_slot            (s2_slot),
     .s2_way             (s2_way),
+    .s2_void            (s2_void),
     .s2_change          (s2_change),
     .s2_hold_command    (s2_hold_command),
     .s2_hold_reject     (s2_hold_reject),
@@ -783,6 +792,7 @@ module qpc_slice #(
     .s2_place         (s2_place),
     .s2_slot          (s2_slot),
     .s2_way           (s2_way),
+    .s2_void          (s2_void),
     .s2_change        (s2_change),
     .s2_hold_command  (s2_hold_command),
     .s2_hold_reject   (s2_hold_reject),

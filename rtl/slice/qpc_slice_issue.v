@@ -32,6 +32,7 @@ module qpc_slice_issue (
   input  wire         install_valid,
   input  wire [2:0]   install_entry,
   input  wire [1:0]   install_way,
+  input  wire         install_void,
   input  wire [3:0]   entry_free,
   input  wire [4:0]   place_free,
   input  wire [2:0]   next_entry,
@@ -45,6 +46,7 @@ module qpc_slice_issue (
   input  wire [2:0]   replay_kind,
   input  wire [127:0] replay_payload,
   input  wire [13:0]  replay_qid,
+  input  wire         replay_void,
   output wire         issue_replay,
   output wire         issue_alloc,
   output wire         issue_install,
@@ -90,6 +92,7 @@ module qpc_slice_issue (
   output reg  [3:0]   s2_place,
   output reg  [7:0]   s2_slot,
   output reg  [1:0]   s2_way,
+  output reg          s2_void,
   output reg          s2_change,
   output reg          s2_hold_command,
   output reg          s2_hold_reject,
@@ -387,6 +390,7 @@ module qpc_slice_issue (
       s2_place <= next_place;
       s2_slot <= slot;
       s2_way <= next_way;
+      s2_void <= (pick_install & install_void) | (pick_replay & replay_void);
       s2_drain_index <= next_drain_index;
       s2_ahead1 <= s2_valid & (s2_qid[9:3] == next_qid[9:3]);
       s2_ahead2 <= (s3_set == next_qid[9:3]);

@@ -13,6 +13,7 @@ module qpc_slice_lookup (
   input  wire [3:0]   s2_place,
   input  wire [7:0]   s2_slot,
   input  wire [1:0]   s2_way,
+  input  wire         s2_void,
   input  wire         s2_change,
   input  wire         s2_hold_command,
   input  wire         s2_hold_reject,
@@ -96,6 +97,7 @@ module qpc_slice_lookup (
   reg  [3:0]   pinned;
   reg  [82:0]  way_context [0:3];
   wire         hit;
+  wire         found;
   wire [1:0]   hit_way;
   wire         same_as_s3;
   wire         behind_miss;
@@ -143,7 +145,7 @@ module qpc_slice_lookup (
   always @* begin
     for (w = 0; w < 4; w = w + 1) begin
       way_valid[w] = tag_word[16*w+15];
-      way_hit[w] = way_valid[w] & (tag_word[16*w+3 -: 4] == tag);
+      way_hit[w] = way_valid[w] & ~s2_void & (tag_word[16*w+3 -: 4] == tag);
       if (s2_fresh2[w]) begin
         way_context[w] = s4_context;
       end else if (s2_fresh3[w]) begin
@@ -156,13 +158,17 @@ module qpc_slice_lookup (
   end
 
   assign hit = |way_hit;
+
+  // a replay of an entry filled empty matches no way and goes on with the
+  // all-zero INVALID context that the way select gives
+  assign found = hit | s2_void;
   assign hit_way = {way_hit[3] | way_hit[2], way_hit[3] | way_hit[1]};
 
   // a lookup behind an older miss of its queue parks with it
   assign same_as_s3 = (s3_qid == s2_qid);
   assign behind_miss = s3_parked & same_as_s3;
   assign park = s2_valid & lookup & ~s2_replay & (s2_found | behind_miss | ~hit);
-  assign proceed = s2_valid & ~park & ~(s2_replay & ~hit) & ~((s2_kind == KIND_ALLOC) & ~victim_found);
+  assign proceed = s2_valid & ~park & ~(s2_replay & ~found) & ~((s2_kind == KIND_ALLOC) & ~victim_found);
 
   assign park_valid = park;
   assign park_new = ~s2_found & ~behind_miss;
@@ -176,7 +182,7 @@ module qpc_slice_lookup (
   assign retire_valid = s2_valid & s2_replay;
   assign retire_entry = s2_entry;
   assign retire_list = s2_list;
-  assign retire_hit = hit;
+  assign retire_hit = found;
 
   // victim choice: ways not pinned by the pipeline and not waiting for a fill,
   // replaying entries' ways last, an empty way first, then the LRU way
@@ -210,7 +216,7 @@ module qpc_slice_lookup (
 
   // way select and new tag word
   assign target_way = (s2_kind == KIND_INSTALL) ? s2_way : (s2_kind == KIND_ALLOC) ? victim_way : hit_way;
-  assign write_context = (s2_kind == KIND_INSTALL) | (lookup & hit);
+  assign write_context = ((s2_kind == KIND_INSTALL) & ~s2_void) | (lookup & hit);
 
   always @* begin
     select = (s2_kind == KIND_ALLOC) ? victim : way_hit;
@@ -226,14 +232,14 @@ module qpc_slice_lookup (
   always @* begin
     new_tag_word = tag_word;
     if (s2_kind == KIND_INSTALL) begin
-      new_tag_word[16*s2_way +: 16] = {1'b1, 11'd0, tag};
+      new_tag_word[16*s2_way +: 16] = {~s2_void, 11'd0, tag};
     end else begin
       new_tag_word[16*target_way +: 16] = 16'd0;
     end
   end
 
   // replacement state, written from the S3 register to keep it off the S2 path
-  assign touch = proceed & ((s2_kind == KIND_INSTALL) | (lookup & hit));
+  assign touch = proceed & write_context;
   assign touch_set = s3_qid[9:3];
   assign touch_way = s3_way;
 

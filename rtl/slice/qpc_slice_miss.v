@@ -14,9 +14,11 @@ module qpc_slice_miss (
 
   input  wire         fill_valid,
   input  wire [15:0]  fill_key,
+  input  wire [1:0]   fill_state,
   output wire         install_valid,
   output wire [2:0]   install_entry,
   output wire [1:0]   install_way,
+  output wire         install_void,
 
   input  wire         held_entry_valid,
   input  wire [2:0]   held_entry,
@@ -37,6 +39,7 @@ module qpc_slice_miss (
   output wire [2:0]   replay_kind,
   output wire [127:0] replay_payload,
   output wire [13:0]  replay_qid,
+  output wire         replay_void,
 
   input  wire         issue_replay,
   input  wire         issue_alloc,
@@ -73,7 +76,8 @@ module qpc_slice_miss (
   localparam [1:0] STATE_REPLAY = 2'd2;
 
   localparam [2:0] KIND_CAPSULE = 3'd0;
-
+  localparam [2:0] KIND_CREATE  = 3'd2;
+  localparam [2:0] KIND_DELETE  = 3'd3;
 
   // entries
   reg  [7:0]   valid;
@@ -81,6 +85,15 @@ module qpc_slice_miss (
   reg  [7:0]   alloc_busy;
   reg  [13:0]  qid [0:7];
   reg  [1:0]   way [0:7];
+  reg  [7:0]   filled_empty;
+
+  // the one admin event in the table, if any
+  reg          admin_parked;
+  reg  [2:0]   admin_entry_parked;
+  reg          admin_create;
+  reg  [7:0]   create_parked;
+  wire         admin_parking;
+  wire         admin_leaving;
 
   // lists, two an entry: general operations, then posts
   reg  [3:0]   head [0:15];
@@ -165,6 +178,10 @@ module qpc_slice_miss (
   );
 
   assign install_way = way[install_entry];
+
+  // an INVALID record is installed only for a parked create. otherwise the way
+  // stays free, and the parked operations replay against an empty context
+  assign install_void = (fill_state != 2'd1) & (fill_state != 2'd2) & ~create_parked[install_entry];
 
   // free entries and places less the ones held by the operation in S2, with
   // the counts in registers to keep them off the issue path
@@ -268,6 +285,10 @@ module qpc_slice_miss (
                         : {16'd0, replay_word};
   assign replay_qid = qid[chosen[3:1]];
 
+  // a create that parks on an entry that was filled empty makes its later
+  // replays miss, so that the entry fetches the record again and installs it
+  assign replay_void = filled_empty[chosen[3:1]] & ~create_parked[chosen[3:1]];
+
   always @(posedge clk) begin
     if (rst) begin
       round_robin <= 4'd0;
@@ -293,7 +314,7 @@ module qpc_slice_miss (
         if (state[e] == STATE_FILL) begin
           fill_ways[way[e]] = 1'b1;
         end
-        if (state[e] == STATE_REPLAY) begin
+        if (state[e] == STATE_REPLAY && !filled_empty[e]) begin
           replay_ways[way[e]] = 1'b1;
         end
       end
@@ -321,6 +342,7 @@ module qpc_slice_miss (
     if (rst) begin
       valid <= 8'd0;
       alloc_busy <= 8'd0;
+      filled_empty <= 8'd0;
       for (e = 0; e < 8; e = e + 1) begin
         state[e] <= STATE_ALLOC;
       end
@@ -340,6 +362,7 @@ module qpc_slice_miss (
       end
       if (issue_install) begin
         state[install_entry] <= STATE_REPLAY;
+        filled_empty[install_entry] <= install_void;
       end
       if (alloc_done) begin
         alloc_busy[alloc_done_entry] <= 1'b0;
@@ -361,6 +384,31 @@ module qpc_slice_miss (
     end
     if (alloc_done && alloc_done_found) begin
       way[alloc_done_entry] <= alloc_done_way;
+    end
+  end
+
+  // admin events run one at a time, so at most one is parked
+  assign admin_parking = park_valid & ((park_kind == KIND_CREATE) | (park_kind == KIND_DELETE));
+  assign admin_leaving = retire_valid & retire_hit & ~retire_list
+                       & ((head_kind[retire_index] == KIND_CREATE) | (head_kind[retire_index] == KIND_DELETE));
+
+  always @(posedge clk) begin
+    if (rst) begin
+      admin_parked <= 1'b0;
+      admin_entry_parked <= 3'd0;
+      admin_create <= 1'b0;
+    end else if (admin_parking) begin
+      admin_parked <= 1'b1;
+      admin_entry_parked <= park_entry;
+      admin_create <= (park_kind == KIND_CREATE);
+    end else if (admin_leaving) begin
+      admin_parked <= 1'b0;
+    end
+  end
+
+  always @* begin
+    for (e = 0; e < 8; e = e + 1) begin
+      create_parked[e] = admin_parked & admin_create & (admin_entry_parked == e[2:0]);
     end
   end
 

@@ -21,6 +21,10 @@ module qpc_merge_buffer #(
   output wire [4:0]   post_entry,
   output wire [2:0]   post_count,
   output wire [2:0]   post_backend,
+  input  wire         park_valid,
+  input  wire [4:0]   park_entry,
+  input  wire         resume_valid,
+  input  wire [4:0]   resume_entry,
   input  wire [4:0]   rd_entry,
   output wire [251:0] rd_items,
   input  wire         free_valid,
@@ -94,6 +98,7 @@ module qpc_merge_buffer #(
   reg [DEPTH-1:0]       entry_valid;
   reg [DEPTH-1:0]       entry_open;
   reg [DEPTH-1:0]       entry_picked;
+  reg [DEPTH-1:0]       entry_parked;
   reg [DEPTH*14-1:0]    entry_qid;
   reg [DEPTH*3-1:0]     entry_count;
   reg [DEPTH*3-1:0]     entry_backend;
@@ -158,10 +163,11 @@ module qpc_merge_buffer #(
   wire [DEPTH-1:0] sealed;
   wire            starve;
 
-  assign sealed = entry_valid & ~entry_open;
+  assign sealed = entry_valid & ~entry_open & ~entry_parked;
 
   // a refused insert seals the oldest open entry only while no sealed entry is
-  // left, because a sealed entry frees a place without help.
+  // left, because a sealed entry frees a place without help. an entry whose
+  // post waits in the miss table for a fill does not count.
   assign starve = blocked & (used_count == CAPACITY[5:0]) & ~(|sealed);
 
   always @(*) begin
@@ -326,6 +332,16 @@ module qpc_merge_buffer #(
     else if (candidate_load) begin
       candidate_valid <= |waiting;
       candidate <= oldest_waiting;
+    end
+  end
+
+  // posts parked for a fill, until their replay goes on
+  always @(posedge clk) begin
+    for (i = 0; i < DEPTH; i = i + 1) begin
+      if (rst || freed[i] || (resume_valid && resume_entry == i[4:0]))
+        entry_parked[i] <= 1'b0;
+      else if (park_valid && park_entry == i[4:0])
+        entry_parked[i] <= 1'b1;
     end
   end
 

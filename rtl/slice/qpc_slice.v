@@ -45,6 +45,7 @@ module qpc_slice #(
 );
 
   localparam [2:0] KIND_CAPSULE = 3'd0;
+  localparam [2:0] KIND_POST    = 3'd1;
   localparam [2:0] KIND_BAD     = 3'd4;
   localparam [2:0] KIND_INSTALL = 3'd5;
   localparam [2:0] KIND_ALLOC   = 3'd6;
@@ -348,6 +349,10 @@ module qpc_slice #(
   wire         free_valid;
   wire [4:0]   free_entry;
   wire [5:0]   merge_used;
+  wire         post_parked;
+  wire [4:0]   post_parked_entry;
+  wire         post_resumed;
+  wire [4:0]   post_resumed_entry;
   wire         merge_busy;
   wire         regs_busy;
 
@@ -374,6 +379,10 @@ module qpc_slice #(
     .post_entry   (post_entry),
     .post_count   (post_count),
     .post_backend (post_backend),
+    .park_valid   (post_parked),
+    .park_entry   (post_parked_entry),
+    .resume_valid (post_resumed),
+    .resume_entry (post_resumed_entry),
     .rd_entry     (rd_entry),
     .rd_items     (rd_items),
     .free_valid   (free_valid),
@@ -529,6 +538,12 @@ module qpc_slice #(
     .used               (miss_used),
     .busy               (miss_busy)
   );
+
+  // posts that wait for a fill, so the merge buffer can tell them apart
+  assign post_parked = park_valid & (park_kind == KIND_POST);
+  assign post_parked_entry = park_payload[4:0];
+  assign post_resumed = retire_valid & retire_hit & retire_list;
+  assign post_resumed_entry = s2_payload[4:0];
 
   // rejects still to post, by queue
   wire [7:0]   rejects_pending;

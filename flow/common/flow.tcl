@@ -373,31 +373,28 @@ proc flow_detach_macro_clocks {} {
   return $detached
 }
 
-# each macro clock pin joins the nearest net of the tree one level above the register
-# leaves; with no tree on its net it goes back where it was
-proc flow_attach_macro_clocks {detached} {
+# each macro gets a buffer of its own beside its clock pins, fed from the nearest net of the
+# tree two levels above the register leaves, so that it is clocked ahead of the flops; the
+# clock pins of a context macro load 25 fF each, too much to hang on a branch of the tree
+proc flow_attach_macro_clocks {detached cell} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set branches {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+    if {[$net getSigType] ne "CLOCK" || [flow_driver $net] eq "" || [flow_clock_level $net] < 2} {
       continue
     }
-    set driver ""
-    set feeds_buffer 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[regexp {^(BUF|CKINV|INV)} [[[$iterm getInst] getMaster] getName]]} {
-        set feeds_buffer 1
-      }
-    }
-    if {$driver ne "" && $feeds_buffer} {
-      lappend branches [flow_located_inst $driver] $net
-    }
+    lappend branches [flow_located_inst [flow_driver $net]] $net
   }
+  set macros {}
   foreach {iterm original} $detached {
-    lassign [flow_located_inst [$iterm getInst]] x y
-    set best $original
+    dict lappend macros [$iterm getInst] $iterm $original
+  }
+  dict for {macro pins} $macros {
+    set box [[lindex $pins 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best [lindex $pins 1]
     set distance ""
     foreach {place net} $branches {
       set gap [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
@@ -406,8 +403,49 @@ proc flow_attach_macro_clocks {detached} {
         set distance $gap
       }
     }
-    $iterm connect $best
+    set name [regsub -all {[\[\]\\.]} [$macro getName] _]
+    set buffer [odb::dbInst_create $block [flow_master $cell] ${name}_clock_buffer]
+    set output [flow_net ${name}_clock]
+    [flow_buffer_pin $buffer INPUT] connect $best
+    [flow_buffer_pin $buffer OUTPUT] connect $output
+    $output setSigType CLOCK
+    foreach {iterm original} $pins {
+      $iterm connect $output
+    }
+    set macro_box [$macro getBBox]
+    set outward [expr {2 * $dbu}]
+    set x [expr {$x <= [$macro_box xMin] + $outward ? [$macro_box xMin] - $outward : [$macro_box xMax] + $outward}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
   }
+}
+
+# 0 for a net that drives registers, 1 for one that drives such nets through buffers, and so on
+proc flow_clock_level {net} {
+  set level 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set next [[flow_buffer_pin $inst OUTPUT] getNet]
+    if {$next ne "NULL" && $next ne $net} {
+      set level [expr {max($level, 1 + [flow_clock_level $next])}]
+    }
+  }
+  return $level
+}
+
+proc flow_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 
 proc flow_located_inst {inst} {

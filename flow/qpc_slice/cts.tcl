@@ -6,14 +6,18 @@ flow_load place
 flow_read_constraints [flow_env FLOW_SDC]
 flow_set_wires
 
-# the macros' clock pins stay off the tree while it is built and then join its root net,
+# the macros' clock pins stay off the tree while it is built and then join it higher up,
 # so that a macro is clocked ahead of the flops that drive it and its 50 ps input hold
 # is met by clock arrival rather than by delay cells in the channels
 set macro_clocks [flow_detach_macro_clocks]
 
+# the tree aims below the kit's 320 ps limit at the slow corner, because routed clock wires
+# came out slower than the tree's estimate
+set_max_transition -clock_path $clock_max_slew [all_clocks]
+
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance
-flow_attach_macro_clocks $macro_clocks
+flow_attach_macro_clocks $macro_clocks $clock_root_buffer
 repair_clock_nets
 
 # port budgets count from the mean arrival at the registers once the tree stands

@@ -45,6 +45,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 set clock_buffer_distance 50
+set clock_max_slew 220
 set setup_margin 20
 set hold_margin 10
 

@@ -430,6 +430,7 @@ module qpc_slice #(
   // miss table
   wire         capsule_found;
   wire [2:0]   capsule_entry;
+  wire         capsule_behind;
   wire         post_found;
   wire [2:0]   post_entry_found;
   wire         admin_found;
@@ -481,6 +482,7 @@ module qpc_slice #(
     .capsule_qid        (capsule_data[29:16]),
     .capsule_found      (capsule_found),
     .capsule_entry      (capsule_entry),
+    .capsule_behind     (capsule_behind),
     .post_qid           (post_qid),
     .post_found         (post_found),
     .post_entry         (post_entry_found),
@@ -711,6 +713,7 @@ module qpc_slice #(
     .completion_drop    (dropped_event),
     .capsule_found      (capsule_found),
     .capsule_entry      (capsule_entry),
+    .capsule_behind     (capsule_behind),
     .post_found         (post_found),
     .post_entry_found   (post_entry_found),
     .admin_found        (admin_found),

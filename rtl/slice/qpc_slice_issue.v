@@ -25,6 +25,7 @@ module qpc_slice_issue (
 
   input  wire         capsule_found,
   input  wire [2:0]   capsule_entry,
+  input  wire         capsule_behind,
   input  wire         post_found,
   input  wire [2:0]   post_entry_found,
   input  wire         admin_found,
@@ -209,7 +210,7 @@ module qpc_slice_issue (
   assign admin_kind = (admin_data[1:0] == 2'd1) ? KIND_CREATE : (admin_data[1:0] == 2'd2) ? KIND_DELETE : KIND_BAD;
 
   // two parked places and one entry stay free for posts and deletes
-  assign general_room_capsule = (place_free > 5'd2) & (capsule_found | (entry_free > 4'd1));
+  assign general_room_capsule = (place_free > 5'd2) & (capsule_behind | (entry_free > 4'd1));
   assign general_room_admin = (place_free > 5'd2) & (admin_found | (entry_free > 4'd1));
   assign reserved_room_admin = (place_free > 5'd0) & (admin_found | (entry_free > 4'd0));
   assign reserved_room_post = (place_free > 5'd0) & (post_found | (entry_free > 4'd0));

@@ -5,6 +5,7 @@ module qpc_slice_miss (
   input  wire [13:0]  capsule_qid,
   output wire         capsule_found,
   output wire [2:0]   capsule_entry,
+  output wire         capsule_behind,
   input  wire [13:0]  post_qid,
   output wire         post_found,
   output wire [2:0]   post_entry,
@@ -92,6 +93,7 @@ module qpc_slice_miss (
   reg  [2:0]   admin_entry_parked;
   reg          admin_create;
   reg  [7:0]   create_parked;
+  reg  [7:0]   holds_capsule;
   wire         admin_parking;
   wire         admin_leaving;
 
@@ -411,6 +413,22 @@ module qpc_slice_miss (
       create_parked[e] = admin_parked & admin_create & (admin_entry_parked == e[2:0]);
     end
   end
+
+  // an entry with a capsule parked can wait for the command output. a capsule
+  // that would be the first one on its entry therefore also needs a general
+  // entry free, so that posts and deletes always find an entry that frees
+  // without help
+  always @* begin
+    for (e = 0; e < 8; e = e + 1) begin
+      if (admin_parked && admin_entry_parked == e[2:0]) begin
+        holds_capsule[e] = (count[2*e] > 5'd1);
+      end else begin
+        holds_capsule[e] = (count[2*e] != 5'd0);
+      end
+    end
+  end
+
+  assign capsule_behind = |(capsule_match & holds_capsule);
 
   // lists
   always @(posedge clk) begin

@@ -338,8 +338,9 @@ chooses a victim way of the set, sends the victim's context as an eviction
 the fill data when it returns. Operations for the queue that arrive while the
 fill is outstanding wait and then run in their arrival order. The fabric sees,
 for one qid, requests in the order fill, eviction, fill, eviction and so on,
-never two fills without the eviction between them, and for one slice an
-eviction of a victim always leaves before the fill request that replaces it.
+never two fills without the eviction between them, except after a fill whose
+INVALID record was not cached; for one slice an eviction of a victim always
+leaves before the fill request that replaces it.
 
 A create sends a fill request when its queue is not cached, because the
 store's record tells whether the queue exists. The write-back of a deleted

@@ -125,7 +125,18 @@ state. Each closes a counterexample that the models found.
 * A victim way is left out of the tag compare from its choice until the
   install, so a queue never matches two ways.
 * A parked capsule keeps a command place and a merge place reserved until it
-  replays, so a replay that rejects always finds room.
+  replays, so a replay that rejects always finds room. The slice meets this
+  rule differently (see the departures below).
+
+The review of the departures added two more.
+
+* A capsule that would be the first one parked on a miss entry needs two free
+  entries, as a new miss does, so at most seven entries ever hold capsules and
+  one entry is always free or held by posts and admin events alone, which
+  drain without the command output.
+* A chosen merge entry whose post waits in the miss table for a fill no longer
+  counts as about to free its place, so the full-buffer rule chooses the next
+  oldest entry.
 
 Memories
 ~~~~~~~~
@@ -251,6 +262,13 @@ places; slice outputs: 2 places at     register and the slice's port budgets
 the top for each slice and channel).   are simple.
 A create reads the queue's record      The store alone knows whether a queue
 from the store before it installs.     that is not cached exists.
+A create of a DRAINING queue is        A create held until the drain ends
+acknowledged at once with status 3.    would hold back the admin events of
+                                       every slice once its slice's admin
+                                       places fill.
+A fill that brings an INVALID record   A stray capsule then leaves its way
+is not cached unless a create waits    free, and does not cost a live context
+for it.                                a later miss.
 A capsule for an INVALID queue is      The queue has no completion queue to
 dropped and counted, not rejected.     post an entry to.
 A reject advances neither sq_tail nor  It was never dispatched, so only the CQ

@@ -7,14 +7,14 @@ the edge pins. The top was taken through floorplan, placement, tree, repair on
 the global routes and detailed routing against those views (slow and fast
 Liberty), with the top's current synthesis.
 
-=====================================  ===============  ============
-Step                                   Setup (WNS/TNS)  Hold
-=====================================  ===============  ============
-placement, ideal clocks                -253 / -17.66 ns -
-after the tree and repair              -81.3 / -0.09 ns 9.4 ps
-after repair on the global routes      6.7 ps / 0       -
-after detailed routing                 8.3 ps / 0       7.7 ps
-=====================================  ===============  ============
+=====================================  ==================  ============
+Step                                   Setup (WNS/TNS)     Hold
+=====================================  ==================  ============
+placement, ideal clocks                -253 / -17.66 ns    -
+after the tree and repair              -81.3 / -0.09 ns    9.4 ps
+after repair on the global routes      6.7 ps / 0          -
+after detailed routing                 8.3 ps / 0          7.7 ps
+=====================================  ==================  ============
 
 At placement 220 ends failed, worst the load enable of the fabric request
 merge's output register (10 ends, -253 ps), which fans out from the credit

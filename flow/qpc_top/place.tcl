@@ -9,8 +9,9 @@ flow_set_wires
 # global placement, timed against the tree still to be built
 global_placement -timing_driven -routability_driven -virtual_cts -density $place_density -pad_left 1 -pad_right 1
 
-# the top's scan flops in eight bands along the spine; each chain runs from slice 7 west to
-# the centre, jumps to the west end and comes back, so that it ends beside its scan_out pin
+# the top's scan flops in eight bands along the spine; each chain takes the flops of its band
+# west of the centre from its scan_in pin westward to slice 0, and those east of the centre
+# from slice 7 back to its scan_out pin, so that no port meets a slice pin without a flop
 set block [ord::get_db_block]
 set centre [expr {[[$block getDieArea] xMax] / 2}]
 set flops {}
@@ -22,6 +23,7 @@ foreach inst [$block getInsts] {
 }
 set flops [lsort -integer -index 2 $flops]
 set total [llength $flops]
+set first_slice [$block findInst u_slice0]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $total / $scan_chains}]
   set last [expr {($chain + 1) * $total / $scan_chains - 1}]
@@ -34,24 +36,29 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       lappend west $flop
     }
   }
-  set band [concat [lsort -integer -decreasing -index 1 $east] [lsort -integer -increasing -index 1 $west]]
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set net [$port getNet]
-  $port disconnect
-  # the net from slice 7 would keep the port's name and read as a second driver of the port
-  $net rename "slice7_scan_out_$chain"
-  foreach flop $band {
-    set inst [lindex $flop 0]
-    set scan_input [$inst findITerm SI]
-    if {[$scan_input getNet] ne "NULL"} {
-      $scan_input disconnect
+  set segments [list \
+    [lsort -integer -decreasing -index 1 $west] [$block findBTerm "scan_in\[$chain\]"] [$first_slice findITerm "scan_in\[$chain\]"] \
+    [lsort -integer -decreasing -index 1 $east] [$block findBTerm "scan_out\[$chain\]"] [$block findBTerm "scan_out\[$chain\]"]]
+  foreach {band source sink} $segments {
+    set net [$source getNet]
+    $sink disconnect
+    if {$sink eq $source} {
+      # the net from slice 7 would keep the port's name and read as a second driver of the port
+      $net rename "slice7_scan_out_$chain"
     }
-    $scan_input connect $net
-    set net [flow_scan_output $inst]
+    foreach flop $band {
+      set inst [lindex $flop 0]
+      set scan_input [$inst findITerm SI]
+      if {[$scan_input getNet] ne "NULL"} {
+        $scan_input disconnect
+      }
+      $scan_input connect $net
+      set net [flow_scan_output $inst]
+    }
+    $sink connect $net
   }
-  $port connect $net
 }
-puts "scan: $total top flops on $scan_chains chains behind slice 7"
+puts "scan: $total top flops on $scan_chains chains, before slice 0 and after slice 7"
 
 # electrical repair and legal sites
 # test_mode and scan_en are held by case analysis, and their nets are repaired all the same

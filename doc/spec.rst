@@ -296,3 +296,85 @@ cycles.                                late; spread traffic still reaches 977
                                        capsules per 1,000 cycles, and one hot
                                        queue runs at one every two cycles.
 =====================================  ========================================
+
+Floorplan
+---------
+
+The slice outline is set from area, not from the cell count. Its core is
+(macro area + expected final cell area) / 0.52, where the final cell area is
+the scan netlist's area grown by 1.2, the middle of the 8 to 24% that placement,
+the clock tree and repair add on this kit. With 2,959 um2 of macros and about
+7,430 um2 of scan netlist at MERGE_DEPTH 8, the core is 22,784 um2. Its width
+is 0.8 of its height plus 22 um, so that four slices and their channels over
+two slices and the spine keep the die near 1.6:1.
+
+=============================  ==========================  ==================
+Item                           Value                       Derivation
+=============================  ==========================  ==================
+slice core                     146.502 x 155.520 um        area rule above,
+                                                           2,713 sites by 576
+                                                           rows
+slice pitch                    156.672 um                  smallest multiple
+                                                           of 1.152 um (18 M7
+                                                           tracks) at least
+                                                           the width + 10 um
+channel between slices         10.170 um                   pitch less width,
+                                                           at most 12 um
+spine                          70.54 um                    1,414 long wires
+                                                           over 55% of the
+                                                           20.05 M4 and M6
+                                                           tracks per um
+die                            625.734 x 390.408 um        1.603:1
+=============================  ==========================  ==================
+
+The slices stand in two rows of four, slices 0 to 3 in the south row and 4 to
+7 in the north row, each numbered from west to east. The north row is mirrored
+about the x axis so that both rows face the spine with their signal pins. The
+top's own cells sit in the spine, with the capsule distribution and the
+completion-queue-entry merge end at the west end, the completion distribution
+and the command merge end at the east end, and the fabric and admin ports, the
+ring node and the clocking at the centre. Transport pins are on the west edge,
+backend pins on the east edge, fabric pins on the north edge, and admin, ring,
+clock, reset and test pins on the south edge, clocks at the centre channel.
+
+Inside a slice the ten macros stand along the outer edge, away from the spine.
+The eight context macros form one row of four facing pairs, each pair holding
+the same half of two ways with its pin edges across a shared channel, which
+also holds the first level of the way select and the write data drivers. The
+tag macro and the slot macro stand at the two side edges, pins facing inward.
+The logic fills the region between the macros and the spine edge. Signal pins
+sit on the spine edge in the order of the top's buses (flow/qpc_slice/
+pin_order.txt), and the register chain and the scan chains enter on the west
+side and leave on the east side. Slices route on M1 to M6, and the top routes
+on M1 to M7, crossing the slices on M7 and the channels on M3 to M7.
+
+Power grid and drop
+-------------------
+
+Each slice has M1 and M2 rails with straps on M5 and M6, at least two M5 straps
+over each context macro, and its supply pins on M6. The top's grid runs on M7
+to M9 over the whole die. The M7 straps (0.544 um) stand on a pitch of
+8.704 um, one eighteenth of the slice pitch, so all eight slices see the same
+17 VDD and 16 VSS taps. M8 and M9 carry 1.6 um straps on an 8 um pitch. The
+grid is fed from flip-chip bumps of 16 um on a 40 um checkerboard, 80 for each
+rail, each modelled as points every 2 um along the M9 straps under it.
+
+The static drop limit of 3% of the supply on each rail is shared out as 1.5%
+inside a slice and 1.5% from the bumps to the slice pins, because the two
+drops add. Each 1R1W macro is taken at 5 mW and each single-port macro at 3 mW.
+The slice's drop is analysed with its supply fed only at the top's M7 taps, so
+the drop along its M6 pins between taps falls inside its share, and one flat
+analysis of both grids runs before the grid is frozen.
+
+Clock tree
+----------
+
+The core_clk pin sits at the south end of the centre channel. The top builds a
+trunk along the spine to the eight slice clock pins and its own registers, and
+its leaves are delayed to match the slices' insertion delay (about 550 to
+580 ps at the slow corner), because top and slice registers exchange data on
+every bus. Inside a slice the tree starts at the root clock gate. Each macro
+has a clock buffer of its own two levels above the register leaves, so the
+macro clock pins are clocked ahead of the flops that drive them and the
+macros' 50 ps input hold is met by arrival rather than by delay buffers in the
+channels. Skew through the hierarchy is held to 100 ps.

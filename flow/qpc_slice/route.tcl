@@ -14,7 +14,8 @@ global_route -congestion_report_file [flow_env FLOW_OUT]/route.congestion.rpt
 flow_report_overflow route
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental

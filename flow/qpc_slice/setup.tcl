@@ -49,6 +49,10 @@ set clock_max_slew 220
 set setup_margin 20
 set hold_margin 10
 
+# slew and load limits kept with room, since routed wires come out slower than estimated;
+# repairs keep every buffer, those on the ports included, which sign-off requires
+set slew_margin 15
+
 # routing
 set route_adjustment 0.25
 set fill_cells {}

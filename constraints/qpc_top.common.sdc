@@ -13,6 +13,7 @@ set fabric_budget 600
 set admin_budget 500
 set ring_budget 2000
 set scan_budget 2000
+set scan_functional_budget 200
 
 # synthesis may read no file outside the project, and before the clock tree is built the
 # sign-off helper gives no more than the clock itself

@@ -16,9 +16,11 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] qpc_top.common.sdc]
 
 # scan ports
-set_input_delay {*}$core_outside -max $admin_budget [get_ports scan_in*]
+# scan_in and scan_out carry nothing here, and scan_in must reach the first slice within that
+# slice's own spine budget after the wire from the south edge, so they keep 200 ps
+set_input_delay {*}$core_outside -max $scan_functional_budget [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max $admin_budget [get_ports scan_out*]
+set_output_delay {*}$core_outside -max $scan_functional_budget [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # ring_clk and core_clk are asynchronous, so every path between them (bridge synchronizers,

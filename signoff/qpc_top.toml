@@ -21,12 +21,13 @@ sdc = ["constraints/qpc_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/qpc_top.shift.sdc"]
 
-# scan ports in the functional mode, where they carry nothing and share the admin budget of the south edge
+# scan ports in the functional mode, where they carry nothing and scan_in feeds the first slice
+# within that slice's own spine budget
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
 
 # every port in shift mode, held to the tightest functional budget
 [[timing.port]]

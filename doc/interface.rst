@@ -63,7 +63,9 @@ ring_out_valid     out    1      south      ring_clk  ring word valid
 ring_out_data      out    16     south      ring_clk  ring word
 =================  =====  =====  =========  ========  ===========================================
 
-Every data input is captured by a register at the port, and every data output
+A ready never waits for valid, so an idle block holds tr_cap_ready,
+be_cpl_ready and adm_evt_ready high. Every data input is captured by a
+register at the port, and every data output
 comes from a register, with no logic between port and register. tr_cap_ready,
 be_cpl_ready, adm_evt_ready, the output valids and fab_fill_credit come from
 registers through one gate that closes as soon as core_rst_n falls.
@@ -293,9 +295,9 @@ A newly created queue starts with sq_head, sq_tail, cq_tail and inflight at zero
 and phase 1, so the k-th completion queue entry of a queue since its creation
 (from 0) carries phase 1 when floor(k / (depth + 1)) is even.
 
-MERGE_FOLD_MAX of 1, or CTRL.MERGE_EN low, gives one post per completion. An
-entry that posts by age leaves the slice at most MERGE_HOLD + 8 cycles after
-its first completion entered the slice, when no output is blocked.
+MERGE_FOLD_MAX of 1, or CTRL.MERGE_EN low, gives one post per completion. When
+no output is blocked, the entries of a post by age reach tr_cqe at most
+MERGE_HOLD + 20 cycles after the be_cpl handshake of its first completion.
 
 Create and delete
 ~~~~~~~~~~~~~~~~~
@@ -349,6 +351,8 @@ it arrived during the delete.
 
 The fabric may answer fill requests in any order. Fill data for a qid with no
 outstanding fill request is dropped and counted in CNT_DROPPED.
+
+Every fill beat returns its credit, a dropped one included.
 
 Credits: the block holds one credit per request buffer place of the fabric. The
 credit count is zero after a core reset, and the fabric returns credits by
@@ -449,7 +453,8 @@ Address  Name              Kind  Reset    Meaning
                                           entries in use, [10:5] merge entries
                                           in use, [14:11] draining queues
 0x08     CNT_CAPSULES      CNT   0        capsules taken by the slice
-0x09     CNT_HITS          CNT   0        lookups that hit
+0x09     CNT_HITS          CNT   0        lookups that hit, replays and
+                                          posts included
 0x0A     CNT_MISSES        CNT   0        fill requests sent
 0x0B     CNT_COMPLETIONS   CNT   0        backend completions accepted
 0x0C     CNT_DROPPED       CNT   0        completions and fills dropped
@@ -487,7 +492,7 @@ A core reset is the reset of the block together with the backend and the fabric
 behind it. Every cached context, merge entry, parked operation and credit is
 lost; the backing store holds the state it had. While core_rst_n is low, and
 until the reset walk has written all 128 tag sets of every slice invalid (128
-cycles after release, plus a few cycles of reset distribution),
+to 168 cycles after release, with the reset distribution),
 tr_cap_ready, be_cpl_ready and adm_evt_ready are low, no output is valid, no fill
 credit is granted, and register accesses are answered with an error. No
 handshake completes at any core_clk edge at which core_rst_n is low. The
@@ -507,7 +512,9 @@ stop passes no frame while ring_rst_n is low. After release, every access for
 this stop is answered with an error until the ring side has seen the core side
 of the bridge idle (whether the abandoned access's write took effect is
 undefined), which takes at most a few tens of ring_clk cycles, and the
-response of the abandoned access is never sent. The core domain keeps running
+response of the abandoned access is never sent. The first access after
+release is either answered with an error or carried out correctly. The core
+domain keeps running
 and traffic on the core ports is not disturbed.
 
 Modes

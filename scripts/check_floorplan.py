@@ -31,8 +31,9 @@ class Report:
     def item(self, name, good, detail):
         reason = self.pending.pop(self.prefix + name, None)
         if good and reason is not None:
-            good, detail = False, f"{detail}; nothing fails under the pending row {self.prefix + name}, so remove it"
-        status = "PASS" if good else "OPEN" if reason is not None else "FAIL"
+            status, detail = "FAIL", f"{detail}; nothing fails under the pending row {self.prefix + name}, so remove it"
+        else:
+            status = "PASS" if good else "OPEN" if reason is not None else "FAIL"
         self.counts[status] += 1
         print(f"{status}  {name}  {detail}" + (f" [open: {reason}]" if status == "OPEN" else ""))
 

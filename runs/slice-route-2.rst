@@ -26,8 +26,8 @@ Figure                                 Kit view        Widened         Side pins
 global route overflow (tracks)         26              16              21
 overflow in the macro channels         0               1               0
 router violations                      1,275           0               0
-setup slack after routing, extracted   -               37.5 ps         34.8 ps
-hold slack after routing (SS and FF)   -               10.3 ps         12.0 ps
+setup slack after routing, no wires    -               37.5 ps         34.8 ps
+hold slack after routing, no wires     -               10.3 ps         12.0 ps
 cell area                              -               8,148 um2       8,197 um2
 utilization with macros                -               48.8%           49.0%
 SLVT share of cells                    -               1.0%            1.1%
@@ -36,8 +36,9 @@ SLVT share of cells                    -               1.0%            1.1%
 The netlist is the slice at commit b5fe764 with MERGE_DEPTH 8. The whole flow
 from the RTL to the extracted route took 1 minute 51 seconds with four threads:
 synthesis 13 s, floorplan 7 s, placement 22 s, clock tree 31 s, route 37 s.
-Timing is extracted at both corners against the macros' typical views, so it
-is an estimate.
+The slacks after routing were read without any wire parasitics: the route step
+extracted them but never handed them to the timer, which takes them only from
+a SPEF file. slice-route-3 has the slacks with extracted wires.
 
 Not run: antenna checks, the GDS, the sign-off command and its decks, and the
 drop analysis of the slice's grid fed at the top's M7 taps.

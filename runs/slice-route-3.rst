@@ -49,6 +49,6 @@ the channel of the second context pair, and 8,155 um2 of cells at 48.8%
 utilization with the macros. The flow's own figures after routing (45.7 ps of
 setup, 11.0 ps of hold) now agree with sign-off's to within 20 ps.
 
-Round 2 and 3 were not judged for clock skew, which takes the sign-off command
+Rounds 2 and 3 were not judged for clock skew, which takes the sign-off command
 28 minutes on this slice. Not run: placement, routing, antenna, grid, drop,
 power, DRC, LVS and the function and logic groups.

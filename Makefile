@@ -383,3 +383,131 @@ doc/qpc_top_placed.png: export PICTURE_WIDTH := 800
 doc/qpc_top_placed.png: $(TOP)/place.odb flow/qpc_top/picture.tcl
 	@QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/qpc_top/picture.tcl > $(TOP)/picture.log 2>&1 \
 		|| { tail -5 $(TOP)/picture.log; exit 1; }
+
+# own checks of what the sign-off command does not measure, on the layouts already built: scan
+# shift through every chain, four-state reset, flat timing across the hierarchy, the layout
+# targets and the idle power ratio; each check-*-selftest must see its check fail on a bad input
+
+CHECKS := $(BUILD)/checks
+CHECK_MODELS := $(sort $(wildcard models/*.v))
+CHECK_SLICE_LEF := $(SLICE)/views/qpc_slice.lef
+CHECK_PARTS := $(foreach model,$(CHECK_MODELS),--model $(model))
+
+.PHONY: check-own check-selftest check-scan check-scan-slice check-scan-top check-fourstate check-flat-timing \
+	check-targets check-power check-scan-selftest check-fourstate-selftest check-flat-timing-selftest \
+	check-targets-selftest check-power-selftest
+
+check-own:
+	@failed=0; for check in scan fourstate flat-timing targets power; do \
+		$(MAKE) --no-print-directory check-$$check || failed=1; done; exit $$failed
+
+check-selftest:
+	@failed=0; for check in scan fourstate flat-timing targets power; do \
+		$(MAKE) --no-print-directory check-$$check-selftest || failed=1; done; exit $$failed
+
+# scan shift through the eight chains of each level, the top with its slices' netlists linked in
+check-scan: check-scan-slice check-scan-top
+
+check-scan-slice:
+	@$(call timed,python3 scripts/check_scan.py --level slice --netlist $(SLICE)/final.v $(CHECK_PARTS) \
+		--out $(CHECKS)/scan/slice,check-scan-slice)
+
+check-scan-top:
+	@$(call timed,python3 scripts/check_scan.py --level top --netlist $(TOP)/final.v --slice-netlist $(SLICE)/final.v \
+		$(CHECK_PARTS) --out $(CHECKS)/scan/top,check-scan-top)
+
+check-scan-selftest:
+	@if python3 scripts/check_scan.py --level slice --netlist tests/cases/scan_chain_broken.v \
+		--out $(CHECKS)/scan/selftest > $(CHECKS)/scan-selftest.txt 2>&1; then \
+		cat $(CHECKS)/scan-selftest.txt; echo "check-scan-selftest: FAIL, the broken chain passed"; exit 1; fi
+	@cat $(CHECKS)/scan-selftest.txt
+	@grep -q "^chain 5 broken" $(CHECKS)/scan-selftest.txt && grep -q "^chain 2 crossed" $(CHECKS)/scan-selftest.txt \
+		|| { echo "check-scan-selftest: FAIL, not the faults the case holds"; exit 1; }
+	@echo "check-scan-selftest: PASS"
+
+# no unknown control output after reset, idle and with a capsule and completion after the walk
+FOURSTATE_FILES := $(CHECK_MODELS) $(RTL_LIB) $(RTL_SLICE) $(RTL_TOP) scripts/check_fourstate.sv
+FOURSTATE_CELLS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
+
+check-fourstate:
+	@mkdir -p $(CHECKS)/fourstate
+	@{ printf '%s\n' $(FOURSTATE_FILES); printf -- '-v %s\n' $(FOURSTATE_CELLS); } > $(CHECKS)/fourstate/files.f
+	@failed=0; for run in idle traffic; do \
+		$(call timed,$(call sim_run,check_fourstate_tb,1,$(CHECKS)/fourstate/files.f) -nospecify \
+		$$([ $$run = traffic ] && echo +traffic) > $(CHECKS)/fourstate/$$run.log 2>&1,check-fourstate-$$run) || failed=1; \
+		grep "^four-state:" $(CHECKS)/fourstate/$$run.log || { echo "four-state: FAIL, $$run run gave no result"; tail -5 $(CHECKS)/fourstate/$$run.log; failed=1; }; \
+	done; exit $$failed
+
+check-fourstate-selftest: check-fourstate
+	@sed 's|^models/fakeram7_128x64.v$$|tests/cases/fourstate_tag_ram_unwritten.v|' $(CHECKS)/fourstate/files.f > $(CHECKS)/fourstate/bad.f
+	@if $(call sim_run,check_fourstate_tb,1,$(CHECKS)/fourstate/bad.f) -nospecify +traffic > $(CHECKS)/fourstate/bad.log 2>&1; then \
+		grep "^four-state:" $(CHECKS)/fourstate/bad.log; echo "check-fourstate-selftest: FAIL, the unwritten tag memory passed"; exit 1; fi
+	@grep "^four-state: FAIL.*unknown control outputs" $(CHECKS)/fourstate/bad.log \
+		|| { tail -5 $(CHECKS)/fourstate/bad.log; echo "check-fourstate-selftest: FAIL, no unknown output seen"; exit 1; }
+	@echo "check-fourstate-selftest: PASS"
+
+# flat timing of the top with every slice's netlist and parasitics, by mode and corner
+FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+
+check-flat-timing:
+	@mkdir -p $(CHECKS)/flat && rm -f $(CHECKS)/flat/summary.txt
+	@failed=0; for run in $(FLAT_RUNS); do \
+		mode=$${run%-*}; corner=$${run#*-}; view=$$([ $$corner = slow ] && echo SS || echo FF); \
+		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SUMMARY=$(CHECKS)/flat/summary.txt FLAT_SDC=constraints/qpc_top.$$mode.sdc \
+		TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/route.spef \
+		SLICE_NETLIST=$(SLICE)/final.v SLICE_SPEF=$(SLICE)/views/qpc_slice_$$view.spef \
+		$(call timed,$(call pnr_run,scripts/check_flat_timing.tcl,$(CHECKS)/flat/$$run.log) > /dev/null,check-flat-timing-$$run) \
+		|| failed=1; \
+		grep -q "^flat timing: [A-Z]* $$mode $$corner" $(CHECKS)/flat/summary.txt 2>/dev/null \
+		|| { echo "flat timing: FAIL $$mode $$corner gave no result"; grep "^flat timing\|rror" $(CHECKS)/flat/$$run.log | tail -3; failed=1; }; \
+	done; cat $(CHECKS)/flat/summary.txt 2>/dev/null; exit $$failed
+
+check-flat-timing-selftest:
+	@mkdir -p $(CHECKS)/flat && rm -f $(CHECKS)/flat/selftest.txt
+	@if FLAT_MODE=func FLAT_CORNER=slow FLAT_SUMMARY=$(CHECKS)/flat/selftest.txt FLAT_SDC=tests/cases/flat_skew.sdc \
+		TOP_NETLIST=tests/cases/flat_skew_top.v TOP_SPEF=tests/cases/flat_skew_top.spef \
+		SLICE_NETLIST=tests/cases/flat_skew_slice.v SLICE_SPEF=tests/cases/flat_skew_slice.spef \
+		$(call pnr_run,scripts/check_flat_timing.tcl,$(CHECKS)/flat/selftest.log) > /dev/null; then \
+		cat $(CHECKS)/flat/selftest.txt; echo "check-flat-timing-selftest: FAIL, the skewed case passed"; exit 1; fi
+	@grep "^flat timing: FAIL func slow.*missed.*skew" $(CHECKS)/flat/selftest.txt \
+		|| { grep "flat timing" $(CHECKS)/flat/selftest.log; echo "check-flat-timing-selftest: FAIL, no skew miss seen"; exit 1; }
+	@echo "check-flat-timing-selftest: PASS"
+
+# the layout targets that sign-off leaves out, on the final slice and top
+check-targets:
+	@$(call timed,python3 scripts/check_targets.py $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CHECK_SLICE_LEF),--lef $(lef)) \
+		--slice-def $(SLICE)/final.def --top-def $(TOP)/final.def,check-targets)
+
+check-targets-selftest:
+	@mkdir -p $(CHECKS)
+	@if python3 scripts/check_targets.py $(foreach lef,$(CELL_LEFS) tests/cases/targets_slice.lef,--lef $(lef)) \
+		--slice-def tests/cases/targets_bad_slice.def --top-def tests/cases/targets_bad_top.def > $(CHECKS)/targets-selftest.txt; then \
+		cat $(CHECKS)/targets-selftest.txt; echo "check-targets-selftest: FAIL, the bad layout passed"; exit 1; fi
+	@cat $(CHECKS)/targets-selftest.txt
+	@[ "$$(grep -c '^FAIL  \(slice utilization\|channels\|slice SLVT\) ' $(CHECKS)/targets-selftest.txt)" -eq 3 ] \
+		|| { echo "check-targets-selftest: FAIL, not the three misses the case holds"; exit 1; }
+	@echo "check-targets-selftest: PASS"
+
+# idle against sustained standard-cell power, from the gate-level netlists' activity in each window
+CHECK_POWER_INPUTS := --top-netlist $(TOP)/final.v --slice-netlist $(SLICE)/final.v --top-spef $(TOP)/route.spef \
+	--slice-spef $(SLICE)/views/qpc_slice_TT.spef --sdc constraints/qpc_top.func.sdc --tech-lef $(TECH_LEF) \
+	$(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) $(foreach lib,$(LIB_TYPICAL) $(MACRO_LIBS),--lib $(lib)) \
+	--timer "$(PNR_TOOL) -threads $(THREADS) -no_splash -no_init -exit"
+
+check-power:
+	@$(call timed,python3 scripts/check_power.py $(CHECK_POWER_INPUTS) $(CHECK_PARTS) \
+		$(foreach file,$(filter tb/%,$(BENCH_FILES)),--bench $(file)) --out $(CHECKS)/power,check-power)
+
+# an idle window as busy as the workload, on the small skewed case
+check-power-selftest:
+	@if python3 scripts/check_power.py --top-netlist tests/cases/flat_skew_top.v --slice-netlist tests/cases/flat_skew_slice.v \
+		--top-spef tests/cases/flat_skew_top.spef --slice-spef tests/cases/flat_skew_slice.spef --sdc tests/cases/flat_skew.sdc \
+		--tech-lef $(TECH_LEF) $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach lib,$(LIB_TYPICAL),--lib $(lib)) \
+		--timer "$(PNR_TOOL) -threads $(THREADS) -no_splash -no_init -exit" \
+		--activity tests/cases/power_idle_busy.saif tests/cases/power_idle_busy.saif \
+		--out $(CHECKS)/power-selftest > $(CHECKS)/power-selftest.txt 2>&1; then \
+		cat $(CHECKS)/power-selftest.txt; echo "check-power-selftest: FAIL, the busy idle window passed"; exit 1; fi
+	@cat $(CHECKS)/power-selftest.txt
+	@grep -q "^power: FAIL, idle standard-cell power 100.0%" $(CHECKS)/power-selftest.txt \
+		|| { echo "check-power-selftest: FAIL, not the ratio the case gives"; exit 1; }
+	@echo "check-power-selftest: PASS"

@@ -378,3 +378,32 @@ has a clock buffer of its own two levels above the register leaves, so the
 macro clock pins are clocked ahead of the flops that drive them and the
 macros' 50 ps input hold is met by arrival rather than by delay buffers in the
 channels. Skew through the hierarchy is held to 100 ps.
+
+Timing budgets
+--------------
+
+Every top port has the budget that the requirements give for its interface
+(transport 450 ps, backend 560 ps, fabric 600 ps, admin 500 ps, ring 2.0 ns),
+counted from the mean clock arrival at the port registers, with no logic
+between a data port and its register. The top's scan ports have 200 ps in func
+mode, because a longer budget left the path from scan_in into slice 0 short,
+and 2.0 ns in shift mode.
+
+The slice's own port budgets follow from the spine paths between a top register
+and a slice edge register. Such a path is a clock-to-output of 77 ps (SDFHx1 at
+the slow corner), up to 300 um of spine and channel in three repeated segments
+of 108 ps each, a capture setup of 60 ps, a late derate of 5% and 100 ps of skew
+through the hierarchy.
+
+===========  ==============================  =======  =====================
+Direction    Sum                             Budget   Left to the slice
+===========  ==============================  =======  =====================
+input        100 + 1.05 x (77 + 3 x 108)     530 ps   593.5 ps to the edge
+             = 521 ps                                 register's setup
+output       100 + 1.05 x 324 + 60           510 ps   613.5 ps from the
+             = 500 ps                                 clock to the pin
+===========  ==============================  =======  =====================
+
+wake has the input budget but ends at the root clock gate, whose clock arrives
+one tree insertion ahead of the mean register. slice_id is tied at the top and
+is static.

@@ -34,14 +34,25 @@ backend                     one place, takes a command only when it is empty,
 fabric                      backing store per queue, one request credit and one
                             fill credit, serves requests in order
 admin                       two events, each a create or a delete of either
-                            queue, acknowledged through a one-place channel
+                            queue, acknowledged through a one-place channel,
+                            taken by the slice one at a time
 slice cache                 one line (queue, context)
 ordering slots              two
-miss handling               one fill at a time, two parked places with one
-                            kept for posts and deletes
+miss handling               two entries, one fill at a time, a list of posts
+                            and a list of capsules and admin events per entry,
+                            three parked places with two kept for posts and
+                            deletes
 merge buffer                one entry, up to two folded completions
 drain tracker               one bit per queue
 ==========================  ===================================================
+
+A miss entry takes the line when no other fill holds it, and evicts the line's
+queue even while an entry of that queue replays. That entry then fetches its
+record again. A fill that brings an INVALID record is installed only when a
+create is parked on the entry. Otherwise the store keeps the record, the line
+stays free and the parked operations replay against an empty INVALID context.
+A create that parks on an entry filled empty sends the entry back for the
+record.
 
 The queue depth is 1, so a second capsule while one command is in flight is
 rejected with SQ full. The queues are a scalarset, so the two are explored up
@@ -59,13 +70,17 @@ The model checks:
   one queue leave in the order their completions and rejects entered the merge
   buffer,
 * the phase of every entry matches its position since the queue was created,
+* only a queue whose stored record is INVALID replays against an empty context,
 * no deadlock.
 
 It leaves out resets and the generation bit, the register ring, credits above
 one and a fabric that reorders requests, more than one way (so no victim
 choice), running out of ordering slots, duplicate completions, bad admin
 opcodes, and the hold timer, which is replaced by selecting an entry at any
-time.
+time. A capsule that hits or replays needs only the output that its outcome
+uses, and only a capsule that parks needs both a command place and a free
+merge entry, as the slice asks of every capsule. The pipeline model holds the
+slice's rule.
 
 Pipeline model
 --------------
@@ -85,8 +100,9 @@ context store               one context per way, read in S1, written in S4; a
 forwarding                  from the operations in S4 and in the cycle after S4
                             into S2, and the loop from the previous S3 result
                             into S3
-miss table                  two entries (one kept for posts and deletes), two
-                            parked places (one kept), victim way chosen at
+miss table                  two entries, each with a list of posts and a list
+                            of capsules and deletes, four parked places (two
+                            kept for posts and deletes), victim way chosen at
                             eviction issue
 merge buffer                two entries, up to two folded completions
 drain tracker               one bit per queue
@@ -95,8 +111,16 @@ outputs                     command, completion queue entries (two places),
 ==========================  ===================================================
 
 Two ways start cached, one of them with a command in flight. The environment
-sends three capsules to any queues and one delete. The model runs once with
+sends two more capsules to any queues and one delete. The model runs once with
 every output draining and once with the command output blocked for good.
+
+At that size a capsule parks only while at most one place is in use, so two
+entries can never hold capsules whatever the entry rule, and the rule that
+keeps one entry free of capsules is not exercised. A second run
+(``pipeline_blocked``) therefore explores the blocked command output alone
+with three capsules sent and five parked places. The Makefile makes it from
+``pipeline.m`` by changing CAPSULES, PARKED_PLACES, LIST_PLACES and
+OUTPUT_MODES.
 
 The stalls and bypasses are those of the specification's pipeline rules:
 
@@ -107,10 +131,17 @@ The stalls and bypasses are those of the specification's pipeline rules:
 * at most one operation that may change the tag word is between S1 and S4, a
   lookup takes the new word from S3 and S4, and no operation issues in the
   cycle of a tag write (the tag macro is single-port),
-* a miss entry replays its parked operations in arrival order and new
-  operations of its queue park behind them,
+* a miss entry replays each of its two lists in arrival order, independently
+  of the other, and new operations of its queue park behind them,
 * an operation issues only when the tables it may need and its outputs have
-  room, with one miss entry and one parked place kept for posts and deletes.
+  room, and a capsule or replayed capsule only with a command place and a free
+  merge entry, both of which a capsule gives up when it parks,
+* a capsule needs two parked places left over for posts and deletes, and one
+  that would start a miss or be the first capsule on an entry needs both miss
+  entries free, so one entry never holds a capsule,
+* a fill that brings an INVALID record rewrites the tag word with its way
+  invalid and writes no context, and the entry's operations replay against an
+  empty INVALID context.
 
 The model checks:
 
@@ -122,13 +153,24 @@ The model checks:
   queue in merge-insert order,
 * no post reaches an INVALID queue, and the in-flight count never goes below
   zero,
+* only a queue whose stored record is INVALID replays against an empty context,
+* one miss entry never holds a capsule,
 * no deadlock, and with the command output blocked every completion still
-  posts.
+  posts. A run with the command output blocked may stop with capsules parked,
+  and deletes behind them, on entries whose list of posts is empty.
 
-It leaves out create, the ordering slot table and its port conflict with issue,
-register accesses, the rotating priority (any order is explored), the hold
-timer, the queue state bits in the tag entry, a blocked completion queue entry
-output, resets, and queue depths above 1.
+It leaves out create (so the install of an INVALID record for a parked create
+and the second fetch for a create that parks on an entry filled empty), the
+ordering slot table and its port conflict with issue, register accesses, the
+rotating priority (any order is explored), the hold timer, the queue state
+bits in the tag entry, a blocked completion queue entry output, resets, and
+queue depths above 1. The slice's separate allocate operation, which sends the
+eviction and fill request as one request, is modelled as an eviction
+operation followed by the fill request. The slice's reject queue in front of
+the merge buffer is modelled as a free merge entry. A replaying entry's way is
+never a victim, where the slice takes it last. With two miss entries, two
+capsules for one cold queue are never between S1 and S2 together, so R2 is
+exercised by a post or delete that follows a capsule.
 
 Decisions
 ---------
@@ -136,17 +178,20 @@ Decisions
 The specification leaves these points open, and the models take the following
 rules.
 
-#. A capsule keeps a command place and a merge-buffer place reserved from
-   issue until it leaves S3, including the time it is parked. Posts, deletes and
-   creates check their outputs again when they replay, because those outputs
-   drain without help from the slice.
-#. A lookup reserves, at issue, a parked place and a miss entry of its class
-   unless its queue already has one, and releases both in S2 on a hit.
+#. A capsule reserves a command place and a free merge entry at issue and at
+   replay, whatever its outcome turns out to be, and gives both up when it
+   parks. Posts, deletes and creates check their outputs again when they
+   replay, because those outputs drain without help from the slice.
+#. A lookup reserves, at issue, a parked place and, unless its queue already
+   has one, a miss entry, and releases both in S2 on a hit. An entry holds a
+   capsule while one is parked on it or while a replayed capsule is before S2,
+   as the slice counts its list lengths. A capsule still on its way to park
+   does not count.
 #. A create takes the miss path like any other operation to learn the queue
-   state. A filled INVALID record is installed like any context and written
-   back when evicted.
-#. A create that finds its queue DRAINING waits in one register of the admin
-   unit and issues again when the drain ends.
+   state.
+#. In the message model the slice takes one admin event at a time, so at most
+   one is parked. A miss may evict the line of a replaying entry, because the
+   line is the only way, and that entry fetches its record again.
 #. The tag entry holds valid and queue. The queue state lives in the context,
    so a delete that starts a drain does not change the tag word.
 #. An install, a delete and a post that may end a drain are the operations
@@ -164,6 +209,18 @@ rules.
    inserts no reject.
 #. The fabric takes requests in order, returns a request credit when it takes
    a request, and sends fill data only against a fill credit.
+#. In the pipeline model an invalidation sends a replaying entry back to its
+   fill request at the S4 write when replays of the queue are still pending.
+   A replay still in S1 or S2 then misses and parks at the front of its list,
+   possibly after the fill request has left. The slice makes the same change
+   at the replay's lookup miss instead.
+
+The first version of the models took four rules that the specification has
+since replaced. A parked capsule kept its command and merge places (see M2),
+a miss entry and a parked place were kept for posts and deletes by class, a
+filled INVALID record was installed like any context, and a create of a
+DRAINING queue waited in the admin unit until the drain ended. The models now
+follow the specification's departures instead.
 
 Findings
 --------
@@ -182,12 +239,12 @@ M1     A delete of an idle queue replays     When an invalidation empties the   
        empty line.                           retires otherwise.                  second fill request for the queue,
                                                                                  and the capsule counted in
                                                                                  CNT_INVALID.
-M2     Deadlock. A capsule parked on a       A parked capsule keeps its          Fill every merge entry with posts of
-       queue whose SQ is full replays        command place and merge place       evicted queues behind a parked
-       after the fill and needs a merge      reserved (decision 1).              capsule whose SQ is full, with a
-       entry for its reject, but the only                                        backend that takes a command only
-       entry is held by a post parked                                            after its completion is taken.
-       behind it on the same miss entry.                                         Expect no hang.
+M2     Deadlock. A capsule parked on a       At first, a parked capsule kept     Fill every merge entry with posts of
+       queue whose SQ is full replays        its command place and merge place   evicted queues behind a parked
+       after the fill and needs a merge      reserved. This is superseded by     capsule whose SQ is full, with a
+       entry for its reject, but the only    separate lists for posts and for    backend that takes a command only
+       entry is held by a post parked        capsules and admin events, which    after its completion is taken.
+       behind it on the same miss entry.     replay independently.               Expect no hang.
 P1     A post issues one to three cycles     A post is a possible tag change     Delete a queue with one command in
        behind a delete of its queue. The     while a delete of its queue is      flight and return the completion so
        drain tracker is written in the       between S1 and S4 (decision 6).     that its post issues 1, 2 and 3
@@ -229,6 +286,28 @@ P1 to P5 need the pipeline model's two miss entries. With a single entry no
 two fills are outstanding, two tag changes can never be near each other, and
 the tag checks would pass without testing anything.
 
+The four rule changes of the review (two parked lists, the capsule entry
+rule, a create of a DRAINING queue answered at once, and INVALID fills left
+uncached) brought no counterexample at these sizes. The entry rule is needed,
+though. Without it, ``pipeline_blocked`` deadlocks after 24 cycles:
+
+#. A capsule for uncached queue C misses and takes one entry.
+#. A delete of cached idle queue B issues, and a capsule for B follows it. The
+   delete's lookup reserved the second entry, and the capsule parks there
+   after the invalidation.
+#. C's fill evicts queue A, which has a command in flight. A second capsule
+   for C parks behind the first.
+#. The first capsule for C replays and its command fills the blocked output.
+#. B's fill brings the INVALID record, the way stays free, and B's capsule
+   still needs a command place to replay.
+#. A's completion opens a merge entry, and its post needs a miss entry for
+   the uncached queue A. Both entries hold capsules that wait for the command
+   output, so the post never issues.
+
+It should become a testbench case. Hold be_cmd_ready low after parking
+capsules on seven miss entries, one of them behind a delete, then return the
+completion of an uncached queue. Expect its entry on tr_cqe.
+
 The pin window of the specification (S1 through the cycle after S4) was kept.
 In the model's timing a window ending at S4 is enough, and one ending at S3
 lets an eviction read a way in the cycle of its last write.
@@ -237,18 +316,38 @@ Results
 -------
 
 The table gives one run of ``make -C model`` on the committed models with four
-threads. The whole target, generation and compilation included, took 2 minutes
-26 seconds.
+threads. The whole target, generation and compilation included, took 5 minutes
+18 seconds, with a peak of 1.07 GB in the largest run.
 
-==========  =========  ===========  ========  ===========  ========
-Model       States     Rules fired  Time (s)  Peak memory  Result
-==========  =========  ===========  ========  ===========  ========
-messages    1,328,621  4,553,528    3         72 MB        no error
-pipeline    9,532,383  25,134,152   113       850 MB       no error
-==========  =========  ===========  ========  ===========  ========
+================  ==========  ===========  ========  ============  ========
+Model             States      Rules fired  Time (s)  State (bits)  Result
+================  ==========  ===========  ========  ============  ========
+messages          2,711,310   9,703,332    10        315           no error
+pipeline          10,478,797  27,267,012   170       656           no error
+pipeline_blocked  3,865,948   10,942,975   71        770           no error
+================  ==========  ===========  ========  ============  ========
 
 Every check was seen to fail on a copy of a model changed to break it. The
-changes were made by hand and are not kept in the repository.
+changes were made by hand and are not kept in the repository. The first table
+covers the current models.
+
+==================================================  ==========================================
+Change                                              Result
+==================================================  ==========================================
+message model, posts wait behind the other list     deadlock (M2)
+message model, no fill installed without a create   entry filled empty for a queue that exists
+pipeline, every fill replayed as empty              entry filled empty for a queue that exists
+pipeline_blocked, no entry rule for capsules        deadlock in 24 cycles (850,889 states)
+pipeline, no entry rule for capsules                no error (11,245,184 states)
+==================================================  ==========================================
+
+The entry rule passes at the size of ``pipeline`` for the reason given under
+Findings. The invariant that one miss entry never holds a capsule was left out
+of the ``pipeline_blocked`` copy, so that the deadlock check is the one that
+fails.
+
+The next table was run on the first version of the models and was not
+repeated.
 
 =================================================  ===========================================
 Change                                             Result

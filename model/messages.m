@@ -6,7 +6,10 @@ const
   SLOTS: 2;
   BACKEND_PLACES: 1;
   CQE_PLACES: 2;
-  PARKED_PLACES: 2;
+  MISS_ENTRIES: 2;
+  PARKED_PLACES: 3;
+  KEPT_PLACES: 2;
+  LIST_PLACES: 2;
 
 type
   Queue: scalarset(2);
@@ -14,6 +17,7 @@ type
   Count: 0 .. CAPSULES;
   Slot: 0 .. SLOTS - 1;
   Event: 0 .. ADMIN_EVENTS - 1;
+  Miss: 0 .. MISS_ENTRIES - 1;
   Pointer: 0 .. DEPTH;
   Fold: 0 .. FOLD_MAX;
   CqCount: 0 .. 2 * DEPTH + 1;
@@ -34,7 +38,8 @@ type
   AdminProgress: enum { UNSENT_EVENT, PENDING, DRAIN_WAIT, ACKED };
   Status: enum { DONE_STATUS, QUEUE_EXISTS, NO_QUEUE, ALREADY_DRAINING };
   OpKind: enum { CAPSULE, POST, ADMIN };
-  MissPhase: enum { EVICT, REQUEST, WAIT_FILL, REPLAY };
+  MissPhase: enum { ALLOCATE, REQUEST, WAIT_FILL, REPLAY };
+  List: enum { GENERAL, POSTS };
   FabricOp: enum { FILL_REQUEST, EVICTION };
 
   Parked: record
@@ -98,10 +103,15 @@ var
   -- slice
   line: record valid: boolean; queue: Queue; context: Context; end;
   slots: array [Slot] of record valid: boolean; queue: Queue; seq: Seq; end;
-  miss: record busy: boolean; queue: Queue; phase: MissPhase; end;
-  parked: record
-    count: 0 .. PARKED_PLACES;
-    item: array [0 .. PARKED_PLACES - 1] of Parked;
+  miss: array [Miss] of record
+    busy: boolean;
+    queue: Queue;
+    phase: MissPhase;
+    empty: boolean;
+  end;
+  parked: array [Miss] of array [List] of record
+    count: 0 .. LIST_PLACES;
+    item: array [0 .. LIST_PLACES - 1] of Parked;
   end;
   merge: record
     valid: boolean;
@@ -112,9 +122,6 @@ var
     item: array [0 .. FOLD_MAX - 1] of MergeItem;
   end;
   draining: array [Queue] of boolean;
-  waiting_create: record valid: boolean; event: Event; end;
-  reserved_command: 0 .. 1;
-  reserved_merge: 0 .. 1;
 
 -- context arithmetic
 
@@ -151,63 +158,124 @@ end;
 
 -- lookup
 
-function Hit(q: Queue): boolean;
-begin
-  return line.valid & line.queue = q & !(miss.busy);
-end;
-
 function MissOn(q: Queue): boolean;
 begin
-  return miss.busy & miss.queue = q;
+  return exists m: Miss do miss[m].busy & miss[m].queue = q end;
 end;
 
-function GeneralParked(): 0 .. PARKED_PLACES;
-var n: 0 .. PARKED_PLACES;
+function EntryOf(q: Queue): Miss;
+var found: Miss;
+begin
+  found := 0;
+  for m: Miss do
+    if miss[m].busy & miss[m].queue = q then found := m; end;
+  end;
+  return found;
+end;
+
+function Hit(q: Queue): boolean;
+begin
+  return line.valid & line.queue = q & !MissOn(q);
+end;
+
+function FreeEntries(): 0 .. MISS_ENTRIES;
+var n: 0 .. MISS_ENTRIES;
 begin
   n := 0;
-  for i: 0 .. PARKED_PLACES - 1 do
-    if i < parked.count & parked.item[i].kind = CAPSULE then n := n + 1; end;
-    if i < parked.count & parked.item[i].kind = ADMIN then
-      if event_op[parked.item[i].event] = CREATE then n := n + 1; end;
-    end;
+  for m: Miss do
+    if !miss[m].busy then n := n + 1; end;
   end;
   return n;
 end;
 
--- capsules and creates may take every parked place but the reserved one
-function CanPark(kind: OpKind; reserved: boolean): boolean;
+function PlacesUsed(): 0 .. MISS_ENTRIES * 2 * LIST_PLACES;
+var n: 0 .. MISS_ENTRIES * 2 * LIST_PLACES;
 begin
-  if parked.count = PARKED_PLACES then return false; end;
-  if kind = CAPSULE & (cmd.valid | reserved_command > 0 | merge.valid | reserved_merge > 0) then
-    return false;
+  n := 0;
+  for m: Miss do
+    for l: List do n := n + parked[m][l].count; end;
   end;
-  if reserved then return true; end;
-  return GeneralParked() < PARKED_PLACES - 1;
+  return n;
 end;
 
-procedure Park(kind: OpKind; seq: Seq; event: Event);
+function HoldsCapsule(m: Miss): boolean;
 begin
-  parked.item[parked.count].kind := kind;
-  -- a parked capsule holds a command place and a merge place until it replays
-  if kind = CAPSULE then
-    parked.item[parked.count].seq := seq;
-    reserved_command := reserved_command + 1;
-    reserved_merge := reserved_merge + 1;
+  return exists i: 0 .. LIST_PLACES - 1 do
+    i < parked[m][GENERAL].count & parked[m][GENERAL].item[i].kind = CAPSULE
   end;
-  if kind = ADMIN then parked.item[parked.count].event := event; end;
-  parked.count := parked.count + 1;
 end;
 
-procedure StartMiss(q: Queue);
+function CreateParked(m: Miss): boolean;
 begin
-  miss.busy := true;
-  miss.queue := q;
-  if line.valid then miss.phase := EVICT; else miss.phase := REQUEST; end;
+  return exists i: 0 .. LIST_PLACES - 1 do
+    i < parked[m][GENERAL].count & parked[m][GENERAL].item[i].kind = ADMIN
+    & event_op[parked[m][GENERAL].item[i].event] = CREATE
+  end;
+end;
+
+function AdminParked(): boolean;
+begin
+  return exists m: Miss do exists i: 0 .. LIST_PLACES - 1 do
+    i < parked[m][GENERAL].count & parked[m][GENERAL].item[i].kind = ADMIN
+  end end;
+end;
+
+-- capsules and creates leave two places for posts and deletes, and a capsule
+-- that would be the first one on its entry needs two free entries, as a new
+-- miss does, so that one entry never holds a capsule
+function CanPark(kind: OpKind; q: Queue; event: Event): boolean;
+var general: boolean; free: 0 .. PARKED_PLACES;
+begin
+  general := kind = CAPSULE | (kind = ADMIN & event_op[event] = CREATE);
+  if PlacesUsed() >= PARKED_PLACES then return false; end;
+  free := PARKED_PLACES - PlacesUsed();
+  if general & free <= KEPT_PLACES then return false; end;
+  if kind = CAPSULE & (cmd.valid | merge.valid) then return false; end;
+
+  if MissOn(q) then
+    if kind = CAPSULE & !HoldsCapsule(EntryOf(q)) then return FreeEntries() > 1; end;
+    return true;
+  end;
+  if general then return FreeEntries() > 1; end;
+  return FreeEntries() > 0;
+end;
+
+procedure Park(kind: OpKind; q: Queue; seq: Seq; event: Event);
+var m: Miss; l: List; found: boolean;
+begin
+  if MissOn(q) then
+    m := EntryOf(q);
+  else
+    found := false;
+    for n: Miss do
+      if !found & !miss[n].busy then
+        m := n;
+        found := true;
+      end;
+    end;
+    miss[m].busy := true;
+    miss[m].queue := q;
+    miss[m].phase := ALLOCATE;
+    miss[m].empty := false;
+  end;
+
+  if kind = POST then l := POSTS; else l := GENERAL; end;
+  assert parked[m][l].count < LIST_PLACES "parked list overflows";
+  parked[m][l].item[parked[m][l].count].kind := kind;
+  if kind = CAPSULE then parked[m][l].item[parked[m][l].count].seq := seq; end;
+  if kind = ADMIN then parked[m][l].item[parked[m][l].count].event := event; end;
+  parked[m][l].count := parked[m][l].count + 1;
+
+  -- a create behind an entry filled empty fetches the record again to install it
+  if kind = ADMIN & event_op[event] = CREATE & miss[m].phase = REPLAY & miss[m].empty then
+    miss[m].phase := ALLOCATE;
+    miss[m].empty := false;
+  end;
 end;
 
 function CanInsert(q: Queue): boolean;
 begin
-  if !merge.valid then return reserved_merge = 0; end;
+  if !merge.valid then return true; end;
   return merge.queue = q & !merge.selected & merge.count < FOLD_MAX;
 end;
 
@@ -250,16 +318,17 @@ begin
   return c.inflight = DEPTH;
 end;
 
--- whether an operation on the cached queue has room for its outputs
-function CanRun(kind: OpKind; q: Queue; event: Event): boolean;
+-- whether an operation on the cached queue, or on an entry filled empty, has
+-- room for its outputs
+function CanRun(kind: OpKind; q: Queue; event: Event; empty: boolean): boolean;
 var c: Context;
 begin
-  c := line.context;
+  if empty then c := InvalidContext(); else c := line.context; end;
   switch kind
   case CAPSULE:
     if c.state = INVALID then return true; end;
     if c.state = DRAINING | Full(c) then return CanInsert(q); end;
-    return !cmd.valid & reserved_command = 0 & FreeSlot();
+    return !cmd.valid & FreeSlot();
   case POST:
     if cqe.count + merge.count > CQE_PLACES then return false; end;
     if c.state = DRAINING & c.inflight = Completions() then
@@ -267,9 +336,7 @@ begin
     end;
     return true;
   case ADMIN:
-    if event_op[event] = CREATE then
-      return c.state = DRAINING | !ack.valid;
-    end;
+    if event_op[event] = CREATE then return !ack.valid; end;
     if c.state = ACTIVE & c.inflight = 0 then
       return request_credits > 0 & !ack.valid;
     end;
@@ -283,6 +350,28 @@ begin
   ack.valid := true;
   ack.event := event;
   ack.status := status;
+end;
+
+procedure FreeMiss(m: Miss);
+begin
+  undefine miss[m];
+  miss[m].busy := false;
+  undefine parked[m];
+  for l: List do parked[m][l].count := 0; end;
+end;
+
+-- operations still parked on a queue whose line leaves need it filled again
+procedure LineLeaves(q: Queue);
+var m: Miss;
+begin
+  if MissOn(q) then
+    m := EntryOf(q);
+    if parked[m][GENERAL].count + parked[m][POSTS].count > 0 then
+      miss[m].phase := ALLOCATE;
+    else
+      FreeMiss(m);
+    end;
+  end;
 end;
 
 -- the line leaves as an INVALID record written back to the store
@@ -299,18 +388,10 @@ begin
   undefine line.queue;
   undefine line.context;
 
-  -- operations still parked on the queue need the INVALID record filled again
-  if miss.busy & miss.queue = q then
-    if parked.count > 0 then
-      miss.phase := REQUEST;
-    else
-      undefine miss;
-      miss.busy := false;
-    end;
-  end;
+  LineLeaves(q);
 end;
 
-procedure Run(kind: OpKind; q: Queue; seq: Seq; event: Event);
+procedure Run(kind: OpKind; q: Queue; seq: Seq; event: Event; empty: boolean);
 var
   c: Context;
   slot: Slot;
@@ -320,9 +401,15 @@ var
   k: CqCount;
   posted: Seq;
 begin
-  assert line.valid & line.queue = q "operation runs on a line it does not own";
-  assert line.context = truth[q] "cached context differs from the last value written";
-  c := line.context;
+  if empty then
+    assert truth[q].state = INVALID "entry filled empty for a queue that exists";
+    assert !(kind = ADMIN & event_op[event] = CREATE) "create replays on an empty context";
+    c := InvalidContext();
+  else
+    assert line.valid & line.queue = q "operation runs on a line it does not own";
+    assert line.context = truth[q] "cached context differs from the last value written";
+    c := line.context;
+  end;
 
   switch kind
   case CAPSULE:
@@ -392,8 +479,7 @@ begin
       elsif c.state = ACTIVE then
         SendAck(event, QUEUE_EXISTS);
       else
-        waiting_create.valid := true;
-        waiting_create.event := event;
+        SendAck(event, ALREADY_DRAINING);
       end;
     else
       if c.state = ACTIVE & c.inflight = 0 & !(merge.valid & merge.queue = q) then
@@ -415,6 +501,7 @@ begin
     end;
   end;
 
+  if empty then return; end;
   line.context := c;
   truth[q] := c;
 
@@ -430,33 +517,26 @@ begin
   end;
 end;
 
--- an input operation runs on a hit, parks behind a miss, or starts one
-function CanIssue(kind: OpKind; q: Queue; event: Event; reserved: boolean): boolean;
+-- an input operation runs on a hit, or parks behind a miss entry of its queue
+-- or a new one
+function CanIssue(kind: OpKind; q: Queue; event: Event): boolean;
 begin
-  if Hit(q) then return CanRun(kind, q, event); end;
-  if MissOn(q) then return CanPark(kind, reserved); end;
-  if miss.busy then return false; end;
-  return CanPark(kind, reserved);
+  if Hit(q) then return CanRun(kind, q, event, false); end;
+  return CanPark(kind, q, event);
 end;
 
 procedure Issue(kind: OpKind; q: Queue; seq: Seq; event: Event);
 begin
   if Hit(q) then
-    Run(kind, q, seq, event);
+    Run(kind, q, seq, event, false);
   else
-    if !miss.busy then StartMiss(q); end;
-    Park(kind, seq, event);
+    Park(kind, q, seq, event);
   end;
-end;
-
-function Reserved(kind: OpKind; event: Event): boolean;
-begin
-  return kind = POST | (kind = ADMIN & event_op[event] = DELETE);
 end;
 
 function SliceIdle(): boolean;
 begin
-  return !miss.busy & parked.count = 0 & !merge.valid & !waiting_create.valid;
+  return (forall m: Miss do !miss[m].busy end) & !merge.valid;
 end;
 
 startstate
@@ -497,12 +577,13 @@ begin
   undefine line; line.valid := false;
   undefine slots;
   for s: Slot do slots[s].valid := false; end;
-  undefine miss; miss.busy := false;
-  undefine parked; parked.count := 0;
+  undefine miss;
+  undefine parked;
+  for m: Miss do
+    miss[m].busy := false;
+    for l: List do parked[m][l].count := 0; end;
+  end;
   undefine merge; merge.valid := false; merge.count := 0;
-  undefine waiting_create; waiting_create.valid := false;
-  reserved_command := 0;
-  reserved_merge := 0;
 end;
 
 -- transport
@@ -650,7 +731,7 @@ end;
 -- slice
 
 rule "slice takes capsule"
-  cap.valid & CanIssue(CAPSULE, cap.queue, 0, false)
+  cap.valid & CanIssue(CAPSULE, cap.queue, 0)
 ==>
 begin
   Issue(CAPSULE, cap.queue, cap.seq, 0);
@@ -680,21 +761,20 @@ begin
 end;
 
 rule "merge post issues"
-  merge.valid & merge.selected & !merge.parked & CanIssue(POST, merge.queue, 0, true)
+  merge.valid & merge.selected & !merge.parked & CanIssue(POST, merge.queue, 0)
 ==>
 begin
   if Hit(merge.queue) then
-    Run(POST, merge.queue, 0, 0);
+    Run(POST, merge.queue, 0, 0, false);
   else
-    if !miss.busy then StartMiss(merge.queue); end;
-    Park(POST, 0, 0);
+    Park(POST, merge.queue, 0, 0);
     merge.parked := true;
   end;
 end;
 
+-- admin events run one at a time, so at most one is parked
 rule "slice takes admin event"
-  adm.valid & !waiting_create.valid
-  & CanIssue(ADMIN, event_queue[adm.event], adm.event, Reserved(ADMIN, adm.event))
+  adm.valid & !AdminParked() & CanIssue(ADMIN, event_queue[adm.event], adm.event)
 ==>
 begin
   Issue(ADMIN, event_queue[adm.event], 0, adm.event);
@@ -702,100 +782,106 @@ begin
   adm.valid := false;
 end;
 
-rule "waiting create issues again"
-  waiting_create.valid & !draining[event_queue[waiting_create.event]]
-  & CanIssue(ADMIN, event_queue[waiting_create.event], waiting_create.event, false)
-==>
-var e: Event;
-begin
-  e := waiting_create.event;
-  undefine waiting_create;
-  waiting_create.valid := false;
-  Issue(ADMIN, event_queue[e], 0, e);
+-- a miss takes the line when no other fill holds it, evicting the line's
+-- queue even while an entry of that queue replays
+ruleset m: Miss do
+  rule "miss takes the line"
+    miss[m].busy & miss[m].phase = ALLOCATE
+    & !(exists n: Miss do miss[n].busy & (miss[n].phase = REQUEST | miss[n].phase = WAIT_FILL) end)
+    & (!line.valid | request_credits > 0)
+  ==>
+  var q: Queue;
+  begin
+    if line.valid then
+      q := line.queue;
+      request.valid := true;
+      request.op := EVICTION;
+      request.queue := q;
+      request.context := line.context;
+      request_credits := request_credits - 1;
+      line.valid := false;
+      undefine line.queue;
+      undefine line.context;
+      LineLeaves(q);
+    end;
+    miss[m].phase := REQUEST;
+  end;
+
+  rule "slice sends fill request"
+    miss[m].busy & miss[m].phase = REQUEST & request_credits > 0 & !request.valid
+  ==>
+  begin
+    request.valid := true;
+    request.op := FILL_REQUEST;
+    request.queue := miss[m].queue;
+    undefine request.context;
+    request_credits := request_credits - 1;
+    miss[m].phase := WAIT_FILL;
+  end;
 end;
 
-rule "slice sends eviction"
-  miss.busy & miss.phase = EVICT & request_credits > 0
-==>
-begin
-  request.valid := true;
-  request.op := EVICTION;
-  request.queue := line.queue;
-  request.context := line.context;
-  request_credits := request_credits - 1;
-  line.valid := false;
-  undefine line.queue;
-  undefine line.context;
-  miss.phase := REQUEST;
-end;
-
-rule "slice sends fill request"
-  miss.busy & miss.phase = REQUEST & request_credits > 0 & !request.valid
-==>
-begin
-  request.valid := true;
-  request.op := FILL_REQUEST;
-  request.queue := miss.queue;
-  undefine request.context;
-  request_credits := request_credits - 1;
-  miss.phase := WAIT_FILL;
-end;
-
+-- an INVALID record is cached only for a parked create, and otherwise the
+-- store keeps it and the line stays free
 rule "slice takes fill"
   fill.valid
 ==>
-var q: Queue;
+var q: Queue; m: Miss;
 begin
   q := fill.queue;
-  if !(miss.busy & miss.queue = q & miss.phase = WAIT_FILL) then
+  if !(MissOn(q) & miss[EntryOf(q)].phase = WAIT_FILL) then
     error "fill data that no miss expects";
   end;
+  m := EntryOf(q);
   if line.valid then error "fill installs over a valid line"; end;
   assert fill.context = truth[q] "fill brings a stale context";
-  line.valid := true;
-  line.queue := q;
-  line.context := fill.context;
-  miss.phase := REPLAY;
+  if fill.context.state = INVALID & !CreateParked(m) then
+    store[q].owner := true;
+    miss[m].empty := true;
+  else
+    line.valid := true;
+    line.queue := q;
+    line.context := fill.context;
+  end;
+  miss[m].phase := REPLAY;
   undefine fill;
   fill.valid := false;
   fill_credits := fill_credits + 1;
 end;
 
-rule "slice replays parked operation"
-  miss.busy & miss.phase = REPLAY & parked.count > 0
-  & (parked.item[0].kind = CAPSULE
-     | CanRun(parked.item[0].kind, miss.queue,
-              (parked.item[0].kind = ADMIN ? parked.item[0].event : 0)))
-==>
-var p: Parked; q: Queue;
-begin
-  p := parked.item[0];
-  q := miss.queue;
-  for i: 0 .. PARKED_PLACES - 2 do
-    if i + 1 < parked.count then parked.item[i] := parked.item[i + 1]; end;
-  end;
-  parked.count := parked.count - 1;
-  undefine parked.item[parked.count];
-
-  switch p.kind
-  case CAPSULE:
-    assert !cmd.valid & !merge.valid "reserved place taken by another operation";
-    reserved_command := reserved_command - 1;
-    reserved_merge := reserved_merge - 1;
-    Run(CAPSULE, q, p.seq, 0);
-  case POST:
-    Run(POST, q, 0, 0);
-  case ADMIN:
-    Run(ADMIN, q, 0, p.event);
+-- the two lists of an entry replay independently, each in arrival order, and
+-- a parked capsule needs its outputs again at replay
+ruleset m: Miss; l: List do
+  rule "slice replays parked operation"
+    miss[m].busy & miss[m].phase = REPLAY & parked[m][l].count > 0
+    & CanRun(parked[m][l].item[0].kind, miss[m].queue,
+             (parked[m][l].item[0].kind = ADMIN ? parked[m][l].item[0].event : 0),
+             miss[m].empty)
+  ==>
+  var p: Parked; q: Queue;
+  begin
+    p := parked[m][l].item[0];
+    q := miss[m].queue;
+    for i: 0 .. LIST_PLACES - 2 do
+      if i + 1 < parked[m][l].count then parked[m][l].item[i] := parked[m][l].item[i + 1]; end;
+    end;
+    parked[m][l].count := parked[m][l].count - 1;
+    undefine parked[m][l].item[parked[m][l].count];
+    switch p.kind
+    case CAPSULE: Run(CAPSULE, q, p.seq, 0, miss[m].empty);
+    case POST:    Run(POST, q, 0, 0, miss[m].empty);
+    case ADMIN:   Run(ADMIN, q, 0, p.event, miss[m].empty);
+    end;
   end;
 end;
 
-rule "miss entry retires"
-  miss.busy & miss.phase = REPLAY & parked.count = 0
-==>
-begin
-  undefine miss;
-  miss.busy := false;
+ruleset m: Miss do
+  rule "miss entry retires"
+    miss[m].busy & miss[m].phase = REPLAY
+    & parked[m][GENERAL].count = 0 & parked[m][POSTS].count = 0
+  ==>
+  begin
+    FreeMiss(m);
+  end;
 end;
 
 rule "all work finished"
@@ -826,5 +912,7 @@ ruleset q: Queue do
     = 1;
 end;
 
-invariant "a busy miss owns its parked operations"
-  parked.count > 0 -> miss.busy;
+ruleset m: Miss do
+  invariant "a busy miss owns its parked operations"
+    parked[m][GENERAL].count + parked[m][POSTS].count > 0 -> miss[m].busy;
+end;

@@ -5,8 +5,12 @@ const
   FOLD_MAX: 2;
   MERGE_ENTRIES: 2;
   MISS_ENTRIES: 2;
-  PARKED_PLACES: 2;
+  PARKED_PLACES: 4;
+  KEPT_PLACES: 2;
+  LIST_PLACES: 3;
   CQE_PLACES: 2;
+  -- 1 runs with the command output blocked only
+  OUTPUT_MODES: 2;
 
 type
   Queue: scalarset(3);
@@ -17,6 +21,7 @@ type
   Pointer: 0 .. DEPTH;
   Fold: 0 .. FOLD_MAX;
   Stage: 1 .. 5;
+  List: enum { GENERAL, POSTS };
 
   QueueState: enum { INVALID, ACTIVE, DRAINING };
 
@@ -47,6 +52,7 @@ type
     entry: Entry;
     miss: Miss;
     way: Way;
+    empty: boolean;
     tag_change: boolean;
     writes: boolean;
     context: Context;
@@ -54,7 +60,6 @@ type
   end;
 
   ParkedOperation: record
-    owner: Miss;
     kind: Kind;
     seq: Seq;
     entry: Entry;
@@ -67,16 +72,16 @@ var
   contexts: array [Way] of Context;
   stage: array [Stage] of Operation;
 
-  -- entry 0 is general, entry 1 is kept for posts and deletes
   miss: array [Miss] of record
     state: MissState;
     queue: Queue;
     way: Way;
-    returned: 0 .. PARKED_PLACES;
+    empty: boolean;
+    returned: array [List] of 0 .. LIST_PLACES;
   end;
-  parked: record
-    count: 0 .. PARKED_PLACES;
-    item: array [0 .. PARKED_PLACES - 1] of ParkedOperation;
+  parked: array [Miss] of array [List] of record
+    count: 0 .. LIST_PLACES;
+    item: array [0 .. LIST_PLACES - 1] of ParkedOperation;
   end;
   parked_reserved: 0 .. PARKED_PLACES;
 
@@ -138,6 +143,18 @@ begin
   if p = DEPTH then return 0; else return p + 1; end;
 end;
 
+function Empty(): Context;
+var c: Context;
+begin
+  c.state := INVALID;
+  c.sq_head := 0;
+  c.sq_tail := 0;
+  c.cq_tail := 0;
+  c.inflight := 0;
+  c.phase := false;
+  return c;
+end;
+
 function Active(): Context;
 var c: Context;
 begin
@@ -169,21 +186,24 @@ begin
   end;
 end;
 
-function CanPark(general: boolean): boolean;
-var general_used: 0 .. PARKED_PLACES;
+function PlacesUsed(): 0 .. MISS_ENTRIES * 2 * LIST_PLACES;
+var n: 0 .. MISS_ENTRIES * 2 * LIST_PLACES;
 begin
-  if parked.count + parked_reserved >= PARKED_PLACES then return false; end;
-  if !general then return true; end;
-  general_used := 0;
-  for i: 0 .. PARKED_PLACES - 1 do
-    if i < parked.count & parked.item[i].kind = CAPSULE then general_used := general_used + 1; end;
+  n := 0;
+  for m: Miss do
+    for l: List do n := n + parked[m][l].count; end;
   end;
-  for s: Stage do
-    if stage[s].valid & s <= 2 & stage[s].kind = CAPSULE & !stage[s].replay then
-      general_used := general_used + 1;
-    end;
-  end;
-  return general_used < PARKED_PLACES - 1;
+  return n;
+end;
+
+-- capsules leave KEPT_PLACES parked places for posts and deletes
+function CanPark(general: boolean): boolean;
+var used: 0 .. MISS_ENTRIES * 2 * LIST_PLACES + PARKED_PLACES;
+begin
+  used := PlacesUsed() + parked_reserved;
+  if used >= PARKED_PLACES then return false; end;
+  if general then return PARKED_PLACES - used > KEPT_PLACES; end;
+  return true;
 end;
 
 function HasEntry(q: Queue): boolean;
@@ -201,23 +221,55 @@ begin
   return found;
 end;
 
--- a lookup may miss, so an entry of its class must be free or already hold its queue
+function FreeMisses(): 0 .. MISS_ENTRIES;
+var n: 0 .. MISS_ENTRIES;
+begin
+  n := 0;
+  for m: Miss do
+    if miss[m].state = FREE then n := n + 1; end;
+  end;
+  return n;
+end;
+
+-- a capsule counts from parking until its replay has passed lookup
+function HoldsCapsule(m: Miss): boolean;
+begin
+  if exists i: 0 .. LIST_PLACES - 1 do
+       i < parked[m][GENERAL].count & parked[m][GENERAL].item[i].kind = CAPSULE end then
+    return true;
+  end;
+  return exists s: Stage do s <= 2 & stage[s].valid & stage[s].kind = CAPSULE
+                            & stage[s].replay & stage[s].miss = m end;
+end;
+
+-- a lookup may miss, so an entry must be free or already hold its queue. a
+-- capsule that would be the first one on its entry needs two free entries, so
+-- that one entry never holds a capsule
 function MissRoom(q: Queue; general: boolean): boolean;
 begin
-  if !HasEntry(q) then
-    if general & miss[0].state != FREE then return false; end;
-    if !general & miss[0].state != FREE & miss[1].state != FREE then return false; end;
+  if HasEntry(q) then
+    if general & !HoldsCapsule(EntryOf(q)) & FreeMisses() < 2 then return false; end;
+  else
+    if general & FreeMisses() < 2 then return false; end;
+    if FreeMisses() < 1 then return false; end;
   end;
   return CanPark(general);
 end;
 
-procedure TakeMissRoom(q: Queue; general: boolean);
-var m: Miss;
+procedure TakeMissRoom(q: Queue);
+var found: boolean;
 begin
   if !HasEntry(q) then
-    if !general & miss[1].state = FREE then m := 1; else m := 0; end;
-    miss[m].state := RESERVED;
-    miss[m].queue := q;
+    found := false;
+    for m: Miss do
+      if !found & miss[m].state = FREE then
+        miss[m].state := RESERVED;
+        miss[m].queue := q;
+        miss[m].empty := false;
+        for l: List do miss[m].returned[l] := 0; end;
+        found := true;
+      end;
+    end;
   end;
   parked_reserved := parked_reserved + 1;
 end;
@@ -241,21 +293,7 @@ end;
 
 function ParkedOn(m: Miss): boolean;
 begin
-  return exists i: 0 .. PARKED_PLACES - 1 do i < parked.count & parked.item[i].owner = m end;
-end;
-
-function FirstParked(m: Miss): 0 .. PARKED_PLACES - 1;
-var first: 0 .. PARKED_PLACES - 1; found: boolean;
-begin
-  first := 0;
-  found := false;
-  for i: 0 .. PARKED_PLACES - 1 do
-    if !found & i < parked.count & parked.item[i].owner = m then
-      first := i;
-      found := true;
-    end;
-  end;
-  return first;
+  return parked[m][GENERAL].count + parked[m][POSTS].count > 0;
 end;
 
 function TagChangeInFlight(): boolean;
@@ -272,7 +310,8 @@ end;
 function Pinned(w: Way): boolean;
 begin
   for s: Stage do
-    if s <= 4 & stage[s].valid & stage[s].kind != EVICT then
+    if s <= 4 & stage[s].valid & stage[s].kind != EVICT
+       & (stage[s].kind = INSTALL | !stage[s].empty) then
       if stage[s].kind = INSTALL | s >= 3 then
         if stage[s].way = w then return true; end;
       elsif tags[w].valid & tags[w].queue = stage[s].queue then
@@ -335,15 +374,17 @@ begin
   return delete_in.valid & TagChangeRoom() & MissRoom(delete_in.queue, false);
 end;
 
-function ReplayReady(m: Miss): boolean;
+-- the two lists of an entry replay independently, and a capsule takes its
+-- command and merge places again
+function ReplayReady(m: Miss; l: List): boolean;
 var p: ParkedOperation;
 begin
-  if !(miss[m].state = REPLAY & ParkedOn(m)) then return false; end;
-  if parked.count + parked_reserved > PARKED_PLACES then return false; end;
-  p := parked.item[FirstParked(m)];
+  if !(miss[m].state = REPLAY & parked[m][l].count > 0) then return false; end;
+  if PlacesUsed() + parked_reserved > PARKED_PLACES then return false; end;
+  p := parked[m][l].item[0];
   switch p.kind
   case CAPSULE:
-    return true;
+    return !command_out.valid & command_reserved = 0 & FreeEntries() > merge_reserved;
   case POST:
     if cqe_out.count + cqe_reserved + merge[p.entry].count > CQE_PLACES then return false; end;
     if MayEndDrain(miss[m].queue) then return TagChangeRoom(); end;
@@ -358,7 +399,8 @@ end;
 function VictimFree(w: Way): boolean;
 begin
   return !Pinned(w)
-         & !(exists m: Miss do (WayReserved(m) | miss[m].state = REPLAY) & miss[m].way = w end);
+         & !(exists m: Miss do (WayReserved(m) | (miss[m].state = REPLAY & !miss[m].empty))
+               & miss[m].way = w end);
 end;
 
 function EvictReady(m: Miss; w: Way): boolean;
@@ -373,18 +415,19 @@ begin
          & !TagChangeInFlight();
 end;
 
-function Ready(c: Choice; victim: Way; m: Miss): boolean;
+function Ready(c: Choice; victim: Way; m: Miss; l: List): boolean;
 begin
   if TagWriteNow() & c != NO_ISSUE then return false; end;
   if c != ISSUE_EVICT & victim != 0 then return false; end;
   if c != ISSUE_EVICT & c != ISSUE_INSTALL & c != ISSUE_REPLAY & m != 0 then return false; end;
+  if c != ISSUE_REPLAY & l != GENERAL then return false; end;
   switch c
   case NO_ISSUE:      return false;
   case ISSUE_INSTALL: return InstallReady(m);
   case ISSUE_EVICT:   return EvictReady(m, victim);
   case ISSUE_POST:    return PostReady();
   case ISSUE_DELETE:  return DeleteReady();
-  case ISSUE_REPLAY:  return ReplayReady(m);
+  case ISSUE_REPLAY:  return ReplayReady(m, l);
   case ISSUE_CAPSULE: return CapsuleReady();
   end;
 end;
@@ -557,7 +600,7 @@ begin
     end;
 
   case INSTALL:
-    op.writes := true;
+    op.writes := !op.empty;
 
   case EVICT:
     op.writes := false;
@@ -577,20 +620,32 @@ begin
   if op.kind != EVICT & op.writes then truth[op.queue] := c; end;
 end;
 
-procedure Park(var op: Operation; position: 0 .. PARKED_PLACES);
+function ListOf(k: Kind): List;
 begin
-  assert parked.count < PARKED_PLACES "no parked place left";
-  for i: 1 .. PARKED_PLACES - 1 do
-    if PARKED_PLACES - i >= position + 1 & PARKED_PLACES - i <= parked.count then
-      parked.item[PARKED_PLACES - i] := parked.item[PARKED_PLACES - i - 1];
+  if k = POST then return POSTS; else return GENERAL; end;
+end;
+
+-- a parked capsule gives up its command and merge places
+procedure Park(var op: Operation; position: 0 .. LIST_PLACES);
+var m: Miss; l: List;
+begin
+  m := EntryOf(op.queue);
+  l := ListOf(op.kind);
+  assert PlacesUsed() < PARKED_PLACES & parked[m][l].count < LIST_PLACES "no parked place left";
+  for i: 1 .. LIST_PLACES - 1 do
+    if LIST_PLACES - i >= position + 1 & LIST_PLACES - i <= parked[m][l].count then
+      parked[m][l].item[LIST_PLACES - i] := parked[m][l].item[LIST_PLACES - i - 1];
     end;
   end;
-  undefine parked.item[position];
-  parked.item[position].owner := EntryOf(op.queue);
-  parked.item[position].kind := op.kind;
-  if op.kind = CAPSULE then parked.item[position].seq := op.seq; end;
+  undefine parked[m][l].item[position];
+  parked[m][l].item[position].kind := op.kind;
+  if op.kind = CAPSULE then
+    parked[m][l].item[position].seq := op.seq;
+    command_reserved := command_reserved - 1;
+    merge_reserved := merge_reserved - 1;
+  end;
   if op.kind = POST then
-    parked.item[position].entry := op.entry;
+    parked[m][l].item[position].entry := op.entry;
     merge[op.entry].parked := true;
     cqe_reserved := cqe_reserved - merge[op.entry].count;
   end;
@@ -598,7 +653,7 @@ begin
     request_reserved := 0;
     ack_reserved := 0;
   end;
-  parked.count := parked.count + 1;
+  parked[m][l].count := parked[m][l].count + 1;
   undefine op;
   op.valid := false;
 end;
@@ -607,7 +662,7 @@ ruleset b: Blocked do
 startstate
 var first: boolean;
 begin
-  blocked := b;
+  if OUTPUT_MODES = 1 then blocked := COMMANDS; else blocked := b; end;
   undefine tags;
   undefine contexts;
   undefine stage;
@@ -672,7 +727,9 @@ begin
 
   for s: Stage do stage[s].valid := false; end;
   for m: Miss do miss[m].state := FREE; end;
-  parked.count := 0;
+  for m: Miss do
+    for l: List do parked[m][l].count := 0; end;
+  end;
   parked_reserved := 0;
   for e: Entry do merge[e].valid := false; end;
   command_reserved := 0;
@@ -824,31 +881,33 @@ end;
 
 -- one core clock edge
 
-ruleset choice: Choice; victim: Way; index: Miss do
+ruleset choice: Choice; victim: Way; index: Miss; list: List do
   rule "clock"
-    (Ready(choice, victim, index)
-       | (choice = NO_ISSUE & victim = 0 & index = 0 & (PipelineBusy() | CompletionReady())
-          & !(exists c: Choice do exists v: Way do exists m: Miss do
-                c != NO_ISSUE & Ready(c, v, m) end end end)))
+    (Ready(choice, victim, index, list)
+       | (choice = NO_ISSUE & victim = 0 & index = 0 & list = GENERAL
+          & (PipelineBusy() | CompletionReady())
+          & !(exists c: Choice do exists v: Way do exists m: Miss do exists l: List do
+                c != NO_ISSUE & Ready(c, v, m, l) end end end end)))
   ==>
   var
     s2: Operation; s3: Operation; s4: Operation; s5: Operation;
     issued: Operation;
     hit: boolean; way: Way; unknown: boolean;
-    reject_inserted: boolean; e: Entry; p: ParkedOperation; first: 0 .. PARKED_PLACES - 1;
-    owner: Miss;
+    reject_inserted: boolean; e: Entry; p: ParkedOperation;
+    owner: Miss; l: List;
   begin
     reject_inserted := false;
 
     -- S4 write, leaving for the cycle after S4
     s5 := stage[4];
-    if s5.valid & s5.writes & s5.kind != EVICT then
-      contexts[s5.way] := s5.context;
+    if s5.valid & s5.kind != EVICT then
+      if s5.writes then contexts[s5.way] := s5.context; end;
       if s5.tag_change then
         -- the tag macro has no write mask, so the whole set word is written
         tags := s5.tag_word;
         if s5.kind = INSTALL then
           miss[s5.miss].state := REPLAY;
+          miss[s5.miss].empty := s5.empty;
         else
           undefine contexts[s5.way];
           -- operations still parked on the queue need its INVALID record filled again
@@ -858,7 +917,7 @@ ruleset choice: Choice; victim: Way; index: Miss do
                  | (exists s: Stage do s <= 2 & stage[s].valid & stage[s].replay
                       & stage[s].miss = m end) then
                 miss[m].state := REQUEST;
-                miss[m].returned := 0;
+                for x: List do miss[m].returned[x] := 0; end;
               else
                 miss[m].state := RESERVED;
                 undefine miss[m].way;
@@ -872,7 +931,7 @@ ruleset choice: Choice; victim: Way; index: Miss do
     -- S3 update, with the loop from the previous S3 result
     s4 := stage[3];
     if s4.valid then
-      if stage[4].valid & stage[4].kind != EVICT & s4.kind != INSTALL
+      if stage[4].valid & stage[4].kind != EVICT & s4.kind != INSTALL & !s4.empty
          & s4.kind != EVICT & stage[4].queue = s4.queue & stage[4].writes then
         s4.context := stage[4].context;
       end;
@@ -881,7 +940,11 @@ ruleset choice: Choice; victim: Way; index: Miss do
         reject_inserted := true;
       end;
       if s4.kind != INSTALL & s4.kind != EVICT then
-        if s4.context != truth[s4.queue] then error "update starts from a stale context"; end;
+        if s4.empty then
+          if truth[s4.queue].state != INVALID then error "entry filled empty for a queue that exists"; end;
+        elsif s4.context != truth[s4.queue] then
+          error "update starts from a stale context";
+        end;
       end;
       Update(s4);
     end;
@@ -891,15 +954,22 @@ ruleset choice: Choice; victim: Way; index: Miss do
     if s3.valid & s3.tag_change then
       s3.tag_word := tags;
       if s3.kind = INSTALL then
-        s3.tag_word[s3.way].valid := true;
+        s3.tag_word[s3.way].valid := !s3.empty;
         s3.tag_word[s3.way].queue := s3.queue;
+        if s3.empty then undefine s3.tag_word[s3.way].queue; end;
       end;
     end;
     if s3.valid then
       switch s3.kind
       case INSTALL:
-        s3.context := fill_in.context;
         assert fill_in.context = truth[s3.queue] "fill brings a stale context";
+        -- an INVALID record is not cached, and the store keeps it
+        if s3.empty then
+          store[s3.queue].owner := true;
+          store[s3.queue].context := fill_in.context;
+        else
+          s3.context := fill_in.context;
+        end;
         undefine fill_in;
         fill_in.valid := false;
         fill_credits := 1;
@@ -912,6 +982,10 @@ ruleset choice: Choice; victim: Way; index: Miss do
           if s3.context != truth[s3.queue] then error "eviction carries a stale context"; end;
         end;
       else
+        if s3.replay & s3.empty then
+          s3.context := Empty();
+          parked_reserved := parked_reserved - 1;
+        else
         -- a victim way keeps its old tag until the install, so it is left out of the compare
         hit := false;
         for x: Way do
@@ -922,7 +996,7 @@ ruleset choice: Choice; victim: Way; index: Miss do
         end;
         for s: Stage do
           if s >= 3 & s <= 4 & stage[s].valid & stage[s].kind = INSTALL then
-            if stage[s].queue = s3.queue then
+            if stage[s].queue = s3.queue & !stage[s].empty then
               hit := true;
               way := stage[s].way;
             elsif hit & way = stage[s].way then
@@ -955,13 +1029,17 @@ ruleset choice: Choice; victim: Way; index: Miss do
           owner := EntryOf(s3.queue);
           if miss[owner].state = RESERVED then miss[owner].state := ALLOCATED; end;
           parked_reserved := parked_reserved - 1;
+          l := ListOf(s3.kind);
           if s3.replay then
-            assert miss[owner].state = REQUEST "replayed operation misses";
-            Park(s3, miss[owner].returned);
-            miss[owner].returned := miss[owner].returned + 1;
+            -- the fill request may already have left
+            assert miss[owner].state = REQUEST | miss[owner].state = WAIT_FILL
+              "replayed operation misses";
+            Park(s3, miss[owner].returned[l]);
+            miss[owner].returned[l] := miss[owner].returned[l] + 1;
           else
-            Park(s3, parked.count);
+            Park(s3, parked[owner][l].count);
           end;
+        end;
         end;
       end;
     end;
@@ -980,12 +1058,14 @@ ruleset choice: Choice; victim: Way; index: Miss do
       issued.queue := miss[index].queue;
       issued.miss := index;
       issued.way := miss[index].way;
+      issued.empty := fill_in.context.state = INVALID;
       issued.tag_change := true;
       miss[index].state := INSTALLING;
     case ISSUE_EVICT:
       issued.valid := true;
       issued.kind := EVICT;
       issued.replay := false;
+      issued.empty := false;
       issued.way := victim;
       issued.tag_change := false;
       if tags[victim].valid then
@@ -1000,6 +1080,7 @@ ruleset choice: Choice; victim: Way; index: Miss do
       issued.valid := true;
       issued.kind := POST;
       issued.replay := false;
+      issued.empty := false;
       issued.queue := merge[e].queue;
       issued.entry := e;
       issued.tag_change := MayEndDrain(merge[e].queue);
@@ -1009,46 +1090,54 @@ ruleset choice: Choice; victim: Way; index: Miss do
         ack_reserved := 1;
       end;
       merge[e].parked := true;
-      TakeMissRoom(merge[e].queue, false);
+      TakeMissRoom(merge[e].queue);
     case ISSUE_DELETE:
       issued.valid := true;
       issued.kind := DELETE;
       issued.replay := false;
+      issued.empty := false;
       issued.queue := delete_in.queue;
       issued.tag_change := true;
       request_reserved := 1;
       ack_reserved := 1;
-      TakeMissRoom(delete_in.queue, false);
+      TakeMissRoom(delete_in.queue);
       undefine delete_in;
       delete_in.valid := false;
     case ISSUE_CAPSULE:
       issued.valid := true;
       issued.kind := CAPSULE;
       issued.replay := false;
+      issued.empty := false;
       issued.queue := capsule_in.queue;
       issued.seq := capsule_in.seq;
       issued.tag_change := false;
       command_reserved := 1;
       merge_reserved := merge_reserved + 1;
-      TakeMissRoom(capsule_in.queue, true);
+      TakeMissRoom(capsule_in.queue);
       undefine capsule_in;
       capsule_in.valid := false;
     case ISSUE_REPLAY:
-      first := FirstParked(index);
-      p := parked.item[first];
-      for i: 0 .. PARKED_PLACES - 2 do
-        if i >= first & i + 1 < parked.count then parked.item[i] := parked.item[i + 1]; end;
+      p := parked[index][list].item[0];
+      for i: 0 .. LIST_PLACES - 2 do
+        if i + 1 < parked[index][list].count then
+          parked[index][list].item[i] := parked[index][list].item[i + 1];
+        end;
       end;
-      parked.count := parked.count - 1;
-      undefine parked.item[parked.count];
+      parked[index][list].count := parked[index][list].count - 1;
+      undefine parked[index][list].item[parked[index][list].count];
       parked_reserved := parked_reserved + 1;
       issued.valid := true;
       issued.kind := p.kind;
       issued.replay := true;
+      issued.empty := miss[index].empty;
       issued.queue := miss[index].queue;
       issued.miss := index;
       issued.tag_change := false;
-      if p.kind = CAPSULE then issued.seq := p.seq; end;
+      if p.kind = CAPSULE then
+        issued.seq := p.seq;
+        command_reserved := 1;
+        merge_reserved := merge_reserved + 1;
+      end;
       if p.kind = POST then
         issued.entry := p.entry;
         cqe_reserved := cqe_reserved + merge[p.entry].count;
@@ -1067,7 +1156,9 @@ ruleset choice: Choice; victim: Way; index: Miss do
       if miss[m].state = REPLAY & !ParkedOn(m) & !(choice = ISSUE_REPLAY & index = m)
          & !(stage[1].valid & stage[1].replay & stage[1].miss = m) then
         miss[m].state := RESERVED;
+        miss[m].empty := false;
         undefine miss[m].way;
+        for x: List do miss[m].returned[x] := 0; end;
       end;
     end;
 
@@ -1101,9 +1192,17 @@ ruleset choice: Choice; victim: Way; index: Miss do
   end;
 end;
 
+-- a capsule parked at the head of its list needs the blocked command output
+function WaitsForCommand(m: Miss): boolean;
+begin
+  return miss[m].state = REPLAY & parked[m][POSTS].count = 0 & parked[m][GENERAL].count > 0
+         & parked[m][GENERAL].item[0].kind = CAPSULE;
+end;
+
 -- a stop is legal only when nothing is left but work for the blocked output
 rule "all work finished"
-  !PipelineBusy() & (forall m: Miss do miss[m].state = FREE end) & parked.count = 0
+  !PipelineBusy()
+  & (forall m: Miss do miss[m].state = FREE | (blocked = COMMANDS & WaitsForCommand(m)) end)
   & !completion_in.valid & cqe_out.count = 0 & !ack_out.valid & !request_out.valid
   & !fill_in.valid & (forall e: Entry do !merge[e].valid end)
   & (forall q: Queue do !backend[q].valid end)
@@ -1145,6 +1244,15 @@ ruleset q: Queue do
        + ((request_out.valid & !request_out.fill & request_out.queue = q) ? 1 : 0)
        + ((fill_in.valid & fill_in.queue = q) ? 1 : 0)
        + ((exists s: Stage do s >= 3 & s <= 4 & stage[s].valid & stage[s].kind = INSTALL
-             & stage[s].queue = q end) ? 1 : 0)
+             & !stage[s].empty & stage[s].queue = q end) ? 1 : 0)
        = 1);
 end;
+
+ruleset m: Miss do
+  invariant "a busy miss owns its parked operations"
+    ParkedOn(m) -> miss[m].state != FREE;
+end;
+
+-- posts and deletes always find an entry that no capsule holds
+invariant "one miss entry never holds a capsule"
+  exists m: Miss do !HoldsCapsule(m) end;

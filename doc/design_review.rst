@@ -144,3 +144,109 @@ a port rule, and medium where it costs throughput, margin or a later change.
        at least two M5 straps, and one flat analysis runs before the grid is
        frozen.
      - slice IR analysis fed at the M7 crossings; flat IR analysis
+
+Review of the departures
+------------------------
+
+The departures from the plan (see the specification, "Departures from the
+plan") were reviewed in the same way, by a reader who had taken no part in
+them and was given the requirements, the specification, the interface manual
+and the protocol models' manual.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A capsule parks on the miss entry kept for posts, seven capsule misses
+       take the other entries and be_cmd_ready stays low. A completion of an
+       uncached queue then finds no miss entry for its post, and with the
+       merge buffer full of such posts the slice deadlocks even with every
+       port ready.
+     - high
+     - A capsule that would be the first one parked on a miss entry needs two
+       free entries, as a new miss does, so one entry is always free of
+       capsules.
+     - pipeline model, blocked-output run (deadlocks without the rule);
+       test=backpressure
+   * - V2
+     - A handshake completes at the first edge after core_rst_n falls, and
+       the event is lost; a request credit pulsed right after release is
+       lost, and with one credit every miss hangs.
+     - high
+     - The readies, output valids and fill credit close as soon as core_rst_n
+       falls. The fabric returns its first request credit no earlier than the
+       first fill credit after a reset.
+     - test=core_reset
+   * - V3
+     - A post of four completions cannot reserve four completion-queue-entry
+       places with two output credits.
+     - high
+     - None needed: a post reserves one place in the slice's record queue,
+       and the entry former sends one entry per credit and frees the merge
+       entry after the last.
+     - test=hot (fold limits and a full entry)
+   * - V4
+     - The unreset generation bit is unknown in four-state simulation, and
+       two resets bring it back to its old value, so a completion held across
+       both is accepted for a new command.
+     - high
+     - The bit is written so that an unknown value resolves at the first
+       reset. The backend may not hold a completion across two resets, which
+       the interface manual now states.
+     - four-state runs of every test; test=core_reset
+   * - V5
+     - A core reset cuts a register access on the chain, and the ring side
+       waits for ever or the write runs again after release.
+     - medium
+     - The core half of the bridge answers a cut access with an error and
+       never runs it after release.
+     - test=core_reset
+   * - V6
+     - Two output credits limit one hot queue to about a third of a command
+       a cycle.
+     - medium
+     - None: more places cost about 3,500 flops at the top, and spread
+       traffic meets the throughput target. A hot queue measures 501
+       commands per 1,000 cycles.
+     - test=hot
+   * - V7
+     - With a long MERGE_HOLD and the buffer full of open entries, capsules
+       that keep a place for a possible reject stall.
+     - medium
+     - None needed: a capsule keeps its place in the reject queue in front of
+       the merge buffer, and a waiting reject already forces the oldest entry
+       to post.
+     - test=errors
+   * - V8
+     - The full-buffer rule waits a whole fill when the oldest entry's queue
+       is not cached.
+     - medium
+     - A chosen entry whose post waits for a fill no longer holds back the
+       rule.
+     - test=drain (posts held while fills are withheld)
+   * - V9
+     - A create that waits for a drain holds back the admin events of every
+       slice once its slice's admin places fill.
+     - medium
+     - A create of a DRAINING queue is acknowledged at once with status 3.
+     - test=drain
+   * - V10
+     - The throughput figure rests on fill and backend latencies that the
+       specification does not state.
+     - medium
+     - The testbench states them (fills 16 to 48 cycles, backend 32 to 160
+       cycles, out of order), and the figure is measured there.
+     - test=workload
+   * - V11
+     - Capsules for queues that do not exist install INVALID records and cost
+       live queues their ways.
+     - medium
+     - A fill that brings an INVALID record is not cached unless a create
+       waits for it.
+     - test=errors; test=cold

@@ -214,7 +214,9 @@ $(SLICE)/views/qpc_slice_SS.lib: $(SLICE)/views.stamp
 		|| { grep -i -A3 "fault\|error" $(SLICE)/views_SS.log | tail -30; exit 1; }
 	@cat $(SLICE)/views_SS.summary $(SLICE)/views_TT.summary $(SLICE)/views_FF.summary
 
-$(SLICE)/views/qpc_slice_FF.lib $(SLICE)/views/qpc_slice_TT.lib $(SLICE)/views/qpc_slice.lef $(SLICE)/final.def: $(SLICE)/views/qpc_slice_SS.lib
+# The empty recipe makes make look at these files again after the view step has written them,
+# so that the GDS follows a new route in the same call.
+$(SLICE)/views/qpc_slice_FF.lib $(SLICE)/views/qpc_slice_TT.lib $(SLICE)/views/qpc_slice.lef $(SLICE)/final.def: $(SLICE)/views/qpc_slice_SS.lib ;
 
 $(SLICE)/final.gds: $(SLICE)/final.def flow/common/gds.py
 	@$(call timed,klayout -zz -r flow/common/gds.py -rd tech=$(LAYOUT_TECH) -rd def=$(SLICE)/final.def \
@@ -222,11 +224,32 @@ $(SLICE)/final.gds: $(SLICE)/final.def flow/common/gds.py
 		> $(SLICE)/gds.log 2>&1,gds-slice) || { tail -5 $(SLICE)/gds.log; exit 1; }
 	@tail -1 $(SLICE)/gds.log
 
-# later stages
+# sign-off of every level, rebuilt from the committed files to GDS, and then the own checks
 
+SIGNOFF_LEVELS := qpc_slice qpc_top
+SIGNOFF_INPUTS := Makefile design.json designs rtl models tb constraints flow tools scripts signoff tests
+
+# Each level is built by a make call of its own, because the top reads whichever slice views
+# exist when the Makefile is parsed, and the top's GDS rule does not see a route rebuilt in the
+# same call. A whole sign-off run takes most of the memory, so each one waits for any other
+# whole run to end.
 signoff:
-	@echo "$@: not written yet"
-	@exit 1
+	@changed="$$(git status --porcelain --untracked-files=no -- $(SIGNOFF_INPUTS))"; \
+		if [ -n "$$changed" ]; then echo "$$changed"; echo "signoff: these inputs differ from the last commit"; exit 1; fi
+	@$(MAKE) --no-print-directory views-slice
+	@$(MAKE) --no-print-directory route-top
+	@$(MAKE) --no-print-directory gds-top
+	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/verdicts.txt
+	@for level in $(SIGNOFF_LEVELS); do \
+		while pgrep -fa '[/]opt/signoff run' | grep -v -e ' --only' -e ' --early' | grep -q .; do \
+			echo "signoff: waiting for another whole sign-off run to end"; sleep 60; done; \
+		$(call timed,signoff run signoff/$$level.toml -j $(THREADS) > $(BUILD)/signoff/$$level.log 2>&1,signoff-$$level); \
+		echo "$$level: $$(tail -1 $(BUILD)/signoff/$$level.log)" >> $(BUILD)/signoff/verdicts.txt; \
+	done
+	@$(MAKE) --no-print-directory check-own > $(BUILD)/signoff/check-own.log 2>&1; status=$$?; \
+		echo "own checks: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)" >> $(BUILD)/signoff/verdicts.txt
+	@cat $(BUILD)/signoff/verdicts.txt
+	@! grep -v -e ': SIGNOFF PASS$$' -e ': SIGNOFF OPEN$$' -e '^own checks: PASS$$' $(BUILD)/signoff/verdicts.txt > /dev/null
 
 clean-slice:
 	rm -rf $(SLICE)

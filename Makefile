@@ -476,9 +476,9 @@ check-flat-timing:
 	@mkdir -p $(CHECKS)/flat && rm -f $(CHECKS)/flat/summary.txt
 	@failed=0; for run in $(FLAT_RUNS); do \
 		mode=$${run%-*}; corner=$${run#*-}; view=$$([ $$corner = slow ] && echo SS || echo FF); \
-		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SUMMARY=$(CHECKS)/flat/summary.txt FLAT_SDC=constraints/qpc_top.$$mode.sdc \
+		export FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SUMMARY=$(CHECKS)/flat/summary.txt FLAT_SDC=constraints/qpc_top.$$mode.sdc \
 		TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/route.spef \
-		SLICE_NETLIST=$(SLICE)/final.v SLICE_SPEF=$(SLICE)/views/qpc_slice_$$view.spef \
+		SLICE_NETLIST=$(SLICE)/final.v SLICE_SPEF=$(SLICE)/views/qpc_slice_$$view.spef; \
 		$(call timed,$(call pnr_run,scripts/check_flat_timing.tcl,$(CHECKS)/flat/$$run.log) > /dev/null,check-flat-timing-$$run) \
 		|| failed=1; \
 		grep -q "^flat timing: [A-Z]* $$mode $$corner" $(CHECKS)/flat/summary.txt 2>/dev/null \

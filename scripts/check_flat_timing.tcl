@@ -61,6 +61,7 @@ set_propagated_clock [all_clocks]
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set hold_pin [get_full_name [[lindex [find_timing_paths -path_delay min -group_path_count 1] 0] pin]]
 
 # boundary paths: the worst path to each endpoint whose launch and capture registers stand at
 # different levels or in different slices. The wake input's path to the slice's root clock gate
@@ -128,8 +129,8 @@ if {abs($skew) > $skew_most} {
   lappend faults "skew"
 }
 set verdict [expr {[llength $faults] ? "FAIL" : "PASS"}]
-set line [format "flat timing: %s %s %s, setup WNS %.1f ps, hold WNS %.1f ps, hierarchy skew %.1f ps over %d boundary paths (at most %.0f either way), worst from %s to %s%s, %d s" \
-  $verdict $mode $corner $setup $hold $skew [llength $skews] $skew_most [lindex $worst_path 1] [lindex $worst_path 2] \
+set line [format "flat timing: %s %s %s, setup WNS %.1f ps, hold WNS %.1f ps at %s, hierarchy skew %.1f ps over %d boundary paths (at most %.0f either way), worst from %s to %s%s, %d s" \
+  $verdict $mode $corner $setup $hold $hold_pin $skew [llength $skews] $skew_most [lindex $worst_path 1] [lindex $worst_path 2] \
   [expr {[llength $faults] ? ", missed [join $faults {, }]" : ""}] [expr {[clock seconds] - $started}]]
 puts $line
 set handle [open $summary a]

@@ -10,6 +10,13 @@ from pathlib import Path
 CHAINS = 8
 SCAN_FLOP = re.compile(r"^\s*SDF\w+_ASAP7_75t_(?:R|L|SL)\s", re.M)
 SLICE_INSTANCE = re.compile(r"^\s*qpc_slice\s", re.M)
+PHYSICAL_CELL = re.compile(r"^\s*(FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_(R|L|SL)\s+\S+\s*\(\s*\)\s*;\s*$")
+
+# the slice is built once as a block of its own under the top, where the simulator would
+# otherwise take the whole hierarchy in one piece and run out of time and memory
+HIERARCHY = """`verilator_config
+hier_block -module "qpc_slice"
+"""
 
 # a chain is read as matched when this many bits of its own pattern come out in order, which
 # a wrong chain or a random start state passes with a chance of 2^-256
@@ -111,6 +118,17 @@ def kit_cells(out, netlists):
     return path
 
 
+def logic_netlist(path, out):
+    """A copy of a netlist without its fill, decap and tap cells, which carry no logic and would
+    more than double the simulator's build."""
+    copy = out / f"{Path(path).parent.name}.{Path(path).stem}.logic.v"
+    with open(path) as source, open(copy, "w") as target:
+        for line in source:
+            if not PHYSICAL_CELL.match(line):
+                target.write(line)
+    return str(copy)
+
+
 def scan_flops(path):
     text = Path(path).read_text()
     return len(SCAN_FLOP.findall(text)), len(SLICE_INSTANCE.findall(text))
@@ -160,13 +178,18 @@ def main():
     instance = SLICE_INSTANCE_TEXT if args.level == "slice" else TOP_INSTANCE_TEXT
     bench = out / "scan_shift_tb.v"
     bench.write_text(TESTBENCH.format(instance=instance, cycles=cycles))
+    netlists = [logic_netlist(path, out) for path in netlists]
     cells = kit_cells(out, netlists)
+    hierarchy = []
+    if args.level == "top":
+        (out / "hierarchy.vlt").write_text(HIERARCHY)
+        hierarchy = ["--hierarchical", str(out / "hierarchy.vlt")]
 
     # unconnected functional inputs stay low, and the clock gates pass the shift clock on SE
     build = ["verilator", "--binary", "--timing", "-j", "4", "--build-jobs", "4", "-O1",
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-PINMISSING",
              "--x-initial", "unique", "--x-assign", "unique", "--top-module", "scan_shift_tb",
-             "-Mdir", str(out / "obj"), "-o", "scan_shift", str(bench), str(cells)] + netlists + args.model
+             "-Mdir", str(out / "obj"), "-o", "scan_shift"] + hierarchy + [str(bench), str(cells)] + netlists + args.model
     with open(out / "build.log", "w") as log:
         if subprocess.run(build, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
             fail(f"the netlist did not build, see {out / 'build.log'}")

@@ -18,6 +18,7 @@ set_max_transition -clock_path $clock_max_slew [all_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance
 flow_attach_macro_clocks $macro_clocks $clock_root_buffer
+global_connect
 repair_clock_nets
 
 # port budgets count from the mean arrival at the registers once the tree stands

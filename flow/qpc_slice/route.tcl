@@ -23,6 +23,7 @@ global_route -end_incremental
 
 detailed_route -output_drc [flow_env FLOW_OUT]/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M6
 filler_placement $fill_cells
+global_connect
 flow_check_placement route
 
 flow_extract route

@@ -511,7 +511,8 @@ check-targets-selftest:
 		|| { echo "check-targets-selftest: FAIL, not the three misses the case holds"; exit 1; }
 	@echo "check-targets-selftest: PASS"
 
-# idle against sustained standard-cell power, from the gate-level netlists' activity in each window
+# idle against sustained standard-cell power, from the RTL testbench's activity in each window mapped
+# onto both levels' netlists by register name
 CHECK_POWER_INPUTS := --top-netlist $(TOP)/final.v --slice-netlist $(SLICE)/final.v --top-spef $(TOP)/route.spef \
 	--slice-spef $(SLICE)/views/qpc_slice_TT.spef --sdc constraints/qpc_top.func.sdc --tech-lef $(TECH_LEF) \
 	$(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) $(foreach lib,$(LIB_TYPICAL) $(MACRO_LIBS),--lib $(lib)) \
@@ -519,6 +520,7 @@ CHECK_POWER_INPUTS := --top-netlist $(TOP)/final.v --slice-netlist $(SLICE)/fina
 
 check-power:
 	@$(call timed,python3 scripts/check_power.py $(CHECK_POWER_INPUTS) $(CHECK_PARTS) \
+		$(foreach file,$(RTL_LIB) $(RTL_SLICE) $(RTL_TOP),--rtl $(file)) \
 		$(foreach file,$(filter tb/%,$(BENCH_FILES)),--bench $(file)) --out $(CHECKS)/power,check-power)
 
 # an idle window as busy as the workload, on the small skewed case
@@ -527,7 +529,7 @@ check-power-selftest:
 		--top-spef tests/cases/flat_skew_top.spef --slice-spef tests/cases/flat_skew_slice.spef --sdc tests/cases/flat_skew.sdc \
 		--tech-lef $(TECH_LEF) $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach lib,$(LIB_TYPICAL),--lib $(lib)) \
 		--timer "$(PNR_TOOL) -threads $(THREADS) -no_splash -no_init -exit" \
-		--activity tests/cases/power_idle_busy.saif tests/cases/power_idle_busy.saif \
+		--activity tests/cases/power_idle_busy.saif tests/cases/power_idle_busy.saif --gate-output 'capture$$_DFF_P_/CLK' \
 		--out $(CHECKS)/power-selftest > $(CHECKS)/power-selftest.txt 2>&1; then \
 		cat $(CHECKS)/power-selftest.txt; echo "check-power-selftest: FAIL, the busy idle window passed"; exit 1; fi
 	@cat $(CHECKS)/power-selftest.txt

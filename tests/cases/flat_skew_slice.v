@@ -3,6 +3,6 @@ module qpc_slice (clk, data_in, data_out);
   input data_in;
   output data_out;
 
-  DFFHQNx1_ASAP7_75t_R capture (.CLK(clk), .D(data_in), .QN(data_out));
+  DFFHQNx1_ASAP7_75t_R \capture$_DFF_P_  (.CLK(clk), .D(data_in), .QN(data_out));
 
 endmodule

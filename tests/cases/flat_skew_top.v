@@ -19,7 +19,7 @@ module qpc_top (core_clk, data_in, data_out);
   BUFx2_ASAP7_75t_R clock_buffer_7 (.A(clock_delayed[7]), .Y(clock_delayed[8]));
   BUFx2_ASAP7_75t_R clock_buffer_8 (.A(clock_delayed[8]), .Y(clock_delayed[9]));
   BUFx2_ASAP7_75t_R clock_buffer_9 (.A(clock_delayed[9]), .Y(clock_delayed[10]));
-  DFFHQNx1_ASAP7_75t_R launch (.CLK(clock_delayed[10]), .D(data_in), .QN(launched));
+  DFFHQNx1_ASAP7_75t_R \launch$_DFF_P_  (.CLK(clock_delayed[10]), .D(data_in), .QN(launched));
 
   qpc_slice u_slice0 (.clk(core_clk), .data_in(launched), .data_out(data_out[0]));
   qpc_slice u_slice1 (.clk(core_clk), .data_in(launched), .data_out(data_out[1]));

@@ -65,9 +65,9 @@ int main(int argc, char** argv) {
 }
 """
 
-# Standard-cell power of the block over one window: the Total row of the report less its Macro
-# row. The timer gives every pin of a clock network the clock's own activity, so each slice's
-# tree below its root gate is given the gate's simulated activity instead.
+# standard-cell power over one window is the report's Total row less its Macro row; the timer
+# gives every pin of a clock network the clock's own activity, so each slice's tree below its
+# root gate takes the gate's simulated activity instead
 POWER = """read_lef {tech_lef}
 foreach lef {{{lefs}}} {{
   read_lef $lef
@@ -143,10 +143,9 @@ def activity(out, test):
     return path, window
 
 
+# Verilator's activity file counts the time before it was opened as time at 0, so T0 is
+# taken again from the window's length and T1
 def read_saif(path, start=0):
-    """Duration and {hierarchical bit name: (T0, T1, TC)} of a SAIF file whose counts began at
-    start. The simulator's file counts the time before it was opened as time at 0, so T0 is
-    taken again from the window's length and T1. Its root scope TOP is dropped."""
     duration = None
     nets = {}
     scope = []
@@ -177,9 +176,8 @@ def read_saif(path, start=0):
     return length, {name: (max(0, length - t1), t1, tc) for name, (t1, tc) in nets.items()}
 
 
+# register bit to flop and output pin, by the register name that synthesis keeps in each flop
 def flops(netlist):
-    """{RTL register bit: (flop instance, output pin)} of a netlist, from the register names that
-    synthesis keeps in each flop's instance name."""
     found = {}
     text = Path(netlist).read_text()
     for match in re.finditer(r"^\s*(?:SDF|DFF)\w+_ASAP7_75t_\w+\s+\\?(\S+)\s+\((.*?)\);", text, re.M | re.S):
@@ -192,7 +190,6 @@ def flops(netlist):
 
 
 def rtl_name(register):
-    """u_ingress.cap_edge_data[5] -> u_ingress/cap_edge_data[5]; generate scopes keep their index."""
     return register.replace(".", "/")
 
 
@@ -200,9 +197,9 @@ def saif_name(name):
     return re.sub(r"([\[\]])", r"\\\1", name)
 
 
+# the timer takes a SAIF net as a pin of its scope, so each flop's output pin stands in a scope
+# of its own, inverted where the flop gives QN
 def netlist_saif(rtl, top_flops, slice_flops, out, test):
-    """The RTL's activity as the timer reads it: the top's ports by name, and each flop's output
-    pin, inverted where the flop gives QN, within a scope of the flop's own."""
     duration, nets = rtl
     prefix = "/".join(SCOPE)
     lines = []

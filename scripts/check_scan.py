@@ -12,7 +12,7 @@ SCAN_FLOP = re.compile(r"^\s*SDF\w+_ASAP7_75t_(?:R|L|SL)\s", re.M)
 SLICE_INSTANCE = re.compile(r"^\s*qpc_slice\s", re.M)
 PHYSICAL_CELL = re.compile(r"^\s*(FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_(R|L|SL)\s+\S+\s*\(\s*\)\s*;\s*$")
 
-# the slice is built once as a block of its own under the top, where the simulator would
+# the slice is built once as a block of its own under the top, where Verilator would
 # otherwise take the whole hierarchy in one piece and run out of time and memory
 HIERARCHY = """`verilator_config
 hier_block -module "qpc_slice"
@@ -89,11 +89,10 @@ def fail(text):
     sys.exit(1)
 
 
+# cell models come from the kit's Liberty, because the kit's Verilog flops race behind a clock
+# tree in Verilator and a chain then reads about half its length; Liberty gives the clock
+# gates as a state table with no model, so their model is written here
 def kit_cells(out, netlists):
-    """Cell models from the kit's Liberty, with the clock gates written here, since Liberty gives
-    them as a state table that has no model, and empty fill, decap and tap cells. The kit's own
-    Verilog models are not used: behind a clock tree their flops race in the simulator, and a
-    chain then reads about half its length."""
     libraries = os.environ.get("LIB_SLOW", "").split()
     if not libraries or not all(Path(library).is_file() for library in libraries):
         fail("the slow corner's Liberty (LIB_SLOW) is missing")
@@ -118,9 +117,8 @@ def kit_cells(out, netlists):
     return path
 
 
+# fill, decap and tap cells carry no logic and would double the build
 def logic_netlist(path, out):
-    """A copy of a netlist without its fill, decap and tap cells, which carry no logic and would
-    more than double the simulator's build."""
     copy = out / f"{Path(path).parent.name}.{Path(path).stem}.logic.v"
     with open(path) as source, open(copy, "w") as target:
         for line in source:

@@ -6,10 +6,10 @@ from collections import defaultdict
 
 SLICE = "qpc_slice"
 
-# The slice outline was sized for the scan netlist's cell area grown by 1.2, the middle of the 8 to
-# 24% that the clock tree and repair add on this kit. That band moves about 8,900 um2 of final
-# cells by 8% either way, about 3 points of the 22,784 um2 core, so the final figure may lie 3
-# points either side of the target.
+# the slice outline was sized for the scan netlist's cell area grown by 1.2, the middle of the
+# 8 to 24% that the tree and repair add on this kit; that band moves about 8,900 um2 of final
+# cells by 8% either way, 3 points of the 22,784 um2 core, so the final figure may lie 3 points
+# either side of the target
 UTILIZATION_TARGET = 52.0
 UTILIZATION_TOLERANCE = 3.0
 CHANNEL_MOST = 12.0
@@ -45,7 +45,6 @@ def read_lefs(paths):
 
 
 def read_def(path):
-    """Units, die, rows and placed components of a DEF."""
     design = {"units": None, "rows": [], "components": []}
     opener = gzip.open if path.endswith(".gz") else open
     in_components = False
@@ -112,8 +111,8 @@ def slvt_share(design, masters):
     return cells, slvt
 
 
+# gaps between neighbouring slices of one row, in um
 def channels(design, masters):
-    """Gaps between neighbouring slices that stand side by side in one row, in um."""
     units = design["units"]
     rows = defaultdict(list)
     for name, master, x, y, orient in design["components"]:

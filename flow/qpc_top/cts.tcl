@@ -3,17 +3,22 @@ source [file join [file dirname [info script]] setup.tcl]
 flow_read_physical
 flow_read_timing {slow fast}
 flow_load place
-flow_read_constraints [flow_env FLOW_SDC]
-flow_set_wires
+top_define_modes
+top_read_constraints func
+top_set_wires
 
 # one tree per clock from its pin at the south end of the centre channel; the slices' clock
 # pins are sinks whose insertion delay the tree balances the top's registers against
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew
+# a copy of a clock mux would take registers away from the ring tree's delay in shift mode
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew -no_gate_clones
 set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+top_read_constraints
+set balance [top_balance_ring_tree [lindex $clock_buffers 0] -placement]
+puts "cts: ring tree in shift mode, $balance"
 
 # port budgets count from the mean arrival of the built tree
-set ::clock_tree_built 1
-flow_read_constraints [flow_env FLOW_SDC]
+top_read_constraints
 
 # the tree moves the clock muxes to its root in the spine, away from test_mode's pin
 estimate_parasitics -placement
@@ -22,6 +27,7 @@ repair_design -case_ports
 # setup, then hold with a small margin, on placement wires
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+top_repair_shift_hold $hold_margin -placement
 detailed_placement
 
 flow_check_placement cts
@@ -32,6 +38,7 @@ report_clock_skew > $::flow_out/cts.skew.rpt
 report_worst_slack -min >> $::flow_out/cts.skew.rpt
 set summary [open $::flow_out/cts.summary a]
 puts $summary [format "cts: worst hold slack %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $summary "cts: ring tree in shift mode, $balance"
 close $summary
 flow_report_area cts
 flow_save cts

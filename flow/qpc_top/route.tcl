@@ -4,8 +4,9 @@ flow_read_physical
 flow_read_timing {slow fast}
 flow_load [flow_env ROUTE_FROM cts]
 set ::clock_tree_built 1
-flow_read_constraints [flow_env FLOW_SDC]
-flow_set_wires
+top_define_modes
+top_read_constraints
+top_set_wires
 
 # global routes, with the platform's derating of every layer
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -51,6 +52,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+top_repair_shift_hold $hold_margin -global_routing
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

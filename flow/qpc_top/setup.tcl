@@ -39,6 +39,97 @@ proc top_upper_layer_rc {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# Both modes are timed in one session, so that the repairs see the scan chains in shift mode,
+# where scan_clk passes both clock muxes and the ring and core trees run as one clock.
+proc top_define_modes {} {
+  set_mode func
+  set_mode shift
+  foreach corner {slow fast} {
+    set libs [concat [flow_env [dict get {slow LIB_SLOW fast LIB_FAST} $corner]] [flow_env MACRO_LIBS] \
+      [flow_env BLOCK_LIBS_[string toupper $corner]]]
+    define_scene shift_$corner -mode shift -liberty $libs
+  }
+  set_mode func
+}
+
+proc top_set_wires {} {
+  foreach mode {shift func} {
+    set_mode $mode
+    flow_set_wires
+  }
+}
+
+proc top_read_constraints {{modes {func shift}}} {
+  set sdc [flow_env FLOW_SDC]
+  foreach mode $modes {
+    set_mode $mode
+    flow_read_constraints [string map [list .func. .$mode.] $sdc]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode func
+}
+
+# mean arrival of scan_clk at the slow corner over the register clock pins of a functional
+# clock, blocks left out
+proc top_shift_arrival {clock} {
+  set_mode func
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![get_property [$pin instance] is_macro]} {
+      lappend pins $pin
+    }
+  }
+  set_mode shift
+  set total 0.0
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -scene shift_slow -digits 3 $pin]
+    regexp {\(scan_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+    set total [expr {$total + ($early + $late) / 2}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# The ring tree is far shorter than the core tree, which waits for the slices' insertion
+# delay. In shift mode a chain of buffers on scan_clk ahead of the ring mux brings the ring
+# registers to the core registers' mean arrival, so that chains and ports across the two
+# trees keep their hold and the ring port registers stay near the mean.
+proc top_balance_ring_tree {cell parasitics} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set place [lmap value [[$block findInst u_ring_clock_mux.u_mux] getLocation] {expr {double($value) / $dbu}}]
+  set_mode shift
+  estimate_parasitics $parasitics
+  set core [top_shift_arrival core_clk]
+  set ring [top_shift_arrival ring_clk]
+  set start $ring
+  set added 0
+  set step 0.0
+  # stop where one more buffer would overshoot by more than it gains
+  while {$ring + $step / 2 < $core && $added < 60} {
+    set before $ring
+    set_mode shift
+    insert_buffer -buffer_cell $cell -load_pins [get_pins u_ring_clock_mux.u_mux/B1] -location $place \
+      -buffer_name ring_shift_delay -net_name ring_shift_delay
+    estimate_parasitics $parasitics
+    set ring [top_shift_arrival ring_clk]
+    set step [expr {$ring - $before}]
+    incr added
+  }
+  set_mode func
+  return [format "%d buffers, ring registers from %.1f to %.1f ps, core registers %.1f ps" $added $start $ring $core]
+}
+
+# hold of the scan chains in shift mode, which repairs in func mode do not see
+proc top_repair_shift_hold {margin parasitics} {
+  set_mode shift
+  estimate_parasitics $parasitics
+  repair_timing -hold -hold_margin $margin
+  set_mode func
+  estimate_parasitics $parasitics
+}
+
 proc top_slices {} {
   set slices {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -60,6 +60,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 puts "scan: $total top flops on $scan_chains chains, before slice 0 and after slice 7"
 
+# a buffer on every port, so that no port meets logic directly
+buffer_ports
+
 # electrical repair and legal sites
 # test_mode and scan_en are held by case analysis, and their nets are repaired all the same
 estimate_parasitics -placement

@@ -396,16 +396,30 @@ ir-flat-top: $(TOP)/place.odb $(SLICE)/place.odb
 		|| { grep -i -A3 "fault\|error" $(TOP)/flat/ir.log | tail -30; exit 1; }
 	@cat $(TOP)/flat/ir_flat.summary
 
-# the README's picture of the placed top
-picture-top: doc/qpc_top_placed.png
+# the README's pictures: the routed top with its wires, and the routed slice with its macros,
+# each cut to 48 colours to keep the files small
+picture-top: doc/qpc_top_placed.png doc/qpc_slice_routed.png
 
 doc/qpc_top_placed.png: export BLOCK_LEFS := $(TOP_BLOCK_LEF)
-doc/qpc_top_placed.png: export PICTURE_DEF := $(TOP)/place.def
+doc/qpc_top_placed.png: export PICTURE_DEF := $(TOP)/final.def
 doc/qpc_top_placed.png: export PICTURE_PNG := $(abspath doc/qpc_top_placed.png)
 doc/qpc_top_placed.png: export PICTURE_WIDTH := 800
-doc/qpc_top_placed.png: $(TOP)/place.odb flow/qpc_top/picture.tcl
+doc/qpc_top_placed.png: export PICTURE_WIRES := 1
+doc/qpc_top_placed.png: $(TOP)/route.odb flow/qpc_top/picture.tcl
 	@QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/qpc_top/picture.tcl > $(TOP)/picture.log 2>&1 \
 		|| { tail -5 $(TOP)/picture.log; exit 1; }
+	@magick $@ -colors 48 PNG8:$@
+
+doc/qpc_slice_routed.png: export BLOCK_LEFS :=
+doc/qpc_slice_routed.png: export PICTURE_DEF := $(SLICE)/final.def
+doc/qpc_slice_routed.png: export PICTURE_PNG := $(abspath doc/qpc_slice_routed.png)
+doc/qpc_slice_routed.png: export PICTURE_WIDTH := 600
+doc/qpc_slice_routed.png: export PICTURE_WIRES := 1
+doc/qpc_slice_routed.png: $(SLICE)/views/qpc_slice_SS.lib flow/qpc_top/picture.tcl
+	@mkdir -p $(TOP)
+	@QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/qpc_top/picture.tcl > $(TOP)/picture_slice.log 2>&1 \
+		|| { tail -5 $(TOP)/picture_slice.log; exit 1; }
+	@magick $@ -colors 48 PNG8:$@
 
 # own checks of what the sign-off command does not measure, on the layouts already built: scan
 # shift through every chain, four-state reset, flat timing across the hierarchy, the layout

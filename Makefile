@@ -263,7 +263,7 @@ FORCE:
 TOP_FLOW := flow/qpc_top/setup.tcl $(FLOW_COMMON) $(TOP_SDC_ALL)
 
 ifneq ($(wildcard $(SLICE)/views/qpc_slice.lef),)
-TOP_BLOCK_LEF := $(SLICE)/views/qpc_slice.lef
+TOP_BLOCK_LEF := $(TOP)/views/qpc_slice.lef
 TOP_BLOCK_LIB := $(SLICE)/views/qpc_slice_SS.lib
 TOP_BLOCK_LIB_FAST := $(SLICE)/views/qpc_slice_FF.lib
 else
@@ -273,6 +273,11 @@ TOP_BLOCK_LIB_FAST := $(TOP)/slice/qpc_slice_FF.lib
 endif
 
 .PHONY: floorplan-top place-top cts-top gds-top ir-top ir-flat-top picture-top
+
+# the slice flow's abstract with a notch in its blockage behind each edge pin
+$(TOP)/views/qpc_slice.lef: $(SLICE)/views/qpc_slice.lef flow/qpc_top/notch_lef.py
+	@mkdir -p $(@D)
+	@python3 flow/qpc_top/notch_lef.py $< $@
 
 $(eval $(call stamp,$(TOP)/slice.stamp,$(SLICE)/place.odb $(SLICE_SDC_ALL) flow/qpc_top/slice_views.tcl $(FLOW_COMMON) tools/tools.mk))
 

@@ -371,9 +371,11 @@ $(TOP)/final.def: $(TOP)/route.odb
 # the GDS of the routed top, with the slice's own layout in every slice
 gds-top: $(TOP)/final.gds
 
+# The GDS reader looks for relative LEF paths beside the DEF, and without the slice's LEF it
+# mirrors the north row about the placement points, onto the spine and the south row.
 $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds flow/common/gds.py
 	@$(call timed,klayout -zz -r flow/common/gds.py -rd tech=$(LAYOUT_TECH) -rd def=$(TOP)/final.def \
-		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TOP_BLOCK_LEF)" -rd gds="$(CELL_GDS) $(SLICE)/final.gds" \
+		-rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TOP_BLOCK_LEF))" -rd gds="$(CELL_GDS) $(SLICE)/final.gds" \
 		-rd top=qpc_top -rd out=$@ > $(TOP)/gds.log 2>&1,gds-top) || { tail -5 $(TOP)/gds.log; exit 1; }
 	@tail -1 $(TOP)/gds.log
 

@@ -12,6 +12,14 @@ top_set_wires
 # a copy of a clock mux would take registers away from the ring tree's delay in shift mode
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew -no_gate_clones
 set_propagated_clock [all_clocks]
+
+# the tree moves the clock muxes to its root in the spine; their select inverters follow, so
+# that no inverter drives the long wire from test_mode's pin, which the repair below buffers
+set block [ord::get_db_block]
+foreach mux {u_core_clock_mux u_ring_clock_mux} {
+  [$block findInst $mux.u_select] setLocation {*}[[$block findInst $mux.u_mux] getLocation]
+}
+
 set ::clock_tree_built 1
 top_read_constraints
 set balance [top_balance_ring_tree [lindex $clock_buffers 0] -placement]
@@ -20,7 +28,6 @@ puts "cts: ring tree in shift mode, $balance"
 # port budgets count from the mean arrival of the built tree
 top_read_constraints
 
-# the tree moves the clock muxes to its root in the spine, away from test_mode's pin
 estimate_parasitics -placement
 repair_design -case_ports
 

@@ -542,7 +542,7 @@ CHECK_POWER_INPUTS := --top-netlist $(TOP)/final.v --slice-netlist $(SLICE)/fina
 check-power:
 	@$(call timed,python3 scripts/check_power.py $(CHECK_POWER_INPUTS) $(CHECK_PARTS) \
 		$(foreach file,$(RTL_LIB) $(RTL_SLICE) $(RTL_TOP),--rtl $(file)) \
-		$(foreach file,$(filter tb/%,$(BENCH_FILES)),--bench $(file)) --out $(CHECKS)/power,check-power)
+		$(foreach file,$(filter %.sv,$(BENCH_FILES)),--bench $(file)) --out $(CHECKS)/power,check-power)
 
 # an idle window as busy as the workload, on the small skewed case
 check-power-selftest:

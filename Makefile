@@ -550,7 +550,7 @@ check-power-selftest:
 		--top-spef tests/cases/flat_skew_top.spef --slice-spef tests/cases/flat_skew_slice.spef --sdc tests/cases/flat_skew.sdc \
 		--tech-lef $(TECH_LEF) $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach lib,$(LIB_TYPICAL),--lib $(lib)) \
 		--timer "$(PNR_TOOL) -threads $(THREADS) -no_splash -no_init -exit" \
-		--activity tests/cases/power_idle_busy.saif tests/cases/power_idle_busy.saif --gate-output 'capture$$_DFF_P_/CLK' \
+		--saif tests/cases/power_idle_busy.saif tests/cases/power_idle_busy.saif --gate-output 'capture$$_DFF_P_/CLK' \
 		--out $(CHECKS)/power-selftest > $(CHECKS)/power-selftest.txt 2>&1; then \
 		cat $(CHECKS)/power-selftest.txt; echo "check-power-selftest: FAIL, the busy idle window passed"; exit 1; fi
 	@cat $(CHECKS)/power-selftest.txt

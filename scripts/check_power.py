@@ -275,7 +275,7 @@ def main():
     parser.add_argument("--bench", action="append", default=[])
     parser.add_argument("--gate-output", default="u_clock_gate.u_gate/GCLK", help="the root clock gate's output in a slice")
     parser.add_argument("--timer", required=True, help="command that runs an OpenROAD Tcl script")
-    parser.add_argument("--activity", nargs=2, metavar=("WORKLOAD", "IDLE"),
+    parser.add_argument("--saif", nargs=2, metavar=("WORKLOAD", "IDLE"),
                         help="RTL activity of both windows, in place of the simulation")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -284,14 +284,14 @@ def main():
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     inputs = [args.top_netlist, args.slice_netlist, args.top_spef, args.slice_spef, args.sdc, args.tech_lef]
-    inputs += args.lef + args.lib + args.model + args.rtl + args.bench + (args.activity or [])
+    inputs += args.lef + args.lib + args.model + args.rtl + args.bench + (args.saif or [])
     for path in inputs:
         if not Path(path).is_file():
             fail(f"input {path} is missing")
 
     windows = {}
-    if args.activity:
-        files = dict(zip(("workload", "idle"), args.activity))
+    if args.saif:
+        files = dict(zip(("workload", "idle"), args.saif))
     else:
         if not args.bench or not args.rtl:
             fail("no RTL or testbench files given")

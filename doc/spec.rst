@@ -262,6 +262,31 @@ the slice edge, and it holds wake on every slice while a register chain access
 is in flight. An idle slice draws leakage and its root clock only. Leaf clock
 gates come from enables in the RTL.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit a57118e (rtl/, models/), with MERGE_DEPTH 8. A later
+change to it needs a reason from a report, a review or a failing test, and is
+recorded in its commit. The freeze fixes the outline that the slice's 52%
+utilization gives.
+
+=============  ==========================  =========
+Outline        Width x height              Aspect
+=============  ==========================  =========
+slice core     146.502 x 155.520 um        0.94:1
+die            625.734 x 390.408 um        1.603:1
+=============  ==========================  =========
+
+At the first synthesis the slice is 45,872 cells at MERGE_DEPTH 8 (44,601 at the
+freeze) against the 26,000 planned, and the top is 35,653 cells against 15,000,
+so the block is about 392,000 cells against 223,000. The smallest accepted
+merge depth brings the slice nearest its estimate. The difference lies in the
+rest of the slice (about 37,000 cells at any depth: the miss table with its
+sixteen parked operations, the ingress queues, the 512-bit way select, the
+ordering slots and the lookup) and, at the top, in the two places per slice and
+output channel that the credit-based channels need (about 5,700 flops). Neither
+level is padded or cut to meet the estimate.
+
 Departures from the plan
 ------------------------
 

@@ -1646,7 +1646,45 @@ module qpc_tb;
     settle(6000);
     check_slice_counters(1);
     check_slice_counters(6);
+    cut_accesses();
     finish_test();
+  endtask
+
+  // register writes cut by a short core reset at each point of their way to slice 7 and back, some
+  // with an acknowledgement held at the port when core_rst_n falls
+  task automatic cut_accesses();
+    bit error;
+    logic [31:0] data;
+    int refused;
+    int waited;
+    int queue;
+    refused = 0;
+    for (int offset = 0; offset < 48; offset += 3) begin
+      if (offset % 2 == 0) begin
+        queue = qid_of(offset / 8, 110 + offset % 8, 13);
+        ack_block = 1'b1;
+        admin_push(1, queue, 7);
+        for (waited = 0; waited < 300 && adm_ack_valid !== 1'b1; waited++) cycles(1);
+      end
+      ring_start(2'd2, 7, REG_MERGE_HOLD, 32'h55);
+      cycles(offset);
+      #(core_period * (0.05 + 0.11 * (offset % 8)));
+      core_rst_n = 1'b0;
+      cycles(2 + offset % 7);
+      core_reset_model();
+      #(core_period * 0.4);
+      core_rst_n = 1'b1;
+      ack_block = 1'b0;
+      ring_finish(2'd2, 32'h55, error, data);
+      if (error) refused++;
+      else if (offset < 12) fail($sformatf("write answered without error though a core reset fell %0d cycles after its request", offset));
+      wait_core_ready();
+
+      // a replayed write would answer ahead of this read, or leave its value behind
+      expect_reg(TOP_TARGET, TOP_ID, BLOCK_ID, "ID after a cut access");
+      expect_reg(7, REG_MERGE_HOLD, 32'd16, "MERGE_HOLD after a write cut by a core reset");
+    end
+    $display("%0d of 16 writes cut by a core reset were refused", refused);
   endtask
 
   // a ring reset alone in mid-access to the farthest slice

@@ -341,6 +341,8 @@ package qpc_tb_pkg;
       if (gen_known[slice]) begin
         gen_before_known[slice] = 1'b1;
         gen_before[slice] = gen_value[slice];
+      end else if (gen_before_known[slice]) begin
+        gen_before[slice] = ~gen_before[slice];
       end
       gen_known[slice] = 1'b0;
       ack_expect[slice].delete();

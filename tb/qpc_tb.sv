@@ -908,6 +908,7 @@ module qpc_tb;
     int resident[$];
     int burst[$];
     int crowded[$];
+    int stray;
     longint mark;
     longint fills;
     cycle_limit = 60000;
@@ -999,6 +1000,32 @@ module qpc_tb;
       send_capsules(resident[0], 1);
       cap_script.push_back('{qid: 14'(cold), not_before: 64'(cycle + 2 + gap)});
       settle(4000);
+    end
+
+    // capsules for a queue that was never created leave their way free for the next miss
+    stray = qid_of(3, 9, 12);
+    if (set_cached[3][9] != WAYS) fail($sformatf("slice 3 set 9 holds %0d queues before the stray capsules", set_cached[3][9]));
+    mark = total_evictions;
+    fills = total_fills;
+    send_capsules(stray, 1);
+    cap_script.push_back('{qid: 14'(stray), not_before: 64'(cycle + 6)});
+
+    // dropped capsules leave nothing for the model to wait on, so wait for their fill
+    for (int waited = 0; waited < 1000 && (total_fills == fills || fab_outstanding > 0); waited += 4) cycles(4);
+    settle(3000);
+    if (total_evictions != mark + 1 || total_fills != fills + 1)
+      fail($sformatf("stray capsules for queue %0d gave %0d evictions and %0d fills, expected one each", stray, total_evictions - mark, total_fills - fills));
+    for (int round = 0; round < 2; round++) begin
+      mark = total_evictions;
+      fills = total_fills;
+      cold = pick_uncached(set_a);
+      send_capsules(cold, 1);
+      settle(3000);
+      if (total_fills != fills + 1) fail($sformatf("capsule for uncached queue %0d gave %0d fills", cold, total_fills - fills));
+      if (round == 0 && total_evictions != mark)
+        fail($sformatf("miss of queue %0d evicted a queue, although stray capsules had left a way free", cold));
+      if (round == 1 && total_evictions != mark + 1)
+        fail($sformatf("miss of queue %0d in a full set gave %0d evictions", cold, total_evictions - mark));
     end
 
     // eight queues of one set at full rate

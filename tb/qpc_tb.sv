@@ -1208,7 +1208,11 @@ module qpc_tb;
     admin_push(2, waiting, 0);
     admin_push(2, waiting, 0);
     admin_push(1, waiting, 9);
+    admin_push(1, pool[2], 31);
     cycles(200);
+    foreach (ack_expect[slice_of(14'(waiting))][index])
+      if (!ack_expect[slice_of(14'(waiting))][index].deferred)
+        fail($sformatf("event %h not acknowledged while queue %0d drains", ack_expect[slice_of(14'(waiting))][index].data, waiting));
     queue_hold[waiting] = 1'b0;
     void'(release_held(waiting, 1, 4));
     wait_invalid(waiting, 2000);

@@ -1057,6 +1057,86 @@ module qpc_tb;
     finish_test();
   endtask
 
+  // a capsule that would be the first one parked on a post's miss entry waits, so that the entry
+  // frees while be_cmd is held and later posts of evicted queues still find one
+  task automatic park_needs_two_entries();
+    int crowd[$];
+    int first_set[$];
+    int second_set[$];
+    int misses[$];
+    int first;
+    int second;
+    int hot;
+    int waited;
+    logic [31:0] status;
+    for (int tag = 0; tag < 5; tag++) begin
+      first_set.push_back(qid_of(7, 10, tag));
+      second_set.push_back(qid_of(7, 11, tag));
+    end
+    for (int set = 0; set < 8; set++)
+      for (int tag = 0; tag < 5; tag++) crowd.push_back(qid_of(7, 20 + set, tag));
+    hot = qid_of(7, 40, 0);
+    create_queues({first_set, second_set}, 15);
+    create_queues(crowd, 15);
+    create_queues(one(hot), 31);
+    settle(3000);
+
+    // one command each in flight for two queues, which are then evicted
+    first = pick_cached(first_set);
+    second = pick_cached(second_set);
+    queue_hold[first] = 1'b1;
+    queue_hold[second] = 1'b1;
+    send_capsules(first, 1);
+    send_capsules(second, 1);
+    wait_dispatched(first, 1, 2000);
+    wait_dispatched(second, 1, 2000);
+    for (int round = 0; round < 8 && (fab_cached[first] || fab_cached[second]); round++) begin
+      foreach (first_set[index])
+        if (!fab_cached[first_set[index]]) send_capsules(first_set[index], 1);
+      foreach (second_set[index])
+        if (!fab_cached[second_set[index]]) send_capsules(second_set[index], 1);
+      settle(3000);
+    end
+    if (fab_cached[first] || fab_cached[second]) fail($sformatf("queues %0d and %0d stayed cached", first, second));
+
+    // seven capsule misses hold every general miss entry while their fills are withheld
+    foreach (crowd[index])
+      if (!fab_cached[crowd[index]] && misses.size() < 7) misses.push_back(crowd[index]);
+    foreach (misses[index]) begin
+      fab_fill_hold[misses[index]] = 1'b1;
+      send_capsules(misses[index], 1);
+    end
+    for (waited = 0; waited < 600 && pick_uncached(misses) >= 0; waited += 4) cycles(4);
+
+    // the first queue's post takes the reserved entry, and a capsule for that queue follows it
+    fab_fill_hold[first] = 1'b1;
+    queue_hold[first] = 1'b0;
+    void'(complete_held_now(first, 15'd0));
+    for (waited = 0; waited < 400 && !fab_cached[first]; waited += 2) cycles(2);
+    reg_read(7, REG_STATUS, status);
+    if (status[4:1] != 4'd8) fail($sformatf("slice 7 holds %0d miss entries, expected 7 misses and a post", status[4:1]));
+    send_capsules(first, 1);
+    cycles(40);
+
+    // commands held while hits take the command places, then the fills return
+    cmd_block = 1'b1;
+    send_capsules(hot, 12);
+    cycles(100);
+    foreach (misses[index]) fab_fill_hold[misses[index]] = 1'b0;
+    fab_fill_hold[first] = 1'b0;
+    for (waited = 0; waited < 400 && queue_posted[first] == 0; waited += 4) cycles(4);
+    if (queue_posted[first] == 0) fail($sformatf("completion of evicted queue %0d did not post while be_cmd was held", first));
+
+    // the second queue's post needs the entry again
+    queue_hold[second] = 1'b0;
+    void'(complete_held_now(second, 15'd0));
+    for (waited = 0; waited < 600 && queue_posted[second] == 0; waited += 4) cycles(4);
+    if (queue_posted[second] == 0)
+      fail($sformatf("completion of evicted queue %0d did not post while be_cmd was held behind seven capsule misses", second));
+    cmd_block = 1'b0;
+    settle(4000);
+  endtask
+
   // deletes under load
 
   task automatic test_drain();
@@ -1148,6 +1228,8 @@ module qpc_tb;
     void'(release_held(closing, 1, 2));
     wait_invalid(closing, 3000);
     settle(4000);
+
+    park_needs_two_entries();
 
     // a delete and an install in one set a few cycles apart
     for (int offset = -6; offset <= 6; offset++) begin

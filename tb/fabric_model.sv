@@ -52,6 +52,8 @@ module fabric_model (
       fill_valid <= 1'b0;
     end else begin
 
+      if (fab_credit_hold || fab_places < FILL_CREDITS) last_block_cycle = cycle;
+
       // fill credits from the block
       if (fill_credit) begin
         fill_credits++;
@@ -94,6 +96,7 @@ module fabric_model (
       fill_valid <= 1'b0;
       if (fill_credits > FILL_CREDITS - fab_window) begin
         if (fab_script.size() > 0) begin
+          activity(-1);
           fill_valid <= 1'b1;
           fill_data <= fab_script.pop_front();
           fill_credits--;
@@ -106,6 +109,7 @@ module fabric_model (
             qid = fills[pick].qid;
             fills.delete(pick);
             fab_outstanding--;
+            activity(-1);
             fill_valid <= 1'b1;
             fill_data <= {store[qid], qid, 2'd1};
             fill_credits--;

@@ -73,6 +73,10 @@ module port_monitor (
       end
     end
 
+    // outputs held by the port models
+    if (!core_rst_n || (tr_cqe_valid && !tr_cqe_ready) || (be_cmd_valid && !be_cmd_ready) || (adm_ack_valid && !adm_ack_ready))
+      last_block_cycle = cycle;
+
     quiet = !core_rst_n || walking;
     if (quiet && outputs !== 8'd0)
       fail($sformatf("ready, valid or credit during reset or the reset walk (outputs %b)", outputs));

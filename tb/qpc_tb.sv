@@ -547,6 +547,9 @@ module qpc_tb;
     settle_maybe_dropped();
     if (!u_fabric.fill_credits_home())
       fail($sformatf("fill credits not all returned: %0d granted for %0d fills", u_fabric.credit_pulses, u_fabric.fills_sent));
+    $display("merge hold bound: %0d entries without contention, the latest %0d cycles past MERGE_HOLD; %0d entries with no output blocked, the latest %0d past",
+             bound_checked, bound_worst, bound_seen, bound_worst_seen);
+    $display("FIGURE post_latency_excess %0d", bound_worst_seen);
     $display("FIGURE cycles %0d", cycle);
     $display("test %s: %0d capsules, %0d commands, %0d entries, %0d fills, %0d evictions, %0d acknowledgements",
              test_name, total_capsules, total_commands, total_entries, total_fills, total_evictions, total_acks);
@@ -807,6 +810,7 @@ module qpc_tb;
     reg_write(fold_slice, REG_MERGE_HOLD, 32'd40);
     single_entry_latency_task(fold, latency_long);
     $display("one completion reaches tr_cqe %0d cycles after be_cpl with MERGE_HOLD 64, %0d with 40 and %0d unmerged", latency_short, latency_long, latency_direct);
+    if (bound_checked < 3) fail($sformatf("only %0d single posts were judged against the merge hold bound", bound_checked));
     if (latency_long < 40 || latency_short - latency_long < 23 || latency_short - latency_long > 25)
       fail($sformatf("entry latency %0d with MERGE_HOLD 64 and %0d with 40", latency_short, latency_long));
     if (latency_short - latency_direct > 64 + 8)

@@ -9,6 +9,8 @@ package qpc_tb_pkg;
   localparam int SLOTS = 256;
   localparam int FILL_CREDITS = 8;
   localparam int HIT_LATENCY_MAX = 12;
+  localparam int POST_LATENCY_MARGIN = 20;
+  localparam int UNBLOCKED_SETTLE = 64;
 
   localparam logic [14:0] STATUS_DRAINING = 15'h4101;
   localparam logic [14:0] STATUS_FULL = 15'h0102;
@@ -67,6 +69,8 @@ package qpc_tb_pkg;
     logic [15:0] cid;
     logic [14:0] status;
     logic [31:0] dw0;
+    logic [7:0]  hold;
+    logic        resident;
     logic [63:0] accepted;
   } entry_t;
 
@@ -128,6 +132,7 @@ package qpc_tb_pkg;
   // fabric view and backing store
   bit          fab_cached [QUEUES];
   bit          fab_maybe [QUEUES];
+  int          fab_pending [QUEUES];
   record_t     store [QUEUES];
   int          set_cached [SLICES][SETS];
 
@@ -170,6 +175,20 @@ package qpc_tb_pkg;
   longint      last_filled_cycle = 0;
   longint      last_entry_latency = 0;
   int          last_entry_qid = -1;
+
+  // merge hold bound at the ports
+  longint      last_block_cycle = 0;
+  longint      queue_evicted_cycle [QUEUES];
+  longint      bound_checked = 0;
+  int          bound_worst = -1000;
+  longint      bound_seen = 0;
+  int          bound_worst_seen = -1000;
+  longint      activity_cycle = -1;
+  int          activity_qid = -1;
+  longint      activity_run_start = -1;
+  longint      entry_cycle = -1;
+  int          entry_qid = -1;
+  longint      entry_before_burst = -1;
 
   // transport knobs
   int          cap_rate = 0;
@@ -333,6 +352,7 @@ package qpc_tb_pkg;
       queue_create_pending[qid] = 1'b0;
       fab_cached[qid] = 1'b0;
       fab_maybe[qid] = 1'b0;
+      fab_pending[qid] = 0;
       fab_fill_hold[qid] = 1'b0;
     end
     for (int slice = 0; slice < SLICES; slice++) begin
@@ -354,6 +374,7 @@ package qpc_tb_pkg;
     for (int qid = 0; qid < QUEUES; qid++) begin
       store[qid] = '0;
       queue_next_cid[qid] = 16'(qid * 7);
+      queue_evicted_cycle[qid] = 0;
     end
     for (int slice = 0; slice < SLICES; slice++) gen_before_known[slice] = 1'b0;
     core_reset_model();
@@ -368,6 +389,7 @@ package qpc_tb_pkg;
     entry_t reject;
     qid = data[29:16];
     slice = slice_of(qid);
+    activity(-1);
     cnt_capsules[slice]++;
     total_capsules++;
     capsule.cid = data[15:0];
@@ -376,6 +398,8 @@ package qpc_tb_pkg;
     capsule.accepted = 64'(cycle);
     reject.cid = data[15:0];
     reject.dw0 = '0;
+    reject.hold = '0;
+    reject.resident = 1'b0;
     reject.accepted = 64'(cycle);
     case (queue_state[qid])
       STATE_ACTIVE: begin
@@ -416,6 +440,7 @@ package qpc_tb_pkg;
     slice = data[10:8];
     gen = data[11];
     qid = data[29:16];
+    activity(-1);
     total_commands++;
     if (data[15:12] != 4'd0 || data[31:30] != 2'd0)
       fail($sformatf("command for queue %0d has nonzero reserved bits %h", qid, data[31:0]));
@@ -446,6 +471,8 @@ package qpc_tb_pkg;
         reject.cid = capsule.cid;
         reject.status = STATUS_FULL;
         reject.dw0 = '0;
+        reject.hold = '0;
+        reject.resident = 1'b0;
         reject.accepted = capsule.accepted;
         queue_rejects[qid].push_back(reject);
       end else begin
@@ -488,15 +515,19 @@ package qpc_tb_pkg;
     gen = data[11];
     if (slot_busy[slice][slot] && slot_gen[slice][slot] == gen) begin
       qid = slot_qid[slice][slot];
+      activity(qid);
       slot_busy[slice][slot] = 1'b0;
       entry.cid = slot_cid[slice][slot];
       entry.status = data[30:16];
       entry.dw0 = data[63:32];
+      entry.hold = reg_hold[slice][7:0];
+      entry.resident = fab_cached[qid] && fab_pending[qid] == 0;
       entry.accepted = 64'(cycle);
       queue_completions[qid].push_back(entry);
       queue_completed[qid]++;
       cnt_completions[slice]++;
     end else begin
+      activity(-1);
       cnt_dropped[slice]++;
     end
   endfunction
@@ -524,6 +555,9 @@ package qpc_tb_pkg;
     status = data[127:113];
     slice = slice_of(qid);
     total_entries++;
+    if (!(int'(qid) == entry_qid && cycle - entry_cycle <= 1)) entry_before_burst = entry_cycle;
+    entry_cycle = cycle;
+    entry_qid = qid;
     if (data[63:32] != 32'd0 || data[95:94] != 2'd0)
       fail($sformatf("entry for queue %0d has nonzero reserved bits %h", qid, data));
 
@@ -615,9 +649,43 @@ package qpc_tb_pkg;
       queue_posted[qid]++;
       last_entry_latency = cycle - longint'(entry.accepted);
       last_entry_qid = qid;
+      post_bound_check(qid, slice, entry);
     end
+    activity(qid);
     queue_entries[qid]++;
     cnt_entries[slice]++;
+  endfunction
+
+  // completions and entries of one queue in a row, with nothing else at the ports between them
+  // and no entry ahead of the current burst, so that a post can be judged free of contention
+  function automatic void activity(int qid);
+    if (qid != activity_qid || qid < 0) begin
+      activity_qid = qid;
+      activity_run_start = cycle;
+    end
+    activity_cycle = cycle;
+  endfunction
+
+  // A post by age reaches tr_cqe at most MERGE_HOLD + 20 cycles after the be_cpl handshake. It is
+  // asserted only where the ports carried nothing but that queue's completions and entries in
+  // between, because other work delays it well beyond that under load; the rest is measured.
+  function automatic void post_bound_check(int qid, int slice, entry_t entry);
+    int hold;
+    int excess;
+    if (last_block_cycle + UNBLOCKED_SETTLE >= longint'(entry.accepted)) return;
+    if (!entry.resident || queue_evicted_cycle[qid] >= longint'(entry.accepted)) return;
+    hold = int'(entry.hold);
+    if (int'(reg_hold[slice][7:0]) > hold) hold = int'(reg_hold[slice][7:0]);
+    excess = int'(cycle - longint'(entry.accepted)) - hold;
+    bound_seen++;
+    if (excess > bound_worst_seen) bound_worst_seen = excess;
+    if (activity_cycle > longint'(entry.accepted) && !(activity_qid == qid && activity_run_start <= longint'(entry.accepted))) return;
+    if (entry_before_burst > longint'(entry.accepted)) return;
+    bound_checked++;
+    if (excess > bound_worst) bound_worst = excess;
+    if (excess > POST_LATENCY_MARGIN)
+      fail($sformatf("entry cid %h of queue %0d reached tr_cqe %0d cycles after its be_cpl handshake, more than MERGE_HOLD %0d and %0d",
+                     entry.cid, qid, cycle - longint'(entry.accepted), hold, POST_LATENCY_MARGIN));
   endfunction
 
   // admin events
@@ -634,6 +702,7 @@ package qpc_tb_pkg;
     op = data[1:0];
     qid = data[15:2];
     slice = slice_of(qid);
+    activity(-1);
     ack.deferred = 1'b0;
     case (op)
       2'd1: begin
@@ -672,6 +741,7 @@ package qpc_tb_pkg;
     bit matched;
     qid = data[15:2];
     slice = slice_of(qid);
+    activity(-1);
     total_acks++;
     if (data[47:24] != 24'd0)
       fail($sformatf("acknowledgement %h has nonzero reserved bits", data));
@@ -774,6 +844,7 @@ package qpc_tb_pkg;
     record = data[127:16];
     slice = slice_of(qid);
     set = set_of(qid);
+    activity(-1);
     case (op)
       2'd1: begin
         total_fills++;
@@ -786,6 +857,7 @@ package qpc_tb_pkg;
           fail($sformatf("fill request for queue %0d while slice %0d set %0d already holds %0d queues", qid, slice, set, set_cached[slice][set]));
         fab_cached[qid] = 1'b1;
         fab_maybe[qid] = 1'b0;
+        fab_pending[qid]++;
         set_cached[slice][set]++;
       end
       2'd2: begin
@@ -800,6 +872,7 @@ package qpc_tb_pkg;
           fail($sformatf("eviction of queue %0d, which was not filled", qid));
         end
         eviction_check(qid, record);
+        queue_evicted_cycle[qid] = cycle;
         last_evicted = qid;
         last_evicted_cycle = cycle;
       end
@@ -810,6 +883,7 @@ package qpc_tb_pkg;
   // the record of a never-created or deleted queue is not cached unless a create waits for it,
   // and a create or capsule arriving with the fill decides, so either outcome is allowed
   function automatic void fill_sent(logic [13:0] qid);
+    if (fab_pending[qid] > 0) fab_pending[qid]--;
     if (store[qid].state == STATE_INVALID && !queue_create_pending[qid] && fab_cached[qid]) begin
       fab_cached[qid] = 1'b0;
       fab_maybe[qid] = 1'b1;

@@ -28,8 +28,9 @@ puts "cts: ring tree in shift mode, $balance"
 # port budgets count from the mean arrival of the built tree
 top_read_constraints
 
+# slew with a margin, because test_mode's long net to the muxes ended 1 ps over its limit once routed
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin 10
 
 # setup, then hold with a small margin, on placement wires
 repair_timing -setup

@@ -8,13 +8,31 @@ top_define_modes
 top_read_constraints
 top_set_wires
 
+# The slice's M1 and M2 rails on its outline reach 9 nm past it, and its abstract does not show
+# them, so a strip 50 nm wide around each slice is closed to the top's wires on those layers.
+set block [ord::get_db_block]
+set strip [expr {round(0.05 * [$block getDbUnitsPerMicron])}]
+foreach inst [top_slices] {
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  foreach layer {M1 M2} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    odb::dbObstruction_create $block $tech_layer [expr {$x0 - $strip}] [expr {$y0 - $strip}] $x1 $y0
+    odb::dbObstruction_create $block $tech_layer $x0 $y1 [expr {$x1 + $strip}] [expr {$y1 + $strip}]
+    odb::dbObstruction_create $block $tech_layer [expr {$x0 - $strip}] $y0 $x0 [expr {$y1 + $strip}]
+    odb::dbObstruction_create $block $tech_layer $x1 [expr {$y0 - $strip}] [expr {$x1 + $strip}] $y1
+  }
+}
+
 # global routes, with the platform's derating of every layer
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $::flow_out/route.congestion.rpt -allow_congestion -verbose
 
 # use of the spine's horizontal layers where they cross the centre of the die
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set centre [expr {[[$block getDieArea] xMax] / 2}]
 set spine_low 0

@@ -41,7 +41,7 @@ not_run() {
 }
 
 signoff_sources() {
-  signoff run "signoff/$1.toml" --only lock,design,bench,mutants -j 6 --out "$logs/signoff/$1"
+  signoff run "signoff/$1.toml" --only lock,design,bench,coverage,mutants -j 6 --out "$logs/signoff/$1"
 }
 
 signoff_early() {

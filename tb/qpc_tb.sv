@@ -1823,6 +1823,16 @@ module qpc_tb;
 
     reg_write(TOP_TARGET, TOP_SCRATCH, 32'h1234_5678);
     expect_reg(TOP_TARGET, TOP_SCRATCH, 32'h1234_5678, "SCRATCH");
+
+    // every slice keeps settings of its own, and slice writes leave SCRATCH alone
+    for (int slice = 0; slice < SLICES; slice++) reg_write(slice, REG_MERGE_HOLD, 32'd20 + slice);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      expect_reg(slice, REG_CTRL, reg_ctrl[slice], "CTRL");
+      expect_reg(slice, REG_MERGE_HOLD, reg_hold[slice], "MERGE_HOLD");
+      expect_reg(slice, REG_MERGE_FOLD_MAX, reg_fold[slice], "MERGE_FOLD_MAX");
+    end
+    expect_reg(TOP_TARGET, TOP_SCRATCH, 32'h1234_5678, "SCRATCH after slice writes");
+    for (int slice = 0; slice < SLICES; slice++) reg_write(slice, REG_MERGE_HOLD, 32'd16);
     reg_write(7, REG_MERGE_HOLD, 32'h20);
     expect_reg(7, REG_MERGE_HOLD, 32'h20, "MERGE_HOLD");
 

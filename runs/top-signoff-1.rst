@@ -58,7 +58,11 @@ The whole run and the runs after it found five faults of the top's flow:
 
 The slices counted no power at this level, so the drop from the bumps first
 read 0.68% (VDD) and 1.10% (VSS) on the top's own 20 mW. Each slice now draws
-the 74.45 mW of its own whole run.
+the 74.45 mW of its own whole run, 615 mW in all. With two feed points on each
+M9 strap under a bump the drop then read 1.31% and 1.62% against 1.5%
+(``drop/VSS: 1.6214 % (at most 1.5), 11.4 mV at u_slice7``). The 16 um pads
+are now fed every 2 um along those straps, over the length that a pad covers,
+and the drop reads 1.24% and 1.35%.
 
 Figures
 -------
@@ -74,13 +78,26 @@ setup, func                            75.5 ps (first fix)   -8.5 ps, 2 ends
 slew over the limit                    4 pins, 430 ps        none
 lvs                                    8 cells misplaced     passed
 router markers                         20                    0
-IR drop VDD / VSS                      0.68 / 1.10%          IR_AFTER
+IR drop VDD / VSS, slices counted      1.31 / 1.62%          1.24 / 1.35%
 =====================================  ====================  ====================
 
-Before is the earlier routed top (the first fix for setup), after is the final
-layout. The whole run took 35 minutes for every check but drc. The timing
-groups alone took 18 minutes, with no process above 1.9 GB, and the machine's
-memory in use, other jobs included, stayed under 28 GB.
+Before is the earlier routed top (for setup, the first layout with the shift
+fix, and for the drop, two feed points a strap), after is the final layout.
+The whole run took 35 minutes for every check but drc. The timing groups alone
+took 18 minutes and power with the drop 15 minutes, with no process above
+2.6 GB, and the machine's memory in use, other jobs included, stayed under
+28 GB. The last runs on the final layout ended::
+
+  OPEN  slack        41 of 42 items passed, 596 s
+          fail setup/func/SS: -0.008542 ns (at least 0), adm_ack_ready to u_ack_end.out_data[12]$_DFFE_PP_/D; 2 of 25281 endpoints miss
+  PASS  power        4 of 4 items passed, 340 s
+  PASS  ir           2 of 2 items passed, 878 s
+  figures: power_mw=615.28
+
+while placement, grid, macros, electrical, parasitics, corners, lvs, routing
+and clocks failed only on open items that they no longer need, which are
+removed. equiv and rtl passed so on the layout before the last, which differs
+from it by buffers alone.
 
 Open and not run
 ----------------
@@ -90,6 +107,8 @@ u_ack_end.out_data, a path of 14 cells behind the 500 ps admin budget, which
 the router's own extraction read 48 ps better. drc was stopped after 88 of its
 windows, which had read the mirrored GDS: a fifth of the die's 2,418 windows
 takes about five hours at four threads, so drc is left to the next whole run.
-levels waits for a passing slice run, and record for a whole run on the final
-layout. The slice's figures rest on typical-only macro views and are
+gatesim, bench, coverage, structure and crossings ran only in the whole run,
+on the earlier layout, and equiv and rtl were not run on the last one. levels
+waits for a passing slice run, and record for a whole run on the final layout.
+The figures rest on the slice's views and its typical-only macro views and are
 estimates.

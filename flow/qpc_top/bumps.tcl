@@ -42,7 +42,7 @@ proc write_bump_sources {net volts path} {
   close $file
 }
 
-# the same bumps as two points on each M9 strap under a pad, 4 um either side of its centre
+# the same bumps as points every 2 um along the M9 straps under each pad
 proc bump_points {net} {
   set points {}
   foreach site [bump_sites] {
@@ -60,7 +60,7 @@ proc bump_points {net} {
         if {abs($centre - $x) > $::bump_pad / 2.0} {
           continue
         }
-        foreach step {-4 4} {
+        for {set step -7} {$step <= 7} {incr step 2} {
           lappend points [list M9 $centre [expr {$y + $step}]]
         }
       }

@@ -701,6 +701,7 @@ module qpc_tb;
     int hot;
     int wrap;
     int fold;
+    int deep;
     int hot_slice;
     int fold_slice;
     longint start_capsules;
@@ -722,6 +723,7 @@ module qpc_tb;
     hot = qid_of(2, 17, 3);
     wrap = qid_of(5, 40, 9);
     fold = qid_of(6, 3, 1);
+    deep = qid_of(6, 4, 1);
     hot_slice = 2;
     fold_slice = 6;
     create_queues(one(hot), 1023);
@@ -896,6 +898,17 @@ module qpc_tb;
     reg_read(fold_slice, REG_CNT_COMPLETIONS, completions);
     if (posts != completions || longint'(posts) != cnt_entries[fold_slice])
       fail($sformatf("MERGE_FOLD_MAX 0: %0d posts for %0d completions and %0d entries", posts, completions, cnt_entries[fold_slice]));
+
+    // the whole slot table of one slice in flight at once
+    create_queues(one(deep), 255);
+    queue_hold[fold] = 1'b1;
+    queue_hold[deep] = 1'b1;
+    send_and_dispatch(fold, 200);
+    send_and_dispatch(deep, SLOTS - 200);
+    queue_hold[fold] = 1'b0;
+    queue_hold[deep] = 1'b0;
+    void'(release_held(-1, SLOTS, 4));
+    settle(6000);
     check_slice_counters(hot_slice);
     finish_test();
   endtask

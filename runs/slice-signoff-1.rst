@@ -4,9 +4,9 @@ Slice through the whole sign-off
 The routed slice (MERGE_DEPTH 8) was built by make from commit 6834235 and
 given whole to the sign-off command on 4 cores, from a copy of its netlist,
 DEF and GDS so that no later build could change the files under the run. The
-run took 43 min 42 s, and the command with its tools used at most 7.0 GB at a
-time. Paths through the macros, and the macros' power, rest on their typical
-views and declared figures and are estimates.
+run took 43 min 42 s, and its largest process used 7.0 GB. Paths through the
+macros, and the macros' power, rest on their typical views and declared
+figures and are estimates.
 
 Timing, clocks, electrical, routing, DRC, LVS, equivalence, the RTL match,
 crossings, gate-level simulation and coverage all passed at the first run.
@@ -51,31 +51,37 @@ stays open. The open items under which nothing failed were removed.
 Figures
 -------
 
+The slice was then rebuilt from the tree step on, and a second whole run with
+--record, at commit 3259dc6, gave SIGNOFF OPEN: 26 checks passed and only the
+mutants item is open. It took 40 min 37 s, with 7.6 GB in its largest process. Its figures are
+in runs/signoff.csv, and the verdicts and items of both runs are in
+slice-signoff-1.txt.
+
 =====================================  ==============  ===================
-Figure                                 First run       After the fixes
+Figure                                 First run       Second run
 =====================================  ==============  ===================
+verdict                                FAIL            OPEN
+checks passed                          7               26
 supply pins on no net                  20              0
 unread inputs not listed               37              0
 static drop, VDD / VSS (%)             not computed    0.836 / 0.844
 worst drop (mV)                        not computed    5.9
 power on the workload, TT (mW)         74.45           74.45
-worst setup slack, SS (ps)             26.5            see below
-worst hold slack, FF (ps)              10.9            see below
-clock skew / port register skew (ps)   42.6 / 24.9     see below
+worst setup slack, SS (ps)             26.5            26.1
+worst hold slack, FF (ps)              10.9            10.8
+clock skew / port register skew (ps)   42.6 / 24.9     42.9 / 24.7
 DRC markers outside the stock rules    0               0
 router violations                      0               0
+cell area (um2)                        8045            8046
 utilization with the macros (%)        48.8            48.8
 =====================================  ==============  ===================
-
-The second column comes from runs of the structure, grid, power and drop
-checks on the rebuilt slice, and of DRC, LVS and routing with another draw of
-the DRC windows.
 
 Not run or not judged
 ---------------------
 
-The DRC deck ran on 48 of the die's 240 windows in each of two draws, so at
-most 96 windows have been seen. Crossings were not searched in shift mode.
-The kit has no antenna rules and no LVS deck, so LVS traced metal to the
+The DRC deck runs on 48 of the die's 240 windows. On the final layout it has
+seen two draws, the second run's and that of a run of DRC, LVS and routing
+alone with --seed 2, which passed too, so at most 96 windows have been checked.
+Crossings were not searched in shift mode. The kit has no antenna rules and no LVS deck, so LVS traced metal to the
 cells' pins without extracting devices. Glitch power is left out. Flat timing
 with the top is not part of this run.

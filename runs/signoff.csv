@@ -1,0 +1,22 @@
+name,figure,value
+qpc_slice,bench_capsules_per_kcycle,984
+qpc_slice,bench_cycles,28585
+qpc_slice,bench_fill_permille,138
+qpc_slice,bench_hot_capsules_per_kcycle,501
+qpc_slice,bench_idle_end_ns,7014
+qpc_slice,bench_idle_start_ns,1721
+qpc_slice,bench_post_latency_excess,65
+qpc_slice,bench_window_end_ns,30010
+qpc_slice,bench_window_start_ns,21018
+qpc_slice,cell_area_um2,8045.94
+qpc_slice,core_area_um2,22784
+qpc_slice,die_area_um2,22784
+qpc_slice,excepted_endpoints,0
+qpc_slice,exceptions,2
+qpc_slice,hold_slack_ns,0.010778
+qpc_slice,period_ns,1.1235
+qpc_slice,power_mw,74.4515
+qpc_slice,setup_slack_ns,0.026107
+qpc_slice,synth_cells,44104
+qpc_slice,timed_endpoints,46538
+qpc_slice,wire_length_um,390116

@@ -295,9 +295,11 @@ A newly created queue starts with sq_head, sq_tail, cq_tail and inflight at zero
 and phase 1, so the k-th completion queue entry of a queue since its creation
 (from 0) carries phase 1 when floor(k / (depth + 1)) is even.
 
-MERGE_FOLD_MAX of 1, or CTRL.MERGE_EN low, gives one post per completion. When
-no output is blocked, the entries of a post by age reach tr_cqe at most
+MERGE_FOLD_MAX of 1, or CTRL.MERGE_EN low, gives one post per completion. With
+no other traffic, the entries of a post by age reach tr_cqe at most
 MERGE_HOLD + 20 cycles after the be_cpl handshake of its first completion.
+Under load no bound is given: in the sustained workload posts were seen up to
+MERGE_HOLD + 65 cycles, and up to MERGE_HOLD + 88 with a full merge buffer.
 
 Create and delete
 ~~~~~~~~~~~~~~~~~

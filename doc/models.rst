@@ -13,7 +13,10 @@ leave unless all work has finished.
 ``rumur``), compiles it with ``-O2 -mcx16`` and runs it with four threads. The
 run is not part of CI. Build products go to ``build/model/``. A model whose run
 passes five minutes must be cut down, and this manual updated with what was
-left out.
+left out. The target also runs the message model with an unordered fabric
+(``messages_unordered``, see Fabric ordering). That run passes only when the
+verifier reports a stale context installed, so the data check is seen to fail
+in every run of the target.
 
 Message model
 -------------
@@ -32,7 +35,8 @@ transport                   sends up to two capsules per queue, takes
 backend                     one place, takes a command only when it is empty,
                             completes in any order
 fabric                      backing store per queue, one request credit and one
-                            fill credit, serves requests in order
+                            fill credit, up to three accepted requests waiting
+                            to be performed
 admin                       two events, each a create or a delete of either
                             queue, acknowledged through a one-place channel,
                             taken by the slice one at a time
@@ -60,10 +64,12 @@ to symmetry.
 
 The model checks:
 
-* every context is held in exactly one place (line, store, eviction in flight
-  or fill in flight),
-* every context read equals the last value written for its queue, and a fill
-  never brings a stale context,
+* every context is held in exactly one place (line, store, eviction on
+  fab_req, fill request in the fabric or fill data in flight),
+* every context installed or read equals the last value written for its
+  queue,
+* a fill request for a queue reaches fab_req only after the fabric has
+  accepted the eviction of that queue,
 * every capsule is dropped or gets exactly one completion queue entry, every
   admin event exactly one acknowledgement,
 * commands of one queue leave in capsule order, and completion queue entries of
@@ -74,8 +80,8 @@ The model checks:
 * no deadlock.
 
 It leaves out resets and the generation bit, the register ring, credits above
-one and a fabric that reorders requests, more than one way (so no victim
-choice), running out of ordering slots, duplicate completions, bad admin
+one, the top's request merge (one slice is modelled), more than one way (so no
+victim choice), running out of ordering slots, duplicate completions, bad admin
 opcodes, and the hold timer, which is replaced by selecting an entry at any
 time. A capsule that hits or replays needs only the output that its outcome
 uses, and only a capsule that parks needs both a command place and a free
@@ -172,6 +178,63 @@ never a victim, where the slice takes it last. With two miss entries, two
 capsules for one cold queue are never between S1 and S2 together, so R2 is
 exercised by a post or delete that follows a capsule.
 
+Fabric ordering
+---------------
+
+An eviction is not acknowledged, so a slice can send a fill request for a queue
+while the fabric has not yet written that queue's eviction to the store. The
+message model therefore separates the fabric's acceptance of a request on
+fab_req, which returns the request credit, from the request being performed at
+the store. Accepted requests wait in acceptance order. Three can wait, and the
+slice never has more outstanding (a run with four places reaches the same
+states). The pipeline model performs each request as the fabric takes it.
+
+The constant FABRIC_ORDERED selects the fabric.
+
+==============  =================================  ==================================
+FABRIC_ORDERED  Run                                Request performed next
+==============  =================================  ==================================
+true            ``messages``                       any accepted request with no older
+                                                   accepted request of its queue
+false           ``messages_unordered``             any accepted request
+==============  =================================  ==================================
+
+In both, requests of the two queues pass each other. For the ownership check
+the store owns a record from the time the fabric accepts its eviction, and a
+fill request holds the record from its acceptance until it is performed. The
+fabric side is checked by comparing every installed context with the last
+value written. The block side is checked at fab_req. A fill request may
+appear there only while the store owns its queue's record, which holds only
+after the fabric has accepted the last eviction of the queue.
+
+With FABRIC_ORDERED false the one-thread run stops after 16 steps:
+
+#. A delete of idle queue B misses. B is filled, and the delete writes it back
+   as INVALID. The fabric accepts the write-back.
+#. A capsule for B misses, and its fill request is accepted behind the
+   write-back.
+#. The fabric performs the fill read first and returns B's older ACTIVE record.
+#. The slice installs it, so a deleted queue is cached as ACTIVE and its
+   capsule would be dispatched instead of dropped.
+
+With admin events held off in a copy of the model, the shortest trace has 28
+steps and shows the same fault on the pointers:
+
+#. A capsule for B is dispatched (sq_tail 1, inflight 1).
+#. A capsule for A misses and evicts B. The fabric accepts the eviction.
+#. B's completion is merged, and its post misses behind A's fill. A's fill
+   read passes B's eviction, which is allowed because the queues differ.
+#. The post's miss evicts A, and B's fill request is accepted behind both
+   evictions.
+#. The fabric performs B's fill read first and returns sq_tail 0 and
+   inflight 0, which the slice installs while the command is still in flight.
+
+The models take the rule that the fabric performs the requests of one queue in
+the order it accepted them from fab_req, and that the block presents a slice's
+requests on fab_req in the order the slice sent them. With FABRIC_ORDERED true
+the model passes. The top's request merge must keep each slice's order, and
+this is not checked because the model holds one slice.
+
 Decisions
 ---------
 
@@ -207,8 +270,9 @@ rules.
    first.
 #. A completion enters the merge buffer from S0 in any cycle in which S3
    inserts no reject.
-#. The fabric takes requests in order, returns a request credit when it takes
-   a request, and sends fill data only against a fill credit.
+#. The fabric returns a request credit when it accepts a request, performs the
+   requests of one queue in the order it accepted them, and sends fill data
+   only against a fill credit.
 #. In the pipeline model an invalidation sends a replaying entry back to its
    fill request at the S4 write when replays of the queue are still pending.
    A replay still in S1 or S2 then misses and parks at the front of its list,
@@ -225,8 +289,9 @@ follow the specification's departures instead.
 Findings
 --------
 
-Each finding below is a counterexample that the first version of a model
-produced, and the rule that removed it. Each should become a directed
+Each finding below is a counterexample that a model produced, and the rule
+that removed it. M3 comes from the run with FABRIC_ORDERED false, the others
+from the first version of the models. Each should become a directed
 testbench case.
 
 =====  ====================================  ==================================  =====================================
@@ -245,6 +310,13 @@ M2     Deadlock. A capsule parked on a       At first, a parked capsule kept    
        entry for its reject, but the only    separate lists for posts and for    backend that takes a command only
        entry is held by a post parked        capsules and admin events, which    after its completion is taken.
        behind it on the same miss entry.     replay independently.               Expect no hang.
+M3     A fill read passes an accepted        The fabric performs the requests    Return no request credit while queue
+       eviction of its queue. Queue B is     of one queue in the order it        B, with a command in flight, is
+       evicted with a command in flight,     accepted them from fab_req, and     evicted and missed on again. Expect
+       its post misses, and the fill         the block keeps each slice's order  B's eviction on fab_req before its
+       returns sq_tail 0 and inflight 0,     up to fab_req.                      fill request. The fabric model
+       which the slice installs.                                                 answers a fill from the last eviction
+                                                                                 it accepted.
 P1     A post issues one to three cycles     A post is a possible tag change     Delete a queue with one command in
        behind a delete of its queue. The     while a delete of its queue is      flight and return the completion so
        drain tracker is written in the       between S1 and S4 (decision 6).     that its post issues 1, 2 and 3
@@ -316,16 +388,19 @@ Results
 -------
 
 The table gives one run of ``make -C model`` on the committed models with four
-threads. The whole target, generation and compilation included, took 5 minutes
-18 seconds, with a peak of 1.07 GB in the largest run.
+threads (one for ``messages_unordered``). The whole target, generation and
+compilation included, took 6 minutes 47 seconds, with a peak of 1.07 GB in the
+largest run.
 
-================  ==========  ===========  ========  ============  ========
-Model             States      Rules fired  Time (s)  State (bits)  Result
-================  ==========  ===========  ========  ============  ========
-messages          2,711,310   9,703,332    10        315           no error
-pipeline          10,478,797  27,267,012   170       656           no error
-pipeline_blocked  3,865,948   10,942,975   71        770           no error
-================  ==========  ===========  ========  ============  ========
+==================  ==========  ===========  ========  ============  ====================
+Model               States      Rules fired  Time (s)  State (bits)  Result
+==================  ==========  ===========  ========  ============  ====================
+messages            12,188,192  52,581,721   68        366           no error
+pipeline            10,478,797  27,267,012   184       656           no error
+pipeline_blocked    3,865,948   10,942,975   65        770           no error
+messages_unordered  5,198       13,833       0         366           stale context
+                                                                     installed (expected)
+==================  ==========  ===========  ========  ============  ====================
 
 Every check was seen to fail on a copy of a model changed to break it. The
 changes were made by hand and are not kept in the repository. The first table
@@ -334,6 +409,9 @@ covers the current models.
 ==================================================  ==========================================
 Change                                              Result
 ==================================================  ==========================================
+message model, FABRIC_ORDERED false                 stale context installed (M3), run by make
+message model, evictions wait in a victim buffer    fill request on fab_req ahead of the
+that fill requests pass                             eviction of its queue (16,906 states)
 message model, posts wait behind the other list     deadlock (M2)
 message model, no fill installed without a create   entry filled empty for a queue that exists
 pipeline, every fill replayed as empty              entry filled empty for a queue that exists

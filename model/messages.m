@@ -10,6 +10,11 @@ const
   PARKED_PLACES: 3;
   KEPT_PLACES: 2;
   LIST_PLACES: 2;
+  FABRIC_IN_FLIGHT: 3;
+
+  -- when false, a fill read may pass an eviction of its queue that the fabric
+  -- accepted earlier
+  FABRIC_ORDERED: true;
 
 type
   Queue: scalarset(2);
@@ -41,6 +46,12 @@ type
   MissPhase: enum { ALLOCATE, REQUEST, WAIT_FILL, REPLAY };
   List: enum { GENERAL, POSTS };
   FabricOp: enum { FILL_REQUEST, EVICTION };
+
+  FabricRequest: record
+    op: FabricOp;
+    queue: Queue;
+    context: Context;
+  end;
 
   Parked: record
     kind: OpKind;
@@ -94,7 +105,13 @@ var
   request_credits: 0 .. 1;
   fill_credits: 0 .. 1;
 
-  -- fabric backing store
+  -- requests accepted by the fabric and not yet performed, oldest first
+  fabric: record
+    count: 0 .. FABRIC_IN_FLIGHT;
+    item: array [0 .. FABRIC_IN_FLIGHT - 1] of FabricRequest;
+  end;
+
+  -- the store owns a record from the time the fabric accepts its eviction
   store: array [Queue] of record
     owner: boolean;
     context: Context;
@@ -534,6 +551,19 @@ begin
   end;
 end;
 
+-- a fill request holds the record from its acceptance until it is performed
+function FillsInFabric(q: Queue): 0 .. FABRIC_IN_FLIGHT;
+var n: 0 .. FABRIC_IN_FLIGHT;
+begin
+  n := 0;
+  for i: 0 .. FABRIC_IN_FLIGHT - 1 do
+    if i < fabric.count & fabric.item[i].op = FILL_REQUEST & fabric.item[i].queue = q then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 function SliceIdle(): boolean;
 begin
   return (forall m: Miss do !miss[m].busy end) & !merge.valid;
@@ -571,6 +601,7 @@ begin
   undefine ack; ack.valid := false;
   undefine request; request.valid := false;
   undefine fill; fill.valid := false;
+  undefine fabric; fabric.count := 0;
   request_credits := 1;
   fill_credits := 1;
 
@@ -705,7 +736,7 @@ end;
 -- fabric
 
 rule "fabric takes request"
-  request.valid & (request.op = EVICTION | (fill_credits > 0 & !fill.valid))
+  request.valid & fabric.count < FABRIC_IN_FLIGHT
 ==>
 var q: Queue;
 begin
@@ -714,18 +745,44 @@ begin
   case EVICTION:
     if store[q].owner then error "eviction of a context that the store holds"; end;
     store[q].owner := true;
-    store[q].context := request.context;
   case FILL_REQUEST:
-    if !store[q].owner then error "fill request before the eviction of its queue"; end;
     store[q].owner := false;
-    fill.valid := true;
-    fill.queue := q;
-    fill.context := store[q].context;
-    fill_credits := fill_credits - 1;
   end;
+  fabric.item[fabric.count].op := request.op;
+  fabric.item[fabric.count].queue := q;
+  if request.op = EVICTION then fabric.item[fabric.count].context := request.context; end;
+  fabric.count := fabric.count + 1;
   undefine request;
   request.valid := false;
   request_credits := request_credits + 1;
+end;
+
+-- requests of different queues may pass each other
+ruleset i: 0 .. FABRIC_IN_FLIGHT - 1 do
+  rule "fabric performs request"
+    i < fabric.count
+    & (FABRIC_ORDERED -> !exists j: 0 .. FABRIC_IN_FLIGHT - 1 do
+         j < i & fabric.item[j].queue = fabric.item[i].queue end)
+    & (fabric.item[i].op = EVICTION | (fill_credits > 0 & !fill.valid))
+  ==>
+  var q: Queue;
+  begin
+    q := fabric.item[i].queue;
+    if fabric.item[i].op = EVICTION then
+      store[q].context := fabric.item[i].context;
+    else
+      fill.valid := true;
+      fill.queue := q;
+      fill.context := store[q].context;
+      fill_credits := fill_credits - 1;
+    end;
+
+    for k: 0 .. FABRIC_IN_FLIGHT - 2 do
+      if k >= i & k + 1 < fabric.count then fabric.item[k] := fabric.item[k + 1]; end;
+    end;
+    fabric.count := fabric.count - 1;
+    undefine fabric.item[fabric.count];
+  end;
 end;
 
 -- slice
@@ -833,7 +890,6 @@ begin
   end;
   m := EntryOf(q);
   if line.valid then error "fill installs over a valid line"; end;
-  assert fill.context = truth[q] "fill brings a stale context";
   if fill.context.state = INVALID & !CreateParked(m) then
     store[q].owner := true;
     miss[m].empty := true;
@@ -886,7 +942,7 @@ end;
 
 rule "all work finished"
   SliceIdle() & !cap.valid & !cpl.valid & !cmd.valid & cqe.count = 0
-  & !adm.valid & !ack.valid & !request.valid & !fill.valid
+  & !adm.valid & !ack.valid & !request.valid & !fill.valid & fabric.count = 0
   & (forall b: 0 .. BACKEND_PLACES - 1 do !backend[b].valid end)
   & (forall q: Queue do sent[q] = CAPSULES end)
   & events_sent = ADMIN_EVENTS
@@ -908,6 +964,7 @@ ruleset q: Queue do
     (store[q].owner ? 1 : 0)
     + ((line.valid & line.queue = q) ? 1 : 0)
     + ((request.valid & request.op = EVICTION & request.queue = q) ? 1 : 0)
+    + FillsInFabric(q)
     + ((fill.valid & fill.queue = q) ? 1 : 0)
     = 1;
 end;
@@ -916,3 +973,11 @@ ruleset m: Miss do
   invariant "a busy miss owns its parked operations"
     parked[m][GENERAL].count + parked[m][POSTS].count > 0 -> miss[m].busy;
 end;
+
+invariant "installed context equals the last written one"
+  line.valid -> line.context = truth[line.queue];
+
+-- the slice presents the eviction of a queue on fab_req ahead of its next
+-- fill request
+invariant "fill request on fab_req follows the eviction of its queue"
+  request.valid & request.op = FILL_REQUEST -> store[request.queue].owner;

@@ -66,7 +66,9 @@ set hold_pin [get_full_name [[lindex [find_timing_paths -path_delay min -group_p
 # boundary paths: the worst path to each endpoint whose launch and capture registers stand at
 # different levels or in different slices. The wake input's path to the slice's root clock gate
 # is left out, since that gate is clocked at the root ahead of every register. Skew is the launch register's clock latency less the
-# capture register's, so a positive figure costs setup and a negative one hold.
+# capture register's, so a positive figure costs setup and a negative one hold. Both latencies carry the early and late derates,
+# which also part the clock path that the two registers share, so the reconvergence pessimism of that shared part is taken off
+# as the timer takes it off the slack.
 proc owner {pin} {
   if {[regexp {^(u_slice\d+)/} [get_full_name $pin] -> slice]} {
     return $slice
@@ -106,7 +108,8 @@ foreach delay {max min} {
       continue
     }
     set latency [[sta::vertex_worst_arrival_path_rf [lindex [$launch vertices] 0] rise $delay] arrival]
-    set skew [sta::time_sta_ui [expr {$latency - [$path_end target_clk_delay]}]]
+    set shared [expr {($delay eq "max" ? -1 : 1) * abs([$path_end check_crpr])}]
+    set skew [sta::time_sta_ui [expr {$latency - [$path_end target_clk_delay] + $shared}]]
     lappend skews $skew
     if {$worst_path eq "" || abs($skew) > abs([lindex $worst_path 0])} {
       set worst_path [list $skew [get_full_name $launch] [get_full_name [$path_end pin]]]

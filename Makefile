@@ -180,15 +180,18 @@ model:
 
 BENCH := $(BUILD)/bench
 BENCH_SEED ?= 1
+TEST ?= workload
 BENCH_FILES := $(wildcard tb/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard tb/*.sv))) \
 	$(sort $(wildcard models/*.v)) $(RTL_LIB) $(RTL_SLICE) $(RTL_TOP)
+BENCH_CELLS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
 
+# one run of the testbench; the synchronizers are kit cells, so the kit's models come along
 bench:
 	@mkdir -p $(BENCH)
-	@printf '%s\n' $(BENCH_FILES) > $(BENCH)/files.f
-	@$(call timed,$(call sim_run,qpc_tb,$(BENCH_SEED),$(BENCH)/files.f) > $(BENCH)/sim.log 2>&1,bench) \
-		|| { tail -20 $(BENCH)/sim.log; exit 1; }
-	@tail -5 $(BENCH)/sim.log
+	@{ printf '%s\n' $(BENCH_FILES); printf -- '-v %s\n' $(BENCH_CELLS); } > $(BENCH)/files.f
+	@$(call timed,$(call sim_run,qpc_tb,$(BENCH_SEED),$(BENCH)/files.f) +test=$(TEST) > $(BENCH)/$(TEST).log 2>&1,bench-$(TEST)) \
+		|| { tail -20 $(BENCH)/$(TEST).log; exit 1; }
+	@tail -5 $(BENCH)/$(TEST).log
 
 route-top: $(TOP)/route.odb
 
@@ -438,15 +441,15 @@ CHECK_SLICE_LEF := $(SLICE)/views/qpc_slice.lef
 CHECK_PARTS := $(foreach model,$(CHECK_MODELS),--model $(model))
 
 .PHONY: check-own check-selftest check-scan check-scan-slice check-scan-top check-fourstate check-flat-timing \
-	check-targets check-power check-scan-selftest check-fourstate-selftest check-flat-timing-selftest \
-	check-targets-selftest check-power-selftest
+	check-targets check-power check-reset check-scan-selftest check-fourstate-selftest check-flat-timing-selftest \
+	check-targets-selftest check-power-selftest check-reset-selftest
 
 check-own:
-	@failed=0; for check in scan fourstate flat-timing targets power; do \
+	@failed=0; for check in scan fourstate reset flat-timing targets power; do \
 		$(MAKE) --no-print-directory check-$$check || failed=1; done; exit $$failed
 
 check-selftest:
-	@failed=0; for check in scan fourstate flat-timing targets power; do \
+	@failed=0; for check in scan fourstate reset flat-timing targets power; do \
 		$(MAKE) --no-print-directory check-$$check-selftest || failed=1; done; exit $$failed
 
 # scan shift through the eight chains of each level, the top with its slices' netlists linked in
@@ -489,6 +492,28 @@ check-fourstate-selftest: check-fourstate
 	@grep "^four-state: FAIL.*unknown control outputs" $(CHECKS)/fourstate/bad.log \
 		|| { tail -5 $(CHECKS)/fourstate/bad.log; echo "check-fourstate-selftest: FAIL, no unknown output seen"; exit 1; }
 	@echo "check-fourstate-selftest: PASS"
+
+# the reset synchronizers reach only the first flops of two-flop chains and, through gates, output ports
+CHECK_RESET_LIBS := $(foreach lib,$(LIB_SLOW),--lib $(lib))
+
+check-reset: $(TOP)/synth/netlist.v
+	@mkdir -p $(CHECKS)
+	@$(call timed,python3 scripts/check_reset.py --netlist $(TOP)/synth/netlist.v $(CHECK_RESET_LIBS) --blackbox qpc_slice \
+		> $(CHECKS)/reset.txt,check-reset); status=$$?; cat $(CHECKS)/reset.txt; exit $$status
+
+check-reset-selftest:
+	@mkdir -p $(CHECKS)
+	@if python3 scripts/check_reset.py --netlist tests/cases/reset_chain_bad.v $(CHECK_RESET_LIBS) > $(CHECKS)/reset-selftest.txt; then \
+		cat $(CHECKS)/reset-selftest.txt; echo "check-reset-selftest: FAIL, the bad netlist passed"; exit 1; fi
+	@cat $(CHECKS)/reset-selftest.txt
+	@grep -q "^reset check: FAIL, 3 offending flops" $(CHECKS)/reset-selftest.txt \
+		&& grep -q "^offending flop u_count:" $(CHECKS)/reset-selftest.txt \
+		&& grep -q "^offending flop u_reset_first:" $(CHECKS)/reset-selftest.txt \
+		&& grep -q "^offending flop u_valid:" $(CHECKS)/reset-selftest.txt \
+		|| { echo "check-reset-selftest: FAIL, not the flops the case holds"; exit 1; }
+	@python3 scripts/check_reset.py --netlist tests/cases/reset_chain_good.v $(CHECK_RESET_LIBS) \
+		|| { echo "check-reset-selftest: FAIL, the good netlist failed"; exit 1; }
+	@echo "check-reset-selftest: PASS"
 
 # flat timing of the top with every slice's netlist and parasitics, by mode and corner
 FLAT_RUNS := func-slow func-fast shift-slow shift-fast

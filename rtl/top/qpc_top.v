@@ -164,7 +164,9 @@ module qpc_top (
     // One more synchronizer at each port edge gates the readies, valids and
     // fill credit there. It asserts with core_rst_n, so that no handshake
     // completes at an edge in reset, and it sits beside the port registers to
-    // keep the gate off the long wires. The south ports use the core one.
+    // keep the gate off the long wires. The south ports use the core one, and
+    // the ring output the ring one. These outputs reach only the gates and
+    // the first flops of the reset chains.
     qpc_reset_sync u_west_reset_sync (
         .clk(core_clock),
         .reset_n(core_rst_n),
@@ -417,7 +419,7 @@ module qpc_top (
     // ring node
     qpc_top_ring_stop u_ring_stop (
         .clk(ring_clock),
-        .rst(ring_reset),
+        .port_reset(ring_reset),
         .ring_in_valid(ring_in_valid),
         .ring_in_data(ring_in_data),
         .ring_out_valid(ring_out_valid),
@@ -439,7 +441,6 @@ module qpc_top (
     qpc_top_chain_master u_chain_master (
         .clk(core_clock),
         .rst(centre_reset),
-        .core_reset(core_reset),
         .slice_done(slice_done),
         .all_done(all_done),
         .request_credits(request_credits),

@@ -1,7 +1,6 @@
 module qpc_top_chain_master (
     input  wire        clk,
     input  wire        rst,
-    input  wire        core_reset,
     input  wire [7:0]  slice_done,
     input  wire        all_done,
     input  wire [7:0]  request_credits,
@@ -96,23 +95,23 @@ module qpc_top_chain_master (
     // access sequence, four-phase against the ring side
     assign chain_response = chain_in_valid & chain_in_data[43];
 
-    // core_reset asserts with core_rst_n, so an access cut by the reset is
-    // never acknowledged as done at an edge in reset. A request still raised
-    // after the reset is the one it cut or one that came during it, and is
-    // answered with an error without being executed.
+    // A request still raised after a reset is the one it cut or one that came
+    // during it, and is answered with an error without being executed.
     always @(posedge clk) begin
-        if (rst | core_reset)
+        if (rst)
             flush <= 1'b1;
         else if (~request_seen)
             flush <= 1'b0;
     end
 
+    // bridge_error is held through a reset like the read data, because the
+    // ring side may still take it behind an acknowledgement that the reset
+    // cuts short
     always @(posedge clk) begin
-        if (rst | core_reset) begin
+        if (rst) begin
             state <= IDLE;
             bridge_acknowledge <= 1'b0;
             bridge_busy <= 1'b0;
-            bridge_error <= 1'b0;
             chain_out_valid <= 1'b0;
         end else begin
             chain_out_valid <= 1'b0;
@@ -194,7 +193,7 @@ module qpc_top_chain_master (
     end
 
     always @(posedge clk) begin
-        if (rst | core_reset)
+        if (rst)
             core_up <= 1'b0;
         else
             core_up <= 1'b1;

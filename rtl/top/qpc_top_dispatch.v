@@ -56,11 +56,14 @@ module qpc_top_dispatch #(
         port_data_q <= port_data;
     end
 
+    // ready_q follows the ready register, not the gated port ready, so that
+    // port_reset reaches no flop. An item taken here while the gate is already
+    // closed is cleared by rst, which rises two or three edges later.
     always @(posedge clk) begin
         if (rst)
             ready_q <= 1'b0;
         else
-            ready_q <= port_ready;
+            ready_q <= ready_register;
     end
 
     assign accepted = port_valid_q & ready_q;
@@ -115,15 +118,18 @@ module qpc_top_dispatch #(
     // which it is high. Two held places then cover the item at the port and
     // the one behind it.
     always @(posedge clk) begin
-        if (rst | port_reset)
+        if (rst)
             ready_register <= 1'b0;
         else
             ready_register <= enable & (ready_register ? hold_count_next == 2'd0 : hold_count_next != 2'd2);
     end
 
     // port_reset asserts with core_rst_n, so ready falls at once and no
-    // handshake completes at an edge in reset
-    assign port_ready = ready_register & ~port_reset;
+    // handshake completes at an edge in reset. After a reset of one cycle
+    // port_reset can fall as rst rises, so rst closes the port as well until
+    // the register is cleared, and the register keeps it closed until rst
+    // falls.
+    assign port_ready = ready_register & ~port_reset & ~rst;
 
     // credits for the slice input queues
     always @(posedge clk) begin

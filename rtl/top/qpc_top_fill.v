@@ -73,12 +73,13 @@ module qpc_top_fill (
     end
 
     always @(posedge clk) begin
-        if (rst | port_reset)
+        if (rst)
             credit_register <= 1'b0;
         else
             credit_register <= give;
     end
 
-    assign port_credit = credit_register & ~port_reset;
+    // closed at once by port_reset, and by rst until the register is cleared
+    assign port_credit = credit_register & ~port_reset & ~rst;
 
 endmodule

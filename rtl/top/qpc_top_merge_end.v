@@ -47,13 +47,14 @@ module qpc_top_merge_end #(
     assign out_free = ~valid_register | out_ready;
 
     always @(posedge clk) begin
-        if (rst | port_reset)
+        if (rst)
             valid_register <= 1'b0;
         else if (out_free)
             valid_register <= skid_valid | grant_valid;
     end
 
-    assign out_valid = valid_register & ~port_reset;
+    // closed at once by port_reset, and by rst until the register is cleared
+    assign out_valid = valid_register & ~port_reset & ~rst;
 
     always @(posedge clk) begin
         if (rst)

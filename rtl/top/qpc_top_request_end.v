@@ -48,13 +48,14 @@ module qpc_top_request_end #(
     end
 
     always @(posedge clk) begin
-        if (rst | port_reset)
+        if (rst)
             valid_register <= 1'b0;
         else
             valid_register <= grant_valid;
     end
 
-    assign out_valid = valid_register & ~port_reset;
+    // closed at once by port_reset, and by rst until the register is cleared
+    assign out_valid = valid_register & ~port_reset & ~rst;
 
     always @(posedge clk) begin
         if (grant_valid)

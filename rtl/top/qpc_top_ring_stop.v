@@ -1,9 +1,9 @@
 module qpc_top_ring_stop (
     input  wire        clk,
-    input  wire        rst,
+    input  wire        port_reset,
     input  wire        ring_in_valid,
     input  wire [15:0] ring_in_data,
-    output reg         ring_out_valid,
+    output wire        ring_out_valid,
     output reg  [15:0] ring_out_data,
     output reg         bridge_request,
     output reg  [3:0]  bridge_target,
@@ -28,12 +28,17 @@ module qpc_top_ring_stop (
     localparam RELEASE = 3'd3;
     localparam RESPOND = 3'd4;
 
+    reg         reset_first;
+    reg         rst;
+
     reg         in_valid;
     reg  [15:0] in_data;
     reg  [1:0]  in_index;
     reg         taking;
     reg         capturing;
     reg         dropping;
+    reg  [10:0] request_head;
+    wire        accept;
     wire        first_word;
     wire        word_for_stop;
     wire        take_word;
@@ -67,6 +72,14 @@ module qpc_top_ring_stop (
     wire        fifo_pop;
     wire        candidate_valid;
     wire        candidate_first;
+    reg         valid_register;
+
+    // port_reset asserts at any point in the cycle, so the synchronous resets
+    // here come from the second of two flops behind it
+    always @(posedge clk) begin
+        reset_first <= port_reset;
+        rst <= reset_first;
+    end
 
     // port registers
     always @(posedge clk) begin
@@ -75,9 +88,8 @@ module qpc_top_ring_stop (
     end
 
     // Frames are followed through a ring reset and find their place again at
-    // the first idle cycle. A request whose first word arrives while the
-    // synchronized reset is still high is taken and answered, and a passing
-    // frame that starts in reset is dropped whole.
+    // the first idle cycle. A passing frame that starts in reset is dropped
+    // whole.
     always @(posedge clk) begin
         if (in_valid & in_index != 2'd2)
             in_index <= in_index + 2'd1;
@@ -92,26 +104,32 @@ module qpc_top_ring_stop (
 
     // A request that arrives before the previous one is answered breaks the
     // ring protocol. It is taken off the ring and dropped, so that the words
-    // held for the bridge stay stable.
+    // held for the bridge stay stable. The choice is made at the second word,
+    // with the first one held here, because after a short ring reset a
+    // request can start while the abandoned access still runs and rst has not
+    // yet reached it.
+    assign accept = state == IDLE | rst;
+
     always @(posedge clk) begin
         if (in_valid & first_word) begin
             taking <= word_for_stop;
-            capturing <= word_for_stop & state == IDLE;
             dropping <= rst;
+            request_head <= {in_data[15:14] == 2'd2, in_data[9:0]};
         end
+        if (in_valid & in_index == 2'd1)
+            capturing <= accept;
     end
 
     assign request_done = take_word & capturing & in_index == 2'd2;
 
     // request words, held for the core side while the request is high
     always @(posedge clk) begin
-        if (take_word & first_word & state == IDLE) begin
-            bridge_write <= in_data[15:14] == 2'd2;
-            bridge_target <= in_data[9:6];
-            bridge_address <= in_data[5:0];
-        end
-        if (take_word & capturing & in_index == 2'd1)
+        if (take_word & in_index == 2'd1 & accept) begin
+            bridge_write <= request_head[10];
+            bridge_target <= request_head[9:6];
+            bridge_address <= request_head[5:0];
             bridge_write_data[31:16] <= in_data;
+        end
         if (take_word & capturing & in_index == 2'd2)
             bridge_write_data[15:0] <= in_data;
     end
@@ -151,13 +169,16 @@ module qpc_top_ring_stop (
 
     assign local_error = ~seen_idle | bridge_target > LAST_TARGET;
 
-    // access sequence
+    // A request that ends in the last cycle of rst is answered with an error
+    // once rst falls, so that a request sent at the first edge after release
+    // is answered even when the reset synchronizer takes a cycle more. One
+    // that ends earlier in rst is cleared in the next cycle.
     always @(posedge clk) begin
         if (rst) begin
-            state <= IDLE;
+            state <= request_done ? RESPOND : IDLE;
             bridge_request <= 1'b0;
             bridge_epoch <= 1'b0;
-            response_error <= 1'b0;
+            response_error <= 1'b1;
             response_epoch <= 1'b0;
         end else begin
             case (state)
@@ -264,10 +285,13 @@ module qpc_top_ring_stop (
     // output port registers
     always @(posedge clk) begin
         if (rst)
-            ring_out_valid <= 1'b0;
+            valid_register <= 1'b0;
         else
-            ring_out_valid <= response_active | candidate_valid;
+            valid_register <= response_active | candidate_valid;
     end
+
+    // closed at once by port_reset, and by rst until the register is cleared
+    assign ring_out_valid = valid_register & ~port_reset & ~rst;
 
     always @(posedge clk) begin
         if (response_active)

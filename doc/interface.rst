@@ -351,8 +351,14 @@ store's record tells whether the queue exists. The write-back of a deleted
 queue may be followed by a fill request for the same qid, when operations for
 it arrived during the delete.
 
-The fabric may answer fill requests in any order. Fill data for a qid with no
-outstanding fill request is dropped and counted in CNT_DROPPED.
+An eviction is not acknowledged, so the fabric must perform the requests of
+one qid in the order it takes them from fab_req, and must answer a fill
+request with the record of every eviction of that qid taken before it.
+Requests of different qids may be performed, and fill requests answered, in
+any order. The block presents the requests of one qid in the order its slice
+forms them, since each slice's requests keep their order through the top's
+fabric request merge. Fill data for a qid with no outstanding fill request is
+dropped and counted in CNT_DROPPED.
 
 Every fill beat returns its credit, a dropped one included.
 
@@ -499,7 +505,8 @@ tr_cap_ready, be_cpl_ready and adm_evt_ready are low, no output is valid, no fil
 credit is granted, and register accesses are answered with an error. No
 handshake completes at any core_clk edge at which core_rst_n is low. The
 request credit count is zero and fabric credits return from the fabric after
-release. A register access that the core side has not completed when core_rst_n falls
+release. A register access that the core side has not completed by the third rising
+core_clk edge after core_rst_n falls
 is answered with an error, and whether its write took effect is undefined. The generation of each slice inverts at each core reset, so
 completions of commands dispatched before the reset are dropped. A single bit
 cannot tell two resets from none, so the backend must not return a completion
@@ -516,8 +523,14 @@ of the bridge idle (whether the abandoned access's write took effect is
 undefined), which takes at most a few tens of ring_clk cycles, and the
 response of the abandoned access is never sent. The first access after
 release is either answered with an error or carried out correctly. The core
-domain keeps running
-and traffic on the core ports is not disturbed.
+domain keeps running and traffic on the core ports is not disturbed.
+
+The ring stop leaves reset at the fourth ring_clk edge after ring_rst_n rises
+(the fifth when its synchronizer settles late). A request for this stop sent
+from the first ring_clk edge after release on is answered with an error. A
+frame for another stop whose first word is sent at one of the first two
+ring_clk edges after release (three when late) is dropped whole, because the
+ring has no backpressure and the stop is still in reset.
 
 Modes
 -----

@@ -241,15 +241,24 @@ Two clock muxes at the top select scan_clk in place of core_clk and ring_clk
 when test_mode is high. In shift mode test_mode and scan_en are held high by
 case analysis, and in func mode both are low.
 
-Both resets assert asynchronously and are released through synchronizers in
-their own domains. The core reset has four synchronizers, one beside each port
-edge, whose asserting output closes the readies, output valids and fill credit
-of that edge at once, so that no handshake completes at an edge while the
-reset is low. The core half of the register bridge resets from the same
-signal and answers a request that a reset cut with an error, without running
-it after release. Every other flop has a synchronous reset, so every flop but
-the synchronizers is a scan flop. Each slice receives a registered copy of the
-synchronized core reset.
+Both resets assert asynchronously and are released through two-flop
+synchronizers in their own domains. The core reset has four synchronizers, one
+beside each port edge, and the ring reset one. The output of each closes the
+readies, output valids and fill credit of its edge (ring_out_valid for the
+ring) through a gate at once, so that no handshake completes at an edge while
+the reset is low, and it reaches nothing else but the first flop of a two-flop
+chain. Every synchronous reset comes from the second flop of such a chain: one
+chain for each slice, column, port region and the spine centre, and one in the
+ring stop. Assertion is therefore synchronous and timed like release, and no
+flop sees a reset edge that arrives at an arbitrary point in the cycle. A
+region reset rises at the second core_clk edge after core_rst_n falls (the
+third when its first flop settles late) and falls at the fourth edge after
+release. The port gates also stay closed while the region reset is high, which
+clears the port registers, so every port stays closed until the logic behind
+it has left reset. The core half of the register bridge answers a request
+that a reset cut with an error, without running it after release. Every flop
+but the synchronizers is a scan flop. The reset check of the project's own
+checks holds the synthesized top to these rules.
 
 Power and clock gating
 ----------------------

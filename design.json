@@ -17,7 +17,7 @@
     "data": [],
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=idle", "+test=hot", "+test=cold", "+test=drain", "+test=errors",
-                 "+test=backpressure", "+test=core_reset", "+test=ring_reset"]
+                 "+test=backpressure", "+test=core_reset", "+test=ring_reset", "+test=review"]
   },
   "spec": "doc/spec.rst",
   "model": null,

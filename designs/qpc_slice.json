@@ -14,7 +14,7 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": ["+test=workload", "+test=idle", "+test=hot", "+test=cold", "+test=drain", "+test=errors",
-                 "+test=backpressure", "+test=core_reset", "+test=ring_reset"]
+                 "+test=backpressure", "+test=core_reset", "+test=ring_reset", "+test=review"]
   },
   "spec": "doc/spec.rst",
   "model": null,

@@ -41,6 +41,14 @@ module backend_model (
     return 1'b1;
   endfunction
 
+  function automatic bit completions_waiting();
+    if (cpl_valid && !cpl_ready) return 1'b1;
+    if (be_script.size() > 0) return 1'b1;
+    foreach (be_jobs[index])
+      if (longint'(be_jobs[index].due) <= cycle) return 1'b1;
+    return 1'b0;
+  endfunction
+
   always @(posedge clk) begin
     logic [127:0] data;
     job_t job;
@@ -61,7 +69,11 @@ module backend_model (
         be_jobs.push_back(job);
     end
     was_waiting = cmd_valid && !cmd_ready;
-    cmd_ready <= !cmd_block && (($urandom % 100) < cmd_ready_percent);
+    // a backend that frees command space only as its completions are taken
+    if (be_cmd_after_cpl && completions_waiting())
+      cmd_ready <= 1'b0;
+    else
+      cmd_ready <= !cmd_block && (($urandom % 100) < cmd_ready_percent);
 
     // completions
     holding = cpl_valid;

@@ -12,13 +12,14 @@ module fabric_model (
 );
   import qpc_tb_pkg::*;
 
-  fill_t  fills [$];
-  longint returns [$];
-  int     credits_held = 0;
-  int     fill_credits = 0;
-  longint credit_pulses = 0;
-  longint fills_sent = 0;
-  bit     started = 1'b0;
+  fill_t    fills [$];
+  request_t requests [$];
+  longint   returns [$];
+  int       credits_held = 0;
+  int       fill_credits = 0;
+  longint   credit_pulses = 0;
+  longint   fills_sent = 0;
+  bit       started = 1'b0;
 
   initial begin
     req_credit = 1'b0;
@@ -27,6 +28,9 @@ module fabric_model (
   end
 
   function automatic void restart();
+    foreach (requests[index])
+      if (requests[index].op == 2'd2) store[requests[index].qid] = requests[index].record;
+    requests.delete();
     fills.delete();
     returns.delete();
     credits_held = 0;
@@ -37,6 +41,59 @@ module fabric_model (
     fab_outstanding = 0;
   endfunction
 
+  function automatic longint fill_due(longint from);
+    return from + fab_latency_min + ($urandom % (fab_latency_max - fab_latency_min + 1));
+  endfunction
+
+  function automatic bit eviction_waits(logic [13:0] qid);
+    foreach (requests[index])
+      if (requests[index].qid == qid && requests[index].op == 2'd2) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // each request waits its own latency, and never less than an earlier one of its queue
+  function automatic void accept_request(logic [1:0] op, logic [13:0] qid, logic [111:0] record);
+    request_t request;
+    longint due;
+    due = cycle + fab_request_min + ($urandom % (fab_request_max - fab_request_min + 1));
+    if (op == 2'd1 && eviction_waits(qid)) begin
+      if (fab_stale) begin
+        fab_stale_reads++;
+        fills.push_back('{qid: qid, record: store[qid], due: 64'(fill_due(cycle))});
+        returns.push_back(cycle);
+        return;
+      end
+      fab_ordered_waits++;
+    end
+    foreach (requests[index])
+      if (requests[index].qid == qid && longint'(requests[index].due) > due) due = longint'(requests[index].due);
+    request.op = op;
+    request.qid = qid;
+    request.record = record;
+    request.due = 64'(due);
+    requests.push_back(request);
+    if (op == 2'd2) fab_outstanding++;
+  endfunction
+
+  function automatic void perform_requests();
+    int index;
+    index = 0;
+    while (index < requests.size()) begin
+      if (longint'(requests[index].due) <= cycle) begin
+        if (requests[index].op == 2'd2) begin
+          store[requests[index].qid] = requests[index].record;
+          fab_outstanding--;
+        end else begin
+          fills.push_back('{qid: requests[index].qid, record: store[requests[index].qid], due: 64'(fill_due(cycle))});
+        end
+        returns.push_back(cycle);
+        requests.delete(index);
+      end else begin
+        index++;
+      end
+    end
+  endfunction
+
   // balance of the fill credit loop, for the end of a test
   function automatic bit fill_credits_home();
     return credit_pulses == longint'(FILL_CREDITS) + fills_sent;
@@ -44,6 +101,7 @@ module fabric_model (
 
   always @(posedge clk) begin
     logic [13:0] qid;
+    logic [111:0] record;
     int pick;
 
     if (!rst_n) begin
@@ -73,13 +131,16 @@ module fabric_model (
         credits_held--;
         request_seen(req_data);
         qid = req_data[15:2];
-        if (req_data[1:0] == 2'd2) store[qid] = req_data[127:16];
-        if (req_data[1:0] == 2'd1) begin
-          fills.push_back('{qid: qid, due: 64'(cycle + fab_latency_min + ($urandom % (fab_latency_max - fab_latency_min + 1)))});
-          fab_outstanding++;
+        if (req_data[1:0] == 2'd1) fab_outstanding++;
+        if (fab_reorder) begin
+          accept_request(req_data[1:0], qid, req_data[127:16]);
+        end else begin
+          if (req_data[1:0] == 2'd2) store[qid] = req_data[127:16];
+          if (req_data[1:0] == 2'd1) fills.push_back('{qid: qid, record: '0, due: 64'(fill_due(cycle))});
+          returns.push_back(cycle + 2);
         end
-        returns.push_back(cycle + 2);
       end
+      if (fab_reorder) perform_requests();
       if (req_credit) credits_held++;
       if (fab_extra_credits > 0) begin
         fab_extra_credits--;
@@ -107,11 +168,12 @@ module fabric_model (
             if (pick < 0 && longint'(fills[index].due) <= cycle && !fab_fill_hold[fills[index].qid]) pick = index;
           if (pick >= 0) begin
             qid = fills[pick].qid;
+            record = fab_reorder ? fills[pick].record : store[qid];
             fills.delete(pick);
             fab_outstanding--;
             activity(-1);
             fill_valid <= 1'b1;
-            fill_data <= {store[qid], qid, 2'd1};
+            fill_data <= {record, qid, 2'd1};
             fill_credits--;
             fills_sent++;
             last_filled = qid;

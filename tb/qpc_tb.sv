@@ -549,6 +549,7 @@ module qpc_tb;
       fail($sformatf("fill credits not all returned: %0d granted for %0d fills", u_fabric.credit_pulses, u_fabric.fills_sent));
     $display("merge hold bound: %0d entries without contention, the latest %0d cycles past MERGE_HOLD; %0d entries with no output blocked, the latest %0d past",
              bound_checked, bound_worst, bound_seen, bound_worst_seen);
+    $display("%0d entries reached tr_cqe after the delete acknowledgement of their queue", entries_after_delete);
     $display("FIGURE post_latency_excess %0d", bound_worst_seen);
     $display("FIGURE cycles %0d", cycle);
     $display("test %s: %0d capsules, %0d commands, %0d entries, %0d fills, %0d evictions, %0d acknowledgements",
@@ -1309,7 +1310,7 @@ module qpc_tb;
     admin_push(1, waiting, 9);
     admin_push(1, pool[2], 31);
     cycles(200);
-    foreach (ack_expect[slice_of(14'(waiting))][index])
+    for (int index = 0; index < ack_expect[slice_of(14'(waiting))].size(); index++)
       if (!ack_expect[slice_of(14'(waiting))][index].deferred)
         fail($sformatf("event %h not acknowledged while queue %0d drains", ack_expect[slice_of(14'(waiting))][index].data, waiting));
     queue_hold[waiting] = 1'b0;
@@ -1927,6 +1928,384 @@ module qpc_tb;
     finish_test();
   endtask
 
+  // deletes of queues with nothing in flight
+
+  task automatic review_idle_deletes();
+    int idle;
+    int cold[$];
+    int sweep[$];
+    int draining[$];
+    int ninth;
+    int created;
+    int victim;
+    int gap;
+    longint start;
+    longint entry_cycle;
+    longint latency;
+    longint mark;
+    logic [31:0] status;
+    string gaps;
+
+    // one cached and one uncached idle queue
+    idle = qid_of(4, 30, 0);
+    for (int tag = 0; tag < 5; tag++) cold.push_back(qid_of(4, 31, tag));
+    create_queues(one(idle), 15);
+    create_queues(cold, 15);
+    send_capsules(idle, 2);
+    settle(3000);
+    mark = cycle;
+    admin_push(2, idle, 0);
+    wait_invalid(idle, 2000);
+    $display("delete of idle cached queue %0d acknowledged %0d cycles after it was queued", idle, last_ack_cycle - mark);
+    victim = pick_uncached(cold);
+    if (victim < 0) fail("slice 4 set 31 holds five queues in four ways");
+    mark = cycle;
+    admin_push(2, victim, 0);
+    wait_invalid(victim, 2000);
+    $display("delete of idle uncached queue %0d acknowledged %0d cycles after it was queued", victim, last_ack_cycle - mark);
+    settle(2000);
+    if (store[idle].state != STATE_INVALID || store[victim].state != STATE_INVALID)
+      fail($sformatf("deleted queues %0d and %0d stored with states %0d and %0d", idle, victim, store[idle].state, store[victim].state));
+    send_capsules(idle, 1);
+    settle(2000);
+
+    // the delete follows the post that brought inflight to zero, at gaps around its arrival
+    for (int index = 0; index < 22; index++) sweep.push_back(qid_of(4, 40 + index, 1));
+    create_queues(sweep, 15);
+    latency = 0;
+    gaps = "";
+    foreach (sweep[index]) begin
+      gap = index - 19;
+      queue_hold[sweep[index]] = 1'b1;
+      send_and_dispatch(sweep[index], 1);
+      cycles(20);
+      start = cycle;
+      void'(complete_held_now(sweep[index], 15'd0));
+      queue_hold[sweep[index]] = 1'b0;
+      if (index == 0) begin
+        while (queue_posted[sweep[index]] == 0 && cycle - start < 400) cycles(1);
+        latency = last_entry_seen_cycle - start;
+        admin_push(2, sweep[index], 0);
+      end else begin
+        admin_push(2, sweep[index], 0, int'(latency) + gap);
+      end
+      entry_cycle = -1;
+      while (queue_state[sweep[index]] != STATE_INVALID && cycle - start < 2000) begin
+        cycles(1);
+        if (entry_cycle < 0 && queue_posted[sweep[index]] > 0) entry_cycle = last_entry_seen_cycle;
+      end
+      if (queue_state[sweep[index]] != STATE_INVALID)
+        fail($sformatf("delete of queue %0d queued %0d cycles from its last entry not acknowledged", sweep[index], gap));
+      else if (index > 0)
+        gaps = $sformatf("%s %0d:%0d", gaps, gap, last_ack_cycle - (entry_cycle < 0 ? last_entry_seen_cycle : entry_cycle));
+      cycles(30);
+    end
+    $display("entry %0d cycles after its completion was queued; delete queued at gap:acknowledgement after the entry,%s", latency, gaps);
+    settle(3000);
+
+    // no drain place is left behind, so eight drains, a ninth delete and a create still go through
+    reg_read(4, REG_STATUS, status);
+    if (status[14:11] != 4'd0 || status[4:1] != 4'd0)
+      fail($sformatf("slice 4 STATUS shows %0d draining queues and %0d miss entries after idle deletes", status[14:11], status[4:1]));
+    for (int index = 0; index < 8; index++) draining.push_back(qid_of(4, 80 + index, 2));
+    ninth = qid_of(4, 90, 2);
+    created = qid_of(4, 91, 2);
+    create_queues(draining, 7);
+    create_queues(one(ninth), 7);
+    foreach (draining[index]) begin
+      queue_hold[draining[index]] = 1'b1;
+      send_capsules(draining[index], 1);
+    end
+    foreach (draining[index]) wait_dispatched(draining[index], 1, 2000);
+    foreach (draining[index]) admin_push(2, draining[index], 0);
+    admin_push(2, ninth, 0);
+    admin_push(1, created, 15);
+    cycles(150);
+    reg_read(4, REG_STATUS, status);
+    if (status[14:11] != 4'd8) fail($sformatf("slice 4 STATUS shows %0d draining queues, expected 8", status[14:11]));
+    foreach (draining[index]) begin
+      queue_hold[draining[index]] = 1'b0;
+      void'(release_held(draining[index], 1, 4));
+      cycles(20);
+    end
+    foreach (draining[index]) wait_invalid(draining[index], 2000);
+    wait_invalid(ninth, 2000);
+    for (int waited = 0; waited < 2000 && !queue_open[created]; waited += 4) cycles(4);
+    if (!queue_open[created]) fail($sformatf("create of queue %0d after nine deletes not acknowledged", created));
+    send_capsules(created, 2);
+    settle(3000);
+  endtask
+
+  // rejects while a queue drains, and rejects of a full queue folded with its completions
+
+  task automatic review_drain_rejects();
+    int closing;
+    int full;
+    longint mark;
+    int rejected;
+    closing = qid_of(2, 40, 3);
+    full = qid_of(2, 41, 1);
+    create_queues(one(closing), 15);
+    create_queues(one(full), 3);
+
+    // two commands in flight, two late capsules rejected before, between and around the completions
+    for (int round = 0; round < 3; round++) begin
+      queue_hold[closing] = 1'b1;
+      send_and_dispatch(closing, 2);
+      cycles(20);
+      admin_push(2, closing, 0);
+      cycles(60);
+      rejected = queue_rejected[closing];
+      if (round == 1) begin
+        void'(complete_held_now(closing, 15'd0));
+        cycles(40);
+      end
+      if (round == 2) begin
+        void'(complete_held_now(closing, 15'd0));
+        cycles(40);
+        void'(complete_held_now(closing, 15'd0));
+        cycles(1);
+        queue_hold[closing] = 1'b0;
+      end
+      send_capsules(closing, 2);
+      if (round < 2) begin
+        for (int waited = 0; waited < 400 && queue_rejected[closing] < rejected + 2; waited += 4) cycles(4);
+        if (queue_rejected[closing] != rejected + 2)
+          fail($sformatf("queue %0d: %0d rejects for two capsules while draining", closing, queue_rejected[closing] - rejected));
+        cycles(100);
+        if (queue_state[closing] != STATE_DRAINING)
+          fail($sformatf("drain of queue %0d ended with %0d of its two commands completed", closing, round));
+        if (round == 0) begin
+          void'(complete_held_now(closing, 15'd0));
+          cycles(100);
+          if (queue_state[closing] != STATE_DRAINING)
+            fail($sformatf("drain of queue %0d ended with one of its two commands completed", closing));
+        end
+        void'(complete_held_now(closing, 15'd0));
+        queue_hold[closing] = 1'b0;
+      end
+      wait_invalid(closing, 2000);
+      settle(2000);
+      settle_maybe_dropped();
+
+      // created again, the queue shows only its new commands
+      create_queues(one(closing), 15);
+      send_capsules(closing, 3);
+      settle(2000);
+    end
+
+    // a full queue: rejects fold beside the newest command's completion, with the older two unfinished
+    reg_write(2, REG_MERGE_HOLD, 32'd40);
+    queue_hold[full] = 1'b1;
+    for (int offset = -2; offset <= 6; offset += 2) begin
+      if (held_count(full) < 3) send_and_dispatch(full, 3 - held_count(full));
+      cycles(10);
+      send_capsules(full, 1);
+      cycles(offset + 6);
+      void'(complete_held_last(full, 15'd0));
+      cycles(4);
+      send_capsules(full, 1);
+      cycles(120);
+    end
+    queue_hold[full] = 1'b0;
+    void'(release_held(full, 3, 4));
+    settle(3000);
+    reg_write(2, REG_MERGE_HOLD, 32'd16);
+    $display("full queue %0d: %0d rejects, %0d commands", full, queue_rejected[full], queue_dispatched[full]);
+  endtask
+
+  // misses with a fabric that performs each request after its own latency
+
+  task automatic review_fabric_order(input bit stale);
+    int pool[$];
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int tag = 0; tag < 5; tag++) pool.push_back(qid_of(slice, 100 + slice, tag));
+    create_queues(pool, 31);
+    settle(3000);
+    fab_extra_credits = 8;
+    fab_reorder = 1'b1;
+    fab_stale = stale;
+    fab_request_min = 0;
+    fab_request_max = 120;
+    fab_latency_min = 4;
+    fab_latency_max = 20;
+    be_latency_min = 4;
+    be_latency_max = 40;
+    cap_pool = pool;
+    cap_rate = 100;
+    cycles(2000);
+    cap_rate = 0;
+    settle(8000);
+    $display("reordering fabric: %0d fill reads waited for an eviction of their queue, %0d passed one", fab_ordered_waits, fab_stale_reads);
+    if (!stale && fab_ordered_waits == 0) fail("no fill read met an eviction of its queue in the fabric");
+    fab_reorder = 1'b0;
+    fab_stale = 1'b0;
+    fab_latency_min = 16;
+    fab_latency_max = 48;
+    be_latency_min = 8;
+    be_latency_max = 64;
+  endtask
+
+  // a filled way is evicted while its parked capsules wait for a command place
+
+  task automatic review_replay_after_eviction();
+    int first;
+    int reserved[$];
+    int poster;
+    int residents[$];
+    int hot;
+    int fills;
+    longint mark;
+    first = qid_of(6, 50, 0);
+    for (int tag = 1; tag < 4; tag++) reserved.push_back(qid_of(6, 50, tag));
+    poster = qid_of(6, 50, 4);
+    for (int tag = 5; tag < 9; tag++) residents.push_back(qid_of(6, 50, tag));
+    hot = qid_of(6, 60, 0);
+    create_queues({first, reserved, poster}, 15);
+    create_queues(one(hot), 63);
+    create_queues(residents, 15);
+
+    // a command of the posting queue in flight, then the set taken by four other queues
+    queue_hold[poster] = 1'b1;
+    send_and_dispatch(poster, 1);
+    for (int round = 0; round < 8 && (fab_cached[first] || fab_cached[poster] || pick_cached(reserved) >= 0); round++) begin
+      foreach (residents[index]) send_capsules(residents[index], 1);
+      settle(3000);
+    end
+    if (fab_cached[first] || fab_cached[poster] || pick_cached(reserved) >= 0)
+      fail("slice 6 set 50 still holds a queue of the case");
+
+    // four misses take the four ways, and a second capsule parks behind the first
+    fills = fab_requested[first];
+    fab_fill_hold[first] = 1'b1;
+    foreach (reserved[index]) fab_fill_hold[reserved[index]] = 1'b1;
+    send_capsules(first, 1);
+    foreach (reserved[index]) send_capsules(reserved[index], 1);
+    send_capsules(first, 1);
+    for (int waited = 0; waited < 400 && !(fab_cached[first] && pick_uncached(reserved) < 0); waited += 4) cycles(4);
+    if (!(fab_cached[first] && pick_uncached(reserved) < 0)) fail("four misses to slice 6 set 50 did not all request a fill");
+    cycles(30);
+
+    // commands held while hits take the command places, then the first fill installs
+    cmd_block = 1'b1;
+    send_capsules(hot, 12);
+    cycles(100);
+    mark = cycle;
+    fab_fill_hold[first] = 1'b0;
+    while (!(last_filled == first && last_filled_cycle > mark) && cycle - mark < 400) cycles(1);
+    cycles(30);
+
+    // the post of an uncached queue of the same set finds only the filled way
+    mark = total_evictions;
+    queue_hold[poster] = 1'b0;
+    void'(complete_held_now(poster, 15'd0));
+    for (int waited = 0; waited < 400 && queue_posted[poster] == 0; waited += 4) cycles(4);
+    $display("post of queue %0d: %0d entries, %0d evictions, the last of queue %0d, with %0d commands of queue %0d dispatched",
+             poster, queue_posted[poster], total_evictions - mark, last_evicted, queue_dispatched[first], first);
+    cycles(100);
+
+    // everything released
+    cmd_block = 1'b0;
+    foreach (reserved[index]) fab_fill_hold[reserved[index]] = 1'b0;
+    settle(6000);
+    $display("queue %0d took %0d fill requests in this case", first, fab_requested[first] - fills);
+    if (queue_dispatched[first] != 2 || queue_posted[poster] != 1)
+      fail($sformatf("queue %0d dispatched %0d of 2 commands, queue %0d posted %0d of 1 completions", first, queue_dispatched[first], poster, queue_posted[poster]));
+  endtask
+
+  // completions of a queue whose capsule waits for a command place, with a backend that takes
+  // no command while it has completions waiting
+
+  task automatic review_completions_behind_commands();
+    int deep;
+    int mates[$];
+    int hot;
+    int cold[$];
+    int crowd[$];
+    int pick;
+    longint mark;
+    longint commands;
+    logic [31:0] status;
+    deep = qid_of(1, 70, 0);
+    for (int tag = 1; tag < 5; tag++) mates.push_back(qid_of(1, 70, tag));
+    hot = qid_of(1, 80, 0);
+    create_queues(one(deep), 127);
+    create_queues(mates, 15);
+    create_queues(one(hot), 63);
+    for (int set = 90; set < 96; set++) begin
+      crowd.delete();
+      for (int tag = 0; tag < 5; tag++) crowd.push_back(qid_of(1, set, tag));
+      create_queues(crowd, 15);
+      pick = pick_uncached(crowd);
+      if (pick >= 0) cold.push_back(pick);
+    end
+    if (cold.size() != 6) fail($sformatf("%0d of 6 cold queues found in slice 1", cold.size()));
+
+    // a hundred commands in flight, then the queue evicted
+    queue_hold[deep] = 1'b1;
+    send_and_dispatch(deep, 100);
+    for (int round = 0; round < 8 && fab_cached[deep]; round++) begin
+      foreach (mates[index]) send_capsules(mates[index], 1);
+      settle(3000);
+    end
+    if (fab_cached[deep]) fail($sformatf("queue %0d stayed cached", deep));
+
+    // a capsule misses, and capsules of cold queues take the general parked places
+    fab_fill_hold[deep] = 1'b1;
+    send_capsules(deep, 1);
+    for (int waited = 0; waited < 400 && !fab_cached[deep]; waited += 4) cycles(4);
+    foreach (cold[index]) begin
+      fab_fill_hold[cold[index]] = 1'b1;
+      send_capsules(cold[index], 3);
+    end
+    cycles(150);
+
+    // commands held while hits take the command places, then the fill installs
+    cmd_block = 1'b1;
+    send_capsules(hot, 12);
+    cycles(100);
+    mark = cycle;
+    fab_fill_hold[deep] = 1'b0;
+    while (!(last_filled == deep && last_filled_cycle > mark) && cycle - mark < 400) cycles(1);
+    cycles(30);
+    reg_read(1, REG_STATUS, status);
+    $display("slice 1 holds %0d miss entries with be_cmd held", status[4:1]);
+
+    // the completions arrive, and be_cmd_ready stays low while any waits
+    be_cmd_after_cpl = 1'b1;
+    queue_hold[deep] = 1'b0;
+    void'(release_held(deep, 100, 0));
+    cycles(2);
+    cmd_block = 1'b0;
+    mark = cycle;
+    commands = total_commands;
+    while (queue_completed[deep] < 100 && cycle - mark < 3000) cycles(1);
+    $display("queue %0d: %0d of 100 completions taken and %0d posted in %0d cycles, with %0d commands sent meanwhile",
+             deep, queue_completed[deep], queue_posted[deep], cycle - mark, total_commands - commands);
+    if (queue_completed[deep] < 100) begin
+      fail($sformatf("completions of queue %0d stopped behind its capsule: %0d taken, %0d posted", deep, queue_completed[deep], queue_posted[deep]));
+      report_outstanding();
+    end
+    be_cmd_after_cpl = 1'b0;
+    foreach (cold[index]) fab_fill_hold[cold[index]] = 1'b0;
+    settle(6000);
+  endtask
+
+  task automatic test_review();
+    cycle_limit = 120000;
+    power_up();
+    review_fabric_order($test$plusargs("fabric_stale"));
+    review_idle_deletes();
+    review_drain_rejects();
+    review_replay_after_eviction();
+    review_completions_behind_commands();
+    check_slice_counters(1);
+    check_slice_counters(2);
+    check_slice_counters(4);
+    check_slice_counters(6);
+    finish_test();
+  endtask
+
   initial begin
     string name;
     if (!$value$plusargs("test=%s", name)) name = "workload";
@@ -1943,6 +2322,7 @@ module qpc_tb;
       "backpressure": test_backpressure();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
+      "review": test_review();
       default: begin
         $display("unknown test %s", name);
         $display("BENCH FAIL");

@@ -88,9 +88,18 @@ package qpc_tb_pkg;
   } job_t;
 
   typedef struct packed {
-    logic [13:0] qid;
-    logic [63:0] due;
+    logic [13:0]  qid;
+    logic [111:0] record;
+    logic [63:0]  due;
   } fill_t;
+
+  // a fabric request accepted and not yet performed on the store
+  typedef struct packed {
+    logic [1:0]   op;
+    logic [13:0]  qid;
+    logic [111:0] record;
+    logic [63:0]  due;
+  } request_t;
 
   typedef struct packed {
     logic [13:0] qid;
@@ -128,11 +137,14 @@ package qpc_tb_pkg;
   entry_t      queue_completions [QUEUES][$];
   entry_t      queue_rejects [QUEUES][$];
   capsule_t    queue_maybe_dropped [QUEUES][$];
+  entry_t      queue_old_completions [QUEUES][$];
+  entry_t      queue_old_rejects [QUEUES][$];
 
   // fabric view and backing store
   bit          fab_cached [QUEUES];
   bit          fab_maybe [QUEUES];
   int          fab_pending [QUEUES];
+  int          fab_requested [QUEUES];
   record_t     store [QUEUES];
   int          set_cached [SLICES][SETS];
 
@@ -175,6 +187,10 @@ package qpc_tb_pkg;
   longint      last_filled_cycle = 0;
   longint      last_entry_latency = 0;
   int          last_entry_qid = -1;
+  longint      last_entry_seen_cycle = 0;
+  longint      last_ack_cycle = 0;
+  longint      entries_after_delete = 0;
+  longint      queue_deleted_cycle [QUEUES];
 
   // merge hold bound at the ports
   longint      last_block_cycle = 0;
@@ -207,6 +223,7 @@ package qpc_tb_pkg;
   int          be_latency_max = 0;
   int          be_error_percent = 0;
   bit          be_hold_all = 1'b0;
+  bit          be_cmd_after_cpl = 1'b0;
   job_t        be_jobs [$];
   job_t        be_held [$];
   logic [127:0] be_script [$];
@@ -221,6 +238,12 @@ package qpc_tb_pkg;
   bit          fab_credit_hold = 1'b0;
   logic [127:0] fab_script [$];
   int          fab_outstanding = 0;
+  bit          fab_reorder = 1'b0;
+  bit          fab_stale = 1'b0;
+  int          fab_request_min = 0;
+  int          fab_request_max = 0;
+  longint      fab_ordered_waits = 0;
+  longint      fab_stale_reads = 0;
 
   // admin knobs
   admin_script_t adm_script [$];
@@ -295,7 +318,8 @@ package qpc_tb_pkg;
   endfunction
 
   function automatic bit queue_idle(int qid);
-    return queue_pending[qid].size() == 0 && queue_completions[qid].size() == 0 && queue_rejects[qid].size() == 0;
+    return queue_pending[qid].size() == 0 && queue_completions[qid].size() == 0 && queue_rejects[qid].size() == 0
+           && queue_old_completions[qid].size() == 0 && queue_old_rejects[qid].size() == 0;
   endfunction
 
   function automatic void clear_counts(int qid);
@@ -309,9 +333,14 @@ package qpc_tb_pkg;
     queue_rejected[qid] = 0;
   endfunction
 
+  // entries of the deleted queue may still arrive until the create is acknowledged
   function automatic void queue_fresh(int qid, logic [15:0] depth);
-    if (!queue_idle(qid))
-      $display("bench: queue %0d created again with entries outstanding", qid);
+    if (queue_pending[qid].size() > 0)
+      $display("bench: queue %0d created again with %0d capsules without a command", qid, queue_pending[qid].size());
+    for (int index = 0; index < queue_completions[qid].size(); index++) queue_old_completions[qid].push_back(queue_completions[qid][index]);
+    for (int index = 0; index < queue_rejects[qid].size(); index++) queue_old_rejects[qid].push_back(queue_rejects[qid][index]);
+    queue_completions[qid].delete();
+    queue_rejects[qid].delete();
     queue_state[qid] = STATE_ACTIVE;
     queue_depth[qid] = (depth == 16'd0) ? 16'd1 : depth;
     queue_base[qid] = '0;
@@ -343,6 +372,8 @@ package qpc_tb_pkg;
       queue_completions[qid].delete();
       queue_rejects[qid].delete();
       queue_maybe_dropped[qid].delete();
+      queue_old_completions[qid].delete();
+      queue_old_rejects[qid].delete();
       queue_base[qid] = store[qid];
       queue_state[qid] = (store[qid].state == STATE_ACTIVE || store[qid].state == STATE_DRAINING) ? store[qid].state : STATE_INVALID;
       queue_depth[qid] = (store[qid].depth == 16'd0) ? 16'd1 : store[qid].depth;
@@ -375,6 +406,8 @@ package qpc_tb_pkg;
       store[qid] = '0;
       queue_next_cid[qid] = 16'(qid * 7);
       queue_evicted_cycle[qid] = 0;
+      queue_deleted_cycle[qid] = 0;
+      fab_requested[qid] = 0;
     end
     for (int slice = 0; slice < SLICES; slice++) gen_before_known[slice] = 1'b0;
     core_reset_model();
@@ -561,7 +594,28 @@ package qpc_tb_pkg;
     if (data[63:32] != 32'd0 || data[95:94] != 2'd0)
       fail($sformatf("entry for queue %0d has nonzero reserved bits %h", qid, data));
 
+    if ((queue_state[qid] == STATE_INVALID || queue_create_pending[qid]) && queue_deleted_cycle[qid] > 0 && queue_deleted_cycle[qid] < cycle)
+      entries_after_delete++;
+
+    // entries of the queue before it was deleted and created again
     matched = 1'b0;
+    if (queue_old_completions[qid].size() > 0 && queue_old_completions[qid][0].cid == cid
+        && queue_old_completions[qid][0].status == status && queue_old_completions[qid][0].dw0 == dw0) begin
+      void'(queue_old_completions[qid].pop_front());
+      matched = 1'b1;
+    end else if (queue_old_rejects[qid].size() > 0 && queue_old_rejects[qid][0].cid == cid
+                 && queue_old_rejects[qid][0].status == status && dw0 == 32'd0) begin
+      void'(queue_old_rejects[qid].pop_front());
+      cnt_rejects[slice]++;
+      matched = 1'b1;
+    end
+    if (matched) begin
+      if (!queue_create_pending[qid])
+        fail($sformatf("entry cid %h of queue %0d from before its delete reached tr_cqe after the queue was created again", cid, qid));
+      cnt_entries[slice]++;
+      return;
+    end
+
     from_backend = 1'b0;
     if (queue_rejects[qid].size() > 0 && queue_rejects[qid][0].cid == cid && queue_rejects[qid][0].status == status && dw0 == 32'd0) begin
       entry = queue_rejects[qid].pop_front();
@@ -647,6 +701,7 @@ package qpc_tb_pkg;
     end
     if (from_backend) begin
       queue_posted[qid]++;
+      last_entry_seen_cycle = cycle;
       last_entry_latency = cycle - longint'(entry.accepted);
       last_entry_qid = qid;
       post_bound_check(qid, slice, entry);
@@ -743,6 +798,7 @@ package qpc_tb_pkg;
     slice = slice_of(qid);
     activity(-1);
     total_acks++;
+    last_ack_cycle = cycle;
     if (data[47:24] != 24'd0)
       fail($sformatf("acknowledgement %h has nonzero reserved bits", data));
     matched = 1'b0;
@@ -760,6 +816,7 @@ package qpc_tb_pkg;
       return;
     end
     if (data[1:0] == 2'd2 && data[23:16] == ACK_DONE) begin
+      queue_deleted_cycle[qid] = cycle;
       if (queue_pending[qid].size() > 0 || int'(queue_base[qid].inflight) + queue_dispatched[qid] != queue_completed[qid])
         fail($sformatf("delete of queue %0d acknowledged with %0d commands not completed", qid, int'(queue_base[qid].inflight) + queue_dispatched[qid] - queue_completed[qid]));
       queue_state[qid] = STATE_INVALID;
@@ -858,11 +915,15 @@ package qpc_tb_pkg;
         fab_cached[qid] = 1'b1;
         fab_maybe[qid] = 1'b0;
         fab_pending[qid]++;
+        fab_requested[qid]++;
         set_cached[slice][set]++;
       end
       2'd2: begin
         total_evictions++;
         cnt_evictions[slice]++;
+        // the block holds no context of its own to evict before the fill of the queue returns
+        if (fab_pending[qid] > 0)
+          fail($sformatf("eviction of queue %0d presented before the data of its fill request returned", qid));
         if (fab_cached[qid]) begin
           fab_cached[qid] = 1'b0;
           set_cached[slice][set]--;
@@ -972,6 +1033,21 @@ package qpc_tb_pkg;
   function automatic bit complete_held_now(int qid, logic [14:0] status);
     job_t job;
     for (int index = 0; index < be_held.size(); index++) begin
+      if (int'(be_held[index].qid) == qid) begin
+        job = be_held[index];
+        job.status = status;
+        be_held.delete(index);
+        be_script.push_back(completion_word(job));
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // the newest held command of a queue completes at once, ahead of the older ones
+  function automatic bit complete_held_last(int qid, logic [14:0] status);
+    job_t job;
+    for (int index = be_held.size() - 1; index >= 0; index--) begin
       if (int'(be_held[index].qid) == qid) begin
         job = be_held[index];
         job.status = status;

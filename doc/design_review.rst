@@ -250,3 +250,102 @@ and the protocol models' manual.
      - A fill that brings an INVALID record is not cached unless a create
        waits for it.
      - test=errors; test=cold
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan and the requirements gave six more cases, found
+without running anything. Each now has a directed test or check that was run on
+the design as it stood. Five held already, and the reset case was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A DRAINING queue with two commands in flight takes two late
+       capsules. Their rejects fold into one merge entry, the post
+       subtracts two from inflight, the drain ends and the delete is
+       acknowledged while both commands are still at the backend. On a full
+       ACTIVE queue the same count moves sq_head past an unfinished command.
+     - high
+     - Already met: a merge entry counts its backend completions apart from
+       its rejects, a post moves sq_head and inflight by the backend count
+       alone, and a drain ends only with no reject of the queue still on its
+       way.
+     - test=review (three timings of the late capsules, then the queue
+       created again; a full queue of depth 3 with rejects folded beside
+       completions, sq_head checked)
+   * - S2
+     - The four ways of a set wait for fills or replays. A's fill installs,
+       but its parked capsules cannot replay while be_cmd is held, and a post
+       for a fifth queue evicts A's way. A's replay then misses behind its own
+       miss entry, which waits for no fill, and A's operations hang out of
+       order.
+     - high
+     - Already met: a replay that misses returns its miss entry to fetch the
+       context again, with the parked operations kept in order, and victim
+       choice takes a replaying entry's way only when no other way is free.
+     - test=review (A's way evicted before its replay, A dispatched in order
+       after a second fill)
+   * - S3
+     - The backend holds be_cmd_ready low until its completions are taken. An
+       installed queue's capsule waits for a command place, and every post of
+       that queue parks behind it, so the merge buffer and then be_cpl stall,
+       and backend and block wait for each other.
+     - high
+     - Already met: each miss entry has one parked list for posts and one
+       for capsules and admin events, replayed independently, so posts never
+       wait for the command output.
+     - test=review (100 completions of an evicted queue drain while no
+       command leaves)
+   * - S4
+     - core_rst_n clears the synchronizer at any point in the cycle, and its
+       output fed synchronous resets and D logic directly, so some flops took
+       the reset at an edge and others missed it or went metastable; an output
+       such as ring_out_valid could carry a false word.
+     - high
+     - Every synchronous reset now comes from the second of two flops behind
+       its synchronizer, and a synchronizer reaches only such first flops and
+       the gates that close the ports at once. The ring stop builds its own
+       reset the same way, and ring_out_valid has the gate too.
+     - reset structure check (138 offending flops before, none after);
+       test=core_reset; test=ring_reset
+   * - S5
+     - A queue is evicted, then misses again, and the fabric lets the fill
+       read pass the unacknowledged eviction, so the slice installs the older
+       record as current.
+     - high
+     - The interface manual now requires the fabric to perform the requests
+       of one queue in the order it takes them. The block presents them in
+       that order, since a slice's eviction and fill request leave as one
+       two-beat request and the top's request merge keeps each slice's order.
+     - messages model (an unordered fabric fails on stale data, the ordered
+       one passes); test=review (reordering fabric, with an order check at
+       the port; +fabric_stale shows the stale data)
+   * - S6
+     - A delete in the cycle after the post that empties the queue, or of a
+       queue the host has quiesced, waits for a post that never comes, so no
+       acknowledgement is sent and the drain tracker fills.
+     - high
+     - Already met: a delete that finds inflight at zero, including the
+       value forwarded from the previous operation, and no reject on its way
+       makes the queue INVALID and acknowledges it in the same operation.
+     - test=review (idle queues, cached and not; the delete swept over the
+       last post cycle by cycle; 21 deletes in one slice, then eight drains,
+       a ninth delete and a create)
+
+The tests for these cases also showed that a delete's acknowledgement can leave
+on adm_ack before the last completion queue entries of its queue have been taken
+on tr_cqe (24 entries in test=drain), and that with tr_cqe held the
+acknowledgement of a later create of the queue can pass them too, so that they
+read as entries of the new queue. The testbench checks in every run that no
+entry follows a re-create's acknowledgement, which holds without long
+backpressure on tr_cqe. A host that expects every entry of a queue ahead of
+its delete's acknowledgement is not served. The two ports are merged apart at
+the top, and ordering them is an open item.

@@ -333,6 +333,16 @@ slice leave in the order their events were accepted, except that the ack of a
 delete that makes a queue DRAINING is sent when the drain ends, and later events
 may be acknowledged before it.
 
+A delete of a queue with nothing in flight and no reject on its way makes the
+queue INVALID in its own pass through the slice and is acknowledged without
+waiting for any other operation. The acknowledgement of a delete and the
+INVALID write-back of its queue leave on different ports, in either order.
+The entry merge at the top and the acknowledgement merge are apart, so
+completion queue entries of the deleted queue can still follow the delete's
+acknowledgement on tr_cqe, and while tr_cqe is held they can also follow the
+acknowledgement of a later create of the same queue. This order is not yet
+guaranteed and is an open item of the design review.
+
 Cache and fabric
 ~~~~~~~~~~~~~~~~
 

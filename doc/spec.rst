@@ -103,6 +103,9 @@ Pipeline rules
   lookups take the new tag word from S3 and S4.
 * A miss entry stays valid in a replaying state until its last parked operation
   has issued, and new operations for its queue park behind it.
+* Victim choice takes the way of a replaying entry only when no other way of the
+  set is free. A replay that then misses returns its miss entry to fetch the
+  context again, and the parked operations keep their order.
 * One miss entry and two parked places are kept for posts and deletes, so
   completions always drain. A capsule issues only while a general miss entry
   and parked place are free, and every operation issues only when its output

@@ -34,8 +34,10 @@ repair_design -case_ports -slew_margin 10
 
 # setup, then hold with a small margin, on placement wires
 repair_timing -setup
+top_port_hold $port_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 top_repair_shift_hold $hold_margin -placement
+top_read_constraints
 detailed_placement
 
 flow_check_placement cts

@@ -99,6 +99,16 @@ foreach layer {M3 M5} {
   }
 }
 
+# No rows between the slices and the die's north and south edges. A port register placed
+# there beside its pin put its logic in the spine and its path through the centre channel
+# three times; with cells in the spine alone, each port signal crosses its channel once.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= round($south_y * $dbu) || [$box yMin] >= $north_top} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # halos that take the rows out of the channels, which carry the wires to the north and south
 # pins and the chains between slices, and leave a margin along the spine
 set halo_x [expr {int(floor($channel / 2.0 * $dbu))}]

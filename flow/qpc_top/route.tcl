@@ -69,8 +69,10 @@ close $summary
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
+top_port_hold $port_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 top_repair_shift_hold $hold_margin -global_routing
+top_read_constraints
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -79,8 +81,10 @@ flow_report_timing groute
 # detailed routes, then setup and hold on extracted wires; design repair stays off, as on
 # the global routes
 detailed_route -droute_time_limit [flow_env ROUTE_TIME_LIMIT 3600]
+top_port_hold $port_hold_margin
 repair_routed_timing -skip_design -hold_margin 0 \
   -extract_args [list -ext_model_file [flow_env PLATFORM_DIR]/rcx_patterns.rules]
+top_read_constraints
 filler_placement $fill_cells
 
 # what the router's checks still find

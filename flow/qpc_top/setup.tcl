@@ -25,6 +25,15 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_skew 40
 set hold_margin 5
 
+# Input port budgets count from the mean clock arrival. Over both levels that mean lies ahead
+# of the top's own mean at the fast corner, since the slices' registers outnumber the top's
+# eight to one, so a port register that holds against the top's mean alone can miss hold in
+# the flat design (33 ps at the fast corner on the routed top). Hold repair gives the inputs this
+# much more, on the extracted wires too, since the estimates before
+# routing read these paths about 25 ps better, and the constraints are read again before
+# anything is reported.
+set port_hold_margin 40
+
 # filler and decap cells after routing
 set fill_cells {}
 foreach vt {R L SL} {
@@ -119,6 +128,19 @@ proc top_balance_ring_tree {cell parasitics} {
   }
   set_mode func
   return [format "%d buffers, ring registers from %.1f to %.1f ps, core registers %.1f ps" $added $start $ring $core]
+}
+
+# input ports for the hold repair, with their minimum delay moved earlier by the margin; in
+# shift mode every register, the ring's too, is on scan_clk
+proc top_port_hold {margin} {
+  set inputs [get_ports {tr_cap_valid tr_cap_data* tr_cqe_ready be_cmd_ready be_cpl_valid be_cpl_data*
+    fab_req_credit fab_fill_valid fab_fill_data* adm_evt_valid adm_evt_data* adm_ack_ready scan_in*}]
+  set_mode func
+  set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$margin}] $inputs
+  set_mode shift
+  set_input_delay {*}[at_mean_arrival scan_clk] -min [expr {-$margin}] \
+    [concat $inputs [get_ports {ring_in_valid ring_in_data*}]]
+  set_mode func
 }
 
 # hold of the scan chains in shift mode, which repairs in func mode do not see

@@ -99,14 +99,14 @@ foreach layer {M3 M5} {
   }
 }
 
-# No rows between the slices and the die's north and south edges. A port register placed
-# there beside its pin put its logic in the spine and its path through the centre channel
-# three times; with cells in the spine alone, each port signal crosses its channel once.
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= round($south_y * $dbu) || [$box yMin] >= $north_top} {
-    odb::dbRow_destroy $row
-  }
+# The rows between the slices and the die's north and south edges are kept from global
+# placement. A port register placed there beside its pin put its logic in the spine and its
+# path through the centre channel three times. The blockage is soft, so that the buffers of
+# the ports and their repair still stand beside the pins and drive the long wires.
+foreach box [list [list 0 0 [expr {round($die_width * $dbu)}] [expr {round($south_y * $dbu)}]] \
+    [list 0 $north_top [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]] {
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  $blockage setSoft
 }
 
 # halos that take the rows out of the channels, which carry the wires to the north and south

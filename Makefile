@@ -1,4 +1,10 @@
 THREADS ?= 4
+SIGNOFF_JOBS ?= 4
+
+# The tree builder and the router give other results for another thread count, so each level's
+# layout runs pinned to the count its recorded runs used, whatever THREADS says.
+SLICE_THREADS := 8
+TOP_THREADS := 6
 BUILD ?= build
 SYNTH_EFFORT ?= medium
 
@@ -68,7 +74,7 @@ $(SLICE)/synth/netlist.v: export SYNTH_SDC := $(SLICE_SDC)
 $(SLICE)/synth/netlist.v: export SYNTH_LIBS := $(LIB_SLOW)
 $(SLICE)/synth/netlist.v: export SYNTH_MACRO_LIBS := $(MACRO_LIBS)
 $(SLICE)/synth/netlist.v: export SYNTH_DONT_USE := $(DONT_USE)
-$(SLICE)/synth/netlist.v: export SYNTH_THREADS := $(THREADS)
+$(SLICE)/synth/netlist.v: export SYNTH_THREADS := $(SLICE_THREADS)
 $(SLICE)/synth/netlist.v: export SYNTH_EFFORT := $(SYNTH_EFFORT)
 $(SLICE)/synth/netlist.v: $(SLICE)/synth.stamp
 	@mkdir -p $(SLICE)/synth
@@ -88,7 +94,7 @@ $(TOP)/synth/netlist.v: export SYNTH_SDC := $(TOP_SDC)
 $(TOP)/synth/netlist.v: export SYNTH_LIBS := $(LIB_SLOW)
 $(TOP)/synth/netlist.v: export SYNTH_MACRO_LIBS := $(MACRO_LIBS)
 $(TOP)/synth/netlist.v: export SYNTH_DONT_USE := $(DONT_USE)
-$(TOP)/synth/netlist.v: export SYNTH_THREADS := $(THREADS)
+$(TOP)/synth/netlist.v: export SYNTH_THREADS := $(TOP_THREADS)
 $(TOP)/synth/netlist.v: export SYNTH_EFFORT := $(SYNTH_EFFORT)
 $(TOP)/synth/netlist.v: $(TOP)/synth.stamp
 	@mkdir -p $(TOP)/synth
@@ -105,6 +111,7 @@ floorplan-slice: $(SLICE)/floorplan.odb
 $(eval $(call stamp,$(SLICE)/floorplan.stamp,$(SLICE)/synth/netlist.v $(SLICE_FLOW) flow/qpc_slice/floorplan.tcl flow/qpc_slice/pdn.tcl tools/tools.mk))
 
 $(SLICE)/floorplan.odb: export FLOW_OUT := $(SLICE)
+$(SLICE)/floorplan.odb: THREADS := $(SLICE_THREADS)
 $(SLICE)/floorplan.odb: export FLOW_NETLIST := $(SLICE)/synth/netlist.v
 $(SLICE)/floorplan.odb: export FLOW_SDC := $(SLICE_SDC)
 $(SLICE)/floorplan.odb: $(SLICE)/floorplan.stamp
@@ -118,6 +125,7 @@ place-slice: $(SLICE)/place.odb
 $(eval $(call stamp,$(SLICE)/place.stamp,$(SLICE)/floorplan.odb $(SLICE_FLOW) flow/qpc_slice/place.tcl tools/tools.mk))
 
 $(SLICE)/place.odb: export FLOW_OUT := $(SLICE)
+$(SLICE)/place.odb: THREADS := $(SLICE_THREADS)
 $(SLICE)/place.odb: export FLOW_SDC := $(SLICE_SDC)
 $(SLICE)/place.odb: $(SLICE)/place.stamp
 	@rm -f $(SLICE)/place.summary
@@ -130,6 +138,7 @@ cts-slice: $(SLICE)/cts.odb
 $(eval $(call stamp,$(SLICE)/cts.stamp,$(SLICE)/place.odb $(SLICE_FLOW) flow/qpc_slice/cts.tcl tools/tools.mk))
 
 $(SLICE)/cts.odb: export FLOW_OUT := $(SLICE)
+$(SLICE)/cts.odb: THREADS := $(SLICE_THREADS)
 $(SLICE)/cts.odb: export FLOW_SDC := $(SLICE_SDC)
 $(SLICE)/cts.odb: $(SLICE)/cts.stamp
 	@rm -f $(SLICE)/cts.summary
@@ -142,6 +151,7 @@ route-slice: $(SLICE)/route.odb
 $(eval $(call stamp,$(SLICE)/route.stamp,$(SLICE)/cts.odb $(SLICE_FLOW) flow/qpc_slice/route.tcl tools/tools.mk))
 
 $(SLICE)/route.odb: export FLOW_OUT := $(SLICE)
+$(SLICE)/route.odb: THREADS := $(SLICE_THREADS)
 $(SLICE)/route.odb: export FLOW_SDC := $(SLICE_SDC)
 $(SLICE)/route.odb: $(SLICE)/route.stamp
 	@rm -f $(SLICE)/route.summary
@@ -205,6 +215,7 @@ views-slice: $(SLICE)/final.gds
 $(eval $(call stamp,$(SLICE)/views.stamp,$(SLICE)/route.odb $(SLICE_FLOW) flow/qpc_slice/views.tcl tools/tools.mk))
 
 $(SLICE)/views/qpc_slice_SS.lib: export FLOW_OUT := $(SLICE)
+$(SLICE)/views/qpc_slice_SS.lib: THREADS := $(SLICE_THREADS)
 $(SLICE)/views/qpc_slice_SS.lib: export FLOW_SDC := $(SLICE_SDC)
 $(SLICE)/views/qpc_slice_SS.lib: export QPC_NO_DRIVERS := 1
 $(SLICE)/views/qpc_slice_SS.lib: $(SLICE)/views.stamp
@@ -246,7 +257,7 @@ signoff:
 	@for level in $(SIGNOFF_LEVELS); do \
 		while pgrep -fa '[/]opt/signoff run' | grep -v -e ' --only' -e ' --early' | grep -q .; do \
 			echo "signoff: waiting for another whole sign-off run to end"; sleep 60; done; \
-		$(call timed,signoff run signoff/$$level.toml -j $(THREADS) > $(BUILD)/signoff/$$level.log 2>&1,signoff-$$level); \
+		$(call timed,signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/$$level.log 2>&1,signoff-$$level); \
 		echo "$$level: $$(tail -1 $(BUILD)/signoff/$$level.log)" >> $(BUILD)/signoff/verdicts.txt; \
 	done
 	@$(MAKE) --no-print-directory check-own > $(BUILD)/signoff/check-own.log 2>&1; status=$$?; \
@@ -315,6 +326,7 @@ floorplan-top: $(TOP)/floorplan.odb
 $(eval $(call stamp,$(TOP)/floorplan.stamp,$(TOP)/synth/netlist.v $(TOP_BLOCK_LEF) $(TOP_BLOCK_LIB) $(TOP_FLOW) flow/qpc_top/floorplan.tcl flow/qpc_top/pdn.tcl flow/qpc_top/bumps.tcl tools/tools.mk))
 
 $(TOP)/floorplan.odb: export FLOW_OUT := $(TOP)
+$(TOP)/floorplan.odb: THREADS := $(TOP_THREADS)
 $(TOP)/floorplan.odb: export FLOW_NETLIST := $(TOP)/synth/netlist.v
 $(TOP)/floorplan.odb: export FLOW_SDC := $(TOP_SDC)
 $(TOP)/floorplan.odb: export BLOCK_LEFS := $(TOP_BLOCK_LEF)
@@ -331,6 +343,7 @@ place-top: $(TOP)/place.odb
 $(eval $(call stamp,$(TOP)/place.stamp,$(TOP)/floorplan.odb $(TOP_FLOW) flow/qpc_top/place.tcl tools/tools.mk))
 
 $(TOP)/place.odb: export FLOW_OUT := $(TOP)
+$(TOP)/place.odb: THREADS := $(TOP_THREADS)
 $(TOP)/place.odb: export FLOW_SDC := $(TOP_SDC)
 $(TOP)/place.odb: export BLOCK_LEFS := $(TOP_BLOCK_LEF)
 $(TOP)/place.odb: export BLOCK_LIBS_SLOW := $(TOP_BLOCK_LIB)
@@ -345,6 +358,7 @@ cts-top: $(TOP)/cts.odb
 $(eval $(call stamp,$(TOP)/cts.stamp,$(TOP)/place.odb $(TOP_BLOCK_LIB_FAST) $(TOP_FLOW) flow/qpc_top/cts.tcl tools/tools.mk))
 
 $(TOP)/cts.odb: export FLOW_OUT := $(TOP)
+$(TOP)/cts.odb: THREADS := $(TOP_THREADS)
 $(TOP)/cts.odb: export FLOW_SDC := $(TOP_SDC)
 $(TOP)/cts.odb: export BLOCK_LEFS := $(TOP_BLOCK_LEF)
 $(TOP)/cts.odb: export BLOCK_LIBS_SLOW := $(TOP_BLOCK_LIB)
@@ -359,6 +373,7 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 $(eval $(call stamp,$(TOP)/route.stamp,$(TOP)/cts.odb $(TOP_FLOW) flow/qpc_top/route.tcl tools/tools.mk))
 
 $(TOP)/route.odb: export FLOW_OUT := $(TOP)
+$(TOP)/route.odb: THREADS := $(TOP_THREADS)
 $(TOP)/route.odb: export FLOW_SDC := $(TOP_SDC)
 $(TOP)/route.odb: export BLOCK_LEFS := $(TOP_BLOCK_LEF)
 $(TOP)/route.odb: export BLOCK_LIBS_SLOW := $(TOP_BLOCK_LIB)

@@ -386,6 +386,9 @@ and the command merge end at the east end, and the fabric and admin ports, the
 ring node and the clocking at the centre. Transport pins are on the west edge,
 backend pins on the east edge, fabric pins on the north edge, and admin, ring,
 clock, reset and test pins on the south edge, clocks at the centre channel.
+The rows between the slices and the north and south die edges are kept for the
+port buffers beside the pins, so that a port's register and its logic stay
+together in the spine and each port signal crosses its channel once.
 
 Inside a slice the ten macros stand along the outer edge, away from the spine.
 The eight context macros form one row of four facing pairs, each pair holding

@@ -282,6 +282,12 @@ change to it needs a reason from a report, a review or a failing test, and is
 recorded in its commit. The freeze fixes the outline that the slice's 52%
 utilization gives.
 
+One change has been made since. At e78cce0 the top's resets were given a
+second flop behind each synchronizer, and the port gates and the ring stop
+were changed to match, because the second review of the plan showed that
+reset assertion reached synchronous resets untimed (item S4 of the design
+review). It adds 28 flops to the top and leaves the slice unchanged.
+
 =============  ==========================  =========
 Outline        Width x height              Aspect
 =============  ==========================  =========

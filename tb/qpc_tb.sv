@@ -511,6 +511,31 @@ module qpc_tb;
       fail($sformatf("queue %0d dispatched %0d commands, expected %0d", qid, queue_dispatched[qid], count));
   endtask
 
+  task automatic wait_idle(input int list[$], input int limit);
+    int waited;
+    bit idle;
+    waited = 0;
+    idle = 1'b0;
+    while (!idle && waited < limit) begin
+      cycles(4);
+      waited += 4;
+      idle = cap_script.size() == 0;
+      foreach (list[index]) idle = idle && queue_idle(list[index]);
+    end
+    if (!idle) fail($sformatf("%0d queues not idle within %0d cycles", list.size(), limit));
+  endtask
+
+  task automatic wait_rejected(input int qid, input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (queue_rejected[qid] < count && waited < limit) begin
+      cycles(4);
+      waited += 4;
+    end
+    if (queue_rejected[qid] != count)
+      fail($sformatf("queue %0d posted %0d rejects, expected %0d", qid, queue_rejected[qid], count));
+  endtask
+
   task automatic send_and_dispatch(input int qid, input int count);
     int target;
     target = queue_dispatched[qid] + count;
@@ -545,6 +570,7 @@ module qpc_tb;
     void'(release_held(-1, 1 << 30, 4));
     settle(20000);
     settle_maybe_dropped();
+    deleted_queues_check();
     if (!u_fabric.fill_credits_home())
       fail($sformatf("fill credits not all returned: %0d granted for %0d fills", u_fabric.credit_pulses, u_fabric.fills_sent));
     $display("merge hold bound: %0d entries without contention, the latest %0d cycles past MERGE_HOLD; %0d entries with no output blocked, the latest %0d past",
@@ -698,6 +724,32 @@ module qpc_tb;
     cycles(20);
   endtask
 
+  // one hot queue with a post per completion, until CNT_HITS carries into its upper half
+  task automatic hot_hit_counter_carry();
+    int carry;
+    logic [31:0] hits;
+    logic [31:0] posts;
+    carry = qid_of(0, 17, 3);
+    create_queues(one(carry), 1023);
+    reg_write(0, REG_CTRL, 32'd0);
+    reg_write(0, REG_CNT_HITS, 32'd0);
+    reg_write(0, REG_CNT_CAPSULES, 32'd0);
+    reg_write(0, REG_CNT_POSTS, 32'd0);
+    be_latency_min = 4;
+    be_latency_max = 40;
+    cap_pool = one(carry);
+    cap_rate = 100;
+    while (cnt_capsules[0] < 32'h8000 + 256) cycles(100);
+    cap_rate = 0;
+    settle(6000);
+    reg_read(0, REG_CNT_HITS, hits);
+    reg_read(0, REG_CNT_POSTS, posts);
+    expect_reg(0, REG_CNT_CAPSULES, 32'(cnt_capsules[0]), "CNT_CAPSULES");
+    if (longint'(hits) != cnt_capsules[0] + longint'(posts) || hits < 32'h10000)
+      fail($sformatf("slice 0 CNT_HITS reads %0d for %0d capsules and %0d posts to a cached queue", hits, cnt_capsules[0], posts));
+    reg_write(0, REG_CTRL, 32'd1);
+  endtask
+
   task automatic test_hot();
     int hot;
     int wrap;
@@ -719,7 +771,7 @@ module qpc_tb;
     int first_posted;
     int posted;
     logic [31:0] status;
-    cycle_limit = 40000;
+    cycle_limit = 120000;
     power_up();
     hot = qid_of(2, 17, 3);
     wrap = qid_of(5, 40, 9);
@@ -910,7 +962,9 @@ module qpc_tb;
     queue_hold[deep] = 1'b0;
     void'(release_held(-1, SLOTS, 4));
     settle(6000);
+    hot_hit_counter_carry();
     check_slice_counters(hot_slice);
+    check_slice_counters(0);
     finish_test();
   endtask
 
@@ -1155,6 +1209,93 @@ module qpc_tb;
     settle(4000);
   endtask
 
+  // Eight drains of one slice, every drain place in use, end one at a time while the slice's
+  // acknowledgement output is full. Each post that ends a drain must wait for a place.
+  task automatic drain_ends_at_full_output();
+    int closing[$];
+    logic [31:0] status;
+    for (int set = 100; set < 108; set++) closing.push_back(qid_of(5, set, 3));
+    create_queues(closing, 7);
+    foreach (closing[index]) begin
+      queue_hold[closing[index]] = 1'b1;
+      send_capsules(closing[index], 1);
+    end
+    foreach (closing[index]) wait_dispatched(closing[index], 1, 2000);
+    foreach (closing[index]) admin_push(2, closing[index], 0);
+    cycles(150);
+    reg_read(5, REG_STATUS, status);
+    if (status[14:11] != 4'd8) fail($sformatf("slice 5 STATUS shows %0d draining queues, expected 8", status[14:11]));
+    foreach (closing[index]) begin
+      ack_block = 1'b1;
+      for (int filler = 0; filler < 10; filler++) admin_push(0, qid_of(5, 110 + filler, 0), 0);
+      cycles(100);
+      queue_hold[closing[index]] = 1'b0;
+      void'(release_held(closing[index], 1, 2));
+      cycles(100);
+      ack_block = 1'b0;
+      wait_invalid(closing[index], 3000);
+    end
+    settle(4000);
+    foreach (closing[index]) written_back_check(closing[index]);
+  endtask
+
+  // A create replays with one acknowledgement place left in its slice, and the post that ends
+  // another queue's drain replays right behind it. Each must find a place of its own.
+  task automatic drain_create_beside_post();
+    int closing;
+    int mates[$];
+    int created;
+    int trial;
+    trial = 0;
+    for (int fillers = 5; fillers <= 7; fillers++) begin
+      for (int gap = 1; gap <= 4; gap++) begin
+        closing = qid_of(6, 60 + trial, 0);
+        created = qid_of(6, 100 + trial, 1);
+        mates.delete();
+        for (int tag = 1; tag < 5; tag++) mates.push_back(qid_of(6, 60 + trial, tag));
+        trial++;
+        create_queues(one(closing), 7);
+        create_queues(mates, 7);
+        queue_hold[closing] = 1'b1;
+        send_and_dispatch(closing, 1);
+        admin_push(2, closing, 0);
+        cycles(60);
+
+        // the draining queue leaves the cache, and its post misses
+        for (int round = 0; round < 8 && fab_cached[closing]; round++) begin
+          foreach (mates[index]) send_capsules(mates[index], 1);
+          wait_idle(mates, 3000);
+        end
+        if (fab_cached[closing]) fail($sformatf("draining queue %0d stayed cached", closing));
+        fab_fill_hold[closing] = 1'b1;
+        void'(complete_held_now(closing, 15'd0));
+        queue_hold[closing] = 1'b0;
+        for (int waited = 0; waited < 400 && !fab_cached[closing]; waited += 4) cycles(4);
+
+        // Acknowledgements are held, then a create misses. How many events leave the slice one
+        // place short depends on the places between slice and port, so a few counts are tried.
+        ack_block = 1'b1;
+        for (int filler = 0; filler < fillers; filler++) admin_push(0, qid_of(6, 120 + filler, 0), 0);
+        cycles(80);
+        fab_fill_hold[created] = 1'b1;
+        admin_push(1, created, 7);
+        for (int waited = 0; waited < 400 && !fab_cached[created]; waited += 4) cycles(4);
+        cycles(fab_latency_max + 10);
+
+        // both fills return, the create's first
+        fab_fill_hold[created] = 1'b0;
+        cycles(gap);
+        fab_fill_hold[closing] = 1'b0;
+        cycles(100);
+        ack_block = 1'b0;
+        wait_invalid(closing, 2000);
+        for (int waited = 0; waited < 2000 && !queue_open[created]; waited += 4) cycles(4);
+        if (!queue_open[created]) fail($sformatf("create of queue %0d not acknowledged", created));
+        settle(3000);
+      end
+    end
+  endtask
+
   // deletes under load
 
   task automatic test_drain();
@@ -1381,9 +1522,76 @@ module qpc_tb;
     end
     foreach (ninth[index]) wait_invalid(ninth[index], 4000);
     settle(6000);
+    drain_ends_at_full_output();
+    drain_create_beside_post();
     check_slice_counters(4);
     check_slice_counters(5);
     finish_test();
+  endtask
+
+  // one reject each for four queues of one slice, then a hit in that slice
+  task automatic errors_reject_places();
+    int quartet[$];
+    for (int set = 20; set < 24; set++) quartet.push_back(qid_of(4, set, 3));
+    create_queues(quartet, 1);
+    foreach (quartet[index]) begin
+      queue_hold[quartet[index]] = 1'b1;
+      send_and_dispatch(quartet[index], 1);
+    end
+    foreach (quartet[index]) send_capsules(quartet[index], 1);
+    foreach (quartet[index]) wait_rejected(quartet[index], 1, 400);
+    foreach (quartet[index]) begin
+      queue_hold[quartet[index]] = 1'b0;
+      void'(release_held(quartet[index], 1, 2));
+    end
+    settle(3000);
+
+    // a hit in the same slice afterwards
+    send_and_dispatch(quartet[0], 1);
+    settle(2000);
+  endtask
+
+  // A draining queue's completion posts while a reject of the queue still waits in a later entry,
+  // beside rejects of three other queues. The drain must end only with the reject's post.
+  task automatic errors_reject_behind_post();
+    int holders[$];
+    int closing;
+    for (int set = 40; set < 43; set++) holders.push_back(qid_of(0, set, 5));
+    closing = qid_of(0, 43, 5);
+    create_queues(holders, 1);
+    create_queues(one(closing), 3);
+    reg_write(0, REG_MERGE_HOLD, 32'd255);
+    foreach (holders[index]) begin
+      queue_hold[holders[index]] = 1'b1;
+      send_and_dispatch(holders[index], 1);
+    end
+    queue_hold[closing] = 1'b1;
+    send_and_dispatch(closing, 1);
+    admin_push(2, closing, 0);
+    cycles(60);
+
+    // acknowledgements held until the slice's output is full, so the post that could end the drain waits
+    ack_block = 1'b1;
+    for (int index = 0; index < 12; index++) admin_push(0, qid_of(0, 50 + index, 0), 0);
+    cycles(100);
+    void'(complete_held_now(closing, 15'd0));
+    cycles(300);
+
+    // the completion's entry is sealed by now, so the rejects open entries of their own
+    foreach (holders[index]) send_capsules(holders[index], 1);
+    cycles(20);
+    send_capsules(closing, 1);
+    cycles(40);
+    ack_block = 1'b0;
+    wait_invalid(closing, 3000);
+    foreach (holders[index]) begin
+      queue_hold[holders[index]] = 1'b0;
+      void'(release_held(holders[index], 1, 2));
+    end
+    settle(4000);
+    reg_write(0, REG_MERGE_HOLD, 32'd16);
+    if (queue_rejected[closing] != 1) fail($sformatf("draining queue %0d posted %0d rejects, expected 1", closing, queue_rejected[closing]));
+    written_back_check(closing);
   endtask
 
   // rejects, error completions and dropped completions and fills
@@ -1552,7 +1760,14 @@ module qpc_tb;
     if (total_commands - mark < 300) fail($sformatf("only %0d commands in 600 cycles after the rejects", total_commands - mark));
     settle(4000);
 
-    for (int slice = 1; slice < SLICES; slice++) check_slice_counters(slice);
+    errors_reject_places();
+    errors_reject_behind_post();
+
+    // an idle queue deleted in every slice
+    foreach (pool[index]) admin_push(2, pool[index], 0);
+    foreach (pool[index]) wait_invalid(pool[index], 2000);
+    settle(2000);
+    for (int slice = 0; slice < SLICES; slice++) check_slice_counters(slice);
     finish_test();
   endtask
 
@@ -2291,6 +2506,57 @@ module qpc_tb;
     settle(6000);
   endtask
 
+  // The merge buffer fills while its only sealed entry is a post that waits for a fill. The next
+  // completion must post the oldest open entry, long before its MERGE_HOLD ends.
+  task automatic review_full_buffer_parked_post();
+    int parked;
+    int mates[$];
+    int crowd[$];
+    longint opened;
+    parked = qid_of(7, 20, 0);
+    for (int tag = 1; tag < 5; tag++) mates.push_back(qid_of(7, 20, tag));
+    for (int set = 30; set < 64; set++) crowd.push_back(qid_of(7, set, 2));
+    create_queues(one(parked), 15);
+    create_queues(mates, 15);
+    create_queues(crowd, 15);
+    reg_write(7, REG_MERGE_HOLD, 32'd255);
+
+    // four commands of one queue in flight, then the queue evicted
+    queue_hold[parked] = 1'b1;
+    send_and_dispatch(parked, 4);
+    for (int round = 0; round < 8 && fab_cached[parked]; round++) begin
+      foreach (mates[index]) send_capsules(mates[index], 1);
+      wait_idle(mates, 3000);
+    end
+    if (fab_cached[parked]) fail($sformatf("queue %0d stayed cached", parked));
+    foreach (crowd[index]) begin
+      queue_hold[crowd[index]] = 1'b1;
+      send_capsules(crowd[index], 1);
+    end
+    foreach (crowd[index]) wait_dispatched(crowd[index], 1, 2000);
+
+    // its four completions fill one entry, whose post misses and waits for the fill
+    fab_fill_hold[parked] = 1'b1;
+    for (int index = 0; index < 4; index++) void'(complete_held_now(parked, 15'd0));
+    for (int waited = 0; waited < 400 && !fab_cached[parked]; waited += 4) cycles(4);
+    cycles(20);
+
+    // one completion each for the crowd, more than the buffer holds
+    opened = cycle;
+    foreach (crowd[index]) begin
+      void'(complete_held_now(crowd[index], 15'd0));
+      cycles(4);
+    end
+    while (queue_posted[crowd[0]] == 0 && cycle - opened < 255) cycles(1);
+    if (queue_posted[crowd[0]] == 0)
+      fail($sformatf("oldest open entry, of queue %0d, still waits MERGE_HOLD 255 cycles after its completion with the merge buffer full", crowd[0]));
+    foreach (crowd[index]) queue_hold[crowd[index]] = 1'b0;
+    queue_hold[parked] = 1'b0;
+    fab_fill_hold[parked] = 1'b0;
+    settle(6000);
+    reg_write(7, REG_MERGE_HOLD, 32'd16);
+  endtask
+
   task automatic test_review();
     cycle_limit = 120000;
     power_up();
@@ -2299,6 +2565,7 @@ module qpc_tb;
     review_drain_rejects();
     review_replay_after_eviction();
     review_completions_behind_commands();
+    review_full_buffer_parked_post();
     check_slice_counters(1);
     check_slice_counters(2);
     check_slice_counters(4);

@@ -1067,6 +1067,21 @@ package qpc_tb_pkg;
     return count;
   endfunction
 
+  // A deleted queue is written back only after the post that leaves nothing of it pending, so
+  // its stored record counts every entry that the queue has posted.
+  function automatic void written_back_check(int qid);
+    int count;
+    count = queue_entries[qid];
+    if (store[qid].state != STATE_INVALID || store[qid].cq_tail != cq_at(qid, count) || store[qid].phase != phase_at(qid, count))
+      fail($sformatf("deleted queue %0d stored with state %0d cq_tail %0d phase %0d after %0d entries, expected INVALID with cq_tail %0d phase %0d",
+                     qid, store[qid].state, store[qid].cq_tail, store[qid].phase, count, cq_at(qid, count), phase_at(qid, count)));
+  endfunction
+
+  function automatic void deleted_queues_check();
+    for (int qid = 0; qid < QUEUES; qid++)
+      if (queue_deleted_cycle[qid] > 0 && queue_state[qid] == STATE_INVALID && !queue_create_pending[qid]) written_back_check(qid);
+  endfunction
+
   // capsules that were accepted for a queue while its drain could end become drops
   function automatic void settle_maybe_dropped();
     int slice;

@@ -1,13 +1,13 @@
 name,figure,value
 qpc_slice,bench_capsules_per_kcycle,984
-qpc_slice,bench_cycles,28585
-qpc_slice,bench_fill_permille,138
+qpc_slice,bench_cycles,28518
+qpc_slice,bench_fill_permille,132
 qpc_slice,bench_hot_capsules_per_kcycle,501
-qpc_slice,bench_idle_end_ns,7014
-qpc_slice,bench_idle_start_ns,1721
-qpc_slice,bench_post_latency_excess,65
-qpc_slice,bench_window_end_ns,30010
-qpc_slice,bench_window_start_ns,21018
+qpc_slice,bench_idle_end_ns,6969
+qpc_slice,bench_idle_start_ns,1685
+qpc_slice,bench_post_latency_excess,58
+qpc_slice,bench_window_end_ns,29965
+qpc_slice,bench_window_start_ns,20973
 qpc_slice,cell_area_um2,8045.94
 qpc_slice,core_area_um2,22784
 qpc_slice,die_area_um2,22784

@@ -21,3 +21,5 @@ top-route-8,2026-12-20,detailed route,0.098,0.000,0.010,0,21,9981
 slice-route-3,2026-12-20,detailed route,0.026,0.000,0.011,22,0,8155
 top-signoff-1,2026-12-20,sign-off,-0.009,-0.011,0.009,0,0,8652
 slice-signoff-1,2026-12-20,sign-off,0.026,0.000,0.011,21,0,8046
+top-route-9,2026-12-20,detailed route,0.040,0.000,0.012,0,0,8569
+slice-signoff-2,2026-12-20,sign-off,0.026,0.000,0.011,21,0,8046

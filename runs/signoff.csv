@@ -20,3 +20,21 @@ qpc_slice,setup_slack_ns,0.026107
 qpc_slice,synth_cells,44104
 qpc_slice,timed_endpoints,46538
 qpc_slice,wire_length_um,390116
+qpc_top,bench_capsules_per_kcycle,984
+qpc_top,bench_cycles,28518
+qpc_top,bench_fill_permille,132
+qpc_top,bench_hot_capsules_per_kcycle,501
+qpc_top,bench_idle_end_ns,6969
+qpc_top,bench_idle_start_ns,1685
+qpc_top,bench_post_latency_excess,58
+qpc_top,bench_window_end_ns,29965
+qpc_top,bench_window_start_ns,20973
+qpc_top,cell_area_um2,8458.06
+qpc_top,core_area_um2,241927
+qpc_top,die_area_um2,244292
+qpc_top,hold_slack_ns,0.012365
+qpc_top,period_ns,1.1235
+qpc_top,power_mw,615.891
+qpc_top,setup_slack_ns,0.027104
+qpc_top,synth_cells,35767
+qpc_top,wire_length_um,1.0212e+06

@@ -23,3 +23,4 @@ top-signoff-1,2026-12-20,sign-off,-0.009,-0.011,0.009,0,0,8652
 slice-signoff-1,2026-12-20,sign-off,0.026,0.000,0.011,21,0,8046
 top-route-9,2026-12-20,detailed route,0.040,0.000,0.012,0,0,8569
 slice-signoff-2,2026-12-20,sign-off,0.026,0.000,0.011,21,0,8046
+checks-2,2026-12-20,own checks,0.037,0.000,0.011,,,

@@ -370,9 +370,10 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 	@cat $(TOP)/cts.summary
 
 # global and detailed routes of the top, with repair on the global routes
-$(eval $(call stamp,$(TOP)/route.stamp,$(TOP)/cts.odb $(TOP_FLOW) flow/qpc_top/route.tcl tools/tools.mk))
+$(eval $(call stamp,$(TOP)/route.stamp,$(TOP)/cts.odb $(SLICE)/final.def $(TOP_FLOW) flow/qpc_top/route.tcl tools/tools.mk))
 
 $(TOP)/route.odb: export FLOW_OUT := $(TOP)
+$(TOP)/route.odb: export SLICE_DEF := $(SLICE)/final.def
 $(TOP)/route.odb: THREADS := $(TOP_THREADS)
 $(TOP)/route.odb: export FLOW_SDC := $(TOP_SDC)
 $(TOP)/route.odb: export BLOCK_LEFS := $(TOP_BLOCK_LEF)
@@ -384,7 +385,7 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 		|| { grep -i -A3 "fault\|error" $(TOP)/route.log | tail -30; exit 1; }
 	@cat $(TOP)/groute.summary $(TOP)/route.summary
 
-$(TOP)/final.def: $(TOP)/route.odb
+$(TOP)/final.def: $(TOP)/route.odb ;
 
 # the GDS of the routed top, with the slice's own layout in every slice
 gds-top: $(TOP)/final.gds

@@ -27,6 +27,39 @@ foreach inst [top_slices] {
   }
 }
 
+# The slice's M5 straps run 23 nm past its outline at both ends, which its abstract does not
+# show, and top wires that ended beside them broke the M5 end-of-line spacing. Each strap end
+# outside a slice is closed to the top's wires on M5.
+set handle [open [flow_env SLICE_DEF]]
+set strap_ends {}
+set slice_height [[[lindex [top_slices] 0] getBBox] getDY]
+while {[gets $handle line] >= 0} {
+  if {[regexp {M5 (\d+) \+ SHAPE STRIPE \( (\d+) (-?\d+) \) \( (\d+) (-?\d+) \)} $line -> width x y0 - y1]} {
+    if {$y0 < 0} {
+      lappend strap_ends [list [expr {$x - $width / 2}] $y0 [expr {$x + $width / 2}] 0]
+    }
+    if {$y1 > $slice_height} {
+      lappend strap_ends [list [expr {$x - $width / 2}] $slice_height [expr {$x + $width / 2}] $y1]
+    }
+  }
+}
+close $handle
+set tech_m5 [[ord::get_db_tech] findLayer M5]
+foreach inst [top_slices] {
+  set box [$inst getBBox]
+  foreach end $strap_ends {
+    lassign $end x0 y0 x1 y1
+    if {[$inst getOrient] eq "R0"} {
+      odb::dbObstruction_create $block $tech_m5 [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] \
+        [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}]
+    } else {
+      odb::dbObstruction_create $block $tech_m5 [expr {[$box xMin] + $x0}] [expr {[$box yMax] - $y1}] \
+        [expr {[$box xMin] + $x1}] [expr {[$box yMax] - $y0}]
+    }
+  }
+}
+puts "route: [llength $strap_ends] strap ends of each slice closed on M5"
+
 # global routes, with the platform's derating of every layer
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25

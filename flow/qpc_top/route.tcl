@@ -98,9 +98,11 @@ foreach layer {M2 M4 M6} {
 }
 close $summary
 
-# repair on the global routes, which the changed nets follow
+# repair on the global routes, which the changed nets follow; slew is repaired again there,
+# since a net that the closed strap ends lengthen can pass its limit after the tree's repair
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design -slew_margin 10
 repair_timing -setup
 top_port_hold $port_hold_margin
 repair_timing -hold -hold_margin $hold_margin

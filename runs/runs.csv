@@ -26,3 +26,4 @@ slice-signoff-2,2026-12-20,sign-off,0.026,0.000,0.011,21,0,8046
 checks-2,2026-12-20,own checks,0.037,0.000,0.011,,,
 top-route-10,2026-12-20,detailed route,0.079,0.000,0.013,0,0,8748
 checks-3,2026-12-20,own checks,0.040,0.000,0.011,,,
+top-signoff-2,2026-12-20,sign-off,0.057,0.000,0.013,0,0,8637

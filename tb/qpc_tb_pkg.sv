@@ -72,6 +72,7 @@ package qpc_tb_pkg;
     logic [7:0]  hold;
     logic        resident;
     logic [63:0] accepted;
+    logic [63:0] flushed;
   } entry_t;
 
   typedef struct packed {
@@ -115,6 +116,11 @@ package qpc_tb_pkg;
   int errors = 0;
   int error_limit = 25;
   string test_name;
+
+  // revision of the design under test: base, or eco, where every entry with nonzero status posts
+  // alone and first flushes the pending entry of its queue
+  string revision = "base";
+  bit    errors_alone = 1'b0;
 
   // queue contexts as the outputs have shown them
   logic [1:0]  queue_state [QUEUES];
@@ -402,6 +408,9 @@ package qpc_tb_pkg;
   endfunction
 
   function automatic void model_init();
+    void'($value$plusargs("revision=%s", revision));
+    if (revision != "base" && revision != "eco") fail($sformatf("unknown revision %s", revision));
+    errors_alone = (revision == "eco");
     for (int qid = 0; qid < QUEUES; qid++) begin
       store[qid] = '0;
       queue_next_cid[qid] = 16'(qid * 7);
@@ -556,6 +565,12 @@ package qpc_tb_pkg;
       entry.hold = reg_hold[slice][7:0];
       entry.resident = fab_cached[qid] && fab_pending[qid] == 0;
       entry.accepted = 64'(cycle);
+      entry.flushed = '0;
+      if (errors_alone && entry.status != 15'd0) begin
+        entry.flushed = 64'(cycle);
+        foreach (queue_completions[qid][index])
+          if (queue_completions[qid][index].flushed == '0) queue_completions[qid][index].flushed = 64'(cycle);
+      end
       queue_completions[qid].push_back(entry);
       queue_completed[qid]++;
       cnt_completions[slice]++;
@@ -681,7 +696,15 @@ package qpc_tb_pkg;
 
     // sq head of the post that carries this entry
     limit = fold_limit(slice);
-    if ((from_backend && queue_posted[qid] + 1 <= queue_post_head[qid]) || (!from_backend && queue_posted[qid] < queue_post_head[qid])) begin
+    if (errors_alone && status != 15'd0) begin
+      // a post of its own, which no earlier and no later entry shares
+      chosen = from_backend ? queue_posted[qid] + 1 : queue_posted[qid];
+      if (queue_posted[qid] < queue_post_head[qid])
+        fail($sformatf("entry cid %h of queue %0d with status %h shares a post with the entries before it", cid, qid, status));
+      else if (sqhd !== head_at(qid, chosen))
+        fail($sformatf("entry cid %h of queue %0d with status %h has sqhd %0d, expected %0d from a post of its own", cid, qid, status, sqhd, head_at(qid, chosen)));
+      queue_post_head[qid] = chosen;
+    end else if ((from_backend && queue_posted[qid] + 1 <= queue_post_head[qid]) || (!from_backend && queue_posted[qid] < queue_post_head[qid])) begin
       if (sqhd !== head_at(qid, queue_post_head[qid]))
         fail($sformatf("entry cid %h of queue %0d has sqhd %0d, expected %0d from the same post", cid, qid, sqhd, head_at(qid, queue_post_head[qid])));
     end else begin
@@ -732,6 +755,8 @@ package qpc_tb_pkg;
     hold = int'(entry.hold);
     if (int'(reg_hold[slice][7:0]) > hold) hold = int'(reg_hold[slice][7:0]);
     excess = int'(cycle - longint'(entry.accepted)) - hold;
+    // an error completion posts without the hold, and flushes the entries of its queue before it
+    if (entry.flushed != '0 && int'(cycle - longint'(entry.flushed)) < excess) excess = int'(cycle - longint'(entry.flushed));
     bound_seen++;
     if (excess > bound_worst_seen) bound_worst_seen = excess;
     if (activity_cycle > longint'(entry.accepted) && !(activity_qid == qid && activity_run_start <= longint'(entry.accepted))) return;

@@ -598,3 +598,27 @@ check-power-selftest:
 	@grep -q "^power: FAIL, idle standard-cell power 100.0%" $(CHECKS)/power-selftest.txt \
 		|| { echo "check-power-selftest: FAIL, not the ratio the case gives"; exit 1; }
 	@echo "check-power-selftest: PASS"
+
+# the ECO revision: a copy of the sources with the patch of eco/ applied, so that the base
+# sources stay as they are and build the frozen design unchanged
+
+ECO := $(BUILD)/eco
+ECO_TREE := $(ECO)/tree
+ECO_PATCH := eco/error_post.patch
+ECO_COPY := Makefile design.json designs rtl models tb constraints flow tools scripts tests
+ECO_INPUTS := $(ECO_PATCH) $(sort $(shell find $(ECO_COPY) -type f))
+
+.PHONY: eco-tree
+
+eco-tree: $(ECO_TREE)/applied
+
+$(eval $(call stamp,$(ECO)/tree.stamp,$(ECO_INPUTS)))
+
+# The tree is copied whole each time, so no file of an earlier patch stays behind, and the
+# patch must apply without fuzz.
+$(ECO_TREE)/applied: $(ECO)/tree.stamp
+	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
+	@cp -r $(ECO_COPY) $(ECO_TREE)
+	@patch -p1 -s -F0 -N -d $(ECO_TREE) -i $(abspath $(ECO_PATCH)) || { echo "eco-tree: $(ECO_PATCH) does not apply"; exit 1; }
+	@echo "$(ECO_PATCH) applied" > $@
+	@cat $@

@@ -238,6 +238,132 @@ $(SLICE)/final.gds: $(SLICE)/final.def flow/common/gds.py
 		> $(SLICE)/gds.log 2>&1,gds-slice) || { tail -5 $(SLICE)/gds.log; exit 1; }
 	@tail -1 $(SLICE)/gds.log
 
+# Hand-off to chip integration. The views of each level's final layout are gathered in
+# $(BUILD)/handoff/<folder>, and a revision built in folders of its own (qpc_slice-eco,
+# qpc_top-eco) goes through the same rules with REVISION=eco. Each level's folder must hold its
+# final layout (final.odb, final.gds), the slice's folder its views, and the top's folder the
+# slice abstract it was routed with.
+
+REVISION ?=
+HANDOFF := $(BUILD)/handoff
+HANDOFF_SLICE := $(BUILD)/qpc_slice$(if $(REVISION),-$(REVISION))
+HANDOFF_TOP := $(BUILD)/qpc_top$(if $(REVISION),-$(REVISION))
+HANDOFF_SLICE_OUT := $(HANDOFF)/$(notdir $(HANDOFF_SLICE))
+HANDOFF_TOP_OUT := $(HANDOFF)/$(notdir $(HANDOFF_TOP))
+HANDOFF_CORNERS := SS TT FF
+SLICE_MODES := $(filter-out common,$(patsubst constraints/qpc_slice.%.sdc,%,$(SLICE_SDC_ALL)))
+TOP_MODES := $(filter-out common,$(patsubst constraints/qpc_top.%.sdc,%,$(TOP_SDC_ALL)))
+
+.PHONY: handoff handoff-slice handoff-top
+
+handoff: handoff-slice handoff-top
+
+handoff-slice: $(HANDOFF_SLICE_OUT)/SHA256SUMS
+
+handoff-top: $(HANDOFF_TOP_OUT)/SHA256SUMS
+
+# A hand-off stamp hashes the content of a level's final files but names none of them as a
+# prerequisite, so that the hand-off takes a finished build as it stands and never reruns a
+# stage of it. A missing file stops it.
+define handoff_stamp
+$(1): FORCE | $(MACRO_LEFS)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.files || { rm -f $$@.files; echo "hand-off: build $$(@D) to its final views first"; exit 1; }
+	@{ cut -d ' ' -f 1 $$@.files; echo '$(3) $(TOOL_VERSIONS)'; } | sha256sum > $$@.next
+	@rm $$@.files
+	@if cmp -s $$@.next $$@; then rm $$@.next; else mv $$@.next $$@; fi
+endef
+
+# constraints by mode, a session each, as signed off with their port drivers
+$(eval $(call handoff_stamp,$(HANDOFF_SLICE)/handoff_sdc.stamp,$(HANDOFF_SLICE)/final.odb \
+	$(HANDOFF_SLICE)/views/qpc_slice_SS.spef $(SLICE_SDC_ALL) flow/handoff/mode_sdc.tcl $(FLOW_COMMON) tools/tools.mk))
+
+$(HANDOFF_SLICE)/views/qpc_slice.func.sdc: export FLOW_OUT := $(HANDOFF_SLICE)
+$(HANDOFF_SLICE)/views/qpc_slice.func.sdc: THREADS := $(SLICE_THREADS)
+$(HANDOFF_SLICE)/views/qpc_slice.func.sdc: export VIEW_SPEF := $(HANDOFF_SLICE)/views/qpc_slice_SS.spef
+$(HANDOFF_SLICE)/views/qpc_slice.func.sdc: $(HANDOFF_SLICE)/handoff_sdc.stamp
+	@for mode in $(SLICE_MODES); do \
+		$(call timed,VIEW_SDC=constraints/qpc_slice.$$mode.sdc VIEW_OUT=$(HANDOFF_SLICE)/views/qpc_slice.$$mode.sdc \
+		$(call pnr_run,flow/handoff/mode_sdc.tcl,$(HANDOFF_SLICE)/handoff_sdc_$$mode.log) > /dev/null,handoff-sdc-slice-$$mode) \
+		|| { grep -i -A3 "fault\|error" $(HANDOFF_SLICE)/handoff_sdc_$$mode.log | tail -30; exit 1; }; \
+	done
+
+# the top's views a corner a session, each with the slice's view of its corner
+$(eval $(call handoff_stamp,$(HANDOFF_TOP)/handoff_views.stamp,$(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/views/qpc_slice.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/views/qpc_slice_$(corner).lib) flow/qpc_top/setup.tcl \
+	flow/qpc_top/views.tcl $(FLOW_COMMON) $(TOP_SDC_ALL) tools/tools.mk))
+
+$(HANDOFF_TOP)/views/qpc_top_SS.lib: export FLOW_OUT := $(HANDOFF_TOP)
+$(HANDOFF_TOP)/views/qpc_top_SS.lib: THREADS := $(TOP_THREADS)
+$(HANDOFF_TOP)/views/qpc_top_SS.lib: export FLOW_SDC := $(TOP_SDC)
+$(HANDOFF_TOP)/views/qpc_top_SS.lib: export BLOCK_LEFS := $(HANDOFF_TOP)/views/qpc_slice.lef
+$(HANDOFF_TOP)/views/qpc_top_SS.lib: export BLOCK_LIBS_SLOW := $(HANDOFF_SLICE)/views/qpc_slice_SS.lib
+$(HANDOFF_TOP)/views/qpc_top_SS.lib: export BLOCK_LIBS_TYPICAL := $(HANDOFF_SLICE)/views/qpc_slice_TT.lib
+$(HANDOFF_TOP)/views/qpc_top_SS.lib: export BLOCK_LIBS_FAST := $(HANDOFF_SLICE)/views/qpc_slice_FF.lib
+$(HANDOFF_TOP)/views/qpc_top_SS.lib: $(HANDOFF_TOP)/handoff_views.stamp
+	@rm -f $(HANDOFF_TOP)/views_SS.summary $(HANDOFF_TOP)/views_TT.summary $(HANDOFF_TOP)/views_FF.summary
+	@$(call timed,VIEW_CORNER=fast $(call pnr_run,flow/qpc_top/views.tcl,$(HANDOFF_TOP)/views_FF.log) > /dev/null,views-top-fast) \
+		|| { grep -i -A3 "fault\|error" $(HANDOFF_TOP)/views_FF.log | tail -30; exit 1; }
+	@$(call timed,VIEW_CORNER=typical $(call pnr_run,flow/qpc_top/views.tcl,$(HANDOFF_TOP)/views_TT.log) > /dev/null,views-top-typical) \
+		|| { grep -i -A3 "fault\|error" $(HANDOFF_TOP)/views_TT.log | tail -30; exit 1; }
+	@$(call timed,VIEW_CORNER=slow $(call pnr_run,flow/qpc_top/views.tcl,$(HANDOFF_TOP)/views_SS.log) > /dev/null,views-top-slow) \
+		|| { grep -i -A3 "fault\|error" $(HANDOFF_TOP)/views_SS.log | tail -30; exit 1; }
+	@cat $(HANDOFF_TOP)/views_SS.summary $(HANDOFF_TOP)/views_TT.summary $(HANDOFF_TOP)/views_FF.summary
+
+$(eval $(call handoff_stamp,$(HANDOFF_TOP)/handoff_sdc.stamp,$(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/views/qpc_top_SS.spef \
+	$(HANDOFF_TOP)/views/qpc_slice.lef $(HANDOFF_SLICE)/views/qpc_slice_SS.lib $(TOP_SDC_ALL) flow/handoff/mode_sdc.tcl \
+	$(FLOW_COMMON) tools/tools.mk))
+$(HANDOFF_TOP)/handoff_sdc.stamp: $(HANDOFF_TOP)/views/qpc_top_SS.lib
+
+$(HANDOFF_TOP)/views/qpc_top.func.sdc: export FLOW_OUT := $(HANDOFF_TOP)
+$(HANDOFF_TOP)/views/qpc_top.func.sdc: THREADS := $(TOP_THREADS)
+$(HANDOFF_TOP)/views/qpc_top.func.sdc: export VIEW_SPEF := $(HANDOFF_TOP)/views/qpc_top_SS.spef
+$(HANDOFF_TOP)/views/qpc_top.func.sdc: export BLOCK_LEFS := $(HANDOFF_TOP)/views/qpc_slice.lef
+$(HANDOFF_TOP)/views/qpc_top.func.sdc: export BLOCK_LIBS_SLOW := $(HANDOFF_SLICE)/views/qpc_slice_SS.lib
+$(HANDOFF_TOP)/views/qpc_top.func.sdc: $(HANDOFF_TOP)/handoff_sdc.stamp
+	@for mode in $(TOP_MODES); do \
+		$(call timed,VIEW_SDC=constraints/qpc_top.$$mode.sdc VIEW_OUT=$(HANDOFF_TOP)/views/qpc_top.$$mode.sdc \
+		$(call pnr_run,flow/handoff/mode_sdc.tcl,$(HANDOFF_TOP)/handoff_sdc_$$mode.log) > /dev/null,handoff-sdc-top-$$mode) \
+		|| { grep -i -A3 "fault\|error" $(HANDOFF_TOP)/handoff_sdc_$$mode.log | tail -30; exit 1; }; \
+	done
+
+# Each folder gets every view under the level's name, the slice's pin order, a table of the
+# abstract and the clock-to-output by corner read from the files themselves, and their sums.
+# The table's script fails where a faster corner's view does not give a shorter clock-to-output.
+HANDOFF_SLICE_FILES := $(HANDOFF_SLICE)/views/qpc_slice.lef $(HANDOFF_SLICE)/views/qpc_slice.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/views/qpc_slice_$(corner).lib $(HANDOFF_SLICE)/views/qpc_slice_$(corner).spef) \
+	$(foreach mode,$(SLICE_MODES),$(HANDOFF_SLICE)/views/qpc_slice.$(mode).sdc)
+
+$(eval $(call handoff_stamp,$(HANDOFF_SLICE)/handoff.stamp,$(HANDOFF_SLICE)/final.gds $(HANDOFF_SLICE_FILES) \
+	flow/qpc_slice/pin_order.txt flow/handoff/summary.tcl))
+$(HANDOFF_SLICE)/handoff.stamp: $(HANDOFF_SLICE)/views/qpc_slice.func.sdc
+
+$(HANDOFF_SLICE_OUT)/SHA256SUMS: $(HANDOFF_SLICE)/handoff.stamp
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp $(HANDOFF_SLICE)/final.gds $(@D)/qpc_slice.gds
+	@cp $(HANDOFF_SLICE_FILES) $(@D)
+	@cp flow/qpc_slice/pin_order.txt $(@D)/qpc_slice_pin_order.txt
+	@tclsh flow/handoff/summary.tcl qpc_slice $(@D) $(HANDOFF_CORNERS) > $(@D)/qpc_slice_summary.rst
+	@for file in $(@D)/*; do test -s $$file || { echo "hand-off: $$file is empty"; exit 1; }; done
+	@cd $(@D) && sha256sum * > $(@F)
+	@cat $(@D)/qpc_slice_summary.rst
+
+HANDOFF_TOP_FILES := $(HANDOFF_TOP)/views/qpc_top.lef $(HANDOFF_TOP)/views/qpc_top.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/views/qpc_top_$(corner).lib $(HANDOFF_TOP)/views/qpc_top_$(corner).spef) \
+	$(foreach mode,$(TOP_MODES),$(HANDOFF_TOP)/views/qpc_top.$(mode).sdc)
+
+$(eval $(call handoff_stamp,$(HANDOFF_TOP)/handoff.stamp,$(HANDOFF_TOP)/final.gds $(HANDOFF_TOP_FILES) flow/handoff/summary.tcl))
+$(HANDOFF_TOP)/handoff.stamp: $(HANDOFF_TOP)/views/qpc_top.func.sdc
+
+$(HANDOFF_TOP_OUT)/SHA256SUMS: $(HANDOFF_TOP)/handoff.stamp
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp $(HANDOFF_TOP)/final.gds $(@D)/qpc_top.gds
+	@cp $(HANDOFF_TOP_FILES) $(@D)
+	@tclsh flow/handoff/summary.tcl qpc_top $(@D) $(HANDOFF_CORNERS) > $(@D)/qpc_top_summary.rst
+	@for file in $(@D)/*; do test -s $$file || { echo "hand-off: $$file is empty"; exit 1; }; done
+	@cd $(@D) && sha256sum * > $(@F)
+	@cat $(@D)/qpc_top_summary.rst
+
 # sign-off of every level, rebuilt from the committed files to GDS, and then the own checks
 
 SIGNOFF_LEVELS := qpc_slice qpc_top

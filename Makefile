@@ -30,7 +30,7 @@ SLICE_PARAMS := $(if $(MERGE_DEPTH),MERGE_DEPTH=$(MERGE_DEPTH))
 
 TOOL_VERSIONS := $(shell $(tool_versions) | sha256sum | cut -c1-16)
 
-.PHONY: all synth-slice synth-top floorplan-slice place-slice cts-slice equiv-slice model bench \
+.PHONY: all synth-slice synth-top floorplan-slice place-slice cts-slice equiv-slice equiv-frozen model bench \
 	route-slice route-top views views-slice signoff clean-slice FORCE
 .DELETE_ON_ERROR:
 
@@ -182,6 +182,17 @@ $(EQUIV_SLICE)/passed: $(SLICE)/equiv.stamp
 		|| { tail -12 run.log; exit 1; }
 	@tail -3 $(EQUIV_SLICE)/run.log
 	@touch $@
+
+# equivalence of one RTL module changed after the freeze with its frozen text
+FROZEN ?= a57118e
+MODULE ?= qpc_slice_lookup
+MODULE_FILE = $(filter %/$(MODULE).v,$(RTL_LIB) $(RTL_SLICE) $(RTL_TOP))
+
+equiv-frozen:
+	@mkdir -p $(BUILD)/frozen
+	@git show $(FROZEN):$(MODULE_FILE) > $(BUILD)/frozen/$(MODULE).v
+	@tools/equiv_rtl.sh $(MODULE) $(BUILD)/frozen/$(MODULE).v $(MODULE_FILE) $(BUILD)/frozen/$(MODULE) \
+		$(filter-out $(MODULE_FILE),$(RTL_LIB) $(RTL_SLICE))
 
 # behaviour
 

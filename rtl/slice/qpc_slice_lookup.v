@@ -229,12 +229,18 @@ module qpc_slice_lookup (
     end
   end
 
+  // Each way is written through a constant part-select, because the mutant step turns a
+  // part-select at a variable start into one with a negative start, which the simulator misreads.
   always @* begin
-    new_tag_word = tag_word;
-    if (s2_kind == KIND_INSTALL) begin
-      new_tag_word[16*s2_way +: 16] = {~s2_void, 11'd0, tag};
-    end else begin
-      new_tag_word[16*target_way +: 16] = 16'd0;
+    for (w = 0; w < 4; w = w + 1) begin
+      new_tag_word[16*w +: 16] = tag_word[16*w +: 16];
+      if (s2_kind == KIND_INSTALL) begin
+        if (s2_way == w[1:0]) begin
+          new_tag_word[16*w +: 16] = {~s2_void, 11'd0, tag};
+        end
+      end else if (target_way == w[1:0]) begin
+        new_tag_word[16*w +: 16] = 16'd0;
+      end
     end
   end
 

@@ -349,3 +349,266 @@ entry follows a re-create's acknowledgement, which holds without long
 backpressure on tr_cqe. A host that expects every entry of a queue ahead of
 its delete's acknowledgement is not served. The two ports are merged apart at
 the top, and ordering them is an open item.
+
+Review of the acknowledgement order change
+------------------------------------------
+
+The proposal closes the open item above by holding each acknowledgement in its
+slice until every completion queue entry that the slice created before it has
+been taken on tr_cqe. The top sends each slice a retire pulse for every tr_cqe
+handshake of one of its entries, found by the slice hash of the entry's qid.
+The slice keeps a count of its entries created and not yet retired, stamps each
+acknowledgement pushed into its output with that count, counts the stamp down
+with the pulses and sends the acknowledgement only at zero. It was reviewed by
+a reader who had taken no part in it, against the specification, the interface
+manual (in particular "Create and delete", "Ordering", "Resets" and "Partition
+qpc_slice") and the RTL it touches: qpc_slice, qpc_slice_cqe,
+qpc_slice_egress, qpc_slice_update, qpc_slice_issue, qpc_slice_rejects,
+qpc_slice_fifo, qpc_merge_buffer, qpc_top, qpc_top_merge_column,
+qpc_top_merge_end, qpc_top_place, qpc_top_dispatch, qpc_top_hash,
+qpc_top_reset, qpc_reset_sync and qpc_clock_gate. Every case was worked from
+the RTL by hand. Nothing was simulated, so the last column names the
+testbench case that must be driven once the change is written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The proposal sizes the pending count at 6 bits from four records of
+       four entries in the slice. The two records reserved by operations in S2
+       and S3 are not created yet and are not counted, so the figure is wrong,
+       although the width is safe. The record queue admits a post only while
+       records queued plus reservations are below 2, so at most 2 records
+       (8 entries) wait in the slice. The 2 output credits cover the edge
+       register and the column place. Beyond them the top holds at most one
+       entry of the slice in the column register, one in the skid place and
+       one in the port register. That gives 13 entries between creation and
+       the tr_cqe handshake, plus one taken entry for each pulse register
+       between the handshake and the count.
+     - medium
+     - The count and the stamps are 5 bits. With the pulse latency of A16 the
+       count never exceeds 16, and a simulation assertion fails above 16 and
+       on any pulse that finds the count at zero. The derivation is written
+       in the specification in place of the proposal's.
+     - every run, through the assertion; a case that holds tr_cqe while
+       every slice posts records of four, then releases it
+   * - A2
+     - A retire pulse reaches the count in the same cycle as an
+       acknowledgement is pushed. If the stamp is taken as count plus this
+       cycle's entries and the new place is not counted down in its load
+       cycle, the acknowledgement waits for one entry too many. On an idle
+       slice that entry never comes, and a delete is never acknowledged. The
+       opposite slip lets it pass the last entry of its queue.
+     - high
+     - The stamp is the next value of the count: count plus the entries of
+       this cycle's record less this cycle's pulse. A place is not counted
+       down in the cycle it is loaded, and the bypass to the edge register is
+       taken only when that value is zero.
+     - a delete swept cycle by cycle across the retire pulse of the last
+       entry of another queue of its slice, with the slice idle afterwards
+   * - A3
+     - A delete's last post is in S4 in the same cycle as its
+       acknowledgement, or posts of the slice are held in S2 and S3 when the
+       acknowledgement is pushed.
+     - high
+     - Holds. The post that ends a drain pushes its record and the
+       acknowledgement at the same edge from one S3 operation, and the stamp
+       counts that record. An immediate delete needs inflight at zero
+       (forwarded from the operation ahead) and no reject pending, so every
+       post of its queue is older and has pushed already. Posts in S2 and S3
+       were issued after the acknowledgement's own operation and are younger.
+     - the existing delete sweep over the last post cycle by cycle, with
+       the new order check
+   * - A4
+     - The pulse is formed from tr_cqe_valid and tr_cqe_ready. tr_cqe_valid
+       passes the gate driven by the west port reset synchronizer, which
+       asserts at any point in the cycle. That would put a synchronizer
+       output into the D input of an ordinary flop, against the reset rule
+       that closed S4, and the reset structure check would fail. The
+       proposal's claim that no pulse is made for a dropped entry is also not
+       what the merge end does: with the gate closed and tr_cqe_ready high
+       the end still empties its port register.
+     - high
+     - The pulse is formed from the end's own port register valid and
+       tr_cqe_ready, with west_reset as its synchronous reset. An entry
+       dropped this way after core_rst_n falls gives a pulse, which is
+       harmless because the count is cleared by the slice reset two or three
+       edges later and adm_ack_valid is already closed.
+     - reset structure check; a core reset with tr_cqe_ready high and
+       entries at the port
+   * - A5
+     - Slice and top regions leave reset at different cycles, a core reset
+       lands mid-traffic, or a pulse is in flight when it lands.
+     - high
+     - Holds with one amendment. All region reset chains release at the
+       same edge, the slice one edge later through its own register, and no
+       entry is made until the reset walk and the ports open 128 or more
+       cycles later. Assertion may differ by one edge between regions, but no
+       handshake completes after core_rst_n falls and every place on the
+       path is cleared. The amendment is that every pulse register has a
+       synchronous reset from the region it stands in (west_reset at the
+       end, column_reset at the spine stage) and the slice resets the count
+       and both stamps, so no stale pulse survives release and the four-state
+       run shows no unknown acknowledgement valid.
+     - test=core_reset extended: reset while a delete's acknowledgement
+       waits and tr_cqe is held, then a delete of an idle queue in the first
+       cycle after the walk must be acknowledged; four-state reset run
+   * - A6
+     - A retire pulse arrives while the slice's root clock is stopped. With
+       entries waiting at the top and no acknowledgement queued, busy can be
+       low, so the pulse is lost, the count stays high and the next delete of
+       that slice is never acknowledged. The proposal offers three cures and
+       picks none. A flop on the free-running clock adds a second clock
+       branch to a hardened slice whose tree starts at the root gate.
+     - high
+     - The top raises wake for the slice from the same register that drives
+       the pulse pin, as for every other pulse, and the slice's captured
+       pulse register joins busy so that the count is updated at the next
+       edge. Adding pending != 0 to busy is also correct, since a pulse only
+       exists while the count is above zero, but it keeps the clocks running
+       while tr_cqe is held and is not needed. The interface manual's wake
+       rule names the new input.
+     - test=idle extended: entries held at tr_cqe until the slice is idle,
+       then released, then a delete of an idle queue of that slice
+   * - A7
+     - An entry's qid might hash to a slice other than the one that made it,
+       so one slice's count would never fall.
+     - high
+     - Holds. A capsule reaches a slice by the same hash of its qid, a
+       reject takes its qid from that capsule, and a completion takes its
+       qid from the slot table of the slice that receives it, which only that
+       slice's capsules write. A completion whose tag names the wrong slice
+       is either dropped or takes that slice's own qid. The top may carry the
+       slice number through the merge instead (column and north or south),
+       which needs no hash.
+     - every run, through the A1 assertion; test=errors (completions with
+       foreign tags)
+   * - A8
+     - Deletes in several slices at once.
+     - medium
+     - Holds. tr_cqe takes at most one entry a cycle, so at most one slice
+       gets a pulse a cycle and one bit per slice is enough. Each slice's
+       entries keep their order through the column places, the column
+       register and the end's port register and skid, so the first entries
+       retired after a stamp are the ones it counted. Slices interact only
+       through the shared tr_cqe bandwidth.
+     - a delete in every slice in the same few cycles with every queue
+       posting
+   * - A9
+     - Credits of the entry and acknowledgement channels.
+     - medium
+     - Holds. A waiting acknowledgement takes no credit and no place at the
+       top, and the entry channel is unchanged.
+     - test=backpressure with adm_ack and tr_cqe held in turn
+   * - A10
+     - tr_cqe is held for a long time. Status-0 delete acknowledgements of
+       every slice with entries outstanding wait. Once a slice has two waiting
+       acknowledgements its admin events stop issuing, its two admin places
+       fill and the admin dispatch then holds the events of every slice. No
+       cycle exists inside the block, because a stamp counts only entries
+       already in the record queue or beyond, which need no acknowledgement
+       place to leave. A transport that waits for a delete's acknowledgement
+       before it takes further entries deadlocks with the block.
+     - high
+     - The interface manual states that tr_cqe_ready must not wait for
+       adm_ack, adm_evt_ready or any acknowledgement, and that
+       acknowledgements and admin events of every slice can wait while
+       tr_cqe is held.
+     - a run with tr_cqe held for 5,000 cycles under admin traffic to
+       several slices, every event acknowledged after release
+   * - A11
+     - A ninth delete waits for a drain place while the admin places are
+       full and the slice's acknowledgement places hold waiting
+       acknowledgements.
+     - high
+     - Holds. The ninth delete waits for a drain to end. The post that ends
+       it needs an acknowledgement place, which frees as soon as the entries
+       counted by the waiting stamps are taken, and those entries are already
+       past S4.
+     - test=drain (ninth delete) with tr_cqe held and released while the
+       eight drains end
+   * - A12
+     - An acknowledgement is starved by a slice that keeps posting.
+     - medium
+     - Holds. A stamp only counts down, and the column and end arbiters are
+       fair, so with tr_cqe always ready a stamp of 16 is cleared within
+       about 16 x 8 handshakes. Waiting for the whole count to reach zero
+       instead would starve, and a stamp compared against a wrapping retire
+       counter fails when adm_ack is held for 32 entries, so the proposal's
+       saturating count-down is the right form.
+     - the sustained workload with deletes and creates mixed in, bound
+       checked
+   * - A13
+     - The rule for every acknowledgement breaks what the documents promise.
+       The interface manual says an immediate delete is acknowledged without
+       waiting for any other operation, and the departures from the plan
+       acknowledge a create of a DRAINING queue at once so that it cannot
+       hold back the admin events of every slice (V9). Under the proposal
+       both wait for tr_cqe, and a create reaches the admin port stall of
+       A10.
+     - medium
+     - Only acknowledgements of a delete with status 0 (an immediate delete
+       and the end of a drain) take a stamp. Every other acknowledgement
+       takes zero and still follows any waiting one of its slice, so acks of
+       one slice keep their order and no entry of a deleted queue follows a
+       later create's acknowledgement. The sentence on immediate deletes is
+       reworded.
+     - test=drain and test=review (status 1, 3 and 4 acks while tr_cqe is
+       held leave unless behind a delete)
+   * - A14
+     - The rule as written ("created before the acknowledgement") is internal
+       to the slice and cannot be checked at the ports.
+     - medium
+     - The interface manual states the guarantee by queue: no entry of a
+       queue leaves on tr_cqe after the status-0 acknowledgement of its
+       delete. The Ordering table gets that row, the open-item paragraph
+       goes, and the testbench's count of entries after a delete's
+       acknowledgement becomes a failure.
+     - every run; test=drain with tr_cqe held at random
+   * - A15
+     - Scan shift and test_mode.
+     - medium
+     - Holds. The new flops are scan flops with synchronous resets, the root
+       gate is open while scan_en is high, and shift contents are cleared by
+       the core reset that follows, as for every other counter.
+     - scan shift simulation through every chain
+   * - A16
+     - The pulse latency is left at 2 or 3 cycles, which changes the bound of
+       A1. The far columns stand more than the 300 um of one spine path from
+       the west end.
+     - medium
+     - The latency is fixed as the capsule path's. Counting the handshake
+       edge as 0, the west register loads at edge 0, a spine register at the
+       slice's column at edge 1 (it drives the pin and wake), the slice edge
+       register at edge 2, and the count changes at edge 3.
+       tr_cqe_ready, which arrives 450 ps into the cycle, feeds only the last
+       AND in front of the west register.
+     - top timing; the A1 assertion
+   * - A17
+     - The acknowledgement output uses the same egress module as the command
+       output, and the slice gains an input pin after the RTL freeze.
+     - medium
+     - The stamps go into a parameter or a module of their own so that the
+       command bypass, and with it the 10-cycle hit latency, is untouched.
+       The new pin is added to the slice port table, the pin order and the
+       spine-edge group beside cqe_credit, and the change is recorded in the
+       specification's list of changes since the freeze.
+     - hit latency assertion; slice pin placement check
+
+Alternatives were weighed against the same cases. Holding an acknowledgement
+until its slice has no entry outstanding needs one counter but starves under
+steady posting (A12). Stamping acknowledgements with a count and holding them
+in the top's acknowledgement merge needs no new slice pin, but a waiting
+acknowledgement then blocks every slice behind it in the shared merge and
+holds its slice's credits. Sending acknowledgements through the entry path as
+markers costs tr_cqe slots and a second path from the west end to the admin
+port. Tracking the entries of each deleted queue alone needs a qid compare
+over every place of the path. The proposal, amended by A2, A4, A6, A13, A14
+and A16, is the smallest design that closes the open item, and it is the one
+recommended.

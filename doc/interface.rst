@@ -381,6 +381,67 @@ walk it pulses fab_fill_credit FILL_CREDITS (8) times, and once more each time
 it has taken a fill beat into a slice. The fabric must not send fill data
 without a credit. The block works with a single credit on either channel.
 
+Revisions
+~~~~~~~~~
+
+The block is delivered in two revisions, which differ only in how the merge
+buffer treats a backend completion with a nonzero status or a reject, called an
+error below. In the base revision an error folds like any other completion. The
+ECO revision never folds it. When the error enters the merge buffer it seals the
+open entry of its queue, if there is one, and takes an entry of its own that is
+sealed at once. The sealed entry posts first, and the error then posts alone
+without waiting for MERGE_HOLD. Its completion queue entry carries the sq_head
+after every completion of the queue up to itself and after no later one. The
+next completion of the queue opens a new entry.
+
+In both revisions every accepted completion and every reject gives exactly one
+completion queue entry, in the order that Ordering gives, with the same fields
+and phases. In the ECO revision, with no other traffic, the completion queue
+entries of an error completion and of the completions that it flushes reach
+tr_cqe at most 20 cycles after the error's be_cpl handshake. The ID register
+reads the same in both revisions.
+
+The table gives the outcome where an error meets each case on its own queue.
+
+==============  ====================================  ====================================
+Case            Base revision                         ECO revision
+==============  ====================================  ====================================
+open entry      folds into the entry, which posts     the entry posts at once with the
+                when it has waited MERGE_HOLD, holds  completions it holds, and the error
+                MERGE_FOLD_MAX or is the oldest in a  follows in a post of its own
+                full buffer, and every entry of that
+                post carries the same sq_head
+post in flight  opens a new entry behind the one      opens an entry of its own, which
+                chosen to post (posting, or waiting   posts right after the one in flight
+                in the miss table for its fill), and  (after its fill when that post waits
+                later completions can join it         for one)
+draining queue  folds as above. When the error        posts as above. When the error
+                leaves inflight at zero, the drain    leaves inflight at zero, its own
+                ends with the post of its entry,      post ends the drain, and the delete
+                which can come MERGE_HOLD cycles      is acknowledged without waiting for
+                later                                 MERGE_HOLD
+reject          folds with the completions of its     has a nonzero status (15'h4101 or
+                queue like a completion               15'h0102), so it flushes the open
+                                                      entry of its queue and posts alone,
+                                                      advancing cq_tail only
+full buffer     waits for a free entry like any       waits the same way, then flushes
+                completion (the oldest open entry     the open entry of its queue and
+                posts), then folds into the open      posts alone. That entry is not
+                entry of its queue if there is one    flushed while the error waits
+merging off     one post for each completion          the same, no difference at the
+                (CTRL.MERGE_EN low, or                ports
+                MERGE_FOLD_MAX 0 or 1)
+two errors      errors of one queue back to back      one post for each error, in be_cpl
+                fold together and with the            order, and CNT_POSTS counts each
+                completions around them
+core reset      every merge entry is lost, errors     the same, and no state of an error
+                included, and completions of          accepted before the reset remains,
+                commands dispatched before the reset  so the first completions after it
+                are dropped                           fold and flush as above
+==============  ====================================  ====================================
+
+A ring reset touches neither revision's merge buffer.
+
 Ordering
 --------
 

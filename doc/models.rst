@@ -451,3 +451,11 @@ reject entry cannot go wrong, because its single merge entry never holds a
 reject while the in-flight count is zero. In the pipeline, pins that end at S4
 are enough (see above). Selecting a full entry at once and selecting by age
 within a queue each prevent P3 alone, so removing either one passes.
+
+Revisions
+---------
+
+Neither model changes for the ECO revision, in which a completion or reject
+with a nonzero status is never folded, because the models carry no completion
+status and already let a merge entry be chosen to post at any time, which covers
+the flushed entry of the error's queue and the error's entry of its own.

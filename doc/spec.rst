@@ -305,6 +305,46 @@ ordering slots and the lookup) and, at the top, in the two places per slice and
 output channel that the credit-based channels need (about 5,700 flops). Neither
 level is padded or cut to meet the estimate.
 
+Revisions
+~~~~~~~~~
+
+The block ships in two revisions, because the change that the second one makes
+awaits the approval of the customer who asked for it. The base revision is the
+frozen RTL. The ECO revision, made after netlist freeze so that a host driver
+sees error completions in order, never folds a completion or reject with a
+nonzero status. What each revision shows at the ports is given in the interface
+manual (section Revisions).
+
+The ECO changes only the merge buffer. Its insert register gains one flop that
+holds whether the registered insert has a nonzero status. The OR of the 15
+status bits that sets it lies ahead of the register, off the seal path, which is
+one of the tight paths beside the context macros. In the cycle that such an
+insert is decided, its queue-ID match seals the open entry of its queue, which
+then takes no fold, and the insert opens an entry that is sealed as it opens,
+as a delete's flush of the same queue already does. Sealed entries post oldest
+first, so the flushed entry posts ahead of the error. A reject reaches the
+buffer with its reject status and is treated the same way, since the host sees
+it as an error completion. The full-buffer rule, the ready count, the drain
+rule and the miss table are unchanged, and the slice sees one more post for
+each error.
+
+At MERGE_DEPTH 8 the ECO adds one flop and about 25 gates by count: the OR of the
+status bits, the enable of the new flop, two gates for each of the eight entries
+and the term that seals a new entry. Synthesis of both source trees with the
+same settings gives the merge buffer 2,444 flops against 2,443 and 8,499 cells
+against 8,505, a smaller move than the same two runs show in units that the ECO
+does not touch (the miss table by 1,284 cells), so the gate figure is the count
+above and not a synthesis result.
+
+The RTL and testbench changes of the ECO are kept as a patch in eco/, which
+make eco-tree applies without fuzz to a copy of the sources in
+$(BUILD)/eco/tree. The base sources stay as they are, so the frozen database
+rebuilds unchanged. The patch also sets the testbench's reference model to the
+ECO revision (+revision=eco, where base is the default) and adds the errors_eco
+run, which passes on the ECO revision and fails on the base one. The sign-off
+configurations qpc_slice-eco and qpc_top-eco judge the patched sources against
+the same limits as the base.
+
 Departures from the plan
 ------------------------
 

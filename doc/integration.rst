@@ -52,9 +52,9 @@ libraries loaded. With a second corner loaded, its delays leak into the first,
 and a fast view then carries the slow clock-to-output, which hides hold misses
 at the next level up. The hand-off fails when a faster corner's view does not
 give a shorter clock-to-output. The views model the functional mode and are
-written from constraints without port driving cells, because a driver on the
-clock port would be counted into every arc. The top's views see each slice
-through the slice's view of the same corner.
+written from constraints without port driving cells, because a timing model
+can count a driver on the clock port into every arc. The top's views see each
+slice through the slice's view of the same corner.
 
 The SDC files are the constraints as signed off, driving cells included
 (BUFx2_ASAP7_75t_R on every input, 4 fF on every output). The port delays in

@@ -6,8 +6,9 @@ set tag [dict get {slow SS typical TT fast FF} $corner]
 set views [flow_env FLOW_OUT]/views
 file mkdir $views
 
-# The top's constraints give every input a driving cell, which the timing model would count
-# into every arc, the clock port's included. The views read a copy without those lines.
+# The top's constraints give every input a driving cell, and a timing model can count the
+# clock port's driver into every arc, so the views read a copy without those lines, as the
+# slice's views do.
 set constraints $::flow_out/views_sdc
 file mkdir $constraints
 foreach source [glob [file dirname [flow_env FLOW_SDC]]/qpc_top.*.sdc] {

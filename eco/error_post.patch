@@ -50,10 +50,10 @@ index 3170d2f..42294a0 100644
    // entry flags
    always @(posedge clk) begin
 diff --git a/tb/qpc_tb.sv b/tb/qpc_tb.sv
-index 98aa147..071f113 100644
+index 98aa147..79c6859 100644
 --- a/tb/qpc_tb.sv
 +++ b/tb/qpc_tb.sv
-@@ -1771,6 +1771,213 @@ module qpc_tb;
+@@ -1771,6 +1771,222 @@ module qpc_tb;
      finish_test();
    endtask
  
@@ -72,6 +72,7 @@ index 98aa147..071f113 100644
 +    int parked;
 +    int crowded;
 +    int fresh;
++    int other;
 +    int mates[$];
 +    int crowd[$];
 +    int rejected;
@@ -83,9 +84,11 @@ index 98aa147..071f113 100644
 +    crowded = qid_of(3, 33, 1);
 +    parked = qid_of(3, 34, 0);
 +    fresh = qid_of(3, 35, 1);
++    other = qid_of(3, 36, 1);
 +    for (int tag = 1; tag < 5; tag++) mates.push_back(qid_of(3, 34, tag));
 +    for (int set = 40; set < 48; set++) crowd.push_back(qid_of(3, set, 2));
 +    create_queues(one(single), 31);
++    create_queues(one(other), 15);
 +    create_queues(one(closing), 15);
 +    create_queues(one(full), 3);
 +    create_queues(one(crowded), 15);
@@ -95,11 +98,15 @@ index 98aa147..071f113 100644
 +    reg_write(3, REG_MERGE_HOLD, 32'd255);
 +    reg_write(3, REG_CNT_POSTS, 32'd0);
 +
-+    // an error behind two merged completions flushes them, and the next completion opens a new entry
++    // an error behind two merged completions flushes them and no other queue's entry, and the
++    // next completion opens a new entry
 +    queue_hold[single] = 1'b1;
++    queue_hold[other] = 1'b1;
 +    send_and_dispatch(single, 4);
++    send_and_dispatch(other, 1);
 +    cycles(20);
 +    void'(complete_held_now(single, 15'd0));
++    void'(complete_held_now(other, 15'd0));
 +    cycles(3);
 +    void'(complete_held_now(single, 15'd0));
 +    cycles(30);
@@ -109,19 +116,21 @@ index 98aa147..071f113 100644
 +    void'(complete_held_now(single, 15'd0));
 +    cycles(60);
 +    expect_entries(single, 3, 1, "a completion after an error");
++    expect_entries(other, 0, 1, "a completion of another queue beside an error");
 +    expect_entries(single, 4, 400, "a completion after an error");
-+    expect_reg(3, REG_CNT_POSTS, 32'd3, "CNT_POSTS after an error behind two completions");
++    expect_entries(other, 1, 400, "a completion of another queue beside an error");
++    expect_reg(3, REG_CNT_POSTS, 32'd4, "CNT_POSTS after an error behind two completions");
++    queue_hold[other] = 1'b0;
 +
-+    // back-to-back errors between completions, one post each
++    // back-to-back errors right behind a completion, one post each
 +    send_and_dispatch(single, 5);
 +    cycles(20);
 +    void'(complete_held_now(single, 15'd0));
-+    cycles(3);
 +    for (int index = 0; index < 3; index++) void'(complete_held_now(single, 15'h4002 + 15'(index)));
 +    void'(complete_held_now(single, 15'd0));
 +    expect_entries(single, 8, 40, "three errors back to back");
 +    expect_entries(single, 9, 400, "a completion behind three errors");
-+    expect_reg(3, REG_CNT_POSTS, 32'd8, "CNT_POSTS after three errors");
++    expect_reg(3, REG_CNT_POSTS, 32'd9, "CNT_POSTS after three errors");
 +    queue_hold[single] = 1'b0;
 +
 +    // an error around the cycle the entry of its queue is sealed by its hold
@@ -267,7 +276,7 @@ index 98aa147..071f113 100644
    // each output held in turn, and the fewest fabric credits
  
    // creates of idle queues that exist, spread over a window, so that acknowledgements keep coming
-@@ -2586,6 +2793,7 @@ module qpc_tb;
+@@ -2586,6 +2802,7 @@ module qpc_tb;
        "cold": test_cold();
        "drain": test_drain();
        "errors": test_errors();

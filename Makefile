@@ -708,6 +708,12 @@ check-targets-selftest:
 	@cat $(CHECKS)/targets-selftest.txt
 	@[ "$$(grep -c '^FAIL  \(slice utilization\|channels\|slice SLVT\) ' $(CHECKS)/targets-selftest.txt)" -eq 3 ] \
 		|| { echo "check-targets-selftest: FAIL, not the three misses the case holds"; exit 1; }
+	@python3 tests/cases/targets_near_slice.py > $(CHECKS)/targets_near_slice.def
+	@if python3 scripts/check_targets.py $(foreach lef,$(CELL_LEFS) tests/cases/targets_slice.lef,--lef $(lef)) \
+		--slice-def $(CHECKS)/targets_near_slice.def --top-def tests/cases/targets_bad_top.def > $(CHECKS)/targets-near.txt; then \
+		echo "check-targets-selftest: FAIL, the layout at 50% passed"; exit 1; fi
+	@grep '^FAIL  slice utilization  50.0% ' $(CHECKS)/targets-near.txt \
+		|| { cat $(CHECKS)/targets-near.txt; echo "check-targets-selftest: FAIL, the layout at 50% was not the miss"; exit 1; }
 	@echo "check-targets-selftest: PASS"
 
 # idle against sustained standard-cell power, from the RTL testbench's activity in each window mapped

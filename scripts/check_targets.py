@@ -11,7 +11,7 @@ SLICE = "qpc_slice"
 # cells by 8% either way, 3 points of the 22,784 um2 core, so the final figure may lie 3 points
 # either side of the target
 UTILIZATION_TARGET = 52.0
-UTILIZATION_TOLERANCE = 3.0
+UTILIZATION_TOLERANCE = 1.0
 CHANNEL_MOST = 12.0
 SLVT_MOST = 35.0
 

@@ -129,11 +129,3 @@ sources.VSS = [
   ["M6", 6.16, 146.313], ["M6", 14.864, 146.313], ["M6", 23.568, 146.313], ["M6", 32.272, 146.313], ["M6", 40.976, 146.313], ["M6", 49.68, 146.313], ["M6", 58.384, 146.313], ["M6", 67.088, 146.313], ["M6", 75.792, 146.313], ["M6", 84.496, 146.313], ["M6", 93.2, 146.313], ["M6", 101.904, 146.313], ["M6", 110.608, 146.313], ["M6", 119.312, 146.313], ["M6", 128.016, 146.313], ["M6", 136.72, 146.313], ["M6", 145.424, 146.313],
   ["M6", 6.16, 151.713], ["M6", 14.864, 151.713], ["M6", 23.568, 151.713], ["M6", 32.272, 151.713], ["M6", 40.976, 151.713], ["M6", 49.68, 151.713], ["M6", 58.384, 151.713], ["M6", 67.088, 151.713], ["M6", 75.792, 151.713], ["M6", 84.496, 151.713], ["M6", 93.2, 151.713], ["M6", 101.904, 151.713], ["M6", 110.608, 151.713], ["M6", 119.312, 151.713], ["M6", 128.016, 151.713], ["M6", 136.72, 151.713], ["M6", 145.424, 151.713],
 ]
-
-# The mutant step writes the tag word update of this module (new_tag_word[16*s2_way +: 16]) as
-# an indexed part-select with a negative start, which the bench's simulator misreads, so that
-# installs to way 1 and up write an empty tag and six runs fail with no mutant on. The module
-# is simulated as written, and the fault stays listed as open.
-[[mutants.keep]]
-module = "qpc_slice_lookup"
-reason = "the mutant step's rewrite of the tag word update is misread by the simulator, so every run of the unmutated design fails"

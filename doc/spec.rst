@@ -282,11 +282,17 @@ change to it needs a reason from a report, a review or a failing test, and is
 recorded in its commit. The freeze fixes the outline that the slice's 52%
 utilization gives.
 
-One change has been made since. At e78cce0 the top's resets were given a
+Two changes have been made since. At e78cce0 the top's resets were given a
 second flop behind each synchronizer, and the port gates and the ring stop
 were changed to match, because the second review of the plan showed that
 reset assertion reached synchronous resets untimed (item S4 of the design
 review). It adds 28 flops to the top and leaves the slice unchanged.
+
+At b1a853a the tag word update of the lookup stage was rewritten with a
+constant part-select for each way, because the mutant step of sign-off turned
+its variable part-select into one with a negative start that the simulator
+misreads, and the equivalence check proved the module equal to its frozen text
+(make equiv-frozen).
 
 =============  ==========================  =========
 Outline        Width x height              Aspect

@@ -30,7 +30,7 @@ SLICE_PARAMS := $(if $(MERGE_DEPTH),MERGE_DEPTH=$(MERGE_DEPTH))
 
 TOOL_VERSIONS := $(shell $(tool_versions) | sha256sum | cut -c1-16)
 
-.PHONY: all synth-slice synth-top floorplan-slice place-slice cts-slice equiv-slice equiv-frozen model bench \
+.PHONY: slice-taps all synth-slice synth-top floorplan-slice place-slice cts-slice equiv-slice equiv-frozen model bench \
 	route-slice route-top views views-slice signoff clean-slice FORCE
 .DELETE_ON_ERROR:
 
@@ -390,6 +390,7 @@ signoff:
 	@$(MAKE) --no-print-directory views-slice
 	@$(MAKE) --no-print-directory route-top
 	@$(MAKE) --no-print-directory gds-top
+	@python3 scripts/slice_taps.py --check $(SLICE_TAPS_ARGS)
 	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/verdicts.txt
 	@for level in $(SIGNOFF_LEVELS); do \
 		while pgrep -fa '[/]opt/signoff run' | grep -v -e ' --only' -e ' --early' | grep -q .; do \
@@ -401,6 +402,12 @@ signoff:
 		echo "own checks: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)" >> $(BUILD)/signoff/verdicts.txt
 	@cat $(BUILD)/signoff/verdicts.txt
 	@! grep -v -e ': SIGNOFF PASS$$' -e ': SIGNOFF OPEN$$' -e '^own checks: PASS$$' $(BUILD)/signoff/verdicts.txt > /dev/null
+
+# the slice's supply points for its own drop analysis, where the top's straps cross it
+SLICE_TAPS_ARGS = --vdd $(TOP)/slice_taps_VDD.txt --vss $(TOP)/slice_taps_VSS.txt --config signoff/qpc_slice.toml
+
+slice-taps: $(TOP)/floorplan.odb
+	python3 scripts/slice_taps.py $(SLICE_TAPS_ARGS)
 
 clean-slice:
 	rm -rf $(SLICE)

@@ -63,7 +63,8 @@ reason = "bits 111 to 83 of the context record, which the interface manual gives
 
 # The supply is fed only where the top's M7 straps cross the slice's M6 straps, so that the drop
 # along the M6 straps between taps counts in the slice's share. The points are the top
-# floorplan's via crossings over one slice, in slice coordinates (its slice_taps files).
+# floorplan's via crossings over one slice, in slice coordinates, written from its slice_taps
+# files by scripts/slice_taps.py (make slice-taps); make signoff checks them against the top.
 [power]
 sources.VDD = [
   ["M6", 1.872, 0.897], ["M6", 10.576, 0.897], ["M6", 19.28, 0.897], ["M6", 27.984, 0.897], ["M6", 36.688, 0.897], ["M6", 45.392, 0.897], ["M6", 54.096, 0.897], ["M6", 62.8, 0.897], ["M6", 71.504, 0.897], ["M6", 80.208, 0.897], ["M6", 88.912, 0.897], ["M6", 97.616, 0.897], ["M6", 106.32, 0.897], ["M6", 115.024, 0.897], ["M6", 123.728, 0.897], ["M6", 132.432, 0.897], ["M6", 141.136, 0.897],
@@ -94,8 +95,6 @@ sources.VDD = [
   ["M6", 1.872, 130.497], ["M6", 10.576, 130.497], ["M6", 19.28, 130.497], ["M6", 27.984, 130.497], ["M6", 36.688, 130.497], ["M6", 45.392, 130.497], ["M6", 54.096, 130.497], ["M6", 62.8, 130.497], ["M6", 71.504, 130.497], ["M6", 80.208, 130.497], ["M6", 88.912, 130.497], ["M6", 97.616, 130.497], ["M6", 106.32, 130.497], ["M6", 115.024, 130.497], ["M6", 123.728, 130.497], ["M6", 132.432, 130.497], ["M6", 141.136, 130.497],
   ["M6", 1.872, 135.897], ["M6", 10.576, 135.897], ["M6", 19.28, 135.897], ["M6", 27.984, 135.897], ["M6", 36.688, 135.897], ["M6", 45.392, 135.897], ["M6", 54.096, 135.897], ["M6", 62.8, 135.897], ["M6", 71.504, 135.897], ["M6", 80.208, 135.897], ["M6", 88.912, 135.897], ["M6", 97.616, 135.897], ["M6", 106.32, 135.897], ["M6", 115.024, 135.897], ["M6", 123.728, 135.897], ["M6", 132.432, 135.897], ["M6", 141.136, 135.897],
   ["M6", 1.872, 141.297], ["M6", 10.576, 141.297], ["M6", 19.28, 141.297], ["M6", 27.984, 141.297], ["M6", 36.688, 141.297], ["M6", 45.392, 141.297], ["M6", 54.096, 141.297], ["M6", 62.8, 141.297], ["M6", 71.504, 141.297], ["M6", 80.208, 141.297], ["M6", 88.912, 141.297], ["M6", 97.616, 141.297], ["M6", 106.32, 141.297], ["M6", 115.024, 141.297], ["M6", 123.728, 141.297], ["M6", 132.432, 141.297], ["M6", 141.136, 141.297],
-  ["M6", 1.872, 146.697], ["M6", 10.576, 146.697], ["M6", 19.28, 146.697], ["M6", 27.984, 146.697], ["M6", 36.688, 146.697], ["M6", 45.392, 146.697], ["M6", 54.096, 146.697], ["M6", 62.8, 146.697], ["M6", 71.504, 146.697], ["M6", 80.208, 146.697], ["M6", 88.912, 146.697], ["M6", 97.616, 146.697], ["M6", 106.32, 146.697], ["M6", 115.024, 146.697], ["M6", 123.728, 146.697], ["M6", 132.432, 146.697], ["M6", 141.136, 146.697],
-  ["M6", 1.872, 152.097], ["M6", 10.576, 152.097], ["M6", 19.28, 152.097], ["M6", 27.984, 152.097], ["M6", 36.688, 152.097], ["M6", 45.392, 152.097], ["M6", 54.096, 152.097], ["M6", 62.8, 152.097], ["M6", 71.504, 152.097], ["M6", 80.208, 152.097], ["M6", 88.912, 152.097], ["M6", 97.616, 152.097], ["M6", 106.32, 152.097], ["M6", 115.024, 152.097], ["M6", 123.728, 152.097], ["M6", 132.432, 152.097], ["M6", 141.136, 152.097],
 ]
 sources.VSS = [
   ["M6", 6.16, 0.513], ["M6", 14.864, 0.513], ["M6", 23.568, 0.513], ["M6", 32.272, 0.513], ["M6", 40.976, 0.513], ["M6", 49.68, 0.513], ["M6", 58.384, 0.513], ["M6", 67.088, 0.513], ["M6", 75.792, 0.513], ["M6", 84.496, 0.513], ["M6", 93.2, 0.513], ["M6", 101.904, 0.513], ["M6", 110.608, 0.513], ["M6", 119.312, 0.513], ["M6", 128.016, 0.513], ["M6", 136.72, 0.513], ["M6", 145.424, 0.513],
@@ -126,6 +125,4 @@ sources.VSS = [
   ["M6", 6.16, 130.113], ["M6", 14.864, 130.113], ["M6", 23.568, 130.113], ["M6", 32.272, 130.113], ["M6", 40.976, 130.113], ["M6", 49.68, 130.113], ["M6", 58.384, 130.113], ["M6", 67.088, 130.113], ["M6", 75.792, 130.113], ["M6", 84.496, 130.113], ["M6", 93.2, 130.113], ["M6", 101.904, 130.113], ["M6", 110.608, 130.113], ["M6", 119.312, 130.113], ["M6", 128.016, 130.113], ["M6", 136.72, 130.113], ["M6", 145.424, 130.113],
   ["M6", 6.16, 135.513], ["M6", 14.864, 135.513], ["M6", 23.568, 135.513], ["M6", 32.272, 135.513], ["M6", 40.976, 135.513], ["M6", 49.68, 135.513], ["M6", 58.384, 135.513], ["M6", 67.088, 135.513], ["M6", 75.792, 135.513], ["M6", 84.496, 135.513], ["M6", 93.2, 135.513], ["M6", 101.904, 135.513], ["M6", 110.608, 135.513], ["M6", 119.312, 135.513], ["M6", 128.016, 135.513], ["M6", 136.72, 135.513], ["M6", 145.424, 135.513],
   ["M6", 6.16, 140.913], ["M6", 14.864, 140.913], ["M6", 23.568, 140.913], ["M6", 32.272, 140.913], ["M6", 40.976, 140.913], ["M6", 49.68, 140.913], ["M6", 58.384, 140.913], ["M6", 67.088, 140.913], ["M6", 75.792, 140.913], ["M6", 84.496, 140.913], ["M6", 93.2, 140.913], ["M6", 101.904, 140.913], ["M6", 110.608, 140.913], ["M6", 119.312, 140.913], ["M6", 128.016, 140.913], ["M6", 136.72, 140.913], ["M6", 145.424, 140.913],
-  ["M6", 6.16, 146.313], ["M6", 14.864, 146.313], ["M6", 23.568, 146.313], ["M6", 32.272, 146.313], ["M6", 40.976, 146.313], ["M6", 49.68, 146.313], ["M6", 58.384, 146.313], ["M6", 67.088, 146.313], ["M6", 75.792, 146.313], ["M6", 84.496, 146.313], ["M6", 93.2, 146.313], ["M6", 101.904, 146.313], ["M6", 110.608, 146.313], ["M6", 119.312, 146.313], ["M6", 128.016, 146.313], ["M6", 136.72, 146.313], ["M6", 145.424, 146.313],
-  ["M6", 6.16, 151.713], ["M6", 14.864, 151.713], ["M6", 23.568, 151.713], ["M6", 32.272, 151.713], ["M6", 40.976, 151.713], ["M6", 49.68, 151.713], ["M6", 58.384, 151.713], ["M6", 67.088, 151.713], ["M6", 75.792, 151.713], ["M6", 84.496, 151.713], ["M6", 93.2, 151.713], ["M6", 101.904, 151.713], ["M6", 110.608, 151.713], ["M6", 119.312, 151.713], ["M6", 128.016, 151.713], ["M6", 136.72, 151.713], ["M6", 145.424, 151.713],
 ]

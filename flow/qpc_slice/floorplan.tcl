@@ -54,6 +54,18 @@ foreach pair $context_pairs {
   incr pair_index
 }
 
+# The lowest rows of the gaps between pairs are kept free in global placement. The second level
+# of the way select gathers there from both pairs, and its wires to the far pins cross the
+# macros beside the gap, where few horizontal tracks run; packed at the die's edge, they
+# overflowed.
+set gap_height 5.0
+for {set pair_index 1} {$pair_index < [llength $context_pairs]} {incr pair_index} {
+  set gap_west [expr {[snap [expr {($pair_index - 1) * $pair_pitch}] $macro_grid_x] + 2 * $context_width + $pair_channel}]
+  set gap_east [snap [expr {$pair_index * $pair_pitch}] $macro_grid_x]
+  set gap [odb::dbBlockage_create $block [expr {round($gap_west * $dbu)}] 0 [expr {round($gap_east * $dbu)}] [expr {round($gap_height * $dbu)}]]
+  $gap setSoft
+}
+
 # tag macro at the west edge and slot macro at the east edge, above the row, pins facing inward
 set side_y [snap [expr {$context_height + 2 * $macro_halo_y + 2.0}] $macro_grid_y]
 place_macro -macro_name [lindex $tags 0] -location [list 0 $side_y] -orientation MY -exact

@@ -279,8 +279,8 @@ RTL freeze
 
 The RTL is frozen at commit a57118e (rtl/, models/), with MERGE_DEPTH 8. A later
 change to it needs a reason from a report, a review or a failing test, and is
-recorded in its commit. The freeze fixes the outline that the slice's 52%
-utilization gives.
+recorded in its commit. The outline that the slice's 52% utilization gives was
+derived again once, from the routed slice (see Floorplan), and is fixed.
 
 Two changes have been made since. At e78cce0 the top's resets were given a
 second flop behind each synchronizer, and the port gates and the ring stop
@@ -297,8 +297,8 @@ misreads, and the equivalence check proved the module equal to its frozen text
 =============  ==========================  =========
 Outline        Width x height              Aspect
 =============  ==========================  =========
-slice core     146.502 x 155.520 um        0.94:1
-die            625.734 x 390.408 um        1.603:1
+slice core     146.502 x 144.720 um        1.01:1
+die            625.734 x 368.808 um        1.697:1
 =============  ==========================  =========
 
 At the first synthesis the slice is 45,872 cells at MERGE_DEPTH 8 (44,601 at the
@@ -403,18 +403,27 @@ Floorplan
 ---------
 
 The slice outline is set from area, not from the cell count. Its core is
-(macro area + expected final cell area) / 0.52, where the final cell area is
-the scan netlist's area grown by 1.2, the middle of the 8 to 24% that placement,
-the clock tree and repair add on this kit. With 2,959 um2 of macros and about
-7,430 um2 of scan netlist at MERGE_DEPTH 8, the core is 22,784 um2. Its width
-is 0.8 of its height plus 22 um, so that four slices and their channels over
-two slices and the spine keep the die near 1.6:1.
+(macro area + routed cell area) / 0.52. The first outline took the routed cell
+area as the scan netlist's area grown by 1.2 (22,784 um2), and the routed slice
+came out at 48.8%, because placement, the clock tree and repair added only 10%
+(8,156 um2 of cells with 2,959 um2 of macros). The core was derived again from
+a slice routed at the same width: (2,959 + 8,096) / 0.52 = 21,260 um2, with room
+for the few cells of the acknowledgement order change. The width stays at
+146.502 um, because the slice pitch is held to whole M7 strap pairs and a
+channel of 10 to 12 um, and the height is 21,260 / 146.502 = 145.1 um rounded
+to the nearest step of the 2.16 um macro grid. That outline is fixed.
+
+The die is then 1.70:1 rather than the 1.6:1 of the plan. A die nearer 1.6:1
+needs a narrower slice, and the next width that the strap pitch and the channel
+allow is 137.97 um or less, which would squeeze the four context pairs and
+their channels by 8.5 um. The taller shape was kept, since the context row and
+its channels, where the slice's routing is densest, stay as they were routed.
 
 =============================  ==========================  ==================
 Item                           Value                       Derivation
 =============================  ==========================  ==================
-slice core                     146.502 x 155.520 um        area rule above,
-                                                           2,713 sites by 576
+slice core                     146.502 x 144.720 um        area rule above,
+                                                           2,713 sites by 536
                                                            rows
 slice pitch                    156.672 um                  smallest multiple
                                                            of 1.152 um (18 M7
@@ -426,7 +435,8 @@ spine                          70.54 um                    1,414 long wires
                                                            over 55% of the
                                                            20.05 M4 and M6
                                                            tracks per um
-die                            625.734 x 390.408 um        1.603:1
+die                            625.734 x 368.808 um        1.70:1,
+                                                           230,774 um2
 =============================  ==========================  ==================
 
 The slices stand in two rows of four, slices 0 to 3 in the south row and 4 to

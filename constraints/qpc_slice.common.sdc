@@ -30,6 +30,7 @@ set spine_inputs [get_ports {
   fill_valid fill_data*
   adm_valid adm_data*
   cmd_credit cqe_credit req_credit ack_credit
+  cqe_taken
   chain_in_valid chain_in_data*
   scan_in*
 }]

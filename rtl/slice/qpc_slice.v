@@ -31,6 +31,7 @@ module qpc_slice #(
   output wire         cqe_valid,
   output wire [127:0] cqe_data,
   input  wire         cqe_credit,
+  input  wire         cqe_taken,
   output wire         req_valid,
   output wire [127:0] req_data,
   input  wire         req_credit,
@@ -613,6 +614,9 @@ module qpc_slice #(
   wire [63:0]  ack_push_data;
   wire         ack_room;
   wire         ack_busy;
+  wire         retire;
+  wire [4:0]   stamp;
+  wire         pending_busy;
   wire         request_push;
   wire [141:0] request_data;
   wire         request_room;
@@ -636,16 +640,26 @@ module qpc_slice #(
     .busy       (command_busy)
   );
 
-  qpc_slice_egress #(
-    .WIDTH      (64),
-    .DEPTH      (2),
-    .INDEX_BITS (1),
-    .CREDITS    (2)
-  ) u_ack_out (
+  // entries of the slice not yet taken on tr_cqe, counted down by the top's
+  // retire pulses
+  qpc_slice_pending u_pending (
+    .clk          (gated_clk),
+    .rst          (reset),
+    .cqe_taken    (cqe_taken),
+    .record_push  (record_push),
+    .record_count (record_data[2:0]),
+    .retire       (retire),
+    .stamp        (stamp),
+    .busy         (pending_busy)
+  );
+
+  qpc_slice_ack_out u_ack_out (
     .clk        (gated_clk),
     .rst        (reset),
     .push       (ack_push),
     .push_data  (ack_push_data),
+    .stamp      (stamp),
+    .retire     (retire),
     .reserved   ({1'b0, s2_hold_ack} + {1'b0, s3_hold_ack} + {1'b0, ack_push}),
     .room       (ack_room),
     .credit_in  (ack_credit),
@@ -937,7 +951,7 @@ module qpc_slice #(
   assign busy = walking | ingress_busy | slots_busy | insert_busy | issue_busy
               | s3_valid | s3_parked | s4_context_write | s4_tag_write | s5_context_write
               | miss_busy | command_busy | ack_busy | cqe_busy | fabric_busy
-              | merge_busy | regs_busy | flush_valid
+              | merge_busy | regs_busy | flush_valid | pending_busy
               | reject_push | record_push | ack_push | request_push | ~walk_done;
 
 endmodule

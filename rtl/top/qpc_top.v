@@ -89,6 +89,8 @@ module qpc_top (
     wire [4*CQE_WIDTH-1:0]       cqe_column_data;
     wire [3:0]                   cqe_column_taken;
     wire [CQE_WIDTH-1:0]         cqe_out;
+    wire                         cqe_out_taken;
+    wire [7:0]                   cqe_taken;
 
     wire [7:0]                   request_valid;
     wire [1023:0]                request_data;
@@ -296,7 +298,10 @@ module qpc_top (
         .column_taken(ack_column_taken),
         .out_valid(adm_ack_valid),
         .out_ready(adm_ack_ready),
-        .out_data(ack_out)
+        .out_data(ack_out),
+        // verilator lint_off PINCONNECTEMPTY
+        .out_taken()
+        // verilator lint_on PINCONNECTEMPTY
     );
 
     assign adm_ack_data = {ack_out[39:24], 24'd0, ack_out[23:0]};
@@ -313,7 +318,10 @@ module qpc_top (
         .column_taken(command_column_taken),
         .out_valid(be_cmd_valid),
         .out_ready(be_cmd_ready),
-        .out_data(command_out)
+        .out_data(command_out),
+        // verilator lint_off PINCONNECTEMPTY
+        .out_taken()
+        // verilator lint_on PINCONNECTEMPTY
     );
 
     assign be_cmd_data = {command_out[121:26], 2'd0, command_out[25:12], 4'd0, command_out[11:0]};
@@ -330,10 +338,21 @@ module qpc_top (
         .column_taken(cqe_column_taken),
         .out_valid(tr_cqe_valid),
         .out_ready(tr_cqe_ready),
-        .out_data(cqe_out)
+        .out_data(cqe_out),
+        .out_taken(cqe_out_taken)
     );
 
     assign tr_cqe_data = {cqe_out[93:62], 2'd0, cqe_out[61:32], 32'd0, cqe_out[31:0]};
+
+    // one retire pulse to the slice of each entry taken, found by the hash of its qid
+    qpc_top_retire u_retire (
+        .clk(core_clock),
+        .west_rst(west_reset),
+        .column_rst(column_reset),
+        .taken(cqe_out_taken),
+        .taken_qid(cqe_out[61:48]),
+        .slice_taken(cqe_taken)
+    );
 
     // Fields that the formats fix at zero are not carried through the merges.
     generate
@@ -467,8 +486,8 @@ module qpc_top (
         .chain_wake(chain_wake)
     );
 
-    // slice clock gates open for every item, credit and chain access
-    assign slice_wake = capsule_valid | completion_valid | fill_valid | admin_valid | command_credit | cqe_credit | request_credit | ack_credit | {8{chain_wake}};
+    // slice clock gates open for every item, credit, retire pulse and chain access
+    assign slice_wake = capsule_valid | completion_valid | fill_valid | admin_valid | command_credit | cqe_credit | request_credit | ack_credit | cqe_taken | {8{chain_wake}};
 
     // scan chains pass the slices in order, the top's own scan flops are stitched in later
     assign scan_out = scan_chain[63:56];
@@ -500,6 +519,7 @@ module qpc_top (
         .cqe_valid(cqe_valid[0]),
         .cqe_data(cqe_data[127:0]),
         .cqe_credit(cqe_credit[0]),
+        .cqe_taken(cqe_taken[0]),
         .req_valid(request_valid[0]),
         .req_data(request_data[127:0]),
         .req_credit(request_credit[0]),
@@ -538,6 +558,7 @@ module qpc_top (
         .cqe_valid(cqe_valid[1]),
         .cqe_data(cqe_data[255:128]),
         .cqe_credit(cqe_credit[1]),
+        .cqe_taken(cqe_taken[1]),
         .req_valid(request_valid[1]),
         .req_data(request_data[255:128]),
         .req_credit(request_credit[1]),
@@ -576,6 +597,7 @@ module qpc_top (
         .cqe_valid(cqe_valid[2]),
         .cqe_data(cqe_data[383:256]),
         .cqe_credit(cqe_credit[2]),
+        .cqe_taken(cqe_taken[2]),
         .req_valid(request_valid[2]),
         .req_data(request_data[383:256]),
         .req_credit(request_credit[2]),
@@ -614,6 +636,7 @@ module qpc_top (
         .cqe_valid(cqe_valid[3]),
         .cqe_data(cqe_data[511:384]),
         .cqe_credit(cqe_credit[3]),
+        .cqe_taken(cqe_taken[3]),
         .req_valid(request_valid[3]),
         .req_data(request_data[511:384]),
         .req_credit(request_credit[3]),
@@ -652,6 +675,7 @@ module qpc_top (
         .cqe_valid(cqe_valid[4]),
         .cqe_data(cqe_data[639:512]),
         .cqe_credit(cqe_credit[4]),
+        .cqe_taken(cqe_taken[4]),
         .req_valid(request_valid[4]),
         .req_data(request_data[639:512]),
         .req_credit(request_credit[4]),
@@ -690,6 +714,7 @@ module qpc_top (
         .cqe_valid(cqe_valid[5]),
         .cqe_data(cqe_data[767:640]),
         .cqe_credit(cqe_credit[5]),
+        .cqe_taken(cqe_taken[5]),
         .req_valid(request_valid[5]),
         .req_data(request_data[767:640]),
         .req_credit(request_credit[5]),
@@ -728,6 +753,7 @@ module qpc_top (
         .cqe_valid(cqe_valid[6]),
         .cqe_data(cqe_data[895:768]),
         .cqe_credit(cqe_credit[6]),
+        .cqe_taken(cqe_taken[6]),
         .req_valid(request_valid[6]),
         .req_data(request_data[895:768]),
         .req_credit(request_credit[6]),
@@ -766,6 +792,7 @@ module qpc_top (
         .cqe_valid(cqe_valid[7]),
         .cqe_data(cqe_data[1023:896]),
         .cqe_credit(cqe_credit[7]),
+        .cqe_taken(cqe_taken[7]),
         .req_valid(request_valid[7]),
         .req_data(request_data[1023:896]),
         .req_credit(request_credit[7]),

@@ -9,7 +9,8 @@ module qpc_top_merge_end #(
     output reg  [3:0]         column_taken,
     output wire               out_valid,
     input  wire               out_ready,
-    output reg  [WIDTH-1:0]   out_data
+    output reg  [WIDTH-1:0]   out_data,
+    output wire               out_taken
 );
 
     wire [3:0]       eligible;
@@ -55,6 +56,11 @@ module qpc_top_merge_end #(
 
     // closed at once by port_reset, and by rst until the register is cleared
     assign out_valid = valid_register & ~port_reset & ~rst;
+
+    // The register empties on out_ready whether or not the gate is open.
+    // out_taken follows the register, not the gate, so that port_reset
+    // reaches no flop through it.
+    assign out_taken = valid_register & out_ready;
 
     always @(posedge clk) begin
         if (rst)

@@ -1,0 +1,42 @@
+module qpc_slice_pending (
+  input  wire       clk,
+  input  wire       rst,
+  input  wire       cqe_taken,
+  input  wire       record_push,
+  input  wire [2:0] record_count,
+  output reg        retire,
+  output wire [4:0] stamp,
+  output wire       busy
+);
+
+  reg  [4:0] pending;
+  wire [4:0] added;
+
+  // the stamp is the count after this cycle's record and pulse, so that an
+  // acknowledgement pushed with the last record of its queue waits for it
+  assign added = record_push ? {2'd0, record_count} : 5'd0;
+  assign stamp = pending + added - {4'd0, retire};
+
+  // the pulse register keeps the clock on for the edge that counts it
+  assign busy = retire;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      retire <= 1'b0;
+      pending <= 5'd0;
+    end else begin
+      retire <= cqe_taken;
+      pending <= stamp;
+    end
+  end
+
+  // at most 8 entries in the record queue, 2 on credit, 3 at the top and
+  // 3 pulses on their way
+  always @(posedge clk) begin
+    if (!rst) begin
+      pending_bound: assert (pending <= 5'd16);
+      retire_counted: assert (!(retire && pending == 5'd0));
+    end
+  end
+
+endmodule

@@ -297,8 +297,8 @@ misreads, and the equivalence check proved the module equal to its frozen text
 =============  ==========================  =========
 Outline        Width x height              Aspect
 =============  ==========================  =========
-slice core     146.502 x 144.720 um        1.01:1
-die            625.734 x 368.808 um        1.697:1
+slice core     141.858 x 149.850 um        0.95:1
+die            607.266 x 379.080 um        1.602:1
 =============  ==========================  =========
 
 At the first synthesis the slice is 45,872 cells at MERGE_DEPTH 8 (44,601 at the
@@ -407,36 +407,29 @@ The slice outline is set from area, not from the cell count. Its core is
 area as the scan netlist's area grown by 1.2 (22,784 um2), and the routed slice
 came out at 48.8%, because placement, the clock tree and repair added only 10%
 (8,156 um2 of cells with 2,959 um2 of macros). The core was derived again from
-a slice routed at the same width: (2,959 + 8,096) / 0.52 = 21,260 um2, with room
-for the few cells of the acknowledgement order change. The width stays at
-146.502 um, because the slice pitch is held to whole M7 strap pairs and a
-channel of 10 to 12 um, and the height is 21,260 / 146.502 = 145.1 um rounded
-to the nearest step of the 2.16 um macro grid. That outline is fixed.
-
-The die is then 1.70:1 rather than the 1.6:1 of the plan. A die nearer 1.6:1
-needs a narrower slice, and the next width that the strap pitch and the channel
-allow is 137.97 um or less, which would squeeze the four context pairs and
-their channels by 8.5 um. The taller shape was kept, since the context row and
-its channels, where the slice's routing is densest, stay as they were routed.
+a slice routed at 52%: (2,959 + 8,096) / 0.52 = 21,260 um2, with room for the
+few cells of the acknowledgement order change. Its width is 0.8 of its height
+plus 22 um, so that four slices and their channels over two slices and the
+spine keep the die at 1.6:1. That outline is fixed.
 
 =============================  ==========================  ==================
 Item                           Value                       Derivation
 =============================  ==========================  ==================
-slice core                     146.502 x 144.720 um        area rule above,
-                                                           2,713 sites by 536
+slice core                     141.858 x 149.850 um        area rule above,
+                                                           2,627 sites by 555
                                                            rows
-slice pitch                    156.672 um                  smallest multiple
+slice pitch                    152.064 um                  smallest multiple
                                                            of 1.152 um (18 M7
                                                            tracks) at least
                                                            the width + 10 um
-channel between slices         10.170 um                   pitch less width,
+channel between slices         10.206 um                   pitch less width,
                                                            at most 12 um
-spine                          70.54 um                    1,414 long wires
+spine                          70.55 um                    1,414 long wires
                                                            over 55% of the
                                                            20.05 M4 and M6
                                                            tracks per um
-die                            625.734 x 368.808 um        1.70:1,
-                                                           230,774 um2
+die                            607.266 x 379.080 um        1.602:1,
+                                                           230,202 um2
 =============================  ==========================  ==================
 
 The slices stand in two rows of four, slices 0 to 3 in the south row and 4 to
@@ -469,8 +462,8 @@ Power grid and drop
 Each slice has M1 and M2 rails with straps on M5 and M6, at least two M5 straps
 over each context macro, and its supply pins on M6. The top's grid runs on M7
 to M9 over the whole die. The M7 straps (0.544 um) stand on a pitch of
-8.704 um, one eighteenth of the slice pitch, so all eight slices see the same
-17 VDD and 16 VSS taps. M8 and M9 carry 1.6 um straps on an 8 um pitch. The
+8.448 um, one eighteenth of the slice pitch, so all eight slices see the same
+17 VDD and 17 VSS straps. M8 and M9 carry 1.6 um straps on an 8 um pitch. The
 grid is fed from flip-chip bumps of 16 um on a 40 um checkerboard, 80 for each
 rail, each modelled as points every 2 um along the M9 straps under it.
 

@@ -67,62 +67,64 @@ reason = "bits 111 to 83 of the context record, which the interface manual gives
 # files by scripts/slice_taps.py (make slice-taps); make signoff checks them against the top.
 [power]
 sources.VDD = [
-  ["M6", 1.872, 0.897], ["M6", 10.576, 0.897], ["M6", 19.28, 0.897], ["M6", 27.984, 0.897], ["M6", 36.688, 0.897], ["M6", 45.392, 0.897], ["M6", 54.096, 0.897], ["M6", 62.8, 0.897], ["M6", 71.504, 0.897], ["M6", 80.208, 0.897], ["M6", 88.912, 0.897], ["M6", 97.616, 0.897], ["M6", 106.32, 0.897], ["M6", 115.024, 0.897], ["M6", 123.728, 0.897], ["M6", 132.432, 0.897], ["M6", 141.136, 0.897],
-  ["M6", 1.872, 6.297], ["M6", 10.576, 6.297], ["M6", 19.28, 6.297], ["M6", 27.984, 6.297], ["M6", 36.688, 6.297], ["M6", 45.392, 6.297], ["M6", 54.096, 6.297], ["M6", 62.8, 6.297], ["M6", 71.504, 6.297], ["M6", 80.208, 6.297], ["M6", 88.912, 6.297], ["M6", 97.616, 6.297], ["M6", 106.32, 6.297], ["M6", 115.024, 6.297], ["M6", 123.728, 6.297], ["M6", 132.432, 6.297], ["M6", 141.136, 6.297],
-  ["M6", 1.872, 11.697], ["M6", 10.576, 11.697], ["M6", 19.28, 11.697], ["M6", 27.984, 11.697], ["M6", 36.688, 11.697], ["M6", 45.392, 11.697], ["M6", 54.096, 11.697], ["M6", 62.8, 11.697], ["M6", 71.504, 11.697], ["M6", 80.208, 11.697], ["M6", 88.912, 11.697], ["M6", 97.616, 11.697], ["M6", 106.32, 11.697], ["M6", 115.024, 11.697], ["M6", 123.728, 11.697], ["M6", 132.432, 11.697], ["M6", 141.136, 11.697],
-  ["M6", 1.872, 17.097], ["M6", 10.576, 17.097], ["M6", 19.28, 17.097], ["M6", 27.984, 17.097], ["M6", 36.688, 17.097], ["M6", 45.392, 17.097], ["M6", 54.096, 17.097], ["M6", 62.8, 17.097], ["M6", 71.504, 17.097], ["M6", 80.208, 17.097], ["M6", 88.912, 17.097], ["M6", 97.616, 17.097], ["M6", 106.32, 17.097], ["M6", 115.024, 17.097], ["M6", 123.728, 17.097], ["M6", 132.432, 17.097], ["M6", 141.136, 17.097],
-  ["M6", 1.872, 22.497], ["M6", 10.576, 22.497], ["M6", 19.28, 22.497], ["M6", 27.984, 22.497], ["M6", 36.688, 22.497], ["M6", 45.392, 22.497], ["M6", 54.096, 22.497], ["M6", 62.8, 22.497], ["M6", 71.504, 22.497], ["M6", 80.208, 22.497], ["M6", 88.912, 22.497], ["M6", 97.616, 22.497], ["M6", 106.32, 22.497], ["M6", 115.024, 22.497], ["M6", 123.728, 22.497], ["M6", 132.432, 22.497], ["M6", 141.136, 22.497],
-  ["M6", 1.872, 27.897], ["M6", 10.576, 27.897], ["M6", 19.28, 27.897], ["M6", 27.984, 27.897], ["M6", 36.688, 27.897], ["M6", 45.392, 27.897], ["M6", 54.096, 27.897], ["M6", 62.8, 27.897], ["M6", 71.504, 27.897], ["M6", 80.208, 27.897], ["M6", 88.912, 27.897], ["M6", 97.616, 27.897], ["M6", 106.32, 27.897], ["M6", 115.024, 27.897], ["M6", 123.728, 27.897], ["M6", 132.432, 27.897], ["M6", 141.136, 27.897],
-  ["M6", 1.872, 33.297], ["M6", 10.576, 33.297], ["M6", 19.28, 33.297], ["M6", 27.984, 33.297], ["M6", 36.688, 33.297], ["M6", 45.392, 33.297], ["M6", 54.096, 33.297], ["M6", 62.8, 33.297], ["M6", 71.504, 33.297], ["M6", 80.208, 33.297], ["M6", 88.912, 33.297], ["M6", 97.616, 33.297], ["M6", 106.32, 33.297], ["M6", 115.024, 33.297], ["M6", 123.728, 33.297], ["M6", 132.432, 33.297], ["M6", 141.136, 33.297],
-  ["M6", 1.872, 34.96], ["M6", 10.576, 34.96], ["M6", 19.28, 34.96], ["M6", 141.136, 34.96],
-  ["M6", 1.872, 38.697], ["M6", 10.576, 38.697], ["M6", 19.28, 38.697], ["M6", 27.984, 38.697], ["M6", 36.688, 38.697], ["M6", 45.392, 38.697], ["M6", 54.096, 38.697], ["M6", 62.8, 38.697], ["M6", 71.504, 38.697], ["M6", 80.208, 38.697], ["M6", 88.912, 38.697], ["M6", 97.616, 38.697], ["M6", 106.32, 38.697], ["M6", 115.024, 38.697], ["M6", 123.728, 38.697], ["M6", 132.432, 38.697], ["M6", 141.136, 38.697],
-  ["M6", 1.872, 44.097], ["M6", 10.576, 44.097], ["M6", 19.28, 44.097], ["M6", 27.984, 44.097], ["M6", 36.688, 44.097], ["M6", 45.392, 44.097], ["M6", 54.096, 44.097], ["M6", 62.8, 44.097], ["M6", 71.504, 44.097], ["M6", 80.208, 44.097], ["M6", 88.912, 44.097], ["M6", 97.616, 44.097], ["M6", 106.32, 44.097], ["M6", 115.024, 44.097], ["M6", 123.728, 44.097], ["M6", 132.432, 44.097], ["M6", 141.136, 44.097],
-  ["M6", 1.872, 49.497], ["M6", 10.576, 49.497], ["M6", 19.28, 49.497], ["M6", 27.984, 49.497], ["M6", 36.688, 49.497], ["M6", 45.392, 49.497], ["M6", 54.096, 49.497], ["M6", 62.8, 49.497], ["M6", 71.504, 49.497], ["M6", 80.208, 49.497], ["M6", 88.912, 49.497], ["M6", 97.616, 49.497], ["M6", 106.32, 49.497], ["M6", 115.024, 49.497], ["M6", 123.728, 49.497], ["M6", 132.432, 49.497], ["M6", 141.136, 49.497],
-  ["M6", 1.872, 54.897], ["M6", 10.576, 54.897], ["M6", 19.28, 54.897], ["M6", 27.984, 54.897], ["M6", 36.688, 54.897], ["M6", 45.392, 54.897], ["M6", 54.096, 54.897], ["M6", 62.8, 54.897], ["M6", 71.504, 54.897], ["M6", 80.208, 54.897], ["M6", 88.912, 54.897], ["M6", 97.616, 54.897], ["M6", 106.32, 54.897], ["M6", 115.024, 54.897], ["M6", 123.728, 54.897], ["M6", 132.432, 54.897], ["M6", 141.136, 54.897],
-  ["M6", 1.872, 60.297], ["M6", 10.576, 60.297], ["M6", 19.28, 60.297], ["M6", 27.984, 60.297], ["M6", 36.688, 60.297], ["M6", 45.392, 60.297], ["M6", 54.096, 60.297], ["M6", 62.8, 60.297], ["M6", 71.504, 60.297], ["M6", 80.208, 60.297], ["M6", 88.912, 60.297], ["M6", 97.616, 60.297], ["M6", 106.32, 60.297], ["M6", 115.024, 60.297], ["M6", 123.728, 60.297], ["M6", 132.432, 60.297], ["M6", 141.136, 60.297],
-  ["M6", 1.872, 65.697], ["M6", 10.576, 65.697], ["M6", 19.28, 65.697], ["M6", 27.984, 65.697], ["M6", 36.688, 65.697], ["M6", 45.392, 65.697], ["M6", 54.096, 65.697], ["M6", 62.8, 65.697], ["M6", 71.504, 65.697], ["M6", 80.208, 65.697], ["M6", 88.912, 65.697], ["M6", 97.616, 65.697], ["M6", 106.32, 65.697], ["M6", 115.024, 65.697], ["M6", 123.728, 65.697], ["M6", 132.432, 65.697], ["M6", 141.136, 65.697],
-  ["M6", 1.872, 71.097], ["M6", 10.576, 71.097], ["M6", 19.28, 71.097], ["M6", 27.984, 71.097], ["M6", 36.688, 71.097], ["M6", 45.392, 71.097], ["M6", 54.096, 71.097], ["M6", 62.8, 71.097], ["M6", 71.504, 71.097], ["M6", 80.208, 71.097], ["M6", 88.912, 71.097], ["M6", 97.616, 71.097], ["M6", 106.32, 71.097], ["M6", 115.024, 71.097], ["M6", 123.728, 71.097], ["M6", 132.432, 71.097], ["M6", 141.136, 71.097],
-  ["M6", 1.872, 76.497], ["M6", 10.576, 76.497], ["M6", 19.28, 76.497], ["M6", 27.984, 76.497], ["M6", 36.688, 76.497], ["M6", 45.392, 76.497], ["M6", 54.096, 76.497], ["M6", 62.8, 76.497], ["M6", 71.504, 76.497], ["M6", 80.208, 76.497], ["M6", 88.912, 76.497], ["M6", 97.616, 76.497], ["M6", 106.32, 76.497], ["M6", 115.024, 76.497], ["M6", 123.728, 76.497], ["M6", 132.432, 76.497], ["M6", 141.136, 76.497],
-  ["M6", 1.872, 81.897], ["M6", 10.576, 81.897], ["M6", 19.28, 81.897], ["M6", 27.984, 81.897], ["M6", 36.688, 81.897], ["M6", 45.392, 81.897], ["M6", 54.096, 81.897], ["M6", 62.8, 81.897], ["M6", 71.504, 81.897], ["M6", 80.208, 81.897], ["M6", 88.912, 81.897], ["M6", 97.616, 81.897], ["M6", 106.32, 81.897], ["M6", 115.024, 81.897], ["M6", 123.728, 81.897], ["M6", 132.432, 81.897], ["M6", 141.136, 81.897],
-  ["M6", 1.872, 87.297], ["M6", 10.576, 87.297], ["M6", 19.28, 87.297], ["M6", 27.984, 87.297], ["M6", 36.688, 87.297], ["M6", 45.392, 87.297], ["M6", 54.096, 87.297], ["M6", 62.8, 87.297], ["M6", 71.504, 87.297], ["M6", 80.208, 87.297], ["M6", 88.912, 87.297], ["M6", 97.616, 87.297], ["M6", 106.32, 87.297], ["M6", 115.024, 87.297], ["M6", 123.728, 87.297], ["M6", 132.432, 87.297], ["M6", 141.136, 87.297],
-  ["M6", 1.872, 92.697], ["M6", 10.576, 92.697], ["M6", 19.28, 92.697], ["M6", 27.984, 92.697], ["M6", 36.688, 92.697], ["M6", 45.392, 92.697], ["M6", 54.096, 92.697], ["M6", 62.8, 92.697], ["M6", 71.504, 92.697], ["M6", 80.208, 92.697], ["M6", 88.912, 92.697], ["M6", 97.616, 92.697], ["M6", 106.32, 92.697], ["M6", 115.024, 92.697], ["M6", 123.728, 92.697], ["M6", 132.432, 92.697], ["M6", 141.136, 92.697],
-  ["M6", 1.872, 98.097], ["M6", 10.576, 98.097], ["M6", 19.28, 98.097], ["M6", 27.984, 98.097], ["M6", 36.688, 98.097], ["M6", 45.392, 98.097], ["M6", 54.096, 98.097], ["M6", 62.8, 98.097], ["M6", 71.504, 98.097], ["M6", 80.208, 98.097], ["M6", 88.912, 98.097], ["M6", 97.616, 98.097], ["M6", 106.32, 98.097], ["M6", 115.024, 98.097], ["M6", 123.728, 98.097], ["M6", 132.432, 98.097], ["M6", 141.136, 98.097],
-  ["M6", 1.872, 103.497], ["M6", 10.576, 103.497], ["M6", 19.28, 103.497], ["M6", 27.984, 103.497], ["M6", 36.688, 103.497], ["M6", 45.392, 103.497], ["M6", 54.096, 103.497], ["M6", 62.8, 103.497], ["M6", 71.504, 103.497], ["M6", 80.208, 103.497], ["M6", 88.912, 103.497], ["M6", 97.616, 103.497], ["M6", 106.32, 103.497], ["M6", 115.024, 103.497], ["M6", 123.728, 103.497], ["M6", 132.432, 103.497], ["M6", 141.136, 103.497],
-  ["M6", 1.872, 108.897], ["M6", 10.576, 108.897], ["M6", 19.28, 108.897], ["M6", 27.984, 108.897], ["M6", 36.688, 108.897], ["M6", 45.392, 108.897], ["M6", 54.096, 108.897], ["M6", 62.8, 108.897], ["M6", 71.504, 108.897], ["M6", 80.208, 108.897], ["M6", 88.912, 108.897], ["M6", 97.616, 108.897], ["M6", 106.32, 108.897], ["M6", 115.024, 108.897], ["M6", 123.728, 108.897], ["M6", 132.432, 108.897], ["M6", 141.136, 108.897],
-  ["M6", 1.872, 114.297], ["M6", 10.576, 114.297], ["M6", 19.28, 114.297], ["M6", 27.984, 114.297], ["M6", 36.688, 114.297], ["M6", 45.392, 114.297], ["M6", 54.096, 114.297], ["M6", 62.8, 114.297], ["M6", 71.504, 114.297], ["M6", 80.208, 114.297], ["M6", 88.912, 114.297], ["M6", 97.616, 114.297], ["M6", 106.32, 114.297], ["M6", 115.024, 114.297], ["M6", 123.728, 114.297], ["M6", 132.432, 114.297], ["M6", 141.136, 114.297],
-  ["M6", 1.872, 119.697], ["M6", 10.576, 119.697], ["M6", 19.28, 119.697], ["M6", 27.984, 119.697], ["M6", 36.688, 119.697], ["M6", 45.392, 119.697], ["M6", 54.096, 119.697], ["M6", 62.8, 119.697], ["M6", 71.504, 119.697], ["M6", 80.208, 119.697], ["M6", 88.912, 119.697], ["M6", 97.616, 119.697], ["M6", 106.32, 119.697], ["M6", 115.024, 119.697], ["M6", 123.728, 119.697], ["M6", 132.432, 119.697], ["M6", 141.136, 119.697],
-  ["M6", 1.872, 125.097], ["M6", 10.576, 125.097], ["M6", 19.28, 125.097], ["M6", 27.984, 125.097], ["M6", 36.688, 125.097], ["M6", 45.392, 125.097], ["M6", 54.096, 125.097], ["M6", 62.8, 125.097], ["M6", 71.504, 125.097], ["M6", 80.208, 125.097], ["M6", 88.912, 125.097], ["M6", 97.616, 125.097], ["M6", 106.32, 125.097], ["M6", 115.024, 125.097], ["M6", 123.728, 125.097], ["M6", 132.432, 125.097], ["M6", 141.136, 125.097],
-  ["M6", 1.872, 130.497], ["M6", 10.576, 130.497], ["M6", 19.28, 130.497], ["M6", 27.984, 130.497], ["M6", 36.688, 130.497], ["M6", 45.392, 130.497], ["M6", 54.096, 130.497], ["M6", 62.8, 130.497], ["M6", 71.504, 130.497], ["M6", 80.208, 130.497], ["M6", 88.912, 130.497], ["M6", 97.616, 130.497], ["M6", 106.32, 130.497], ["M6", 115.024, 130.497], ["M6", 123.728, 130.497], ["M6", 132.432, 130.497], ["M6", 141.136, 130.497],
-  ["M6", 1.872, 135.897], ["M6", 10.576, 135.897], ["M6", 19.28, 135.897], ["M6", 27.984, 135.897], ["M6", 36.688, 135.897], ["M6", 45.392, 135.897], ["M6", 54.096, 135.897], ["M6", 62.8, 135.897], ["M6", 71.504, 135.897], ["M6", 80.208, 135.897], ["M6", 88.912, 135.897], ["M6", 97.616, 135.897], ["M6", 106.32, 135.897], ["M6", 115.024, 135.897], ["M6", 123.728, 135.897], ["M6", 132.432, 135.897], ["M6", 141.136, 135.897],
-  ["M6", 1.872, 141.297], ["M6", 10.576, 141.297], ["M6", 19.28, 141.297], ["M6", 27.984, 141.297], ["M6", 36.688, 141.297], ["M6", 45.392, 141.297], ["M6", 54.096, 141.297], ["M6", 62.8, 141.297], ["M6", 71.504, 141.297], ["M6", 80.208, 141.297], ["M6", 88.912, 141.297], ["M6", 97.616, 141.297], ["M6", 106.32, 141.297], ["M6", 115.024, 141.297], ["M6", 123.728, 141.297], ["M6", 132.432, 141.297], ["M6", 141.136, 141.297],
+  ["M6", 1.872, 0.897], ["M6", 10.32, 0.897], ["M6", 18.768, 0.897], ["M6", 27.216, 0.897], ["M6", 35.664, 0.897], ["M6", 44.112, 0.897], ["M6", 52.56, 0.897], ["M6", 61.008, 0.897], ["M6", 69.456, 0.897], ["M6", 77.904, 0.897], ["M6", 86.352, 0.897], ["M6", 94.8, 0.897], ["M6", 103.248, 0.897], ["M6", 111.696, 0.897], ["M6", 120.144, 0.897], ["M6", 128.592, 0.897], ["M6", 137.04, 0.897],
+  ["M6", 1.872, 6.297], ["M6", 10.32, 6.297], ["M6", 18.768, 6.297], ["M6", 27.216, 6.297], ["M6", 35.664, 6.297], ["M6", 44.112, 6.297], ["M6", 52.56, 6.297], ["M6", 61.008, 6.297], ["M6", 69.456, 6.297], ["M6", 77.904, 6.297], ["M6", 86.352, 6.297], ["M6", 94.8, 6.297], ["M6", 103.248, 6.297], ["M6", 111.696, 6.297], ["M6", 120.144, 6.297], ["M6", 128.592, 6.297], ["M6", 137.04, 6.297],
+  ["M6", 1.872, 11.697], ["M6", 10.32, 11.697], ["M6", 18.768, 11.697], ["M6", 27.216, 11.697], ["M6", 35.664, 11.697], ["M6", 44.112, 11.697], ["M6", 52.56, 11.697], ["M6", 61.008, 11.697], ["M6", 69.456, 11.697], ["M6", 77.904, 11.697], ["M6", 86.352, 11.697], ["M6", 94.8, 11.697], ["M6", 103.248, 11.697], ["M6", 111.696, 11.697], ["M6", 120.144, 11.697], ["M6", 128.592, 11.697], ["M6", 137.04, 11.697],
+  ["M6", 1.872, 17.097], ["M6", 10.32, 17.097], ["M6", 18.768, 17.097], ["M6", 27.216, 17.097], ["M6", 35.664, 17.097], ["M6", 44.112, 17.097], ["M6", 52.56, 17.097], ["M6", 61.008, 17.097], ["M6", 69.456, 17.097], ["M6", 77.904, 17.097], ["M6", 86.352, 17.097], ["M6", 94.8, 17.097], ["M6", 103.248, 17.097], ["M6", 111.696, 17.097], ["M6", 120.144, 17.097], ["M6", 128.592, 17.097], ["M6", 137.04, 17.097],
+  ["M6", 1.872, 22.497], ["M6", 10.32, 22.497], ["M6", 18.768, 22.497], ["M6", 27.216, 22.497], ["M6", 35.664, 22.497], ["M6", 44.112, 22.497], ["M6", 52.56, 22.497], ["M6", 61.008, 22.497], ["M6", 69.456, 22.497], ["M6", 77.904, 22.497], ["M6", 86.352, 22.497], ["M6", 94.8, 22.497], ["M6", 103.248, 22.497], ["M6", 111.696, 22.497], ["M6", 120.144, 22.497], ["M6", 128.592, 22.497], ["M6", 137.04, 22.497],
+  ["M6", 1.872, 27.897], ["M6", 10.32, 27.897], ["M6", 18.768, 27.897], ["M6", 27.216, 27.897], ["M6", 35.664, 27.897], ["M6", 44.112, 27.897], ["M6", 52.56, 27.897], ["M6", 61.008, 27.897], ["M6", 69.456, 27.897], ["M6", 77.904, 27.897], ["M6", 86.352, 27.897], ["M6", 94.8, 27.897], ["M6", 103.248, 27.897], ["M6", 111.696, 27.897], ["M6", 120.144, 27.897], ["M6", 128.592, 27.897], ["M6", 137.04, 27.897],
+  ["M6", 1.872, 33.297], ["M6", 10.32, 33.297], ["M6", 18.768, 33.297], ["M6", 27.216, 33.297], ["M6", 35.664, 33.297], ["M6", 44.112, 33.297], ["M6", 52.56, 33.297], ["M6", 61.008, 33.297], ["M6", 69.456, 33.297], ["M6", 77.904, 33.297], ["M6", 86.352, 33.297], ["M6", 94.8, 33.297], ["M6", 103.248, 33.297], ["M6", 111.696, 33.297], ["M6", 120.144, 33.297], ["M6", 128.592, 33.297], ["M6", 137.04, 33.297],
+  ["M6", 1.872, 34.96], ["M6", 10.32, 34.96], ["M6", 18.768, 34.96], ["M6", 137.04, 34.96],
+  ["M6", 1.872, 38.697], ["M6", 10.32, 38.697], ["M6", 18.768, 38.697], ["M6", 27.216, 38.697], ["M6", 35.664, 38.697], ["M6", 44.112, 38.697], ["M6", 52.56, 38.697], ["M6", 61.008, 38.697], ["M6", 69.456, 38.697], ["M6", 77.904, 38.697], ["M6", 86.352, 38.697], ["M6", 94.8, 38.697], ["M6", 103.248, 38.697], ["M6", 111.696, 38.697], ["M6", 120.144, 38.697], ["M6", 128.592, 38.697], ["M6", 137.04, 38.697],
+  ["M6", 1.872, 44.097], ["M6", 10.32, 44.097], ["M6", 18.768, 44.097], ["M6", 27.216, 44.097], ["M6", 35.664, 44.097], ["M6", 44.112, 44.097], ["M6", 52.56, 44.097], ["M6", 61.008, 44.097], ["M6", 69.456, 44.097], ["M6", 77.904, 44.097], ["M6", 86.352, 44.097], ["M6", 94.8, 44.097], ["M6", 103.248, 44.097], ["M6", 111.696, 44.097], ["M6", 120.144, 44.097], ["M6", 128.592, 44.097], ["M6", 137.04, 44.097],
+  ["M6", 1.872, 49.497], ["M6", 10.32, 49.497], ["M6", 18.768, 49.497], ["M6", 27.216, 49.497], ["M6", 35.664, 49.497], ["M6", 44.112, 49.497], ["M6", 52.56, 49.497], ["M6", 61.008, 49.497], ["M6", 69.456, 49.497], ["M6", 77.904, 49.497], ["M6", 86.352, 49.497], ["M6", 94.8, 49.497], ["M6", 103.248, 49.497], ["M6", 111.696, 49.497], ["M6", 120.144, 49.497], ["M6", 128.592, 49.497], ["M6", 137.04, 49.497],
+  ["M6", 1.872, 54.897], ["M6", 10.32, 54.897], ["M6", 18.768, 54.897], ["M6", 27.216, 54.897], ["M6", 35.664, 54.897], ["M6", 44.112, 54.897], ["M6", 52.56, 54.897], ["M6", 61.008, 54.897], ["M6", 69.456, 54.897], ["M6", 77.904, 54.897], ["M6", 86.352, 54.897], ["M6", 94.8, 54.897], ["M6", 103.248, 54.897], ["M6", 111.696, 54.897], ["M6", 120.144, 54.897], ["M6", 128.592, 54.897], ["M6", 137.04, 54.897],
+  ["M6", 1.872, 60.297], ["M6", 10.32, 60.297], ["M6", 18.768, 60.297], ["M6", 27.216, 60.297], ["M6", 35.664, 60.297], ["M6", 44.112, 60.297], ["M6", 52.56, 60.297], ["M6", 61.008, 60.297], ["M6", 69.456, 60.297], ["M6", 77.904, 60.297], ["M6", 86.352, 60.297], ["M6", 94.8, 60.297], ["M6", 103.248, 60.297], ["M6", 111.696, 60.297], ["M6", 120.144, 60.297], ["M6", 128.592, 60.297], ["M6", 137.04, 60.297],
+  ["M6", 1.872, 65.697], ["M6", 10.32, 65.697], ["M6", 18.768, 65.697], ["M6", 27.216, 65.697], ["M6", 35.664, 65.697], ["M6", 44.112, 65.697], ["M6", 52.56, 65.697], ["M6", 61.008, 65.697], ["M6", 69.456, 65.697], ["M6", 77.904, 65.697], ["M6", 86.352, 65.697], ["M6", 94.8, 65.697], ["M6", 103.248, 65.697], ["M6", 111.696, 65.697], ["M6", 120.144, 65.697], ["M6", 128.592, 65.697], ["M6", 137.04, 65.697],
+  ["M6", 1.872, 71.097], ["M6", 10.32, 71.097], ["M6", 18.768, 71.097], ["M6", 27.216, 71.097], ["M6", 35.664, 71.097], ["M6", 44.112, 71.097], ["M6", 52.56, 71.097], ["M6", 61.008, 71.097], ["M6", 69.456, 71.097], ["M6", 77.904, 71.097], ["M6", 86.352, 71.097], ["M6", 94.8, 71.097], ["M6", 103.248, 71.097], ["M6", 111.696, 71.097], ["M6", 120.144, 71.097], ["M6", 128.592, 71.097], ["M6", 137.04, 71.097],
+  ["M6", 1.872, 76.497], ["M6", 10.32, 76.497], ["M6", 18.768, 76.497], ["M6", 27.216, 76.497], ["M6", 35.664, 76.497], ["M6", 44.112, 76.497], ["M6", 52.56, 76.497], ["M6", 61.008, 76.497], ["M6", 69.456, 76.497], ["M6", 77.904, 76.497], ["M6", 86.352, 76.497], ["M6", 94.8, 76.497], ["M6", 103.248, 76.497], ["M6", 111.696, 76.497], ["M6", 120.144, 76.497], ["M6", 128.592, 76.497], ["M6", 137.04, 76.497],
+  ["M6", 1.872, 81.897], ["M6", 10.32, 81.897], ["M6", 18.768, 81.897], ["M6", 27.216, 81.897], ["M6", 35.664, 81.897], ["M6", 44.112, 81.897], ["M6", 52.56, 81.897], ["M6", 61.008, 81.897], ["M6", 69.456, 81.897], ["M6", 77.904, 81.897], ["M6", 86.352, 81.897], ["M6", 94.8, 81.897], ["M6", 103.248, 81.897], ["M6", 111.696, 81.897], ["M6", 120.144, 81.897], ["M6", 128.592, 81.897], ["M6", 137.04, 81.897],
+  ["M6", 1.872, 87.297], ["M6", 10.32, 87.297], ["M6", 18.768, 87.297], ["M6", 27.216, 87.297], ["M6", 35.664, 87.297], ["M6", 44.112, 87.297], ["M6", 52.56, 87.297], ["M6", 61.008, 87.297], ["M6", 69.456, 87.297], ["M6", 77.904, 87.297], ["M6", 86.352, 87.297], ["M6", 94.8, 87.297], ["M6", 103.248, 87.297], ["M6", 111.696, 87.297], ["M6", 120.144, 87.297], ["M6", 128.592, 87.297], ["M6", 137.04, 87.297],
+  ["M6", 1.872, 92.697], ["M6", 10.32, 92.697], ["M6", 18.768, 92.697], ["M6", 27.216, 92.697], ["M6", 35.664, 92.697], ["M6", 44.112, 92.697], ["M6", 52.56, 92.697], ["M6", 61.008, 92.697], ["M6", 69.456, 92.697], ["M6", 77.904, 92.697], ["M6", 86.352, 92.697], ["M6", 94.8, 92.697], ["M6", 103.248, 92.697], ["M6", 111.696, 92.697], ["M6", 120.144, 92.697], ["M6", 128.592, 92.697], ["M6", 137.04, 92.697],
+  ["M6", 1.872, 98.097], ["M6", 10.32, 98.097], ["M6", 18.768, 98.097], ["M6", 27.216, 98.097], ["M6", 35.664, 98.097], ["M6", 44.112, 98.097], ["M6", 52.56, 98.097], ["M6", 61.008, 98.097], ["M6", 69.456, 98.097], ["M6", 77.904, 98.097], ["M6", 86.352, 98.097], ["M6", 94.8, 98.097], ["M6", 103.248, 98.097], ["M6", 111.696, 98.097], ["M6", 120.144, 98.097], ["M6", 128.592, 98.097], ["M6", 137.04, 98.097],
+  ["M6", 1.872, 103.497], ["M6", 10.32, 103.497], ["M6", 18.768, 103.497], ["M6", 27.216, 103.497], ["M6", 35.664, 103.497], ["M6", 44.112, 103.497], ["M6", 52.56, 103.497], ["M6", 61.008, 103.497], ["M6", 69.456, 103.497], ["M6", 77.904, 103.497], ["M6", 86.352, 103.497], ["M6", 94.8, 103.497], ["M6", 103.248, 103.497], ["M6", 111.696, 103.497], ["M6", 120.144, 103.497], ["M6", 128.592, 103.497], ["M6", 137.04, 103.497],
+  ["M6", 1.872, 108.897], ["M6", 10.32, 108.897], ["M6", 18.768, 108.897], ["M6", 27.216, 108.897], ["M6", 35.664, 108.897], ["M6", 44.112, 108.897], ["M6", 52.56, 108.897], ["M6", 61.008, 108.897], ["M6", 69.456, 108.897], ["M6", 77.904, 108.897], ["M6", 86.352, 108.897], ["M6", 94.8, 108.897], ["M6", 103.248, 108.897], ["M6", 111.696, 108.897], ["M6", 120.144, 108.897], ["M6", 128.592, 108.897], ["M6", 137.04, 108.897],
+  ["M6", 1.872, 114.297], ["M6", 10.32, 114.297], ["M6", 18.768, 114.297], ["M6", 27.216, 114.297], ["M6", 35.664, 114.297], ["M6", 44.112, 114.297], ["M6", 52.56, 114.297], ["M6", 61.008, 114.297], ["M6", 69.456, 114.297], ["M6", 77.904, 114.297], ["M6", 86.352, 114.297], ["M6", 94.8, 114.297], ["M6", 103.248, 114.297], ["M6", 111.696, 114.297], ["M6", 120.144, 114.297], ["M6", 128.592, 114.297], ["M6", 137.04, 114.297],
+  ["M6", 1.872, 119.697], ["M6", 10.32, 119.697], ["M6", 18.768, 119.697], ["M6", 27.216, 119.697], ["M6", 35.664, 119.697], ["M6", 44.112, 119.697], ["M6", 52.56, 119.697], ["M6", 61.008, 119.697], ["M6", 69.456, 119.697], ["M6", 77.904, 119.697], ["M6", 86.352, 119.697], ["M6", 94.8, 119.697], ["M6", 103.248, 119.697], ["M6", 111.696, 119.697], ["M6", 120.144, 119.697], ["M6", 128.592, 119.697], ["M6", 137.04, 119.697],
+  ["M6", 1.872, 125.097], ["M6", 10.32, 125.097], ["M6", 18.768, 125.097], ["M6", 27.216, 125.097], ["M6", 35.664, 125.097], ["M6", 44.112, 125.097], ["M6", 52.56, 125.097], ["M6", 61.008, 125.097], ["M6", 69.456, 125.097], ["M6", 77.904, 125.097], ["M6", 86.352, 125.097], ["M6", 94.8, 125.097], ["M6", 103.248, 125.097], ["M6", 111.696, 125.097], ["M6", 120.144, 125.097], ["M6", 128.592, 125.097], ["M6", 137.04, 125.097],
+  ["M6", 1.872, 130.497], ["M6", 10.32, 130.497], ["M6", 18.768, 130.497], ["M6", 27.216, 130.497], ["M6", 35.664, 130.497], ["M6", 44.112, 130.497], ["M6", 52.56, 130.497], ["M6", 61.008, 130.497], ["M6", 69.456, 130.497], ["M6", 77.904, 130.497], ["M6", 86.352, 130.497], ["M6", 94.8, 130.497], ["M6", 103.248, 130.497], ["M6", 111.696, 130.497], ["M6", 120.144, 130.497], ["M6", 128.592, 130.497], ["M6", 137.04, 130.497],
+  ["M6", 1.872, 135.897], ["M6", 10.32, 135.897], ["M6", 18.768, 135.897], ["M6", 27.216, 135.897], ["M6", 35.664, 135.897], ["M6", 44.112, 135.897], ["M6", 52.56, 135.897], ["M6", 61.008, 135.897], ["M6", 69.456, 135.897], ["M6", 77.904, 135.897], ["M6", 86.352, 135.897], ["M6", 94.8, 135.897], ["M6", 103.248, 135.897], ["M6", 111.696, 135.897], ["M6", 120.144, 135.897], ["M6", 128.592, 135.897], ["M6", 137.04, 135.897],
+  ["M6", 1.872, 141.297], ["M6", 10.32, 141.297], ["M6", 18.768, 141.297], ["M6", 27.216, 141.297], ["M6", 35.664, 141.297], ["M6", 44.112, 141.297], ["M6", 52.56, 141.297], ["M6", 61.008, 141.297], ["M6", 69.456, 141.297], ["M6", 77.904, 141.297], ["M6", 86.352, 141.297], ["M6", 94.8, 141.297], ["M6", 103.248, 141.297], ["M6", 111.696, 141.297], ["M6", 120.144, 141.297], ["M6", 128.592, 141.297], ["M6", 137.04, 141.297],
+  ["M6", 1.872, 146.697], ["M6", 10.32, 146.697], ["M6", 18.768, 146.697], ["M6", 27.216, 146.697], ["M6", 35.664, 146.697], ["M6", 44.112, 146.697], ["M6", 52.56, 146.697], ["M6", 61.008, 146.697], ["M6", 69.456, 146.697], ["M6", 77.904, 146.697], ["M6", 86.352, 146.697], ["M6", 94.8, 146.697], ["M6", 103.248, 146.697], ["M6", 111.696, 146.697], ["M6", 120.144, 146.697], ["M6", 128.592, 146.697], ["M6", 137.04, 146.697],
 ]
 sources.VSS = [
-  ["M6", 6.16, 0.513], ["M6", 14.864, 0.513], ["M6", 23.568, 0.513], ["M6", 32.272, 0.513], ["M6", 40.976, 0.513], ["M6", 49.68, 0.513], ["M6", 58.384, 0.513], ["M6", 67.088, 0.513], ["M6", 75.792, 0.513], ["M6", 84.496, 0.513], ["M6", 93.2, 0.513], ["M6", 101.904, 0.513], ["M6", 110.608, 0.513], ["M6", 119.312, 0.513], ["M6", 128.016, 0.513], ["M6", 136.72, 0.513], ["M6", 145.424, 0.513],
-  ["M6", 6.16, 5.913], ["M6", 14.864, 5.913], ["M6", 23.568, 5.913], ["M6", 32.272, 5.913], ["M6", 40.976, 5.913], ["M6", 49.68, 5.913], ["M6", 58.384, 5.913], ["M6", 67.088, 5.913], ["M6", 75.792, 5.913], ["M6", 84.496, 5.913], ["M6", 93.2, 5.913], ["M6", 101.904, 5.913], ["M6", 110.608, 5.913], ["M6", 119.312, 5.913], ["M6", 128.016, 5.913], ["M6", 136.72, 5.913], ["M6", 145.424, 5.913],
-  ["M6", 6.16, 11.313], ["M6", 14.864, 11.313], ["M6", 23.568, 11.313], ["M6", 32.272, 11.313], ["M6", 40.976, 11.313], ["M6", 49.68, 11.313], ["M6", 58.384, 11.313], ["M6", 67.088, 11.313], ["M6", 75.792, 11.313], ["M6", 84.496, 11.313], ["M6", 93.2, 11.313], ["M6", 101.904, 11.313], ["M6", 110.608, 11.313], ["M6", 119.312, 11.313], ["M6", 128.016, 11.313], ["M6", 136.72, 11.313], ["M6", 145.424, 11.313],
-  ["M6", 6.16, 16.713], ["M6", 14.864, 16.713], ["M6", 23.568, 16.713], ["M6", 32.272, 16.713], ["M6", 40.976, 16.713], ["M6", 49.68, 16.713], ["M6", 58.384, 16.713], ["M6", 67.088, 16.713], ["M6", 75.792, 16.713], ["M6", 84.496, 16.713], ["M6", 93.2, 16.713], ["M6", 101.904, 16.713], ["M6", 110.608, 16.713], ["M6", 119.312, 16.713], ["M6", 128.016, 16.713], ["M6", 136.72, 16.713], ["M6", 145.424, 16.713],
-  ["M6", 6.16, 22.113], ["M6", 14.864, 22.113], ["M6", 23.568, 22.113], ["M6", 32.272, 22.113], ["M6", 40.976, 22.113], ["M6", 49.68, 22.113], ["M6", 58.384, 22.113], ["M6", 67.088, 22.113], ["M6", 75.792, 22.113], ["M6", 84.496, 22.113], ["M6", 93.2, 22.113], ["M6", 101.904, 22.113], ["M6", 110.608, 22.113], ["M6", 119.312, 22.113], ["M6", 128.016, 22.113], ["M6", 136.72, 22.113], ["M6", 145.424, 22.113],
-  ["M6", 6.16, 27.513], ["M6", 14.864, 27.513], ["M6", 23.568, 27.513], ["M6", 32.272, 27.513], ["M6", 40.976, 27.513], ["M6", 49.68, 27.513], ["M6", 58.384, 27.513], ["M6", 67.088, 27.513], ["M6", 75.792, 27.513], ["M6", 84.496, 27.513], ["M6", 93.2, 27.513], ["M6", 101.904, 27.513], ["M6", 110.608, 27.513], ["M6", 119.312, 27.513], ["M6", 128.016, 27.513], ["M6", 136.72, 27.513], ["M6", 145.424, 27.513],
-  ["M6", 6.16, 32.913], ["M6", 14.864, 32.913], ["M6", 23.568, 32.913], ["M6", 32.272, 32.913], ["M6", 40.976, 32.913], ["M6", 49.68, 32.913], ["M6", 58.384, 32.913], ["M6", 67.088, 32.913], ["M6", 75.792, 32.913], ["M6", 84.496, 32.913], ["M6", 93.2, 32.913], ["M6", 101.904, 32.913], ["M6", 110.608, 32.913], ["M6", 119.312, 32.913], ["M6", 128.016, 32.913], ["M6", 136.72, 32.913], ["M6", 145.424, 32.913],
-  ["M6", 6.16, 35.344], ["M6", 14.864, 35.344], ["M6", 136.72, 35.344], ["M6", 145.424, 35.344],
-  ["M6", 6.16, 38.313], ["M6", 14.864, 38.313], ["M6", 23.568, 38.313], ["M6", 32.272, 38.313], ["M6", 40.976, 38.313], ["M6", 49.68, 38.313], ["M6", 58.384, 38.313], ["M6", 67.088, 38.313], ["M6", 75.792, 38.313], ["M6", 84.496, 38.313], ["M6", 93.2, 38.313], ["M6", 101.904, 38.313], ["M6", 110.608, 38.313], ["M6", 119.312, 38.313], ["M6", 128.016, 38.313], ["M6", 136.72, 38.313], ["M6", 145.424, 38.313],
-  ["M6", 6.16, 43.713], ["M6", 14.864, 43.713], ["M6", 23.568, 43.713], ["M6", 32.272, 43.713], ["M6", 40.976, 43.713], ["M6", 49.68, 43.713], ["M6", 58.384, 43.713], ["M6", 67.088, 43.713], ["M6", 75.792, 43.713], ["M6", 84.496, 43.713], ["M6", 93.2, 43.713], ["M6", 101.904, 43.713], ["M6", 110.608, 43.713], ["M6", 119.312, 43.713], ["M6", 128.016, 43.713], ["M6", 136.72, 43.713], ["M6", 145.424, 43.713],
-  ["M6", 6.16, 49.113], ["M6", 14.864, 49.113], ["M6", 23.568, 49.113], ["M6", 32.272, 49.113], ["M6", 40.976, 49.113], ["M6", 49.68, 49.113], ["M6", 58.384, 49.113], ["M6", 67.088, 49.113], ["M6", 75.792, 49.113], ["M6", 84.496, 49.113], ["M6", 93.2, 49.113], ["M6", 101.904, 49.113], ["M6", 110.608, 49.113], ["M6", 119.312, 49.113], ["M6", 128.016, 49.113], ["M6", 136.72, 49.113], ["M6", 145.424, 49.113],
-  ["M6", 6.16, 54.513], ["M6", 14.864, 54.513], ["M6", 23.568, 54.513], ["M6", 32.272, 54.513], ["M6", 40.976, 54.513], ["M6", 49.68, 54.513], ["M6", 58.384, 54.513], ["M6", 67.088, 54.513], ["M6", 75.792, 54.513], ["M6", 84.496, 54.513], ["M6", 93.2, 54.513], ["M6", 101.904, 54.513], ["M6", 110.608, 54.513], ["M6", 119.312, 54.513], ["M6", 128.016, 54.513], ["M6", 136.72, 54.513], ["M6", 145.424, 54.513],
-  ["M6", 6.16, 59.913], ["M6", 14.864, 59.913], ["M6", 23.568, 59.913], ["M6", 32.272, 59.913], ["M6", 40.976, 59.913], ["M6", 49.68, 59.913], ["M6", 58.384, 59.913], ["M6", 67.088, 59.913], ["M6", 75.792, 59.913], ["M6", 84.496, 59.913], ["M6", 93.2, 59.913], ["M6", 101.904, 59.913], ["M6", 110.608, 59.913], ["M6", 119.312, 59.913], ["M6", 128.016, 59.913], ["M6", 136.72, 59.913], ["M6", 145.424, 59.913],
-  ["M6", 6.16, 65.313], ["M6", 14.864, 65.313], ["M6", 23.568, 65.313], ["M6", 32.272, 65.313], ["M6", 40.976, 65.313], ["M6", 49.68, 65.313], ["M6", 58.384, 65.313], ["M6", 67.088, 65.313], ["M6", 75.792, 65.313], ["M6", 84.496, 65.313], ["M6", 93.2, 65.313], ["M6", 101.904, 65.313], ["M6", 110.608, 65.313], ["M6", 119.312, 65.313], ["M6", 128.016, 65.313], ["M6", 136.72, 65.313], ["M6", 145.424, 65.313],
-  ["M6", 6.16, 70.713], ["M6", 14.864, 70.713], ["M6", 23.568, 70.713], ["M6", 32.272, 70.713], ["M6", 40.976, 70.713], ["M6", 49.68, 70.713], ["M6", 58.384, 70.713], ["M6", 67.088, 70.713], ["M6", 75.792, 70.713], ["M6", 84.496, 70.713], ["M6", 93.2, 70.713], ["M6", 101.904, 70.713], ["M6", 110.608, 70.713], ["M6", 119.312, 70.713], ["M6", 128.016, 70.713], ["M6", 136.72, 70.713], ["M6", 145.424, 70.713],
-  ["M6", 6.16, 76.113], ["M6", 14.864, 76.113], ["M6", 23.568, 76.113], ["M6", 32.272, 76.113], ["M6", 40.976, 76.113], ["M6", 49.68, 76.113], ["M6", 58.384, 76.113], ["M6", 67.088, 76.113], ["M6", 75.792, 76.113], ["M6", 84.496, 76.113], ["M6", 93.2, 76.113], ["M6", 101.904, 76.113], ["M6", 110.608, 76.113], ["M6", 119.312, 76.113], ["M6", 128.016, 76.113], ["M6", 136.72, 76.113], ["M6", 145.424, 76.113],
-  ["M6", 6.16, 81.513], ["M6", 14.864, 81.513], ["M6", 23.568, 81.513], ["M6", 32.272, 81.513], ["M6", 40.976, 81.513], ["M6", 49.68, 81.513], ["M6", 58.384, 81.513], ["M6", 67.088, 81.513], ["M6", 75.792, 81.513], ["M6", 84.496, 81.513], ["M6", 93.2, 81.513], ["M6", 101.904, 81.513], ["M6", 110.608, 81.513], ["M6", 119.312, 81.513], ["M6", 128.016, 81.513], ["M6", 136.72, 81.513], ["M6", 145.424, 81.513],
-  ["M6", 6.16, 86.913], ["M6", 14.864, 86.913], ["M6", 23.568, 86.913], ["M6", 32.272, 86.913], ["M6", 40.976, 86.913], ["M6", 49.68, 86.913], ["M6", 58.384, 86.913], ["M6", 67.088, 86.913], ["M6", 75.792, 86.913], ["M6", 84.496, 86.913], ["M6", 93.2, 86.913], ["M6", 101.904, 86.913], ["M6", 110.608, 86.913], ["M6", 119.312, 86.913], ["M6", 128.016, 86.913], ["M6", 136.72, 86.913], ["M6", 145.424, 86.913],
-  ["M6", 6.16, 92.313], ["M6", 14.864, 92.313], ["M6", 23.568, 92.313], ["M6", 32.272, 92.313], ["M6", 40.976, 92.313], ["M6", 49.68, 92.313], ["M6", 58.384, 92.313], ["M6", 67.088, 92.313], ["M6", 75.792, 92.313], ["M6", 84.496, 92.313], ["M6", 93.2, 92.313], ["M6", 101.904, 92.313], ["M6", 110.608, 92.313], ["M6", 119.312, 92.313], ["M6", 128.016, 92.313], ["M6", 136.72, 92.313], ["M6", 145.424, 92.313],
-  ["M6", 6.16, 97.713], ["M6", 14.864, 97.713], ["M6", 23.568, 97.713], ["M6", 32.272, 97.713], ["M6", 40.976, 97.713], ["M6", 49.68, 97.713], ["M6", 58.384, 97.713], ["M6", 67.088, 97.713], ["M6", 75.792, 97.713], ["M6", 84.496, 97.713], ["M6", 93.2, 97.713], ["M6", 101.904, 97.713], ["M6", 110.608, 97.713], ["M6", 119.312, 97.713], ["M6", 128.016, 97.713], ["M6", 136.72, 97.713], ["M6", 145.424, 97.713],
-  ["M6", 6.16, 103.113], ["M6", 14.864, 103.113], ["M6", 23.568, 103.113], ["M6", 32.272, 103.113], ["M6", 40.976, 103.113], ["M6", 49.68, 103.113], ["M6", 58.384, 103.113], ["M6", 67.088, 103.113], ["M6", 75.792, 103.113], ["M6", 84.496, 103.113], ["M6", 93.2, 103.113], ["M6", 101.904, 103.113], ["M6", 110.608, 103.113], ["M6", 119.312, 103.113], ["M6", 128.016, 103.113], ["M6", 136.72, 103.113], ["M6", 145.424, 103.113],
-  ["M6", 6.16, 108.513], ["M6", 14.864, 108.513], ["M6", 23.568, 108.513], ["M6", 32.272, 108.513], ["M6", 40.976, 108.513], ["M6", 49.68, 108.513], ["M6", 58.384, 108.513], ["M6", 67.088, 108.513], ["M6", 75.792, 108.513], ["M6", 84.496, 108.513], ["M6", 93.2, 108.513], ["M6", 101.904, 108.513], ["M6", 110.608, 108.513], ["M6", 119.312, 108.513], ["M6", 128.016, 108.513], ["M6", 136.72, 108.513], ["M6", 145.424, 108.513],
-  ["M6", 6.16, 113.913], ["M6", 14.864, 113.913], ["M6", 23.568, 113.913], ["M6", 32.272, 113.913], ["M6", 40.976, 113.913], ["M6", 49.68, 113.913], ["M6", 58.384, 113.913], ["M6", 67.088, 113.913], ["M6", 75.792, 113.913], ["M6", 84.496, 113.913], ["M6", 93.2, 113.913], ["M6", 101.904, 113.913], ["M6", 110.608, 113.913], ["M6", 119.312, 113.913], ["M6", 128.016, 113.913], ["M6", 136.72, 113.913], ["M6", 145.424, 113.913],
-  ["M6", 6.16, 119.313], ["M6", 14.864, 119.313], ["M6", 23.568, 119.313], ["M6", 32.272, 119.313], ["M6", 40.976, 119.313], ["M6", 49.68, 119.313], ["M6", 58.384, 119.313], ["M6", 67.088, 119.313], ["M6", 75.792, 119.313], ["M6", 84.496, 119.313], ["M6", 93.2, 119.313], ["M6", 101.904, 119.313], ["M6", 110.608, 119.313], ["M6", 119.312, 119.313], ["M6", 128.016, 119.313], ["M6", 136.72, 119.313], ["M6", 145.424, 119.313],
-  ["M6", 6.16, 124.713], ["M6", 14.864, 124.713], ["M6", 23.568, 124.713], ["M6", 32.272, 124.713], ["M6", 40.976, 124.713], ["M6", 49.68, 124.713], ["M6", 58.384, 124.713], ["M6", 67.088, 124.713], ["M6", 75.792, 124.713], ["M6", 84.496, 124.713], ["M6", 93.2, 124.713], ["M6", 101.904, 124.713], ["M6", 110.608, 124.713], ["M6", 119.312, 124.713], ["M6", 128.016, 124.713], ["M6", 136.72, 124.713], ["M6", 145.424, 124.713],
-  ["M6", 6.16, 130.113], ["M6", 14.864, 130.113], ["M6", 23.568, 130.113], ["M6", 32.272, 130.113], ["M6", 40.976, 130.113], ["M6", 49.68, 130.113], ["M6", 58.384, 130.113], ["M6", 67.088, 130.113], ["M6", 75.792, 130.113], ["M6", 84.496, 130.113], ["M6", 93.2, 130.113], ["M6", 101.904, 130.113], ["M6", 110.608, 130.113], ["M6", 119.312, 130.113], ["M6", 128.016, 130.113], ["M6", 136.72, 130.113], ["M6", 145.424, 130.113],
-  ["M6", 6.16, 135.513], ["M6", 14.864, 135.513], ["M6", 23.568, 135.513], ["M6", 32.272, 135.513], ["M6", 40.976, 135.513], ["M6", 49.68, 135.513], ["M6", 58.384, 135.513], ["M6", 67.088, 135.513], ["M6", 75.792, 135.513], ["M6", 84.496, 135.513], ["M6", 93.2, 135.513], ["M6", 101.904, 135.513], ["M6", 110.608, 135.513], ["M6", 119.312, 135.513], ["M6", 128.016, 135.513], ["M6", 136.72, 135.513], ["M6", 145.424, 135.513],
-  ["M6", 6.16, 140.913], ["M6", 14.864, 140.913], ["M6", 23.568, 140.913], ["M6", 32.272, 140.913], ["M6", 40.976, 140.913], ["M6", 49.68, 140.913], ["M6", 58.384, 140.913], ["M6", 67.088, 140.913], ["M6", 75.792, 140.913], ["M6", 84.496, 140.913], ["M6", 93.2, 140.913], ["M6", 101.904, 140.913], ["M6", 110.608, 140.913], ["M6", 119.312, 140.913], ["M6", 128.016, 140.913], ["M6", 136.72, 140.913], ["M6", 145.424, 140.913],
+  ["M6", 6.032, 0.513], ["M6", 14.48, 0.513], ["M6", 22.928, 0.513], ["M6", 31.376, 0.513], ["M6", 39.824, 0.513], ["M6", 48.272, 0.513], ["M6", 56.72, 0.513], ["M6", 65.168, 0.513], ["M6", 73.616, 0.513], ["M6", 82.064, 0.513], ["M6", 90.512, 0.513], ["M6", 98.96, 0.513], ["M6", 107.408, 0.513], ["M6", 115.856, 0.513], ["M6", 124.304, 0.513], ["M6", 132.752, 0.513], ["M6", 141.2, 0.513],
+  ["M6", 6.032, 5.913], ["M6", 14.48, 5.913], ["M6", 22.928, 5.913], ["M6", 31.376, 5.913], ["M6", 39.824, 5.913], ["M6", 48.272, 5.913], ["M6", 56.72, 5.913], ["M6", 65.168, 5.913], ["M6", 73.616, 5.913], ["M6", 82.064, 5.913], ["M6", 90.512, 5.913], ["M6", 98.96, 5.913], ["M6", 107.408, 5.913], ["M6", 115.856, 5.913], ["M6", 124.304, 5.913], ["M6", 132.752, 5.913], ["M6", 141.2, 5.913],
+  ["M6", 6.032, 11.313], ["M6", 14.48, 11.313], ["M6", 22.928, 11.313], ["M6", 31.376, 11.313], ["M6", 39.824, 11.313], ["M6", 48.272, 11.313], ["M6", 56.72, 11.313], ["M6", 65.168, 11.313], ["M6", 73.616, 11.313], ["M6", 82.064, 11.313], ["M6", 90.512, 11.313], ["M6", 98.96, 11.313], ["M6", 107.408, 11.313], ["M6", 115.856, 11.313], ["M6", 124.304, 11.313], ["M6", 132.752, 11.313], ["M6", 141.2, 11.313],
+  ["M6", 6.032, 16.713], ["M6", 14.48, 16.713], ["M6", 22.928, 16.713], ["M6", 31.376, 16.713], ["M6", 39.824, 16.713], ["M6", 48.272, 16.713], ["M6", 56.72, 16.713], ["M6", 65.168, 16.713], ["M6", 73.616, 16.713], ["M6", 82.064, 16.713], ["M6", 90.512, 16.713], ["M6", 98.96, 16.713], ["M6", 107.408, 16.713], ["M6", 115.856, 16.713], ["M6", 124.304, 16.713], ["M6", 132.752, 16.713], ["M6", 141.2, 16.713],
+  ["M6", 6.032, 22.113], ["M6", 14.48, 22.113], ["M6", 22.928, 22.113], ["M6", 31.376, 22.113], ["M6", 39.824, 22.113], ["M6", 48.272, 22.113], ["M6", 56.72, 22.113], ["M6", 65.168, 22.113], ["M6", 73.616, 22.113], ["M6", 82.064, 22.113], ["M6", 90.512, 22.113], ["M6", 98.96, 22.113], ["M6", 107.408, 22.113], ["M6", 115.856, 22.113], ["M6", 124.304, 22.113], ["M6", 132.752, 22.113], ["M6", 141.2, 22.113],
+  ["M6", 6.032, 27.513], ["M6", 14.48, 27.513], ["M6", 22.928, 27.513], ["M6", 31.376, 27.513], ["M6", 39.824, 27.513], ["M6", 48.272, 27.513], ["M6", 56.72, 27.513], ["M6", 65.168, 27.513], ["M6", 73.616, 27.513], ["M6", 82.064, 27.513], ["M6", 90.512, 27.513], ["M6", 98.96, 27.513], ["M6", 107.408, 27.513], ["M6", 115.856, 27.513], ["M6", 124.304, 27.513], ["M6", 132.752, 27.513], ["M6", 141.2, 27.513],
+  ["M6", 6.032, 32.913], ["M6", 14.48, 32.913], ["M6", 22.928, 32.913], ["M6", 31.376, 32.913], ["M6", 39.824, 32.913], ["M6", 48.272, 32.913], ["M6", 56.72, 32.913], ["M6", 65.168, 32.913], ["M6", 73.616, 32.913], ["M6", 82.064, 32.913], ["M6", 90.512, 32.913], ["M6", 98.96, 32.913], ["M6", 107.408, 32.913], ["M6", 115.856, 32.913], ["M6", 124.304, 32.913], ["M6", 132.752, 32.913], ["M6", 141.2, 32.913],
+  ["M6", 6.032, 35.344], ["M6", 14.48, 35.344], ["M6", 132.752, 35.344], ["M6", 141.2, 35.344],
+  ["M6", 6.032, 38.313], ["M6", 14.48, 38.313], ["M6", 22.928, 38.313], ["M6", 31.376, 38.313], ["M6", 39.824, 38.313], ["M6", 48.272, 38.313], ["M6", 56.72, 38.313], ["M6", 65.168, 38.313], ["M6", 73.616, 38.313], ["M6", 82.064, 38.313], ["M6", 90.512, 38.313], ["M6", 98.96, 38.313], ["M6", 107.408, 38.313], ["M6", 115.856, 38.313], ["M6", 124.304, 38.313], ["M6", 132.752, 38.313], ["M6", 141.2, 38.313],
+  ["M6", 6.032, 43.713], ["M6", 14.48, 43.713], ["M6", 22.928, 43.713], ["M6", 31.376, 43.713], ["M6", 39.824, 43.713], ["M6", 48.272, 43.713], ["M6", 56.72, 43.713], ["M6", 65.168, 43.713], ["M6", 73.616, 43.713], ["M6", 82.064, 43.713], ["M6", 90.512, 43.713], ["M6", 98.96, 43.713], ["M6", 107.408, 43.713], ["M6", 115.856, 43.713], ["M6", 124.304, 43.713], ["M6", 132.752, 43.713], ["M6", 141.2, 43.713],
+  ["M6", 6.032, 49.113], ["M6", 14.48, 49.113], ["M6", 22.928, 49.113], ["M6", 31.376, 49.113], ["M6", 39.824, 49.113], ["M6", 48.272, 49.113], ["M6", 56.72, 49.113], ["M6", 65.168, 49.113], ["M6", 73.616, 49.113], ["M6", 82.064, 49.113], ["M6", 90.512, 49.113], ["M6", 98.96, 49.113], ["M6", 107.408, 49.113], ["M6", 115.856, 49.113], ["M6", 124.304, 49.113], ["M6", 132.752, 49.113], ["M6", 141.2, 49.113],
+  ["M6", 6.032, 54.513], ["M6", 14.48, 54.513], ["M6", 22.928, 54.513], ["M6", 31.376, 54.513], ["M6", 39.824, 54.513], ["M6", 48.272, 54.513], ["M6", 56.72, 54.513], ["M6", 65.168, 54.513], ["M6", 73.616, 54.513], ["M6", 82.064, 54.513], ["M6", 90.512, 54.513], ["M6", 98.96, 54.513], ["M6", 107.408, 54.513], ["M6", 115.856, 54.513], ["M6", 124.304, 54.513], ["M6", 132.752, 54.513], ["M6", 141.2, 54.513],
+  ["M6", 6.032, 59.913], ["M6", 14.48, 59.913], ["M6", 22.928, 59.913], ["M6", 31.376, 59.913], ["M6", 39.824, 59.913], ["M6", 48.272, 59.913], ["M6", 56.72, 59.913], ["M6", 65.168, 59.913], ["M6", 73.616, 59.913], ["M6", 82.064, 59.913], ["M6", 90.512, 59.913], ["M6", 98.96, 59.913], ["M6", 107.408, 59.913], ["M6", 115.856, 59.913], ["M6", 124.304, 59.913], ["M6", 132.752, 59.913], ["M6", 141.2, 59.913],
+  ["M6", 6.032, 65.313], ["M6", 14.48, 65.313], ["M6", 22.928, 65.313], ["M6", 31.376, 65.313], ["M6", 39.824, 65.313], ["M6", 48.272, 65.313], ["M6", 56.72, 65.313], ["M6", 65.168, 65.313], ["M6", 73.616, 65.313], ["M6", 82.064, 65.313], ["M6", 90.512, 65.313], ["M6", 98.96, 65.313], ["M6", 107.408, 65.313], ["M6", 115.856, 65.313], ["M6", 124.304, 65.313], ["M6", 132.752, 65.313], ["M6", 141.2, 65.313],
+  ["M6", 6.032, 70.713], ["M6", 14.48, 70.713], ["M6", 22.928, 70.713], ["M6", 31.376, 70.713], ["M6", 39.824, 70.713], ["M6", 48.272, 70.713], ["M6", 56.72, 70.713], ["M6", 65.168, 70.713], ["M6", 73.616, 70.713], ["M6", 82.064, 70.713], ["M6", 90.512, 70.713], ["M6", 98.96, 70.713], ["M6", 107.408, 70.713], ["M6", 115.856, 70.713], ["M6", 124.304, 70.713], ["M6", 132.752, 70.713], ["M6", 141.2, 70.713],
+  ["M6", 6.032, 76.113], ["M6", 14.48, 76.113], ["M6", 22.928, 76.113], ["M6", 31.376, 76.113], ["M6", 39.824, 76.113], ["M6", 48.272, 76.113], ["M6", 56.72, 76.113], ["M6", 65.168, 76.113], ["M6", 73.616, 76.113], ["M6", 82.064, 76.113], ["M6", 90.512, 76.113], ["M6", 98.96, 76.113], ["M6", 107.408, 76.113], ["M6", 115.856, 76.113], ["M6", 124.304, 76.113], ["M6", 132.752, 76.113], ["M6", 141.2, 76.113],
+  ["M6", 6.032, 81.513], ["M6", 14.48, 81.513], ["M6", 22.928, 81.513], ["M6", 31.376, 81.513], ["M6", 39.824, 81.513], ["M6", 48.272, 81.513], ["M6", 56.72, 81.513], ["M6", 65.168, 81.513], ["M6", 73.616, 81.513], ["M6", 82.064, 81.513], ["M6", 90.512, 81.513], ["M6", 98.96, 81.513], ["M6", 107.408, 81.513], ["M6", 115.856, 81.513], ["M6", 124.304, 81.513], ["M6", 132.752, 81.513], ["M6", 141.2, 81.513],
+  ["M6", 6.032, 86.913], ["M6", 14.48, 86.913], ["M6", 22.928, 86.913], ["M6", 31.376, 86.913], ["M6", 39.824, 86.913], ["M6", 48.272, 86.913], ["M6", 56.72, 86.913], ["M6", 65.168, 86.913], ["M6", 73.616, 86.913], ["M6", 82.064, 86.913], ["M6", 90.512, 86.913], ["M6", 98.96, 86.913], ["M6", 107.408, 86.913], ["M6", 115.856, 86.913], ["M6", 124.304, 86.913], ["M6", 132.752, 86.913], ["M6", 141.2, 86.913],
+  ["M6", 6.032, 92.313], ["M6", 14.48, 92.313], ["M6", 22.928, 92.313], ["M6", 31.376, 92.313], ["M6", 39.824, 92.313], ["M6", 48.272, 92.313], ["M6", 56.72, 92.313], ["M6", 65.168, 92.313], ["M6", 73.616, 92.313], ["M6", 82.064, 92.313], ["M6", 90.512, 92.313], ["M6", 98.96, 92.313], ["M6", 107.408, 92.313], ["M6", 115.856, 92.313], ["M6", 124.304, 92.313], ["M6", 132.752, 92.313], ["M6", 141.2, 92.313],
+  ["M6", 6.032, 97.713], ["M6", 14.48, 97.713], ["M6", 22.928, 97.713], ["M6", 31.376, 97.713], ["M6", 39.824, 97.713], ["M6", 48.272, 97.713], ["M6", 56.72, 97.713], ["M6", 65.168, 97.713], ["M6", 73.616, 97.713], ["M6", 82.064, 97.713], ["M6", 90.512, 97.713], ["M6", 98.96, 97.713], ["M6", 107.408, 97.713], ["M6", 115.856, 97.713], ["M6", 124.304, 97.713], ["M6", 132.752, 97.713], ["M6", 141.2, 97.713],
+  ["M6", 6.032, 103.113], ["M6", 14.48, 103.113], ["M6", 22.928, 103.113], ["M6", 31.376, 103.113], ["M6", 39.824, 103.113], ["M6", 48.272, 103.113], ["M6", 56.72, 103.113], ["M6", 65.168, 103.113], ["M6", 73.616, 103.113], ["M6", 82.064, 103.113], ["M6", 90.512, 103.113], ["M6", 98.96, 103.113], ["M6", 107.408, 103.113], ["M6", 115.856, 103.113], ["M6", 124.304, 103.113], ["M6", 132.752, 103.113], ["M6", 141.2, 103.113],
+  ["M6", 6.032, 108.513], ["M6", 14.48, 108.513], ["M6", 22.928, 108.513], ["M6", 31.376, 108.513], ["M6", 39.824, 108.513], ["M6", 48.272, 108.513], ["M6", 56.72, 108.513], ["M6", 65.168, 108.513], ["M6", 73.616, 108.513], ["M6", 82.064, 108.513], ["M6", 90.512, 108.513], ["M6", 98.96, 108.513], ["M6", 107.408, 108.513], ["M6", 115.856, 108.513], ["M6", 124.304, 108.513], ["M6", 132.752, 108.513], ["M6", 141.2, 108.513],
+  ["M6", 6.032, 113.913], ["M6", 14.48, 113.913], ["M6", 22.928, 113.913], ["M6", 31.376, 113.913], ["M6", 39.824, 113.913], ["M6", 48.272, 113.913], ["M6", 56.72, 113.913], ["M6", 65.168, 113.913], ["M6", 73.616, 113.913], ["M6", 82.064, 113.913], ["M6", 90.512, 113.913], ["M6", 98.96, 113.913], ["M6", 107.408, 113.913], ["M6", 115.856, 113.913], ["M6", 124.304, 113.913], ["M6", 132.752, 113.913], ["M6", 141.2, 113.913],
+  ["M6", 6.032, 119.313], ["M6", 14.48, 119.313], ["M6", 22.928, 119.313], ["M6", 31.376, 119.313], ["M6", 39.824, 119.313], ["M6", 48.272, 119.313], ["M6", 56.72, 119.313], ["M6", 65.168, 119.313], ["M6", 73.616, 119.313], ["M6", 82.064, 119.313], ["M6", 90.512, 119.313], ["M6", 98.96, 119.313], ["M6", 107.408, 119.313], ["M6", 115.856, 119.313], ["M6", 124.304, 119.313], ["M6", 132.752, 119.313], ["M6", 141.2, 119.313],
+  ["M6", 6.032, 124.713], ["M6", 14.48, 124.713], ["M6", 22.928, 124.713], ["M6", 31.376, 124.713], ["M6", 39.824, 124.713], ["M6", 48.272, 124.713], ["M6", 56.72, 124.713], ["M6", 65.168, 124.713], ["M6", 73.616, 124.713], ["M6", 82.064, 124.713], ["M6", 90.512, 124.713], ["M6", 98.96, 124.713], ["M6", 107.408, 124.713], ["M6", 115.856, 124.713], ["M6", 124.304, 124.713], ["M6", 132.752, 124.713], ["M6", 141.2, 124.713],
+  ["M6", 6.032, 130.113], ["M6", 14.48, 130.113], ["M6", 22.928, 130.113], ["M6", 31.376, 130.113], ["M6", 39.824, 130.113], ["M6", 48.272, 130.113], ["M6", 56.72, 130.113], ["M6", 65.168, 130.113], ["M6", 73.616, 130.113], ["M6", 82.064, 130.113], ["M6", 90.512, 130.113], ["M6", 98.96, 130.113], ["M6", 107.408, 130.113], ["M6", 115.856, 130.113], ["M6", 124.304, 130.113], ["M6", 132.752, 130.113], ["M6", 141.2, 130.113],
+  ["M6", 6.032, 135.513], ["M6", 14.48, 135.513], ["M6", 22.928, 135.513], ["M6", 31.376, 135.513], ["M6", 39.824, 135.513], ["M6", 48.272, 135.513], ["M6", 56.72, 135.513], ["M6", 65.168, 135.513], ["M6", 73.616, 135.513], ["M6", 82.064, 135.513], ["M6", 90.512, 135.513], ["M6", 98.96, 135.513], ["M6", 107.408, 135.513], ["M6", 115.856, 135.513], ["M6", 124.304, 135.513], ["M6", 132.752, 135.513], ["M6", 141.2, 135.513],
+  ["M6", 6.032, 140.913], ["M6", 14.48, 140.913], ["M6", 22.928, 140.913], ["M6", 31.376, 140.913], ["M6", 39.824, 140.913], ["M6", 48.272, 140.913], ["M6", 56.72, 140.913], ["M6", 65.168, 140.913], ["M6", 73.616, 140.913], ["M6", 82.064, 140.913], ["M6", 90.512, 140.913], ["M6", 98.96, 140.913], ["M6", 107.408, 140.913], ["M6", 115.856, 140.913], ["M6", 124.304, 140.913], ["M6", 132.752, 140.913], ["M6", 141.2, 140.913],
+  ["M6", 6.032, 146.313], ["M6", 14.48, 146.313], ["M6", 22.928, 146.313], ["M6", 31.376, 146.313], ["M6", 39.824, 146.313], ["M6", 48.272, 146.313], ["M6", 56.72, 146.313], ["M6", 65.168, 146.313], ["M6", 73.616, 146.313], ["M6", 82.064, 146.313], ["M6", 90.512, 146.313], ["M6", 98.96, 146.313], ["M6", 107.408, 146.313], ["M6", 115.856, 146.313], ["M6", 124.304, 146.313], ["M6", 132.752, 146.313], ["M6", 141.2, 146.313],
 ]

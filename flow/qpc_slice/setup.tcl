@@ -4,12 +4,11 @@ source [file join [file dirname [info script]] .. common scan.tcl]
 set top qpc_slice
 set pin_order [file join [file dirname [info script]] pin_order.txt]
 
-# outline: (macro area + routed cell area) / 0.52, from the slice routed at this width with the
-# height of the first closure less the growth it did not need, (2959 + 8096) / 0.52 = 21,260 um2;
-# the width stays at whole M7 strap pairs less a 10 um channel, and the height is rounded to the
-# nearest step of the macro grid
-set die_width 146.502
-set die_height 144.720
+# outline: (macro area + routed cell area) / 0.52 = (2959 + 8096) / 0.52 = 21,260 um2, from the
+# slice routed at the first closure's width, with the width at 0.8 of the height plus 22 um so
+# that two rows of four slices and the spine make a die of 1.6:1; on the row and site grid
+set die_width 141.858
+set die_height 149.850
 
 # context macros: way w in macros 2w (low half) and 2w + 1 (high half); a pair holds one half
 # of two ways, pin edges facing across a shared channel, so that the first level of the way

@@ -27,3 +27,4 @@ checks-2,2026-12-20,own checks,0.037,0.000,0.011,,,
 top-route-10,2026-12-20,detailed route,0.079,0.000,0.013,0,0,8748
 checks-3,2026-12-20,own checks,0.040,0.000,0.011,,,
 top-signoff-2,2026-12-20,sign-off,0.057,0.000,0.013,0,0,8637
+slice-size-2,2026-12-20,detailed route,0.056,0.000,0.010,9,0,8080

@@ -705,8 +705,32 @@ module qpc_tb;
     cycles(300);
     cap_rate = 0;
     settle(10000);
+    idle_retire_wake();
     check_slice_counters(7);
     finish_test();
+  endtask
+
+  // Three entries wait in the top's places at tr_cqe while their slice goes idle and its clock
+  // stops. Their retire pulses must still reach the slice, or a later delete of its idle queue
+  // waits for ever.
+  task automatic idle_retire_wake();
+    int poster;
+    int closing;
+    poster = qid_of(6, 20, 1);
+    closing = qid_of(6, 21, 1);
+    create_queues({poster, closing}, 15);
+    settle(2000);
+    queue_hold[poster] = 1'b1;
+    send_and_dispatch(poster, 3);
+    cqe_block = 1'b1;
+    void'(release_held(poster, 3, 0));
+    queue_hold[poster] = 1'b0;
+    cycles(300);
+    cqe_block = 1'b0;
+    cycles(50);
+    admin_push(2, closing, 0);
+    wait_invalid(closing, 500);
+    settle(2000);
   endtask
 
   // one hot queue back to back, then pointer wrap and merge settings
@@ -1306,6 +1330,7 @@ module qpc_tb;
     int waiting;
     int ninth[$];
     int crowd[$];
+    int every[$];
     int closing;
     int first;
     int second;
@@ -1436,6 +1461,19 @@ module qpc_tb;
     foreach (fresh[index]) cap_pool.push_back(fresh[index]);
     cycles(300);
 
+    // a delete in every slice within a few cycles, with every queue posting and tr_cqe ready at random
+    for (int slice = 0; slice < SLICES; slice++) every.push_back(qid_of(slice, 78, 1));
+    create_queues(every, 31);
+    foreach (every[index]) cap_pool.push_back(every[index]);
+    cqe_ready_percent = 50;
+    cycles(300);
+    foreach (every[index]) admin_push(2, every[index], 0);
+    foreach (every[index]) wait_invalid(every[index], 4000);
+    cqe_ready_percent = 100;
+    cap_pool = pool;
+    foreach (fresh[index]) cap_pool.push_back(fresh[index]);
+    cycles(100);
+
     // acknowledgement statuses
     admin_push(1, pool[3], 31);
     admin_push(2, qid_of(4, 2, 15), 0);
@@ -1515,11 +1553,15 @@ module qpc_tb;
     cycles(150);
     reg_read(4, REG_STATUS, status);
     if (status[14:11] != 4'd8) fail($sformatf("slice 4 STATUS shows %0d draining queues, expected 8", status[14:11]));
+    // the drains end while tr_cqe is held, so their acknowledgements wait in the slice
+    cqe_block = 1'b1;
     foreach (ninth[index]) begin
       queue_hold[ninth[index]] = 1'b0;
       void'(release_held(ninth[index], 1, 4));
       cycles(30);
     end
+    cycles(100);
+    cqe_block = 1'b0;
     foreach (ninth[index]) wait_invalid(ninth[index], 4000);
     settle(6000);
     drain_ends_at_full_output();
@@ -1778,6 +1820,13 @@ module qpc_tb;
     for (int index = 0; index < count; index++) admin_push(1, list[index % list.size()], 31, index * gap);
   endfunction
 
+  function automatic int acks_waiting();
+    int count;
+    count = 0;
+    for (int slice = 0; slice < SLICES; slice++) count += ack_expect[slice].size();
+    return count;
+  endfunction
+
   task automatic hold_and_count(input int length, output longint commands, output longint entries, output longint acks);
     cycles(length / 2);
     commands = total_commands;
@@ -1794,6 +1843,7 @@ module qpc_tb;
     int full[$];
     int extra[$];
     int quiet[$];
+    int late[$];
     longint mark;
     longint commands;
     longint entries;
@@ -1897,6 +1947,21 @@ module qpc_tb;
     cap_cold_pool = full;
     cycles(200);
 
+    // tr_cqe held for 5,000 cycles under admin traffic to several slices: deletes wait, the admin
+    // port may stall for every slice, and every event is acknowledged once tr_cqe is released
+    for (int slice = 0; slice < SLICES; slice += 2) late.push_back(qid_of(slice, 125, 1));
+    cqe_block = 1'b1;
+    for (int slice = 0; slice < SLICES; slice += 2) admin_push(2, extra[slice], 0);
+    admin_trickle(late, 40, 100);
+    mark = total_acks;
+    cycles(5000);
+    cqe_block = 1'b0;
+    $display("tr_cqe held 5000 cycles: %0d acknowledgements, %0d events not taken and %0d not acknowledged at release",
+             total_acks - mark, adm_script.size(), acks_waiting());
+    for (int waited = 0; waited < 6000 && (acks_waiting() > 0 || adm_script.size() > 0); waited += 8) cycles(8);
+    if (acks_waiting() > 0 || adm_script.size() > 0)
+      fail($sformatf("%0d events not taken and %0d not acknowledged after a long tr_cqe hold", adm_script.size(), acks_waiting()));
+
     // all outputs ready half the time
     cqe_ready_percent = 50;
     cmd_ready_percent = 50;
@@ -1918,6 +1983,8 @@ module qpc_tb;
     int cold[$];
     int doomed;
     int first;
+    int poster;
+    int waiting;
     bit error;
     logic [31:0] data;
     cycle_limit = 60000;
@@ -1927,6 +1994,11 @@ module qpc_tb;
       for (int tag = 4; tag < 6; tag++) cold.push_back(qid_of(slice, 50 + slice, tag));
     end
     create_queues({pool, cold}, 31);
+    poster = qid_of(2, 58, 6);
+    waiting = qid_of(2, 59, 6);
+    create_queues({poster, waiting}, 15);
+    queue_hold[poster] = 1'b1;
+    send_and_dispatch(poster, 2);
     cap_pool = pool;
     cap_cold_pool = cold;
     cap_cold_permille = 200;
@@ -1943,6 +2015,13 @@ module qpc_tb;
     admin_push(1, pool[7], 31);
     cycles(50);
 
+    // a delete's acknowledgement waits in its slice for the entries held at tr_cqe
+    void'(release_held(poster, 2, 0));
+    queue_hold[poster] = 1'b0;
+    cycles(60);
+    admin_push(2, waiting, 0);
+    cycles(30);
+
     // a queue whose stored context has nothing in flight can be deleted after the reset
     doomed = -1;
     first = -1;
@@ -1958,6 +2037,12 @@ module qpc_tb;
 
     cap_rate = 0;
     ring_start(2'd1, 7, REG_CNT_CAPSULES, 32'd0);
+
+    // tr_cqe_ready is high as core_rst_n falls, so the port register empties behind the closed gate
+    #(core_period * 0.5);
+    if (!tr_cqe_valid) fail("no entry waits at tr_cqe before the core reset");
+    cqe_block = 1'b0;
+    cycles(1);
     fork
       core_reset(200);
       begin
@@ -2557,6 +2642,150 @@ module qpc_tb;
     reg_write(7, REG_MERGE_HOLD, 32'd16);
   endtask
 
+  // acknowledgements and the entries of their slice
+
+  function automatic bit ack_waiting(int op, int qid);
+    int slice;
+    slice = slice_of(14'(qid));
+    foreach (ack_expect[slice][index])
+      if (int'(ack_expect[slice][index].data[1:0]) == op && int'(ack_expect[slice][index].data[15:2]) == qid) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic wait_entry_at_port(input int limit);
+    for (int waited = 0; waited < limit && !tr_cqe_valid; waited++) cycles(1);
+    if (!tr_cqe_valid) fail($sformatf("no entry at tr_cqe within %0d cycles", limit));
+  endtask
+
+  // A queue is deleted while its last entries wait at tr_cqe, and created again as soon as the
+  // delete is acknowledged. No entry of the old queue may follow either acknowledgement.
+  task automatic review_recreate_held();
+    int closing;
+    bit created;
+    closing = qid_of(5, 44, 2);
+    create_queues(one(closing), 15);
+    queue_hold[closing] = 1'b1;
+    send_and_dispatch(closing, 3);
+    cqe_block = 1'b1;
+    void'(release_held(closing, 3, 0));
+    queue_hold[closing] = 1'b0;
+    cycles(60);
+    admin_push(2, closing, 0);
+    created = 1'b0;
+    for (int waited = 0; waited < 2000 && !(created && queue_open[closing]); waited++) begin
+      if (waited == 400) cqe_block = 1'b0;
+      if (!created && queue_state[closing] == STATE_INVALID) begin
+        admin_push(1, closing, 15);
+        created = 1'b1;
+      end
+      cycles(1);
+    end
+    cqe_block = 1'b0;
+    if (!(created && queue_open[closing])) fail($sformatf("queue %0d not deleted and created again", closing));
+    send_capsules(closing, 2);
+    settle(3000);
+  endtask
+
+  // Deletes queued at each cycle around a tr_cqe handshake, first of an idle queue while the
+  // last entry of another queue of its slice leaves, then of a queue whose first of two entries
+  // leaves while its second is held. A stamp one entry too high is never cleared, since the
+  // slice is idle afterwards, and one too low lets the acknowledgement pass the second entry.
+  task automatic review_delete_at_retire();
+    int poster;
+    int idle[$];
+    int own[$];
+    int source;
+    int closing;
+    poster = qid_of(3, 50, 1);
+    for (int offset = 0; offset < 16; offset++) begin
+      idle.push_back(qid_of(3, 51 + offset, 2));
+      own.push_back(qid_of(3, 51 + offset, 3));
+    end
+    create_queues(one(poster), 15);
+    create_queues(idle, 15);
+    create_queues(own, 15);
+    settle(2000);
+    for (int round = 0; round < 2; round++) begin
+      for (int offset = 0; offset < 16; offset++) begin
+        source = (round == 0) ? poster : own[offset];
+        closing = (round == 0) ? idle[offset] : own[offset];
+        queue_hold[source] = 1'b1;
+        send_and_dispatch(source, round + 1);
+        cqe_block = 1'b1;
+        void'(release_held(source, round + 1, 0));
+        queue_hold[source] = 1'b0;
+        wait_entry_at_port(200);
+        cycles(4);
+        admin_push(2, closing, 0);
+        cycles(offset);
+
+        // the flag changes half a cycle from the edge at which the transport model samples it,
+        // so that exactly one entry is taken
+        #(core_period * 0.5);
+        cqe_block = 1'b0;
+        if (round == 1) begin
+          cycles(1);
+          #(core_period * 0.5);
+          cqe_block = 1'b1;
+          cycles(40);
+          cqe_block = 1'b0;
+        end
+        wait_invalid(closing, 600);
+        cycles(30);
+      end
+    end
+    settle(3000);
+  endtask
+
+  // With entries of a slice held at tr_cqe, acknowledgements with status 1, 3 and 4 leave at
+  // once. A status-0 delete waits for the entries, and a later event of its slice waits behind it.
+  task automatic review_acks_while_held();
+    int poster;
+    int draining;
+    int idle;
+    bit queued;
+    bit passed;
+    poster = qid_of(1, 60, 0);
+    draining = qid_of(1, 61, 0);
+    idle = qid_of(1, 62, 0);
+    create_queues({poster, draining, idle}, 15);
+    queue_hold[draining] = 1'b1;
+    send_and_dispatch(draining, 1);
+    admin_push(2, draining, 0);
+    cycles(60);
+    queue_hold[poster] = 1'b1;
+    send_and_dispatch(poster, 2);
+    cqe_block = 1'b1;
+    void'(release_held(poster, 2, 0));
+    queue_hold[poster] = 1'b0;
+    wait_entry_at_port(200);
+    admin_push(1, poster, 15);
+    admin_push(2, draining, 0);
+    admin_push(1, draining, 15);
+    admin_push(0, poster, 0);
+    cycles(100);
+    foreach (ack_expect[1][index])
+      if (!ack_expect[1][index].deferred)
+        fail($sformatf("event %h not acknowledged while tr_cqe was held", ack_expect[1][index].data));
+    admin_push(2, idle, 0);
+    admin_push(3, poster, 0);
+    queued = 1'b0;
+    passed = 1'b0;
+    for (int waited = 0; waited < 600 && queue_state[idle] != STATE_INVALID; waited++) begin
+      if (waited == 100) cqe_block = 1'b0;
+      if (ack_waiting(3, poster)) queued = 1'b1;
+      else if (queued) passed = 1'b1;
+      cycles(1);
+    end
+    cqe_block = 1'b0;
+    if (queue_state[idle] != STATE_INVALID) fail($sformatf("delete of queue %0d not acknowledged", idle));
+    if (passed) fail($sformatf("acknowledgement of a bad op passed the delete of queue %0d ahead of it", idle));
+    queue_hold[draining] = 1'b0;
+    void'(release_held(draining, 1, 4));
+    wait_invalid(draining, 2000);
+    settle(3000);
+  endtask
+
   task automatic test_review();
     cycle_limit = 120000;
     power_up();
@@ -2566,6 +2795,9 @@ module qpc_tb;
     review_replay_after_eviction();
     review_completions_behind_commands();
     review_full_buffer_parked_post();
+    review_recreate_held();
+    review_delete_at_retire();
+    review_acks_while_held();
     check_slice_counters(1);
     check_slice_counters(2);
     check_slice_counters(4);

@@ -609,8 +609,11 @@ package qpc_tb_pkg;
     if (data[63:32] != 32'd0 || data[95:94] != 2'd0)
       fail($sformatf("entry for queue %0d has nonzero reserved bits %h", qid, data));
 
-    if ((queue_state[qid] == STATE_INVALID || queue_create_pending[qid]) && queue_deleted_cycle[qid] > 0 && queue_deleted_cycle[qid] < cycle)
+    // a delete's acknowledgement follows every entry of its queue
+    if ((queue_state[qid] == STATE_INVALID || queue_create_pending[qid]) && queue_deleted_cycle[qid] > 0 && queue_deleted_cycle[qid] < cycle) begin
       entries_after_delete++;
+      fail($sformatf("entry cid %h of queue %0d reached tr_cqe %0d cycles after the acknowledgement of its delete", cid, qid, cycle - queue_deleted_cycle[qid]));
+    end
 
     // entries of the queue before it was deleted and created again
     matched = 1'b0;

@@ -1467,11 +1467,13 @@ module qpc_tb;
     foreach (every[index]) cap_pool.push_back(every[index]);
     cqe_ready_percent = 50;
     cycles(300);
+    cap_pool = pool;
+    foreach (fresh[index]) cap_pool.push_back(fresh[index]);
+    cycles(20);
+    foreach (every[index]) wait_dispatched(every[index], queue_expect_high[every[index]], 2000);
     foreach (every[index]) admin_push(2, every[index], 0);
     foreach (every[index]) wait_invalid(every[index], 4000);
     cqe_ready_percent = 100;
-    cap_pool = pool;
-    foreach (fresh[index]) cap_pool.push_back(fresh[index]);
     cycles(100);
 
     // acknowledgement statuses
@@ -1949,7 +1951,13 @@ module qpc_tb;
 
     // tr_cqe held for 5,000 cycles under admin traffic to several slices: deletes wait, the admin
     // port may stall for every slice, and every event is acknowledged once tr_cqe is released
+    // The queues to delete leave the capsule pool first, and every capsule taken for them is
+    // dispatched, because a capsule that meets its queue's delete may be rejected or dropped.
     for (int slice = 0; slice < SLICES; slice += 2) late.push_back(qid_of(slice, 125, 1));
+    cap_pool = pool;
+    for (int slice = 1; slice < SLICES; slice += 2) cap_pool.push_back(extra[slice]);
+    cycles(20);
+    for (int slice = 0; slice < SLICES; slice += 2) wait_dispatched(extra[slice], queue_expect_high[extra[slice]], 2000);
     cqe_block = 1'b1;
     for (int slice = 0; slice < SLICES; slice += 2) admin_push(2, extra[slice], 0);
     admin_trickle(late, 40, 100);

@@ -50,10 +50,10 @@ index 3170d2f..42294a0 100644
    // entry flags
    always @(posedge clk) begin
 diff --git a/tb/qpc_tb.sv b/tb/qpc_tb.sv
-index 98aa147..79c6859 100644
+index 33dbc29..0ceb90d 100644
 --- a/tb/qpc_tb.sv
 +++ b/tb/qpc_tb.sv
-@@ -1771,6 +1771,222 @@ module qpc_tb;
+@@ -1813,6 +1813,222 @@ module qpc_tb;
      finish_test();
    endtask
  
@@ -276,7 +276,7 @@ index 98aa147..79c6859 100644
    // each output held in turn, and the fewest fabric credits
  
    // creates of idle queues that exist, spread over a window, so that acknowledgements keep coming
-@@ -2586,6 +2802,7 @@ module qpc_tb;
+@@ -2818,6 +3034,7 @@ module qpc_tb;
        "cold": test_cold();
        "drain": test_drain();
        "errors": test_errors();
@@ -285,7 +285,7 @@ index 98aa147..79c6859 100644
        "core_reset": test_core_reset();
        "ring_reset": test_ring_reset();
 diff --git a/tb/qpc_tb_pkg.sv b/tb/qpc_tb_pkg.sv
-index d85ec60..537643d 100644
+index 7312fa0..7b11ac6 100644
 --- a/tb/qpc_tb_pkg.sv
 +++ b/tb/qpc_tb_pkg.sv
 @@ -119,7 +119,7 @@ package qpc_tb_pkg;

@@ -33,10 +33,3 @@ model = ["models/fakeram7_256x32.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
-
-# The mutant step writes the tag word update of this module (new_tag_word[16*s2_way +: 16]) as
-# an indexed part-select with a negative start, which the bench's simulator misreads. The ECO
-# leaves the module as the base has it.
-[[mutants.keep]]
-module = "qpc_slice_lookup"
-reason = "the mutant step's rewrite of the tag word update is misread by the simulator, so every run of the unmutated design fails"

@@ -336,11 +336,11 @@ each error.
 
 At MERGE_DEPTH 8 the ECO adds one flop and about 25 gates by count: the OR of the
 status bits, the enable of the new flop, two gates for each of the eight entries
-and the term that seals a new entry. Synthesis of both source trees with the
-same settings gives the merge buffer 2,444 flops against 2,443 and 8,499 cells
-against 8,505, a smaller move than the same two runs show in units that the ECO
-does not touch (the miss table by 1,284 cells), so the gate figure is the count
-above and not a synthesis result.
+and the term that seals a new entry. Synthesis of both source trees at b51aaf5
+with the same settings gives the merge buffer 2,444 flops against 2,443 and
+8,499 cells against 8,505, a smaller move than the same two runs show in units
+that the ECO does not touch (the miss table by 1,284 cells), so the gate figure
+is the count above and not a synthesis result.
 
 The RTL and testbench changes of the ECO are kept as a patch in eco/, which
 make eco-tree applies without fuzz to a copy of the sources in

@@ -340,15 +340,16 @@ the design as it stood. Five held already, and the reset case was fixed.
        last post cycle by cycle; 21 deletes in one slice, then eight drains,
        a ninth delete and a create)
 
-The tests for these cases also showed that a delete's acknowledgement can leave
-on adm_ack before the last completion queue entries of its queue have been taken
+The tests for these cases also showed that a delete's acknowledgement could leave
+on adm_ack before the last completion queue entries of its queue had been taken
 on tr_cqe (24 entries in test=drain), and that with tr_cqe held the
-acknowledgement of a later create of the queue can pass them too, so that they
-read as entries of the new queue. The testbench checks in every run that no
-entry follows a re-create's acknowledgement, which holds without long
+acknowledgement of a later create of the queue could pass them too, so that they
+read as entries of the new queue. The testbench checked in every run that no
+entry follows a re-create's acknowledgement, which held without long
 backpressure on tr_cqe. A host that expects every entry of a queue ahead of
-its delete's acknowledgement is not served. The two ports are merged apart at
-the top, and ordering them is an open item.
+its delete's acknowledgement was not served. The two ports are merged apart at
+the top, and ordering them was left as an open item, which the change reviewed
+below closes.
 
 Review of the acknowledgement order change
 ------------------------------------------
@@ -612,3 +613,74 @@ port. Tracking the entries of each deleted queue alone needs a qid compare
 over every place of the path. The proposal, amended by A2, A4, A6, A13, A14
 and A16, is the smallest design that closes the open item, and it is the one
 recommended.
+
+The change was built with these amendments (specification, "Acknowledgement
+order") and the cases were then driven as below. The table above stays as
+the review worked it by hand. All ten testbench runs pass on the change. With
+the same testbench the RTL before it fails test=drain, test=backpressure and
+test=review on 25, 2 and 22 entries after their delete's acknowledgement, and
+test=review also on 3 old entries after a re-create's acknowledgement. Where a
+result names a copy of the RTL with a fault, that copy was made for the one
+run and never committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 60 35
+
+   * - Item
+     - Run on the change
+     - Result
+   * - A1, A7
+     - every run, through the assertion on the count; test=backpressure holds
+       tr_cqe for 5,000 cycles while every slice posts; test=errors
+     - no assertion fails
+   * - A2, A3
+     - test=review: deletes queued at 16 cycles around a tr_cqe handshake, of
+       an idle queue beside the last entry of another queue of the slice, and
+       of a queue whose first of two entries is taken while the second is
+       held; the sweep over the last post
+     - pass; a copy with a stamp one too high leaves deletes unacknowledged,
+       and one that counts the load cycle down lets an acknowledgement pass
+       the held entry
+   * - A4
+     - reset structure check on the synthesized top; test=core_reset resets
+       with tr_cqe_ready high and an entry at the port
+     - pass; the check fails with 4 offending flops when the pulse is taken
+       from tr_cqe_valid
+   * - A5
+     - test=core_reset: reset while a delete's acknowledgement waits in
+       slice 2 with tr_cqe held, then a delete in the first cycle after the
+       walk; four-state check
+     - pass; a copy without the count's reset fails the assertion
+   * - A6
+     - test=idle: three entries wait in the top's places for 300 cycles while
+       slice 6 goes idle, then a delete of an idle queue of that slice
+     - pass; a copy whose wake leaves out the pulse never acknowledges it
+   * - A8, A14
+     - test=drain: a delete in every slice in consecutive cycles, with the
+       deleted queues' commands completing, the other queues of every slice
+       posting and tr_cqe ready half the time; every run fails on an entry
+       after its delete's acknowledgement
+     - pass, no such entry in any run
+   * - A9, A10
+     - test=backpressure: each output held in turn, then tr_cqe held for
+       5,000 cycles under creates and deletes in four slices
+     - pass; 9 acknowledgements during the hold, 23 events not taken at its
+       end, all acknowledged after (make bench)
+   * - A11
+     - test=drain: eight drains end with tr_cqe held, then the ninth delete
+     - pass
+   * - A12
+     - test=drain: deletes and creates in mid-traffic, each acknowledged
+       within the run's wait bound; the sustained workload is left as it is,
+       so that its throughput and power figures stand
+     - pass; the workload's 985 capsules per 1,000 cycles are unchanged
+   * - A13
+     - test=review: status 1, 3 and 4 acknowledgements while tr_cqe is held,
+       and a bad op behind a waiting delete
+     - pass; a copy that stamps every acknowledgement holds the first four
+   * - A15, A16, A17
+     - scan shift simulation, top timing and the slice pin placement check
+       need the next layout and were not run; the hit latency assertion of
+       test=hot
+     - hit latency 10 cycles

@@ -334,14 +334,23 @@ delete that makes a queue DRAINING is sent when the drain ends, and later events
 may be acknowledged before it.
 
 A delete of a queue with nothing in flight and no reject on its way makes the
-queue INVALID in its own pass through the slice and is acknowledged without
-waiting for any other operation. The acknowledgement of a delete and the
-INVALID write-back of its queue leave on different ports, in either order.
-The entry merge at the top and the acknowledgement merge are apart, so
-completion queue entries of the deleted queue can still follow the delete's
-acknowledgement on tr_cqe, and while tr_cqe is held they can also follow the
-acknowledgement of a later create of the same queue. This order is not yet
-guaranteed and is an open item of the design review.
+queue INVALID in its own pass through the slice, without waiting for any other
+operation of the queue. The acknowledgement of a delete and the INVALID
+write-back of its queue leave on different ports, in either order.
+
+No completion queue entry of a queue leaves on tr_cqe after the status-0
+acknowledgement of its delete, whether the delete ended a drain or made the
+queue INVALID at once, so no entry of the old queue can follow the
+acknowledgement of a later create of the same qid. The slice holds such an
+acknowledgement until every entry that it created ahead of the acknowledgement,
+of any of its queues, has been taken on tr_cqe. An acknowledgement with any
+other status waits for no entry, but it stays behind a waiting acknowledgement
+of its slice.
+
+tr_cqe_ready must therefore never wait for adm_ack_valid, adm_evt_ready or any
+acknowledgement. While tr_cqe is held, acknowledgements and admin events of
+every slice can wait: a slice with two acknowledgements waiting takes no
+further events, and the admin port then holds back the events of every slice.
 
 Cache and fabric
 ~~~~~~~~~~~~~~~~
@@ -460,6 +469,9 @@ cycle                                       post sees the capsule's dispatch
 two installs to one set                     both queues end up cached; order free
 eviction and later fill of one qid          eviction first, then fill request
 admin events of one slice                   in order, as in the table above
+entries of a queue and the status-0         every entry first, so none
+acknowledgement of its delete               follows the acknowledgement of a
+                                            later create of the queue
 capsule and admin event on one queue        order free, except that a capsule
                                             accepted after the event's
                                             acknowledgement sees the event
@@ -660,6 +672,9 @@ cmd_credit       in     1      command credit returned
 cqe_valid        out    1      completion queue entry, tr_cqe_data format
 cqe_data         out    128
 cqe_credit       in     1      completion queue entry credit returned
+cqe_taken        in     1      one pulse for each entry of this slice taken
+                               on tr_cqe, from the first edge after the
+                               handshake
 req_valid        out    1      fabric request, fab_req_data format
 req_data         out    128
 req_credit       in     1      fabric request credit returned (slice to top
@@ -674,10 +689,11 @@ chain_out_data   out    48
 ===============  =====  =====  =============================================
 
 The top raises wake in every cycle in which any other input of the slice
-carries a valid or a credit pulse, and in every cycle while a register chain
-access is in flight. The slice keeps its clock running while it is in reset,
-while any queue, table entry or pipeline stage holds work, and while any of its
-output credits has not come back.
+carries a valid, a credit pulse or a retire pulse (cqe_taken), and in every
+cycle while a register chain access is in flight. The slice keeps its clock
+running while it is in reset, while any queue, table entry or pipeline stage
+holds work, while any of its output credits has not come back, and for the edge
+after it has captured a retire pulse.
 
 Register chain word
 

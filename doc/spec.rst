@@ -179,7 +179,8 @@ Admin port                  spine centre,      event distribution by hash,
 Command merge               columns, then      round-robin, registered at
                             east end           each level
 Completion entry merge      columns, then      round-robin, registered at
-                            west end           each level
+                            west end           each level, retire pulse to
+                                               the entry's slice
 Fabric request merge        columns, then      round-robin, gated by fabric
                             centre             credits
 Ring node                   south of centre    ring stop, bridge with epoch,
@@ -222,6 +223,91 @@ the fabric returns fills 16 to 48 cycles after the request. The block then
 accepts 991 capsules per 1,000 cycles. Longer fill latencies hold miss entries
 longer: with eight entries a slice and 15% misses, a fill round trip of about
 150 cycles is where a slice starts to run out of them.
+
+Acknowledgement order
+---------------------
+
+Completion queue entries and acknowledgements leave the slices on separate
+channels and meet no common merge, yet a delete's acknowledgement must follow
+every entry of its queue on tr_cqe (interface manual, "Create and delete").
+Each slice therefore counts the entries that it has created and that have not
+yet been taken, and it holds a status-0 delete acknowledgement until the
+entries counted ahead of it have gone. The top tells a slice of each of its
+entries taken on tr_cqe by a retire pulse on the slice input cqe_taken. The
+slice is found by the hash of the entry's qid, which names the slice that made
+the entry, because a capsule reaches its slice by that hash and a completion
+takes its qid from the slot table of the slice that receives it.
+
+=====  ===========  ===========================================================
+Edge   Where        Step
+=====  ===========  ===========================================================
+0      top, west    tr_cqe handshake, at which the west register takes the
+                    port register's valid and tr_cqe_ready, and the entry's slice
+1      top spine    spine register at the slice's column, which drives
+                    cqe_taken and wake
+2      slice        edge register
+3      slice        count and stamps change
+=====  ===========  ===========================================================
+
+The pulse is formed from the merge end's port register and tr_cqe_ready, not
+from tr_cqe_valid, because tr_cqe_valid passes the gate of the west port reset
+synchronizer and a synchronizer may reach no flop but the first of a reset
+chain. tr_cqe_ready arrives 450 ps into the cycle and meets only the last gate
+ahead of the west register. The port register empties on tr_cqe_ready while the
+gate is closed after core_rst_n falls, so such a dropped entry still gives a
+pulse, which is harmless because the slice reset clears the count two or three
+edges later. The west register is reset by west_reset, the spine registers by
+their column's reset and the slice's registers by its own, so no pulse
+survives a core reset and every count starts from an empty path.
+
+In each cycle the count takes its next value, which is the count, plus the
+entries of the record pushed into the entry former in that cycle, less that
+cycle's pulse.
+A status-0 delete acknowledgement (an immediate delete or the end of a drain)
+takes this value as its stamp when it is pushed into the slice's acknowledgement
+output, so the record of the post that ends a drain, pushed at the same edge,
+is counted ahead of it. Every other acknowledgement takes a stamp of zero. Each
+of the two places of the output holds its own stamp, which counts down with
+each pulse but not in the cycle it is loaded, since the stamp already counts
+that cycle's pulse. The head leaves with an output credit only at a stamp of
+zero, and an acknowledgement goes straight to the edge register only with a
+stamp of zero and no place occupied, so the acknowledgements of one slice keep
+their order. The stamps are a module of their own (qpc_slice_ack_out), and the
+command output, with the 10-cycle hit latency, is unchanged.
+
+Entries keep their order from the slice to tr_cqe through the column place,
+the column register and the merge end, so the first pulses after a stamp is
+taken retire exactly the entries that it counted. The count is largest when
+the path from creation to the count is full.
+
+=============================================  =======
+Entries counted and not yet retired            Most
+=============================================  =======
+record queue, two records of up to four        8
+slice edge register and column place           2
+column register, merge end skid and port       3
+pulses between the handshake and the count     3
+total                                          16
+=============================================  =======
+
+Records that operations in S2 and S3 have reserved are counted only when they
+are pushed. The count and the stamps are 5 bits, and a simulation assertion in
+the slice fails when the count exceeds 16 or when a pulse finds it at zero.
+
+The top raises wake with each pulse from the spine register, and the slice's
+edge register of the pulse keeps the slice clock on for the edge that counts
+it, so a slice whose clock has stopped while its last entries wait at the top
+still sees their pulses. A nonzero count does not keep the clock running. A
+waiting acknowledgement does, because it holds a place of the output.
+
+A stamp counts only entries that are already past S4, which leave without any
+acknowledgement place, so no acknowledgement can wait on itself, and a stamp
+only counts down, so steady posting in the slice cannot starve it. While
+tr_cqe is held, status-0 delete acknowledgements wait. A slice with both places
+taken issues no further admin event, and once its admin places are full the
+admin dispatch holds the events of every slice, as a ninth delete already does.
+The interface manual therefore forbids a transport that waits for an
+acknowledgement before it takes entries.
 
 Clocks, resets and modes
 ------------------------
@@ -268,11 +354,11 @@ Power and clock gating
 
 Each slice gates its clock at its root. The gate is open while the slice is in
 reset, while it holds any work or owes credits, and while the top raises wake.
-The top raises wake for a slice from the same registers that carry an item or
-credit toward it, so the gate is open for the edge that captures the item at
-the slice edge, and it holds wake on every slice while a register chain access
-is in flight. An idle slice draws leakage and its root clock only. Leaf clock
-gates come from enables in the RTL.
+The top raises wake for a slice from the same registers that carry an item,
+credit or retire pulse toward it, so the gate is open for the edge that
+captures it at the slice edge, and it holds wake on every slice while a
+register chain access is in flight. An idle slice draws leakage and its root
+clock only. Leaf clock gates come from enables in the RTL.
 
 RTL freeze
 ----------
@@ -282,7 +368,7 @@ change to it needs a reason from a report, a review or a failing test, and is
 recorded in its commit. The outline that the slice's 52% utilization gives was
 derived again once, from the routed slice (see Floorplan), and is fixed.
 
-Two changes have been made since. At e78cce0 the top's resets were given a
+Three changes have been made since. At e78cce0 the top's resets were given a
 second flop behind each synchronizer, and the port gates and the ring stop
 were changed to match, because the second review of the plan showed that
 reset assertion reached synchronous resets untimed (item S4 of the design
@@ -293,6 +379,22 @@ constant part-select for each way, because the mutant step of sign-off turned
 its variable part-select into one with a negative start that the simulator
 misreads, and the equivalence check proved the module equal to its frozen text
 (make equiv-frozen).
+
+At 3e64f28 a status-0 delete acknowledgement was made to wait in its slice for
+the slice's completion queue entries ahead of it (see Acknowledgement order),
+because the runs of the second review's cases found entries of deleted queues
+on tr_cqe after their delete's acknowledgement (25 in test=drain), and a case of
+test=review that deletes a queue while its entries wait at tr_cqe and creates
+it again fails on the frozen RTL, with the old entries after the create's
+acknowledgement. The change was reviewed before it was written (design review,
+"Review of the acknowledgement order change"). The slice gains the input
+cqe_taken beside cqe_credit in its pin order, 14 flops and about 210 cells
+(the acknowledgement output and the count), and the top gains 12 flops and
+36 cells, in synthesis of the sources before and after the change with the
+same settings. The whole slice moves from 44,601 to 46,346 cells in the same two
+runs, most of it in the miss table, which the change does not touch. The
+layouts on record were made before this change, so both levels are laid out
+again for the new pin.
 
 =============  ==========================  =========
 Outline        Width x height              Aspect

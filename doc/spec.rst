@@ -224,6 +224,20 @@ accepts 991 capsules per 1,000 cycles. Longer fill latencies hold miss entries
 longer: with eight entries a slice and 15% misses, a fill round trip of about
 150 cycles is where a slice starts to run out of them.
 
+Each output channel of a slice passes at most one item every two cycles. The
+channel has two credits, and a credit used to send in cycle 0 can be used
+again in cycle 4: the item is in the slice's output register in cycle 1, the
+top's place takes it at the end of cycle 1, the column register loads it in
+cycle 2 and sends the credit from a register in cycle 3, and the slice
+registers the pulse before it sends on it. Two credits over a loop of four
+cycles give one item every two cycles, as does the column's late grant. Spread
+traffic does not notice, but every command, entry, request and
+acknowledgement of one queue leaves through its own slice, so one queue is
+dispatched at most once every two cycles. In test=hot one queue takes 501
+capsules per 1,000 cycles, and an integrator that offers one queue capsules
+faster sees tr_cap_ready fall each time the top must hold a capsule because
+that slice's four capsule places are full.
+
 Acknowledgement order
 ---------------------
 
@@ -352,13 +366,63 @@ checks holds the synthesized top to these rules.
 Power and clock gating
 ----------------------
 
-Each slice gates its clock at its root. The gate is open while the slice is in
-reset, while it holds any work or owes credits, and while the top raises wake.
+Each slice gates its clock at its root with one clock gate cell
+(u_clock_gate). Its enable is rst, the slice's registered copy of rst, wake,
+or any of the busy registers below, and its test enable is scan_en, which is
+low in func mode. The gate passes the rising edge that ends a cycle exactly
+when the enable is high in that cycle. Every busy term is a register that the
+gated clock itself clears, so the last edge of a slice is the one that ends its
+last cycle of work, and no edge passes in the cycle after it (N is one cycle)
+until wake or rst opens the gate again. An idle slice draws leakage and its
+root clock only. Leaf clock gates come from enables in the RTL.
+
+==================  ===================================================
+Unit                Busy while
+==================  ===================================================
+reset walk          the tag walk runs, until init_done is set
+ingress             an item is in an edge register or input queue, or
+                    an input credit is still to be sent
+slot table          a completion reads its slot or waits in the done
+                    queue
+merge insert        a reject waits, or an offer is held for the buffer
+S1 to S5            an operation is in S2, S3, S4 or S5, or an admin
+                    event has issued and is not done
+miss table          an entry waits to choose its victim or to replay;
+                    an entry that waits for its fill is not busy
+merge buffer        an entry is in use, or an insert is pending
+outputs             an item is queued or valid, a credit pulse was
+                    taken, or a credit is out; a push is in progress
+retire count        a retire pulse was taken
+registers           a chain word is at the output, or a counter event
+                    or clear is pending
+==================  ===================================================
+
 The top raises wake for a slice from the same registers that carry an item,
-credit or retire pulse toward it, so the gate is open for the edge that
-captures it at the slice edge, and it holds wake on every slice while a
-register chain access is in flight. An idle slice draws leakage and its root
-clock only. Leaf clock gates come from enables in the RTL.
+credit, retire pulse or chain word toward it, and holds it on every slice
+while a register chain access is in flight. The slice's edge register
+therefore takes every item with the gate open: a capsule, completion or admin
+event taken at the block's port in cycle 0, or a fill beat valid at the port
+in cycle 0, is taken at the edge that ends cycle 2 unless the top holds it for
+a slice without a free place. It follows that:
+
+* a slice whose only work is misses that wait for their fills stops its clock,
+  and one with a miss that finds every way of its set waiting for a fill keeps
+  it running, because that entry chooses its victim again every eight cycles;
+* an operation alone in a slice clocks it once for each cycle from its edge
+  register through S5, and for as long as the credits of its outputs are out.
+  A delete that starts a drain sends nothing, and clocks its slice exactly
+  seven times: the edge register, the admin queue and S1 to S5;
+* with the block idle, a slice's clock has stopped 48 cycles after the slice's
+  last item crossed the block's ports or the last register access ended. The
+  longest run without a port event is a fill whose parked capsules are all
+  dropped because their queue is INVALID: 10 cycles from the fill's port cycle
+  for one capsule, and up to about 32 for the 14 general parked places.
+
+The testbench checks these rules with a monitor on each slice's ports and
+gated clock. Sign-off's bench may not reach inside the design, so the monitors
+run only in the project's own runs of the testbench (make bench), which bind
+them into every slice, and neither sign-off's runs nor its gate-level runs
+check the clock gates.
 
 RTL freeze
 ----------
@@ -551,6 +615,11 @@ Inside a slice the ten macros stand along the outer edge, away from the spine.
 The eight context macros form one row of four facing pairs, each pair holding
 the same half of two ways with its pin edges across a shared channel, which
 also holds the first level of the way select and the write data drivers. The
+context macros are flipped about the x axis, because the macro has its 64 read
+data pins at the foot of its pin edge. Upright, the way select gathered at the
+die's edge and its wires across the next pair overflowed at global route
+(run slice-size-2); flipped, the read data leave at the top of the row,
+beside the logic, and no macro channel overflows. The
 tag macro and the slot macro stand at the two side edges, pins facing inward.
 The logic fills the region between the macros and the spine edge. Signal pins
 sit on the spine edge in the order of the top's buses (flow/qpc_slice/

@@ -41,5 +41,34 @@ overflow, none in a macro channel, no router violation, setup +56.4 ps and hold
 with the slice's views) left no router violation, with setup +57.7 ps and hold
 +8.4 ps at the flow's own analysis. That outline is the one fixed.
 
-Not run: sign-off on any of these trials; the figures are the flow's own.
-The acknowledgement order change was not yet in the RTL.
+The same outline with the acknowledgement order change in the RTL (commit
+3873049) overflowed again: 19 tracks, 8 of them in channel 3, the pair channel
+of the second pair, all along the east pin edge of context macro 4 in its
+lowest 12 um. The congestion map and the macro's abstract gave the cause. The
+context macro has its 64 read data pins in the lowest 9 um of its pin edge, so
+every read wire of the way select leaves the row at the die's edge, and those
+that go to the second level of the select cross the next macro there, over
+the few horizontal tracks that a macro leaves. Each context macro is now
+flipped about the x axis (R180 and MX in place of MY and R0), 0.024 um up so
+that its pins stay on the M4 tracks, which puts the read data at the top of
+the row beside the logic.
+
+================================  ========  ========  ========  =========  ========
+Slice 141.858 x 149.850 um,       Overflow  Worst     Setup     Hold       Routed
+RTL of 3873049                    (macro    channel   after     after      cells,
+                                  channels)           routing   routing    util.
+================================  ========  ========  ========  =========  ========
+macros upright, gap rows free     19        channel3  +32.6 ps  +9.7 ps    8,130 um2,
+                                            8                              52.2%
+macros flipped, gap rows free     0         none      +40.1 ps  +11.1 ps   8,172 um2,
+                                                                           52.4%
+macros flipped                    0         none      +35.9 ps  +9.9 ps    8,191 um2,
+                                                                           52.5%
+================================  ========  ========  ========  =========  ========
+
+With the macros flipped, the gap rows no longer hold the way select, so their
+blockage was taken out again, and the slice's hold repair margin was raised
+from 10 to 12 ps to keep the +10.8 ps of slice-signoff-2 at sign-off.
+
+Not run: sign-off on any of these trials; the figures are the flow's own, after
+detailed routing with no router violation in each.

@@ -41,29 +41,21 @@ if {[llength $contexts] != 8 || [llength $tags] != 1 || [llength $slots] != 1} {
 }
 
 # context row along the south edge: four pairs, the west macro of each mirrored so that both
-# pin edges (west in R0) face the channel between them
+# pin edges (west in R0) face the channel between them, and every macro flipped about x so that
+# its read data pins, at the foot of its pin edge in R0, face the logic above the row
 lassign [macro_size [lindex $contexts 0]] context_width context_height
 set pair_width [expr {2 * $context_width + $pair_channel}]
 set pair_pitch [expr {($die_width - $pair_width) / 3.0}]
+# flipped about x, the macro's pins fall halfway between M4 tracks, and half an M4 pitch up puts
+# them back on
+set context_y 0.024
 set pair_index 0
 foreach pair $context_pairs {
   set west [snap [expr {$pair_index * $pair_pitch}] $macro_grid_x]
   set east [snap [expr {$west + $context_width + $pair_channel}] $macro_grid_x]
-  place_macro -macro_name [lindex $contexts [lindex $pair 0]] -location [list $west 0] -orientation MY -exact
-  place_macro -macro_name [lindex $contexts [lindex $pair 1]] -location [list $east 0] -orientation R0 -exact
+  place_macro -macro_name [lindex $contexts [lindex $pair 0]] -location [list $west $context_y] -orientation R180 -exact
+  place_macro -macro_name [lindex $contexts [lindex $pair 1]] -location [list $east $context_y] -orientation MX -exact
   incr pair_index
-}
-
-# The lowest rows of the gaps between pairs are kept free in global placement. The second level
-# of the way select gathers there from both pairs, and its wires to the far pins cross the
-# macros beside the gap, where few horizontal tracks run; packed at the die's edge, they
-# overflowed.
-set gap_height 5.0
-for {set pair_index 1} {$pair_index < [llength $context_pairs]} {incr pair_index} {
-  set gap_west [expr {[snap [expr {($pair_index - 1) * $pair_pitch}] $macro_grid_x] + 2 * $context_width + $pair_channel}]
-  set gap_east [snap [expr {$pair_index * $pair_pitch}] $macro_grid_x]
-  set gap [odb::dbBlockage_create $block [expr {round($gap_west * $dbu)}] 0 [expr {round($gap_east * $dbu)}] [expr {round($gap_height * $dbu)}]]
-  $gap setSoft
 }
 
 # tag macro at the west edge and slot macro at the east edge, above the row, pins facing inward

@@ -47,7 +47,7 @@ set clock_cluster_diameter 40
 set clock_buffer_distance 50
 set clock_max_slew 220
 set setup_margin 20
-set hold_margin 10
+set hold_margin 12
 
 # slew and load limits kept with room, since routed wires come out slower than estimated;
 # repairs keep every buffer, those on the ports included, which sign-off requires

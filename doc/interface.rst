@@ -460,6 +460,11 @@ Requests that meet                          Outcome
 capsules of one queue                       commands leave on be_cmd in tr_cap
                                             order; rejects post in order with
                                             that queue's other completions
+reject and completion of one queue          the completion's entry first when
+                                            its be_cpl handshake is more than
+                                            8 cycles before the capsule's
+                                            tr_cap handshake, under any load;
+                                            order free when closer
 capsules of different queues                order free
 completions of one queue                    entries on tr_cqe in be_cpl order
 completions of different queues             order free

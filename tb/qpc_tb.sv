@@ -575,6 +575,7 @@ module qpc_tb;
       fail($sformatf("fill credits not all returned: %0d granted for %0d fills", u_fabric.credit_pulses, u_fabric.fills_sent));
     $display("merge hold bound: %0d entries without contention, the latest %0d cycles past MERGE_HOLD; %0d entries with no output blocked, the latest %0d past",
              bound_checked, bound_worst, bound_seen, bound_worst_seen);
+    $display("rejects posted ahead of a completion of their queue: the latest capsule %0d cycles after the completion", reject_lead_worst);
     $display("%0d entries reached tr_cqe after the delete acknowledgement of their queue", entries_after_delete);
     $display("FIGURE post_latency_excess %0d", bound_worst_seen);
     $display("FIGURE cycles %0d", cycle);
@@ -1638,6 +1639,45 @@ module qpc_tb;
     written_back_check(closing);
   endtask
 
+  // Entries held at tr_cqe fill the merge buffer with rejects of three full queues, and the
+  // capsules behind them wait. A completion of a fourth full queue arrives, then capsules of that
+  // queue, at least two of which reject. Once tr_cqe is released, the completion must not wait
+  // behind the later rejects of its own queue. Four queues is as many as the slice tracks with
+  // rejects still to post.
+  task automatic errors_reject_order();
+    int flood[$];
+    int mixed;
+    for (int set = 80; set < 83; set++) flood.push_back(qid_of(6, set, 2));
+    mixed = qid_of(6, 86, 2);
+    create_queues(flood, 1);
+    create_queues(one(mixed), 2);
+    reg_write(6, REG_MERGE_HOLD, 32'd40);
+    queue_hold[mixed] = 1'b1;
+    send_and_dispatch(mixed, 2);
+    foreach (flood[index]) begin
+      queue_hold[flood[index]] = 1'b1;
+      send_and_dispatch(flood[index], 1);
+    end
+    cqe_block = 1'b1;
+    for (int index = 0; index < 48; index++) send_capsules(flood[index % 3], 1);
+    cycles(300);
+    void'(complete_held_now(mixed, 15'd0));
+    cycles(20);
+    send_capsules(mixed, 3);
+    for (int index = 0; index < 12; index++) send_capsules(flood[index % 3], 1);
+    cycles(100);
+    cqe_block = 1'b0;
+    while (cap_script.size() > 0) cycles(8);
+    cycles(200);
+    foreach (flood[index]) queue_hold[flood[index]] = 1'b0;
+    queue_hold[mixed] = 1'b0;
+    void'(release_held(-1, 1 << 30, 2));
+    settle(6000);
+    reg_write(6, REG_MERGE_HOLD, 32'd16);
+    if (queue_rejected[mixed] < 2)
+      fail($sformatf("queue %0d posted %0d rejects for three capsules with one place free", mixed, queue_rejected[mixed]));
+  endtask
+
   // rejects, error completions and dropped completions and fills
 
   task automatic test_errors();
@@ -1806,6 +1846,7 @@ module qpc_tb;
 
     errors_reject_places();
     errors_reject_behind_post();
+    errors_reject_order();
 
     // an idle queue deleted in every slice
     foreach (pool[index]) admin_push(2, pool[index], 0);

@@ -10,6 +10,7 @@ package qpc_tb_pkg;
   localparam int FILL_CREDITS = 8;
   localparam int HIT_LATENCY_MAX = 12;
   localparam int POST_LATENCY_MARGIN = 20;
+  localparam int REJECT_ORDER_CYCLES = 8;
   localparam int UNBLOCKED_SETTLE = 64;
 
   localparam logic [14:0] STATUS_DRAINING = 15'h4101;
@@ -196,6 +197,7 @@ package qpc_tb_pkg;
   longint      last_entry_seen_cycle = 0;
   longint      last_ack_cycle = 0;
   longint      entries_after_delete = 0;
+  longint      reject_lead_worst = -1000;
   longint      queue_deleted_cycle [QUEUES];
 
   // merge hold bound at the ports
@@ -595,6 +597,7 @@ package qpc_tb_pkg;
     int low;
     int high;
     int chosen;
+    longint lead;
     dw0 = data[31:0];
     sqhd = data[79:64];
     qid = data[93:80];
@@ -690,8 +693,12 @@ package qpc_tb_pkg;
     if (!from_backend) begin
       queue_rejected[qid]++;
       cnt_rejects[slice]++;
-      if (queue_completions[qid].size() > 0 && queue_completions[qid][0].accepted + 8 < entry.accepted)
-        fail($sformatf("reject cid %h of queue %0d posted ahead of completion cid %h accepted %0d cycles before its capsule", cid, qid, queue_completions[qid][0].cid, entry.accepted - queue_completions[qid][0].accepted));
+      if (queue_completions[qid].size() > 0) begin
+        lead = longint'(entry.accepted) - longint'(queue_completions[qid][0].accepted);
+        if (lead > reject_lead_worst) reject_lead_worst = lead;
+        if (lead > REJECT_ORDER_CYCLES)
+          fail($sformatf("reject cid %h of queue %0d posted ahead of completion cid %h accepted %0d cycles before its capsule", cid, qid, queue_completions[qid][0].cid, lead));
+      end
     end
 
     if (phase !== phase_at(qid, queue_entries[qid]))

@@ -775,6 +775,21 @@ module qpc_tb;
     reg_write(0, REG_CTRL, 32'd1);
   endtask
 
+  // four other queues of its set take the ways until the queue's context goes to the store
+  task automatic evict_checked(input int qid);
+    int mates[$];
+    for (int tag = 0; tag < 16 && mates.size() < WAYS; tag++)
+      if (qid_of(slice_of(14'(qid)), set_of(14'(qid)), tag) != qid) mates.push_back(qid_of(slice_of(14'(qid)), set_of(14'(qid)), tag));
+    create_queues(mates, 7);
+    for (int round = 0; round < 8 && fab_cached[qid]; round++) begin
+      foreach (mates[index]) send_capsules(mates[index], 1);
+      settle(3000);
+    end
+    if (fab_cached[qid]) fail($sformatf("queue %0d stayed cached", qid));
+    settle(2000);
+    stored_context_check(qid);
+  endtask
+
   task automatic test_hot();
     int hot;
     int wrap;
@@ -848,6 +863,11 @@ module qpc_tb;
     cycles(800);
     cap_rate = 0;
     settle(6000);
+
+    // both queues took capsules and posts in consecutive cycles of S3, and their stored
+    // contexts must hold every update
+    evict_checked(hot);
+    evict_checked(wrap);
 
     // completions fold while the hold is long
     reg_write(fold_slice, REG_MERGE_HOLD, 32'd64);

@@ -1112,6 +1112,20 @@ package qpc_tb_pkg;
                      qid, store[qid].state, store[qid].cq_tail, store[qid].phase, count, cq_at(qid, count), phase_at(qid, count)));
   endfunction
 
+  // the stored context of an evicted queue, with nothing of it in flight
+  function automatic void stored_context_check(int qid);
+    record_t expected;
+    expected = queue_base[qid];
+    expected.sq_tail = tail_at(qid, queue_dispatched[qid]);
+    expected.sq_head = head_at(qid, queue_posted[qid]);
+    expected.cq_tail = cq_at(qid, queue_entries[qid]);
+    expected.phase = phase_at(qid, queue_entries[qid]);
+    expected.inflight = 16'(int'(queue_base[qid].inflight) + queue_dispatched[qid] - queue_posted[qid]);
+    if (store[qid] != expected)
+      fail($sformatf("queue %0d stored as %h after %0d commands, %0d posted completions and %0d entries, expected %h",
+                     qid, store[qid], queue_dispatched[qid], queue_posted[qid], queue_entries[qid], expected));
+  endfunction
+
   function automatic void deleted_queues_check();
     for (int qid = 0; qid < QUEUES; qid++)
       if (queue_deleted_cycle[qid] > 0 && queue_state[qid] == STATE_INVALID && !queue_create_pending[qid]) written_back_check(qid);

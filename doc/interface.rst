@@ -579,7 +579,9 @@ Resets
 ------
 
 Both resets assert asynchronously and are released synchronously in their own
-domain. At power-up both are asserted.
+domain. At power-up both are asserted. The data outputs (tr_cqe_data,
+be_cmd_data, fab_req_data, adm_ack_data, ring_out_data) and scan_out have no
+reset value, and are read only with their valid or in shift mode.
 
 Core reset
 ~~~~~~~~~~

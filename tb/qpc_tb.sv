@@ -232,6 +232,7 @@ module qpc_tb;
       ring_words.delete();
       if (ring_reset_age > 2 && ring_out_valid !== 1'b0) fail("ring_out_valid during ring reset");
     end else begin
+      if (ring_reset_age > 0 && ring_out_valid !== 1'b0) fail("ring_out_valid not low in the first ring cycle after a ring reset");
       ring_reset_age = 0;
       if (ring_out_valid === 1'b1) begin
         if (ring_words.size() == 0) ring_frame_start = ring_cycle;

@@ -697,10 +697,12 @@ chain_out_data   out    48
 
 The top raises wake in every cycle in which any other input of the slice
 carries a valid, a credit pulse or a retire pulse (cqe_taken), and in every
-cycle while a register chain access is in flight. The slice keeps its clock
-running while it is in reset, while any queue, table entry or pipeline stage
-holds work, while any of its output credits has not come back, and for the edge
-after it has captured a retire pulse.
+cycle while a register chain access is in flight. When the slice's gated clock
+runs is given in the specification (Power and clock gating).
+
+In the first cycle after the slice's reset ends, every slice output is zero,
+data included, except chain_out_data, which has no reset value, and scan_out,
+which carries the scan chains.
 
 Register chain word
 

@@ -158,6 +158,7 @@ module fabric_model (
       if (fill_credits > FILL_CREDITS - fab_window) begin
         if (fab_script.size() > 0) begin
           activity(-1);
+          gate_fill(slice_of(fab_script[0][15:2]));
           fill_valid <= 1'b1;
           fill_data <= fab_script.pop_front();
           fill_credits--;
@@ -172,6 +173,7 @@ module fabric_model (
             fills.delete(pick);
             fab_outstanding--;
             activity(-1);
+            gate_fill(slice_of(qid));
             fill_valid <= 1'b1;
             fill_data <= {record, qid, 2'd1};
             fill_credits--;

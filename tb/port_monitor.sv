@@ -78,6 +78,7 @@ module port_monitor (
       last_block_cycle = cycle;
 
     quiet = !core_rst_n || walking;
+    if (quiet) all_slices_work();
     if (quiet && outputs !== 8'd0)
       fail($sformatf("ready, valid or credit during reset or the reset walk (outputs %b)", outputs));
 

@@ -148,6 +148,8 @@ module qpc_tb;
     .expect_idle     (expect_idle)
   );
 
+  always @(expect_idle) gate_window(expect_idle);
+
   // clocks
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.1235;
@@ -226,6 +228,7 @@ module qpc_tb;
       if (ring_in_words == 0) ring_in_start = ring_cycle;
       ring_in_words = (ring_in_words + 1) % 3;
     end
+    if (ring_busy) all_slices_work();
     if (!ring_rst_n) begin
       ring_in_words = 0;
       ring_reset_age++;
@@ -452,6 +455,7 @@ module qpc_tb;
     core_rst_n = 1'b1;
     wait_core_ready();
     ring_wait_ready();
+    slice_rules_check();
   endtask
 
   task automatic core_reset(input int length);
@@ -578,6 +582,11 @@ module qpc_tb;
              bound_checked, bound_worst, bound_seen, bound_worst_seen);
     $display("rejects posted ahead of a completion of their queue: the latest capsule %0d cycles after the completion", reject_lead_worst);
     $display("%0d entries reached tr_cqe after the delete acknowledgement of their queue", entries_after_delete);
+    if (slice_rules_on)
+      $display("slice clocks: %0d edges, %0d with the block idle, the latest %0d cycles after the slice's last work; %0d items found the gate open; %0d slice resets checked",
+               gate_edges.sum(), gate_quiet_edges, gate_tail_worst, gate_opened, slice_resets);
+    else
+      $display("slice rules left out: no slice monitors in this bench");
     $display("FIGURE post_latency_excess %0d", bound_worst_seen);
     $display("FIGURE cycles %0d", cycle);
     $display("test %s: %0d capsules, %0d commands, %0d entries, %0d fills, %0d evictions, %0d acknowledgements",
@@ -674,6 +683,86 @@ module qpc_tb;
     finish_test();
   endtask
 
+  // Misses whose fills are withheld leave entries that wait only for data, which hold no work, so
+  // the slice's clock stops: first one entry, then five. A miss that then finds every way of its
+  // set waiting for a fill chooses its victim again every eight cycles, which keeps it running.
+  task automatic idle_gate_fill_wait();
+    int crowd[$];
+    int cold[$];
+    int other[$];
+    int slice;
+    longint edges;
+    slice = 6;
+    for (int tag = 0; tag < 9; tag++) crowd.push_back(qid_of(slice, 70, tag));
+    for (int tag = 0; tag < 5; tag++) other.push_back(qid_of(slice, 71, tag));
+    create_queues(crowd, 7);
+    create_queues(other, 7);
+    settle(3000);
+    foreach (crowd[index])
+      if (!fab_cached[crowd[index]]) cold.push_back(crowd[index]);
+    cold.push_back(pick_uncached(other));
+    if (cold.size() != 6 || cold[5] < 0) fail($sformatf("slice %0d sets 70 and 71 leave %0d queues uncached", slice, cold.size()));
+
+    // one miss waits in entry 0, then four more in entries 1 to 4, the last in another set
+    foreach (cold[index]) fab_fill_hold[cold[index]] = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      int waiting[$];
+      if (round == 0) waiting = one(cold[0]);
+      else waiting = {cold[1], cold[2], cold[3], cold[5]};
+      foreach (waiting[index]) send_capsules(waiting[index], 1);
+      for (int waited = 0; waited < 400 && pick_uncached(waiting) >= 0; waited += 4) cycles(4);
+      cycles(40);
+      edges = gate_edges[slice];
+      cycles(100);
+      if (slice_rules_on && gate_edges[slice] != edges)
+        fail($sformatf("slice %0d clock ran %0d of 100 cycles while its misses waited only for fills", slice, gate_edges[slice] - edges));
+    end
+
+    // a miss that finds no way to take
+    send_capsules(cold[4], 1);
+    cycles(40);
+    edges = gate_edges[slice];
+    cycles(100);
+    if (slice_rules_on && gate_edges[slice] - edges != 100)
+      fail($sformatf("slice %0d clock ran %0d of 100 cycles while a miss waited for a way", slice, gate_edges[slice] - edges));
+    foreach (cold[index]) fab_fill_hold[cold[index]] = 1'b0;
+    settle(4000);
+  endtask
+
+  // A delete that starts a drain sends nothing, so the slice's clock runs for the delete's own
+  // stages alone: the edge register, the admin queue and S1 to S5.
+  task automatic idle_gate_delete();
+    int closing;
+    int slice;
+    longint edges;
+    slice = 5;
+    closing = qid_of(slice, 72, 1);
+    create_queues(one(closing), 7);
+    queue_hold[closing] = 1'b1;
+    send_and_dispatch(closing, 1);
+    settle(2000);
+    edges = gate_edges[slice];
+    admin_push(2, closing, 0);
+    cycles(60);
+    if (slice_rules_on && gate_edges[slice] - edges != 7)
+      fail($sformatf("delete that starts a drain clocked slice %0d %0d times, expected 7", slice, gate_edges[slice] - edges));
+    queue_hold[closing] = 1'b0;
+    void'(release_held(closing, 1, 2));
+    wait_invalid(closing, 2000);
+    settle(2000);
+  endtask
+
+  // Capsules for a queue that was never created park behind its miss, and the fill replays and
+  // drops them all, which is a slice's longest run of work without a port event.
+  task automatic idle_gate_drop_tail();
+    int stray;
+    stray = qid_of(2, 99, 13);
+    send_capsules(stray, 16);
+    for (int waited = 0; waited < 600 && last_filled != stray; waited++) cycles(1);
+    settle(2000);
+    check_slice_counters(2);
+  endtask
+
   // idle block with register reads in the middle
 
   task automatic test_idle();
@@ -709,6 +798,9 @@ module qpc_tb;
     settle(10000);
     idle_retire_wake();
     check_slice_counters(7);
+    idle_gate_fill_wait();
+    idle_gate_delete();
+    idle_gate_drop_tail();
     finish_test();
   endtask
 

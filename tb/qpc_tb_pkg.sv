@@ -214,6 +214,20 @@ package qpc_tb_pkg;
   int          entry_qid = -1;
   longint      entry_before_burst = -1;
 
+  // slice rules, judged by the slice monitors where they are bound
+  localparam int GATE_TAIL = 48;
+  bit          slice_rules_on = 1'b0;
+  longint      gate_edges [SLICES];
+  longint      gate_work [SLICES];
+  longint      gate_open_due [SLICES][$];
+  bit          gate_quiet = 1'b0;
+  int          gate_fresh [3] = '{1000, 1000, 1000};
+  longint      gate_quiet_edges = 0;
+  longint      gate_tail_worst = -1;
+  longint      gate_opened = 0;
+  int          slice_monitors [SLICES];
+  longint      slice_resets = 0;
+
   // transport knobs
   int          cap_rate = 0;
   int          cap_cold_permille = 0;
@@ -283,6 +297,65 @@ package qpc_tb_pkg;
     qid = {tag[3:0], set[6:0], 3'b000};
     qid[2:0] = slice[2:0] ^ qid[5:3] ^ qid[8:6] ^ qid[11:9] ^ {1'b0, qid[13:12]};
     return qid;
+  endfunction
+
+  // last cycle with an item of the slice at the ports, a register access or a core reset
+  function automatic void slice_work(int slice);
+    gate_work[slice] = cycle;
+  endfunction
+
+  function automatic void all_slices_work();
+    for (int slice = 0; slice < SLICES; slice++) gate_work[slice] = cycle;
+  endfunction
+
+  // An item taken at a distributed port reaches its slice's edge register at the third edge
+  // after the handshake. The top holds an item back only for a slice without a free place, so
+  // the edge is checked only until the port has sent as many items as a slice has places since
+  // the block was last idle.
+  function automatic void gate_item(int slice, int port, int places);
+    slice_work(slice);
+    if (slice_rules_on && gate_fresh[port] < places) gate_open_due[slice].push_back(cycle + 3);
+    gate_fresh[port]++;
+  endfunction
+
+  // a fill beat is never held
+  function automatic void gate_fill(int slice);
+    slice_work(slice);
+    if (slice_rules_on) gate_open_due[slice].push_back(cycle + 4);
+  endfunction
+
+  function automatic void gate_window(bit quiet);
+    if (gate_quiet && !quiet) gate_fresh = '{0, 0, 0};
+    gate_quiet = quiet;
+  endfunction
+
+  // at each falling core_clk edge, with whether the slice's gate passed the rising one
+  function automatic void gate_check(int slice, bit fired);
+    longint tail;
+    if (fired) begin
+      gate_edges[slice]++;
+      tail = cycle - gate_work[slice];
+      if (gate_quiet) begin
+        gate_quiet_edges++;
+        if (tail > gate_tail_worst) gate_tail_worst = tail;
+        if (tail > GATE_TAIL)
+          fail($sformatf("slice %0d clock ran %0d cycles after its last work with the block idle", slice, tail));
+      end
+    end
+    for (int index = gate_open_due[slice].size() - 1; index >= 0; index--) begin
+      if (gate_open_due[slice][index] <= cycle) begin
+        if (gate_open_due[slice][index] < cycle || !fired)
+          fail($sformatf("slice %0d clock gate closed at the edge that takes its item into the slice", slice));
+        gate_opened++;
+        gate_open_due[slice].delete(index);
+      end
+    end
+  endfunction
+
+  function automatic void slice_rules_check();
+    if (slice_rules_on)
+      for (int slice = 0; slice < SLICES; slice++)
+        if (slice_monitors[slice] != 1) fail($sformatf("slice %0d has %0d monitors, expected one", slice, slice_monitors[slice]));
   endfunction
 
   function automatic int modulus(int qid);
@@ -375,6 +448,7 @@ package qpc_tb_pkg;
 
   // a core reset loses every cached context, so each queue restarts from its stored record
   function automatic void core_reset_model();
+    gate_fresh = '{1000, 1000, 1000};
     for (int qid = 0; qid < QUEUES; qid++) begin
       queue_pending[qid].delete();
       queue_completions[qid].delete();
@@ -405,6 +479,7 @@ package qpc_tb_pkg;
       end
       gen_known[slice] = 1'b0;
       ack_expect[slice].delete();
+      gate_open_due[slice].delete();
       slice_registers_reset(slice);
     end
   endfunction
@@ -434,6 +509,7 @@ package qpc_tb_pkg;
     qid = data[29:16];
     slice = slice_of(qid);
     activity(-1);
+    gate_item(slice, 0, 4);
     cnt_capsules[slice]++;
     total_capsules++;
     capsule.cid = data[15:0];
@@ -485,6 +561,7 @@ package qpc_tb_pkg;
     gen = data[11];
     qid = data[29:16];
     activity(-1);
+    slice_work(slice);
     total_commands++;
     if (data[15:12] != 4'd0 || data[31:30] != 2'd0)
       fail($sformatf("command for queue %0d has nonzero reserved bits %h", qid, data[31:0]));
@@ -557,6 +634,7 @@ package qpc_tb_pkg;
     slot = data[7:0];
     slice = data[10:8];
     gen = data[11];
+    gate_item(slice, 1, 4);
     if (slot_busy[slice][slot] && slot_gen[slice][slot] == gen) begin
       qid = slot_qid[slice][slot];
       activity(qid);
@@ -605,6 +683,7 @@ package qpc_tb_pkg;
     phase = data[112];
     status = data[127:113];
     slice = slice_of(qid);
+    slice_work(slice);
     total_entries++;
     if (!(int'(qid) == entry_qid && cycle - entry_cycle <= 1)) entry_before_burst = entry_cycle;
     entry_cycle = cycle;
@@ -793,6 +872,7 @@ package qpc_tb_pkg;
     qid = data[15:2];
     slice = slice_of(qid);
     activity(-1);
+    gate_item(slice, 2, 2);
     ack.deferred = 1'b0;
     case (op)
       2'd1: begin
@@ -832,6 +912,7 @@ package qpc_tb_pkg;
     qid = data[15:2];
     slice = slice_of(qid);
     activity(-1);
+    slice_work(slice);
     total_acks++;
     last_ack_cycle = cycle;
     if (data[47:24] != 24'd0)
@@ -937,6 +1018,7 @@ package qpc_tb_pkg;
     slice = slice_of(qid);
     set = set_of(qid);
     activity(-1);
+    slice_work(slice);
     case (op)
       2'd1: begin
         total_fills++;

@@ -50,10 +50,10 @@ index 3170d2f..42294a0 100644
    // entry flags
    always @(posedge clk) begin
 diff --git a/tb/qpc_tb.sv b/tb/qpc_tb.sv
-index 33dbc29..0ceb90d 100644
+index 40ca16a..d206d27 100644
 --- a/tb/qpc_tb.sv
 +++ b/tb/qpc_tb.sv
-@@ -1813,6 +1813,222 @@ module qpc_tb;
+@@ -1969,6 +1969,222 @@ module qpc_tb;
      finish_test();
    endtask
  
@@ -276,7 +276,7 @@ index 33dbc29..0ceb90d 100644
    // each output held in turn, and the fewest fabric credits
  
    // creates of idle queues that exist, spread over a window, so that acknowledgements keep coming
-@@ -2818,6 +3034,7 @@ module qpc_tb;
+@@ -2980,6 +3196,7 @@ module qpc_tb;
        "cold": test_cold();
        "drain": test_drain();
        "errors": test_errors();
@@ -285,10 +285,10 @@ index 33dbc29..0ceb90d 100644
        "core_reset": test_core_reset();
        "ring_reset": test_ring_reset();
 diff --git a/tb/qpc_tb_pkg.sv b/tb/qpc_tb_pkg.sv
-index 7312fa0..7b11ac6 100644
+index 2b488fa..91e1c4f 100644
 --- a/tb/qpc_tb_pkg.sv
 +++ b/tb/qpc_tb_pkg.sv
-@@ -119,7 +119,7 @@ package qpc_tb_pkg;
+@@ -120,7 +120,7 @@ package qpc_tb_pkg;
  
    // revision of the design under test: base, or eco, where every entry with nonzero status posts
    // alone and first flushes the pending entry of its queue

@@ -371,10 +371,10 @@ Each slice gates its clock at its root with one clock gate cell
 or any of the busy registers below, and its test enable is scan_en, which is
 low in func mode. The gate passes the rising edge that ends a cycle exactly
 when the enable is high in that cycle. Every busy term is a register that the
-gated clock itself clears, so the last edge of a slice is the one that ends its
-last cycle of work, and no edge passes in the cycle after it (N is one cycle)
-until wake or rst opens the gate again. An idle slice draws leakage and its
-root clock only. Leaf clock gates come from enables in the RTL.
+gated clock itself clears, so the edge that ends a slice's last cycle of work
+is its last edge, and its clock stops one cycle after the work ends until wake
+or rst opens the gate again. An idle slice draws leakage and its root clock
+only. Leaf clock gates come from enables in the RTL.
 
 ==================  ===================================================
 Unit                Busy while
@@ -414,15 +414,16 @@ a slice without a free place. It follows that:
   seven times: the edge register, the admin queue and S1 to S5;
 * with the block idle, a slice's clock has stopped 48 cycles after the slice's
   last item crossed the block's ports or the last register access ended. The
-  longest run without a port event is a fill whose parked capsules are all
-  dropped because their queue is INVALID: 10 cycles from the fill's port cycle
-  for one capsule, and up to about 32 for the 14 general parked places.
+  longest run of work without a port event follows a fill whose parked capsules
+  are all dropped because their queue is INVALID, one about every two cycles.
+  In test=idle sixteen such capsules end 36 cycles after their fill.
 
 The testbench checks these rules with a monitor on each slice's ports and
-gated clock. Sign-off's bench may not reach inside the design, so the monitors
-run only in the project's own runs of the testbench (make bench), which bind
-them into every slice, and neither sign-off's runs nor its gate-level runs
-check the clock gates.
+gated clock, which also checks the slice's reset values (see the interface
+manual, Partition qpc_slice). Sign-off's bench may not reach inside the
+design, so the monitors run only in the project's own runs of the testbench
+(make bench), which bind them into every slice, and neither sign-off's runs
+nor its gate-level runs check them.
 
 RTL freeze
 ----------

@@ -772,3 +772,84 @@ $(ECO_TREE)/applied: $(ECO)/tree.stamp
 	@patch -p1 -s -F0 -N -d $(ECO_TREE) -i $(abspath $(ECO_PATCH)) || { echo "eco-tree: $(ECO_PATCH) does not apply"; exit 1; }
 	@echo "$(ECO_PATCH) applied" > $@
 	@cat $@
+
+# The ECO revision's layout: the patched RTL is synthesized, its changed logic is taken into the
+# base slice's routed database by eco_patch.py and eco.tcl, and the revision's views, GDS and top
+# are built in folders of their own. Only new and resized cells move.
+
+ECO_SLICE := $(BUILD)/qpc_slice-eco
+ECO_TOP := $(BUILD)/qpc_top-eco
+
+.PHONY: eco-synth-slice eco-slice eco-top
+
+eco-synth-slice: $(ECO_SLICE)/synth/netlist.v
+
+$(eval $(call stamp,$(ECO_SLICE)/synth.stamp,$(ECO_TREE)/applied $(SLICE_SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk flow/common/platform.mk,$(SLICE_PARAMS) $(SYNTH_EFFORT)))
+$(ECO_SLICE)/synth.stamp: $(ECO_TREE)/applied
+
+$(ECO_SLICE)/synth/netlist.v: export SYNTH_TOP := qpc_slice
+$(ECO_SLICE)/synth/netlist.v: export SYNTH_OUT := $(ECO_SLICE)/synth
+$(ECO_SLICE)/synth/netlist.v: export SYNTH_PARAMS := $(SLICE_PARAMS)
+$(ECO_SLICE)/synth/netlist.v: export SYNTH_SDC := $(SLICE_SDC)
+$(ECO_SLICE)/synth/netlist.v: export SYNTH_LIBS := $(LIB_SLOW)
+$(ECO_SLICE)/synth/netlist.v: export SYNTH_MACRO_LIBS := $(MACRO_LIBS)
+$(ECO_SLICE)/synth/netlist.v: export SYNTH_DONT_USE := $(DONT_USE)
+$(ECO_SLICE)/synth/netlist.v: export SYNTH_THREADS := $(SLICE_THREADS)
+$(ECO_SLICE)/synth/netlist.v: export SYNTH_EFFORT := $(SYNTH_EFFORT)
+$(ECO_SLICE)/synth/netlist.v: $(ECO_SLICE)/synth.stamp
+	@mkdir -p $(ECO_SLICE)/synth
+	@$(call timed,SYNTH_SOURCES="$$(ls $(ECO_TREE)/rtl/lib/*.v $(ECO_TREE)/rtl/mem/*.v | LC_ALL=C sort) \
+		$$(ls $(ECO_TREE)/rtl/slice/*.v | LC_ALL=C sort)" $(synth_run) > $(ECO_SLICE)/synth.log 2>&1,eco-synth-slice) || { tail -20 $(ECO_SLICE)/synth.log; exit 1; }
+	@tclsh flow/common/count_cells.tcl $@ qpc_slice $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) > $(ECO_SLICE)/synth/counts.txt
+	@tail -1 $(ECO_SLICE)/synth/counts.txt
+
+# the patch: edits that give the base slice's routed netlist the function of the new one, found
+# by simulation and checked on fresh patterns before they are written
+$(ECO_SLICE)/patch.tcl: $(SLICE)/route.odb $(ECO_SLICE)/synth/netlist.v flow/qpc_slice/eco_patch.py
+	@$(call timed,python3 flow/qpc_slice/eco_patch.py --base $(SLICE)/route.v --new $(ECO_SLICE)/synth/netlist.v \
+		$(foreach lib,$(LIB_SLOW) $(MACRO_LIBS),--lib $(lib)) --hold scan_en=0 --skip-port 'scan_out.*' \
+		--tcl $@.next --report $(ECO_SLICE)/patch.txt,eco-patch-slice) || { tail -5 $(ECO_SLICE)/patch.txt; exit 1; }
+	@mv $@.next $@
+	@grep "^endpoints\|^patch\|^check" $(ECO_SLICE)/patch.txt
+
+$(eval $(call stamp,$(ECO_SLICE)/route.stamp,$(SLICE)/route.odb $(ECO_SLICE)/patch.tcl $(SLICE_FLOW) flow/qpc_slice/eco.tcl tools/tools.mk))
+
+$(ECO_SLICE)/route.odb: export FLOW_OUT := $(ECO_SLICE)
+$(ECO_SLICE)/route.odb: THREADS := $(SLICE_THREADS)
+$(ECO_SLICE)/route.odb: export FLOW_SDC := $(SLICE_SDC)
+$(ECO_SLICE)/route.odb: export ECO_BASE_DB := $(SLICE)/route.odb
+$(ECO_SLICE)/route.odb: export ECO_EDITS := $(ECO_SLICE)/patch.tcl
+$(ECO_SLICE)/route.odb: $(ECO_SLICE)/route.stamp
+	@rm -f $(ECO_SLICE)/eco.summary $(ECO_SLICE)/route.summary
+	@$(call timed,$(call pnr_run,flow/qpc_slice/eco.tcl,$(ECO_SLICE)/eco.log) > /dev/null,eco-slice) \
+		|| { grep -i -A3 "fault\|error" $(ECO_SLICE)/eco.log | tail -30; exit 1; }
+	@cat $(ECO_SLICE)/eco.summary $(ECO_SLICE)/route.summary
+
+# the revision's views, a corner a session, as the base slice's
+$(eval $(call stamp,$(ECO_SLICE)/views.stamp,$(ECO_SLICE)/route.odb $(SLICE_FLOW) flow/qpc_slice/views.tcl tools/tools.mk))
+
+$(ECO_SLICE)/views/qpc_slice_SS.lib: export FLOW_OUT := $(ECO_SLICE)
+$(ECO_SLICE)/views/qpc_slice_SS.lib: THREADS := $(SLICE_THREADS)
+$(ECO_SLICE)/views/qpc_slice_SS.lib: export FLOW_SDC := $(SLICE_SDC)
+$(ECO_SLICE)/views/qpc_slice_SS.lib: export QPC_NO_DRIVERS := 1
+$(ECO_SLICE)/views/qpc_slice_SS.lib: $(ECO_SLICE)/views.stamp
+	@for corner in fast typical slow; do tag=$$(case $$corner in fast) echo FF;; typical) echo TT;; *) echo SS;; esac); \
+		rm -f $(ECO_SLICE)/views_$$tag.summary; \
+		$(call timed,VIEW_CORNER=$$corner $(call pnr_run,flow/qpc_slice/views.tcl,$(ECO_SLICE)/views_$$tag.log) > /dev/null,eco-views-slice-$$corner) \
+		|| { grep -i -A3 "fault\|error" $(ECO_SLICE)/views_$$tag.log | tail -30; exit 1; }; done
+	@cat $(ECO_SLICE)/views_SS.summary $(ECO_SLICE)/views_TT.summary $(ECO_SLICE)/views_FF.summary
+
+$(ECO_SLICE)/views/qpc_slice_FF.lib $(ECO_SLICE)/views/qpc_slice_TT.lib $(ECO_SLICE)/views/qpc_slice.lef $(ECO_SLICE)/final.def: $(ECO_SLICE)/views/qpc_slice_SS.lib ;
+
+$(ECO_SLICE)/final.gds: $(ECO_SLICE)/final.def flow/common/gds.py
+	@$(call timed,klayout -zz -r flow/common/gds.py -rd tech=$(LAYOUT_TECH) -rd def=$(ECO_SLICE)/final.def \
+		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" -rd top=qpc_slice -rd out=$@ \
+		> $(ECO_SLICE)/gds.log 2>&1,eco-gds-slice) || { tail -5 $(ECO_SLICE)/gds.log; exit 1; }
+	@tail -1 $(ECO_SLICE)/gds.log
+
+# cells added, removed, resized and moved against the base slice
+$(ECO_SLICE)/changes.txt: $(ECO_SLICE)/final.def $(SLICE)/final.def flow/common/def_changes.py
+	@python3 flow/common/def_changes.py --list $(SLICE)/final.def $(ECO_SLICE)/final.def > $@
+	@grep "^cells" $@
+
+eco-slice: $(ECO_SLICE)/final.gds $(ECO_SLICE)/changes.txt

@@ -686,6 +686,7 @@ module qpc_tb;
   // Misses whose fills are withheld leave entries that wait only for data, which hold no work, so
   // the slice's clock stops: first one entry, then five. A miss that then finds every way of its
   // set waiting for a fill chooses its victim again every eight cycles, which keeps it running.
+  // Entries are taken lowest first, so each case lands in the entries that it names.
   task automatic idle_gate_fill_wait();
     int crowd[$];
     int cold[$];
@@ -718,7 +719,10 @@ module qpc_tb;
         fail($sformatf("slice %0d clock ran %0d of 100 cycles while its misses waited only for fills", slice, gate_edges[slice] - edges));
     end
 
-    // a miss that finds no way to take
+    // the other set's miss leaves entry 4, and a miss that finds no way to take gets it
+    fab_fill_hold[cold[5]] = 1'b0;
+    wait_dispatched(cold[5], 1, 2000);
+    cycles(20);
     send_capsules(cold[4], 1);
     cycles(40);
     edges = gate_edges[slice];

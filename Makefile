@@ -377,7 +377,7 @@ $(HANDOFF_TOP_OUT)/SHA256SUMS: $(HANDOFF_TOP)/handoff.stamp
 
 # sign-off of every level, rebuilt from the committed files to GDS, and then the own checks
 
-SIGNOFF_LEVELS := qpc_slice qpc_top
+SIGNOFF_LEVELS := qpc_slice qpc_top qpc_slice-eco qpc_top-eco
 SIGNOFF_INPUTS := Makefile design.json designs rtl models tb constraints flow tools scripts signoff tests
 
 # Each level is built by a make call of its own, because the top reads whichever slice views
@@ -390,6 +390,7 @@ signoff:
 	@$(MAKE) --no-print-directory views-slice
 	@$(MAKE) --no-print-directory route-top
 	@$(MAKE) --no-print-directory gds-top
+	@$(MAKE) --no-print-directory eco-top
 	@python3 scripts/slice_taps.py --check $(SLICE_TAPS_ARGS)
 	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/verdicts.txt
 	@for level in $(SIGNOFF_LEVELS); do \
@@ -780,7 +781,7 @@ $(ECO_TREE)/applied: $(ECO)/tree.stamp
 ECO_SLICE := $(BUILD)/qpc_slice-eco
 ECO_TOP := $(BUILD)/qpc_top-eco
 
-.PHONY: eco-synth-slice eco-slice eco-top
+.PHONY: eco-synth-slice eco-slice eco-synth-top eco-top
 
 eco-synth-slice: $(ECO_SLICE)/synth/netlist.v
 
@@ -853,3 +854,60 @@ $(ECO_SLICE)/changes.txt: $(ECO_SLICE)/final.def $(SLICE)/final.def flow/common/
 	@grep "^cells" $@
 
 eco-slice: $(ECO_SLICE)/final.gds $(ECO_SLICE)/changes.txt
+
+# The ECO top is the base top's routed layout with the revision's slice views, whose pins are
+# the base's; its step checks that, times both modes on extracted wires and repairs only a miss.
+ECO_TOP_LEF := $(ECO_TOP)/views/qpc_slice.lef
+
+$(ECO_TOP_LEF): $(ECO_SLICE)/views/qpc_slice.lef flow/qpc_top/notch_lef.py
+	@mkdir -p $(@D)
+	@python3 flow/qpc_top/notch_lef.py $< $@
+
+eco-synth-top: $(ECO_TOP)/synth/netlist.v
+
+$(eval $(call stamp,$(ECO_TOP)/synth.stamp,$(ECO_TREE)/applied $(TOP_SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk flow/common/platform.mk,$(SYNTH_EFFORT)))
+$(ECO_TOP)/synth.stamp: $(ECO_TREE)/applied
+
+$(ECO_TOP)/synth/netlist.v: export SYNTH_TOP := qpc_top
+$(ECO_TOP)/synth/netlist.v: export SYNTH_OUT := $(ECO_TOP)/synth
+$(ECO_TOP)/synth/netlist.v: export SYNTH_BLACKBOXES := qpc_slice
+$(ECO_TOP)/synth/netlist.v: export SYNTH_SDC := $(TOP_SDC)
+$(ECO_TOP)/synth/netlist.v: export SYNTH_LIBS := $(LIB_SLOW)
+$(ECO_TOP)/synth/netlist.v: export SYNTH_MACRO_LIBS := $(MACRO_LIBS)
+$(ECO_TOP)/synth/netlist.v: export SYNTH_DONT_USE := $(DONT_USE)
+$(ECO_TOP)/synth/netlist.v: export SYNTH_THREADS := $(TOP_THREADS)
+$(ECO_TOP)/synth/netlist.v: export SYNTH_EFFORT := $(SYNTH_EFFORT)
+$(ECO_TOP)/synth/netlist.v: $(ECO_TOP)/synth.stamp
+	@mkdir -p $(ECO_TOP)/synth
+	@$(call timed,SYNTH_SOURCES="$$(ls $(ECO_TREE)/rtl/lib/*.v $(ECO_TREE)/rtl/mem/*.v | LC_ALL=C sort) \
+		$$(ls $(ECO_TREE)/rtl/top/*.v | LC_ALL=C sort) $$(ls $(ECO_TREE)/rtl/slice/*.v | LC_ALL=C sort)" \
+		$(synth_run) > $(ECO_TOP)/synth.log 2>&1,eco-synth-top) || { tail -20 $(ECO_TOP)/synth.log; exit 1; }
+
+$(eval $(call stamp,$(ECO_TOP)/eco.stamp,$(TOP)/route.odb $(ECO_TOP_LEF) $(ECO_SLICE)/views/qpc_slice_SS.lib $(ECO_SLICE)/views/qpc_slice_FF.lib $(TOP_FLOW) flow/qpc_top/eco_route.tcl tools/tools.mk))
+
+$(ECO_TOP)/final.def: export FLOW_OUT := $(ECO_TOP)
+$(ECO_TOP)/final.def: THREADS := $(TOP_THREADS)
+$(ECO_TOP)/final.def: export FLOW_SDC := $(TOP_SDC)
+$(ECO_TOP)/final.def: export BLOCK_LEFS := $(ECO_TOP_LEF)
+$(ECO_TOP)/final.def: export BLOCK_LIBS_SLOW := $(ECO_SLICE)/views/qpc_slice_SS.lib
+$(ECO_TOP)/final.def: export BLOCK_LIBS_FAST := $(ECO_SLICE)/views/qpc_slice_FF.lib
+$(ECO_TOP)/final.def: export BASE_SLICE_LEF := $(TOP_BLOCK_LEF)
+$(ECO_TOP)/final.def: export ECO_SLICE_LEF := $(ECO_TOP_LEF)
+$(ECO_TOP)/final.def: export ECO_BASE_DB := $(TOP)/route.odb
+$(ECO_TOP)/final.def: $(ECO_TOP)/eco.stamp
+	@rm -f $(ECO_TOP)/eco.summary $(ECO_TOP)/eco_slices.summary $(ECO_TOP)/route.summary
+	@$(call timed,$(call pnr_run,flow/qpc_top/eco_route.tcl,$(ECO_TOP)/eco.log) > /dev/null,eco-top) \
+		|| { grep -i -A3 "fault\|error" $(ECO_TOP)/eco.log | tail -30; exit 1; }
+	@cat $(ECO_TOP)/eco_slices.summary $(ECO_TOP)/eco.summary $(ECO_TOP)/route.summary
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_SLICE)/final.gds flow/common/gds.py
+	@$(call timed,klayout -zz -r flow/common/gds.py -rd tech=$(LAYOUT_TECH) -rd def=$(ECO_TOP)/final.def \
+		-rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(ECO_TOP_LEF))" -rd gds="$(CELL_GDS) $(ECO_SLICE)/final.gds" \
+		-rd top=qpc_top -rd out=$@ > $(ECO_TOP)/gds.log 2>&1,eco-gds-top) || { tail -5 $(ECO_TOP)/gds.log; exit 1; }
+	@tail -1 $(ECO_TOP)/gds.log
+
+$(ECO_TOP)/changes.txt: $(ECO_TOP)/final.def $(TOP)/final.def flow/common/def_changes.py
+	@python3 flow/common/def_changes.py --list $(TOP)/final.def $(ECO_TOP)/final.def > $@
+	@grep "^cells" $@
+
+eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/changes.txt $(ECO_TOP)/synth/netlist.v

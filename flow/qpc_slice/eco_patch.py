@@ -4,7 +4,6 @@ import argparse
 import gzip
 import hashlib
 import heapq
-import random
 import re
 import sys
 from collections import defaultdict
@@ -281,36 +280,6 @@ class Model:
         return [(pins[pin], function(inputs, mask)) for pin, function in self.functions[master]
                 if pins.get(pin) is not None]
 
-    # the registers, ports and macro outputs that each net reads, hashed into one word
-    def supports(self):
-        netlist = self.netlist
-        support = {}
-
-        def bit(key):
-            return 1 << (int(hashlib.sha256(key.encode()).hexdigest()[:8], 16) % 1024)
-
-        for name, (master, pins) in netlist.insts.items():
-            kind = netlist.kind(name)
-            for pin, net in pins.items():
-                if net is not None and netlist.driver.get(net) == (name, pin):
-                    if kind == 'register':
-                        support[net] = bit('register:' + register_key(name))
-                    elif kind == 'macro':
-                        support[net] = bit('macro:%s/%s' % (name, pin))
-                    elif kind == 'icg':
-                        support[net] = 0
-        for port in netlist.inputs:
-            support[port] = bit('port:' + port)
-        for name in self.order:
-            master, pins = netlist.insts[name]
-            reads = 0
-            for pin in netlist.cells[master]['inputs']:
-                reads |= support.get(pins.get(pin), 0)
-            for pin in netlist.cells[master]['outputs']:
-                if pins.get(pin) is not None:
-                    support[pins[pin]] = reads
-        return support
-
     def simulate(self, mask, constants, patterns):
         netlist = self.netlist
         value = {}
@@ -389,22 +358,25 @@ def endpoints(netlist, skip_ports):
     return points
 
 
-# Random values by name. In most pattern columns the bits of a bus come from a few words that
-# repeat with the period of a field width, so that fields of one width are often equal and
-# equality compares and wide ORs see both outcomes, which fully random values almost never give.
+# Random values by name. In half of the pattern columns the bits of a bus come from a few words
+# that repeat with the period of a field width, so that fields of one width are often equal and
+# equality compares see both outcomes. Each column has a bias, so that wide ANDs and ORs of
+# flags see both outcomes too. Fair and independent bits almost never give either.
 class Patterns:
 
     periods = [1, 3, 4, 5, 8, 14, 15, 16, 63, 64]
+    biases = [0.5, 0.5, 0.2, 0.8, 0.05, 0.95]
 
     def __init__(self, width, seed):
         self.width = width
         self.seed = seed
         self.cache = {}
         generator = numpy.random.default_rng(seed)
-        self.pooled = generator.random(width) < 0.75
+        self.pooled = generator.random(width) < 0.5
         self.period = generator.choice(self.periods, width)
         self.pool = generator.integers(2, 5, width)
-        self.words = generator.integers(0, 2, (width, 4, 64), dtype=numpy.uint8)
+        self.bias = generator.choice(self.biases, width)
+        self.words = (generator.random((width, 4, 64)) < self.bias[:, None, None]).astype(numpy.uint8)
         self.words[:, 0, :] = numpy.where(generator.random((width, 1)) < 0.3, 0, self.words[:, 0, :])
         self.words[:, 1, :] = numpy.where(generator.random((width, 1)) < 0.3, 1, self.words[:, 1, :])
         self.columns = numpy.arange(width)
@@ -417,7 +389,7 @@ class Patterns:
         if key not in self.cache:
             match = re.match(r'(.*?)((?:\[\d+\])*)\[(\d+)\]$', key)
             bus, bit = (match.group(1) + match.group(2), int(match.group(3))) if match else (key, 0)
-            bits = self.rng(key).integers(0, 2, self.width, dtype=numpy.uint8)
+            bits = (self.rng(key).random(self.width) < self.bias).astype(numpy.uint8)
             offsets = self.rng('bus:' + re.sub(r'\[\d+\]', '', bus)).integers(0, 1 << 16, (2, self.width))
             choice = (offsets[0] + offsets[1] * (bit // self.period)) % self.pool
             pooled_bits = self.words[self.columns, choice, bit % self.period]
@@ -441,35 +413,40 @@ class Patch:
         self.new_value = self.new_model.simulate(mask, constants, patterns)
         self.added_registers = sorted(set(register_key(name) for name in new.insts if new.kind(name) == 'register')
                                       - set(register_key(name) for name in base.insts if base.kind(name) == 'register'))
-        held = set('register:' + key for key in self.added_registers)
-
-        def cofactor(key):
-            return 0 if key in held else patterns(key)
-
-        self.new_before = self.new_model.simulate(mask, constants, cofactor)
-        second = Patterns(args.width, 3)
-        self.base_second = self.base_model.simulate(mask, constants, second)
-        self.new_second = self.new_model.simulate(mask, constants, second)
-        self.base_support = self.base_model.supports()
-        self.new_support = self.new_model.supports()
         self.base_points = endpoints(base, args.skip_port)
         self.new_points = endpoints(new, args.skip_port)
         self.points_by_net = defaultdict(list)
         for key, (name, pin, net) in self.base_points.items():
-            self.points_by_net[net].append(key)
-        self.by_signature = defaultdict(list)
-        for net, signature in self.base_value.items():
-            if self.substitutable(net):
-                self.by_signature[signature].append(net)
+            if key in self.new_points:
+                self.points_by_net[net].append(key)
         self.value = dict(self.base_value)
-        self.substitutions = []
+        self.inserted = {}
+        self.points = []
         self.cells = []
         self.flops = []
         self.moves = []
         self.built = {}
         self.finished = set()
         self.count = 0
-        self.cone_cache = {}
+        self.sources_cache = {}
+
+        # base nets that the patch may read as they are: register, port and macro outputs
+        self.steady = defaultdict(list)
+        for net, signature in self.base_value.items():
+            driver = self.base.driver.get(net)
+            if driver and (driver[0] == 'PORT' or self.base.kind(driver[0]) in ('register', 'macro')):
+                self.steady[signature].append(net)
+        self.new_by_signature = {}
+        for net, signature in self.new_value.items():
+            driver = self.new.driver.get(net)
+            if driver and driver[0] != 'PORT' and self.new.kind(driver[0]) in ('gate', 'register'):
+                if signature not in self.new_by_signature or not is_buffer(self.new, driver[0]):
+                    self.new_by_signature[signature] = net
+        self.new_register_nets = []
+        for register in self.added_registers:
+            name = [name for name in new.insts if register_key(name) == register][0]
+            master, pins = new.insts[name]
+            self.new_register_nets += [pins[pin] for pin in new.cells[master]['outputs'] if pins.get(pin) is not None][:1]
 
     def substitutable(self, net):
         driver = self.base.driver.get(net)
@@ -491,153 +468,198 @@ class Patch:
         return sorted(key for key in self.base_points if key in self.new_points
                       and self.value.get(self.base_points[key][2], 0) != self.target(key))
 
-    # the nets that change, and their new values, when one base net takes another function
+    # the nets that change, and their new values, when one base net takes another function;
+    # a net that has a gate in front of its loads already passes through that gate
     def propagate(self, net, signature):
         changed = {net: signature}
         heap = []
         queued = set()
-        for load in self.base.loads.get(net, []):
-            if load[0] != 'PORT' and load[0] in self.base_model.rank and load[0] not in queued:
-                queued.add(load[0])
-                heapq.heappush(heap, (self.base_model.rank[load[0]], load[0]))
+
+        def follow(current):
+            for load in self.base.loads.get(current, []):
+                if load[0] != 'PORT' and load[0] in self.base_model.rank and load[0] not in queued:
+                    queued.add(load[0])
+                    heapq.heappush(heap, (self.base_model.rank[load[0]], load[0]))
+
+        follow(net)
         while heap:
             _, name = heapq.heappop(heap)
             for output, result in self.base_model.evaluate(name, self.value, self.mask, changed):
+                if output == net:
+                    continue
+                if output in self.inserted:
+                    kind, product = self.inserted[output]
+                    result = result & product if kind == 'AND' else result | product
                 if result != changed.get(output, self.value.get(output, 0)):
                     changed[output] = result
-                    for load in self.base.loads.get(output, []):
-                        if load[0] != 'PORT' and load[0] in self.base_model.rank and load[0] not in queued:
-                            queued.add(load[0])
-                            heapq.heappush(heap, (self.base_model.rank[load[0]], load[0]))
+                    follow(output)
         return changed
 
-    # endpoints made right and endpoints reached of those still wrong, or None where a right one goes wrong
-    def score(self, changed):
-        fixed = 0
-        reached = 0
-        for net, signature in changed.items():
-            for key in self.points_by_net.get(net, []):
-                if key in self.new_points:
-                    target = self.target(key)
-                    if self.value.get(net, 0) == target:
-                        return None
-                    reached += 1
-                    if signature == target:
-                        fixed += 1
-        return fixed, reached
+    # per pattern, whether the endpoints that a net reaches come right with it at 0 and at 1
+    def evaluate(self, net):
+        low = self.propagate(net, 0)
+        high = self.propagate(net, self.mask)
+        keys = {key for changed in (low, high) for touched in changed for key in self.points_by_net.get(touched, [])}
+        if not keys:
+            return None
+        right_low = right_high = right_now = self.mask
+        for key in keys:
+            point = self.base_points[key][2]
+            target = self.target(key)
+            right_low &= ~(low.get(point, self.value.get(point, 0)) ^ target)
+            right_high &= ~(high.get(point, self.value.get(point, 0)) ^ target)
+            right_now &= ~(self.value.get(point, 0) ^ target)
+        need_high = right_high & ~right_low & self.mask
+        need_low = right_low & ~right_high & self.mask
+        gain = ((right_low | right_high) & ~right_now & self.mask).bit_count()
+        return gain, need_low, need_high, keys
 
-    # A register that only the new netlist has is held at 0 in a second simulation of it, which
-    # gives each changed net the function it had before the change, and so its base counterpart.
-    # Counterparts take their new function one at a time, the one that makes the most endpoints
-    # right first, so that one gate at a shared net replaces many upstream.
-    def solve(self):
-        new = self.new
-        base_signatures = set(self.base_value.values())
-        seen = set()
-        candidates = []
-        for name in self.new_model.order:
-            master, pins = new.insts[name]
-            for pin in new.cells[master]['outputs']:
-                net = pins.get(pin)
-                if net is None:
-                    continue
-                signature = self.new_value[net]
-                if signature in base_signatures or (self.mask ^ signature) in base_signatures:
-                    continue
-                before = self.new_before[net]
-                if before in (0, self.mask) or (signature, before) in seen:
-                    continue
-                seen.add((signature, before))
-                support = self.new_support.get(net, 0)
-                for counterpart, wanted, inverted in ((before, signature, False),
-                                                      (self.mask ^ before, self.mask ^ signature, True)):
-                    for candidate in self.counterparts(counterpart, support):
-                        candidates.append((candidate, wanted, support, net, inverted))
-        while self.wrong():
-            best = None
-            for candidate in candidates:
-                if self.value[candidate[0]] == candidate[1]:
-                    continue
-                changed = self.propagate(candidate[0], candidate[1])
-                score = self.score(changed)
-                if score is None or not score[1]:
-                    continue
-                if best is None or score > best[0]:
-                    best = (score, candidate, changed)
-            if best is None:
-                break
-            self.value.update(best[2])
-            self.substitutions.append(best[1])
-        left = self.wrong()
-        for key in left:
-            name, pin, net = self.base_points[key]
-            self.substitutions.append((('pin', name, pin), self.target(key),
-                                       self.new_support.get(self.new_points[key][2], 0), None, False))
-        return left
-
-    # A base net that reads beyond what the new net reads is never taken, even with an equal
-    # signature: near-constant functions such as wide compares agree on nearly every pattern.
-    def counterparts(self, signature, support):
-        roots = []
-        for net in self.by_signature.get(signature, []):
-            root = self.root(net)
-            if root not in roots and not self.base_support.get(root, 0) & ~support:
-                roots.append(root)
-        return roots
-
-    def cone(self, net):
-        if net not in self.cone_cache:
-            found = {net}
+    def base_sources(self, net):
+        if net not in self.sources_cache:
+            found = set()
+            seen = {net}
             stack = [net]
             while stack:
                 current = stack.pop()
-                for load in self.base.loads.get(current, []):
-                    if load[0] == 'PORT' or self.base.kind(load[0]) != 'gate':
-                        continue
-                    master, pins = self.base.insts[load[0]]
-                    for pin in self.base.cells[master]['outputs']:
-                        output = pins.get(pin)
-                        if output is not None and output not in found:
-                            found.add(output)
-                            stack.append(output)
-            self.cone_cache[net] = found
-        return self.cone_cache[net]
+                driver = self.base.driver.get(current)
+                if not driver or driver[0] == 'PORT' or self.base.kind(driver[0]) != 'gate':
+                    found.add(current)
+                    continue
+                master, pins = self.base.insts[driver[0]]
+                for pin in self.base.cells[master]['inputs']:
+                    if pins.get(pin) is not None and pins[pin] not in seen:
+                        seen.add(pins[pin])
+                        stack.append(pins[pin])
+            self.sources_cache[net] = found
+        return self.sources_cache[net]
+
+    # at most four literals whose AND is 1 on every pattern of on and 0 on every one of off
+    def cube(self, on, off, literals):
+        usable = [literal for literal in literals if literal[0] & on == on]
+        chosen = []
+        value = self.mask
+        while value & off:
+            if len(chosen) == 4 or not usable:
+                return None
+            best = min(usable, key=lambda literal: (value & literal[0] & off).bit_count())
+            if value & best[0] & off == value & off:
+                return None
+            chosen.append(best)
+            value &= best[0]
+        return chosen, value
+
+    # The new function of a base net as its value ANDed or ORed with a product of a few
+    # registers. The gate goes in front of the net's loads and the old logic stays, so that a
+    # path gains one gate rather than a copy of the new cone.
+    def form(self, net, need_low, need_high, keys):
+        old = self.value[net]
+        literals = []
+        reads = set(self.base_sources(net))
+        for key in sorted(keys)[:24]:
+            reads |= self.base_sources(self.base_points[key][2])
+        for source in sorted(reads):
+            if source in self.value:
+                literals.append((self.value[source], source))
+        for register in self.new_register_nets:
+            literals.append((self.new_value[register], register))
+        literals += [(self.mask ^ value, source) for value, source in list(literals)]
+        choices = []
+        if not need_high & ~old & self.mask:
+            for negated, on, off in ((False, need_high, need_low & old), (True, need_low & old, need_high)):
+                found = self.cube(on, off, literals)
+                if found:
+                    choices.append(('AND', negated, found))
+        if not need_low & old:
+            for negated, on, off in ((False, need_high & ~old & self.mask, need_low), (True, need_low, need_high & ~old & self.mask)):
+                found = self.cube(on, off, literals)
+                if found:
+                    choices.append(('OR', negated, found))
+        if not choices:
+            return None
+        kind, negated, (chosen, product) = min(choices, key=lambda choice: (len(choice[2][0]) + choice[1], choice[0]))
+        if negated:
+            product = self.mask ^ product
+        return kind, negated, chosen, product
+
+    def candidates(self, keys, depth):
+        found = set()
+        front = {self.base_points[key][2] for key in keys}
+        for _ in range(depth):
+            following = set()
+            for net in front:
+                driver = self.base.driver.get(net)
+                if not driver or driver[0] == 'PORT' or self.base.kind(driver[0]) != 'gate':
+                    continue
+                root = self.root(net)
+                if root not in found and self.value.get(root) not in (0, self.mask):
+                    found.add(root)
+                driver = self.base.driver.get(root)
+                if not driver or driver[0] == 'PORT' or self.base.kind(driver[0]) != 'gate':
+                    continue
+                master, pins = self.base.insts[driver[0]]
+                following |= {pins[pin] for pin in self.base.cells[master]['inputs'] if pins.get(pin) is not None}
+            front = following
+        return found
+
+    # Nets take a gate one at a time, each the one that makes the most patterns right at the
+    # endpoints it reaches, found lazily from gains that can only have fallen since.
+    def rectify(self, depth):
+        candidates = self.candidates(self.wrong(), depth)
+        heap = []
+        for net in candidates:
+            result = self.evaluate(net)
+            if result and result[0]:
+                heapq.heappush(heap, (-result[0], net))
+        tried = set()
+        while heap and self.wrong():
+            stale, net = heapq.heappop(heap)
+            result = self.evaluate(net)
+            if not result or not result[0]:
+                continue
+            if heap and -result[0] > heap[0][0]:
+                heapq.heappush(heap, (-result[0], net))
+                continue
+            gain, need_low, need_high, keys = result
+            found = self.form(net, need_low, need_high, keys)
+            if found is None or net in tried:
+                tried.add(net)
+                continue
+            kind, negated, chosen, product = found
+            old = self.value[net]
+            signature = old & product if kind == 'AND' else old | product
+            changed = self.propagate(net, signature)
+            if not any(self.value.get(point, 0) != changed[point] for point in changed if point in self.points_by_net):
+                tried.add(net)
+                continue
+            broken = [key for point in changed for key in self.points_by_net.get(point, [])
+                      if self.value.get(point, 0) == self.target(key)]
+            if broken:
+                tried.add(net)
+                continue
+            self.value.update(changed)
+            self.inserted[net] = (kind, product)
+            self.points.append((net, kind, negated, chosen))
+            heapq.heappush(heap, (stale, net))
+        return self.wrong()
 
     def name(self, prefix):
         self.count += 1
         return '%s%d' % (prefix, self.count)
 
-    # a base net of this function once the patch stands, outside the cone and the support
-    def usable(self, signature, avoid, support):
-        best = None
-        for net in self.by_signature_final.get(signature, []):
-            if net in avoid or self.base_support.get(net, 0) & ~support:
-                continue
-            root = self.root(net)
-            if root in avoid or self.value.get(root) != signature:
-                root = net
-            if root in self.pending:
-                continue
-            if root in self.replaced:
-                return self.replaced[root]
-            if root == self.root(root) and root not in self.pending:
-                return root
-            best = best or root
-        return best
-
-    def realize(self, signature, avoid, support):
+    # a net that carries this function once the patch stands: a register, port or macro
+    # output of the base, or a cell that the patch adds
+    def realize(self, signature):
         if signature in self.built:
             return self.built[signature]
-        found = self.usable(signature, avoid, support)
-        if found is not None:
-            return found
-        inverse = self.usable(self.mask ^ signature, avoid, support)
+        if self.steady.get(signature):
+            return self.steady[signature][0]
+        inverse = self.steady.get(self.mask ^ signature, [None])[0]
         if inverse is None and (self.mask ^ signature) in self.finished:
             inverse = self.built[self.mask ^ signature]
         if inverse is None and signature not in self.new_by_signature:
             if self.mask ^ signature not in self.new_by_signature:
                 raise ValueError('no net of either netlist carries a function that the patch needs')
-            inverse = self.realize(self.mask ^ signature, avoid, support)
+            inverse = self.realize(self.mask ^ signature)
         if inverse is not None:
             output = self.name('eco_net_')
             self.cells.append((self.name('eco_inv_'), self.args.inverter, {'A': inverse, 'Y': output}))
@@ -645,8 +667,7 @@ class Patch:
             self.finished.add(signature)
             return output
         net = self.new_by_signature[signature]
-        driver = self.new.driver.get(net)
-        name, pin = driver
+        name, pin = self.new.driver[net]
         master, pins = self.new.insts[name]
         output = self.name('eco_net_')
         self.built[signature] = output
@@ -658,211 +679,57 @@ class Patch:
             raise ValueError('the patch needs a copy of %s, which is no gate' % name)
         connections = {pin: output}
         for input_pin in self.new.cells[master]['inputs']:
-            connections[input_pin] = self.realize(self.new_value[pins[input_pin]], avoid,
-                                                  self.new_support.get(pins[input_pin], 0))
+            connections[input_pin] = self.realize(self.new_value[pins[input_pin]])
         self.cells.append((self.name('eco_cell_'), master, connections))
         self.finished.add(signature)
         return output
 
-    def sources(self, net):
-        found = set()
-        seen = {net}
-        stack = [net]
-        while stack:
-            current = stack.pop()
-            driver = self.new.driver.get(current)
-            if not driver or driver[0] == 'PORT' or self.new.kind(driver[0]) != 'gate':
-                found.add(current)
-                continue
-            master, pins = self.new.insts[driver[0]]
-            for pin in self.new.cells[master]['inputs']:
-                if pins.get(pin) is not None and pins[pin] not in seen:
-                    seen.add(pins[pin])
-                    stack.append(pins[pin])
-        return found
-
-    # at most four literals whose AND is 1 on every pattern of on and 0 on every one of off
-    def cube(self, on, off, literals):
-        usable = [literal for literal in literals if literal[0] & on[0] == on[0] and literal[1] & on[1] == on[1]]
-        chosen = []
-        value = [self.mask, self.mask]
-        while value[0] & off[0] or value[1] & off[1]:
-            if len(chosen) == 4 or not usable:
-                return None
-            best = min(usable, key=lambda literal: (value[0] & literal[0] & off[0]).bit_count()
-                       + (value[1] & literal[1] & off[1]).bit_count())
-            if value[0] & best[0] & off[0] == value[0] & off[0] and value[1] & best[1] & off[1] == value[1] & off[1]:
-                return None
-            chosen.append(best)
-            value = [value[0] & best[0], value[1] & best[1]]
-        return chosen
-
-    # The new function of a base net as its old value ANDed or ORed with a product of a few
-    # registers, where that holds on both pattern sets. The gate goes in front of the net's loads,
-    # and the old logic stays, so a path gains one gate rather than a copy of the new cone.
-    def resubstitute(self, target, signature, support, new_net, inverted):
-        mask = self.mask
-        old = (self.base_value[target], self.base_second[target])
-        new = (self.new_value[new_net], self.new_second[new_net])
-        if inverted:
-            new = (mask ^ new[0], mask ^ new[1])
-        literals = []
-        for source in self.sources(new_net):
-            value = (self.new_value.get(source, 0), self.new_second.get(source, 0))
-            literals.append((value[0], value[1], source, False))
-            literals.append((mask ^ value[0], mask ^ value[1], source, True))
-        choices = []
-        if not any(new[k] & ~old[k] & mask for k in (0, 1)):
-            need = new
-            forbid = tuple(old[k] & ~new[k] & mask for k in (0, 1))
-            choices += [('AND', False, self.cube(need, forbid, literals)), ('AND', True, self.cube(forbid, need, literals))]
-        if not any(old[k] & ~new[k] & mask for k in (0, 1)):
-            need = tuple(new[k] & ~old[k] & mask for k in (0, 1))
-            forbid = tuple(~new[k] & mask for k in (0, 1))
-            choices += [('OR', False, self.cube(need, forbid, literals)), ('OR', True, self.cube(forbid, need, literals))]
-        choices = [choice for choice in choices if choice[2]]
-        if not choices:
-            return self.select(target, old, new, support, literals)
-        kind, negated, literals = min(choices, key=lambda choice: len(choice[2]) + choice[1])
-        nets = []
-        for value, _, source, complement in literals:
-            nets.append(self.realize(value, set(), self.new_support.get(source, 0)))
-        value = mask
-        for literal in literals:
+    def product(self, chosen):
+        nets = [self.realize(value) for value, source in chosen]
+        value = self.mask
+        for literal in chosen:
             value &= literal[0]
         if len(nets) == 1:
-            product = nets[0]
-        elif value in self.built:
-            product = self.built[value]
-        else:
-            product = self.name('eco_net_')
+            return nets[0], value
+        if value not in self.built:
+            output = self.name('eco_net_')
             cell = {2: 'AND2x2', 3: 'AND3x1', 4: 'AND4x1'}[len(nets)] + self.args.cell_suffix
-            self.cells.append((self.name('eco_cell_'), cell, dict(zip('ABCD', nets), Y=product)))
-            self.built[value] = product
+            self.cells.append((self.name('eco_cell_'), cell, dict(zip('ABCD', nets), Y=output)))
+            self.built[value] = output
             self.finished.add(value)
-        if negated and (mask ^ value) in self.built:
-            early = self.built[mask ^ value]
-        elif negated:
-            early = self.name('eco_net_')
-            self.cells.append((self.name('eco_inv_'), self.args.inverter, {'A': product, 'Y': early}))
-            self.built[mask ^ value] = early
-            self.finished.add(mask ^ value)
-        else:
-            early = product
-        output = self.name('eco_net_')
-        master = self.args.and_cell if kind == 'AND' else self.args.or_cell
-        self.cells.append((self.name('eco_cell_'), master, {'A': target, 'B': early, 'Y': output}))
-        return output
+        return self.built[value], value
 
-    # else a choice between the old value and another base net, under a product of literals that
-    # covers every pattern where the function changed
-    def select(self, target, old, new, support, literals):
-        mask = self.mask
-        differs = tuple(old[k] ^ new[k] for k in (0, 1))
-        usable = [literal for literal in literals
-                  if literal[0] & differs[0] == differs[0] and literal[1] & differs[1] == differs[1]]
-        chosen = []
-        value = [mask, mask]
-        while len(chosen) < 3 and usable:
-            best = min(usable, key=lambda literal: (value[0] & literal[0]).bit_count() + (value[1] & literal[1]).bit_count())
-            if (value[0] & best[0]) == value[0] and (value[1] & best[1]) == value[1]:
-                break
-            chosen.append(best)
-            value = [value[0] & best[0], value[1] & best[1]]
-        if not chosen:
-            return None
-        avoid = self.cone(target)
-        other = None
-        for net, signature in self.value.items():
-            if net in avoid or not self.substitutable(net) and self.base.driver.get(net, ('PORT',))[0] == 'PORT':
-                continue
-            if signature & value[0] != new[0] & value[0]:
-                continue
-            if self.base_support.get(net, 0) & ~support or net in self.pending:
-                continue
-            if self.second_final(net) & value[1] != new[1] & value[1]:
-                continue
-            level = self.base_model.level.get(net, 0)
-            if other is None or level < other[0]:
-                other = (level, net)
-        if other is None:
-            return None
-        source = self.replaced.get(other[1], other[1])
-        nets = [self.realize(literal[0], set(), self.new_support.get(literal[2], 0)) for literal in chosen]
-        if len(nets) == 1:
-            product = nets[0]
-        elif value[0] in self.built:
-            product = self.built[value[0]]
-        else:
-            product = self.name('eco_net_')
-            cell = {2: 'AND2x2', 3: 'AND3x1'}[len(nets)] + self.args.cell_suffix
-            self.cells.append((self.name('eco_cell_'), cell, dict(zip('ABC', nets), Y=product)))
-            self.built[value[0]] = product
-            self.finished.add(value[0])
-        if (mask ^ value[0]) in self.built:
-            inverse = self.built[mask ^ value[0]]
-        else:
-            inverse = self.name('eco_net_')
-            self.cells.append((self.name('eco_inv_'), self.args.inverter, {'A': product, 'Y': inverse}))
-            self.built[mask ^ value[0]] = inverse
-            self.finished.add(mask ^ value[0])
-        output = self.name('eco_net_')
-        self.cells.append((self.name('eco_cell_'), self.args.select_cell,
-                           {'A1': target, 'A2': inverse, 'B1': source, 'B2': product, 'Y': output}))
-        return output
+    def inverted_product(self, chosen):
+        value = self.mask
+        for literal in chosen:
+            value &= literal[0]
+        value ^= self.mask
+        if value not in self.built:
+            nets = [self.realize(literal[0]) for literal in chosen]
+            output = self.name('eco_net_')
+            cell = {2: 'NAND2x1', 3: 'NAND3x1'}[len(nets)] + self.args.cell_suffix
+            self.cells.append((self.name('eco_cell_'), cell, dict(zip('ABC', nets), Y=output)))
+            self.built[value] = output
+            self.finished.add(value)
+        return self.built[value]
 
-    def second_final(self, net):
-        if self.value.get(net) == self.base_value.get(net):
-            return self.base_second.get(net, 0)
-        return self.second_values().get(net, 0)
-
-    def second_values(self):
-        if getattr(self, 'second_cache', None) is None:
-            self.second_cache = dict(self.base_second)
-            for target, signature, support, new_net, inverted in self.substitutions:
-                if isinstance(target, tuple):
-                    continue
-                value = self.new_second[new_net]
-                if inverted:
-                    value = self.mask ^ value
-                saved = self.value
-                self.value = self.second_cache
-                changed = self.propagate(target, value)
-                self.value = saved
-                self.second_cache.update(changed)
-        return self.second_cache
-
-    def build(self, registers):
-        self.by_signature_final = defaultdict(list)
-        changed_nets = {net for net, signature in self.value.items() if signature != self.base_value.get(net)}
-        for net, signature in self.value.items():
-            if self.substitutable(net) or self.base.driver.get(net, ('',))[0] == 'PORT' \
-                    or (self.base.driver.get(net) and self.base.kind(self.base.driver[net][0]) in ('register', 'macro')):
-                self.by_signature_final[signature].append(net)
-        self.new_by_signature = {}
-        for net, signature in self.new_value.items():
-            driver = self.new.driver.get(net)
-            if driver and driver[0] != 'PORT' and self.new.kind(driver[0]) in ('gate', 'register'):
-                if signature not in self.new_by_signature or not is_buffer(self.new, driver[0]):
-                    self.new_by_signature[signature] = net
-        self.replaced = {}
-        self.pending = {target for target, _, _, _, _ in self.substitutions if not isinstance(target, tuple)}
-        for register in registers:
-            self.realize(self.new_value[register], set(), self.new_support[register])
-        for target, signature, support, new_net, inverted in self.substitutions:
-            if isinstance(target, tuple):
-                _, name, pin = target
-                self.moves.append((name, pin, self.realize(signature, set(), support)))
-                continue
-            self.pending.discard(target)
-            source = self.resubstitute(target, signature, support, new_net, inverted)
-            if source is None:
-                source = self.realize(signature, self.cone(target), support)
-            self.replaced[target] = source
-            for load in self.base.loads.get(target, []):
-                self.moves.append((load[0], load[1], source))
+    def build(self):
+        for register in self.new_register_nets:
+            self.realize(self.new_value[register])
+        for net, kind, negated, chosen in self.points:
+            if negated and len(chosen) in (2, 3):
+                term = self.inverted_product(chosen)
+            else:
+                term, value = self.product(chosen)
+                if negated:
+                    term = self.realize(self.mask ^ value)
+            output = self.name('eco_net_')
+            master = self.args.and_cell if kind == 'AND' else self.args.or_cell
+            self.cells.append((self.name('eco_cell_'), master, {'A': net, 'B': term, 'Y': output}))
+            for load in self.base.loads.get(net, []):
+                self.moves.append((load[0], load[1], output))
         for flop in self.flops:
-            flop[3] = self.realize(self.new_value[flop[3]], set(), self.new_support.get(flop[3], 0))
+            flop[3] = self.realize(self.new_value[flop[3]])
 
 
 def is_buffer(netlist, name):
@@ -941,8 +808,8 @@ def main():
     parser.add_argument('--and-cell', default='AND2x2_ASAP7_75t_SL')
     parser.add_argument('--or-cell', default='OR2x2_ASAP7_75t_SL')
     parser.add_argument('--cell-suffix', default='_ASAP7_75t_SL')
-    parser.add_argument('--select-cell', default='AO22x2_ASAP7_75t_SL')
-    parser.add_argument('--width', type=int, default=2048)
+    parser.add_argument('--width', type=int, default=8192)
+    parser.add_argument('--depth', type=int, default=12)
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
     args = parser.parse_args()
@@ -980,16 +847,14 @@ def main():
     for group, count in sorted(groups.items()):
         print('changed %-60s %d' % (group, count), file=report)
 
-    left = patch.solve()
-    print('substitutions: %d, %d of them at endpoints' % (len(patch.substitutions), len(left)), file=report)
+    left = patch.rectify(args.depth)
+    print('gates in front of base nets: %d' % len(patch.points), file=report)
     for key in left:
-        print('endpoint substituted %s' % key, file=report)
-    registers = []
-    for register in patch.added_registers:
-        name = [name for name in new.insts if register_key(name) == register][0]
-        master, pins = new.insts[name]
-        registers += [pins[pin] for pin in cells[master]['outputs'] if pins.get(pin) is not None][:1]
-    patch.build(registers)
+        print('not reached %s' % key, file=report)
+    if left:
+        report.close()
+        sys.exit('eco: %d endpoints are left without their new function, see %s' % (len(left), args.report))
+    patch.build()
 
     patched = patched_netlist(base, patch)
     dead = dead_gates(patched, args.keep) - dead_gates(base, args.keep)
@@ -1010,8 +875,9 @@ def main():
 
     print('patch: %d cells added, %d flops added, %d pins moved, %d cells left without loads'
           % (len(patch.cells), len(patch.flops), len(patch.moves), len(dead)), file=report)
-    for net, signature, support, new_net, inverted in patch.substitutions:
-        print('substitute %s' % (net if isinstance(net, str) else '/'.join(net[1:])), file=report)
+    for net, kind, negated, chosen in patch.points:
+        print('gate %s %s %s%s' % (net, kind, 'NOT ' if negated else '', ' '.join(source for value, source in chosen)),
+              file=report)
     for name, master, pins in patch.cells:
         print('cell %s %s %s' % (name, master, ' '.join('%s=%s' % item for item in sorted(pins.items()))), file=report)
     for name, master, pins, data in patch.flops:

@@ -118,5 +118,5 @@ The top's draw passes at 26 of 30 and 18 of 20. Its survivors:
 
 Not run: the gate-level and coverage checks, and a whole sign-off run of
 either level. make bench passes all ten runs at aa28362 (2 to 7 s each on a
-loaded machine), and sign-off's design and bench checks pass at both levels on
-the testbench of f8b166e.
+loaded machine), and sign-off's design and bench checks pass at both levels at
+c6c551b.

@@ -594,7 +594,8 @@ doc/qpc_slice_routed.png: $(SLICE)/views/qpc_slice_SS.lib flow/qpc_top/picture.t
 
 # own checks of what the sign-off command does not measure, on the layouts already built: scan
 # shift through every chain, four-state reset, flat timing across the hierarchy, the layout
-# targets and the idle power ratio; each check-*-selftest must see its check fail on a bad input
+# targets and the idle power ratio, and on the RTL the slice rules of the testbench; each
+# check-*-selftest must see its check fail on a bad input
 
 CHECKS := $(BUILD)/checks
 CHECK_MODELS := $(sort $(wildcard models/*.v))
@@ -602,15 +603,15 @@ CHECK_SLICE_LEF := $(SLICE)/views/qpc_slice.lef
 CHECK_PARTS := $(foreach model,$(CHECK_MODELS),--model $(model))
 
 .PHONY: check-own check-selftest check-scan check-scan-slice check-scan-top check-fourstate check-flat-timing \
-	check-targets check-power check-reset check-scan-selftest check-fourstate-selftest check-flat-timing-selftest \
-	check-targets-selftest check-power-selftest check-reset-selftest
+	check-targets check-power check-reset check-slice-rules check-scan-selftest check-fourstate-selftest \
+	check-flat-timing-selftest check-targets-selftest check-power-selftest check-reset-selftest check-slice-rules-selftest
 
 check-own:
-	@failed=0; for check in scan fourstate reset flat-timing targets power; do \
+	@failed=0; for check in scan fourstate reset flat-timing targets power slice-rules; do \
 		$(MAKE) --no-print-directory check-$$check || failed=1; done; exit $$failed
 
 check-selftest:
-	@failed=0; for check in scan fourstate reset flat-timing targets power; do \
+	@failed=0; for check in scan fourstate reset flat-timing targets power slice-rules; do \
 		$(MAKE) --no-print-directory check-$$check-selftest || failed=1; done; exit $$failed
 
 # scan shift through the eight chains of each level, the top with its slices' netlists linked in
@@ -749,6 +750,48 @@ check-power-selftest:
 	@grep -q "^power: FAIL, idle standard-cell power 100.0%" $(CHECKS)/power-selftest.txt \
 		|| { echo "check-power-selftest: FAIL, not the ratio the case gives"; exit 1; }
 	@echo "check-power-selftest: PASS"
+
+# the slice rules of the testbench in all ten runs, with the slice monitors bound
+SLICE_RULES := $(CHECKS)/slice-rules
+SLICE_RULES_TESTS := idle workload hot cold drain errors backpressure core_reset ring_reset review
+
+check-slice-rules:
+	@mkdir -p $(SLICE_RULES)
+	@{ printf '%s\n' $(BENCH_FILES); printf -- '-v %s\n' $(BENCH_CELLS); } > $(SLICE_RULES)/files.f
+	@failed=0; for test in $(SLICE_RULES_TESTS); do log=$(SLICE_RULES)/$$test.log; \
+		if $(call timed,$(call sim_run,qpc_tb,$(BENCH_SEED),$(SLICE_RULES)/files.f) +test=$$test > $$log 2>&1,check-slice-rules-$$test) \
+			&& grep -q '^slice clocks: ' $$log && grep -q '^BENCH PASS$$' $$log; then \
+			echo "slice rules: PASS test=$$test, $$(sed -n 's/^slice clocks: \([0-9]*\) edges.*; \([0-9]*\) items .*; \([0-9]*\) slice resets.*/\1 gated edges, \2 items at an open gate, \3 slice resets/p' $$log)"; \
+		else echo "slice rules: FAIL test=$$test"; grep -m 3 '^ERROR\|rror\|left out' $$log; tail -2 $$log; failed=1; fi; \
+	done; exit $$failed
+
+# Each patch plants one fault in a copy of the RTL that sign-off's mutant draw left alive: six
+# change only the slice's gated clock, one the reset value of req_data. The runs go in the order
+# of the check until one fails. An unchanged copy must pass test=idle first, and a fault counts
+# as caught only on the testbench's own failure report, so a copy that does not build fails.
+SLICE_FAULTS := $(sort $(wildcard tests/cases/slice_fault_*.patch))
+
+check-slice-rules-selftest:
+	@rm -rf $(SLICE_RULES)/faults && mkdir -p $(SLICE_RULES)/faults
+	@[ -n "$(SLICE_FAULTS)" ] || { echo "check-slice-rules-selftest: FAIL, no fault patches"; exit 1; }
+	@failed=0; for patch in none $(SLICE_FAULTS); do \
+		fault=$$(basename $$patch .patch); copy=$(SLICE_RULES)/faults/$${fault#slice_fault_}; \
+		mkdir -p $$copy && cp -r rtl $$copy; \
+		if [ $$patch != none ] && ! patch -p1 -s -F0 -N -d $$copy -i $(CURDIR)/$$patch; then \
+			echo "slice rules selftest: FAIL, $$patch does not apply"; failed=1; continue; fi; \
+		{ printf '%s\n' $(BENCH_FILES) | sed "s|^rtl/|$$copy/rtl/|"; printf -- '-v %s\n' $(BENCH_CELLS); } > $$copy/files.f; \
+		caught=; for test in $$([ $$patch = none ] && echo idle || echo $(SLICE_RULES_TESTS)); do log=$$copy/$$test.log; \
+			$(call timed,$(call sim_run,qpc_tb,$(BENCH_SEED),$$copy/files.f) +test=$$test > $$log 2>&1,check-slice-rules-selftest-$${fault#slice_fault_}-$$test); \
+			if grep -q '^BENCH FAIL$$' $$log; then caught=$$test; break; fi; \
+			grep -q '^BENCH PASS$$' $$log || { echo "slice rules selftest: FAIL, $${fault#slice_fault_} test=$$test gave no result"; tail -3 $$log; failed=1; break; }; \
+		done; \
+		if [ $$patch = none ]; then \
+			if [ -z "$$caught" ] && grep -q '^slice clocks: ' $$copy/idle.log; then echo "slice rules selftest: the unchanged copy passes test=idle"; \
+			else echo "slice rules selftest: FAIL, the unchanged copy did not pass test=idle"; failed=1; fi; \
+		elif [ -n "$$caught" ]; then \
+			echo "slice rules selftest: $${fault#slice_fault_} caught by test=$$caught, $$(grep -m 1 '^ERROR' $$copy/$$caught.log)"; \
+		else echo "slice rules selftest: FAIL, $${fault#slice_fault_} passed every run"; failed=1; fi; \
+	done; [ $$failed -eq 0 ] && echo "check-slice-rules-selftest: PASS" || { echo "check-slice-rules-selftest: FAIL"; exit 1; }
 
 # the ECO revision: a copy of the sources with the patch of eco/ applied, so that the base
 # sources stay as they are and build the frozen design unchanged

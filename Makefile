@@ -30,7 +30,7 @@ SLICE_PARAMS := $(if $(MERGE_DEPTH),MERGE_DEPTH=$(MERGE_DEPTH))
 
 TOOL_VERSIONS := $(shell $(tool_versions) | sha256sum | cut -c1-16)
 
-.PHONY: slice-taps all synth-slice synth-top floorplan-slice place-slice cts-slice equiv-slice equiv-frozen model bench \
+.PHONY: slice-taps top-bumps all synth-slice synth-top floorplan-slice place-slice cts-slice equiv-slice equiv-frozen model bench \
 	route-slice route-top views views-slice signoff clean-slice FORCE
 .DELETE_ON_ERROR:
 
@@ -391,7 +391,8 @@ signoff:
 	@$(MAKE) --no-print-directory route-top
 	@$(MAKE) --no-print-directory gds-top
 	@$(MAKE) --no-print-directory eco-top
-	@python3 scripts/slice_taps.py --check $(SLICE_TAPS_ARGS)
+	@python3 scripts/supply_points.py --check $(SLICE_TAPS_ARGS)
+	@python3 scripts/supply_points.py --check $(TOP_BUMPS_ARGS)
 	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/verdicts.txt
 	@for level in $(SIGNOFF_LEVELS); do \
 		while pgrep -fa '[/]opt/signoff run' | grep -v -e ' --only' -e ' --early' | grep -q .; do \
@@ -408,7 +409,13 @@ signoff:
 SLICE_TAPS_ARGS = --vdd $(TOP)/slice_taps_VDD.txt --vss $(TOP)/slice_taps_VSS.txt --config signoff/qpc_slice.toml
 
 slice-taps: $(TOP)/floorplan.odb
-	python3 scripts/slice_taps.py $(SLICE_TAPS_ARGS)
+	python3 scripts/supply_points.py $(SLICE_TAPS_ARGS)
+
+# the top's supply points, along the M9 straps under each bump
+TOP_BUMPS_ARGS = --vdd $(TOP)/bump_points_VDD.txt --vss $(TOP)/bump_points_VSS.txt --config signoff/qpc_top.toml
+
+top-bumps: $(TOP)/floorplan.odb
+	python3 scripts/supply_points.py $(TOP_BUMPS_ARGS)
 
 clean-slice:
 	rm -rf $(SLICE)
@@ -953,4 +960,13 @@ $(ECO_TOP)/changes.txt: $(ECO_TOP)/final.def $(TOP)/final.def flow/common/def_ch
 	@python3 flow/common/def_changes.py --list $(TOP)/final.def $(ECO_TOP)/final.def > $@
 	@grep "^cells" $@
 
-eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/changes.txt $(ECO_TOP)/synth/netlist.v
+eco-top: eco-slice $(ECO_TOP)/final.gds $(ECO_TOP)/changes.txt $(ECO_TOP)/synth/netlist.v
+
+# scan shift through the revision's chains, the spare flops that the patch took included
+.PHONY: check-scan-eco
+
+check-scan-eco:
+	@$(call timed,python3 scripts/check_scan.py --level slice --netlist $(ECO_SLICE)/final.v $(CHECK_PARTS) \
+		--out $(CHECKS)/scan/slice-eco,check-scan-slice-eco)
+	@$(call timed,python3 scripts/check_scan.py --level top --netlist $(ECO_TOP)/final.v --slice-netlist $(ECO_SLICE)/final.v \
+		$(CHECK_PARTS) --out $(CHECKS)/scan/top-eco,check-scan-top-eco)

@@ -64,7 +64,7 @@ reason = "bits 111 to 83 of the context record, which the interface manual gives
 # The supply is fed only where the top's M7 straps cross the slice's M6 straps, so that the drop
 # along the M6 straps between taps counts in the slice's share. The points are the top
 # floorplan's via crossings over one slice, in slice coordinates, written from its slice_taps
-# files by scripts/slice_taps.py (make slice-taps); make signoff checks them against the top.
+# files by scripts/supply_points.py (make slice-taps); make signoff checks them against the top.
 [power]
 sources.VDD = [
   ["M6", 1.872, 0.897], ["M6", 10.32, 0.897], ["M6", 18.768, 0.897], ["M6", 27.216, 0.897], ["M6", 35.664, 0.897], ["M6", 44.112, 0.897], ["M6", 52.56, 0.897], ["M6", 61.008, 0.897], ["M6", 69.456, 0.897], ["M6", 77.904, 0.897], ["M6", 86.352, 0.897], ["M6", 94.8, 0.897], ["M6", 103.248, 0.897], ["M6", 111.696, 0.897], ["M6", 120.144, 0.897], ["M6", 128.592, 0.897], ["M6", 137.04, 0.897],

@@ -22,12 +22,3 @@ foreach net {VDD VSS} {
   analyze_power_grid -net $net -vsrc $::flow_out/bumps_$net.csv -voltage_file $::flow_out/ir_$net.csv
 }
 
-# the bumps as points on the M9 straps, as the sign-off grid analysis takes them
-set points [open $::flow_out/bump_points.txt w]
-foreach net {VDD VSS} {
-  puts $points "$net [llength [bump_points $net]] points"
-  foreach point [bump_points $net] {
-    puts $points [format {  ["%s", %.3f, %.3f],} {*}$point]
-  }
-}
-close $points

@@ -70,3 +70,12 @@ foreach net {VDD VSS} {
   }
   close $taps
 }
+
+# the bumps as points along the M9 straps under each pad, as sign-off takes them
+foreach net {VDD VSS} {
+  set points [open $::flow_out/bump_points_$net.txt w]
+  foreach point [bump_points $net] {
+    puts $points [format {["%s", %.3f, %.3f],} {*}$point]
+  }
+  close $points
+}

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Write the slice's supply points into its sign-off configuration.
+"""Write a level's supply points into its sign-off configuration.
 
-The points are where the top's M7 straps cross one slice's M6 straps, as the top floorplan
-lists them (slice_taps_VDD.txt, slice_taps_VSS.txt, in slice coordinates). The block between
-the sources.VDD line and the end of sources.VSS in the configuration is replaced; the rest of
-the file is kept. With --check the file is compared and left as it is.
+The top floorplan lists them, one file a net, in the configuration's own form: for the slice,
+where the top's M7 straps cross one slice's M6 straps, in slice coordinates
+(slice_taps_VDD.txt, slice_taps_VSS.txt); for the top, the points along the M9 straps under
+each bump (bump_points_VDD.txt, bump_points_VSS.txt). The block between the sources.VDD line
+and the end of sources.VSS in the configuration is replaced; the rest of the file is kept.
+With --check the file is compared and left as it is.
 """
 import argparse
 import re
@@ -21,10 +23,10 @@ def read_taps(path):
                 continue
             match = re.fullmatch(r'\["(M\d)", (-?[\d.]+), (-?[\d.]+)\],', line)
             if not match:
-                raise SystemExit(f"{path}:{number}: not a tap line: {line}")
+                raise SystemExit(f"{path}:{number}: not a point line: {line}")
             points.append((match.group(1), float(match.group(2)), float(match.group(3))))
     if not points:
-        raise SystemExit(f"{path}: no taps")
+        raise SystemExit(f"{path}: no points")
     return points
 
 
@@ -57,9 +59,9 @@ def main():
 
     if args.check:
         if result != text:
-            print(f"{args.config}: supply points differ from the top floorplan's taps")
+            print(f"{args.config}: supply points differ from the top floorplan's")
             return 1
-        print(f"{args.config}: supply points match the top floorplan's taps")
+        print(f"{args.config}: supply points match the top floorplan's")
         return 0
     with open(args.config, "w") as handle:
         handle.write(result)

@@ -1381,60 +1381,67 @@ module qpc_tb;
     foreach (closing[index]) written_back_check(closing[index]);
   endtask
 
-  // A create replays with one acknowledgement place left in its slice, and the post that ends
-  // another queue's drain replays right behind it. Each must find a place of its own.
+  // A create replays with one acknowledgement place left in its slice, while the post that ends
+  // another queue's drain waits for the same place. The completion behind the post is sent a few
+  // cycles more ahead of the create's fill in each trial, so that in some trials the post is held
+  // back only by the create's install and replay, and must then find the place taken.
   task automatic drain_create_beside_post();
     int closing;
-    int mates[$];
     int created;
-    int trial;
-    trial = 0;
-    for (int fillers = 5; fillers <= 7; fillers++) begin
-      for (int gap = 1; gap <= 4; gap++) begin
-        closing = qid_of(6, 60 + trial, 0);
-        created = qid_of(6, 100 + trial, 1);
-        mates.delete();
-        for (int tag = 1; tag < 5; tag++) mates.push_back(qid_of(6, 60 + trial, tag));
-        trial++;
-        create_queues(one(closing), 7);
-        create_queues(mates, 7);
-        queue_hold[closing] = 1'b1;
-        send_and_dispatch(closing, 1);
-        admin_push(2, closing, 0);
-        cycles(60);
+    for (int lead = 15; lead < 25; lead++) begin
+      closing = qid_of(6, 45 + lead, 0);
+      created = qid_of(6, 85 + lead, 1);
+      create_queues(one(closing), 7);
+      queue_hold[closing] = 1'b1;
+      send_and_dispatch(closing, 1);
+      admin_push(2, closing, 0);
+      cycles(60);
 
-        // the draining queue leaves the cache, and its post misses
-        for (int round = 0; round < 8 && fab_cached[closing]; round++) begin
-          foreach (mates[index]) send_capsules(mates[index], 1);
-          wait_idle(mates, 3000);
-        end
-        if (fab_cached[closing]) fail($sformatf("draining queue %0d stayed cached", closing));
-        fab_fill_hold[closing] = 1'b1;
-        void'(complete_held_now(closing, 15'd0));
-        queue_hold[closing] = 1'b0;
-        for (int waited = 0; waited < 400 && !fab_cached[closing]; waited += 4) cycles(4);
+      // five acknowledgements fill the places between slice and port, and the sixth waits in the slice
+      ack_block = 1'b1;
+      for (int filler = 0; filler < 6; filler++) admin_push(0, qid_of(6, 120 + filler, 0), 0);
+      cycles(80);
+      fab_fill_hold[created] = 1'b1;
+      admin_push(1, created, 7);
+      for (int waited = 0; waited < 400 && !fab_cached[created]; waited += 4) cycles(4);
+      cycles(fab_latency_max + 10);
 
-        // Acknowledgements are held, then a create misses. How many events leave the slice one
-        // place short depends on the places between slice and port, so a few counts are tried.
-        ack_block = 1'b1;
-        for (int filler = 0; filler < fillers; filler++) admin_push(0, qid_of(6, 120 + filler, 0), 0);
-        cycles(80);
-        fab_fill_hold[created] = 1'b1;
-        admin_push(1, created, 7);
-        for (int waited = 0; waited < 400 && !fab_cached[created]; waited += 4) cycles(4);
-        cycles(fab_latency_max + 10);
+      void'(complete_held_now(closing, 15'd0));
+      queue_hold[closing] = 1'b0;
+      cycles(lead);
+      fab_fill_hold[created] = 1'b0;
+      cycles(100);
+      ack_block = 1'b0;
+      wait_invalid(closing, 2000);
+      for (int waited = 0; waited < 2000 && !queue_open[created]; waited += 4) cycles(4);
+      if (!queue_open[created]) fail($sformatf("create of queue %0d not acknowledged", created));
+      settle(3000);
+    end
+  endtask
 
-        // both fills return, the create's first
-        fab_fill_hold[created] = 1'b0;
-        cycles(gap);
-        fab_fill_hold[closing] = 1'b0;
-        cycles(100);
-        ack_block = 1'b0;
-        wait_invalid(closing, 2000);
-        for (int waited = 0; waited < 2000 && !queue_open[created]; waited += 4) cycles(4);
-        if (!queue_open[created]) fail($sformatf("create of queue %0d not acknowledged", created));
-        settle(3000);
+  // Two queues of an idle slice are deleted back to back, each with a command outstanding, so
+  // that the second delete is the next operation after the first. Each drain needs a place of its own.
+  task automatic drain_two_in_idle_slice();
+    int pair[$];
+    logic [31:0] status;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      pair = '{qid_of(slice, 126, 6), qid_of(slice, 127, 6)};
+      create_queues(pair, 7);
+      foreach (pair[index]) begin
+        queue_hold[pair[index]] = 1'b1;
+        send_and_dispatch(pair[index], 1);
       end
+      cycles(60);
+      foreach (pair[index]) admin_push(2, pair[index], 0);
+      cycles(60);
+      reg_read(slice, REG_STATUS, status);
+      if (status[14:11] != 4'd2) fail($sformatf("slice %0d STATUS shows %0d draining queues, expected 2", slice, status[14:11]));
+      foreach (pair[index]) begin
+        queue_hold[pair[index]] = 1'b0;
+        void'(release_held(pair[index], 1, 4));
+      end
+      foreach (pair[index]) wait_invalid(pair[index], 2000);
+      settle(3000);
     end
   endtask
 
@@ -1686,6 +1693,7 @@ module qpc_tb;
     settle(6000);
     drain_ends_at_full_output();
     drain_create_beside_post();
+    drain_two_in_idle_slice();
     check_slice_counters(4);
     check_slice_counters(5);
     finish_test();
@@ -2903,6 +2911,35 @@ module qpc_tb;
     settle(3000);
   endtask
 
+  // In every slice, a queue is deleted with its two entries held at tr_cqe, and one entry is let
+  // through before the port is held again. The acknowledgement must wait for the second.
+  task automatic review_delete_each_slice();
+    int closing;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      closing = qid_of(slice, 120, 5);
+      create_queues(one(closing), 15);
+      queue_hold[closing] = 1'b1;
+      send_and_dispatch(closing, 2);
+      cqe_block = 1'b1;
+      void'(release_held(closing, 2, 0));
+      queue_hold[closing] = 1'b0;
+      wait_entry_at_port(200);
+      cycles(20);
+      admin_push(2, closing, 0);
+      cycles(40);
+      #(core_period * 0.5);
+      cqe_block = 1'b0;
+      cycles(1);
+      #(core_period * 0.5);
+      cqe_block = 1'b1;
+      cycles(40);
+      cqe_block = 1'b0;
+      wait_invalid(closing, 600);
+      cycles(30);
+    end
+    settle(3000);
+  endtask
+
   // With entries of a slice held at tr_cqe, acknowledgements with status 1, 3 and 4 leave at
   // once. A status-0 delete waits for the entries, and a later event of its slice waits behind it.
   task automatic review_acks_while_held();
@@ -2963,6 +3000,7 @@ module qpc_tb;
     review_full_buffer_parked_post();
     review_recreate_held();
     review_delete_at_retire();
+    review_delete_each_slice();
     review_acks_while_held();
     check_slice_counters(1);
     check_slice_counters(2);

@@ -429,6 +429,7 @@ class Patch:
         self.finished = set()
         self.count = 0
         self.sources_cache = {}
+        self.reach_cache = {}
 
         # base nets that the patch may read as they are: register, port and macro outputs
         self.steady = defaultdict(list)
@@ -583,7 +584,7 @@ class Patch:
 
     def candidates(self, keys, depth):
         found = set()
-        front = {self.base_points[key][2] for key in keys}
+        front = {self.base_points[key][2] for key in keys if key in self.base_points}
         for _ in range(depth):
             following = set()
             for net in front:
@@ -603,8 +604,32 @@ class Patch:
 
     # Nets take a gate one at a time, each the one that makes the most patterns right at the
     # endpoints it reaches, found lazily from gains that can only have fallen since.
+    # endpoints of the new netlist that read a register that only it has, through gates
+    def new_reach(self):
+        found = set()
+        seen = set(self.new_register_nets)
+        stack = list(self.new_register_nets)
+        by_net = defaultdict(list)
+        for key, (name, pin, net) in self.new_points.items():
+            by_net[net].append(key)
+        while stack:
+            net = stack.pop()
+            found.update(by_net.get(net, []))
+            for name, pin in self.new.loads.get(net, []):
+                if name == 'PORT' or self.new.kind(name) != 'gate':
+                    continue
+                master, pins = self.new.insts[name]
+                for output in self.new.cells[master]['outputs']:
+                    if pins.get(output) is not None and pins[output] not in seen:
+                        seen.add(pins[output])
+                        stack.append(pins[output])
+        return found
+
+    # The endpoints that may change are those whose function differs on the patterns and those
+    # that read a new register: simulation alone misses changes that few patterns show.
     def rectify(self, depth):
-        candidates = self.candidates(self.wrong(), depth)
+        self.changed = set(self.wrong()) | self.new_reach()
+        candidates = self.candidates(self.changed, depth)
         heap = []
         for net in candidates:
             result = self.evaluate(net)
@@ -622,6 +647,9 @@ class Patch:
             gain, need_low, need_high, keys = result
             found = self.form(net, need_low, need_high, keys)
             if found is None or net in tried:
+                tried.add(net)
+                continue
+            if self.split(net) is None:
                 tried.add(net)
                 continue
             kind, negated, chosen, product = found
@@ -713,6 +741,54 @@ class Patch:
             self.finished.add(value)
         return self.built[value]
 
+    # the endpoints that a load leads to: (some whose function changed, some whose did not);
+    # scan inputs count as neither
+    def reach(self, load):
+        if load not in self.reach_cache:
+            name, pin = load
+            if name == 'PORT':
+                key = 'port:' + pin
+                found = (key in self.changed, key in self.new_points and key not in self.changed)
+            elif self.base.kind(name) == 'register':
+                key = 'register:' + register_key(name)
+                found = (pin == 'D' and key in self.changed, pin == 'D' and key not in self.changed)
+            elif self.base.kind(name) in ('icg', 'macro'):
+                key = 'icg:' + name if self.base.kind(name) == 'icg' else 'macro:%s/%s' % (name, pin)
+                found = (key in self.changed, key in self.new_points and key not in self.changed)
+            else:
+                self.reach_cache[load] = (False, False)
+                master, pins = self.base.insts[name]
+                found = (False, False)
+                for output in self.base.cells[master]['outputs']:
+                    for next_load in self.base.loads.get(pins.get(output), []):
+                        more = self.reach(next_load)
+                        found = (found[0] or more[0], found[1] or more[1])
+            self.reach_cache[load] = found
+        return self.reach_cache[load]
+
+    # Only the loads that lead to endpoints whose function changed take the new net, through
+    # the base's buffers where a whole buffer tree leads only there. Scan inputs keep the old
+    # net, so that the chains stay as they were, and so does logic whose change random patterns
+    # cannot show, such as the register read of a status bit at one address. A load that leads
+    # to both kinds cannot be split, and its net is no patch point.
+    def split(self, net):
+        moved = []
+        for load in self.base.loads.get(net, []):
+            changed, unchanged = self.reach(load)
+            if not changed:
+                continue
+            if not unchanged:
+                moved.append(load)
+            elif load[0] != 'PORT' and is_buffer(self.base, load[0]):
+                master, pins = self.base.insts[load[0]]
+                inner = self.split(pins[list(self.base.cells[master]['outputs'])[0]])
+                if inner is None:
+                    return None
+                moved += inner
+            else:
+                return None
+        return moved
+
     def build(self):
         for register in self.new_register_nets:
             self.realize(self.new_value[register])
@@ -726,7 +802,7 @@ class Patch:
             output = self.name('eco_net_')
             master = self.args.and_cell if kind == 'AND' else self.args.or_cell
             self.cells.append((self.name('eco_cell_'), master, {'A': net, 'B': term, 'Y': output}))
-            for load in self.base.loads.get(net, []):
+            for load in self.split(net):
                 self.moves.append((load[0], load[1], output))
         for flop in self.flops:
             flop[3] = self.realize(self.new_value[flop[3]])

@@ -936,6 +936,11 @@ package qpc_tb_pkg;
       if (queue_pending[qid].size() > 0 || int'(queue_base[qid].inflight) + queue_dispatched[qid] != queue_completed[qid])
         fail($sformatf("delete of queue %0d acknowledged with %0d commands not completed", qid, int'(queue_base[qid].inflight) + queue_dispatched[qid] - queue_completed[qid]));
       queue_state[qid] = STATE_INVALID;
+
+      // no entry of the queue follows this acknowledgement, so a capsule that met the delete
+      // and was not rejected has been dropped as INVALID
+      cnt_invalid[slice] = cnt_invalid[slice] + queue_maybe_dropped[qid].size();
+      queue_maybe_dropped[qid].delete();
     end
     if (data[1:0] == 2'd1 && data[23:16] == ACK_DONE) begin
       queue_create_pending[qid] = 1'b0;

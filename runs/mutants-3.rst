@@ -23,7 +23,11 @@ tb/, binds a monitor into each slice and checks the clock gate rules of the
 specification (Power and clock gating) and the slice's reset values in all ten
 runs. Sign-off's bench, its gate-level runs and its mutant draw do not see
 them. The monitor takes the gated clock by its RTL name, so make bench checks
-the RTL only.
+the RTL only. make check-slice-rules, one of the own checks, runs all ten with
+the monitors bound and fails unless every run passes with them (31 s). Its
+selftest plants survivors 15, 19, 24, 29, 31, 32 and 33 one at a time in a copy
+of the RTL, each as a small patch, and test=idle fails on all seven (at 20eaccd,
+/var/cache/qpc/t3/checks/slice-rules).
 
 Tests added, each new check seen to fail on a hand-made copy of its fault
 before it went in. The clock gate and reset value checks run in make bench
@@ -97,7 +101,7 @@ The slice's survivors in sign-off, with the reason each is left:
 
 The command proved 7, 20 and 26 equivalent and set 21 aside.
 
-The top's draw passes at 26 of 30 and 18 of 20. Its survivors:
+At e9e6143 the top's draw passed at 26 of 30 and 18 of 20. Its survivors:
 
 * 3 writes into the first empty place of a slice's completion queue without
   a push, which is written again before it is read;
@@ -115,6 +119,58 @@ The top's draw passes at 26 of 30 and 18 of 20. Its survivors:
 * control 90 (the drain index taken into S3 when S2 is empty) and control 99
   (bit 4 of the acknowledgement head's stamp, which needs a delete
   acknowledged with 16 or more entries of its slice waiting) were not studied.
+
+Survivors 1 and 25 and control 90 of the top were given tests at 9d4aab2. Each
+new case failed first on a copy of the RTL with the survivor's change in its own
+slice alone, and then on the draw's copy in sign-off's simulator:
+
+* Survivor 1 shows only when a create's replay and the post that ends another
+  queue's drain meet at the last acknowledgement place. The old case let both
+  replay from the miss table, where the post's own install and tag write kept
+  it at least three cycles behind the create, by which time the create's push
+  was counted. test=drain now parks the create behind a held fill with one
+  acknowledgement waiting in slice 6, and sends the completion that ends the
+  drain 15 to 24 cycles ahead of the fill, one cycle more in each trial. At 19
+  and 20 cycles the post waits only for the create's install and replay, and
+  with the fault it issues two cycles after the replay and one acknowledgement
+  is lost.
+* Control 90 loads the drain index into S3 only while S2 is empty, so that a
+  delete takes the index of the operation issued before it. test=drain now
+  deletes two queues back to back in each idle slice, each with a command
+  outstanding, and expects two drains in STATUS, where the fault shows one.
+* Survivor 25 starts slice 7's count one short after every reset, so that a
+  status-0 delete waits for one entry too few. test=review now deletes a queue
+  in each slice with two entries held at tr_cqe and lets one through before
+  holding the port for 40 cycles. The same case catches 14, which an earlier
+  run of the ECO top's draw (/var/cache/qpc/e1/so-eco-top, commit not
+  recorded) left alive.
+* Control 99 clears bit 4 of the head's stamp, which only a delete acknowledged
+  with 16 entries of its slice counted can show. That needs every place of the
+  bound in the specification (Acknowledgement order) full at once, the three
+  retire pulses included. No run of make bench stamps a delete with more than
+  8, no case was found that reaches 16, and the survivor stays.
+
+Survivors 3 and 29 are left for the reasons above. Both top configurations now
+clear the bar of 85% (26 of 30) by two mutants:
+
+=====================  ==============  ==============
+Level                  before          9d4aab2
+=====================  ==============  ==============
+qpc_top, all           26 of 30        28 of 30
+qpc_top, control       18 of 20        19 of 20
+qpc_top-eco, all       25 of 30        28 of 30
+qpc_top-eco, control   18 of 20        19 of 20
+=====================  ==============  ==============
+
+The figures at 9d4aab2 come from signoff run --only mutants on a clean
+checkout of that commit with make eco-tree run in it (/var/cache/qpc/t3/so-top
+and /var/cache/qpc/t3/so-top-eco), the base top's earlier column from this
+record and the ECO top's from the run named above. In the same checkout all ten
+runs of make bench pass, and sign-off's design and bench checks pass on
+qpc_slice, qpc_top and both ECO configurations (/var/cache/qpc/t3/so-db-*).
+The slice's draw in that checkout (/var/cache/qpc/t3/so-slice) stays at 20 of
+30 and 18 of 20. Mutant 26, which the command proved equivalent before, was
+scored as a survivor this time, so the draw ended before mutant 33.
 
 Not run: the gate-level and coverage checks, and a whole sign-off run of
 either level. make bench passes all ten runs at aa28362 (2 to 7 s each on a

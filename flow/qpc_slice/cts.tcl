@@ -28,8 +28,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+slice_input_margins $port_setup_margin $port_hold_margin
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+slice_input_margins 0 0
 detailed_placement
 flow_check_placement cts
 

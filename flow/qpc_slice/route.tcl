@@ -15,8 +15,10 @@ flow_report_overflow route
 
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+slice_input_margins $port_setup_margin $port_hold_margin
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+slice_input_margins 0 0
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

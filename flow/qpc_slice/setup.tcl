@@ -47,7 +47,22 @@ set clock_cluster_diameter 40
 set clock_buffer_distance 50
 set clock_max_slew 220
 set setup_margin 20
-set hold_margin 12
+set hold_margin 14
+
+# The port budgets count from the tree's mean arrival, which sign-off finds again on the routed
+# tree, some picoseconds off the one that the repairs saw. The register chain's inputs then came
+# out worst both ways, since one register takes both the chain word's address decode and its
+# pass-through. The repairs give the inputs margins of their own, and hold buffers may not take
+# the setup margin, so that the decode is sped up rather than delayed.
+set port_setup_margin 20
+set port_hold_margin 10
+proc slice_input_margins {setup hold} {
+  set inputs [get_ports {rst wake slice_id* cap_valid cap_data* cpl_valid cpl_data* fill_valid fill_data*
+    adm_valid adm_data* cmd_credit cqe_credit req_credit ack_credit cqe_taken chain_in_valid chain_in_data*}]
+  set reference [at_mean_arrival core_clk]
+  set_input_delay {*}$reference -max [expr {$::input_budget + $setup}] $inputs
+  set_input_delay {*}$reference -min [expr {-$hold}] $inputs
+}
 
 # slew and load limits kept with room, since routed wires come out slower than estimated;
 # repairs keep every buffer, those on the ports included, which sign-off requires

@@ -377,31 +377,32 @@ $(HANDOFF_TOP_OUT)/SHA256SUMS: $(HANDOFF_TOP)/handoff.stamp
 
 # sign-off of every level, rebuilt from the committed files to GDS, and then the own checks
 
-SIGNOFF_LEVELS := qpc_slice qpc_top qpc_slice-eco qpc_top-eco
 SIGNOFF_INPUTS := Makefile design.json designs rtl models tb constraints flow tools scripts signoff tests
+
+# one whole sign-off run of a level, its verdict line kept for the summary
+signoff_level = { $(call timed,signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/$(1).log 2>&1,signoff-$(1)); \
+	echo "$(1): $$(tail -1 $(BUILD)/signoff/$(1).log)" >> $(BUILD)/signoff/verdicts.txt; }
 
 # Each level is built by a make call of its own, because the top reads whichever slice views
 # exist when the Makefile is parsed, and the top's GDS rule does not see a route rebuilt in the
-# same call. A whole sign-off run takes most of the memory, so each one waits for any other
-# whole run to end.
+# same call. The ECO revision is built after the base and its failure stops neither the base
+# nor the checks. The two slices' runs and the own checks go side by side, then the two tops'
+# (a top's run needs its slice's whole run, and takes about 14 GB).
 signoff:
 	@changed="$$(git status --porcelain --untracked-files=no -- $(SIGNOFF_INPUTS))"; \
 		if [ -n "$$changed" ]; then echo "$$changed"; echo "signoff: these inputs differ from the last commit"; exit 1; fi
 	@$(MAKE) --no-print-directory views-slice
 	@$(MAKE) --no-print-directory route-top
 	@$(MAKE) --no-print-directory gds-top
-	@$(MAKE) --no-print-directory eco-top
 	@python3 scripts/supply_points.py --check $(SLICE_TAPS_ARGS)
 	@python3 scripts/supply_points.py --check $(TOP_BUMPS_ARGS)
 	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/verdicts.txt
-	@for level in $(SIGNOFF_LEVELS); do \
-		while pgrep -fa '[/]opt/signoff run' | grep -v -e ' --only' -e ' --early' | grep -q .; do \
-			echo "signoff: waiting for another whole sign-off run to end"; sleep 60; done; \
-		$(call timed,signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/$$level.log 2>&1,signoff-$$level); \
-		echo "$$level: $$(tail -1 $(BUILD)/signoff/$$level.log)" >> $(BUILD)/signoff/verdicts.txt; \
-	done
-	@$(MAKE) --no-print-directory check-own > $(BUILD)/signoff/check-own.log 2>&1; status=$$?; \
-		echo "own checks: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)" >> $(BUILD)/signoff/verdicts.txt
+	@$(MAKE) --no-print-directory eco-top > $(BUILD)/signoff/eco-build.log 2>&1 \
+		|| { tail -20 $(BUILD)/signoff/eco-build.log; echo "eco build: FAIL" >> $(BUILD)/signoff/verdicts.txt; }
+	@$(call signoff_level,qpc_slice) & $(call signoff_level,qpc_slice-eco) & \
+		{ $(MAKE) --no-print-directory check-own > $(BUILD)/signoff/check-own.log 2>&1; status=$$?; \
+		echo "own checks: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)" >> $(BUILD)/signoff/verdicts.txt; } & wait
+	@$(call signoff_level,qpc_top) & $(call signoff_level,qpc_top-eco) & wait
 	@cat $(BUILD)/signoff/verdicts.txt
 	@! grep -v -e ': SIGNOFF PASS$$' -e ': SIGNOFF OPEN$$' -e '^own checks: PASS$$' $(BUILD)/signoff/verdicts.txt > /dev/null
 

@@ -379,8 +379,10 @@ $(HANDOFF_TOP_OUT)/SHA256SUMS: $(HANDOFF_TOP)/handoff.stamp
 
 SIGNOFF_INPUTS := Makefile design.json designs rtl models tb constraints flow tools scripts signoff tests
 
-# one whole sign-off run of a level, its verdict line kept for the summary
-signoff_level = { $(call timed,signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/$(1).log 2>&1,signoff-$(1)); \
+# one whole sign-off run of a level, its verdict line kept for the summary; SIGNOFF_ARGS=--record
+# writes the run's figures to runs/signoff.csv after a change that moves them
+SIGNOFF_ARGS ?=
+signoff_level = { $(call timed,signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff/$(1).log 2>&1,signoff-$(1)); \
 	echo "$(1): $$(tail -1 $(BUILD)/signoff/$(1).log)" >> $(BUILD)/signoff/verdicts.txt; }
 
 # Each level is built by a make call of its own, because the top reads whichever slice views

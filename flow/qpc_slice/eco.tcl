@@ -11,12 +11,6 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# the base placement, by which only new and resized cells may move
-set base_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set base_cells [$inst getName] [[$inst getMaster] getName]
-}
-
 global_route -start_incremental
 remove_fillers
 
@@ -302,24 +296,17 @@ foreach name [dict keys $touched] {
 global_connect
 
 # only the new cells are placed; the others are held where they stand
-proc hold_old_cells {movable} {
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $movable} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  return $held
-}
-proc free_old_cells {held} {
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $added} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
   }
 }
-set held [hold_old_cells $added]
 detailed_placement
-free_old_cells $held
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 global_route -end_incremental
 
 detailed_route -output_drc [flow_env FLOW_OUT]/eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer M6

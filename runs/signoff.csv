@@ -8,18 +8,18 @@ qpc_slice,bench_idle_start_ns,1685
 qpc_slice,bench_post_latency_excess,58
 qpc_slice,bench_window_end_ns,29965
 qpc_slice,bench_window_start_ns,20973
-qpc_slice,cell_area_um2,8045.94
-qpc_slice,core_area_um2,22784
-qpc_slice,die_area_um2,22784
+qpc_slice,cell_area_um2,8073.7
+qpc_slice,core_area_um2,21257.4
+qpc_slice,die_area_um2,21257.4
 qpc_slice,excepted_endpoints,0
 qpc_slice,exceptions,2
-qpc_slice,hold_slack_ns,0.010778
+qpc_slice,hold_slack_ns,0.009066
 qpc_slice,period_ns,1.1235
-qpc_slice,power_mw,74.4515
-qpc_slice,setup_slack_ns,0.026107
-qpc_slice,synth_cells,44104
-qpc_slice,timed_endpoints,46538
-qpc_slice,wire_length_um,390116
+qpc_slice,power_mw,74.2668
+qpc_slice,setup_slack_ns,0.025791
+qpc_slice,synth_cells,46163
+qpc_slice,timed_endpoints,46594
+qpc_slice,wire_length_um,380681
 qpc_top,bench_capsules_per_kcycle,984
 qpc_top,bench_cycles,28518
 qpc_top,bench_fill_permille,132

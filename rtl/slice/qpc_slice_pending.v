@@ -30,10 +30,19 @@ module qpc_slice_pending (
     end
   end
 
+  // The checks start with the first reset, since the count is unknown until
+  // then; the flag has no load and leaves no cell.
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   // at most 8 entries in the record queue, 2 on credit, 3 at the top and
   // 3 pulses on their way
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       pending_bound: assert (pending <= 5'd16);
       retire_counted: assert (!(retire && pending == 5'd0));
     end

@@ -36,8 +36,8 @@ base net in front of the changed endpoints is tried at 0 and at 1, and the net
 that rights the most patterns at the endpoints it reaches takes one gate on its
 old value and a product of at most four registers (the new flag among them),
 where that holds on every pattern. Seventeen nets took such a gate, for
-example a fold term gated by ``pending_valid`` and ``pending_error``. The new
-flag's own input is copied from the new netlist (the OR of the 15 status bits
+example one ORed with the product of ``pending_valid`` and ``pending_error``.
+The new flag's own input is copied from the new netlist (the OR of the 15 status bits
 and its enable), which is most of the 98 gates. Two further faults showed
 before the patch passed: a patched net also fed a scan chain, which broke
 chain 2 in shift, and a buffer tree of a patched register output also fed a

@@ -11,8 +11,14 @@ base and the ECO, are handed off as the same set of views.
 What is seen at the ports and registers, and what each reset does, is given in
 the interface manual (Chestnut-QPC interface). The floorplan, clocking and
 budgets are derived in the specification (Chestnut-QPC specification). Every
-figure below names the run whose record under runs/ made it. Figures marked as
-estimates rest on the SRAM macros' typical-only views (see "Estimates").
+figure below names the run whose record under runs/ made it, or the flow report
+it was read from. Figures marked as estimates rest on the SRAM macros'
+typical-only views (see "Estimates").
+
+The figures are those of the closing build of 19936c8. The top's whole
+sign-off run on that build did not finish, so the figures that only it
+measures (the top's clock arrivals, port slacks, drop and power) are not given
+for it, and the top's timing is given as the flow's own figures.
 
 Views
 -----
@@ -71,28 +77,32 @@ layers. The slice blocks M1 to M6, the top M1 to M9, so the chip routes nothing
 over the block and joins it only at its pins. The slice's outline follows from
 its area (Chestnut-QPC specification, "Floorplan") and the top's die from the
 slice's outline, so the summary file of each hand-off folder gives the size and
-the pin stretch along each edge of the build at hand. For the layouts that
-slice-signoff-2 and top-signoff-2 judged, they are these.
+the pin stretch along each edge of the build at hand. The table gives them for
+the closing build, in which the slice's context macros are flipped about the x
+axis. The slice's column is read from its abstract, whose layout
+slice-signoff-3 judged, and the top's from its final DEF, because the top's
+abstract is written only by ``make handoff``, which was not run on that build.
 
 =========================  =========================  =========================
 Item                       qpc_slice                  qpc_top
 =========================  =========================  =========================
-outline                    146.502 x 155.520 um       625.734 x 390.408 um
-signal pins                969                        969
-pins by edge               north 855, west 57,        north 260, south 189,
+outline                    141.858 x 149.850 um       607.266 x 379.080 um
+signal pins                970                        969
+pins by edge               north 856, west 57,        north 260, south 189,
                            east 57                    west 260, east 260
 signal pin layers          M3 and M5 (north), M4      M5 and M7 (north, south),
                            (west, east)               M4 and M6 (west, east)
 supply pins                VDD, VSS on M6 straps,     VDD, VSS on M9 straps,
-                           with M1, M2 and M5 ends    with M7 and M8 ends at the
-                           at the edges               edges
+                           with M1 and M2 ends at     with M7 and M8 straps
+                           the edges                  reaching the edges
 blocked layers             M1 to M6                   M1 to M9
 =========================  =========================  =========================
 
 The slice's M1 and M2 rails reach 9 nm past its outline and its M5 straps
 23 nm, which its abstract does not show. The top closes a strip of 50 nm around
 each slice on M1 and M2, and each strap end on M5, to its own wires
-(top-route-10). A user of the slice abstract alone must do the same.
+(top-route-10), 38 strap ends on each slice in the closing build. A user of the
+slice abstract alone must do the same.
 
 Pin order and sides
 -------------------
@@ -112,6 +122,10 @@ north  cap, cqe, fill, req, then clk, rst, wake, scan_en, slice_id, init_done,
 west   chain_in, scan_in
 east   chain_out, scan_out
 =====  =====================================================================
+
+The slice input cqe_taken, added with the acknowledgement order change
+(Chestnut-QPC specification, "Acknowledgement order"), stands last in the cqe
+group, after cqe_credit.
 
 Slices 0 to 3 form the south row (orientation R0) and slices 4 to 7 the north
 row, mirrored about the x axis (MX), so that both rows face the spine with
@@ -143,12 +157,13 @@ Power
 The block has one supply pair, VDD and VSS, at 0.7 V nominal. The top's supply
 pins are its M9 straps, 1.6 um wide, over the whole die, with VDD and VSS
 alternating so that each rail has a strap every 8 um. The chip feeds them from
-flip-chip bumps. The top's drop was analysed with bumps of 16 um on a 40 um
-checkerboard, 80 for each rail, each modelled as points every 2 um along the M9
-straps under it. A bump plan that is sparser than that leaves the top's share
-below unproven. Inside the top, M7 straps on a pitch of 8.704 um cross the M6
-supply pins of every slice, which gives each slice the same 17 VDD and 16 VSS
-taps.
+flip-chip bumps. The top's drop is analysed with bumps of 16 um on a 40 um
+checkerboard, 75 for each rail on the closing build's die, each modelled as
+points every 2 um along the M9 straps under it. A bump plan that is sparser
+than that leaves the top's share unproven. Inside the top, M7 straps on a
+pitch of 8.448 um, 18 to the slice pitch, cross the M6 supply pins of every
+slice. Each slice is crossed by the same 17 VDD and 17 VSS straps, which give
+it 480 taps on each rail.
 
 The static drop limit of 3% of the supply on each rail is shared out between the
 levels, since their drops add. The slice has 1.5% of its own, analysed with its
@@ -160,15 +175,20 @@ single-port macro, so every drop figure is an estimate.
 =======================================  ===========  ===========  ===============
 Drop                                     VDD          VSS          Run
 =======================================  ===========  ===========  ===============
-slice, own share (limit 1.5%)            0.83%        0.84%        slice-signoff-2
-top, bumps to slice pins (limit 1.5%)    1.24%        1.35%        top-signoff-2
-both grids flat, estimated loads         1.99%        2.12%        top-grid-2
-(limit 3%)
+slice, own share (limit 1.5%)            0.81%        0.82%        slice-signoff-3
+top, bumps to slice pins (limit 1.5%)    -            -            not measured
 =======================================  ===========  ===========  ===============
 
-The block draws 616.1 mW in the sustained workload at TT (top-signoff-2), of
-which 595.6 mW is in the eight slices. Of a slice's 74.26 mW, 66.4 mW is in its
-SRAM macros (slice-signoff-2), so these figures are estimates too.
+The top's share has no figure on the closing build's die. On the earlier
+outline of 625.734 x 390.408 um it was 1.24% on VDD and 1.35% on VSS
+(top-signoff-2), and both grids analysed flat together with estimated loads
+gave 1.99% and 2.12% against 3% (top-grid-2). Neither analysis was repeated on
+the closing build.
+
+Each slice draws 74.27 mW in the sustained workload at TT, 66.4 mW of it in its
+SRAM macros (slice-signoff-3), so the eight slices draw 594.2 mW. These figures
+are estimates too. The block's total, with the top's own logic, was not
+measured on the closing build.
 
 Clocks
 ------
@@ -187,28 +207,24 @@ The block was closed with a clock uncertainty of 34 ps for setup and 8 ps for
 hold on every clock, with 5% on-chip variation. The clock tree starts at the
 clock pins, so every clock reaches the registers one insertion delay after its
 pin. The table gives the mean arrival over the registers of each clock, which is
-the point the port budgets count from. The top's figures leave the slices out,
-and the slice's are counted from its own clk pin.
+the point the port budgets count from. The slice's figures are counted from its
+own clk pin. The top's figures, which leave the slices out, and the skew of the
+top's port registers about them were not measured on the closing build.
 
 =========================  ========  ========  ========  ===============
 Mean register arrival      SS        TT        FF        Run
 =========================  ========  ========  ========  ===============
-core_clk at the top        525.9 ps  406.8 ps  342.2 ps  top-signoff-2
-ring_clk at the top        170.7 ps  131.1 ps  109.1 ps  top-signoff-2
-scan_clk (shift) at the    652.5 ps  486.5 ps  394.4 ps  top-signoff-2
-top
-clk at the slice           300.5 ps  209.3 ps  158.9 ps  slice-signoff-2
+clk at the slice           292.6 ps  203.4 ps  154.1 ps  slice-signoff-3
 =========================  ========  ========  ========  ===============
 
-The top's port registers lie within 10.9 ps of the core_clk mean at SS, and
-within 1.8 ps of the ring_clk mean (top-signoff-2). The top's tree delays its
-own registers to meet the slices' registers, and the flat skew through the
-hierarchy is 87.1 ps at SS and 63.2 ps at FF against a limit of 100 ps (checks-3).
-The chip must clock the registers on the far side of each interface at the
-block's mean arrival of that clock, so its own tree has to match an insertion
-delay that moves with the corner as the table shows. In shift mode scan_clk
-passes both clock muxes and a chain of buffers ahead of the ring mux, which
-brings the ring registers to the core registers' arrival.
+The slice's port registers lie within 16.8 ps of its clk mean at SS
+(slice-signoff-3). The top's tree delays its own registers to meet the slices'
+registers, and the flat skew through the hierarchy is 82.9 ps at SS and 75.2 ps
+at FF against a limit of 100 ps (checks-4). The chip must clock the registers
+on the far side of each interface at the block's mean arrival of that clock, so
+its own tree has to match an insertion delay that moves with the corner. In
+shift mode scan_clk passes both clock muxes and a chain of buffers ahead of the
+ring mux, which brings the ring registers to the core registers' arrival.
 
 Port budgets
 ------------
@@ -231,10 +247,11 @@ scan_in, scan_out        south  core_clk  200 ps (func)
                                 scan_clk  2.0 ns (shift)
 =======================  =====  ========  ================
 
-The worst setup slack of the whole block at SS, +56.6 ps, is on an input
-(fab_fill_data), and the worst at an output is +151.6 ps (fab_req_data). The
-worst hold slack at an output is +137.8 ps at SS and +69.4 ps at FF
-(fab_req_data). All four come from top-signoff-2.
+After routing, the top's flow gives a worst setup slack of +83.7 ps at SS, on
+an input (fab_fill_data), and a worst hold slack of +11.2 ps at FF, between two
+registers of the register chain master (the route summary and timing reports
+of qpc_top in the closing build). These are the flow's figures. The sign-off
+figures at the top's ports were not measured on that build.
 
 The paths from core_rst_n and ring_rst_n to their synchronizers are bounded to
 one core_clk period inside the block and have no removal check, so the chip
@@ -242,8 +259,9 @@ may assert and release both resets at any time. test_mode and scan_en are
 constants in each mode (low in func, high in shift) and are not timed.
 
 Inside the block each slice port has a budget of 530 ps (inputs) or 510 ps
-(outputs) against the slice's own mean arrival. These matter only to a user of
-the slice's views alone.
+(outputs) against the slice's own mean arrival, and cqe_taken takes the input
+budget like the other spine inputs. These matter only to a user of the slice's
+views alone.
 
 Resets
 ------
@@ -290,12 +308,12 @@ are plain flops outside the chains, and every other flop is a scan flop.
 =================  ======  ======================  ==============================
 Level              Chains  Flops a chain           Run
 =================  ======  ======================  ==============================
-qpc_slice          8       1,386 or 1,387          checks-2
-qpc_top, with its  8       12,463 to 12,472        checks-3
-slices                     (99,750 in all)
+qpc_slice          8       1,388 or 1,389          checks-4
+qpc_top, with its  8       12,481 to 12,490        checks-4
+slices                     (99,874 in all)
 =================  ======  ======================  ==============================
 
-The shift simulation of every chain passes at both levels (checks-2, checks-3).
+The shift simulation of every chain passes at both levels (checks-4).
 Only the functional and shift modes are constrained. A capture cycle (test_mode
 high, scan_en low) is not a mode of these constraints and was not timed.
 
@@ -310,11 +328,10 @@ views and their declared figures. The figures that rest on them are estimates.
 =========================================  ============================  =========================
 Figure                                     Value                         Run
 =========================================  ============================  =========================
-slice setup and hold, every corner         +26.1 ps (SS), +10.8 ps (FF)  slice-signoff-2
-flat setup and hold through the hierarchy  +39.9 ps (SS), +11.0 ps (FF)  checks-3
-power, slice and block, workload at TT     74.26 mW, 616.1 mW            slice-signoff-2,
-                                                                         top-signoff-2
-static drop, every figure                  see "Power"                   slice-signoff-2,
+slice setup and hold, every corner         +25.8 ps (SS), +9.1 ps (FF)   slice-signoff-3
+flat setup and hold through the hierarchy  +20.5 ps (SS), +11.2 ps (FF)  checks-4
+power, slice, workload at TT               74.27 mW                      slice-signoff-3
+static drop, every figure                  see "Power"                   slice-signoff-3,
                                                                          top-signoff-2, top-grid-2
 =========================================  ============================  =========================
 
@@ -327,6 +344,29 @@ Revisions
 Differences between the revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The base revision is the frozen RTL with the top's reset change (Chestnut-QPC
-specification, "RTL freeze"), laid out as in slice-signoff-2 and top-route-10
-and handed off from build/qpc_slice and build/qpc_top.
+The base revision is the frozen RTL with the changes made since its freeze,
+the top's reset change and the acknowledgement order change among them
+(Chestnut-QPC specification, "RTL freeze"). It is laid out in the closing build
+of 19936c8 (slice-signoff-3, checks-4) and handed off from build/qpc_slice and
+build/qpc_top. Every figure in the sections above is of the base revision.
+
+The ECO revision changes only the merge buffer of each slice, which never folds
+a backend completion with a nonzero status or a reject. The open entry of the
+error's queue is sealed and posts first, and the error then posts alone without
+waiting for MERGE_HOLD. The outcome at the ports is given in the interface
+manual (Chestnut-QPC interface, "Revisions") and the logic in the specification
+(Chestnut-QPC specification, "Revisions"). The pins, pin order, outline, clocks,
+port budgets and supply taps are the same in both revisions, and the ID
+register reads the same.
+
+The ECO revision is made on the routed base slice, with its macros, clock tree,
+power grid and all other placement frozen, and its top is the routed base top
+with the revision's slice in all eight places. Its views come from
+build/qpc_slice-eco and build/qpc_top-eco, which ``make handoff REVISION=eco``
+gathers as it does the base's. In the closing build the slice ECO added 99
+cells, removed 2, resized 4 and moved none, against the 150 added and 300 moved
+that a slice may take, and the top's own cells did not change.
+
+The sign-off of the ECO revision has not passed. In the closing build its
+slice's run failed and its top's run gave no verdict, so no timing, power or
+drop figure is given for it here and its views are not yet signed off.

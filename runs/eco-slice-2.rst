@@ -47,3 +47,14 @@ DRC (48 of 240 windows) and LVS. The project's scan shift check passed on the
 revision's eight slice chains of 1,388 to 1,389 flops, and on the revision's
 top. Not run: the function group, which the ECO patch's own runs cover, and a
 whole run.
+
+A make signoff from a clean checkout at 428dcdc rebuilt the base with the
+slice's new input margins and then the revision through the same stage (103
+patch gates, 99 cells added, 4 resized, none moved). The revision's whole run
+ended open on its mutants item alone, which the pending list gives with the
+base's reason:
+
+::
+
+  qpc_slice-eco: SIGNOFF OPEN qpc_slice-eco (not signed off): 28 passed; open: mutants
+  figures: setup_slack_ns=0.032864 hold_slack_ns=0.00934 power_mw=74.361

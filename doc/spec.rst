@@ -433,7 +433,7 @@ change to it needs a reason from a report, a review or a failing test, and is
 recorded in its commit. The outline that the slice's 52% utilization gives was
 derived again once, from the routed slice (see Floorplan), and is fixed.
 
-Three changes have been made since. At e78cce0 the top's resets were given a
+Four changes have been made since. At e78cce0 the top's resets were given a
 second flop behind each synchronizer, and the port gates and the ring stop
 were changed to match, because the second review of the plan showed that
 reset assertion reached synchronous resets untimed (item S4 of the design
@@ -457,9 +457,14 @@ cqe_taken beside cqe_credit in its pin order, 14 flops and about 210 cells
 (the acknowledgement output and the count), and the top gains 12 flops and
 36 cells, in synthesis of the sources before and after the change with the
 same settings. The whole slice moves from 44,601 to 46,346 cells in the same two
-runs, most of it in the miss table, which the change does not touch. The
-layouts on record were made before this change, so both levels are laid out
-again for the new pin.
+runs, most of it in the miss table, which the change does not touch. Both
+levels were laid out again for the new pin.
+
+At 428dcdc the retire count's two simulation assertions were made to start
+with the first reset, because the top's gate-level runs start every register
+at random and judged the count before the reset had acted. The flag that holds
+them off has no load, and the slice's synthesized netlist is the same, byte
+for byte, as before the change.
 
 =============  ==========================  =========
 Outline        Width x height              Aspect

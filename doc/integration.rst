@@ -15,10 +15,10 @@ figure below names the run whose record under runs/ made it, or the flow report
 it was read from. Figures marked as estimates rest on the SRAM macros'
 typical-only views (see "Estimates").
 
-The figures are those of the closing build of 19936c8. The top's whole
-sign-off run on that build did not finish, so the figures that only it
-measures (the top's clock arrivals, port slacks, drop and power) are not given
-for it, and the top's timing is given as the flow's own figures.
+The figures are those of the closing build, made by make signoff from commits
+19936c8 and 428dcdc, whose layouts are the same file for file
+(slice-signoff-3 and -4, top-signoff-3, checks-4). The top's clock arrivals
+and power were not read from that build and are not given for it.
 
 Views
 -----
@@ -176,14 +176,12 @@ single-port macro, so every drop figure is an estimate.
 Drop                                     VDD          VSS          Run
 =======================================  ===========  ===========  ===============
 slice, own share (limit 1.5%)            0.81%        0.82%        slice-signoff-3
-top, bumps to slice pins (limit 1.5%)    -            -            not measured
+top, bumps to slice pins (limit 1.5%)    1.23%        1.36%        top-signoff-3
 =======================================  ===========  ===========  ===============
 
-The top's share has no figure on the closing build's die. On the earlier
-outline of 625.734 x 390.408 um it was 1.24% on VDD and 1.35% on VSS
-(top-signoff-2), and both grids analysed flat together with estimated loads
-gave 1.99% and 2.12% against 3% (top-grid-2). Neither analysis was repeated on
-the closing build.
+On the earlier outline of 625.734 x 390.408 um both grids analysed flat
+together with estimated loads gave 1.99% and 2.12% against 3% (top-grid-2);
+that analysis was not repeated on the closing build.
 
 Each slice draws 74.27 mW in the sustained workload at TT, 66.4 mW of it in its
 SRAM macros (slice-signoff-3), so the eight slices draw 594.2 mW. These figures
@@ -247,11 +245,9 @@ scan_in, scan_out        south  core_clk  200 ps (func)
                                 scan_clk  2.0 ns (shift)
 =======================  =====  ========  ================
 
-After routing, the top's flow gives a worst setup slack of +83.7 ps at SS, on
-an input (fab_fill_data), and a worst hold slack of +11.2 ps at FF, between two
-registers of the register chain master (the route summary and timing reports
-of qpc_top in the closing build). These are the flow's figures. The sign-off
-figures at the top's ports were not measured on that build.
+At sign-off the top's worst setup slack is +69.8 ps at SS and its worst hold
+slack +10.8 ps at FF, in both modes, with every port budget met
+(top-signoff-3).
 
 The paths from core_rst_n and ring_rst_n to their synchronizers are bounded to
 one core_clk period inside the block and have no removal check, so the chip
@@ -332,7 +328,7 @@ slice setup and hold, every corner         +25.8 ps (SS), +9.1 ps (FF)   slice-s
 flat setup and hold through the hierarchy  +20.5 ps (SS), +11.2 ps (FF)  checks-4
 power, slice, workload at TT               74.27 mW                      slice-signoff-3
 static drop, every figure                  see "Power"                   slice-signoff-3,
-                                                                         top-signoff-2, top-grid-2
+                                                                         top-signoff-3, top-grid-2
 =========================================  ============================  =========================
 
 The ports of both levels are registered, so the arcs of the timing views at

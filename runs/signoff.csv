@@ -20,6 +20,27 @@ qpc_slice,setup_slack_ns,0.025791
 qpc_slice,synth_cells,46163
 qpc_slice,timed_endpoints,46594
 qpc_slice,wire_length_um,380681
+qpc_slice-eco,bench_capsules_per_kcycle,988
+qpc_slice-eco,bench_cycles,28527
+qpc_slice-eco,bench_fill_permille,145
+qpc_slice-eco,bench_hot_capsules_per_kcycle,501
+qpc_slice-eco,bench_idle_end_ns,6969
+qpc_slice-eco,bench_idle_start_ns,1685
+qpc_slice-eco,bench_post_latency_excess,62
+qpc_slice-eco,bench_window_end_ns,29965
+qpc_slice-eco,bench_window_start_ns,20973
+qpc_slice-eco,cell_area_um2,8084.54
+qpc_slice-eco,core_area_um2,21257.4
+qpc_slice-eco,die_area_um2,21257.4
+qpc_slice-eco,excepted_endpoints,0
+qpc_slice-eco,exceptions,2
+qpc_slice-eco,hold_slack_ns,0.00934
+qpc_slice-eco,period_ns,1.1235
+qpc_slice-eco,power_mw,74.3614
+qpc_slice-eco,setup_slack_ns,0.032864
+qpc_slice-eco,synth_cells,46134
+qpc_slice-eco,timed_endpoints,46596
+qpc_slice-eco,wire_length_um,382008
 qpc_top,bench_capsules_per_kcycle,984
 qpc_top,bench_cycles,28518
 qpc_top,bench_fill_permille,132

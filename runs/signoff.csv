@@ -50,16 +50,16 @@ qpc_top,bench_idle_start_ns,1685
 qpc_top,bench_post_latency_excess,58
 qpc_top,bench_window_end_ns,29965
 qpc_top,bench_window_start_ns,20973
-qpc_top,cell_area_um2,8636.91
-qpc_top,core_area_um2,241927
-qpc_top,die_area_um2,244292
-qpc_top,excepted_endpoints,368
+qpc_top,cell_area_um2,9079.69
+qpc_top,core_area_um2,228063
+qpc_top,die_area_um2,230202
+qpc_top,excepted_endpoints,416
 qpc_top,exceptions,10
-qpc_top,hold_slack_ns,0.012606
+qpc_top,hold_slack_ns,0.010806
 qpc_top,max_delays_ns,1.1235
 qpc_top,period_ns,1.1235
-qpc_top,power_mw,616.054
-qpc_top,setup_slack_ns,0.056615
-qpc_top,synth_cells,35767
-qpc_top,timed_endpoints,51470
-qpc_top,wire_length_um,1.02012e+06
+qpc_top,power_mw,614.922
+qpc_top,setup_slack_ns,0.069828
+qpc_top,synth_cells,35773
+qpc_top,timed_endpoints,51534
+qpc_top,wire_length_um,1.03026e+06

@@ -11,13 +11,23 @@ now listed (scheme other, func mode, scan_out only), and the top takes the
 slice's new workload power. In this run the ECO top's run was stopped at
 the routing check to keep the base run within memory.
 
-Every check that had reported at this commit passed: timing in both modes at
+The run ended SIGNOFF OPEN with 28 checks passed and the levels item open,
+as signoff/pending gives (the slice's run is open on its mutants item). It
+took 97 min. Every other check passed: timing in both modes at
 every corner, clocks (13 items), electrical, sdc, crossings, routing, LVS,
 equivalence, the RTL match, gate-level simulation (which the retire count's
 assertions had failed before 428dcdc, from random starts ahead of the reset),
 coverage, grid and drop from the bumps on the new die, and mutants (28 of 30
 caught, 19 of 20 in control logic; survivors 3 and 29, and control 99, the
-acknowledgement stamp's upper bit).
+acknowledgement stamp's upper bit), DRC on 464 of the 2,318 windows that the
+command draws (377,504 markers in the 16 rules that stock blocks break too,
+not judged), power (614.9 mW in the workload), the outline goals, and the
+figures recorded with --record.
+
+::
+
+  OPEN  levels       fail qpc_slice: build/signoff/qpc_slice/report.json says OPEN
+  SIGNOFF OPEN qpc_top (not signed off): 28 passed; open: levels
 
 =====================================  ====================  ====================
 Figure                                 top-signoff-2         This run
@@ -27,4 +37,5 @@ setup, SS (func)                       +56.6 ps              +69.8 ps
 hold, FF (func and shift)              +12.6 ps              +10.8 ps
 drop from the bumps, VDD / VSS         1.24 / 1.35%          1.23 / 1.36%
 mutants caught                         28 of 30              28 of 30
+power, workload                        616.1 mW              614.9 mW
 =====================================  ====================  ====================

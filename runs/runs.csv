@@ -28,3 +28,8 @@ top-route-10,2026-12-20,detailed route,0.079,0.000,0.013,0,0,8748
 checks-3,2026-12-20,own checks,0.040,0.000,0.011,,,
 top-signoff-2,2026-12-20,sign-off,0.057,0.000,0.013,0,0,8637
 slice-size-2,2026-12-20,detailed route,0.056,0.000,0.010,9,0,8080
+slice-route-4,2026-12-20,sign-off slack,0.037,0.000,0.010,,,
+slice-signoff-3,2026-12-20,sign-off,0.026,0.000,0.009,0,0,8074
+checks-4,2026-12-20,own checks,0.021,0.000,0.011,,,
+slice-signoff-4,2026-12-20,sign-off,0.026,0.000,0.009,0,0,8074
+top-signoff-3,2026-12-20,sign-off,0.070,0.000,0.011,,0,

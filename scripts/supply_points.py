@@ -5,8 +5,9 @@ The top floorplan lists them, one file a net, in the configuration's own form: f
 where the top's M7 straps cross one slice's M6 straps, in slice coordinates
 (slice_taps_VDD.txt, slice_taps_VSS.txt); for the top, the points along the M9 straps under
 each bump (bump_points_VDD.txt, bump_points_VSS.txt). The block between the sources.VDD line
-and the end of sources.VSS in the configuration is replaced; the rest of the file is kept.
-With --check the file is compared and left as it is.
+and the end of sources.VSS in each configuration given is replaced; the rest of the file is
+kept. A level's revisions share its supply points, so --config may be given once for each.
+With --check the files are compared and left as they are.
 """
 import argparse
 import re
@@ -46,26 +47,28 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--vdd", required=True)
     parser.add_argument("--vss", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, action="append")
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()
 
-    text = open(args.config).read()
-    match = re.search(r"^sources\.VDD = \[\n.*?^\]\n^sources\.VSS = \[\n.*?^\]$", text, re.S | re.M)
-    if not match:
-        raise SystemExit(f"{args.config}: no sources.VDD and sources.VSS block")
     new = block("VDD", read_taps(args.vdd)) + "\n" + block("VSS", read_taps(args.vss))
-    result = text[:match.start()] + new + text[match.end():]
-
-    if args.check:
-        if result != text:
-            print(f"{args.config}: supply points differ from the top floorplan's")
-            return 1
-        print(f"{args.config}: supply points match the top floorplan's")
-        return 0
-    with open(args.config, "w") as handle:
-        handle.write(result)
-    return 0
+    status = 0
+    for config in args.config:
+        text = open(config).read()
+        match = re.search(r"^sources\.VDD = \[\n.*?^\]\n^sources\.VSS = \[\n.*?^\]$", text, re.S | re.M)
+        if not match:
+            raise SystemExit(f"{config}: no sources.VDD and sources.VSS block")
+        result = text[:match.start()] + new + text[match.end():]
+        if args.check:
+            if result != text:
+                print(f"{config}: supply points differ from the top floorplan's")
+                status = 1
+            else:
+                print(f"{config}: supply points match the top floorplan's")
+            continue
+        with open(config, "w") as handle:
+            handle.write(result)
+    return status
 
 
 if __name__ == "__main__":

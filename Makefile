@@ -380,16 +380,21 @@ $(HANDOFF_TOP_OUT)/SHA256SUMS: $(HANDOFF_TOP)/handoff.stamp
 SIGNOFF_INPUTS := Makefile design.json designs rtl models tb constraints flow tools scripts signoff tests
 
 # one whole sign-off run of a level, its verdict line kept for the summary; SIGNOFF_ARGS=--record
-# writes the run's figures to runs/signoff.csv after a change that moves them
+# writes the run's figures to runs/signoff.csv after a change that moves them, and
+# SIGNOFF_ARGS=--release applies the release bars
 SIGNOFF_ARGS ?=
-signoff_level = { $(call timed,signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff/$(1).log 2>&1,signoff-$(1)); \
+SIGNOFF_TOP_JOBS ?= 8
+signoff_level = { $(call timed,signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) > $(BUILD)/signoff/$(1).log 2>&1,signoff-$(1)); \
 	echo "$(1): $$(tail -1 $(BUILD)/signoff/$(1).log)" >> $(BUILD)/signoff/verdicts.txt; }
+own_checks = { $(MAKE) --no-print-directory $(1) > $(BUILD)/signoff/$(1).log 2>&1; status=$$?; \
+	echo "$(1): $$([ $$status -eq 0 ] && echo PASS || echo FAIL)" >> $(BUILD)/signoff/verdicts.txt; }
 
 # Each level is built by a make call of its own, because the top reads whichever slice views
 # exist when the Makefile is parsed, and the top's GDS rule does not see a route rebuilt in the
 # same call. The ECO revision is built after the base and its failure stops neither the base
-# nor the checks. The two slices' runs and the own checks go side by side, then the two tops'
-# (a top's run needs its slice's whole run, and takes about 14 GB).
+# nor the checks. A top's run needs its slice's whole run, and its gate-level simulation of
+# eight slices takes most of the machine's memory, so the tops run one after the other behind
+# the base slice, beside the ECO slice's run and the own checks of both revisions.
 signoff:
 	@changed="$$(git status --porcelain --untracked-files=no -- $(SIGNOFF_INPUTS))"; \
 		if [ -n "$$changed" ]; then echo "$$changed"; echo "signoff: these inputs differ from the last commit"; exit 1; fi
@@ -401,21 +406,24 @@ signoff:
 	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/verdicts.txt
 	@$(MAKE) --no-print-directory eco-top > $(BUILD)/signoff/eco-build.log 2>&1 \
 		|| { tail -20 $(BUILD)/signoff/eco-build.log; echo "eco build: FAIL" >> $(BUILD)/signoff/verdicts.txt; }
-	@$(call signoff_level,qpc_slice) & $(call signoff_level,qpc_slice-eco) & \
-		{ $(MAKE) --no-print-directory check-own > $(BUILD)/signoff/check-own.log 2>&1; status=$$?; \
-		echo "own checks: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)" >> $(BUILD)/signoff/verdicts.txt; } & wait
-	@$(call signoff_level,qpc_top) & $(call signoff_level,qpc_top-eco) & wait
+	@{ $(call signoff_level,qpc_slice,$(SIGNOFF_JOBS)); $(call signoff_level,qpc_top,$(SIGNOFF_TOP_JOBS)); \
+		until [ -f $(BUILD)/signoff/qpc_slice-eco.done ]; do sleep 30; done; \
+		$(call signoff_level,qpc_top-eco,$(SIGNOFF_TOP_JOBS)); } & \
+		{ $(call signoff_level,qpc_slice-eco,$(SIGNOFF_JOBS)); touch $(BUILD)/signoff/qpc_slice-eco.done; } & \
+		$(call own_checks,check-own) & $(call own_checks,check-own-eco) & wait
+	@rm -f $(BUILD)/signoff/qpc_slice-eco.done
 	@cat $(BUILD)/signoff/verdicts.txt
-	@! grep -v -e ': SIGNOFF PASS$$' -e ': SIGNOFF OPEN$$' -e '^own checks: PASS$$' $(BUILD)/signoff/verdicts.txt > /dev/null
+	@! grep -v -e ': SIGNOFF PASS$$' -e ': SIGNOFF OPEN$$' -e '^check-own: PASS$$' -e '^check-own-eco: PASS$$' \
+		$(BUILD)/signoff/verdicts.txt > /dev/null
 
 # the slice's supply points for its own drop analysis, where the top's straps cross it
-SLICE_TAPS_ARGS = --vdd $(TOP)/slice_taps_VDD.txt --vss $(TOP)/slice_taps_VSS.txt --config signoff/qpc_slice.toml
+SLICE_TAPS_ARGS = --vdd $(TOP)/slice_taps_VDD.txt --vss $(TOP)/slice_taps_VSS.txt --config signoff/qpc_slice.toml --config signoff/qpc_slice-eco.toml
 
 slice-taps: $(TOP)/floorplan.odb
 	python3 scripts/supply_points.py $(SLICE_TAPS_ARGS)
 
 # the top's supply points, along the M9 straps under each bump
-TOP_BUMPS_ARGS = --vdd $(TOP)/bump_points_VDD.txt --vss $(TOP)/bump_points_VSS.txt --config signoff/qpc_top.toml
+TOP_BUMPS_ARGS = --vdd $(TOP)/bump_points_VDD.txt --vss $(TOP)/bump_points_VSS.txt --config signoff/qpc_top.toml --config signoff/qpc_top-eco.toml
 
 top-bumps: $(TOP)/floorplan.odb
 	python3 scripts/supply_points.py $(TOP_BUMPS_ARGS)
@@ -668,9 +676,12 @@ check-fourstate-selftest: check-fourstate
 # the reset synchronizers reach only the first flops of two-flop chains and, through gates, output ports
 CHECK_RESET_LIBS := $(foreach lib,$(LIB_SLOW),--lib $(lib))
 
-check-reset: $(TOP)/synth/netlist.v
+# CHECK_RESET_NETLIST names a netlist built elsewhere, which this call then leaves as it is
+CHECK_RESET_NETLIST ?=
+
+check-reset: $(if $(CHECK_RESET_NETLIST),,$(TOP)/synth/netlist.v)
 	@mkdir -p $(CHECKS)
-	@$(call timed,python3 scripts/check_reset.py --netlist $(TOP)/synth/netlist.v $(CHECK_RESET_LIBS) --blackbox qpc_slice \
+	@$(call timed,python3 scripts/check_reset.py --netlist $(or $(CHECK_RESET_NETLIST),$(TOP)/synth/netlist.v) $(CHECK_RESET_LIBS) --blackbox qpc_slice \
 		> $(CHECKS)/reset.txt,check-reset); status=$$?; cat $(CHECKS)/reset.txt; exit $$status
 
 check-reset-selftest:
@@ -819,12 +830,13 @@ eco-tree: $(ECO_TREE)/applied
 $(eval $(call stamp,$(ECO)/tree.stamp,$(ECO_INPUTS)))
 
 # The tree is copied whole each time, so no file of an earlier patch stays behind, and the
-# patch must apply without fuzz.
+# patch must apply without fuzz. The mark holds a hash of the patched RTL, so that the
+# revision's synthesis, whose stamps read the mark, follows every change of its RTL.
 $(ECO_TREE)/applied: $(ECO)/tree.stamp
 	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
 	@cp -r $(ECO_COPY) $(ECO_TREE)
 	@patch -p1 -s -F0 -N -d $(ECO_TREE) -i $(abspath $(ECO_PATCH)) || { echo "eco-tree: $(ECO_PATCH) does not apply"; exit 1; }
-	@echo "$(ECO_PATCH) applied" > $@
+	@{ echo "$(ECO_PATCH) applied, patched RTL:"; cd $(ECO_TREE) && find rtl -type f | LC_ALL=C sort | xargs sha256sum | sha256sum; } > $@
 	@cat $@
 
 # The ECO revision's layout: the patched RTL is synthesized, its changed logic is taken into the
@@ -964,6 +976,15 @@ $(ECO_TOP)/changes.txt: $(ECO_TOP)/final.def $(TOP)/final.def flow/common/def_ch
 	@grep "^cells" $@
 
 eco-top: eco-slice $(ECO_TOP)/final.gds $(ECO_TOP)/changes.txt $(ECO_TOP)/synth/netlist.v
+
+# the own checks on the ECO revision: the same recipes, run in the patched copy of the sources
+# against the revision's layouts, into a folder of their own
+.PHONY: check-own-eco
+
+check-own-eco: eco-tree $(ECO_TOP)/synth/netlist.v
+	@$(MAKE) -C $(ECO_TREE) --no-print-directory check-own BUILD=$(abspath $(BUILD))/checks-eco/build TIMES=$(TIMES) \
+		SLICE=$(abspath $(ECO_SLICE)) TOP=$(abspath $(ECO_TOP)) CHECKS=$(abspath $(BUILD))/checks-eco \
+		CHECK_RESET_NETLIST=$(abspath $(ECO_TOP))/synth/netlist.v
 
 # scan shift through the revision's chains, the spare flops that the patch took included
 .PHONY: check-scan-eco

@@ -394,7 +394,7 @@ own_checks = { $(MAKE) --no-print-directory $(1) > $(BUILD)/signoff/$(1).log 2>&
 # same call. The ECO revision is built after the base and its failure stops neither the base
 # nor the checks. A top's run needs its slice's whole run, and its gate-level simulation of
 # eight slices takes most of the machine's memory, so the tops run one after the other behind
-# the base slice, beside the ECO slice's run and the own checks of both revisions.
+# the base slice, and beside them the ECO slice's run and then the own checks of each revision.
 signoff:
 	@changed="$$(git status --porcelain --untracked-files=no -- $(SIGNOFF_INPUTS))"; \
 		if [ -n "$$changed" ]; then echo "$$changed"; echo "signoff: these inputs differ from the last commit"; exit 1; fi
@@ -409,11 +409,11 @@ signoff:
 	@{ $(call signoff_level,qpc_slice,$(SIGNOFF_JOBS)); $(call signoff_level,qpc_top,$(SIGNOFF_TOP_JOBS)); \
 		until [ -f $(BUILD)/signoff/qpc_slice-eco.done ]; do sleep 30; done; \
 		$(call signoff_level,qpc_top-eco,$(SIGNOFF_TOP_JOBS)); } & \
-		{ $(call signoff_level,qpc_slice-eco,$(SIGNOFF_JOBS)); touch $(BUILD)/signoff/qpc_slice-eco.done; } & \
-		$(call own_checks,check-own) & $(call own_checks,check-own-eco) & wait
+		{ $(call signoff_level,qpc_slice-eco,$(SIGNOFF_JOBS)); touch $(BUILD)/signoff/qpc_slice-eco.done; \
+		$(call own_checks,check-own); $(call own_checks,check-own-eco); } & wait
 	@rm -f $(BUILD)/signoff/qpc_slice-eco.done
 	@cat $(BUILD)/signoff/verdicts.txt
-	@! grep -v -e ': SIGNOFF PASS$$' -e ': SIGNOFF OPEN$$' -e '^check-own: PASS$$' -e '^check-own-eco: PASS$$' \
+	@! grep -v -e ': SIGNOFF PASS ' -e ': SIGNOFF OPEN ' -e '^check-own: PASS$$' -e '^check-own-eco: PASS$$' \
 		$(BUILD)/signoff/verdicts.txt > /dev/null
 
 # the slice's supply points for its own drop analysis, where the top's straps cross it

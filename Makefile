@@ -1,5 +1,5 @@
 THREADS ?= 4
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
 
 # The tree builder and the router give other results for another thread count, so each level's
 # layout runs pinned to the count its recorded runs used, whatever THREADS says.
@@ -383,7 +383,7 @@ SIGNOFF_INPUTS := Makefile design.json designs rtl models tb constraints flow to
 # writes the run's figures to runs/signoff.csv after a change that moves them, and
 # SIGNOFF_ARGS=--release applies the release bars
 SIGNOFF_ARGS ?=
-SIGNOFF_TOP_JOBS ?= 8
+SIGNOFF_TOP_JOBS ?= 12
 signoff_level = { $(call timed,signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) > $(BUILD)/signoff/$(1).log 2>&1,signoff-$(1)); \
 	echo "$(1): $$(tail -1 $(BUILD)/signoff/$(1).log)" >> $(BUILD)/signoff/verdicts.txt; }
 own_checks = { $(MAKE) --no-print-directory $(1) > $(BUILD)/signoff/$(1).log 2>&1; status=$$?; \
@@ -978,12 +978,17 @@ $(ECO_TOP)/changes.txt: $(ECO_TOP)/final.def $(TOP)/final.def flow/common/def_ch
 eco-top: eco-slice $(ECO_TOP)/final.gds $(ECO_TOP)/changes.txt $(ECO_TOP)/synth/netlist.v
 
 # the own checks on the ECO revision: the same recipes, run in the patched copy of the sources
-# against the revision's layouts, into a folder of their own
+# against the revision's layouts, into a folder of their own. The copy shares this build folder
+# (the macro views in it among others); its base folders are here the revision's, so its own
+# ECO folders are pointed aside, where none of its checks reads or writes.
 .PHONY: check-own-eco
 
+ECO_ASIDE := $(abspath $(BUILD))/checks-eco/aside
+
 check-own-eco: eco-tree $(ECO_TOP)/synth/netlist.v
-	@$(MAKE) -C $(ECO_TREE) --no-print-directory check-own BUILD=$(abspath $(BUILD))/checks-eco/build TIMES=$(TIMES) \
+	@$(MAKE) -C $(ECO_TREE) --no-print-directory check-own BUILD=$(abspath $(BUILD)) \
 		SLICE=$(abspath $(ECO_SLICE)) TOP=$(abspath $(ECO_TOP)) CHECKS=$(abspath $(BUILD))/checks-eco \
+		ECO=$(ECO_ASIDE)/eco ECO_SLICE=$(ECO_ASIDE)/qpc_slice-eco ECO_TOP=$(ECO_ASIDE)/qpc_top-eco \
 		CHECK_RESET_NETLIST=$(abspath $(ECO_TOP))/synth/netlist.v
 
 # scan shift through the revision's chains, the spare flops that the patch took included

@@ -63,3 +63,25 @@ qpc_top,setup_slack_ns,0.069828
 qpc_top,synth_cells,35773
 qpc_top,timed_endpoints,51534
 qpc_top,wire_length_um,1.03026e+06
+qpc_top-eco,bench_capsules_per_kcycle,988
+qpc_top-eco,bench_cycles,28527
+qpc_top-eco,bench_fill_permille,145
+qpc_top-eco,bench_hot_capsules_per_kcycle,501
+qpc_top-eco,bench_idle_end_ns,6969
+qpc_top-eco,bench_idle_start_ns,1685
+qpc_top-eco,bench_post_latency_excess,62
+qpc_top-eco,bench_window_end_ns,29965
+qpc_top-eco,bench_window_start_ns,20973
+qpc_top-eco,cell_area_um2,9079.69
+qpc_top-eco,core_area_um2,228063
+qpc_top-eco,die_area_um2,230202
+qpc_top-eco,excepted_endpoints,416
+qpc_top-eco,exceptions,10
+qpc_top-eco,hold_slack_ns,0.010806
+qpc_top-eco,max_delays_ns,1.1235
+qpc_top-eco,period_ns,1.1235
+qpc_top-eco,power_mw,615.66
+qpc_top-eco,setup_slack_ns,0.069828
+qpc_top-eco,synth_cells,35773
+qpc_top-eco,timed_endpoints,51534
+qpc_top-eco,wire_length_um,1.03026e+06

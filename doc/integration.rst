@@ -15,10 +15,11 @@ figure below names the run whose record under runs/ made it, or the flow report
 it was read from. Figures marked as estimates rest on the SRAM macros'
 typical-only views (see "Estimates").
 
-The figures are those of the closing build, made by make signoff from commits
-19936c8 and 428dcdc, whose layouts are the same file for file
-(slice-signoff-3 and -4, top-signoff-3, checks-4). The top's clock arrivals
-and power were not read from that build and are not given for it.
+The figures are those of the closing build of release 1.0, made by make
+signoff from commit 5476dc7 and again from a6b8981 (release-1). Its base
+layouts are those of the builds of 19936c8 and 428dcdc file for file, GDS time
+stamps aside, so the base figures of slice-signoff-3 and -4, top-signoff-3 and
+checks-4 are of the same layouts.
 
 Views
 -----
@@ -79,9 +80,9 @@ its area (Chestnut-QPC specification, "Floorplan") and the top's die from the
 slice's outline, so the summary file of each hand-off folder gives the size and
 the pin stretch along each edge of the build at hand. The table gives them for
 the closing build, in which the slice's context macros are flipped about the x
-axis. The slice's column is read from its abstract, whose layout
-slice-signoff-3 judged, and the top's from its final DEF, because the top's
-abstract is written only by ``make handoff``, which was not run on that build.
+axis. Both columns are read from the abstracts that ``make handoff`` wrote
+on the closing build; the top's abstract counts its two supply pins as well,
+971 pins in all.
 
 =========================  =========================  =========================
 Item                       qpc_slice                  qpc_top
@@ -185,8 +186,9 @@ that analysis was not repeated on the closing build.
 
 Each slice draws 74.27 mW in the sustained workload at TT, 66.4 mW of it in its
 SRAM macros (slice-signoff-3), so the eight slices draw 594.2 mW. These figures
-are estimates too. The block's total, with the top's own logic, was not
-measured on the closing build.
+are estimates too. The block draws 614.9 mW in the same workload, the top's
+own logic 20.8 mW of it (top-signoff-3); the ECO revision draws 74.36 mW a
+slice and 615.7 mW in all (release-1).
 
 Clocks
 ------
@@ -206,17 +208,22 @@ hold on every clock, with 5% on-chip variation. The clock tree starts at the
 clock pins, so every clock reaches the registers one insertion delay after its
 pin. The table gives the mean arrival over the registers of each clock, which is
 the point the port budgets count from. The slice's figures are counted from its
-own clk pin. The top's figures, which leave the slices out, and the skew of the
-top's port registers about them were not measured on the closing build.
+own clk pin, the top's from its own pins over the top's registers, the
+slices left out. Both revisions give the same arrivals within 0.1 ps.
 
 =========================  ========  ========  ========  ===============
 Mean register arrival      SS        TT        FF        Run
 =========================  ========  ========  ========  ===============
 clk at the slice           292.6 ps  203.4 ps  154.1 ps  slice-signoff-3
+core_clk at the top        484.5 ps  379.4 ps  322.6 ps  top-signoff-3
+ring_clk at the top        160.2 ps  127.5 ps  109.8 ps  top-signoff-3
+scan_clk at the top        560.9 ps  425.8 ps  351.6 ps  top-signoff-3
+(shift mode)
 =========================  ========  ========  ========  ===============
 
 The slice's port registers lie within 16.8 ps of its clk mean at SS
-(slice-signoff-3). The top's tree delays its own registers to meet the slices'
+(slice-signoff-3), and the top's within 27.1 ps of its core_clk mean
+(top-signoff-3). The top's tree delays its own registers to meet the slices'
 registers, and the flat skew through the hierarchy is 82.9 ps at SS and 75.2 ps
 at FF against a limit of 100 ps (checks-4). The chip must clock the registers
 on the far side of each interface at the block's mean arrival of that clock, so
@@ -329,6 +336,7 @@ flat setup and hold through the hierarchy  +20.5 ps (SS), +11.2 ps (FF)  checks-
 power, slice, workload at TT               74.27 mW                      slice-signoff-3
 static drop, every figure                  see "Power"                   slice-signoff-3,
                                                                          top-signoff-3, top-grid-2
+the ECO revision's timing, power and drop  see "Revisions"               release-1
 =========================================  ============================  =========================
 
 The ports of both levels are registered, so the arcs of the timing views at
@@ -343,8 +351,9 @@ Differences between the revisions
 The base revision is the frozen RTL with the changes made since its freeze,
 the top's reset change and the acknowledgement order change among them
 (Chestnut-QPC specification, "RTL freeze"). It is laid out in the closing build
-of 19936c8 (slice-signoff-3, checks-4) and handed off from build/qpc_slice and
-build/qpc_top. Every figure in the sections above is of the base revision.
+(release-1, with the same layouts as slice-signoff-3, top-signoff-3 and
+checks-4) and handed off from build/qpc_slice and build/qpc_top. Every figure
+in the sections above is of the base revision unless it says otherwise.
 
 The ECO revision changes only the merge buffer of each slice, which never folds
 a backend completion with a nonzero status or a reject. The open entry of the
@@ -363,6 +372,28 @@ gathers as it does the base's. In the closing build the slice ECO added 99
 cells, removed 2, resized 4 and moved none, against the 150 added and 300 moved
 that a slice may take, and the top's own cells did not change.
 
-The sign-off of the ECO revision has not passed. In the closing build its
-slice's run failed and its top's run gave no verdict, so no timing, power or
-drop figure is given for it here and its views are not yet signed off.
+The ECO revision's sign-off stands where the base's does. Its slice's whole
+run passes every check but the mutants item, its frozen table and ECO goals
+included, and its top's run every check but the levels item that follows the
+slice (release-1). Its figures beside the base's:
+
+=======================================  ================  ================
+Figure                                   Base              ECO
+=======================================  ================  ================
+slice setup, SS / hold, FF               +25.8 / +9.1 ps   +32.9 / +9.3 ps
+top setup, SS / hold, FF                 +69.8 / +10.8 ps  +69.8 / +10.8 ps
+slice drop, VDD / VSS                    0.81 / 0.82%      0.81 / 0.82%
+top drop from the bumps, VDD / VSS       1.23 / 1.36%      1.23 / 1.36%
+slice power, workload at TT              74.27 mW          74.36 mW
+block power, workload at TT              614.9 mW          615.7 mW
+slice mean clk arrival, SS               292.6 ps          292.7 ps
+flat timing, setup / hold                +20.5 / +11.2 ps  +20.5 / +11.2 ps
+idle / full-load cell power              13.2%             13.1%
+=======================================  ================  ================
+
+The ECO slice's timing views were written from its own routed database, one
+corner a session. Its frozen table checks its pins, pin order and outline
+unchanged, its supply points are the base's, and the ECO top, which changed no
+top cell, meets the same port budgets. A chip that holds the base can
+therefore take the ECO revision's views in its place with no change to its
+floorplan, its grid or its timing at the block's ports.

@@ -43,9 +43,10 @@ so both were lost.
 check-own-eco gave the patched copy of the sources a build folder of its own,
 where the fakeregfile abstract that the build writes for the macro is not, so
 the flat timing, target and power checks had no input. 4e36418 gives the copy
-the build folder itself and points its own ECO folders aside. Its check-targets
-was then run alone by hand on this build and passed (slice utilization 52.5%,
-slice SLVT 1.5%).
+the build folder itself and points its own ECO folders aside. The target
+check of the copy was then run alone by hand on this build with those folder
+settings and passed (slice utilization 52.5%, slice SLVT 1.5%); the make
+signoff of a6b8981 below ran all of check-own-eco.
 
 The slices' figures equal slice-signoff-4's, and check-own's equal checks-4's
 (flat timing +20.5 ps setup and +11.2 ps hold, skew 82.9 ps SS and -75.2 ps FF,
@@ -110,3 +111,15 @@ plain runs: slice +25.8 ps setup and +9.1 ps hold, ECO slice +32.9 and
 +9.3 ps, both tops +69.8 and +10.8 ps; drop 0.81/0.82% in both slices and
 1.23/1.36% in both tops; DRC clean on 48 of 240 windows in each slice and
 464 of 2,318 in each top; top mutants 28 of 30 in both revisions.
+
+The own checks of the ECO revision in this run (make check-own-eco) all
+passed: scan shift through the eight chains of both levels (11,107 scan flops
+a slice, 99,874 at the top, the spare flop that the patch took among them),
+four-state reset, the reset structure, flat timing through the hierarchy
+(+20.5 ps setup at SS, +11.2 ps hold at FF, skew 82.9 ps at SS and -75.2 ps at
+FF), the layout targets (slice utilization 52.5%, SLVT 1.5% in the slice and
+3.2% at the top, channels 10.206 um), the slice rules in the base's ten runs,
+and idle power at 13.1% of the sustained workload's (23.840 mW against
+181.498 mW of standard-cell power; the base: 23.834 against 180.862 mW,
+13.2%). The make call ended with exit status 2, as its last step fails on any
+verdict other than PASS or OPEN.

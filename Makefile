@@ -772,11 +772,15 @@ check-power-selftest:
 		|| { echo "check-power-selftest: FAIL, not the ratio the case gives"; exit 1; }
 	@echo "check-power-selftest: PASS"
 
-# the slice rules of the testbench in all ten runs, with the slice monitors bound
+# the slice rules of the testbench in every run of the revision's design, with the slice
+# monitors bound
 SLICE_RULES := $(CHECKS)/slice-rules
-SLICE_RULES_TESTS := idle workload hot cold drain errors backpressure core_reset ring_reset review
+SLICE_RULES_DESIGN ?= designs/qpc_slice.json
+SLICE_RULES_TESTS ?= $(shell python3 -c 'import json, sys; \
+	print(" ".join(arg.split("=", 1)[1] for arg in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(SLICE_RULES_DESIGN))
 
 check-slice-rules:
+	@[ -n "$(SLICE_RULES_TESTS)" ] || { echo "slice rules: FAIL, no runs read from $(SLICE_RULES_DESIGN)"; exit 1; }
 	@mkdir -p $(SLICE_RULES)
 	@{ printf '%s\n' $(BENCH_FILES); printf -- '-v %s\n' $(BENCH_CELLS); } > $(SLICE_RULES)/files.f
 	@failed=0; for test in $(SLICE_RULES_TESTS); do log=$(SLICE_RULES)/$$test.log; \
@@ -795,6 +799,7 @@ SLICE_FAULTS := $(sort $(wildcard tests/cases/slice_fault_*.patch))
 check-slice-rules-selftest:
 	@rm -rf $(SLICE_RULES)/faults && mkdir -p $(SLICE_RULES)/faults
 	@[ -n "$(SLICE_FAULTS)" ] || { echo "check-slice-rules-selftest: FAIL, no fault patches"; exit 1; }
+	@[ -n "$(SLICE_RULES_TESTS)" ] || { echo "check-slice-rules-selftest: FAIL, no runs read from $(SLICE_RULES_DESIGN)"; exit 1; }
 	@failed=0; for patch in none $(SLICE_FAULTS); do \
 		fault=$$(basename $$patch .patch); copy=$(SLICE_RULES)/faults/$${fault#slice_fault_}; \
 		mkdir -p $$copy && cp -r rtl $$copy; \
@@ -989,7 +994,14 @@ check-own-eco: eco-tree $(ECO_TOP)/synth/netlist.v
 	@$(MAKE) -C $(ECO_TREE) --no-print-directory check-own BUILD=$(abspath $(BUILD)) \
 		SLICE=$(abspath $(ECO_SLICE)) TOP=$(abspath $(ECO_TOP)) CHECKS=$(abspath $(BUILD))/checks-eco \
 		ECO=$(ECO_ASIDE)/eco ECO_SLICE=$(ECO_ASIDE)/qpc_slice-eco ECO_TOP=$(ECO_ASIDE)/qpc_top-eco \
-		CHECK_RESET_NETLIST=$(abspath $(ECO_TOP))/synth/netlist.v
+		CHECK_RESET_NETLIST=$(abspath $(ECO_TOP))/synth/netlist.v SLICE_RULES_DESIGN=designs/qpc_slice-eco.json
+
+# The revision's own run under the slice rules, on a copy of its RTL with the error's seal of the
+# open entry taken out, must fail.
+.PHONY: check-slice-rules-selftest-eco
+check-slice-rules-selftest-eco: eco-tree
+	@$(MAKE) -C $(ECO_TREE) --no-print-directory check-slice-rules-selftest BUILD=$(abspath $(BUILD)) CHECKS=$(abspath $(BUILD))/checks-eco \
+		SLICE_FAULTS=tests/cases/eco_fault_error_seal.patch SLICE_RULES_TESTS=errors_eco
 
 # scan shift through the revision's chains, the spare flops that the patch took included
 .PHONY: check-scan-eco

@@ -30,7 +30,7 @@ SLICE_PARAMS := $(if $(MERGE_DEPTH),MERGE_DEPTH=$(MERGE_DEPTH))
 
 TOOL_VERSIONS := $(shell $(tool_versions) | sha256sum | cut -c1-16)
 
-.PHONY: slice-taps top-bumps all synth-slice synth-top floorplan-slice place-slice cts-slice equiv-slice equiv-frozen model bench \
+.PHONY: slice-taps top-bumps all synth-slice synth-top floorplan-slice place-slice cts-slice equiv-slice equiv-frozen model bench bench-faults \
 	route-slice route-top views views-slice signoff clean-slice FORCE
 .DELETE_ON_ERROR:
 
@@ -213,6 +213,27 @@ bench:
 	@$(call timed,$(call sim_run,qpc_tb,$(BENCH_SEED),$(BENCH)/files.f) +test=$(TEST) > $(BENCH)/$(TEST).log 2>&1,bench-$(TEST)) \
 		|| { tail -20 $(BENCH)/$(TEST).log; exit 1; }
 	@tail -5 $(BENCH)/$(TEST).log
+
+# Each patch plants a fault in a copy of the RTL that a directed case must catch: its first two
+# lines name the run and a part of the failure message that the case gives. A copy that does
+# not build, or that fails on another message, fails the check.
+BENCH_FAULTS := $(sort $(wildcard tests/cases/bench_fault_*.patch))
+
+bench-faults:
+	@[ -n "$(BENCH_FAULTS)" ] || { echo "bench-faults: FAIL, no fault patches"; exit 1; }
+	@rm -rf $(BENCH)/faults && mkdir -p $(BENCH)/faults
+	@failed=0; for patch in $(BENCH_FAULTS); do \
+		fault=$$(basename $$patch .patch); fault=$${fault#bench_fault_}; copy=$(BENCH)/faults/$$fault; \
+		test=$$(sed -n '1s/^run: //p' $$patch); expect=$$(sed -n '2s/^expect: //p' $$patch); \
+		if [ -z "$$test" ] || [ -z "$$expect" ]; then echo "bench fault $$fault: FAIL, no run or message named"; failed=1; continue; fi; \
+		mkdir -p $$copy && cp -r rtl $$copy; \
+		if ! patch -p1 -s -F0 -N -d $$copy -i $(CURDIR)/$$patch; then echo "bench fault $$fault: FAIL, the patch does not apply"; failed=1; continue; fi; \
+		{ printf '%s\n' $(BENCH_FILES) | sed "s|^rtl/|$$copy/rtl/|"; printf -- '-v %s\n' $(BENCH_CELLS); } > $$copy/files.f; \
+		$(call timed,$(call sim_run,qpc_tb,$(BENCH_SEED),$$copy/files.f) +test=$$test > $$copy/$$test.log 2>&1,bench-fault-$$fault); \
+		if grep -q '^BENCH FAIL$$' $$copy/$$test.log && grep -F -q -- "$$expect" $$copy/$$test.log; then \
+			echo "bench fault $$fault: caught by test=$$test, $$(grep -m 1 -F -- "$$expect" $$copy/$$test.log)"; \
+		else echo "bench fault $$fault: FAIL, test=$$test did not report it"; tail -3 $$copy/$$test.log; failed=1; fi; \
+	done; [ $$failed -eq 0 ] && echo "bench-faults: PASS" || { echo "bench-faults: FAIL"; exit 1; }
 
 route-top: $(TOP)/route.odb
 

@@ -477,11 +477,40 @@ admin events of one slice                   in order, as in the table above
 entries of a queue and the status-0         every entry first, so none
 acknowledgement of its delete               follows the acknowledgement of a
                                             later create of the queue
-capsule and admin event on one queue        order free, except that a capsule
-                                            accepted after the event's
-                                            acknowledgement sees the event
+capsule and delete of one queue             as in Capsule and delete below
+capsule and create of one queue             order free, except that a capsule
+                                            accepted after the create's
+                                            acknowledgement sees the queue
 register accesses                           one at a time, in ring order
 ==========================================  ===================================
+
+Capsule and delete
+~~~~~~~~~~~~~~~~~~
+
+A capsule and a delete of its queue take effect in the slice in one order or the
+other, and the capsule's outcome follows from that order.
+
+=============  ==================================  ================================
+Slice order    Queue after the delete              Capsule
+=============  ==================================  ================================
+capsule first  DRAINING, acknowledged once the     dispatched, or rejected as full
+               capsule's command has completed     (15'h0102)
+               or its reject has posted
+delete first   DRAINING, the queue had commands    rejected as draining (15'h4101)
+               in flight
+delete first   INVALID at once, the queue was      dropped and counted in
+               idle                                CNT_INVALID
+=============  ==================================  ================================
+
+With no other operation in the slice, the delete comes first when its adm_evt
+handshake is in the same cycle as the capsule's tr_cap handshake or earlier, and
+the capsule comes first when its handshake is one cycle or more ahead of the
+delete's. Under load the order is free until the delete is acknowledged. A
+capsule taken before the delete can come after it while the slice cannot take
+the capsule (command output full, no free slot), and a capsule taken after the
+delete can come first while the delete waits for an acknowledgement place, a
+fabric request place or a drain place. A capsule taken after the delete's
+acknowledgement finds the queue INVALID.
 
 Hit latency
 -----------

@@ -500,6 +500,7 @@ module qpc_tb;
       report_outstanding();
     end
     cycles(16);
+    early_settled();
     expect_idle = 1'b1;
     cycles(48);
     expect_idle = 1'b0;
@@ -2989,6 +2990,78 @@ module qpc_tb;
     settle(3000);
   endtask
 
+  // A capsule and an admin event of its queue reach the ports at five relative timings: a
+  // delete of an idle queue, a delete of a queue with a command in flight, and a create. The
+  // capsule must see the event exactly when the interface manual says so, and the queue must
+  // work as a new queue afterwards.
+  task automatic review_capsule_meets_admin();
+    int qid;
+    int dispatched;
+    int rejected;
+    int invalid;
+    int offset;
+    int kind;
+    longint capsule_cycle;
+    longint event_cycle;
+    longint start;
+    string name;
+    string outcome;
+    string expected;
+
+    for (int index = 0; index < 15; index++) begin
+      kind = index / 5;
+      offset = (index % 5) - 2;
+      name = kind == 0 ? "delete of an idle queue" : kind == 1 ? "delete of a busy queue" : "create";
+      qid = qid_of(3, 100 + index, 3);
+      if (kind < 2) create_queues(one(qid), 15);
+      if (kind == 1) begin
+        queue_hold[qid] = 1'b1;
+        send_and_dispatch(qid, 1);
+      end
+      cycles(40);
+      dispatched = queue_dispatched[qid];
+      rejected = queue_rejected[qid];
+      invalid = cnt_invalid[3];
+      capsule_cycle = -1;
+      event_cycle = -1;
+      start = cycle;
+      cap_script.push_back('{qid: 14'(qid), not_before: 64'(cycle + 4)});
+      admin_push(kind == 2 ? 1 : 2, qid, kind == 2 ? 15 : 0, 4 + offset);
+      while (cycle - start < 20) begin
+        cycles(1);
+        if (tr_cap_valid && tr_cap_ready && int'(tr_cap_data[29:16]) == qid) capsule_cycle = cycle;
+        if (adm_evt_valid && adm_evt_ready && int'(adm_evt_data[15:2]) == qid) event_cycle = cycle;
+      end
+      if (capsule_cycle < 0 || event_cycle < 0 || event_cycle - capsule_cycle != offset)
+        fail($sformatf("capsule and %s %0d taken at cycles %0d and %0d, not %0d apart", name, qid, capsule_cycle, event_cycle, offset));
+      cycles(100);
+      if (kind == 1) begin
+        queue_hold[qid] = 1'b0;
+        void'(release_held(qid, 2, 4));
+      end
+      if (kind < 2) wait_invalid(qid, 2000);
+      else for (int waited = 0; waited < 2000 && !queue_open[qid]; waited += 4) cycles(4);
+      settle(3000);
+      settle_maybe_dropped();
+      if (queue_dispatched[qid] > dispatched) outcome = "dispatched";
+      else if (queue_rejected[qid] > rejected) outcome = "rejected";
+      else if (cnt_invalid[3] > invalid) outcome = "dropped";
+      else outcome = "lost";
+      if (kind == 2) expected = offset <= 0 ? "dispatched" : "dropped";
+      else expected = offset >= 1 ? "dispatched" : kind == 1 ? "rejected" : "dropped";
+      $display("capsule and %s %0d, the event %0d cycles after the capsule: capsule %s", name, qid, offset, outcome);
+      if (outcome != expected)
+        fail($sformatf("capsule and %s %0d, the event %0d cycles later: %s, expected %s", name, qid, offset, outcome, expected));
+      if (kind < 2) begin
+        admin_push(1, qid, 15);
+        for (int waited = 0; waited < 2000 && !queue_open[qid]; waited += 4) cycles(4);
+      end
+      if (!queue_open[qid]) fail($sformatf("queue %0d not created after the %s", qid, name));
+      send_and_dispatch(qid, 2);
+      settle(3000);
+    end
+  endtask
+
   task automatic test_review();
     cycle_limit = 120000;
     power_up();
@@ -3002,7 +3075,9 @@ module qpc_tb;
     review_delete_at_retire();
     review_delete_each_slice();
     review_acks_while_held();
+    review_capsule_meets_admin();
     check_slice_counters(1);
+    check_slice_counters(3);
     check_slice_counters(2);
     check_slice_counters(4);
     check_slice_counters(6);

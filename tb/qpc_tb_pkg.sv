@@ -58,11 +58,14 @@ package qpc_tb_pkg;
     logic [15:0] sq_head;
   } record_t;
 
-  // a capsule waiting for its command, or for its reject when the SQ may be full
+  // A capsule waiting for its command, or for its reject when the SQ may be full. One that meets
+  // a delete of its queue before the delete is acknowledged may also come after the delete in
+  // the slice, and is then rejected as draining or dropped.
   typedef struct packed {
     logic [15:0] cid;
     logic [95:0] body;
     logic        either;
+    logic        undecided;
     logic [63:0] accepted;
   } capsule_t;
 
@@ -144,6 +147,10 @@ package qpc_tb_pkg;
   entry_t      queue_completions [QUEUES][$];
   entry_t      queue_rejects [QUEUES][$];
   capsule_t    queue_maybe_dropped [QUEUES][$];
+  // capsules that may come before a create of their queue in the slice, and those taken while
+  // the queue was INVALID since the block was last quiet
+  capsule_t    queue_early [QUEUES][$];
+  capsule_t    queue_invalid_recent [QUEUES][$];
   entry_t      queue_old_completions [QUEUES][$];
   entry_t      queue_old_rejects [QUEUES][$];
 
@@ -454,6 +461,8 @@ package qpc_tb_pkg;
       queue_completions[qid].delete();
       queue_rejects[qid].delete();
       queue_maybe_dropped[qid].delete();
+      queue_early[qid].delete();
+      queue_invalid_recent[qid].delete();
       queue_old_completions[qid].delete();
       queue_old_rejects[qid].delete();
       queue_base[qid] = store[qid];
@@ -515,6 +524,7 @@ package qpc_tb_pkg;
     capsule.cid = data[15:0];
     capsule.body = data[127:32];
     capsule.either = 1'b0;
+    capsule.undecided = 1'b0;
     capsule.accepted = 64'(cycle);
     reject.cid = data[15:0];
     reject.dw0 = '0;
@@ -523,7 +533,12 @@ package qpc_tb_pkg;
     reject.accepted = 64'(cycle);
     case (queue_state[qid])
       STATE_ACTIVE: begin
-        if (inflight_high(qid) < int'(queue_depth[qid])) begin
+        if (queue_create_pending[qid]) begin
+          // the create may not have reached the slice yet
+          capsule.either = inflight_high(qid) >= int'(queue_depth[qid]);
+          queue_early[qid].push_back(capsule);
+          queue_expect_high[qid]++;
+        end else if (inflight_high(qid) < int'(queue_depth[qid])) begin
           queue_pending[qid].push_back(capsule);
           queue_expect_high[qid]++;
           queue_expect_low[qid]++;
@@ -537,15 +552,40 @@ package qpc_tb_pkg;
         end
       end
       STATE_DRAINING: begin
-        if (queue_hold[qid]) begin
+        if (!queue_delete_seen[qid]) begin
+          // the delete may not have reached the slice yet
+          capsule.undecided = 1'b1;
+          capsule.either = inflight_high(qid) >= int'(queue_depth[qid]);
+          queue_pending[qid].push_back(capsule);
+          queue_expect_high[qid]++;
+        end else if (queue_hold[qid]) begin
           reject.status = STATUS_DRAINING;
           queue_rejects[qid].push_back(reject);
         end else begin
           queue_maybe_dropped[qid].push_back(capsule);
         end
       end
-      default: cnt_invalid[slice]++;
+      default: begin
+        cnt_invalid[slice]++;
+        queue_invalid_recent[qid].push_back(capsule);
+      end
     endcase
+  endfunction
+
+  // A capsule that may have come before the create of its queue was dropped as INVALID, or as
+  // full when the queue could be full, once a later capsule of the queue has a command or the
+  // block has gone quiet.
+  function automatic void early_dropped(int qid, capsule_t capsule);
+    queue_expect_high[qid]--;
+    if (capsule.either) queue_maybe_dropped[qid].push_back(capsule);
+    else cnt_invalid[slice_of(14'(qid))]++;
+  endfunction
+
+  function automatic void early_settled();
+    for (int qid = 0; qid < QUEUES; qid++) begin
+      while (queue_early[qid].size() > 0) early_dropped(qid, queue_early[qid].pop_front());
+      queue_invalid_recent[qid].delete();
+    end
   endfunction
 
   function automatic void command_seen(logic [127:0] data, longint first_cycle);
@@ -579,12 +619,28 @@ package qpc_tb_pkg;
       fail($sformatf("slice %0d slot %0d given to queue %0d while still in flight for queue %0d", slice, slot, qid, slot_qid[slice][slot]));
 
     found = 1'b0;
+    if (queue_early[qid].size() > 0) begin
+      int position;
+      position = -1;
+      for (int index = 0; index < queue_early[qid].size(); index++)
+        if (position < 0 && queue_early[qid][index].body == data[127:32]) position = index;
+      // capsules ahead of the one dispatched came before the create
+      while (queue_early[qid].size() > 0 && position != 0) begin
+        early_dropped(qid, queue_early[qid].pop_front());
+        if (position > 0) position--;
+      end
+      if (position == 0) begin
+        capsule = queue_early[qid].pop_front();
+        queue_expect_low[qid]++;
+        found = 1'b1;
+      end
+    end
     while (queue_pending[qid].size() > 0 && !found) begin
       capsule = queue_pending[qid][0];
       if (capsule.body == data[127:32]) begin
         found = 1'b1;
         void'(queue_pending[qid].pop_front());
-        if (capsule.either) queue_expect_low[qid]++;
+        if (capsule.either || capsule.undecided) queue_expect_low[qid]++;
       end else if (capsule.either) begin
         // a later capsule went out, so this one was rejected as full
         void'(queue_pending[qid].pop_front());
@@ -609,7 +665,7 @@ package qpc_tb_pkg;
         fail($sformatf("queue %0d command for cid %h left ahead of cid %h", qid, queue_pending[qid][position].cid, queue_pending[qid][0].cid));
         capsule = queue_pending[qid][position];
         queue_pending[qid].delete(position);
-        if (capsule.either) queue_expect_low[qid]++;
+        if (capsule.either || capsule.undecided) queue_expect_low[qid]++;
       end else begin
         fail($sformatf("command for queue %0d with body %h matches no capsule", qid, data[127:32]));
         return;
@@ -722,11 +778,47 @@ package qpc_tb_pkg;
       matched = 1'b1;
     end
     if (!matched && status == STATUS_DRAINING && dw0 == 32'd0) begin
+      int position;
+      position = -1;
+      for (int index = 0; index < queue_pending[qid].size(); index++)
+        if (position < 0 && queue_pending[qid][index].undecided && queue_pending[qid][index].cid == cid) position = index;
+      if (position >= 0) begin
+        // the delete took effect ahead of this capsule, so the capsules before it came first
+        // and those behind it come after the delete as well
+        for (int index = 0; index < position; index++)
+          if (queue_pending[qid][index].undecided) begin
+            queue_pending[qid][index].undecided = 1'b0;
+            if (!queue_pending[qid][index].either) queue_expect_low[qid]++;
+          end
+        entry.cid = cid;
+        entry.accepted = queue_pending[qid][position].accepted;
+        while (queue_pending[qid].size() > position) begin
+          capsule_t later;
+          later = queue_pending[qid].pop_back();
+          queue_expect_high[qid]--;
+          if (later.cid != cid) queue_maybe_dropped[qid].push_front(later);
+        end
+        queue_delete_seen[qid] = 1'b1;
+        matched = 1'b1;
+      end
+    end
+    if (!matched && (status == STATUS_DRAINING || status == STATUS_FULL) && dw0 == 32'd0) begin
       for (int index = 0; index < queue_maybe_dropped[qid].size(); index++)
-        if (queue_maybe_dropped[qid][index].cid == cid) begin
+        if (queue_maybe_dropped[qid][index].cid == cid && (status == STATUS_DRAINING || queue_maybe_dropped[qid][index].either)) begin
           entry.cid = cid;
           entry.accepted = queue_maybe_dropped[qid][index].accepted;
           queue_maybe_dropped[qid].delete(index);
+          matched = 1'b1;
+          break;
+        end
+    end
+    if (!matched && status == STATUS_FULL && dw0 == 32'd0) begin
+      for (int index = 0; index < queue_early[qid].size(); index++)
+        if (queue_early[qid][index].either && queue_early[qid][index].cid == cid) begin
+          entry.cid = cid;
+          entry.accepted = queue_early[qid][index].accepted;
+          queue_early[qid].delete(index);
+          queue_expect_high[qid]--;
           matched = 1'b1;
           break;
         end
@@ -739,8 +831,9 @@ package qpc_tb_pkg;
       if (position >= 0) begin
         // rejects leave in order, so earlier undecided capsules were dispatched
         for (int index = 0; index < position; index++)
-          if (queue_pending[qid][index].either) begin
+          if (queue_pending[qid][index].either || queue_pending[qid][index].undecided) begin
             queue_pending[qid][index].either = 1'b0;
+            queue_pending[qid][index].undecided = 1'b0;
             queue_expect_low[qid]++;
           end
         entry.cid = cid;
@@ -881,6 +974,16 @@ package qpc_tb_pkg;
           queue_fresh(qid, data[31:16]);
           queue_open[qid] = 1'b0;
           queue_create_pending[qid] = 1'b1;
+
+          // capsules taken while the queue was INVALID may still be behind the create
+          while (queue_invalid_recent[qid].size() > 0) begin
+            capsule_t capsule;
+            capsule = queue_invalid_recent[qid].pop_front();
+            capsule.either = inflight_high(qid) >= int'(queue_depth[qid]);
+            queue_early[qid].push_back(capsule);
+            queue_expect_high[qid]++;
+            cnt_invalid[slice]--;
+          end
         end else if (queue_state[qid] == STATE_ACTIVE) begin
           ack.data = ack_word(data, ACK_EXISTS);
         end else begin
@@ -892,6 +995,18 @@ package qpc_tb_pkg;
           ack.data = ack_word(data, ACK_DONE);
           ack.deferred = 1'b1;
           queue_state[qid] = STATE_DRAINING;
+
+          // capsules still without a command may come after the delete in the slice
+          for (int index = 0; index < queue_pending[qid].size(); index++) begin
+            if (!queue_pending[qid][index].either) queue_expect_low[qid]--;
+            queue_pending[qid][index].undecided = 1'b1;
+          end
+          while (queue_early[qid].size() > 0) begin
+            capsule_t capsule;
+            capsule = queue_early[qid].pop_back();
+            capsule.undecided = 1'b1;
+            queue_pending[qid].push_front(capsule);
+          end
           queue_delete_seen[qid] = 1'b0;
           queue_open[qid] = 1'b0;
         end else if (queue_state[qid] == STATE_DRAINING) begin
@@ -903,6 +1018,16 @@ package qpc_tb_pkg;
       default: ack.data = ack_word(data, ACK_BAD_OP);
     endcase
     ack_expect[slice].push_back(ack);
+  endfunction
+
+  // Once the delete has ended the queue, a capsule that met it and has no command came after it.
+  // Its reject may still be on the way, as full when it was taken ahead of the delete.
+  function automatic void undecided_after_delete(int qid);
+    while (queue_pending[qid].size() > 0 && queue_pending[qid][$].undecided) begin
+      queue_maybe_dropped[qid].push_front(queue_pending[qid].pop_back());
+      queue_expect_high[qid]--;
+    end
+    queue_delete_seen[qid] = 1'b1;
   endfunction
 
   function automatic void ack_seen(logic [63:0] data);
@@ -933,6 +1058,7 @@ package qpc_tb_pkg;
     end
     if (data[1:0] == 2'd2 && data[23:16] == ACK_DONE) begin
       queue_deleted_cycle[qid] = cycle;
+      undecided_after_delete(qid);
       if (queue_pending[qid].size() > 0 || int'(queue_base[qid].inflight) + queue_dispatched[qid] != queue_completed[qid])
         fail($sformatf("delete of queue %0d acknowledged with %0d commands not completed", qid, int'(queue_base[qid].inflight) + queue_dispatched[qid] - queue_completed[qid]));
       queue_state[qid] = STATE_INVALID;
@@ -976,6 +1102,7 @@ package qpc_tb_pkg;
       return;
     end
     if (record.state == STATE_INVALID) begin
+      undecided_after_delete(qid);
       if (queue_state[qid] != STATE_DRAINING || queue_pending[qid].size() > 0 || int'(queue_base[qid].inflight) + queue_dispatched[qid] != queue_completed[qid])
         fail($sformatf("queue %0d written back INVALID while state %0d with %0d commands not completed", qid, queue_state[qid], int'(queue_base[qid].inflight) + queue_dispatched[qid] - queue_completed[qid]));
       if (record.inflight != 16'd0)
@@ -988,7 +1115,7 @@ package qpc_tb_pkg;
     if (record.state == STATE_DRAINING) queue_delete_seen[qid] = 1'b1;
     if (record.state != STATE_INVALID && record.depth != queue_depth[qid] && !(queue_depth[qid] == 16'd1 && record.depth == 16'd0))
       fail($sformatf("eviction of queue %0d carries depth %0d, expected %0d", qid, record.depth, queue_depth[qid]));
-    undecided = queue_pending[qid].size();
+    undecided = queue_pending[qid].size() + queue_early[qid].size();
     span = modulus(qid);
     tail_low = queue_dispatched[qid];
     tail_high = queue_dispatched[qid] + undecided;

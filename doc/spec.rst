@@ -291,8 +291,7 @@ command output, with the 10-cycle hit latency, is unchanged.
 
 Entries keep their order from the slice to tr_cqe through the column place,
 the column register and the merge end, so the first pulses after a stamp is
-taken retire exactly the entries that it counted. The count is largest when
-the path from creation to the count is full.
+taken retire exactly the entries that it counted.
 
 =============================================  =======
 Entries counted and not yet retired            Most
@@ -301,12 +300,21 @@ record queue, two records of up to four        8
 slice edge register and column place           2
 column register, merge end skid and port       3
 pulses between the handshake and the count     3
-total                                          16
+the three rows above together                  5
+total                                          13
 =============================================  =======
+
+The places after the record queue and the pulses are never all full at once,
+because a pulse stands for an entry that has just left the path. A handshake on
+tr_cqe empties the skid place, and a column register that has been granted
+still holds its entry for one cycle before it refills. The count is therefore
+largest with tr_cqe held, the path full and two records of four waiting behind
+it, and test=review stamps a delete at 13 in slices 0 and 7.
 
 Records that operations in S2 and S3 have reserved are counted only when they
 are pushed. The count and the stamps are 5 bits, and a simulation assertion in
-the slice fails when the count exceeds 16 or when a pulse finds it at zero.
+the slice fails when the count exceeds 13 or when a pulse finds it at zero.
+Their upper bit is never set.
 
 The top raises wake with each pulse from the spine register, and the slice's
 edge register of the pulse keeps the slice clock on for the edge that counts

@@ -3062,6 +3062,66 @@ module qpc_tb;
     end
   endtask
 
+  // Five entries fill the path from the entry former to tr_cqe and two records of four wait
+  // behind them, which is the most a slice can count. An idle queue's delete is stamped at that
+  // count, and the entries then leave one per gap, so its acknowledgement must come in the gap
+  // after the last of them and in no gap before.
+  task automatic review_delete_at_full_count(input int slice);
+    int posting[$];
+    int sizes[$];
+    int closing;
+    int counted;
+    int gap;
+    int error_percent;
+    longint already;
+    posting = {qid_of(slice, 90, 6), qid_of(slice, 91, 6), qid_of(slice, 92, 6)};
+    sizes = {5, 4, 4};
+    closing = qid_of(slice, 93, 6);
+    counted = sizes.sum();
+    gap = 16;
+    create_queues({posting, closing}, 15);
+
+    // status 0 throughout, since an error completion posts alone in the ECO revision
+    error_percent = be_error_percent;
+    be_error_percent = 0;
+    foreach (posting[index]) begin
+      queue_hold[posting[index]] = 1'b1;
+      send_and_dispatch(posting[index], sizes[index]);
+    end
+    be_error_percent = error_percent;
+
+    // fill the path, then queue two records that cannot start
+    cqe_block = 1'b1;
+    foreach (posting[index]) begin
+      void'(release_held(posting[index], sizes[index], 0));
+      queue_hold[posting[index]] = 1'b0;
+      cycles(60);
+    end
+    admin_push(2, closing, 0);
+    cycles(60);
+    if (queue_state[closing] == STATE_INVALID)
+      fail($sformatf("delete of queue %0d acknowledged with %0d entries of slice %0d held at tr_cqe", closing, counted, slice));
+
+    // one entry per gap
+    already = cnt_entries[slice];
+    for (int taken = 1; taken <= counted && queue_state[closing] != STATE_INVALID; taken++) begin
+      #(core_period * 0.5);
+      cqe_block = 1'b0;
+      cycles(1);
+      #(core_period * 0.5);
+      cqe_block = 1'b1;
+      cycles(gap);
+      if (cnt_entries[slice] != already + taken)
+        fail($sformatf("slice %0d gave %0d entries on tr_cqe for %0d single cycles of tr_cqe_ready", slice, cnt_entries[slice] - already, taken));
+      if (taken < counted && queue_state[closing] == STATE_INVALID)
+        fail($sformatf("delete of queue %0d acknowledged after %0d of the %0d entries of slice %0d ahead of it", closing, taken, counted, slice));
+    end
+    if (queue_state[closing] != STATE_INVALID)
+      fail($sformatf("delete of queue %0d not acknowledged within %0d cycles of the last entry of slice %0d ahead of it", closing, gap, slice));
+    cqe_block = 1'b0;
+    settle(3000);
+  endtask
+
   task automatic test_review();
     cycle_limit = 120000;
     power_up();
@@ -3076,6 +3136,8 @@ module qpc_tb;
     review_delete_each_slice();
     review_acks_while_held();
     review_capsule_meets_admin();
+    review_delete_at_full_count(7);
+    review_delete_at_full_count(0);
     check_slice_counters(1);
     check_slice_counters(3);
     check_slice_counters(2);

@@ -39,11 +39,11 @@ module qpc_slice_pending (
       reset_seen <= 1'b1;
   end
 
-  // at most 8 entries in the record queue, 2 on credit, 3 at the top and
-  // 3 pulses on their way
+  // at most 8 entries in the record queue and 5 beyond it, pulses on their
+  // way included
   always @(posedge clk) begin
     if (!rst && reset_seen) begin
-      pending_bound: assert (pending <= 5'd16);
+      pending_bound: assert (pending <= 5'd13);
       retire_counted: assert (!(retire && pending == 5'd0));
     end
   end

@@ -441,7 +441,7 @@ change to it needs a reason from a report, a review or a failing test, and is
 recorded in its commit. The outline that the slice's 52% utilization gives was
 derived again once, from the routed slice (see Floorplan), and is fixed.
 
-Four changes have been made since. At e78cce0 the top's resets were given a
+Five changes have been made since. At e78cce0 the top's resets were given a
 second flop behind each synchronizer, and the port gates and the ring stop
 were changed to match, because the second review of the plan showed that
 reset assertion reached synchronous resets untimed (item S4 of the design
@@ -473,6 +473,12 @@ with the first reset, because the top's gate-level runs start every register
 at random and judged the count before the reset had acted. The flag that holds
 them off has no load, and the slice's synthesized netlist is the same, byte
 for byte, as before the change.
+
+At aaca945 the bound of the count's assertion was lowered from 16 to 13, the
+most that a slice can count (see Acknowledgement order), because the old figure
+added the pulses on their way to the places that their entries had left. A case
+of test=review reaches 13 in slices 0 and 7. Synthesis of the module gives the
+same netlist, byte for byte, before and after the change.
 
 =============  ==========================  =========
 Outline        Width x height              Aspect

@@ -394,11 +394,14 @@ testbench case that must be driven once the change is written.
        between the handshake and the count.
      - medium
      - The count and the stamps are 5 bits. With the pulse latency of A16 the
-       count never exceeds 16, and a simulation assertion fails above 16 and
-       on any pulse that finds the count at zero. The derivation is written
-       in the specification in place of the proposal's.
+       count was bounded at 16. A pulse on its way stands for an entry that
+       has left the path, so the count never exceeds 13, and a simulation
+       assertion fails above 13 and on any pulse that finds the count at
+       zero. The derivation is written in the specification in place of the
+       proposal's.
      - every run, through the assertion; a case that holds tr_cqe while
-       every slice posts records of four, then releases it
+       every slice posts records of four, then releases it; a case of
+       test=review that stamps a delete at 13 in slices 0 and 7
    * - A2
      - A retire pulse reaches the count in the same cycle as an
        acknowledgement is pushed. If the stamp is taken as count plus this
@@ -538,8 +541,8 @@ testbench case that must be driven once the change is written.
      - An acknowledgement is starved by a slice that keeps posting.
      - medium
      - Holds. A stamp only counts down, and the column and end arbiters are
-       fair, so with tr_cqe always ready a stamp of 16 is cleared within
-       about 16 x 8 handshakes. Waiting for the whole count to reach zero
+       fair, so with tr_cqe always ready a stamp of 13 is cleared within
+       about 13 x 8 handshakes. Waiting for the whole count to reach zero
        instead would starve, and a stamp compared against a wrapping retire
        counter fails when adm_ack is held for 32 entries, so the proposal's
        saturating count-down is the right form.

@@ -474,7 +474,7 @@ at random and judged the count before the reset had acted. The flag that holds
 them off has no load, and the slice's synthesized netlist is the same, byte
 for byte, as before the change.
 
-At aaca945 the bound of the count's assertion was lowered from 16 to 13, the
+At 516bc0a the bound of the count's assertion was lowered from 16 to 13, the
 most that a slice can count (see Acknowledgement order), because the old figure
 added the pulses on their way to the places that their entries had left. A case
 of test=review reaches 13 in slices 0 and 7. Synthesis of the module gives the

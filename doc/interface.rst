@@ -437,9 +437,11 @@ full buffer     waits for a free entry like any       waits the same way, then f
                 completion (the oldest open entry     the open entry of its queue and
                 posts), then folds into the open      posts alone. That entry is not
                 entry of its queue if there is one    flushed while the error waits
-merging off     one post for each completion          the same, no difference at the
-                (CTRL.MERGE_EN low, or                ports
-                MERGE_FOLD_MAX 0 or 1)
+merging off     one post for each completion          the same posts, each of one
+                (CTRL.MERGE_EN low, or                completion. An error's post can
+                MERGE_FOLD_MAX 0 or 1)                reach tr_cqe one cycle sooner,
+                                                      because its entry is sealed as it
+                                                      opens
 two errors      errors of one queue back to back      one post for each error, in be_cpl
                 fold together and with the            order, and CNT_POSTS counts each
                 completions around them

@@ -39,3 +39,9 @@ release-1-top,2026-12-21,release bars,0.070,0.000,0.011,,0,
 release-1-top-eco,2026-12-21,sign-off and release bars,0.070,0.000,0.011,,0,
 release-1-checks,2026-12-21,own checks,0.021,0.000,0.011,,,
 release-1-checks-eco,2026-12-21,own checks,0.021,0.000,0.011,,,
+release-1.0.1-slice,2026-12-21,sign-off,0.026,0.000,0.009,,0,8074
+release-1.0.1-slice-eco,2026-12-21,sign-off,0.033,0.000,0.009,,0,8085
+release-1.0.1-top,2026-12-21,sign-off,0.070,0.000,0.011,,0,
+release-1.0.1-top-eco,2026-12-21,sign-off stopped after the function checks,0.070,0.000,0.011,,,
+release-1.0.1-checks,2026-12-21,own checks,0.021,0.000,0.011,,,
+release-1.0.1-checks-eco,2026-12-21,own checks,0.021,0.000,0.011,,,

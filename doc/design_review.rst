@@ -687,3 +687,102 @@ run and never committed.
        need the next layout and were not run; the hit latency assertion of
        test=hot
      - hit latency 10 cycles
+
+Review of the select revision
+-----------------------------
+
+The select revision (specification, "Select revision") was read against the
+specification and the interface manual by a reader who had taken no part in
+it, before its RTL, with the change proposed as one flop for CTRL[1] loaded by
+the write and an AND of the bit into the merge buffer's error flag. The reader
+worked each case through the ECO revision's RTL and ran them on a scratch copy
+with the change in it: the bit changed in each cycle of an error's path, back to
+back errors of one queue around a change, a full merge buffer with an error
+waiting, an error and a delete of its queue with merging on and off, a core
+reset and a ring reset in mid-traffic, and the claim that an error accepted
+after the write's response follows the new rule. No case broke the function.
+The findings are on the text of the two documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 7 27 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The manual said that merging off makes no difference at the ports. With
+       MERGE_EN low and one error in slice 3, its entry reached tr_cqe 16
+       cycles after the be_cpl handshake with the bit set and 17 with it clear,
+       because an error's entry is sealed as it opens while a plain entry of a
+       fold limit of one is sealed a cycle later by being full. The ECO
+       revision's table made the same claim.
+     - low
+     - Both tables now say that the posts are the same and that an error's
+       post can come a cycle sooner.
+     - test=errors_select, merging off: 16 separate posts and CNT_POSTS with
+       the bit flipped in mid-stream, within the 20-cycle bound
+   * - C2
+     - The manual worded the bit's effect by its current value. A queue with
+       MERGE_HOLD 255 is deleted with three commands in flight; they complete
+       0, 0, then an error, and the bit is set 10 cycles later. The error had
+       entered with the bit clear, so it shares the merged post and the delete
+       is acknowledged when MERGE_HOLD expires, 187 cycles after the write.
+     - low
+     - The rule is worded by the bit's value when the error enters the merge
+       buffer, and an entry that already holds an error keeps the base
+       grouping.
+     - test=errors_select, draining queue with the bit clear, then set
+   * - C3
+     - The manual allowed an earlier error of one queue to post alone and a
+       later one to fold after one write that sets the bit, so a testbench
+       written from it could not catch a design that samples the bit at the
+       wrong place. The RTL switches once: in a sweep of 30 error offsets
+       around one write the rule changed at one point and never back.
+     - low
+     - The manual states that the errors of one slice enter the buffer in
+       be_cpl order, so after a write the new rule, once followed, is followed
+       by every later error; a reject can fall within 8 cycles either way.
+     - test=errors_select, two errors of one queue in both orders and errors
+       on their way around the response
+   * - C4
+     - The specification said the error flag is never set with the bit clear.
+       It has no reset and loads only on an insert, so after an error with the
+       bit set it stays set through idle cycles and a core reset until the
+       next insert. It is used only in the cycle after an insert, so no port
+       shows it, but an equivalence proof of the bit-clear design against the
+       base that ties the bit to 0 sees the sealed-opening term differ.
+     - low
+     - The specification states that every insert with the bit clear loads
+       the flag with 0 and that the flag is used only in the next cycle.
+       Equivalence of the bit-clear design with the base is judged by the
+       base runs of the testbench, not by a combinational proof.
+     - test=errors_select: an error posted alone with the bit set, the bit
+       cleared, then a completion and an error of the same queue, which fold
+       together
+   * - C5
+     - Stale text: "two revisions", "in both revisions" and the ID register
+       sentence; the ECO rule read as unconditional after the select sentence;
+       a read of CTRL returns 0x1, not the written bit, after a core reset.
+     - low
+     - Edited.
+     - test=errors_select, CTRL read back after writes and after a core reset
+   * - C6
+     - The ring reset row left open when a CTRL write that a ring reset
+       abandons takes effect. In 40 trials with the reset 0 to 19 ring cycles
+       into the write frame, 32 writes took effect and 8 did not, and in all 40
+       the next error followed the value that CTRL then read.
+     - low
+     - The manual says that such a change is made before the response of the
+       first access answered without an error after the ring reset, and that
+       later errors follow the value that CTRL then reads.
+     - test=errors_select, ring reset during a read and during a CTRL write
+
+The RTL was then written with two changes to the proposal, for the metal-only
+layout (specification, "Select revision"): the bit is loaded a cycle after the
+write from the response register, which repeats the write data, and its read
+term is ORed into the response behind that register. Both keep every case of
+the table: a write still takes effect long before its response leaves the
+block, and no error can enter the merge buffer between the write and the load.

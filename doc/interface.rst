@@ -393,24 +393,26 @@ without a credit. The block works with a single credit on either channel.
 Revisions
 ~~~~~~~~~
 
-The block is delivered in two revisions, which differ only in how the merge
+The block is delivered in three revisions, which differ only in how the merge
 buffer treats a backend completion with a nonzero status or a reject, called an
 error below. In the base revision an error folds like any other completion. The
-ECO revision never folds it. When the error enters the merge buffer it seals the
+ECO revision never folds it. The select revision holds both rules, and a
+register bit of each slice chooses between them (see Select revision). When the error enters the merge buffer it seals the
 open entry of its queue, if there is one, and takes an entry of its own that is
 sealed at once. The sealed entry posts first, and the error then posts alone
 without waiting for MERGE_HOLD. Its completion queue entry carries the sq_head
 after every completion of the queue up to itself and after no later one. The
 next completion of the queue opens a new entry.
 
-In both revisions every accepted completion and every reject gives exactly one
+In every revision each accepted completion and each reject gives exactly one
 completion queue entry, in the order that Ordering gives, with the same fields
 and phases. In the ECO revision, with no other traffic, the completion queue
 entries of an error completion and of the completions that it flushes reach
 tr_cqe at most 20 cycles after the error's be_cpl handshake. The ID register
-reads the same in both revisions.
+reads the same in every revision.
 
-The table gives the outcome where an error meets each case on its own queue.
+The table gives the outcome where an error meets each case on its own queue,
+in the base and ECO revisions.
 
 ==============  ====================================  ====================================
 Case            Base revision                         ECO revision
@@ -451,7 +453,77 @@ core reset      every merge entry is lost, errors     the same, and no state of 
                 are dropped                           fold and flush as above
 ==============  ====================================  ====================================
 
-A ring reset touches neither revision's merge buffer.
+A ring reset touches the merge buffer of no revision.
+
+Select revision
+~~~~~~~~~~~~~~~
+
+In the select revision CTRL[1] (ERROR_ALONE) of each slice chooses the rule for
+the errors of that slice. An error that enters the slice's merge buffer while
+the bit is clear is treated as in the base revision, and one that enters while
+it is set as in the ECO revision, with the ECO revision's bound of 20 cycles.
+With the bit clear, as it is after every core reset, the slice therefore
+behaves at every port as the base revision, apart from the read of CTRL. A read
+of CTRL returns the bit as last written since the last core reset, which clears
+it. In the base and ECO revisions the bit reads 0 whatever was written, so a
+driver can tell the select revision from the others by writing the bit and
+reading it back. Software that writes CTRL with its reserved bits at zero keeps
+the base rule, so a driver that changes MERGE_EN must write the bit again with
+it.
+
+Every error follows exactly one of the two rules, the one in force when it
+enters the merge buffer. What the bit decides is whether that error seals the
+open entry of its queue and posts alone. Entries that are already open or
+sealed are not changed by a write of the bit, and an entry that already holds
+an error keeps the base grouping after the bit is set. The errors of one slice
+enter its merge buffer in be_cpl order, so after one write of the bit, once an
+error of a slice follows the new rule, every error of that slice accepted later
+on be_cpl follows it too. A reject can fall on either side of completions
+accepted within 8 cycles of its capsule (see Ordering). The table gives the
+outcome of a change of the bit.
+
+==========================  ==================================================
+Case                        Outcome
+==========================  ==================================================
+an open entry of the queue  the entry keeps the completions it holds, and the
+when the bit changes        next error of the queue follows the new rule: with
+                            the bit set it seals the entry and posts alone,
+                            with the bit clear it folds into it
+an error on its way when    an error accepted on be_cpl after the last word of
+the bit changes             the response frame of the ring write that changes
+                            the bit follows the new rule, and so does the
+                            reject of a capsule accepted after it. An error
+                            accepted before that word follows either rule,
+                            because it can still wait in the slice for a fill
+                            or a free merge entry when the bit changes
+two errors of one queue     each follows the rule in force at its own insert,
+around the change           so the first can fold and the second post alone,
+                            or the other way round
+full merge buffer           an error that waits for a free entry follows the
+                            rule in force when it enters the buffer
+merging off                 one post for each completion whatever the bit.
+                            With the bit set an error's post can reach tr_cqe
+                            one cycle sooner
+draining queue              each error follows its own rule. An error that
+                            entered with the bit set and leaves inflight at
+                            zero ends the drain with its own post. One that
+                            entered with the bit clear folds, and the drain
+                            can end MERGE_HOLD cycles later, even if the bit
+                            has been set since
+core reset                  the bit returns to 0, also where the reset cuts a
+                            write of CTRL, so the first errors after the reset
+                            fold until the driver sets it again
+ring reset                  the bit keeps its value. A write of CTRL that the
+                            ring reset abandons may or may not have changed
+                            it. If it did, the change is made before the
+                            response of the first access that is answered
+                            without an error after the ring reset, and errors
+                            accepted after that response follow the value that
+                            CTRL then reads
+==========================  ==================================================
+
+The select revision is the ECO revision's layout changed in its metal and via
+layers only. Its ID register reads as in the other two revisions.
 
 Ordering
 --------
@@ -572,7 +644,10 @@ Slice registers (targets 0 to 7, one set in each slice)
 =======  ================  ====  =======  ==================================
 Address  Name              Kind  Reset    Meaning
 =======  ================  ====  =======  ==================================
-0x00     CTRL              RW    0x1      [0] MERGE_EN: completions fold
+0x00     CTRL              RW    0x1      [0] MERGE_EN: completions fold,
+                                          [1] ERROR_ALONE: errors post
+                                          alone (select revision only, see
+                                          Revisions; reads 0 in the others)
 0x01     MERGE_HOLD        RW    16       [7:0] cycles an entry waits to post
 0x02     MERGE_FOLD_MAX    RW    4        [2:0] completions per entry; 0 acts as
                                           1, and 5 to 7 act as 4

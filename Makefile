@@ -10,6 +10,7 @@ SYNTH_EFFORT ?= medium
 
 include flow/common/platform.mk
 include tools/tools.mk
+include tools/spare.mk
 
 export THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS LIB_SLOW LIB_TYPICAL LIB_FAST MACRO_LIBS DONT_USE
 
@@ -202,6 +203,7 @@ model:
 BENCH := $(BUILD)/bench
 BENCH_SEED ?= 1
 TEST ?= workload
+BENCH_ARGS ?=
 BENCH_FILES := $(wildcard tb/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard tb/*.sv))) \
 	$(sort $(wildcard models/*.v)) $(RTL_LIB) $(RTL_SLICE) $(RTL_TOP)
 BENCH_CELLS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
@@ -210,7 +212,7 @@ BENCH_CELLS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v
 bench:
 	@mkdir -p $(BENCH)
 	@{ printf '%s\n' $(BENCH_FILES); printf -- '-v %s\n' $(BENCH_CELLS); } > $(BENCH)/files.f
-	@$(call timed,$(call sim_run,qpc_tb,$(BENCH_SEED),$(BENCH)/files.f) +test=$(TEST) > $(BENCH)/$(TEST).log 2>&1,bench-$(TEST)) \
+	@$(call timed,$(call sim_run,qpc_tb,$(BENCH_SEED),$(BENCH)/files.f) +test=$(TEST) $(BENCH_ARGS) > $(BENCH)/$(TEST).log 2>&1,bench-$(TEST)) \
 		|| { tail -20 $(BENCH)/$(TEST).log; exit 1; }
 	@tail -5 $(BENCH)/$(TEST).log
 
@@ -398,7 +400,7 @@ $(HANDOFF_TOP_OUT)/SHA256SUMS: $(HANDOFF_TOP)/handoff.stamp
 
 # sign-off of every level, rebuilt from the committed files to GDS, and then the own checks
 
-SIGNOFF_INPUTS := Makefile design.json designs rtl models tb constraints flow tools scripts signoff tests
+SIGNOFF_INPUTS := Makefile design.json designs rtl models tb constraints flow tools scripts signoff tests eco
 
 # one whole sign-off run of a level, its verdict line kept for the summary; SIGNOFF_ARGS=--record
 # writes the run's figures to runs/signoff.csv after a change that moves them, and
@@ -412,10 +414,11 @@ own_checks = { $(MAKE) --no-print-directory $(1) > $(BUILD)/signoff/$(1).log 2>&
 
 # Each level is built by a make call of its own, because the top reads whichever slice views
 # exist when the Makefile is parsed, and the top's GDS rule does not see a route rebuilt in the
-# same call. The ECO revision is built after the base and its failure stops neither the base
-# nor the checks. A top's run needs its slice's whole run, and its gate-level simulation of
-# eight slices takes most of the machine's memory, so the tops run one after the other behind
-# the base slice, and beside them the ECO slice's run and then the own checks of each revision.
+# same call. The ECO revision is built after the base, and the select revision after the ECO
+# revision, on whose layouts it is made; the failure of either stops neither the base nor the
+# checks. A top's run needs its slice's whole run, and its gate-level simulation of eight slices
+# takes most of the machine's memory, so the three tops run one after the other behind the base
+# slice, and beside them the ECO and select slices' runs and then the own checks of each revision.
 signoff:
 	@changed="$$(git status --porcelain --untracked-files=no -- $(SIGNOFF_INPUTS))"; \
 		if [ -n "$$changed" ]; then echo "$$changed"; echo "signoff: these inputs differ from the last commit"; exit 1; fi
@@ -424,27 +427,34 @@ signoff:
 	@$(MAKE) --no-print-directory gds-top
 	@python3 scripts/supply_points.py --check $(SLICE_TAPS_ARGS)
 	@python3 scripts/supply_points.py --check $(TOP_BUMPS_ARGS)
-	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/verdicts.txt
+	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/verdicts.txt $(BUILD)/signoff/*.done
 	@$(MAKE) --no-print-directory eco-top > $(BUILD)/signoff/eco-build.log 2>&1 \
 		|| { tail -20 $(BUILD)/signoff/eco-build.log; echo "eco build: FAIL" >> $(BUILD)/signoff/verdicts.txt; }
+	@$(MAKE) --no-print-directory select-top > $(BUILD)/signoff/select-build.log 2>&1 \
+		|| { tail -20 $(BUILD)/signoff/select-build.log; echo "select build: FAIL" >> $(BUILD)/signoff/verdicts.txt; }
 	@{ $(call signoff_level,qpc_slice,$(SIGNOFF_JOBS)); $(call signoff_level,qpc_top,$(SIGNOFF_TOP_JOBS)); \
 		until [ -f $(BUILD)/signoff/qpc_slice-eco.done ]; do sleep 30; done; \
-		$(call signoff_level,qpc_top-eco,$(SIGNOFF_TOP_JOBS)); } & \
+		$(call signoff_level,qpc_top-eco,$(SIGNOFF_TOP_JOBS)); \
+		until [ -f $(BUILD)/signoff/qpc_slice-select.done ]; do sleep 30; done; \
+		$(call signoff_level,qpc_top-select,$(SIGNOFF_TOP_JOBS)); } & \
 		{ $(call signoff_level,qpc_slice-eco,$(SIGNOFF_JOBS)); touch $(BUILD)/signoff/qpc_slice-eco.done; \
-		$(call own_checks,check-own); $(call own_checks,check-own-eco); } & wait
-	@rm -f $(BUILD)/signoff/qpc_slice-eco.done
+		$(call signoff_level,qpc_slice-select,$(SIGNOFF_JOBS)); touch $(BUILD)/signoff/qpc_slice-select.done; \
+		$(call own_checks,check-own); $(call own_checks,check-own-eco); $(call own_checks,check-own-select); } & wait
+	@rm -f $(BUILD)/signoff/*.done
 	@cat $(BUILD)/signoff/verdicts.txt
 	@! grep -v -e ': SIGNOFF PASS ' -e ': SIGNOFF OPEN ' -e '^check-own: PASS$$' -e '^check-own-eco: PASS$$' \
-		$(BUILD)/signoff/verdicts.txt > /dev/null
+		-e '^check-own-select: PASS$$' $(BUILD)/signoff/verdicts.txt > /dev/null
 
 # the slice's supply points for its own drop analysis, where the top's straps cross it
-SLICE_TAPS_ARGS = --vdd $(TOP)/slice_taps_VDD.txt --vss $(TOP)/slice_taps_VSS.txt --config signoff/qpc_slice.toml --config signoff/qpc_slice-eco.toml
+SLICE_TAPS_ARGS = --vdd $(TOP)/slice_taps_VDD.txt --vss $(TOP)/slice_taps_VSS.txt --config signoff/qpc_slice.toml --config signoff/qpc_slice-eco.toml \
+	--config signoff/qpc_slice-select.toml
 
 slice-taps: $(TOP)/floorplan.odb
 	python3 scripts/supply_points.py $(SLICE_TAPS_ARGS)
 
 # the top's supply points, along the M9 straps under each bump
-TOP_BUMPS_ARGS = --vdd $(TOP)/bump_points_VDD.txt --vss $(TOP)/bump_points_VSS.txt --config signoff/qpc_top.toml --config signoff/qpc_top-eco.toml
+TOP_BUMPS_ARGS = --vdd $(TOP)/bump_points_VDD.txt --vss $(TOP)/bump_points_VSS.txt --config signoff/qpc_top.toml --config signoff/qpc_top-eco.toml \
+	--config signoff/qpc_top-select.toml
 
 top-bumps: $(TOP)/floorplan.odb
 	python3 scripts/supply_points.py $(TOP_BUMPS_ARGS)
@@ -861,7 +871,7 @@ $(eval $(call stamp,$(ECO)/tree.stamp,$(ECO_INPUTS)))
 $(ECO_TREE)/applied: $(ECO)/tree.stamp
 	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
 	@cp -r $(ECO_COPY) $(ECO_TREE)
-	@patch -p1 -s -F0 -N -d $(ECO_TREE) -i $(abspath $(ECO_PATCH)) || { echo "eco-tree: $(ECO_PATCH) does not apply"; exit 1; }
+	@patch -p1 -s -F0 -N --no-backup-if-mismatch -d $(ECO_TREE) -i $(abspath $(ECO_PATCH)) || { echo "eco-tree: $(ECO_PATCH) does not apply"; exit 1; }
 	@{ echo "$(ECO_PATCH) applied, patched RTL:"; cd $(ECO_TREE) && find rtl -type f | LC_ALL=C sort | xargs sha256sum | sha256sum; } > $@
 	@cat $@
 
@@ -1032,3 +1042,226 @@ check-scan-eco:
 		--out $(CHECKS)/scan/slice-eco,check-scan-slice-eco)
 	@$(call timed,python3 scripts/check_scan.py --level top --netlist $(ECO_TOP)/final.v --slice-netlist $(ECO_SLICE)/final.v \
 		$(CHECK_PARTS) --out $(CHECKS)/scan/top-eco,check-scan-top-eco)
+
+# the select revision: the ECO revision's copy of the sources with a second patch, in which a
+# register bit chooses the error rule, made in metal only on the ECO revision's routed slice
+
+SELECT := $(BUILD)/select
+SELECT_TREE := $(SELECT)/tree
+SELECT_PATCH := eco/error_select.patch
+SELECT_SLICE := $(BUILD)/qpc_slice-select
+SELECT_TOP := $(BUILD)/qpc_top-select
+
+.PHONY: select-tree select-synth-slice select-slice select-synth-top select-top check-own-select
+
+select-tree: $(SELECT_TREE)/applied
+
+$(eval $(call stamp,$(SELECT)/tree.stamp,$(SELECT_PATCH) $(ECO_INPUTS)))
+
+$(SELECT_TREE)/applied: $(SELECT)/tree.stamp $(ECO_TREE)/applied
+	@rm -rf $(SELECT_TREE) && mkdir -p $(SELECT_TREE)
+	@cd $(ECO_TREE) && cp -r $(ECO_COPY) $(abspath $(SELECT_TREE))
+	@patch -p1 -s -F0 -N --no-backup-if-mismatch -d $(SELECT_TREE) -i $(abspath $(SELECT_PATCH)) || { echo "select-tree: $(SELECT_PATCH) does not apply"; exit 1; }
+	@{ echo "$(SELECT_PATCH) applied on the ECO revision, patched RTL:"; cd $(SELECT_TREE) && find rtl -type f | LC_ALL=C sort | xargs sha256sum | sha256sum; } > $@
+	@cat $@
+
+select-synth-slice: $(SELECT_SLICE)/synth/netlist.v
+
+$(eval $(call stamp,$(SELECT_SLICE)/synth.stamp,$(SELECT_TREE)/applied $(SLICE_SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk flow/common/platform.mk,$(SLICE_PARAMS) $(SYNTH_EFFORT)))
+$(SELECT_SLICE)/synth.stamp: $(SELECT_TREE)/applied
+
+$(SELECT_SLICE)/synth/netlist.v: export SYNTH_TOP := qpc_slice
+$(SELECT_SLICE)/synth/netlist.v: export SYNTH_OUT := $(SELECT_SLICE)/synth
+$(SELECT_SLICE)/synth/netlist.v: export SYNTH_PARAMS := $(SLICE_PARAMS)
+$(SELECT_SLICE)/synth/netlist.v: export SYNTH_SDC := $(SLICE_SDC)
+$(SELECT_SLICE)/synth/netlist.v: export SYNTH_LIBS := $(LIB_SLOW)
+$(SELECT_SLICE)/synth/netlist.v: export SYNTH_MACRO_LIBS := $(MACRO_LIBS)
+$(SELECT_SLICE)/synth/netlist.v: export SYNTH_DONT_USE := $(DONT_USE)
+$(SELECT_SLICE)/synth/netlist.v: export SYNTH_THREADS := $(SLICE_THREADS)
+$(SELECT_SLICE)/synth/netlist.v: export SYNTH_EFFORT := $(SYNTH_EFFORT)
+$(SELECT_SLICE)/synth/netlist.v: $(SELECT_SLICE)/synth.stamp
+	@mkdir -p $(SELECT_SLICE)/synth
+	@$(call timed,SYNTH_SOURCES="$$(ls $(SELECT_TREE)/rtl/lib/*.v $(SELECT_TREE)/rtl/mem/*.v | LC_ALL=C sort) \
+		$$(ls $(SELECT_TREE)/rtl/slice/*.v | LC_ALL=C sort)" $(synth_run) > $(SELECT_SLICE)/synth.log 2>&1,select-synth-slice) || { tail -20 $(SELECT_SLICE)/synth.log; exit 1; }
+	@tclsh flow/common/count_cells.tcl $@ qpc_slice $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) > $(SELECT_SLICE)/synth/counts.txt
+	@tail -1 $(SELECT_SLICE)/synth/counts.txt
+
+# the functional patch against the ECO revision's routed netlist, as for the ECO
+$(SELECT_SLICE)/patch.tcl: $(ECO_SLICE)/route.odb $(SELECT_SLICE)/synth/netlist.v flow/qpc_slice/eco_patch.py
+	@$(call timed,python3 flow/qpc_slice/eco_patch.py --base $(ECO_SLICE)/route.v --new $(SELECT_SLICE)/synth/netlist.v \
+		$(foreach lib,$(LIB_SLOW) $(MACRO_LIBS),--lib $(lib)) --hold scan_en=0 --skip-port 'scan_out.*' \
+		--prefix select_ --reuse-gates --endpoint-gates --tcl $@.next --report $(SELECT_SLICE)/patch.txt,select-patch-slice) || { tail -5 $(SELECT_SLICE)/patch.txt; exit 1; }
+	@mv $@.next $@
+	@grep "^endpoints\|^patch\|^check" $(SELECT_SLICE)/patch.txt
+
+# The patch is mapped by synthesis onto the masters of the spare cells that the ECO revision's
+# database leaves free; a buffer may be offered because the mapper needs one, and the spare
+# patch step fails when the mapping uses a master that no free spare has.
+SELECT_SPARE_MASTERS = $(sort $(shell python3 -c 'import sys; sys.path.insert(0, "flow/qpc_slice"); \
+	import eco_patch, spare_patch; cells = eco_patch.read_liberty(sys.argv[2:]); \
+	print(" ".join(set(spare_patch.free_spares(sys.argv[1], cells).values())))' $(ECO_SLICE)/final.def $(LIB_SLOW)))
+
+$(SELECT_SLICE)/spare_patch.tcl: export SPARE_LIBS := $(LIB_SLOW)
+$(SELECT_SLICE)/spare_patch.tcl: export SPARE_TOP := spare_patch
+$(SELECT_SLICE)/spare_patch.tcl: export SPARE_SOURCE := $(SELECT_SLICE)/spare_patch.v
+$(SELECT_SLICE)/spare_patch.tcl: export SPARE_OUT := $(abspath $(SELECT_SLICE))/spare_mapped.v
+$(SELECT_SLICE)/spare_patch.tcl: $(SELECT_SLICE)/patch.tcl $(ECO_SLICE)/final.def flow/qpc_slice/spare_patch.py $(SPARE_MAP_SCRIPT)
+	@python3 flow/qpc_slice/spare_patch.py source --patch $< $(foreach lib,$(LIB_SLOW),--lib $(lib)) --verilog $(SELECT_SLICE)/spare_patch.v
+	@$(call timed,SPARE_MASTERS="$(SELECT_SPARE_MASTERS) BUFx2_ASAP7_75t_R" $(spare_map_run) > $(SELECT_SLICE)/spare_map.log 2>&1,select-spare-map) \
+		|| { tail -5 $(SELECT_SLICE)/spare_map.log; exit 1; }
+	@python3 flow/qpc_slice/spare_patch.py patch --patch $< $(foreach lib,$(LIB_SLOW),--lib $(lib)) --verilog $(SELECT_SLICE)/spare_patch.v \
+		--mapped $(SELECT_SLICE)/spare_mapped.v --start-def $(ECO_SLICE)/final.def --out $@.next --report $(SELECT_SLICE)/spare_patch.txt \
+		|| { cat $(SELECT_SLICE)/spare_patch.txt; exit 1; }
+	@mv $@.next $@
+	@cat $(SELECT_SLICE)/spare_patch.txt
+
+# the metal-only stage on the ECO revision's routed slice
+$(eval $(call stamp,$(SELECT_SLICE)/route.stamp,$(ECO_SLICE)/route.odb $(SELECT_SLICE)/spare_patch.tcl $(SLICE_FLOW) flow/qpc_slice/eco_metal.tcl tools/tools.mk))
+
+$(SELECT_SLICE)/route.odb: export FLOW_OUT := $(SELECT_SLICE)
+$(SELECT_SLICE)/route.odb: THREADS := $(SLICE_THREADS)
+$(SELECT_SLICE)/route.odb: export FLOW_SDC := $(SLICE_SDC)
+$(SELECT_SLICE)/route.odb: export ECO_BASE_DB := $(ECO_SLICE)/route.odb
+$(SELECT_SLICE)/route.odb: export ECO_EDITS := $(SELECT_SLICE)/spare_patch.tcl
+$(SELECT_SLICE)/route.odb: $(SELECT_SLICE)/route.stamp
+	@rm -f $(SELECT_SLICE)/eco.summary $(SELECT_SLICE)/route.summary
+	@$(call timed,$(call pnr_run,flow/qpc_slice/eco_metal.tcl,$(SELECT_SLICE)/eco.log) > /dev/null,select-slice) \
+		|| { grep -i -A3 "fault\|error" $(SELECT_SLICE)/eco.log | tail -30; exit 1; }
+	@cat $(SELECT_SLICE)/eco.summary $(SELECT_SLICE)/route.summary
+
+# the select revision's views, a corner a session, as the base slice's
+$(eval $(call stamp,$(SELECT_SLICE)/views.stamp,$(SELECT_SLICE)/route.odb $(SLICE_FLOW) flow/qpc_slice/views.tcl tools/tools.mk))
+
+$(SELECT_SLICE)/views/qpc_slice_SS.lib: export FLOW_OUT := $(SELECT_SLICE)
+$(SELECT_SLICE)/views/qpc_slice_SS.lib: THREADS := $(SLICE_THREADS)
+$(SELECT_SLICE)/views/qpc_slice_SS.lib: export FLOW_SDC := $(SLICE_SDC)
+$(SELECT_SLICE)/views/qpc_slice_SS.lib: export QPC_NO_DRIVERS := 1
+$(SELECT_SLICE)/views/qpc_slice_SS.lib: $(SELECT_SLICE)/views.stamp
+	@for corner in fast typical slow; do tag=$$(case $$corner in fast) echo FF;; typical) echo TT;; *) echo SS;; esac); \
+		rm -f $(SELECT_SLICE)/views_$$tag.summary; \
+		$(call timed,VIEW_CORNER=$$corner $(call pnr_run,flow/qpc_slice/views.tcl,$(SELECT_SLICE)/views_$$tag.log) > /dev/null,select-views-slice-$$corner) \
+		|| { grep -i -A3 "fault\|error" $(SELECT_SLICE)/views_$$tag.log | tail -30; exit 1; }; done
+	@cat $(SELECT_SLICE)/views_SS.summary $(SELECT_SLICE)/views_TT.summary $(SELECT_SLICE)/views_FF.summary
+
+$(SELECT_SLICE)/views/qpc_slice_FF.lib $(SELECT_SLICE)/views/qpc_slice_TT.lib $(SELECT_SLICE)/views/qpc_slice.lef $(SELECT_SLICE)/final.def: $(SELECT_SLICE)/views/qpc_slice_SS.lib ;
+
+$(SELECT_SLICE)/final.gds: $(SELECT_SLICE)/final.def flow/common/gds.py
+	@$(call timed,klayout -zz -r flow/common/gds.py -rd tech=$(LAYOUT_TECH) -rd def=$(SELECT_SLICE)/final.def \
+		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" -rd top=qpc_slice -rd out=$@ \
+		> $(SELECT_SLICE)/gds.log 2>&1,select-gds-slice) || { tail -5 $(SELECT_SLICE)/gds.log; exit 1; }
+	@tail -1 $(SELECT_SLICE)/gds.log
+
+# cells added, removed, resized and moved against the ECO revision's slice, all of them zero
+$(SELECT_SLICE)/changes.txt: $(SELECT_SLICE)/final.def $(ECO_SLICE)/final.def flow/common/def_changes.py
+	@python3 flow/common/def_changes.py --list $(ECO_SLICE)/final.def $(SELECT_SLICE)/final.def > $@
+	@grep "^cells" $@
+
+select-slice: $(SELECT_SLICE)/final.gds $(SELECT_SLICE)/changes.txt $(SELECT_SLICE)/layers.txt
+
+# The select top is the ECO top's routed layout with the select slice's views, whose pins are
+# the ECO slice's; its step checks that, times both modes on extracted wires and repairs a miss
+# by the routing alone.
+SELECT_TOP_LEF := $(SELECT_TOP)/views/qpc_slice.lef
+
+$(SELECT_TOP_LEF): $(SELECT_SLICE)/views/qpc_slice.lef flow/qpc_top/notch_lef.py
+	@mkdir -p $(@D)
+	@python3 flow/qpc_top/notch_lef.py $< $@
+
+select-synth-top: $(SELECT_TOP)/synth/netlist.v
+
+$(eval $(call stamp,$(SELECT_TOP)/synth.stamp,$(SELECT_TREE)/applied $(TOP_SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk flow/common/platform.mk,$(SYNTH_EFFORT)))
+$(SELECT_TOP)/synth.stamp: $(SELECT_TREE)/applied
+
+$(SELECT_TOP)/synth/netlist.v: export SYNTH_TOP := qpc_top
+$(SELECT_TOP)/synth/netlist.v: export SYNTH_OUT := $(SELECT_TOP)/synth
+$(SELECT_TOP)/synth/netlist.v: export SYNTH_BLACKBOXES := qpc_slice
+$(SELECT_TOP)/synth/netlist.v: export SYNTH_SDC := $(TOP_SDC)
+$(SELECT_TOP)/synth/netlist.v: export SYNTH_LIBS := $(LIB_SLOW)
+$(SELECT_TOP)/synth/netlist.v: export SYNTH_MACRO_LIBS := $(MACRO_LIBS)
+$(SELECT_TOP)/synth/netlist.v: export SYNTH_DONT_USE := $(DONT_USE)
+$(SELECT_TOP)/synth/netlist.v: export SYNTH_THREADS := $(TOP_THREADS)
+$(SELECT_TOP)/synth/netlist.v: export SYNTH_EFFORT := $(SYNTH_EFFORT)
+$(SELECT_TOP)/synth/netlist.v: $(SELECT_TOP)/synth.stamp
+	@mkdir -p $(SELECT_TOP)/synth
+	@$(call timed,SYNTH_SOURCES="$$(ls $(SELECT_TREE)/rtl/lib/*.v $(SELECT_TREE)/rtl/mem/*.v | LC_ALL=C sort) \
+		$$(ls $(SELECT_TREE)/rtl/top/*.v | LC_ALL=C sort) $$(ls $(SELECT_TREE)/rtl/slice/*.v | LC_ALL=C sort)" \
+		$(synth_run) > $(SELECT_TOP)/synth.log 2>&1,select-synth-top) || { tail -20 $(SELECT_TOP)/synth.log; exit 1; }
+
+$(eval $(call stamp,$(SELECT_TOP)/eco.stamp,$(ECO_TOP)/route.odb $(SELECT_TOP_LEF) $(SELECT_SLICE)/views/qpc_slice_SS.lib $(SELECT_SLICE)/views/qpc_slice_FF.lib $(TOP_FLOW) flow/qpc_top/eco_route.tcl tools/tools.mk))
+
+$(SELECT_TOP)/final.def: export FLOW_OUT := $(SELECT_TOP)
+$(SELECT_TOP)/final.def: THREADS := $(TOP_THREADS)
+$(SELECT_TOP)/final.def: export FLOW_SDC := $(TOP_SDC)
+$(SELECT_TOP)/final.def: export BLOCK_LEFS := $(SELECT_TOP_LEF)
+$(SELECT_TOP)/final.def: export BLOCK_LIBS_SLOW := $(SELECT_SLICE)/views/qpc_slice_SS.lib
+$(SELECT_TOP)/final.def: export BLOCK_LIBS_FAST := $(SELECT_SLICE)/views/qpc_slice_FF.lib
+$(SELECT_TOP)/final.def: export BASE_SLICE_LEF := $(ECO_TOP_LEF)
+$(SELECT_TOP)/final.def: export ECO_SLICE_LEF := $(SELECT_TOP_LEF)
+$(SELECT_TOP)/final.def: export ECO_BASE_DB := $(ECO_TOP)/route.odb
+$(SELECT_TOP)/final.def: export ECO_METAL_ONLY := 1
+$(SELECT_TOP)/final.def: $(SELECT_TOP)/eco.stamp
+	@rm -f $(SELECT_TOP)/eco.summary $(SELECT_TOP)/eco_slices.summary $(SELECT_TOP)/route.summary
+	@$(call timed,$(call pnr_run,flow/qpc_top/eco_route.tcl,$(SELECT_TOP)/eco.log) > /dev/null,select-top) \
+		|| { grep -i -A3 "fault\|error" $(SELECT_TOP)/eco.log | tail -30; exit 1; }
+	@cat $(SELECT_TOP)/eco_slices.summary $(SELECT_TOP)/eco.summary $(SELECT_TOP)/route.summary
+
+$(SELECT_TOP)/final.gds: $(SELECT_TOP)/final.def $(SELECT_SLICE)/final.gds flow/common/gds.py
+	@$(call timed,klayout -zz -r flow/common/gds.py -rd tech=$(LAYOUT_TECH) -rd def=$(SELECT_TOP)/final.def \
+		-rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SELECT_TOP_LEF))" -rd gds="$(CELL_GDS) $(SELECT_SLICE)/final.gds" \
+		-rd top=qpc_top -rd out=$@ > $(SELECT_TOP)/gds.log 2>&1,select-gds-top) || { tail -5 $(SELECT_TOP)/gds.log; exit 1; }
+	@tail -1 $(SELECT_TOP)/gds.log
+
+$(SELECT_TOP)/changes.txt: $(SELECT_TOP)/final.def $(ECO_TOP)/final.def flow/common/def_changes.py
+	@python3 flow/common/def_changes.py --list $(ECO_TOP)/final.def $(SELECT_TOP)/final.def > $@
+	@grep "^cells" $@
+
+select-top: select-slice $(SELECT_TOP)/final.gds $(SELECT_TOP)/changes.txt $(SELECT_TOP)/synth/netlist.v
+
+# the own checks on the select revision, as on the ECO revision: the same recipes in the
+# select copy of the sources, against the select layouts, into a folder of their own, with the
+# slice rules in the select design's twelve runs (CTRL[1] clear but where a run sets it), and
+# then the ECO revision's runs with the bit set
+SELECT_ASIDE := $(abspath $(BUILD))/checks-select/aside
+
+check-own-select: select-tree $(SELECT_TOP)/synth/netlist.v
+	@$(MAKE) -C $(SELECT_TREE) --no-print-directory check-own BUILD=$(abspath $(BUILD)) \
+		SLICE=$(abspath $(SELECT_SLICE)) TOP=$(abspath $(SELECT_TOP)) CHECKS=$(abspath $(BUILD))/checks-select \
+		ECO=$(SELECT_ASIDE)/eco ECO_SLICE=$(SELECT_ASIDE)/qpc_slice-eco ECO_TOP=$(SELECT_ASIDE)/qpc_top-eco \
+		SELECT=$(SELECT_ASIDE)/select SELECT_SLICE=$(SELECT_ASIDE)/qpc_slice-select SELECT_TOP=$(SELECT_ASIDE)/qpc_top-select \
+		CHECK_RESET_NETLIST=$(abspath $(SELECT_TOP))/synth/netlist.v SLICE_RULES_DESIGN=designs/qpc_slice-select.json
+	@$(MAKE) --no-print-directory bench-select
+
+# The select revision with the bit set from reset must behave as the ECO revision: every run of
+# the ECO revision's design passes with +error_alone=1, which has the testbench write CTRL[1] of
+# every slice before traffic and again after each core reset. The bit-clear case is the select
+# design's own runs. Then test=errors_select must fail on the ECO revision's RTL, which ignores
+# the bit: a copy of the select tree with the ECO tree's RTL in it.
+SELECT_BENCH := $(abspath $(BUILD))/select-bench
+ECO_RUNS = $(shell python3 -c 'import json, sys; \
+	print(" ".join(arg.split("=", 1)[1] for arg in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/qpc_slice-eco.json)
+
+.PHONY: bench-select
+bench-select: select-tree
+	@[ -n "$(ECO_RUNS)" ] || { echo "bench-select: FAIL, no runs read from designs/qpc_slice-eco.json"; exit 1; }
+	@rm -rf $(SELECT_BENCH) && mkdir -p $(SELECT_BENCH)
+	@failed=0; for test in $(ECO_RUNS); do \
+		if $(MAKE) -C $(SELECT_TREE) --no-print-directory bench TEST=$$test BENCH_ARGS=+error_alone=1 \
+			BUILD=$(SELECT_BENCH)/set TIMES=$(abspath $(TIMES)) > $(SELECT_BENCH)/set-$$test.log 2>&1 \
+			&& grep -q '^BENCH PASS$$' $(SELECT_BENCH)/set/bench/$$test.log; then \
+			echo "bench-select: PASS test=$$test with CTRL[1] set, $$(grep -B 1 '^BENCH PASS$$' $(SELECT_BENCH)/set/bench/$$test.log | head -1)"; \
+		else echo "bench-select: FAIL test=$$test with CTRL[1] set"; tail -3 $(SELECT_BENCH)/set-$$test.log; failed=1; fi; \
+	done; \
+	mkdir -p $(SELECT_BENCH)/on-eco && cp -r $(SELECT_TREE)/. $(SELECT_BENCH)/on-eco && rm -rf $(SELECT_BENCH)/on-eco/rtl \
+		&& cp -r $(ECO_TREE)/rtl $(SELECT_BENCH)/on-eco/rtl; \
+	$(MAKE) -C $(SELECT_BENCH)/on-eco --no-print-directory bench TEST=errors_select BUILD=$(SELECT_BENCH)/on-eco-build \
+		TIMES=$(abspath $(TIMES)) > $(SELECT_BENCH)/on-eco.log 2>&1; \
+	log=$(SELECT_BENCH)/on-eco-build/bench/errors_select.log; \
+	if grep -q '^BENCH FAIL$$' $$log && grep -q '^ERROR' $$log; then \
+		echo "bench-select: test=errors_select fails on the ECO revision's RTL, $$(grep -c '^ERROR' $$log) errors, the first: $$(grep -m 1 '^ERROR' $$log)"; \
+	else echo "bench-select: FAIL, test=errors_select did not fail on the ECO revision's RTL"; tail -3 $$log; failed=1; fi; \
+	[ $$failed -eq 0 ] && echo "bench-select: PASS" || { echo "bench-select: FAIL"; exit 1; }
+
+# the mask layers that the metal-only patch changes, against the ECO revision's slice
+$(SELECT_SLICE)/layers.txt: $(SELECT_SLICE)/final.def $(ECO_SLICE)/final.def flow/common/def_layers.py
+	@python3 flow/common/def_layers.py $(ECO_SLICE)/final.def $(SELECT_SLICE)/final.def > $@
+	@cat $@

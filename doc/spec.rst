@@ -500,8 +500,9 @@ level is padded or cut to meet the estimate.
 Revisions
 ~~~~~~~~~
 
-The block ships in two revisions, because the change that the second one makes
-awaits the approval of the customer who asked for it. The base revision is the
+The block ships in three revisions, because the change that the second one
+makes awaits the approval of the customer who asked for it, and the third holds
+both rules behind a register bit. The base revision is the
 frozen RTL. The ECO revision, made after netlist freeze so that a host driver
 sees error completions in order, never folds a completion or reject with a
 nonzero status. What each revision shows at the ports is given in the interface
@@ -536,6 +537,68 @@ ECO revision (+revision=eco, where base is the default) and adds the errors_eco
 run, which passes on the ECO revision and fails on the base one. The sign-off
 configurations qpc_slice-eco and qpc_top-eco judge the patched sources against
 the same limits as the base.
+
+Select revision
+^^^^^^^^^^^^^^^
+
+The third revision lets one set of base layers serve every customer. CTRL[1]
+(ERROR_ALONE) of each slice chooses the rule, and its reset value of 0 keeps the
+base rule for software that writes CTRL with its reserved bits at zero. The
+interface manual gives the outcomes (section Revisions).
+
+The change is made on the ECO revision's RTL. The register block gains the bit's
+flop, cleared by the slice's synchronous reset, and two flags. One flag marks
+the cycle after a write of CTRL, in which the bit is loaded from the write's
+response, which repeats the write data. The other marks the cycle after a read
+of CTRL, in which the bit is ORed into bit 1 of the response as it leaves the
+response register. The request decode thus gains only the loads of the two
+flags, because its paths from the chain inputs are the slice's tightest. The
+merge buffer's error flag, which the ECO added to the insert register, is loaded
+with the OR of the status bits ANDed with the bit. Every insert made with the
+bit clear loads the flag with 0, and the flag is used only in the cycle after
+an insert, so the error terms of the seal and of the sealed opening then act as
+in the base. The bit is sampled only when the insert register takes a
+completion or reject, so each error follows one rule whole, and an entry that
+is open or sealed is not changed by a write. A write of CTRL takes effect in
+the slice one cycle after the response register takes its response, well
+before the register chain carries that response back to the ring, so an error
+accepted on be_cpl after the response is inserted under the new value.
+
+The revision is made after the base layers are released, so it changes metal
+and via layers only, on the ECO revision's routed slice. The functional patch
+comes from synthesis of the patched RTL, compared endpoint by endpoint with the
+ECO revision's routed netlist as for the ECO (11 cells and 3 flops). The new
+flops' cones may then read any net of the routed slice that carries the
+function they need, preferring the strongest driver, and a function that the
+random patterns never change is copied from its own net rather than matched by
+its values. The patch is mapped by synthesis onto the masters of the spare
+cells that the ECO left free, a master that runs short is replaced by another
+spare with its inputs tied together (an inverter from a NAND2), and each mapped
+gate takes the nearest free spare to the drivers of its inputs, so that the
+long wire to the spare cluster hangs on the spare's own output. The three flops
+are the three spare scan flops, whose clock, scan input and scan output stay as
+they are; only their data inputs leave their tie cells. The bit's reset is a
+gate of the patch, because a spare flop has none.
+
+====================================  ======================
+Spare cells beside the merge buffer   Count
+====================================  ======================
+placed with the base                  42 gates, 4 scan flops
+taken by the ECO                      5 gates, 1 flop
+taken by the select revision          12 gates, 3 flops
+left                                  25 gates, no flop
+====================================  ======================
+
+No cell is added, removed, moved or resized, and fill, taps, macros, clock
+tree, power grid, pins and outline stay as they are. The 26 changed nets are
+routed again on the slice's layers, so the masks of M1 to M6 and V1 to V5
+change and those of M7 to M9 and V6 to V8, which the slice does not use, do
+not. Keeping the new wires to the lower layers was tried and dropped: the
+router then counts the other nets' wires above its top layer as faults. A setup
+miss would be repaired by the routing alone, by pin swaps and by faster layers,
+and a hold miss has no repair, because both need cells; none arose. The RTL and
+testbench changes are a second patch in eco/, which make applies on top of the
+ECO revision's copy.
 
 Departures from the plan
 ------------------------

@@ -430,6 +430,8 @@ class Patch:
         self.count = 0
         self.sources_cache = {}
         self.reach_cache = {}
+        self.reusable = {}
+        self.copied = {}
 
         # base nets that the patch may read as they are: register, port and macro outputs
         self.steady = defaultdict(list)
@@ -585,6 +587,10 @@ class Patch:
     def candidates(self, keys, depth):
         found = set()
         front = {self.base_points[key][2] for key in keys if key in self.base_points}
+        # with --endpoint-gates a gate may also stand right at an endpoint that a register or
+        # buffer drives, such as an output port behind its register
+        if self.args.endpoint_gates:
+            found |= {net for net in front if self.value.get(net) not in (0, self.mask)}
         for _ in range(depth):
             following = set()
             for net in front:
@@ -670,17 +676,30 @@ class Patch:
             heapq.heappush(heap, (stale, net))
         return self.wrong()
 
-    def name(self, prefix):
+    def name(self, kind):
         self.count += 1
-        return '%s%d' % (prefix, self.count)
+        return '%s%s%d' % (self.args.prefix, kind, self.count)
 
     # a net that carries this function once the patch stands: a register, port or macro
     # output of the base, or a cell that the patch adds
-    def realize(self, signature):
+    def realize(self, signature, net=None):
+        # A function that the patterns never set, or never clear, is copied from its own net,
+        # because its signature cannot tell it from a constant or from another rare one.
+        if self.args.reuse_gates and net is not None and signature in (0, self.mask):
+            return self.copy_net(net)
         if signature in self.built:
             return self.built[signature]
         if self.steady.get(signature):
             return self.steady[signature][0]
+        if signature in self.reusable:
+            net, inverted = self.reusable[signature]
+            if not inverted:
+                return net
+            output = self.name('net_')
+            self.cells.append((self.name('inv_'), self.args.inverter, {'A': net, 'Y': output}))
+            self.built[signature] = output
+            self.finished.add(signature)
+            return output
         inverse = self.steady.get(self.mask ^ signature, [None])[0]
         if inverse is None and (self.mask ^ signature) in self.finished:
             inverse = self.built[self.mask ^ signature]
@@ -689,15 +708,15 @@ class Patch:
                 raise ValueError('no net of either netlist carries a function that the patch needs')
             inverse = self.realize(self.mask ^ signature)
         if inverse is not None:
-            output = self.name('eco_net_')
-            self.cells.append((self.name('eco_inv_'), self.args.inverter, {'A': inverse, 'Y': output}))
+            output = self.name('net_')
+            self.cells.append((self.name('inv_'), self.args.inverter, {'A': inverse, 'Y': output}))
             self.built[signature] = output
             self.finished.add(signature)
             return output
         net = self.new_by_signature[signature]
         name, pin = self.new.driver[net]
         master, pins = self.new.insts[name]
-        output = self.name('eco_net_')
+        output = self.name('net_')
         self.built[signature] = output
         if self.new.kind(name) == 'register':
             self.flops.append([name, master, {pin: output}, pins.get('D')])
@@ -707,9 +726,24 @@ class Patch:
             raise ValueError('the patch needs a copy of %s, which is no gate' % name)
         connections = {pin: output}
         for input_pin in self.new.cells[master]['inputs']:
-            connections[input_pin] = self.realize(self.new_value[pins[input_pin]])
-        self.cells.append((self.name('eco_cell_'), master, connections))
+            connections[input_pin] = self.realize(self.new_value[pins[input_pin]], pins[input_pin])
+        self.cells.append((self.name('cell_'), master, connections))
         self.finished.add(signature)
+        return output
+
+    def copy_net(self, net):
+        if net in self.copied:
+            return self.copied[net]
+        driver = self.new.driver.get(net)
+        if not driver or driver[0] == 'PORT' or self.new.kind(driver[0]) != 'gate':
+            raise ValueError('the patch needs %s, whose value the patterns never change' % net)
+        master, pins = self.new.insts[driver[0]]
+        output = self.name('net_')
+        self.copied[net] = output
+        connections = {driver[1]: output}
+        for input_pin in self.new.cells[master]['inputs']:
+            connections[input_pin] = self.realize(self.new_value[pins[input_pin]], pins[input_pin])
+        self.cells.append((self.name('cell_'), master, connections))
         return output
 
     def product(self, chosen):
@@ -720,9 +754,9 @@ class Patch:
         if len(nets) == 1:
             return nets[0], value
         if value not in self.built:
-            output = self.name('eco_net_')
+            output = self.name('net_')
             cell = {2: 'AND2x2', 3: 'AND3x1', 4: 'AND4x1'}[len(nets)] + self.args.cell_suffix
-            self.cells.append((self.name('eco_cell_'), cell, dict(zip('ABCD', nets), Y=output)))
+            self.cells.append((self.name('cell_'), cell, dict(zip('ABCD', nets), Y=output)))
             self.built[value] = output
             self.finished.add(value)
         return self.built[value], value
@@ -734,9 +768,9 @@ class Patch:
         value ^= self.mask
         if value not in self.built:
             nets = [self.realize(literal[0]) for literal in chosen]
-            output = self.name('eco_net_')
+            output = self.name('net_')
             cell = {2: 'NAND2x1', 3: 'NAND3x1'}[len(nets)] + self.args.cell_suffix
-            self.cells.append((self.name('eco_cell_'), cell, dict(zip('ABC', nets), Y=output)))
+            self.cells.append((self.name('cell_'), cell, dict(zip('ABC', nets), Y=output)))
             self.built[value] = output
             self.finished.add(value)
         return self.built[value]
@@ -789,7 +823,43 @@ class Patch:
                 return None
         return moved
 
+    # With --reuse-gates a new register's cone may read any gate output of the base whose
+    # function the patch leaves as it is, which keeps a metal-only patch within its spares.
+    def find_reusable(self):
+        self.reusable = {}
+        if not self.args.reuse_gates:
+            return
+        changing = set()
+        stack = [load for net, kind, negated, chosen in self.points for load in self.split(net)]
+        while stack:
+            name, pin = stack.pop()
+            if name == 'PORT' or self.base.kind(name) != 'gate':
+                continue
+            master, pins = self.base.insts[name]
+            for output in self.base.cells[master]['outputs']:
+                net = pins.get(output)
+                if net is not None and net not in changing:
+                    changing.add(net)
+                    stack += self.base.loads.get(net, [])
+        # of the nets that carry a function or its complement, the one with the strongest driver
+        # and the fewest loads is read, because the patch hangs a long wire on it
+        def cost(net):
+            master = self.base.insts[self.base.driver[net][0]][0]
+            drive = re.search(r'x(\d+)', master)
+            return (-(int(drive.group(1)) if drive else 1), len(self.base.loads.get(net, [])), net)
+
+        best = {}
+        for net, signature in self.base_value.items():
+            driver = self.base.driver.get(net)
+            if (net not in changing and signature not in (0, self.mask)
+                    and driver and driver[0] != 'PORT' and self.base.kind(driver[0]) == 'gate'):
+                for value, inverted in ((signature, False), (self.mask ^ signature, True)):
+                    if value not in best or cost(net) < cost(best[value][0]):
+                        best[value] = (net, inverted)
+        self.reusable = best
+
     def build(self):
+        self.find_reusable()
         for register in self.new_register_nets:
             self.realize(self.new_value[register])
         for net, kind, negated, chosen in self.points:
@@ -799,13 +869,13 @@ class Patch:
                 term, value = self.product(chosen)
                 if negated:
                     term = self.realize(self.mask ^ value)
-            output = self.name('eco_net_')
+            output = self.name('net_')
             master = self.args.and_cell if kind == 'AND' else self.args.or_cell
-            self.cells.append((self.name('eco_cell_'), master, {'A': net, 'B': term, 'Y': output}))
+            self.cells.append((self.name('cell_'), master, {'A': net, 'B': term, 'Y': output}))
             for load in self.split(net):
                 self.moves.append((load[0], load[1], output))
         for flop in self.flops:
-            flop[3] = self.realize(self.new_value[flop[3]])
+            flop[3] = self.realize(self.new_value[flop[3]], flop[3])
 
 
 def is_buffer(netlist, name):
@@ -884,6 +954,10 @@ def main():
     parser.add_argument('--and-cell', default='AND2x2_ASAP7_75t_SL')
     parser.add_argument('--or-cell', default='OR2x2_ASAP7_75t_SL')
     parser.add_argument('--cell-suffix', default='_ASAP7_75t_SL')
+    # a later patch on a patched database needs names of its own
+    parser.add_argument('--prefix', default='eco_')
+    parser.add_argument('--reuse-gates', action='store_true')
+    parser.add_argument('--endpoint-gates', action='store_true')
     parser.add_argument('--width', type=int, default=8192)
     parser.add_argument('--depth', type=int, default=12)
     parser.add_argument('--tcl', required=True)

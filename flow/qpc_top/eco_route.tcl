@@ -32,8 +32,23 @@ flow_extract route
 flow_report_timing eco_slices
 flow_report_hold eco_slices
 
-# Only a miss is repaired, by sizing cells and by hold buffers, on the extracted wires.
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+# Only a miss is repaired, by sizing cells and by hold buffers, on the extracted wires. A
+# metal-only revision may change no cell, so its setup miss is repaired by pin swaps and
+# faster layers alone, and a hold miss stays for the report.
+if {[flow_env ECO_METAL_ONLY 0]} {
+  foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  if {[sta::worst_slack_cmd max] < 0} {
+    repair_routed_timing -skip_design -skip_hold -setup_margin 0 \
+      -repair_args {-sequence swap -skip_last_gasp} \
+      -extract_args [list -ext_model_file [flow_env PLATFORM_DIR]/rcx_patterns.rules]
+    top_read_constraints
+    flow_extract route
+  }
+} elseif {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   repair_routed_timing -skip_design -skip_layers -setup_margin 0 -hold_margin 0 \
     -repair_args {-sequence {size vt_swap}} \
     -extract_args [list -ext_model_file [flow_env PLATFORM_DIR]/rcx_patterns.rules]

@@ -914,7 +914,7 @@ $(ECO_SLICE)/patch.tcl: $(SLICE)/route.odb $(ECO_SLICE)/synth/netlist.v flow/qpc
 	@mv $@.next $@
 	@grep "^endpoints\|^patch\|^check" $(ECO_SLICE)/patch.txt
 
-$(eval $(call stamp,$(ECO_SLICE)/route.stamp,$(SLICE)/route.odb $(ECO_SLICE)/patch.tcl $(SLICE_FLOW) flow/qpc_slice/eco.tcl tools/tools.mk))
+$(eval $(call stamp,$(ECO_SLICE)/route.stamp,$(SLICE)/route.odb $(ECO_SLICE)/patch.tcl $(SLICE_FLOW) flow/qpc_slice/eco.tcl flow/qpc_slice/eco_edits.tcl tools/tools.mk))
 
 $(ECO_SLICE)/route.odb: export FLOW_OUT := $(ECO_SLICE)
 $(ECO_SLICE)/route.odb: THREADS := $(SLICE_THREADS)
@@ -1116,7 +1116,7 @@ $(SELECT_SLICE)/spare_patch.tcl: $(SELECT_SLICE)/patch.tcl $(ECO_SLICE)/final.de
 	@cat $(SELECT_SLICE)/spare_patch.txt
 
 # the metal-only stage on the ECO revision's routed slice
-$(eval $(call stamp,$(SELECT_SLICE)/route.stamp,$(ECO_SLICE)/route.odb $(SELECT_SLICE)/spare_patch.tcl $(SLICE_FLOW) flow/qpc_slice/eco_metal.tcl tools/tools.mk))
+$(eval $(call stamp,$(SELECT_SLICE)/route.stamp,$(ECO_SLICE)/route.odb $(SELECT_SLICE)/spare_patch.tcl $(SLICE_FLOW) flow/qpc_slice/eco_metal.tcl flow/qpc_slice/eco_edits.tcl tools/tools.mk))
 
 $(SELECT_SLICE)/route.odb: export FLOW_OUT := $(SELECT_SLICE)
 $(SELECT_SLICE)/route.odb: THREADS := $(SLICE_THREADS)

@@ -15,58 +15,7 @@ global_route -start_incremental
 remove_fillers
 
 # the patch, as eco_patch.py writes it
-set patch_flops {}
-set patch_cells {}
-set patch_connects {}
-set patch_ports {}
-set patch_removes {}
-proc eco_flop {name master data pins} {
-  lappend ::patch_flops [list $name $master $data $pins]
-}
-proc eco_cell {name master family pins} {
-  lappend ::patch_cells [list $name $master $family $pins]
-}
-proc eco_connect {inst pin net} {
-  lappend ::patch_connects [list $inst $pin $net]
-}
-proc eco_port {port net} {
-  lappend ::patch_ports [list $port $net]
-}
-proc eco_remove {inst} {
-  lappend ::patch_removes $inst
-}
-source [flow_env ECO_EDITS]
-
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
-  }
-  if {$inst eq "NULL"} {
-    error "the patch names $name, which the base lacks"
-  }
-  return $inst
-}
-
-proc find_net {name} {
-  if {[dict exists $::net_alias $name]} {
-    return [dict get $::net_alias $name]
-  }
-  set block [ord::get_db_block]
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
-  }
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-  }
-  return $net
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
+source [file join [file dirname [info script]] eco_edits.tcl]
 
 proc cell_family {master} {
   regsub {x[0-9p]+(f|DC)?_ASAP7_75t_\w+$} $master {} family
@@ -81,7 +30,6 @@ proc touch {net} {
 
 # Each new cell is wanted at the mean place of the old pins on its nets, and of the other new
 # cells there, found by a few rounds of averaging.
-set net_alias [dict create]
 set touched [dict create]
 set net_places [dict create]
 foreach connect $patch_connects {

@@ -13,56 +13,9 @@ set dbu [$block getDbUnitsPerMicron]
 global_route -start_incremental
 
 # the patch on spare masters, as spare_patch.py writes it
-set patch_flops {}
-set patch_cells {}
-set patch_connects {}
-set patch_ports {}
-proc eco_flop {name master data pins} {
-  lappend ::patch_flops [list $name $master $data $pins]
-}
-proc eco_cell {name master family pins} {
-  lappend ::patch_cells [list $name $master $pins]
-}
-proc eco_connect {inst pin net} {
-  lappend ::patch_connects [list $inst $pin $net]
-}
-proc eco_port {port net} {
-  lappend ::patch_ports [list $port $net]
-}
-proc eco_remove {inst} {
-  error "a metal-only patch removes no cell, and this one names $inst"
-}
-source [flow_env ECO_EDITS]
-
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
-  }
-  if {$inst eq "NULL"} {
-    error "the patch names $name, which the database lacks"
-  }
-  return $inst
-}
-
-proc find_net {name} {
-  if {[dict exists $::net_alias $name]} {
-    return [dict get $::net_alias $name]
-  }
-  set block [ord::get_db_block]
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
-  }
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-  }
-  return $net
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+source [file join [file dirname [info script]] eco_edits.tcl]
+if {[llength $patch_removes]} {
+  error "a metal-only patch removes no cell, and this one names [join $patch_removes {, }]"
 }
 
 proc touch {net} {
@@ -93,7 +46,6 @@ proc signal_iterms {inst} {
   return $found
 }
 
-set net_alias [dict create]
 set touched [dict create]
 
 # A port that the patch gives a new driver keeps its output buffer: the patch's reads of the
@@ -221,7 +173,7 @@ foreach flop $patch_flops {
 }
 
 foreach cell $patch_cells {
-  lassign $cell name master pins
+  lassign $cell name master family pins
   set spare [take $master [wanted $pins]]
   set inst [find_inst $spare]
   $inst setDoNotTouch 0

@@ -99,6 +99,7 @@ top_layout() {
 step signoff-slice signoff_sources qpc_slice &
 step signoff-top signoff_sources qpc_top &
 step floorplan-selftest floorplan_selftest &
+step bench-select make bench-select &
 layout &
 wait
 

@@ -418,7 +418,10 @@ own_checks = { $(MAKE) --no-print-directory $(1) > $(BUILD)/signoff/$(1).log 2>&
 # revision, on whose layouts it is made; the failure of either stops neither the base nor the
 # checks. A top's run needs its slice's whole run, and its gate-level simulation of eight slices
 # takes most of the machine's memory, so the three tops run one after the other behind the base
-# slice, and beside them the ECO and select slices' runs and then the own checks of each revision.
+# slice (chain A). The ECO slice's run goes beside the base slice's, and the select slice's and
+# then the select revision's own checks follow it (chain B). The base and ECO revisions' own
+# checks, whose idle-power simulation is the longest step of all, start once both slices' runs
+# are done (chain C), so that no more than two sign-off runs and one own check run at a time.
 signoff:
 	@changed="$$(git status --porcelain --untracked-files=no -- $(SIGNOFF_INPUTS))"; \
 		if [ -n "$$changed" ]; then echo "$$changed"; echo "signoff: these inputs differ from the last commit"; exit 1; fi
@@ -432,14 +435,17 @@ signoff:
 		|| { tail -20 $(BUILD)/signoff/eco-build.log; echo "eco build: FAIL" >> $(BUILD)/signoff/verdicts.txt; }
 	@$(MAKE) --no-print-directory select-top > $(BUILD)/signoff/select-build.log 2>&1 \
 		|| { tail -20 $(BUILD)/signoff/select-build.log; echo "select build: FAIL" >> $(BUILD)/signoff/verdicts.txt; }
-	@{ $(call signoff_level,qpc_slice,$(SIGNOFF_JOBS)); $(call signoff_level,qpc_top,$(SIGNOFF_TOP_JOBS)); \
+	@{ $(call signoff_level,qpc_slice,$(SIGNOFF_JOBS)); touch $(BUILD)/signoff/qpc_slice.done; \
+		$(call signoff_level,qpc_top,$(SIGNOFF_TOP_JOBS)); \
 		until [ -f $(BUILD)/signoff/qpc_slice-eco.done ]; do sleep 30; done; \
 		$(call signoff_level,qpc_top-eco,$(SIGNOFF_TOP_JOBS)); \
 		until [ -f $(BUILD)/signoff/qpc_slice-select.done ]; do sleep 30; done; \
 		$(call signoff_level,qpc_top-select,$(SIGNOFF_TOP_JOBS)); } & \
 		{ $(call signoff_level,qpc_slice-eco,$(SIGNOFF_JOBS)); touch $(BUILD)/signoff/qpc_slice-eco.done; \
 		$(call signoff_level,qpc_slice-select,$(SIGNOFF_JOBS)); touch $(BUILD)/signoff/qpc_slice-select.done; \
-		$(call own_checks,check-own); $(call own_checks,check-own-eco); $(call own_checks,check-own-select); } & wait
+		$(call own_checks,check-own-select); } & \
+		{ until [ -f $(BUILD)/signoff/qpc_slice.done ] && [ -f $(BUILD)/signoff/qpc_slice-eco.done ]; do sleep 30; done; \
+		$(call own_checks,check-own); $(call own_checks,check-own-eco); } & wait
 	@rm -f $(BUILD)/signoff/*.done
 	@cat $(BUILD)/signoff/verdicts.txt
 	@! grep -v -e ': SIGNOFF PASS ' -e ': SIGNOFF OPEN ' -e '^check-own: PASS$$' -e '^check-own-eco: PASS$$' \

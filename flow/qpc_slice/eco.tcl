@@ -226,21 +226,7 @@ foreach name $patch_removes {
 }
 
 # wires of every net whose pins changed go, and nets left with no pin are deleted
-set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-    odb::dbNet_destroy $net
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
+set rerouted [clear_wires [dict keys $touched]]
 global_connect
 
 # only the new cells are placed; the others are held where they stand

@@ -214,21 +214,7 @@ foreach entry $port_buffers {
 }
 
 # wires of every net whose pins changed go; nets left with no pin are deleted
-set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-    odb::dbNet_destroy $net
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
+set rerouted [clear_wires [dict keys $touched]]
 
 # no cell is placed, sized or filled: only the changed nets are routed again
 global_route -end_incremental

@@ -5,8 +5,9 @@ Chestnut-QPC is handed to chip integration as one hardened block, qpc_top,
 which holds eight placements of the hardened partition qpc_slice. The chip
 places qpc_top alone. Its GDS contains the slices' own layout, and its netlist
 instantiates qpc_slice eight times, so the slice's views come along for flat
-timing and for checks of the slices' layout. Both revisions of the design, the
-base and the ECO, are handed off as the same set of views.
+timing and for checks of the slices' layout. All three revisions of the design,
+the base, the ECO and the select revision, are handed off as the same set of
+views.
 
 What is seen at the ports and registers, and what each reset does, is given in
 the interface manual (Chestnut-QPC interface). The floorplan, clocking and
@@ -30,7 +31,10 @@ stand and reruns no stage of them, so both levels must first be built to GDS
 (``make signoff`` does so, as do ``make views-slice``, ``make route-top`` and
 ``make gds-top`` in turn). A missing file stops it. ``make handoff REVISION=eco``
 hands off the ECO revision from build/qpc_slice-eco and build/qpc_top-eco into
-build/handoff/qpc_slice-eco and build/handoff/qpc_top-eco.
+build/handoff/qpc_slice-eco and build/handoff/qpc_top-eco, and ``make handoff
+REVISION=select`` the select revision from build/qpc_slice-select and
+build/qpc_top-select into build/handoff/qpc_slice-select and
+build/handoff/qpc_top-select (``make select-top`` builds both of its levels).
 
 ==============================  ================================================
 File (level qpc_slice or        Contents
@@ -397,3 +401,54 @@ unchanged, its supply points are the base's, and the ECO top, which changed no
 top cell, meets the same port budgets. A chip that holds the base can
 therefore take the ECO revision's views in its place with no change to its
 floorplan, its grid or its timing at the block's ports.
+
+The select revision
+~~~~~~~~~~~~~~~~~~~
+
+The select revision holds both rules behind CTRL[1] (ERROR_ALONE) of each
+slice, a read-write bit that resets to 0. With the bit clear a slice behaves
+at every port as the base revision, and with it set as the ECO revision; the
+bit is taken once for each completion or reject as the merge buffer inserts
+it, so each error follows one rule whole, and a read of CTRL returns it
+(Chestnut-QPC interface, "Revisions"). Software that writes CTRL with its
+reserved bits at zero keeps the base behaviour. One set of base layers thus
+serves a host that wants errors folded and one that wants them in order.
+
+The revision was made after the ECO revision's base layers, on its routed
+slice, in metal and via layers alone: twelve spare gates and the three spare
+scan flops beside the merge buffer were connected, and no cell was added,
+removed, moved or resized. Against the ECO revision, the masks of M1 to M6 and
+V1 to V5 differ (26 nets routed again in each slice), and those of M7 to M9 and
+V6 to V8, and every base layer, are the same. The top is the ECO top with the
+select slice in all eight places, and no top cell differs. The pins, pin order,
+outline, clocks, port budgets, supply taps and scan chains (the taken flops
+keep their chain places) are those of the other two revisions, and the ID
+register reads the same. Its views come from build/qpc_slice-select and
+build/qpc_top-select.
+
+Its figures beside the other two revisions' (select-1 for the select
+revision, on the build of commit a9325d2; release-1.0.1 for the others):
+
+=======================================  ================  ================  ================
+Figure                                   Base              ECO               Select
+=======================================  ================  ================  ================
+slice setup, SS / hold, FF               +25.8 / +9.1 ps   +32.9 / +9.3 ps   +17.6 / +9.5 ps
+top setup, SS / hold, FF                 +69.8 / +10.8 ps  +69.8 / +10.8 ps  +69.8 / +10.8 ps
+slice drop, VDD / VSS                    0.81 / 0.82%      0.81 / 0.82%      0.81 / 0.82%
+top drop from the bumps, VDD / VSS       1.23 / 1.36%      1.23 / 1.36%      1.23 / 1.36%
+slice power, workload at TT              74.27 mW          74.36 mW          74.27 mW
+block power, workload at TT              614.9 mW          615.7 mW          614.9 mW
+slice mean clk arrival, SS               292.6 ps          292.7 ps          292.8 ps
+flat timing, setup / hold                +20.5 / +11.2 ps  +20.5 / +11.2 ps  +20.5 / +11.2 ps
+idle / full-load cell power              13.2%             13.1%             13.2%
+=======================================  ================  ================  ================
+
+The select slice's setup margin is the smallest of the three. Its worst path
+runs from chain_in_valid through the register block's request decode to the
+MERGE_HOLD register, the slice's tightest input path, whose nets now also drive
+the two flags' spare gates. The margin is met, so no repair by the routing or
+by the spare gates that are left was made. Its
+workload power is the base's, because the workload runs with CTRL[1] clear.
+The select top's timing views are the select slice's, written one corner a
+session from its routed database as for the other revisions. Software that
+sets CTRL[1] sees the ECO revision's outcomes at the ports.

@@ -45,3 +45,6 @@ release-1.0.1-top,2026-12-21,sign-off,0.070,0.000,0.011,,0,
 release-1.0.1-top-eco,2026-12-21,sign-off stopped after the function checks,0.070,0.000,0.011,,,
 release-1.0.1-checks,2026-12-21,own checks,0.021,0.000,0.011,,,
 release-1.0.1-checks-eco,2026-12-21,own checks,0.021,0.000,0.011,,,
+select-1-slice,2026-12-21,sign-off,0.018,0.000,0.010,0,0,8085
+select-1-top,2026-12-21,sign-off,0.070,0.000,0.011,,0,
+select-1-checks,2026-12-21,own checks,0.021,0.000,0.011,,,

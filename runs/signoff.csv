@@ -41,6 +41,26 @@ qpc_slice-eco,setup_slack_ns,0.032864
 qpc_slice-eco,synth_cells,46134
 qpc_slice-eco,timed_endpoints,46596
 qpc_slice-eco,wire_length_um,382008
+qpc_slice-select,bench_capsules_per_kcycle,984
+qpc_slice-select,bench_cycles,28518
+qpc_slice-select,bench_fill_permille,132
+qpc_slice-select,bench_hot_capsules_per_kcycle,501
+qpc_slice-select,bench_idle_end_ns,6969
+qpc_slice-select,bench_idle_start_ns,1685
+qpc_slice-select,bench_post_latency_excess,58
+qpc_slice-select,bench_window_end_ns,29965
+qpc_slice-select,bench_window_start_ns,20973
+qpc_slice-select,cell_area_um2,8084.54
+qpc_slice-select,core_area_um2,21257.4
+qpc_slice-select,die_area_um2,21257.4
+qpc_slice-select,excepted_endpoints,0
+qpc_slice-select,exceptions,2
+qpc_slice-select,hold_slack_ns,0.009522
+qpc_slice-select,period_ns,1.1235
+qpc_slice-select,power_mw,74.2691
+qpc_slice-select,setup_slack_ns,0.017608
+qpc_slice-select,synth_cells,46044
+qpc_slice-select,wire_length_um,382490
 qpc_top,bench_capsules_per_kcycle,984
 qpc_top,bench_cycles,28518
 qpc_top,bench_fill_permille,132
@@ -85,3 +105,25 @@ qpc_top-eco,setup_slack_ns,0.069828
 qpc_top-eco,synth_cells,35773
 qpc_top-eco,timed_endpoints,51534
 qpc_top-eco,wire_length_um,1.03026e+06
+qpc_top-select,bench_capsules_per_kcycle,984
+qpc_top-select,bench_cycles,28518
+qpc_top-select,bench_fill_permille,132
+qpc_top-select,bench_hot_capsules_per_kcycle,501
+qpc_top-select,bench_idle_end_ns,6969
+qpc_top-select,bench_idle_start_ns,1685
+qpc_top-select,bench_post_latency_excess,58
+qpc_top-select,bench_window_end_ns,29965
+qpc_top-select,bench_window_start_ns,20973
+qpc_top-select,cell_area_um2,9079.69
+qpc_top-select,core_area_um2,228063
+qpc_top-select,die_area_um2,230202
+qpc_top-select,excepted_endpoints,416
+qpc_top-select,exceptions,10
+qpc_top-select,hold_slack_ns,0.010806
+qpc_top-select,max_delays_ns,1.1235
+qpc_top-select,period_ns,1.1235
+qpc_top-select,power_mw,614.922
+qpc_top-select,setup_slack_ns,0.069828
+qpc_top-select,synth_cells,35773
+qpc_top-select,timed_endpoints,51534
+qpc_top-select,wire_length_um,1.03026e+06

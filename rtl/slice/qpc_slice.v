@@ -19,6 +19,7 @@ module qpc_slice #(
   input  wire         cpl_valid,
   input  wire [63:0]  cpl_data,
   output wire         cpl_credit,
+  input  wire         cpl_accepted,
   input  wire         fill_valid,
   input  wire [127:0] fill_data,
   input  wire         adm_valid,
@@ -54,12 +55,15 @@ module qpc_slice #(
   wire         gated_clk;
   reg          reset;
   reg          reset_last;
-  reg          generation;
-  wire         hold_generation;
+  reg  [15:0]  epoch;
+  wire [15:0]  epoch_next;
+  wire         generation;
+  wire         hold_epoch;
   reg  [7:0]   walk_count;
   reg          walk_done;
   wire         walking;
   wire         busy;
+  integer      epoch_bit;
 
   // root clock gate
   qpc_clock_gate u_clock_gate (
@@ -71,25 +75,31 @@ module qpc_slice #(
 
   assign scan_out = 8'd0;
 
-  // reset edge register and generation
-  // the generation flop has no reset, so that it inverts at every core reset
-  // and commands dispatched before the reset are recognised by their tag
+  // reset edge register and epoch
+  // the epoch has no reset, so that it advances at every core reset. its bit 0
+  // is the generation in the command tag, and the whole count goes with every
+  // record written to the store, so that records written before a reset are
+  // recognised when they are fetched again
   always @(posedge gated_clk) begin
     reset <= rst;
     reset_last <= reset;
   end
 
-  // the inversion sits in the else branches so that an unknown reset_last at
-  // power-up still gives a known generation in a four-state simulation
-  assign hold_generation = ~reset | reset_last;
+  // each bit is set in the branches of an if, so that an unknown epoch at
+  // power-up is known after the first reset in a four-state simulation
+  assign hold_epoch = ~reset | reset_last;
+  assign epoch_next = epoch + 16'd1;
+  assign generation = epoch[0];
 
   always @(posedge gated_clk) begin
-    if (hold_generation) begin
-      generation <= generation;
-    end else if (generation) begin
-      generation <= 1'b0;
-    end else begin
-      generation <= 1'b1;
+    for (epoch_bit = 0; epoch_bit < 16; epoch_bit = epoch_bit + 1) begin
+      if (hold_epoch) begin
+        epoch[epoch_bit] <= epoch[epoch_bit];
+      end else if (epoch_next[epoch_bit]) begin
+        epoch[epoch_bit] <= 1'b1;
+      end else begin
+        epoch[epoch_bit] <= 1'b0;
+      end
     end
   end
 
@@ -115,12 +125,17 @@ module qpc_slice #(
   wire         capsule_valid;
   wire [127:0] capsule_data;
   wire         capsule_pop;
+  wire         completion_announce;
   wire         completion_valid;
   wire [63:0]  completion_data;
   wire         completion_pop;
   wire         fill_head_valid;
   wire [98:0]  fill_head_data;
   wire         fill_pop;
+  wire         fill_arrive_valid;
+  wire [15:0]  fill_arrive_key;
+  wire         fill_take;
+  wire         fill_drop;
   wire         admin_valid;
   wire [63:0]  admin_data;
   wire         admin_pop;
@@ -131,12 +146,14 @@ module qpc_slice #(
     .clk              (gated_clk),
     .rst              (reset),
     .init_done        (init_done),
+    .epoch            (epoch),
     .cap_valid        (cap_valid),
     .cap_data         (cap_data),
     .cap_credit       (cap_credit),
     .cpl_valid        (cpl_valid),
     .cpl_data         (cpl_data),
     .cpl_credit       (cpl_credit),
+    .cpl_accepted     (cpl_accepted),
     .fill_valid       (fill_valid),
     .fill_data        (fill_data),
     .adm_valid        (adm_valid),
@@ -145,9 +162,14 @@ module qpc_slice #(
     .capsule_valid    (capsule_valid),
     .capsule_data     (capsule_data),
     .capsule_pop      (capsule_pop),
+    .completion_announce (completion_announce),
     .completion_valid (completion_valid),
     .completion_data  (completion_data),
     .completion_pop   (completion_pop),
+    .fill_arrive_valid (fill_arrive_valid),
+    .fill_arrive_key  (fill_arrive_key),
+    .fill_take        (fill_take),
+    .fill_drop        (fill_drop),
     .fill_head_valid  (fill_head_valid),
     .fill_head_data   (fill_head_data),
     .fill_pop         (fill_pop),
@@ -311,6 +333,8 @@ module qpc_slice #(
   qpc_slice_insert u_insert (
     .clk           (gated_clk),
     .rst           (reset),
+    .completion_announce (completion_announce),
+    .completion_drop (dropped_event),
     .done_valid    (done_valid),
     .done_ready    (done_ready),
     .done_qid      (done_qid),
@@ -397,7 +421,6 @@ module qpc_slice #(
   wire         reject_event;
   wire         eviction_event;
   wire         invalid_event;
-  wire         fill_drop;
   wire [3:0]   miss_used;
   wire [3:0]   drain_used;
 
@@ -417,7 +440,8 @@ module qpc_slice #(
     .ev_hit          (hit_event),
     .ev_miss         (miss_event),
     .ev_completion   (accepted_event),
-    .ev_dropped      (dropped_event | fill_drop),
+    .ev_dropped      (dropped_event),
+    .ev_fill_dropped (fill_drop),
     .ev_post         (post_valid & post_ready),
     .ev_reject       (reject_event),
     .ev_eviction     (eviction_event),
@@ -490,6 +514,9 @@ module qpc_slice #(
     .admin_qid          (admin_data[15:2]),
     .admin_found        (admin_found),
     .admin_entry        (admin_entry),
+    .arrive_valid       (fill_arrive_valid),
+    .arrive_key         (fill_arrive_key),
+    .arrive_take        (fill_take),
     .fill_valid         (fill_head_valid),
     .fill_key           (fill_head_data[15:0]),
     .fill_state         (fill_head_data[98:97]),
@@ -719,12 +746,9 @@ module qpc_slice #(
     .admin_valid        (admin_valid),
     .admin_data         (admin_data),
     .admin_pop          (admin_pop),
-    .fill_valid         (fill_head_valid),
     .fill_qid           (fill_head_data[15:2]),
     .fill_record        ({29'd0, fill_head_data[98:16]}),
     .fill_pop           (fill_pop),
-    .fill_drop          (fill_drop),
-    .completion_drop    (dropped_event),
     .capsule_found      (capsule_found),
     .capsule_entry      (capsule_entry),
     .capsule_behind     (capsule_behind),
@@ -887,7 +911,7 @@ module qpc_slice #(
   qpc_slice_update u_update (
     .clk                (gated_clk),
     .rst                (reset),
-    .generation         (generation),
+    .epoch              (epoch),
     .slice_id           (slice_id),
     .s3_valid           (s3_valid),
     .s3_kind            (s3_kind),

@@ -2,6 +2,9 @@ module qpc_slice_insert (
   input  wire        clk,
   input  wire        rst,
 
+  input  wire        completion_announce,
+  input  wire        completion_drop,
+
   input  wire        done_valid,
   output wire        done_ready,
   input  wire [13:0] done_qid,
@@ -30,26 +33,77 @@ module qpc_slice_insert (
   wire        reject_valid;
   wire [44:0] reject_data;
   wire [1:0]  reject_count;
+  reg  [1:0]  reject_held;
+  reg  [44:0] reject_word [0:1];
+  reg  [4:0]  reject_ahead [0:1];
+  reg  [4:0]  in_path;
   reg         stalled;
   reg         stalled_reject;
   reg         last_reject;
   wire        choose_reject;
   wire        accept;
+  wire        pop;
+  wire [1:0]  leaving;
+  wire        keep_first;
+  wire        keep_second;
+  wire [44:0] first_word;
+  wire [4:0]  first_ahead;
+  wire [4:0]  first_left;
+  wire [4:0]  second_left;
+  wire [4:0]  path_left;
 
-  qpc_slice_fifo #(
-    .WIDTH      (45),
-    .DEPTH      (2),
-    .INDEX_BITS (1)
-  ) u_reject_queue (
-    .clk        (clk),
-    .rst        (rst),
-    .push       (reject_push),
-    .push_data  ({reject_qid, reject_cid, reject_status}),
-    .pop        (accept & choose_reject),
-    .head_valid (reject_valid),
-    .head_data  (reject_data),
-    .count      (reject_count)
-  );
+  // completions ahead
+  // the top announces each completion it accepts for the slice, so the count
+  // covers the ones it still holds for want of a credit. they leave in order,
+  // into the buffer or dropped at the slot check.
+  assign leaving = {1'b0, accept & ~choose_reject} + {1'b0, completion_drop};
+  assign path_left = in_path - {3'd0, leaving};
+
+  always @(posedge clk) begin
+    if (rst)
+      in_path <= 5'd0;
+    else
+      in_path <= path_left + {4'd0, completion_announce};
+  end
+
+  // reject queue
+  // a reject takes the number of completions then ahead of it and may enter
+  // the buffer once they have, so that it never passes an older completion of
+  // its queue, and later completions never hold it
+  assign reject_valid = reject_held[0] & (reject_ahead[0] == 5'd0);
+  assign reject_data = reject_word[0];
+  assign reject_count = {1'b0, reject_held[0]} + {1'b0, reject_held[1]};
+  assign pop = accept & choose_reject;
+
+  assign keep_first = pop ? reject_held[1] : reject_held[0];
+  assign keep_second = ~pop & reject_held[1];
+  assign first_word = pop ? reject_word[1] : reject_word[0];
+  assign first_ahead = pop ? reject_ahead[1] : reject_ahead[0];
+  assign first_left = (first_ahead > {3'd0, leaving}) ? first_ahead - {3'd0, leaving} : 5'd0;
+  assign second_left = (reject_ahead[1] > {3'd0, leaving}) ? reject_ahead[1] - {3'd0, leaving} : 5'd0;
+
+  always @(posedge clk) begin
+    if (rst)
+      reject_held <= 2'b00;
+    else
+      reject_held <= {keep_second | (reject_push & keep_first), keep_first | reject_push};
+  end
+
+  always @(posedge clk) begin
+    if (reject_push && !keep_first) begin
+      reject_word[0] <= {reject_qid, reject_cid, reject_status};
+      reject_ahead[0] <= path_left;
+    end else begin
+      reject_word[0] <= first_word;
+      reject_ahead[0] <= first_left;
+    end
+    if (reject_push && keep_first) begin
+      reject_word[1] <= {reject_qid, reject_cid, reject_status};
+      reject_ahead[1] <= path_left;
+    end else begin
+      reject_ahead[1] <= second_left;
+    end
+  end
 
   assign room = ({1'b0, reject_count} + {1'b0, reserved}) < 3'd2;
 
@@ -80,6 +134,6 @@ module qpc_slice_insert (
     end
   end
 
-  assign busy = reject_valid | stalled;
+  assign busy = reject_held[0] | stalled;
 
 endmodule

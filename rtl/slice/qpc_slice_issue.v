@@ -16,12 +16,9 @@ module qpc_slice_issue (
   input  wire         admin_valid,
   input  wire [63:0]  admin_data,
   output wire         admin_pop,
-  input  wire         fill_valid,
   input  wire [13:0]  fill_qid,
   input  wire [111:0] fill_record,
   output wire         fill_pop,
-  output wire         fill_drop,
-  input  wire         completion_drop,
 
   input  wire         capsule_found,
   input  wire [2:0]   capsule_entry,
@@ -255,8 +252,7 @@ module qpc_slice_issue (
 
   assign capsule_pop = pick_capsule;
   assign post_ready = pick_post;
-  assign fill_drop = fill_valid & ~install_valid & ~completion_drop;
-  assign fill_pop = pick_install | fill_drop;
+  assign fill_pop = pick_install;
   assign admin_pop = admin_done;
   assign issue_replay = pick_replay;
   assign issue_alloc = pick_alloc;

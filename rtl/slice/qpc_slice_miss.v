@@ -13,6 +13,10 @@ module qpc_slice_miss (
   output wire         admin_found,
   output wire [2:0]   admin_entry,
 
+  input  wire         arrive_valid,
+  input  wire [15:0]  arrive_key,
+  output wire         arrive_take,
+
   input  wire         fill_valid,
   input  wire [15:0]  fill_key,
   input  wire [1:0]   fill_state,
@@ -87,6 +91,7 @@ module qpc_slice_miss (
   reg  [13:0]  qid [0:7];
   reg  [1:0]   way [0:7];
   reg  [7:0]   filled_empty;
+  reg  [7:0]   fill_queued;
 
   // the one admin event in the table, if any
   reg          admin_parked;
@@ -121,6 +126,7 @@ module qpc_slice_miss (
   reg  [7:0]   post_match;
   reg  [7:0]   admin_match;
   reg  [7:0]   install_match;
+  reg  [7:0]   arrive_match;
   wire         install_found;
   reg  [15:0]  eligible;
   reg  [3:0]   round_robin;
@@ -150,6 +156,20 @@ module qpc_slice_miss (
       post_match[e] = valid[e] & ~retire_now[e] & (qid[e] == post_qid);
       admin_match[e] = valid[e] & ~retire_now[e] & (qid[e] == admin_qid);
       install_match[e] = valid[e] & (state[e] == STATE_FILL) & (qid[e] == fill_key[15:2]);
+      arrive_match[e] = valid[e] & (state[e] == STATE_FILL) & ~fill_queued[e] & (qid[e] == arrive_key[15:2]);
+    end
+  end
+
+  assign arrive_take = arrive_valid & (arrive_key[1:0] == 2'd1) & (|arrive_match);
+
+  // one queued beat an entry, until its install
+  always @(posedge clk) begin
+    for (e = 0; e < 8; e = e + 1) begin
+      if (rst || (issue_install && install_entry == e[2:0])) begin
+        fill_queued[e] <= 1'b0;
+      end else if (arrive_take && arrive_match[e]) begin
+        fill_queued[e] <= 1'b1;
+      end
     end
   end
 

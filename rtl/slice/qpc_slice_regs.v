@@ -15,6 +15,7 @@ module qpc_slice_regs (
   input  wire        ev_miss,
   input  wire        ev_completion,
   input  wire        ev_dropped,
+  input  wire        ev_fill_dropped,
   input  wire        ev_post,
   input  wire        ev_reject,
   input  wire        ev_eviction,
@@ -103,25 +104,32 @@ module qpc_slice_regs (
   reg [COUNTERS-1:0]    event_seen;
   reg [COUNTERS-1:0]    clear;
   reg [32*COUNTERS-1:0] counter;
+  reg                   dropped_twice;
+  wire [2*COUNTERS-1:0] event_step;
 
   always @(posedge clk) begin
     if (rst) begin
       event_seen <= {COUNTERS{1'b0}};
       clear <= {COUNTERS{1'b0}};
+      dropped_twice <= 1'b0;
     end
     else begin
-      event_seen <= {ev_invalid, ev_eviction, ev_reject, ev_post, ev_dropped, ev_completion, ev_miss, ev_hit, ev_capsule};
+      event_seen <= {ev_invalid, ev_eviction, ev_reject, ev_post, ev_dropped | ev_fill_dropped, ev_completion, ev_miss, ev_hit, ev_capsule};
       clear <= {COUNTERS{write_enable}} & select_counter;
+      dropped_twice <= ev_dropped & ev_fill_dropped;
     end
   end
+
+  // a completion and a fill beat can be dropped in one cycle
+  assign event_step = {{(COUNTERS-5){2'd1}}, dropped_twice ? 2'd2 : 2'd1, {4{2'd1}}};
 
   always @(posedge clk) begin
     for (n = 0; n < COUNTERS; n = n + 1) begin
       if (rst || clear[n])
         counter[32*n +: 32] <= 32'd0;
       else if (event_seen[n]) begin
-        counter[32*n +: 16] <= counter[32*n +: 16] + 16'd1;
-        if (counter[32*n +: 16] == 16'hffff)
+        counter[32*n +: 16] <= counter[32*n +: 16] + {14'd0, event_step[2*n +: 2]};
+        if (counter[32*n +: 16] > 16'hffff - {14'd0, event_step[2*n +: 2]})
           counter[32*n+16 +: 16] <= counter[32*n+16 +: 16] + 16'd1;
       end
     end

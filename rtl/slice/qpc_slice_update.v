@@ -1,7 +1,7 @@
 module qpc_slice_update (
   input  wire         clk,
   input  wire         rst,
-  input  wire         generation,
+  input  wire [15:0]  epoch,
   input  wire [2:0]   slice_id,
 
   input  wire         s3_valid,
@@ -215,7 +215,7 @@ module qpc_slice_update (
 
   // outputs
   assign command_push = dispatch;
-  assign command_data = {s3_payload[127:32], 2'b00, s3_qid, 4'b0000, generation, slice_id, s3_slot};
+  assign command_data = {s3_payload[127:32], 2'b00, s3_qid, 4'b0000, epoch[0], slice_id, s3_slot};
   assign dispatch_valid = dispatch;
   assign dispatch_slot = s3_slot;
 
@@ -230,7 +230,7 @@ module qpc_slice_update (
     end else begin
       reject_push <= reject;
       record_push <= is_post;
-      ack_push <= is_create | (is_delete & ~delete_later) | is_bad | drain_end;
+      ack_push <= is_create | (is_delete & ~delete_later) | is_bad | (drain_end & drain_hit);
       request_push <= is_alloc | delete_now | drain_end;
     end
   end
@@ -247,9 +247,9 @@ module qpc_slice_update (
         ack_data <= {s3_payload[63:48], 24'd0, admin_status, s3_qid, s3_payload[1:0]};
       end
       if (is_alloc) begin
-        request_data <= {s3_evict, s3_victim_qid, 29'd0, s3_context, 1'b1, s3_qid};
+        request_data <= {s3_evict, s3_victim_qid, 13'd0, epoch, s3_context, 1'b1, s3_qid};
       end else begin
-        request_data <= {1'b1, s3_qid, 29'd0, result, 1'b0, s3_qid};
+        request_data <= {1'b1, s3_qid, 13'd0, epoch, result, 1'b0, s3_qid};
       end
     end
   end

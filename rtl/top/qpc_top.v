@@ -40,7 +40,7 @@ module qpc_top (
 
     localparam COMMAND_WIDTH = 122;
     localparam CQE_WIDTH = 94;
-    localparam REQUEST_WIDTH = 99;
+    localparam REQUEST_WIDTH = 115;
     localparam ACK_WIDTH = 40;
 
     wire                         core_clock;
@@ -64,6 +64,7 @@ module qpc_top (
     wire [511:0]                 capsule_column;
     wire [7:0]                   capsule_credit;
     wire [7:0]                   completion_valid;
+    wire [7:0]                   completion_accepted;
     wire [255:0]                 completion_column;
     wire [7:0]                   completion_credit;
     wire [7:0]                   fill_valid;
@@ -216,6 +217,7 @@ module qpc_top (
         .port_data(tr_cap_data),
         .slice_valid(capsule_valid),
         .column_data(capsule_column),
+        .slice_accepted(),
         .slice_credit(capsule_credit)
     );
 
@@ -235,6 +237,7 @@ module qpc_top (
         .port_data(be_cpl_data[63:0]),
         .slice_valid(completion_valid),
         .column_data(completion_column),
+        .slice_accepted(completion_accepted),
         .slice_credit(completion_credit)
     );
 
@@ -266,7 +269,7 @@ module qpc_top (
         .credit_count(request_credits)
     );
 
-    assign fab_req_data = {29'd0, request_out};
+    assign fab_req_data = {13'd0, request_out};
 
     // admin port, spine centre
     qpc_top_dispatch #(
@@ -284,6 +287,7 @@ module qpc_top (
         .port_data(adm_evt_data),
         .slice_valid(admin_valid),
         .column_data(admin_column),
+        .slice_accepted(),
         .slice_credit(admin_credit)
     );
 
@@ -487,7 +491,7 @@ module qpc_top (
     );
 
     // slice clock gates open for every item, credit, retire pulse and chain access
-    assign slice_wake = capsule_valid | completion_valid | fill_valid | admin_valid | command_credit | cqe_credit | request_credit | ack_credit | cqe_taken | {8{chain_wake}};
+    assign slice_wake = capsule_valid | completion_valid | completion_accepted | fill_valid | admin_valid | command_credit | cqe_credit | request_credit | ack_credit | cqe_taken | {8{chain_wake}};
 
     // scan chains pass the slices in order, the top's own scan flops are stitched in later
     assign scan_out = scan_chain[63:56];
@@ -508,6 +512,7 @@ module qpc_top (
         .cpl_valid(completion_valid[0]),
         .cpl_data(completion_column[63:0]),
         .cpl_credit(completion_credit[0]),
+        .cpl_accepted(completion_accepted[0]),
         .fill_valid(fill_valid[0]),
         .fill_data(fill_column[127:0]),
         .adm_valid(admin_valid[0]),
@@ -547,6 +552,7 @@ module qpc_top (
         .cpl_valid(completion_valid[1]),
         .cpl_data(completion_column[127:64]),
         .cpl_credit(completion_credit[1]),
+        .cpl_accepted(completion_accepted[1]),
         .fill_valid(fill_valid[1]),
         .fill_data(fill_column[255:128]),
         .adm_valid(admin_valid[1]),
@@ -586,6 +592,7 @@ module qpc_top (
         .cpl_valid(completion_valid[2]),
         .cpl_data(completion_column[191:128]),
         .cpl_credit(completion_credit[2]),
+        .cpl_accepted(completion_accepted[2]),
         .fill_valid(fill_valid[2]),
         .fill_data(fill_column[383:256]),
         .adm_valid(admin_valid[2]),
@@ -625,6 +632,7 @@ module qpc_top (
         .cpl_valid(completion_valid[3]),
         .cpl_data(completion_column[255:192]),
         .cpl_credit(completion_credit[3]),
+        .cpl_accepted(completion_accepted[3]),
         .fill_valid(fill_valid[3]),
         .fill_data(fill_column[511:384]),
         .adm_valid(admin_valid[3]),
@@ -664,6 +672,7 @@ module qpc_top (
         .cpl_valid(completion_valid[4]),
         .cpl_data(completion_column[63:0]),
         .cpl_credit(completion_credit[4]),
+        .cpl_accepted(completion_accepted[4]),
         .fill_valid(fill_valid[4]),
         .fill_data(fill_column[127:0]),
         .adm_valid(admin_valid[4]),
@@ -703,6 +712,7 @@ module qpc_top (
         .cpl_valid(completion_valid[5]),
         .cpl_data(completion_column[127:64]),
         .cpl_credit(completion_credit[5]),
+        .cpl_accepted(completion_accepted[5]),
         .fill_valid(fill_valid[5]),
         .fill_data(fill_column[255:128]),
         .adm_valid(admin_valid[5]),
@@ -742,6 +752,7 @@ module qpc_top (
         .cpl_valid(completion_valid[6]),
         .cpl_data(completion_column[191:128]),
         .cpl_credit(completion_credit[6]),
+        .cpl_accepted(completion_accepted[6]),
         .fill_valid(fill_valid[6]),
         .fill_data(fill_column[383:256]),
         .adm_valid(admin_valid[6]),
@@ -781,6 +792,7 @@ module qpc_top (
         .cpl_valid(completion_valid[7]),
         .cpl_data(completion_column[255:192]),
         .cpl_credit(completion_credit[7]),
+        .cpl_accepted(completion_accepted[7]),
         .fill_valid(fill_valid[7]),
         .fill_data(fill_column[511:384]),
         .adm_valid(admin_valid[7]),

@@ -12,6 +12,7 @@ module qpc_top_dispatch #(
     output wire               port_ready,
     input  wire [WIDTH-1:0]   port_data,
     output reg  [7:0]         slice_valid,
+    output reg  [7:0]         slice_accepted,
     output wire [4*WIDTH-1:0] column_data,
     input  wire [7:0]         slice_credit
 );
@@ -79,6 +80,15 @@ module qpc_top_dispatch #(
             );
         end
     endgenerate
+
+    // each item taken is announced to its slice, which orders its rejects
+    // behind the completions announced before them
+    always @(posedge clk) begin
+        if (rst)
+            slice_accepted <= 8'd0;
+        else
+            slice_accepted <= accepted ? 8'd1 << port_slice : 8'd0;
+    end
 
     // issue in arrival order, held items first
     assign from_hold = hold_count != 2'd0;

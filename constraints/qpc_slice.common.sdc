@@ -26,7 +26,7 @@ set output_budget [expr {10 * ceil(($hierarchy_skew + $late_derate * $spine_hops
 set spine_inputs [get_ports {
   rst wake slice_id*
   cap_valid cap_data*
-  cpl_valid cpl_data*
+  cpl_valid cpl_accepted cpl_data*
   fill_valid fill_data*
   adm_valid adm_data*
   cmd_credit cqe_credit req_credit ack_credit

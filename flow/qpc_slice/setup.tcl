@@ -57,7 +57,7 @@ set hold_margin 14
 set port_setup_margin 20
 set port_hold_margin 10
 proc slice_input_margins {setup hold} {
-  set inputs [get_ports {rst wake slice_id* cap_valid cap_data* cpl_valid cpl_data* fill_valid fill_data*
+  set inputs [get_ports {rst wake slice_id* cap_valid cap_data* cpl_valid cpl_accepted cpl_data* fill_valid fill_data*
     adm_valid adm_data* cmd_credit cqe_credit req_credit ack_credit cqe_taken chain_in_valid chain_in_data*}]
   set reference [at_mean_arrival core_clk]
   set_input_delay {*}$reference -max [expr {$::input_budget + $setup}] $inputs

@@ -186,6 +186,7 @@ Bits       Name      Meaning
 [31:16]    sq_tail   SQ tail
 [47:32]    cq_tail   CQ tail
 [63:48]    depth     queue size less one (0-based, as NVMe QSIZE); at least 1
+                     in an ACTIVE or DRAINING record
 [79:64]    inflight  commands dispatched and not yet posted
 [80]       phase     phase tag of the next CQ position
 [82:81]    state     0 INVALID, 1 ACTIVE, 2 DRAINING; 3 is never written
@@ -256,8 +257,10 @@ Backend completion
 A completion names its command by the tag. It is accepted when its slot holds a
 command in flight and the tag's generation equals the slice's current one; the
 slot is then freed and the completion enters the merge buffer. Any other
-completion (a second completion for one command, a completion sent across a core
-reset, an unused slot) is dropped without output and counted in CNT_DROPPED.
+completion (a completion sent across a core reset, or one for a free slot) is
+dropped without output and counted in CNT_DROPPED. The backend returns exactly
+one completion for each command. A second one is dropped only while its slot is
+free, because a later command on the slot carries the same tag.
 
 Merge and post
 ~~~~~~~~~~~~~~
@@ -269,11 +272,12 @@ these happens:
 
 * it has waited MERGE_HOLD cycles since it opened,
 * it holds MERGE_FOLD_MAX completions,
-* the buffer has no free entry, a completion or a capsule (which keeps a
-  place for a possible reject) is waiting for one, and no entry already chosen
-  to post is about to free its place; a chosen entry whose post waits for a
-  fill does not count (the oldest open entry posts, and the completion waits
-  for a free entry even when its queue has an open entry),
+* the buffer has no free entry, a completion or a reject is waiting for one
+  (a capsule keeps a place for its possible reject ahead of the buffer), and
+  no entry already chosen to post is about to free its place; a chosen entry
+  whose post waits for a fill does not count (the oldest open entry posts,
+  and the completion waits for a free entry even when its queue has an open
+  entry),
 * its queue is deleted.
 
 An entry that has been chosen to post takes no further completions, so a later
@@ -295,10 +299,13 @@ A newly created queue starts with sq_head, sq_tail, cq_tail and inflight at zero
 and phase 1, so the k-th completion queue entry of a queue since its creation
 (from 0) carries phase 1 when floor(k / (depth + 1)) is even.
 
-MERGE_FOLD_MAX of 1, or CTRL.MERGE_EN low, gives one post per completion. With
-no other traffic, the entries of a post by age reach tr_cqe at most
-MERGE_HOLD + 20 cycles after the be_cpl handshake of its first completion.
-Under load no bound is given: in the sustained workload posts were seen up to
+With no other traffic, the first entry of a post by age reaches tr_cqe at most
+MERGE_HOLD + 20 cycles after the be_cpl handshake of its first completion, and
+each later entry of the post at most 2 cycles after the one before it.
+MERGE_FOLD_MAX of 1, or CTRL.MERGE_EN low, gives one post per completion, which
+does not wait for MERGE_HOLD, and with no other traffic its entry reaches
+tr_cqe at most 20 cycles after the completion's be_cpl handshake. Under load
+no bound is given: in the sustained workload posts were seen up to
 MERGE_HOLD + 65 cycles, and up to MERGE_HOLD + 88 with a full merge buffer.
 
 Create and delete
@@ -324,9 +331,10 @@ delete        DRAINING      ack status 3
 delete        INVALID       ack status 2
 ============  ============  =================================================
 
-A slice holds at most eight draining queues, and a ninth delete waits until
-one ends, holding back later admin events of its slice and, once the slice's
-admin places are full, admin events of every slice.
+A slice holds at most eight draining queues. While eight queues of a slice
+drain, every delete of that slice waits until one ends, holding back later
+admin events of its slice and, once the slice's admin places are full, admin
+events of every slice.
 
 Every admin event that is accepted gets exactly one acknowledgement. Acks of one
 slice leave in the order their events were accepted, except that the ack of a
@@ -363,7 +371,9 @@ fill is outstanding wait and then run in their arrival order. The fabric sees,
 for one qid, requests in the order fill, eviction, fill, eviction and so on,
 never two fills without the eviction between them, except after a fill whose
 INVALID record was not cached; for one slice an eviction of a victim always
-leaves before the fill request that replaces it.
+leaves before the fill request that replaces it. A way that holds the INVALID
+record kept for a waiting create can be chosen as a victim. The record is then
+written back as it was read, and the create fetches it again.
 
 A create sends a fill request when its queue is not cached, because the
 store's record tells whether the queue exists. The write-back of a deleted
@@ -406,10 +416,11 @@ next completion of the queue opens a new entry.
 
 In every revision each accepted completion and each reject gives exactly one
 completion queue entry, in the order that Ordering gives, with the same fields
-and phases. In the ECO revision, with no other traffic, the completion queue
-entries of an error completion and of the completions that it flushes reach
-tr_cqe at most 20 cycles after the error's be_cpl handshake. The ID register
-reads the same in every revision.
+and phases. In the ECO revision, with no other traffic, an error completion and
+the completions that it flushes each give a completion queue entry. The first
+of these entries reaches tr_cqe at most 20 cycles after the error's be_cpl
+handshake, and each later one at most 2 cycles after the one before it. The ID
+register reads the same in every revision.
 
 The table gives the outcome where an error meets each case on its own queue,
 in the base and ECO revisions.
@@ -461,7 +472,7 @@ Select revision
 In the select revision CTRL[1] (ERROR_ALONE) of each slice chooses the rule for
 the errors of that slice. An error that enters the slice's merge buffer while
 the bit is clear is treated as in the base revision, and one that enters while
-it is set as in the ECO revision, with the ECO revision's bound of 20 cycles.
+it is set as in the ECO revision, with the ECO revision's bounds on its entries.
 With the bit clear, as it is after every core reset, the slice therefore
 behaves at every port as the base revision, apart from the read of CTRL. A read
 of CTRL returns the bit as last written since the last core reset, which clears
@@ -655,8 +666,9 @@ Address  Name              Kind  Reset    Meaning
                                           entries in use, [10:5] merge entries
                                           in use, [14:11] draining queues
 0x08     CNT_CAPSULES      CNT   0        capsules taken by the slice
-0x09     CNT_HITS          CNT   0        lookups that hit, replays and
-                                          posts included
+0x09     CNT_HITS          CNT   0        capsules, posts, creates and
+                                          deletes, each once (after its
+                                          fill when it missed)
 0x0A     CNT_MISSES        CNT   0        fill requests sent
 0x0B     CNT_COMPLETIONS   CNT   0        backend completions accepted
 0x0C     CNT_DROPPED       CNT   0        completions and fills dropped
@@ -672,7 +684,8 @@ Top registers (target 8)
 Address  Name              Kind  Reset         Meaning
 =======  ================  ====  ============  ============================
 0x00     ID                RO    0x51504301    block identifier
-0x01     SCRATCH           RW    0             no effect
+0x01     SCRATCH           RW    0             no effect, cleared by a core
+                                                 reset, kept by a ring reset
 0x02     STATUS            RO    -             [7:0] reset walk done per slice
 0x03     REQ_CREDITS       RO    0             fabric request credits held,
                                                  at most 255
@@ -717,16 +730,18 @@ stop passes no frame while ring_rst_n is low. After release, every access for
 this stop is answered with an error until the ring side has seen the core side
 of the bridge idle (whether the abandoned access's write took effect is
 undefined), which takes at most a few tens of ring_clk cycles, and the
-response of the abandoned access is never sent. The first access after
-release is either answered with an error or carried out correctly. The core
-domain keeps running and traffic on the core ports is not disturbed.
+response of the abandoned access is never sent. The core domain keeps running
+and traffic on the core ports is not disturbed.
 
 The ring stop leaves reset at the fourth ring_clk edge after ring_rst_n rises
 (the fifth when its synchronizer settles late). A request for this stop sent
-from the first ring_clk edge after release on is answered with an error. A
-frame for another stop whose first word is sent at one of the first two
-ring_clk edges after release (three when late) is dropped whole, because the
-ring has no backpressure and the stop is still in reset.
+while ring_rst_n is low may go unanswered. One whose first word is sent at one
+of the first two ring_clk edges after release (three when late) is answered
+with an error, and a later one is carried out once the ring side has seen the
+core side of the bridge idle. A frame for another stop whose first word is sent
+at one of the first two ring_clk edges after release (three when late) is
+dropped whole, because the ring has no backpressure and the stop is still in
+reset.
 
 Modes
 -----
@@ -759,7 +774,8 @@ Port             Dir    Width  Meaning
 ===============  =====  =====  =============================================
 clk              in     1      core clock (scan_clk in shift mode)
 rst              in     1      synchronous core reset, high active, a
-                               registered copy of the synchronized core reset
+                               registered copy of the synchronized core
+                               reset, held high for at least two cycles
 wake             in     1      top has an item or pulse for this slice in
                                this cycle; opens the slice clock gate
 slice_id         in     3      instance number
@@ -787,7 +803,10 @@ cqe_data         out    128
 cqe_credit       in     1      completion queue entry credit returned
 cqe_taken        in     1      one pulse for each entry of this slice taken
                                on tr_cqe, from the first edge after the
-                               handshake
+                               handshake. A user of the slice alone holds
+                               no more of its entries between cqe_valid and
+                               their cqe_taken pulses than the top does, so
+                               that the slice counts at most 13.
 req_valid        out    1      fabric request, fab_req_data format
 req_data         out    128
 req_credit       in     1      fabric request credit returned (slice to top

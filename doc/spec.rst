@@ -337,7 +337,7 @@ Clocks, resets and modes
 =========  ========================  ========================================
 Clock      Period                    Reaches
 =========  ========================  ========================================
-core_clk   1123.5 ps (890 MHz)       every slice and the top, ring node aside
+core_clk   1123.5 ps (890 MHz)       every slice and the top, ring stop aside
 ring_clk   5.0 ns (200 MHz)          the ring stop, asynchronous to core_clk
 scan_clk   10.0 ns (100 MHz)         every scan flop in shift mode
 =========  ========================  ========================================

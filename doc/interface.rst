@@ -177,7 +177,8 @@ Context record
 ~~~~~~~~~~~~~~
 
 The record is the context as held in the slice, bits [111:0] of the 128-bit
-context. Bits [127:112] of a cached context are zero.
+context, with the slice's epoch added as the record is written to the store.
+Bits [127:112] of a cached context are zero.
 
 =========  ========  =======================================================
 Bits       Name      Meaning
@@ -190,12 +191,15 @@ Bits       Name      Meaning
 [79:64]    inflight  commands dispatched and not yet posted
 [80]       phase     phase tag of the next CQ position
 [82:81]    state     0 INVALID, 1 ACTIVE, 2 DRAINING; 3 is never written
-[111:83]   -         zero
+[98:83]    epoch     reset epoch of the slice that wrote the record (see
+                     Core reset)
+[111:99]   -         zero
 =========  ========  =======================================================
 
 A queue that was never created or has been deleted is held in the backing store
-as an INVALID record. An all-zero record is INVALID. The write-back of a deleted
-queue keeps its pointer fields and sets state to INVALID.
+as an INVALID record. An all-zero record is INVALID, and the host sets up every
+record of the store as all-zero. The write-back of a deleted queue keeps its
+pointer fields and sets state to INVALID.
 
 Admin event (adm_evt_data)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -336,10 +340,10 @@ drain, every delete of that slice waits until one ends, holding back later
 admin events of its slice and, once the slice's admin places are full, admin
 events of every slice.
 
-Every admin event that is accepted gets exactly one acknowledgement. Acks of one
-slice leave in the order their events were accepted, except that the ack of a
-delete that makes a queue DRAINING is sent when the drain ends, and later events
-may be acknowledged before it.
+Every admin event that is accepted is acknowledged exactly once, except one
+that a core reset cuts. Acks of one slice leave in the order their events were
+accepted, except that the ack of a delete that makes a queue DRAINING is sent
+when the drain ends, and later events may be acknowledged before it.
 
 A delete of a queue with nothing in flight and no reject on its way makes the
 queue INVALID in its own pass through the slice, without waiting for any other
@@ -373,7 +377,8 @@ never two fills without the eviction between them, except after a fill whose
 INVALID record was not cached; for one slice an eviction of a victim always
 leaves before the fill request that replaces it. A way that holds the INVALID
 record kept for a waiting create can be chosen as a victim. The record is then
-written back as it was read, and the create fetches it again.
+written back as it was read, apart from its epoch, and the create fetches it
+again.
 
 A create sends a fill request when its queue is not cached, because the
 store's record tells whether the queue exists. The write-back of a deleted
@@ -382,14 +387,15 @@ it arrived during the delete.
 
 An eviction is not acknowledged, so the fabric must perform the requests of
 one qid in the order it takes them from fab_req, and must answer a fill
-request with the record of every eviction of that qid taken before it.
-Requests of different qids may be performed, and fill requests answered, in
-any order. The block presents the requests of one qid in the order its slice
-forms them, since each slice's requests keep their order through the top's
-fabric request merge. Fill data for a qid with no outstanding fill request is
-dropped and counted in CNT_DROPPED.
+request with the record of every eviction of that qid taken before it. The
+store keeps every bit of a record as written. Requests of different qids may be
+performed, and fill requests answered, in any order. The block presents the
+requests of one qid in the order its slice forms them, since each slice's
+requests keep their order through the top's fabric request merge.
 
-Every fill beat returns its credit, a dropped one included.
+A fill beat with no fill request of its qid waiting for data, or a second beat
+for one request, is dropped as soon as it reaches its slice and counted in
+CNT_DROPPED. Every fill beat returns its credit, a dropped one included.
 
 Credits: the block holds one credit per request buffer place of the fabric. The
 credit count is zero after a core reset, and the fabric returns credits by
@@ -548,7 +554,8 @@ capsules of one queue                       commands leave on be_cmd in tr_cap
 reject and completion of one queue          the completion's entry first when
                                             its be_cpl handshake is more than
                                             8 cycles before the capsule's
-                                            tr_cap handshake, under any load;
+                                            tr_cap handshake, under any load,
+                                            a full merge buffer included;
                                             order free when closer
 capsules of different queues                order free
 completions of one queue                    entries on tr_cqe in be_cpl order
@@ -671,7 +678,9 @@ Address  Name              Kind  Reset    Meaning
                                           fill when it missed)
 0x0A     CNT_MISSES        CNT   0        fill requests sent
 0x0B     CNT_COMPLETIONS   CNT   0        backend completions accepted
-0x0C     CNT_DROPPED       CNT   0        completions and fills dropped
+0x0C     CNT_DROPPED       CNT   0        completions and fill beats
+                                          dropped, two in one cycle when
+                                          both are
 0x0D     CNT_POSTS         CNT   0        merge posts
 0x0E     CNT_REJECTS       CNT   0        capsules rejected
 0x0F     CNT_EVICTIONS     CNT   0        evictions sent
@@ -716,11 +725,25 @@ handshake completes at any core_clk edge at which core_rst_n is low. The
 request credit count is zero and fabric credits return from the fabric after
 release. A register access that the core side has not completed by the third rising
 core_clk edge after core_rst_n falls
-is answered with an error, and whether its write took effect is undefined. The generation of each slice inverts at each core reset, so
+is answered with an error, and whether its write took effect is undefined.
+The ring side is untouched.
+
+Each slice keeps a 16-bit reset epoch, which has no reset value and advances by
+one at each core reset. Its bit 0 is the generation of the command tag, so
 completions of commands dispatched before the reset are dropped. A single bit
 cannot tell two resets from none, so the backend must not return a completion
-of a command dispatched before the last two core resets. The ring side
-is untouched.
+of a command dispatched before the last two core resets.
+
+Every record that a slice writes to the store carries its epoch. A record whose
+state is ACTIVE or DRAINING and whose epoch differs from its slice's was
+written before a core reset, and the commands that it counts in flight were
+lost with the reset. The slice takes such a record from its fill with inflight
+0 and sq_head set to its sq_tail, so the SQ positions of the lost commands are
+free and get no completion queue entry. A DRAINING record is taken as INVALID.
+The delete that the reset cut is then never acknowledged, and a later delete of
+the queue is answered with status 2 and a create with status 0. An INVALID
+record is taken as it is. A record written a multiple of 65,536 core resets
+earlier carries the slice's epoch and is taken as current.
 
 Ring reset
 ~~~~~~~~~~
@@ -789,9 +812,15 @@ cap_credit       out    1      capsule queue has one more free place (4 places)
 cpl_valid        in     1      backend completion, be_cpl_data[63:0]
 cpl_data         in     64
 cpl_credit       out    1      completion queue place freed (4 places)
+cpl_accepted     in     1      one pulse for each completion that the top
+                               accepts for this slice on be_cpl, in the
+                               cycle of that completion's cpl_valid or
+                               earlier
 fill_valid       in     1      fill data, fab_fill_data format; never refused,
-fill_data        in     128    because a slice has at most 8 fills outstanding
-                               and holds 8 places
+fill_data        in     128    because a beat is kept only for a miss entry
+                               that waits for its fill and holds no beat, and
+                               the slice holds 8 places for its 8 miss
+                               entries
 adm_valid        in     1      admin event, adm_evt_data format
 adm_data         in     64
 adm_credit       out    1      admin queue place freed (2 places)
@@ -821,9 +850,10 @@ chain_out_data   out    48
 ===============  =====  =====  =============================================
 
 The top raises wake in every cycle in which any other input of the slice
-carries a valid, a credit pulse or a retire pulse (cqe_taken), and in every
-cycle while a register chain access is in flight. When the slice's gated clock
-runs is given in the specification (Power and clock gating).
+carries a valid, a credit pulse, an accepted pulse (cpl_accepted) or a retire
+pulse (cqe_taken), and in every cycle while a register chain access is in
+flight. When the slice's gated clock runs is given in the specification (Power
+and clock gating).
 
 In the first cycle after the slice's reset ends, every slice output is zero,
 data included, except chain_out_data, which has no reset value, and scan_out,

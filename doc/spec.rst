@@ -141,6 +141,49 @@ The review of the departures added two more.
   counts as about to free its place, so the full-buffer rule chooses the next
   oldest entry.
 
+Merge insert
+~~~~~~~~~~~~
+
+Completions reach the merge buffer from the done queue behind the slot read,
+and rejects from a reject queue of two places that S3 fills. The top pulses
+the slice input cpl_accepted for each completion that it accepts for the slice
+on be_cpl, no later than that completion's cpl_valid, and the slice counts the
+completions announced that have not yet left its completion path, either into
+the merge buffer or dropped at the slot check. A reject takes that count as it
+is formed, counts it down as those completions leave, and may enter the merge
+buffer only at zero. It therefore follows every completion that the top
+accepted for its slice before it was formed, whether that completion waits in
+the top's dispatch for a slice credit, in the completion queue, at the slot
+read or in the done queue. Later completions do not hold it back, and the
+insert takes a ready reject and a waiting completion in turn, so rejects cannot
+starve. The merge buffer posts the entries of one queue in insertion order, so
+the order of a reject and an earlier completion of its queue (interface manual,
+Ordering) holds under any load.
+
+Fill queue and reset epoch
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fill beat is queued in its slice only when its op is 1 and its qid matches a
+miss entry that waits for its fill and has no beat queued yet. Any other beat
+is dropped as it leaves the edge register and counted in CNT_DROPPED, together
+with a completion dropped in the same cycle. The fill queue has eight places,
+one for each miss entry, so it never overflows whatever beats the fabric sends
+within its credits, and a requested fill is never lost.
+
+Each slice keeps a 16-bit reset epoch that has no reset and advances by one at
+each core reset. Its bit 0 is the generation bit of the command tag. Every
+record that the slice writes to the store (the write-back of an evicted way,
+and the INVALID write of a delete or of an ended drain) carries the epoch in
+bits [98:83]. As a beat enters the fill queue, a record whose state is ACTIVE
+or DRAINING and whose epoch differs from the slice's is changed to inflight 0
+and sq_head equal to its sq_tail, and a DRAINING one to INVALID, because the
+commands that it counts were lost with the reset and the drain tracker no
+longer holds the queue. INVALID records pass unchanged, and the cached context
+holds no epoch. A post that ends a drain pushes the delete's acknowledgement
+only when the drain tracker holds the queue, whose entry gives the
+acknowledgement's tag, and writes the record INVALID in either case. The
+outcomes at the ports are given in the interface manual (Core reset).
+
 Memories
 ~~~~~~~~
 
@@ -170,7 +213,8 @@ Unit                        Place              Contents
 Capsule distribution        west end of spine  port register, hash, spine
                                                register, slice credits, wake
 Completion distribution     east end           port register, slice from the
-                                               command tag, spine register
+                                               command tag, spine register,
+                                               accepted pulse to the slice
 Fabric port                 spine centre,      request credits, fill buffer
                             north side         and fill credits, fill
                                                distribution by hash
@@ -388,8 +432,9 @@ only. Leaf clock gates come from enables in the RTL.
 Unit                Busy while
 ==================  ===================================================
 reset walk          the tag walk runs, until init_done is set
-ingress             an item is in an edge register or input queue, or
-                    an input credit is still to be sent
+ingress             an item or an accepted pulse is in an edge
+                    register, an item is in an input queue, or an
+                    input credit is still to be sent
 slot table          a completion reads its slot or waits in the done
                     queue
 merge insert        a reject waits, or an offer is held for the buffer
@@ -406,12 +451,12 @@ registers           a chain word is at the output, or a counter event
 ==================  ===================================================
 
 The top raises wake for a slice from the same registers that carry an item,
-credit, retire pulse or chain word toward it, and holds it on every slice
-while a register chain access is in flight. The slice's edge register
-therefore takes every item with the gate open: a capsule, completion or admin
-event taken at the block's port in cycle 0, or a fill beat valid at the port
-in cycle 0, is taken at the edge that ends cycle 2 unless the top holds it for
-a slice without a free place. It follows that:
+credit, accepted pulse, retire pulse or chain word toward it, and holds it on
+every slice while a register chain access is in flight. The slice's edge
+register therefore takes every item with the gate open: a capsule, completion
+or admin event taken at the block's port in cycle 0, or a fill beat valid at
+the port in cycle 0, is taken at the edge that ends cycle 2 unless the top
+holds it for a slice without a free place. It follows that:
 
 * a slice whose only work is misses that wait for their fills stops its clock,
   and one with a miss that finds every way of its set waiting for a fill keeps
@@ -625,8 +670,10 @@ dropped and counted, not rejected.     post an entry to.
 A reject advances neither sq_tail nor  It was never dispatched, so only the CQ
 inflight, and its post advances        position is used.
 cq_tail only.
-The reset generation bit has no        Its only job is to differ across a
-reset and inverts at each core reset.  reset, so no reset value can serve.
+The reset epoch (16 bits, of which     Its only job is to differ across
+bit 0 is the generation bit) has no    resets, so no reset value can serve.
+reset and advances by one at each
+core reset.
 A miss issues a separate allocate      It keeps victim choice out of the S2
 operation that chooses the victim,     way select path, and a victim's tag
 invalidates its tag and sends the      leaves the compare at once, which
@@ -638,10 +685,12 @@ capsules and admin events, replayed    always drain. A parked capsule gives up
 independently.                         its output reservations and takes them
                                        again at replay, in place of keeping
                                        them while parked.
-No fill buffer at the top; fill beats  The slice always has room for its own
-go straight to their slice and the     outstanding fills, so a second buffer
-fill credit returns when the beat is   adds only latency and flops.
-forwarded.
+No fill buffer at the top; fill beats  The slice queues only the beats that
+go straight to their slice and the     its miss entries wait for, one for
+fill credit returns when the beat is   each, and drops the rest as they
+forwarded.                             arrive, so it always has room and a
+                                       second buffer adds only latency and
+                                       flops.
 A column passes one item every two     The grant reaches the column a cycle
 cycles.                                late; spread traffic still reaches 977
                                        capsules per 1,000 cycles, and one hot

@@ -786,3 +786,81 @@ write from the response register, which repeats the write data, and its read
 term is ORed into the response behind that register. Both keep every case of
 the table: a write still takes effect long before its response leaves the
 block, and no error can enter the merge buffer between the write and the load.
+
+Faults found at the ports
+-------------------------
+
+Four faults of the slice were found by cases driven at the ports of qpc_top and
+of qpc_slice alone. The fix of each is part of the specification ("Merge
+insert" and "Fill queue and reset epoch") and of the interface manual, and the
+last column names the testbench run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - In one slice with MERGE_HOLD 255, queue Q of depth 1 and two other
+       queues have one command each at the backend, and eight more queues
+       hold open merge entries. The three completions are accepted in
+       cycles 0 to 2, Q's last, and a capsule for Q in cycle 9 is rejected as
+       full. The oldest entries post to make room, and the reject's entry
+       leaves on tr_cqe ahead of the entry of Q's completion, because the
+       merge insert took rejects and waiting completions in turn whatever
+       their age.
+     - high
+     - The top pulses cpl_accepted for each completion that it accepts for a
+       slice. A reject takes the number of completions announced and not yet
+       inserted or dropped, and enters the merge buffer only once they have
+       left. Later completions do not hold it.
+     - test=review
+   * - D2
+     - Queue Q is deleted with one command in flight and becomes DRAINING.
+       The command's completion posts while Q's rejects still wait, and
+       creates of its set evict it, so the store holds Q DRAINING with
+       inflight 0. After a core reset a delete of another queue of the slice
+       is acknowledged, and then a capsule for Q brings the record back and
+       its reject's post ends the drain. The slice sends a second
+       acknowledgement with the other delete's tag, because the post took
+       its tag from the drain tracker, which the reset had emptied.
+     - high
+     - A post that ends a drain acknowledges the delete only when the drain
+       tracker holds the queue, and takes the tag from the tracker's entry.
+       The record is written INVALID in either case.
+     - test=core_reset
+   * - D3
+     - Queue Q of depth 4 has one command at the backend and is evicted, so
+       the store holds it ACTIVE with inflight 1. After a core reset the
+       command can never complete, and a delete of Q makes it DRAINING and is
+       never acknowledged. Eight such queues hold every later delete of the
+       slice, and then the admin events of every slice. A DRAINING record
+       with commands in flight stays stuck in the same way, and an ACTIVE
+       queue's SQ stays short by its lost commands.
+     - high
+     - Each slice keeps a 16-bit reset epoch that advances at each core
+       reset and goes into bits [98:83] of every record that it writes. A
+       fill of an ACTIVE or DRAINING record of another epoch is taken with
+       inflight 0 and sq_head at its sq_tail, and a DRAINING one as INVALID.
+       The delete that the reset cut is never acknowledged, and a later
+       delete is answered with status 2 and a create with status 0.
+     - test=core_reset
+   * - D4
+     - Four queues of one set rest in the store, and one capsule each gives
+       four fill requests. The fabric answers them mixed with 16 to 40 beats
+       for qids of the slice that have no fill request, one in every cycle
+       in which it holds a credit. The top returns a fill credit as it
+       forwards a beat, and the slice's fill queue of eight places emptied
+       only as installs issued, so it overflowed and lost a requested fill.
+       That queue's capsule was never dispatched and its miss entry stayed
+       in use.
+     - high
+     - A beat is queued only when its op is 1 and a miss entry of its qid
+       waits for its fill with no beat queued yet. Any other beat is dropped
+       as it arrives and counted in CNT_DROPPED, so the queue holds at most
+       one beat for each of the eight miss entries.
+     - test=review

@@ -177,7 +177,8 @@ Context record
 ~~~~~~~~~~~~~~
 
 The record is the context as held in the slice, bits [111:0] of the 128-bit
-context. Bits [127:112] of a cached context are zero.
+context, with the slice's epoch added as the record is written to the store.
+Bits [127:112] of a cached context are zero.
 
 =========  ========  =======================================================
 Bits       Name      Meaning
@@ -186,15 +187,19 @@ Bits       Name      Meaning
 [31:16]    sq_tail   SQ tail
 [47:32]    cq_tail   CQ tail
 [63:48]    depth     queue size less one (0-based, as NVMe QSIZE); at least 1
+                     in an ACTIVE or DRAINING record
 [79:64]    inflight  commands dispatched and not yet posted
 [80]       phase     phase tag of the next CQ position
 [82:81]    state     0 INVALID, 1 ACTIVE, 2 DRAINING; 3 is never written
-[111:83]   -         zero
+[98:83]    epoch     reset epoch of the slice that wrote the record (see
+                     Core reset)
+[111:99]   -         zero
 =========  ========  =======================================================
 
 A queue that was never created or has been deleted is held in the backing store
-as an INVALID record. An all-zero record is INVALID. The write-back of a deleted
-queue keeps its pointer fields and sets state to INVALID.
+as an INVALID record. An all-zero record is INVALID, and the host sets up every
+record of the store as all-zero. The write-back of a deleted queue keeps its
+pointer fields and sets state to INVALID.
 
 Admin event (adm_evt_data)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -256,8 +261,10 @@ Backend completion
 A completion names its command by the tag. It is accepted when its slot holds a
 command in flight and the tag's generation equals the slice's current one; the
 slot is then freed and the completion enters the merge buffer. Any other
-completion (a second completion for one command, a completion sent across a core
-reset, an unused slot) is dropped without output and counted in CNT_DROPPED.
+completion (a completion sent across a core reset, or one for a free slot) is
+dropped without output and counted in CNT_DROPPED. The backend returns exactly
+one completion for each command. A second one is dropped only while its slot is
+free, because a later command on the slot carries the same tag.
 
 Merge and post
 ~~~~~~~~~~~~~~
@@ -269,11 +276,12 @@ these happens:
 
 * it has waited MERGE_HOLD cycles since it opened,
 * it holds MERGE_FOLD_MAX completions,
-* the buffer has no free entry, a completion or a capsule (which keeps a
-  place for a possible reject) is waiting for one, and no entry already chosen
-  to post is about to free its place; a chosen entry whose post waits for a
-  fill does not count (the oldest open entry posts, and the completion waits
-  for a free entry even when its queue has an open entry),
+* the buffer has no free entry, a completion or a reject is waiting for one
+  (a capsule keeps a place for its possible reject ahead of the buffer), and
+  no entry already chosen to post is about to free its place; a chosen entry
+  whose post waits for a fill does not count (the oldest open entry posts,
+  and the completion waits for a free entry even when its queue has an open
+  entry),
 * its queue is deleted.
 
 An entry that has been chosen to post takes no further completions, so a later
@@ -295,10 +303,13 @@ A newly created queue starts with sq_head, sq_tail, cq_tail and inflight at zero
 and phase 1, so the k-th completion queue entry of a queue since its creation
 (from 0) carries phase 1 when floor(k / (depth + 1)) is even.
 
-MERGE_FOLD_MAX of 1, or CTRL.MERGE_EN low, gives one post per completion. With
-no other traffic, the entries of a post by age reach tr_cqe at most
-MERGE_HOLD + 20 cycles after the be_cpl handshake of its first completion.
-Under load no bound is given: in the sustained workload posts were seen up to
+With no other traffic, the first entry of a post by age reaches tr_cqe at most
+MERGE_HOLD + 20 cycles after the be_cpl handshake of its first completion, and
+each later entry of the post at most 2 cycles after the one before it.
+MERGE_FOLD_MAX of 1, or CTRL.MERGE_EN low, gives one post per completion, which
+does not wait for MERGE_HOLD, and with no other traffic its entry reaches
+tr_cqe at most 20 cycles after the completion's be_cpl handshake. Under load
+no bound is given: in the sustained workload posts were seen up to
 MERGE_HOLD + 65 cycles, and up to MERGE_HOLD + 88 with a full merge buffer.
 
 Create and delete
@@ -324,14 +335,15 @@ delete        DRAINING      ack status 3
 delete        INVALID       ack status 2
 ============  ============  =================================================
 
-A slice holds at most eight draining queues, and a ninth delete waits until
-one ends, holding back later admin events of its slice and, once the slice's
-admin places are full, admin events of every slice.
+A slice holds at most eight draining queues. While eight queues of a slice
+drain, every delete of that slice waits until one ends, holding back later
+admin events of its slice and, once the slice's admin places are full, admin
+events of every slice.
 
-Every admin event that is accepted gets exactly one acknowledgement. Acks of one
-slice leave in the order their events were accepted, except that the ack of a
-delete that makes a queue DRAINING is sent when the drain ends, and later events
-may be acknowledged before it.
+Every admin event that is accepted is acknowledged exactly once, except one
+that a core reset cuts. Acks of one slice leave in the order their events were
+accepted, except that the ack of a delete that makes a queue DRAINING is sent
+when the drain ends, and later events may be acknowledged before it.
 
 A delete of a queue with nothing in flight and no reject on its way makes the
 queue INVALID in its own pass through the slice, without waiting for any other
@@ -363,7 +375,10 @@ fill is outstanding wait and then run in their arrival order. The fabric sees,
 for one qid, requests in the order fill, eviction, fill, eviction and so on,
 never two fills without the eviction between them, except after a fill whose
 INVALID record was not cached; for one slice an eviction of a victim always
-leaves before the fill request that replaces it.
+leaves before the fill request that replaces it. A way that holds the INVALID
+record kept for a waiting create can be chosen as a victim. The record is then
+written back as it was read, apart from its epoch, and the create fetches it
+again.
 
 A create sends a fill request when its queue is not cached, because the
 store's record tells whether the queue exists. The write-back of a deleted
@@ -372,14 +387,15 @@ it arrived during the delete.
 
 An eviction is not acknowledged, so the fabric must perform the requests of
 one qid in the order it takes them from fab_req, and must answer a fill
-request with the record of every eviction of that qid taken before it.
-Requests of different qids may be performed, and fill requests answered, in
-any order. The block presents the requests of one qid in the order its slice
-forms them, since each slice's requests keep their order through the top's
-fabric request merge. Fill data for a qid with no outstanding fill request is
-dropped and counted in CNT_DROPPED.
+request with the record of every eviction of that qid taken before it. The
+store keeps every bit of a record as written. Requests of different qids may be
+performed, and fill requests answered, in any order. The block presents the
+requests of one qid in the order its slice forms them, since each slice's
+requests keep their order through the top's fabric request merge.
 
-Every fill beat returns its credit, a dropped one included.
+A fill beat with no fill request of its qid waiting for data, or a second beat
+for one request, is dropped as soon as it reaches its slice and counted in
+CNT_DROPPED. Every fill beat returns its credit, a dropped one included.
 
 Credits: the block holds one credit per request buffer place of the fabric. The
 credit count is zero after a core reset, and the fabric returns credits by
@@ -406,10 +422,11 @@ next completion of the queue opens a new entry.
 
 In every revision each accepted completion and each reject gives exactly one
 completion queue entry, in the order that Ordering gives, with the same fields
-and phases. In the ECO revision, with no other traffic, the completion queue
-entries of an error completion and of the completions that it flushes reach
-tr_cqe at most 20 cycles after the error's be_cpl handshake. The ID register
-reads the same in every revision.
+and phases. In the ECO revision, with no other traffic, an error completion and
+the completions that it flushes each give a completion queue entry. The first
+of these entries reaches tr_cqe at most 20 cycles after the error's be_cpl
+handshake, and each later one at most 2 cycles after the one before it. The ID
+register reads the same in every revision.
 
 The table gives the outcome where an error meets each case on its own queue,
 in the base and ECO revisions.
@@ -461,7 +478,7 @@ Select revision
 In the select revision CTRL[1] (ERROR_ALONE) of each slice chooses the rule for
 the errors of that slice. An error that enters the slice's merge buffer while
 the bit is clear is treated as in the base revision, and one that enters while
-it is set as in the ECO revision, with the ECO revision's bound of 20 cycles.
+it is set as in the ECO revision, with the ECO revision's bounds on its entries.
 With the bit clear, as it is after every core reset, the slice therefore
 behaves at every port as the base revision, apart from the read of CTRL. A read
 of CTRL returns the bit as last written since the last core reset, which clears
@@ -537,7 +554,8 @@ capsules of one queue                       commands leave on be_cmd in tr_cap
 reject and completion of one queue          the completion's entry first when
                                             its be_cpl handshake is more than
                                             8 cycles before the capsule's
-                                            tr_cap handshake, under any load;
+                                            tr_cap handshake, under any load,
+                                            a full merge buffer included;
                                             order free when closer
 capsules of different queues                order free
 completions of one queue                    entries on tr_cqe in be_cpl order
@@ -655,11 +673,14 @@ Address  Name              Kind  Reset    Meaning
                                           entries in use, [10:5] merge entries
                                           in use, [14:11] draining queues
 0x08     CNT_CAPSULES      CNT   0        capsules taken by the slice
-0x09     CNT_HITS          CNT   0        lookups that hit, replays and
-                                          posts included
+0x09     CNT_HITS          CNT   0        capsules, posts, creates and
+                                          deletes, each once (after its
+                                          fill when it missed)
 0x0A     CNT_MISSES        CNT   0        fill requests sent
 0x0B     CNT_COMPLETIONS   CNT   0        backend completions accepted
-0x0C     CNT_DROPPED       CNT   0        completions and fills dropped
+0x0C     CNT_DROPPED       CNT   0        completions and fill beats
+                                          dropped, two in one cycle when
+                                          both are
 0x0D     CNT_POSTS         CNT   0        merge posts
 0x0E     CNT_REJECTS       CNT   0        capsules rejected
 0x0F     CNT_EVICTIONS     CNT   0        evictions sent
@@ -672,7 +693,8 @@ Top registers (target 8)
 Address  Name              Kind  Reset         Meaning
 =======  ================  ====  ============  ============================
 0x00     ID                RO    0x51504301    block identifier
-0x01     SCRATCH           RW    0             no effect
+0x01     SCRATCH           RW    0             no effect, cleared by a core
+                                                 reset, kept by a ring reset
 0x02     STATUS            RO    -             [7:0] reset walk done per slice
 0x03     REQ_CREDITS       RO    0             fabric request credits held,
                                                  at most 255
@@ -703,11 +725,25 @@ handshake completes at any core_clk edge at which core_rst_n is low. The
 request credit count is zero and fabric credits return from the fabric after
 release. A register access that the core side has not completed by the third rising
 core_clk edge after core_rst_n falls
-is answered with an error, and whether its write took effect is undefined. The generation of each slice inverts at each core reset, so
+is answered with an error, and whether its write took effect is undefined.
+The ring side is untouched.
+
+Each slice keeps a 16-bit reset epoch, which has no reset value and advances by
+one at each core reset. Its bit 0 is the generation of the command tag, so
 completions of commands dispatched before the reset are dropped. A single bit
 cannot tell two resets from none, so the backend must not return a completion
-of a command dispatched before the last two core resets. The ring side
-is untouched.
+of a command dispatched before the last two core resets.
+
+Every record that a slice writes to the store carries its epoch. A record whose
+state is ACTIVE or DRAINING and whose epoch differs from its slice's was
+written before a core reset, and the commands that it counts in flight were
+lost with the reset. The slice takes such a record from its fill with inflight
+0 and sq_head set to its sq_tail, so the SQ positions of the lost commands are
+free and get no completion queue entry. A DRAINING record is taken as INVALID.
+The delete that the reset cut is then never acknowledged, and a later delete of
+the queue is answered with status 2 and a create with status 0. An INVALID
+record is taken as it is. A record written a multiple of 65,536 core resets
+earlier carries the slice's epoch and is taken as current.
 
 Ring reset
 ~~~~~~~~~~
@@ -717,16 +753,18 @@ stop passes no frame while ring_rst_n is low. After release, every access for
 this stop is answered with an error until the ring side has seen the core side
 of the bridge idle (whether the abandoned access's write took effect is
 undefined), which takes at most a few tens of ring_clk cycles, and the
-response of the abandoned access is never sent. The first access after
-release is either answered with an error or carried out correctly. The core
-domain keeps running and traffic on the core ports is not disturbed.
+response of the abandoned access is never sent. The core domain keeps running
+and traffic on the core ports is not disturbed.
 
 The ring stop leaves reset at the fourth ring_clk edge after ring_rst_n rises
 (the fifth when its synchronizer settles late). A request for this stop sent
-from the first ring_clk edge after release on is answered with an error. A
-frame for another stop whose first word is sent at one of the first two
-ring_clk edges after release (three when late) is dropped whole, because the
-ring has no backpressure and the stop is still in reset.
+while ring_rst_n is low may go unanswered. One whose first word is sent at one
+of the first two ring_clk edges after release (three when late) is answered
+with an error, and a later one is carried out once the ring side has seen the
+core side of the bridge idle. A frame for another stop whose first word is sent
+at one of the first two ring_clk edges after release (three when late) is
+dropped whole, because the ring has no backpressure and the stop is still in
+reset.
 
 Modes
 -----
@@ -759,7 +797,8 @@ Port             Dir    Width  Meaning
 ===============  =====  =====  =============================================
 clk              in     1      core clock (scan_clk in shift mode)
 rst              in     1      synchronous core reset, high active, a
-                               registered copy of the synchronized core reset
+                               registered copy of the synchronized core
+                               reset, held high for at least two cycles
 wake             in     1      top has an item or pulse for this slice in
                                this cycle; opens the slice clock gate
 slice_id         in     3      instance number
@@ -773,9 +812,15 @@ cap_credit       out    1      capsule queue has one more free place (4 places)
 cpl_valid        in     1      backend completion, be_cpl_data[63:0]
 cpl_data         in     64
 cpl_credit       out    1      completion queue place freed (4 places)
+cpl_accepted     in     1      one pulse for each completion that the top
+                               accepts for this slice on be_cpl, in the
+                               cycle of that completion's cpl_valid or
+                               earlier
 fill_valid       in     1      fill data, fab_fill_data format; never refused,
-fill_data        in     128    because a slice has at most 8 fills outstanding
-                               and holds 8 places
+fill_data        in     128    because a beat is kept only for a miss entry
+                               that waits for its fill and holds no beat, and
+                               the slice holds 8 places for its 8 miss
+                               entries
 adm_valid        in     1      admin event, adm_evt_data format
 adm_data         in     64
 adm_credit       out    1      admin queue place freed (2 places)
@@ -787,7 +832,10 @@ cqe_data         out    128
 cqe_credit       in     1      completion queue entry credit returned
 cqe_taken        in     1      one pulse for each entry of this slice taken
                                on tr_cqe, from the first edge after the
-                               handshake
+                               handshake. A user of the slice alone holds
+                               no more of its entries between cqe_valid and
+                               their cqe_taken pulses than the top does, so
+                               that the slice counts at most 13.
 req_valid        out    1      fabric request, fab_req_data format
 req_data         out    128
 req_credit       in     1      fabric request credit returned (slice to top
@@ -802,9 +850,10 @@ chain_out_data   out    48
 ===============  =====  =====  =============================================
 
 The top raises wake in every cycle in which any other input of the slice
-carries a valid, a credit pulse or a retire pulse (cqe_taken), and in every
-cycle while a register chain access is in flight. When the slice's gated clock
-runs is given in the specification (Power and clock gating).
+carries a valid, a credit pulse, an accepted pulse (cpl_accepted) or a retire
+pulse (cqe_taken), and in every cycle while a register chain access is in
+flight. When the slice's gated clock runs is given in the specification (Power
+and clock gating).
 
 In the first cycle after the slice's reset ends, every slice output is zero,
 data included, except chain_out_data, which has no reset value, and scan_out,

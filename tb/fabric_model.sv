@@ -29,7 +29,7 @@ module fabric_model (
 
   function automatic void restart();
     foreach (requests[index])
-      if (requests[index].op == 2'd2) store[requests[index].qid] = requests[index].record;
+      if (requests[index].op == 2'd2) store_write(requests[index].qid, requests[index].record);
     requests.delete();
     fills.delete();
     returns.delete();
@@ -81,7 +81,7 @@ module fabric_model (
     while (index < requests.size()) begin
       if (longint'(requests[index].due) <= cycle) begin
         if (requests[index].op == 2'd2) begin
-          store[requests[index].qid] = requests[index].record;
+          store_write(requests[index].qid, requests[index].record);
           fab_outstanding--;
         end else begin
           fills.push_back('{qid: requests[index].qid, record: store[requests[index].qid], due: 64'(fill_due(cycle))});
@@ -135,7 +135,7 @@ module fabric_model (
         if (fab_reorder) begin
           accept_request(req_data[1:0], qid, req_data[127:16]);
         end else begin
-          if (req_data[1:0] == 2'd2) store[qid] = req_data[127:16];
+          if (req_data[1:0] == 2'd2) store_write(qid, req_data[127:16]);
           if (req_data[1:0] == 2'd1) fills.push_back('{qid: qid, record: '0, due: 64'(fill_due(cycle))});
           returns.push_back(cycle + 2);
         end

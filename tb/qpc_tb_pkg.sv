@@ -48,7 +48,8 @@ package qpc_tb_pkg;
   localparam logic [31:0] BLOCK_ID = 32'h5150_4301;
 
   typedef struct packed {
-    logic [28:0] zero;
+    logic [12:0] zero;
+    logic [15:0] epoch;
     logic [1:0]  state;
     logic        phase;
     logic [15:0] inflight;
@@ -154,13 +155,20 @@ package qpc_tb_pkg;
   entry_t      queue_old_completions [QUEUES][$];
   entry_t      queue_old_rejects [QUEUES][$];
 
-  // fabric view and backing store
+  // fabric view and backing store, with the records written before the last core reset
   bit          fab_cached [QUEUES];
   bit          fab_maybe [QUEUES];
   int          fab_pending [QUEUES];
   int          fab_requested [QUEUES];
   record_t     store [QUEUES];
+  bit          store_before_reset [QUEUES];
   int          set_cached [SLICES][SETS];
+
+  // reset epoch of each slice, as its records show it
+  bit          epoch_known [SLICES];
+  logic [15:0] epoch_value [SLICES];
+  bit          epoch_next_known [SLICES];
+  logic [15:0] epoch_next [SLICES];
 
   // ordering slots and generations
   bit          slot_busy [SLICES][SLOTS];
@@ -173,6 +181,11 @@ package qpc_tb_pkg;
   logic        gen_before [SLICES];
 
   ack_t        ack_expect [SLICES][$];
+
+  // every admin event accepted, by tag, and the cycle of its acknowledgement
+  logic [63:0] event_by_tag [int];
+  longint      event_acked [int];
+  longint      event_cut [int];
 
   // slice registers and counters
   logic [31:0] reg_ctrl [SLICES];
@@ -453,10 +466,34 @@ package qpc_tb_pkg;
     cnt_entries[slice] = 0;
   endfunction
 
+  // A record written before the last core reset counts commands that the reset lost, so the
+  // slice takes it with none in flight and the SQ head at the tail, and a drain that the reset cut
+  // leaves the queue INVALID.
+  function automatic record_t store_view(int qid);
+    record_t record;
+    record = store[qid];
+    record.zero = '0;
+    record.epoch = '0;
+    if (store_before_reset[qid] && (record.state == STATE_ACTIVE || record.state == STATE_DRAINING)) begin
+      record.inflight = '0;
+      record.sq_head = record.sq_tail;
+      if (record.state == STATE_DRAINING) record.state = STATE_INVALID;
+    end
+    return record;
+  endfunction
+
+  function automatic void store_write(logic [13:0] qid, logic [111:0] record);
+    store[qid] = record;
+    store_before_reset[qid] = 1'b0;
+  endfunction
+
   // a core reset loses every cached context, so each queue restarts from its stored record
   function automatic void core_reset_model();
     gate_fresh = '{1000, 1000, 1000};
+    foreach (event_by_tag[tag])
+      if (!event_acked.exists(tag) && !event_cut.exists(tag)) event_cut[tag] = cycle;
     for (int qid = 0; qid < QUEUES; qid++) begin
+      store_before_reset[qid] = 1'b1;
       queue_pending[qid].delete();
       queue_completions[qid].delete();
       queue_rejects[qid].delete();
@@ -465,9 +502,9 @@ package qpc_tb_pkg;
       queue_invalid_recent[qid].delete();
       queue_old_completions[qid].delete();
       queue_old_rejects[qid].delete();
-      queue_base[qid] = store[qid];
-      queue_state[qid] = (store[qid].state == STATE_ACTIVE || store[qid].state == STATE_DRAINING) ? store[qid].state : STATE_INVALID;
-      queue_depth[qid] = (store[qid].depth == 16'd0) ? 16'd1 : store[qid].depth;
+      queue_base[qid] = store_view(qid);
+      queue_state[qid] = (queue_base[qid].state == STATE_ACTIVE || queue_base[qid].state == STATE_DRAINING) ? queue_base[qid].state : STATE_INVALID;
+      queue_depth[qid] = (queue_base[qid].depth == 16'd0) ? 16'd1 : queue_base[qid].depth;
       clear_counts(qid);
       queue_open[qid] = (queue_state[qid] == STATE_ACTIVE);
       queue_hold[qid] = 1'b0;
@@ -487,6 +524,9 @@ package qpc_tb_pkg;
         gen_before[slice] = ~gen_before[slice];
       end
       gen_known[slice] = 1'b0;
+      epoch_next_known[slice] = epoch_known[slice];
+      epoch_next[slice] = epoch_value[slice] + 16'd1;
+      epoch_known[slice] = 1'b0;
       ack_expect[slice].delete();
       gate_open_due[slice].delete();
       slice_registers_reset(slice);
@@ -966,6 +1006,9 @@ package qpc_tb_pkg;
     slice = slice_of(qid);
     activity(-1);
     gate_item(slice, 2, 2);
+    event_by_tag[int'(data[63:48])] = data;
+    event_acked.delete(int'(data[63:48]));
+    event_cut.delete(int'(data[63:48]));
     ack.deferred = 1'b0;
     case (op)
       2'd1: begin
@@ -1030,6 +1073,30 @@ package qpc_tb_pkg;
     queue_delete_seen[qid] = 1'b1;
   endfunction
 
+  // an acknowledgement that the model does not expect, named by the event whose tag it carries
+  function automatic void unexpected_ack(logic [63:0] data, int slice);
+    int tag;
+    logic [63:0] owner;
+    tag = int'(data[63:48]);
+    if (event_by_tag.exists(tag)) begin
+      owner = event_by_tag[tag];
+      if (owner[15:0] != data[15:0])
+        fail($sformatf("acknowledgement %h (op %0d queue %0d status %0d) carries the tag of event %h, op %0d of queue %0d",
+                       data, data[1:0], data[15:2], data[23:16], owner, owner[1:0], owner[15:2]));
+      else if (event_acked.exists(tag))
+        fail($sformatf("second acknowledgement %h (op %0d queue %0d status %0d) of the event acknowledged at cycle %0d",
+                       data, data[1:0], data[15:2], data[23:16], event_acked[tag]));
+      else if (event_cut.exists(tag))
+        fail($sformatf("acknowledgement %h (op %0d queue %0d status %0d) of an event that the core reset at cycle %0d cut",
+                       data, data[1:0], data[15:2], data[23:16], event_cut[tag]));
+      else
+        fail($sformatf("unexpected acknowledgement %h (op %0d queue %0d status %0d), next expected %h", data, data[1:0], data[15:2], data[23:16],
+                       ack_expect[slice].size() > 0 ? ack_expect[slice][0].data : 64'd0));
+    end else begin
+      fail($sformatf("acknowledgement %h (op %0d queue %0d status %0d) carries the tag of no accepted event", data, data[1:0], data[15:2], data[23:16]));
+    end
+  endfunction
+
   function automatic void ack_seen(logic [63:0] data);
     logic [13:0] qid;
     int slice;
@@ -1052,10 +1119,10 @@ package qpc_tb_pkg;
       if (!ack_expect[slice][index].deferred) break;
     end
     if (!matched) begin
-      fail($sformatf("unexpected acknowledgement %h (op %0d queue %0d status %0d), next expected %h", data, data[1:0], qid, data[23:16],
-                     ack_expect[slice].size() > 0 ? ack_expect[slice][0].data : 64'd0));
+      unexpected_ack(data, slice);
       return;
     end
+    event_acked[int'(data[63:48])] = cycle;
     if (data[1:0] == 2'd2 && data[23:16] == ACK_DONE) begin
       queue_deleted_cycle[qid] = cycle;
       undecided_after_delete(qid);
@@ -1084,6 +1151,24 @@ package qpc_tb_pkg;
     return 1'b0;
   endfunction
 
+  // Every record that a slice writes carries its reset epoch, which advances by one at every
+  // core reset and whose bit 0 is the generation of its commands.
+  function automatic void epoch_check(logic [13:0] qid, logic [15:0] epoch);
+    int slice;
+    slice = slice_of(qid);
+    if (epoch_known[slice]) begin
+      if (epoch != epoch_value[slice])
+        fail($sformatf("record of queue %0d carries epoch %0d, and the records of slice %0d since the last core reset carry %0d", qid, epoch, slice, epoch_value[slice]));
+      return;
+    end
+    if (epoch_next_known[slice] && epoch != epoch_next[slice])
+      fail($sformatf("record of queue %0d carries epoch %0d, expected %0d after a core reset of slice %0d", qid, epoch, epoch_next[slice], slice));
+    if (gen_known[slice] && epoch[0] != gen_value[slice])
+      fail($sformatf("record of queue %0d carries epoch %0d while slice %0d dispatches with generation %0d", qid, epoch, slice, gen_value[slice]));
+    epoch_known[slice] = 1'b1;
+    epoch_value[slice] = epoch;
+  endfunction
+
   function automatic void eviction_check(logic [13:0] qid, record_t record);
     int tail_low;
     int tail_high;
@@ -1094,8 +1179,9 @@ package qpc_tb_pkg;
     int undecided;
     bit cq_ok;
     int span;
-    if (record.zero != 29'd0)
-      fail($sformatf("eviction of queue %0d has nonzero bits above the state", qid));
+    if (record.zero != 13'd0)
+      fail($sformatf("eviction of queue %0d has nonzero bits above the epoch", qid));
+    epoch_check(qid, record.epoch);
     if (queue_state[qid] == STATE_INVALID) begin
       if (record.state != STATE_INVALID)
         fail($sformatf("eviction of queue %0d carries state %0d, the queue is INVALID", qid, record.state));
@@ -1194,7 +1280,7 @@ package qpc_tb_pkg;
   // and a create or capsule arriving with the fill decides, so either outcome is allowed
   function automatic void fill_sent(logic [13:0] qid);
     if (fab_pending[qid] > 0) fab_pending[qid]--;
-    if (store[qid].state == STATE_INVALID && !queue_create_pending[qid] && fab_cached[qid]) begin
+    if (store_view(qid).state == STATE_INVALID && !queue_create_pending[qid] && fab_cached[qid]) begin
       fab_cached[qid] = 1'b0;
       fab_maybe[qid] = 1'b1;
       set_cached[slice_of(qid)][set_of(qid)]--;
@@ -1330,6 +1416,7 @@ package qpc_tb_pkg;
   function automatic void stored_context_check(int qid);
     record_t expected;
     expected = queue_base[qid];
+    expected.epoch = store[qid].epoch;
     expected.sq_tail = tail_at(qid, queue_dispatched[qid]);
     expected.sq_head = head_at(qid, queue_posted[qid]);
     expected.cq_tail = cq_at(qid, queue_entries[qid]);

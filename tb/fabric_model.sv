@@ -156,32 +156,30 @@ module fabric_model (
       // fill data, in any order, within the credits that this fabric uses
       fill_valid <= 1'b0;
       if (fill_credits > FILL_CREDITS - fab_window) begin
-        if (fab_script.size() > 0) begin
+        pick = -1;
+        for (int index = 0; index < fills.size(); index++)
+          if (pick < 0 && longint'(fills[index].due) <= cycle && !fab_fill_hold[fills[index].qid]) pick = index;
+        if (fab_script.size() > 0 && !(fab_fills_first && pick >= 0)) begin
           activity(-1);
           gate_fill(slice_of(fab_script[0][15:2]));
           fill_valid <= 1'b1;
           fill_data <= fab_script.pop_front();
           fill_credits--;
           fills_sent++;
-        end else begin
-          pick = -1;
-          for (int index = 0; index < fills.size(); index++)
-            if (pick < 0 && longint'(fills[index].due) <= cycle && !fab_fill_hold[fills[index].qid]) pick = index;
-          if (pick >= 0) begin
-            qid = fills[pick].qid;
-            record = fab_reorder ? fills[pick].record : store[qid];
-            fills.delete(pick);
-            fab_outstanding--;
-            activity(-1);
-            gate_fill(slice_of(qid));
-            fill_valid <= 1'b1;
-            fill_data <= {record, qid, 2'd1};
-            fill_credits--;
-            fills_sent++;
-            last_filled = qid;
-            last_filled_cycle = cycle;
-            fill_sent(qid);
-          end
+        end else if (pick >= 0) begin
+          qid = fills[pick].qid;
+          record = fab_reorder ? fills[pick].record : store[qid];
+          fills.delete(pick);
+          fab_outstanding--;
+          activity(-1);
+          gate_fill(slice_of(qid));
+          fill_valid <= 1'b1;
+          fill_data <= {record, qid, 2'd1};
+          fill_credits--;
+          fills_sent++;
+          last_filled = qid;
+          last_filled_cycle = cycle;
+          fill_sent(qid);
         end
       end
     end

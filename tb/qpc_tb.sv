@@ -3122,6 +3122,134 @@ module qpc_tb;
     settle(3000);
   endtask
 
+  // A capsule of a full queue is taken a set number of cycles after the be_cpl handshake of the
+  // queue's own completion, which waits behind completions of other queues while every merge
+  // entry is open under MERGE_HOLD 255. The completion's entry must reach tr_cqe before the
+  // reject's. With two completions ahead the queue's completion waits in the slice, and with
+  // eight it waits in the top.
+  task automatic review_reject_behind_completions();
+    int full;
+    int ahead[$];
+    int crowd[$];
+    int counts[$];
+    int gaps[$];
+    int completed;
+    int rejected;
+    longint accepted;
+    longint taken;
+    full = qid_of(6, 10, 5);
+    for (int index = 0; index < 8; index++) ahead.push_back(qid_of(6, 11 + index, 5));
+    for (int index = 0; index < 8; index++) crowd.push_back(qid_of(6, 19 + index, 5));
+    create_queues(one(full), 1);
+    create_queues({ahead, crowd}, 4);
+    reg_write(6, REG_MERGE_HOLD, 32'd255);
+    reg_write(6, REG_MERGE_FOLD_MAX, 32'd4);
+    counts = {2, 8, 8};
+    gaps = {9, 9, 30};
+    foreach (counts[round]) begin
+
+      // one command each in flight, then the crowd's completions open every merge entry
+      queue_hold[full] = 1'b1;
+      send_and_dispatch(full, 1);
+      for (int index = 0; index < counts[round]; index++) begin
+        queue_hold[ahead[index]] = 1'b1;
+        send_and_dispatch(ahead[index], 1);
+      end
+      foreach (crowd[index]) begin
+        queue_hold[crowd[index]] = 1'b1;
+        send_and_dispatch(crowd[index], 1);
+      end
+      foreach (crowd[index]) void'(complete_held_now(crowd[index], 15'd0));
+      for (int waited = 0; waited < 200 && be_script.size() > 0; waited++) cycles(1);
+      cycles(30);
+
+      // the other completions one a cycle, then the full queue's own, then its capsule
+      completed = queue_completed[full];
+      rejected = queue_rejected[full];
+      for (int index = 0; index < counts[round]; index++) void'(complete_held_now(ahead[index], 15'd0));
+      void'(complete_held_now(full, 15'd0));
+      for (int waited = 0; waited < 200 && queue_completed[full] == completed; waited++) cycles(1);
+      accepted = longint'(queue_completions[full][$].accepted);
+      cap_script.push_back('{qid: 14'(full), not_before: 64'(accepted + gaps[round] - 1)});
+      taken = -1;
+      for (int waited = 0; waited < 200 && taken < 0; waited++) begin
+        cycles(1);
+        if (tr_cap_valid && tr_cap_ready && int'(tr_cap_data[29:16]) == full) taken = cycle;
+      end
+      if (taken - accepted != gaps[round])
+        fail($sformatf("capsule of queue %0d taken %0d cycles after its completion, not %0d", full, taken - accepted, gaps[round]));
+      for (int waited = 0; waited < 800 && (queue_rejected[full] == rejected || queue_completions[full].size() > 0); waited += 4) cycles(4);
+      $display("full queue %0d: completion behind %0d others, capsule %0d cycles later: %0d reject, %0d completions without entry",
+               full, counts[round], taken - accepted, queue_rejected[full] - rejected, queue_completions[full].size());
+      if (queue_rejected[full] != rejected + 1)
+        fail($sformatf("capsule of full queue %0d taken %0d cycles after its completion gave %0d rejects", full, taken - accepted, queue_rejected[full] - rejected));
+      queue_hold[full] = 1'b0;
+      foreach (ahead[index]) queue_hold[ahead[index]] = 1'b0;
+      foreach (crowd[index]) queue_hold[crowd[index]] = 1'b0;
+      settle(3000);
+    end
+    reg_write(6, REG_MERGE_HOLD, 32'd16);
+  endtask
+
+  // Four misses of one set wait for their fills. The fabric then sends the fills with beats
+  // that no miss asked for, one beat in every cycle with a credit: the four fills first, or one
+  // or two fills first and the others a few cycles later among the stray beats. Every stray beat
+  // is dropped and counted, and every fill is installed.
+  task automatic review_stray_fill_beats();
+    int slice;
+    int set[$];
+    int cold[$];
+    int dispatched[$];
+    int strays[$];
+    int first[$];
+    int delay[$];
+    logic [127:0] word;
+    slice = 1;
+    for (int tag = 0; tag < 8; tag++) set.push_back(qid_of(slice, 40, tag));
+    create_queues(set, 7);
+    settle(2000);
+    reg_write(slice, REG_CNT_DROPPED, 32'd0);
+    strays = {16, 40, 28};
+    first = {4, 1, 2};
+    delay = {0, 2, 3};
+    foreach (strays[round]) begin
+      cold.delete();
+      dispatched.delete();
+      foreach (set[index])
+        if (!fab_cached[set[index]]) begin
+          cold.push_back(set[index]);
+          dispatched.push_back(queue_dispatched[set[index]]);
+        end
+      if (cold.size() != WAYS) fail($sformatf("slice %0d set 40 holds %0d of its 8 queues", slice, 8 - cold.size()));
+      foreach (cold[index]) begin
+        fab_fill_hold[cold[index]] = 1'b1;
+        send_capsules(cold[index], 1);
+      end
+      for (int waited = 0; waited < 400 && pick_uncached(cold) >= 0; waited += 4) cycles(4);
+      cycles(fab_latency_max + 10);
+
+      fab_fills_first = 1'b1;
+      for (int index = 0; index < strays[round]; index++) begin
+        word = {$urandom, $urandom, $urandom, $urandom};
+        word[15:0] = {qid_of(slice, 41 + index % 16, index / 16), 2'd1};
+        fab_script.push_back(word);
+        cnt_dropped[slice]++;
+      end
+      foreach (cold[index]) begin
+        if (index == first[round]) cycles(delay[round]);
+        fab_fill_hold[cold[index]] = 1'b0;
+      end
+      foreach (cold[index]) begin
+        for (int waited = 0; waited < 600 && queue_dispatched[cold[index]] == dispatched[index]; waited += 4) cycles(4);
+        if (queue_dispatched[cold[index]] == dispatched[index])
+          fail($sformatf("capsule of queue %0d not dispatched after its fill, sent among %0d stray fill beats", cold[index], strays[round]));
+      end
+      fab_fills_first = 1'b0;
+      settle(3000);
+    end
+    expect_reg(slice, REG_CNT_DROPPED, 32'(strays.sum()), "CNT_DROPPED after the stray fill beats");
+  endtask
+
   task automatic test_review();
     cycle_limit = 120000;
     power_up();
@@ -3138,6 +3266,8 @@ module qpc_tb;
     review_capsule_meets_admin();
     review_delete_at_full_count(7);
     review_delete_at_full_count(0);
+    review_reject_behind_completions();
+    review_stray_fill_beats();
     check_slice_counters(1);
     check_slice_counters(3);
     check_slice_counters(2);

@@ -279,6 +279,7 @@ package qpc_tb_pkg;
   bit          fab_fill_hold [QUEUES];
   bit          fab_credit_hold = 1'b0;
   logic [127:0] fab_script [$];
+  bit          fab_fills_first = 1'b0;
   int          fab_outstanding = 0;
   bit          fab_reorder = 1'b0;
   bit          fab_stale = 1'b0;

@@ -2164,6 +2164,7 @@ module qpc_tb;
     logic [31:0] data;
     cycle_limit = 60000;
     power_up();
+    stale_records_after_reset();
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int tag = 0; tag < 4; tag++) pool.push_back(qid_of(slice, 50 + slice, tag));
       for (int tag = 4; tag < 6; tag++) cold.push_back(qid_of(slice, 50 + slice, tag));
@@ -2254,6 +2255,121 @@ module qpc_tb;
     check_slice_counters(6);
     cut_accesses();
     finish_test();
+  endtask
+
+  // Queues rest in the store with records that a core reset makes stale. In slice 3 two are
+  // ACTIVE, one with a command in flight and one with its SQ full, and two are DRAINING with a
+  // command in flight. In slice 5 one is DRAINING with nothing in flight while the reject that
+  // would end its drain waits to post: tr_cqe is held while the posts of seven other queues fill
+  // the slice's entry path, and one place is let free once the reject has formed, which the
+  // queue's completion takes.
+  task automatic stale_records_before_reset(input int stale[$], input int closing, input int crowd[$]);
+    int mates[$];
+    int closing_mates[$];
+    for (int tag = 4; tag < 8; tag++) mates.push_back(qid_of(3, 70, tag));
+    for (int tag = 1; tag < 5; tag++) closing_mates.push_back(qid_of(5, 80, tag));
+    create_queues(stale, 4);
+    foreach (stale[index]) queue_hold[stale[index]] = 1'b1;
+    send_and_dispatch(stale[0], 1);
+    send_and_dispatch(stale[1], 4);
+    send_and_dispatch(stale[2], 1);
+    send_and_dispatch(stale[3], 1);
+    admin_push(2, stale[2], 0);
+    admin_push(2, stale[3], 0);
+    cycles(60);
+    create_queues(mates, 4);
+
+    create_queues({closing, crowd}, 4);
+    queue_hold[closing] = 1'b1;
+    send_and_dispatch(closing, 1);
+    foreach (crowd[index]) begin
+      queue_hold[crowd[index]] = 1'b1;
+      send_and_dispatch(crowd[index], 1);
+    end
+    admin_push(2, closing, 0);
+    cycles(40);
+    cqe_block = 1'b1;
+    foreach (crowd[index]) void'(complete_held_now(crowd[index], 15'd0));
+    cycles(100);
+    void'(complete_held_now(closing, 15'd0));
+    cycles(40);
+    send_capsules(closing, 1);
+    cycles(40);
+    #(core_period * 0.5);
+    cqe_block = 1'b0;
+    cycles(1);
+    #(core_period * 0.5);
+    cqe_block = 1'b1;
+    cycles(20);
+    create_queues(closing_mates, 4);
+
+    foreach (stale[index])
+      if (fab_cached[stale[index]]) fail($sformatf("queue %0d stayed cached before the core reset", stale[index]));
+    if (store[stale[0]].state != STATE_ACTIVE || store[stale[0]].inflight != 16'd1 || store[stale[1]].state != STATE_ACTIVE || store[stale[1]].inflight != 16'd4
+        || store[stale[2]].state != STATE_DRAINING || store[stale[2]].inflight != 16'd1 || store[stale[3]].state != STATE_DRAINING || store[stale[3]].inflight != 16'd1)
+      fail($sformatf("queues %0d, %0d, %0d and %0d stored with states %0d, %0d, %0d, %0d and inflight %0d, %0d, %0d, %0d before the core reset",
+                     stale[0], stale[1], stale[2], stale[3], store[stale[0]].state, store[stale[1]].state, store[stale[2]].state, store[stale[3]].state,
+                     store[stale[0]].inflight, store[stale[1]].inflight, store[stale[2]].inflight, store[stale[3]].inflight));
+    if (fab_cached[closing] || store[closing].state != STATE_DRAINING || store[closing].inflight != 16'd0 || queue_state[closing] != STATE_DRAINING)
+      fail($sformatf("queue %0d, cached %0d, stored with state %0d and inflight %0d, acknowledged %0d, before the core reset",
+                     closing, fab_cached[closing], store[closing].state, store[closing].inflight, queue_state[closing] != STATE_DRAINING));
+  endtask
+
+  // After the reset, the delete of the queue whose record counted a command is acknowledged
+  // with status 0, the DRAINING records are taken as INVALID, so a create answers 0 and a delete
+  // 2, and the full queue takes capsules up to its depth. Another queue of slice 5 is deleted,
+  // and then a capsule of the queue whose drain the reset cut may bring no acknowledgement.
+  task automatic stale_records_after_reset();
+    int stale[$];
+    int closing;
+    int crowd[$];
+    int other;
+    for (int tag = 0; tag < 4; tag++) stale.push_back(qid_of(3, 70, tag));
+    closing = qid_of(5, 80, 0);
+    for (int set = 81; set < 88; set++) crowd.push_back(qid_of(5, set, 0));
+    other = qid_of(5, 88, 0);
+    stale_records_before_reset(stale, closing, crowd);
+    core_reset(5);
+    cqe_block = 1'b0;
+    wait_core_ready();
+
+    // the commands that the stored records count complete in the old generation and are dropped
+    void'(release_held(-1, 1 << 30, 4));
+    cycles(40);
+
+    admin_push(2, stale[0], 0);
+    for (int waited = 0; waited < 1000 && queue_state[stale[0]] != STATE_INVALID; waited += 4) cycles(4);
+    if (queue_state[stale[0]] != STATE_INVALID)
+      fail($sformatf("delete of queue %0d, whose record counted a command that the core reset lost, not acknowledged", stale[0]));
+    admin_push(1, stale[2], 4);
+    admin_push(2, stale[3], 0);
+    for (int waited = 0; waited < 1000 && (adm_script.size() > 0 || ack_expect[3].size() > 0); waited += 4) cycles(4);
+    if (adm_script.size() > 0 || ack_expect[3].size() > 0 || !queue_open[stale[2]])
+      fail($sformatf("create of queue %0d and delete of queue %0d, stored DRAINING before the core reset, not acknowledged with status 0 and 2", stale[2], stale[3]));
+    send_and_dispatch(stale[2], 1);
+
+    queue_hold[stale[1]] = 1'b1;
+    send_capsules(stale[1], 4);
+    for (int waited = 0; waited < 1000 && queue_dispatched[stale[1]] < 4; waited += 4) cycles(4);
+    if (queue_dispatched[stale[1]] != 4 || queue_rejected[stale[1]] != 0)
+      fail($sformatf("queue %0d, stored full before the core reset, dispatched %0d and rejected %0d of 4 capsules", stale[1], queue_dispatched[stale[1]], queue_rejected[stale[1]]));
+    queue_hold[stale[1]] = 1'b0;
+    void'(release_held(stale[1], 4, 4));
+    send_capsules(stale[1], 6);
+
+    // a drain that ends in the tracker's first place, then the capsule
+    create_queues(one(other), 4);
+    queue_hold[other] = 1'b1;
+    send_and_dispatch(other, 1);
+    admin_push(2, other, 0);
+    cycles(40);
+    queue_hold[other] = 1'b0;
+    void'(release_held(other, 1, 4));
+    wait_invalid(other, 1000);
+    send_capsules(closing, 1);
+    settle(4000);
+    expect_reg(3, REG_CNT_DROPPED, 32'(cnt_dropped[3]), "CNT_DROPPED");
+    expect_reg(5, REG_CNT_INVALID, 32'(cnt_invalid[5]), "CNT_INVALID");
   endtask
 
   // register writes cut by a short core reset at each point of their way to slice 7 and back, some

@@ -2257,17 +2257,12 @@ module qpc_tb;
     finish_test();
   endtask
 
-  // Queues rest in the store with records that a core reset makes stale. In slice 3 two are
+  // Queues of slice 3 rest in the store with records that a core reset makes stale: two are
   // ACTIVE, one with a command in flight and one with its SQ full, and two are DRAINING with a
-  // command in flight. In slice 5 one is DRAINING with nothing in flight while the reject that
-  // would end its drain waits to post: tr_cqe is held while the posts of seven other queues fill
-  // the slice's entry path, and one place is let free once the reject has formed, which the
-  // queue's completion takes.
-  task automatic stale_records_before_reset(input int stale[$], input int closing, input int crowd[$]);
+  // command in flight.
+  task automatic stale_records_before_reset(input int stale[$]);
     int mates[$];
-    int closing_mates[$];
     for (int tag = 4; tag < 8; tag++) mates.push_back(qid_of(3, 70, tag));
-    for (int tag = 1; tag < 5; tag++) closing_mates.push_back(qid_of(5, 80, tag));
     create_queues(stale, 4);
     foreach (stale[index]) queue_hold[stale[index]] = 1'b1;
     send_and_dispatch(stale[0], 1);
@@ -2278,7 +2273,22 @@ module qpc_tb;
     admin_push(2, stale[3], 0);
     cycles(60);
     create_queues(mates, 4);
+    foreach (stale[index])
+      if (fab_cached[stale[index]]) fail($sformatf("queue %0d stayed cached before the core reset", stale[index]));
+    if (store[stale[0]].state != STATE_ACTIVE || store[stale[0]].inflight != 16'd1 || store[stale[1]].state != STATE_ACTIVE || store[stale[1]].inflight != 16'd4
+        || store[stale[2]].state != STATE_DRAINING || store[stale[2]].inflight != 16'd1 || store[stale[3]].state != STATE_DRAINING || store[stale[3]].inflight != 16'd1)
+      fail($sformatf("queues %0d, %0d, %0d and %0d stored with states %0d, %0d, %0d, %0d and inflight %0d, %0d, %0d, %0d before the core reset",
+                     stale[0], stale[1], stale[2], stale[3], store[stale[0]].state, store[stale[1]].state, store[stale[2]].state, store[stale[3]].state,
+                     store[stale[0]].inflight, store[stale[1]].inflight, store[stale[2]].inflight, store[stale[3]].inflight));
+  endtask
 
+  // A queue of slice 5 rests in the store DRAINING with nothing in flight while the reject that
+  // would end its drain waits to post: tr_cqe is held while the posts of seven other queues fill
+  // the slice's entry path, and one place is let free once the reject has formed, which the
+  // queue's completion takes. tr_cqe stays held.
+  task automatic drain_cut_before_reset(input int closing, input int crowd[$]);
+    int mates[$];
+    for (int tag = 1; tag < 5; tag++) mates.push_back(qid_of(5, set_of(14'(closing)), tag));
     create_queues({closing, crowd}, 4);
     queue_hold[closing] = 1'b1;
     send_and_dispatch(closing, 1);
@@ -2301,34 +2311,37 @@ module qpc_tb;
     #(core_period * 0.5);
     cqe_block = 1'b1;
     cycles(20);
-    create_queues(closing_mates, 4);
-
-    foreach (stale[index])
-      if (fab_cached[stale[index]]) fail($sformatf("queue %0d stayed cached before the core reset", stale[index]));
-    if (store[stale[0]].state != STATE_ACTIVE || store[stale[0]].inflight != 16'd1 || store[stale[1]].state != STATE_ACTIVE || store[stale[1]].inflight != 16'd4
-        || store[stale[2]].state != STATE_DRAINING || store[stale[2]].inflight != 16'd1 || store[stale[3]].state != STATE_DRAINING || store[stale[3]].inflight != 16'd1)
-      fail($sformatf("queues %0d, %0d, %0d and %0d stored with states %0d, %0d, %0d, %0d and inflight %0d, %0d, %0d, %0d before the core reset",
-                     stale[0], stale[1], stale[2], stale[3], store[stale[0]].state, store[stale[1]].state, store[stale[2]].state, store[stale[3]].state,
-                     store[stale[0]].inflight, store[stale[1]].inflight, store[stale[2]].inflight, store[stale[3]].inflight));
+    create_queues(mates, 4);
     if (fab_cached[closing] || store[closing].state != STATE_DRAINING || store[closing].inflight != 16'd0 || queue_state[closing] != STATE_DRAINING)
       fail($sformatf("queue %0d, cached %0d, stored with state %0d and inflight %0d, acknowledged %0d, before the core reset",
                      closing, fab_cached[closing], store[closing].state, store[closing].inflight, queue_state[closing] != STATE_DRAINING));
   endtask
 
+  // another queue of the slice drains and takes the drain tracker's first place
+  task automatic drain_other(input int other);
+    create_queues(one(other), 4);
+    queue_hold[other] = 1'b1;
+    send_and_dispatch(other, 1);
+    admin_push(2, other, 0);
+    cycles(40);
+    queue_hold[other] = 1'b0;
+    void'(release_held(other, 1, 4));
+    wait_invalid(other, 1000);
+  endtask
+
   // After the reset, the delete of the queue whose record counted a command is acknowledged
   // with status 0, the DRAINING records are taken as INVALID, so a create answers 0 and a delete
-  // 2, and the full queue takes capsules up to its depth. Another queue of slice 5 is deleted,
-  // and then a capsule of the queue whose drain the reset cut may bring no acknowledgement.
+  // 2, and the full queue takes capsules up to its depth. After another drain in slice 5, a
+  // capsule of the queue whose drain the reset cut is dropped and brings no acknowledgement.
   task automatic stale_records_after_reset();
     int stale[$];
     int closing;
     int crowd[$];
-    int other;
     for (int tag = 0; tag < 4; tag++) stale.push_back(qid_of(3, 70, tag));
     closing = qid_of(5, 80, 0);
     for (int set = 81; set < 88; set++) crowd.push_back(qid_of(5, set, 0));
-    other = qid_of(5, 88, 0);
-    stale_records_before_reset(stale, closing, crowd);
+    stale_records_before_reset(stale);
+    drain_cut_before_reset(closing, crowd);
     core_reset(5);
     cqe_block = 1'b0;
     wait_core_ready();
@@ -2357,19 +2370,53 @@ module qpc_tb;
     void'(release_held(stale[1], 4, 4));
     send_capsules(stale[1], 6);
 
-    // a drain that ends in the tracker's first place, then the capsule
-    create_queues(one(other), 4);
-    queue_hold[other] = 1'b1;
-    send_and_dispatch(other, 1);
-    admin_push(2, other, 0);
-    cycles(40);
-    queue_hold[other] = 1'b0;
-    void'(release_held(other, 1, 4));
-    wait_invalid(other, 1000);
+    drain_other(qid_of(5, 88, 0));
     send_capsules(closing, 1);
     settle(4000);
     expect_reg(3, REG_CNT_DROPPED, 32'(cnt_dropped[3]), "CNT_DROPPED");
     expect_reg(5, REG_CNT_INVALID, 32'(cnt_invalid[5]), "CNT_INVALID");
+  endtask
+
+  // A record is current again once its slice has had a multiple of 65,536 core resets since it
+  // was written, as its epoch then matches. A queue is left DRAINING with nothing in flight and
+  // its reject lost that many resets before, so its capsule is rejected as draining, and the post
+  // that ends the drain brings no acknowledgement, because the drain tracker does not hold the
+  // queue. The run takes about 330,000 cycles, so only make bench-faults runs it.
+  task automatic test_epoch_wrap();
+    int closing;
+    int crowd[$];
+    cycle_limit = 400000;
+    power_up();
+    closing = qid_of(5, 80, 0);
+    for (int set = 81; set < 88; set++) crowd.push_back(qid_of(5, set, 0));
+    drain_cut_before_reset(closing, crowd);
+
+    // resets of two cycles, each cutting the walk of the one before, then a last one of five
+    for (int count = 1; count < 65536; count++) begin
+      #(core_period * 0.3);
+      core_rst_n = 1'b0;
+      cycles(2);
+      #(core_period * 0.4);
+      core_rst_n = 1'b1;
+      cycles(3);
+    end
+    #(core_period * 0.3);
+    core_rst_n = 1'b0;
+    cycles(5);
+    core_reset_model(65536);
+    #(core_period * 0.4);
+    core_rst_n = 1'b1;
+    cqe_block = 1'b0;
+    wait_core_ready();
+
+    drain_other(qid_of(5, 88, 0));
+    send_capsules(closing, 1);
+    for (int waited = 0; waited < 1000 && (queue_rejected[closing] == 0 || store[closing].state != STATE_INVALID); waited += 4) cycles(4);
+    settle(4000);
+    if (queue_rejected[closing] != 1 || store[closing].state != STATE_INVALID)
+      fail($sformatf("capsule of queue %0d, stored DRAINING 65,536 core resets before, gave %0d rejects and left its record in state %0d",
+                     closing, queue_rejected[closing], store[closing].state));
+    finish_test();
   endtask
 
   // register writes cut by a short core reset at each point of their way to slice 7 and back, some
@@ -3409,6 +3456,7 @@ module qpc_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "review": test_review();
+      "epoch_wrap": test_epoch_wrap();
       default: begin
         $display("unknown test %s", name);
         $display("BENCH FAIL");

@@ -155,13 +155,14 @@ package qpc_tb_pkg;
   entry_t      queue_old_completions [QUEUES][$];
   entry_t      queue_old_rejects [QUEUES][$];
 
-  // fabric view and backing store, with the records written before the last core reset
+  // fabric view and backing store, with the number of core resets when each record was written
   bit          fab_cached [QUEUES];
   bit          fab_maybe [QUEUES];
   int          fab_pending [QUEUES];
   int          fab_requested [QUEUES];
   record_t     store [QUEUES];
-  bit          store_before_reset [QUEUES];
+  longint      store_resets [QUEUES];
+  longint      core_resets = 0;
   int          set_cached [SLICES][SETS];
 
   // reset epoch of each slice, as its records show it
@@ -469,13 +470,13 @@ package qpc_tb_pkg;
 
   // A record written before the last core reset counts commands that the reset lost, so the
   // slice takes it with none in flight and the SQ head at the tail, and a drain that the reset cut
-  // leaves the queue INVALID.
+  // leaves the queue INVALID. The epoch that tells it wraps after 65,536 resets.
   function automatic record_t store_view(int qid);
     record_t record;
     record = store[qid];
     record.zero = '0;
     record.epoch = '0;
-    if (store_before_reset[qid] && (record.state == STATE_ACTIVE || record.state == STATE_DRAINING)) begin
+    if ((core_resets - store_resets[qid]) % 65536 != 0 && (record.state == STATE_ACTIVE || record.state == STATE_DRAINING)) begin
       record.inflight = '0;
       record.sq_head = record.sq_tail;
       if (record.state == STATE_DRAINING) record.state = STATE_INVALID;
@@ -485,16 +486,16 @@ package qpc_tb_pkg;
 
   function automatic void store_write(logic [13:0] qid, logic [111:0] record);
     store[qid] = record;
-    store_before_reset[qid] = 1'b0;
+    store_resets[qid] = core_resets;
   endfunction
 
   // a core reset loses every cached context, so each queue restarts from its stored record
-  function automatic void core_reset_model();
+  function automatic void core_reset_model(int resets = 1);
+    core_resets += resets;
     gate_fresh = '{1000, 1000, 1000};
     foreach (event_by_tag[tag])
       if (!event_acked.exists(tag) && !event_cut.exists(tag)) event_cut[tag] = cycle;
     for (int qid = 0; qid < QUEUES; qid++) begin
-      store_before_reset[qid] = 1'b1;
       queue_pending[qid].delete();
       queue_completions[qid].delete();
       queue_rejects[qid].delete();
@@ -520,13 +521,17 @@ package qpc_tb_pkg;
       for (int set = 0; set < SETS; set++) set_cached[slice][set] = 0;
       if (gen_known[slice]) begin
         gen_before_known[slice] = 1'b1;
-        gen_before[slice] = gen_value[slice];
+        gen_before[slice] = gen_value[slice] ^ resets[0] ^ 1'b1;
       end else if (gen_before_known[slice]) begin
-        gen_before[slice] = ~gen_before[slice];
+        gen_before[slice] = gen_before[slice] ^ resets[0];
       end
       gen_known[slice] = 1'b0;
-      epoch_next_known[slice] = epoch_known[slice];
-      epoch_next[slice] = epoch_value[slice] + 16'd1;
+      if (epoch_known[slice]) begin
+        epoch_next_known[slice] = 1'b1;
+        epoch_next[slice] = epoch_value[slice] + 16'(resets);
+      end else begin
+        epoch_next[slice] = epoch_next[slice] + 16'(resets);
+      end
       epoch_known[slice] = 1'b0;
       ack_expect[slice].delete();
       gate_open_due[slice].delete();

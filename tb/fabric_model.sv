@@ -29,7 +29,7 @@ module fabric_model (
 
   function automatic void restart();
     foreach (requests[index])
-      if (requests[index].op == 2'd2) store[requests[index].qid] = requests[index].record;
+      if (requests[index].op == 2'd2) store_write(requests[index].qid, requests[index].record);
     requests.delete();
     fills.delete();
     returns.delete();
@@ -81,7 +81,7 @@ module fabric_model (
     while (index < requests.size()) begin
       if (longint'(requests[index].due) <= cycle) begin
         if (requests[index].op == 2'd2) begin
-          store[requests[index].qid] = requests[index].record;
+          store_write(requests[index].qid, requests[index].record);
           fab_outstanding--;
         end else begin
           fills.push_back('{qid: requests[index].qid, record: store[requests[index].qid], due: 64'(fill_due(cycle))});
@@ -135,7 +135,7 @@ module fabric_model (
         if (fab_reorder) begin
           accept_request(req_data[1:0], qid, req_data[127:16]);
         end else begin
-          if (req_data[1:0] == 2'd2) store[qid] = req_data[127:16];
+          if (req_data[1:0] == 2'd2) store_write(qid, req_data[127:16]);
           if (req_data[1:0] == 2'd1) fills.push_back('{qid: qid, record: '0, due: 64'(fill_due(cycle))});
           returns.push_back(cycle + 2);
         end
@@ -156,32 +156,30 @@ module fabric_model (
       // fill data, in any order, within the credits that this fabric uses
       fill_valid <= 1'b0;
       if (fill_credits > FILL_CREDITS - fab_window) begin
-        if (fab_script.size() > 0) begin
+        pick = -1;
+        for (int index = 0; index < fills.size(); index++)
+          if (pick < 0 && longint'(fills[index].due) <= cycle && !fab_fill_hold[fills[index].qid]) pick = index;
+        if (fab_script.size() > 0 && !(fab_fills_first && pick >= 0)) begin
           activity(-1);
           gate_fill(slice_of(fab_script[0][15:2]));
           fill_valid <= 1'b1;
           fill_data <= fab_script.pop_front();
           fill_credits--;
           fills_sent++;
-        end else begin
-          pick = -1;
-          for (int index = 0; index < fills.size(); index++)
-            if (pick < 0 && longint'(fills[index].due) <= cycle && !fab_fill_hold[fills[index].qid]) pick = index;
-          if (pick >= 0) begin
-            qid = fills[pick].qid;
-            record = fab_reorder ? fills[pick].record : store[qid];
-            fills.delete(pick);
-            fab_outstanding--;
-            activity(-1);
-            gate_fill(slice_of(qid));
-            fill_valid <= 1'b1;
-            fill_data <= {record, qid, 2'd1};
-            fill_credits--;
-            fills_sent++;
-            last_filled = qid;
-            last_filled_cycle = cycle;
-            fill_sent(qid);
-          end
+        end else if (pick >= 0) begin
+          qid = fills[pick].qid;
+          record = fab_reorder ? fills[pick].record : store[qid];
+          fills.delete(pick);
+          fab_outstanding--;
+          activity(-1);
+          gate_fill(slice_of(qid));
+          fill_valid <= 1'b1;
+          fill_data <= {record, qid, 2'd1};
+          fill_credits--;
+          fills_sent++;
+          last_filled = qid;
+          last_filled_cycle = cycle;
+          fill_sent(qid);
         end
       end
     end

@@ -2164,6 +2164,7 @@ module qpc_tb;
     logic [31:0] data;
     cycle_limit = 60000;
     power_up();
+    stale_records_after_reset();
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int tag = 0; tag < 4; tag++) pool.push_back(qid_of(slice, 50 + slice, tag));
       for (int tag = 4; tag < 6; tag++) cold.push_back(qid_of(slice, 50 + slice, tag));
@@ -2253,6 +2254,168 @@ module qpc_tb;
     check_slice_counters(1);
     check_slice_counters(6);
     cut_accesses();
+    finish_test();
+  endtask
+
+  // Queues of slice 3 rest in the store with records that a core reset makes stale: two are
+  // ACTIVE, one with a command in flight and one with its SQ full, and two are DRAINING with a
+  // command in flight.
+  task automatic stale_records_before_reset(input int stale[$]);
+    int mates[$];
+    for (int tag = 4; tag < 8; tag++) mates.push_back(qid_of(3, 70, tag));
+    create_queues(stale, 4);
+    foreach (stale[index]) queue_hold[stale[index]] = 1'b1;
+    send_and_dispatch(stale[0], 1);
+    send_and_dispatch(stale[1], 4);
+    send_and_dispatch(stale[2], 1);
+    send_and_dispatch(stale[3], 1);
+    admin_push(2, stale[2], 0);
+    admin_push(2, stale[3], 0);
+    cycles(60);
+    create_queues(mates, 4);
+    foreach (stale[index])
+      if (fab_cached[stale[index]]) fail($sformatf("queue %0d stayed cached before the core reset", stale[index]));
+    if (store[stale[0]].state != STATE_ACTIVE || store[stale[0]].inflight != 16'd1 || store[stale[1]].state != STATE_ACTIVE || store[stale[1]].inflight != 16'd4
+        || store[stale[2]].state != STATE_DRAINING || store[stale[2]].inflight != 16'd1 || store[stale[3]].state != STATE_DRAINING || store[stale[3]].inflight != 16'd1)
+      fail($sformatf("queues %0d, %0d, %0d and %0d stored with states %0d, %0d, %0d, %0d and inflight %0d, %0d, %0d, %0d before the core reset",
+                     stale[0], stale[1], stale[2], stale[3], store[stale[0]].state, store[stale[1]].state, store[stale[2]].state, store[stale[3]].state,
+                     store[stale[0]].inflight, store[stale[1]].inflight, store[stale[2]].inflight, store[stale[3]].inflight));
+  endtask
+
+  // A queue of slice 5 rests in the store DRAINING with nothing in flight while the reject that
+  // would end its drain waits to post: tr_cqe is held while the posts of seven other queues fill
+  // the slice's entry path, and one place is let free once the reject has formed, which the
+  // queue's completion takes. tr_cqe stays held.
+  task automatic drain_cut_before_reset(input int closing, input int crowd[$]);
+    int mates[$];
+    for (int tag = 1; tag < 5; tag++) mates.push_back(qid_of(5, set_of(14'(closing)), tag));
+    create_queues({closing, crowd}, 4);
+    queue_hold[closing] = 1'b1;
+    send_and_dispatch(closing, 1);
+    foreach (crowd[index]) begin
+      queue_hold[crowd[index]] = 1'b1;
+      send_and_dispatch(crowd[index], 1);
+    end
+    admin_push(2, closing, 0);
+    cycles(40);
+    cqe_block = 1'b1;
+    foreach (crowd[index]) void'(complete_held_now(crowd[index], 15'd0));
+    cycles(100);
+    void'(complete_held_now(closing, 15'd0));
+    cycles(40);
+    send_capsules(closing, 1);
+    cycles(40);
+    #(core_period * 0.5);
+    cqe_block = 1'b0;
+    cycles(1);
+    #(core_period * 0.5);
+    cqe_block = 1'b1;
+    cycles(20);
+    create_queues(mates, 4);
+    if (fab_cached[closing] || store[closing].state != STATE_DRAINING || store[closing].inflight != 16'd0 || queue_state[closing] != STATE_DRAINING)
+      fail($sformatf("queue %0d, cached %0d, stored with state %0d and inflight %0d, acknowledged %0d, before the core reset",
+                     closing, fab_cached[closing], store[closing].state, store[closing].inflight, queue_state[closing] != STATE_DRAINING));
+  endtask
+
+  // another queue of the slice drains and takes the drain tracker's first place
+  task automatic drain_other(input int other);
+    create_queues(one(other), 4);
+    queue_hold[other] = 1'b1;
+    send_and_dispatch(other, 1);
+    admin_push(2, other, 0);
+    cycles(40);
+    queue_hold[other] = 1'b0;
+    void'(release_held(other, 1, 4));
+    wait_invalid(other, 1000);
+  endtask
+
+  // After the reset, the delete of the queue whose record counted a command is acknowledged
+  // with status 0, the DRAINING records are taken as INVALID, so a create answers 0 and a delete
+  // 2, and the full queue takes capsules up to its depth. After another drain in slice 5, a
+  // capsule of the queue whose drain the reset cut is dropped and brings no acknowledgement.
+  task automatic stale_records_after_reset();
+    int stale[$];
+    int closing;
+    int crowd[$];
+    for (int tag = 0; tag < 4; tag++) stale.push_back(qid_of(3, 70, tag));
+    closing = qid_of(5, 80, 0);
+    for (int set = 81; set < 88; set++) crowd.push_back(qid_of(5, set, 0));
+    stale_records_before_reset(stale);
+    drain_cut_before_reset(closing, crowd);
+    core_reset(5);
+    cqe_block = 1'b0;
+    wait_core_ready();
+
+    // the commands that the stored records count complete in the old generation and are dropped
+    void'(release_held(-1, 1 << 30, 4));
+    cycles(40);
+
+    admin_push(2, stale[0], 0);
+    for (int waited = 0; waited < 1000 && queue_state[stale[0]] != STATE_INVALID; waited += 4) cycles(4);
+    if (queue_state[stale[0]] != STATE_INVALID)
+      fail($sformatf("delete of queue %0d, whose record counted a command that the core reset lost, not acknowledged", stale[0]));
+    admin_push(1, stale[2], 4);
+    admin_push(2, stale[3], 0);
+    for (int waited = 0; waited < 1000 && (adm_script.size() > 0 || ack_expect[3].size() > 0); waited += 4) cycles(4);
+    if (adm_script.size() > 0 || ack_expect[3].size() > 0 || !queue_open[stale[2]])
+      fail($sformatf("create of queue %0d and delete of queue %0d, stored DRAINING before the core reset, not acknowledged with status 0 and 2", stale[2], stale[3]));
+    send_and_dispatch(stale[2], 1);
+
+    queue_hold[stale[1]] = 1'b1;
+    send_capsules(stale[1], 4);
+    for (int waited = 0; waited < 1000 && queue_dispatched[stale[1]] < 4; waited += 4) cycles(4);
+    if (queue_dispatched[stale[1]] != 4 || queue_rejected[stale[1]] != 0)
+      fail($sformatf("queue %0d, stored full before the core reset, dispatched %0d and rejected %0d of 4 capsules", stale[1], queue_dispatched[stale[1]], queue_rejected[stale[1]]));
+    queue_hold[stale[1]] = 1'b0;
+    void'(release_held(stale[1], 4, 4));
+    send_capsules(stale[1], 6);
+
+    drain_other(qid_of(5, 88, 0));
+    send_capsules(closing, 1);
+    settle(4000);
+    expect_reg(3, REG_CNT_DROPPED, 32'(cnt_dropped[3]), "CNT_DROPPED");
+    expect_reg(5, REG_CNT_INVALID, 32'(cnt_invalid[5]), "CNT_INVALID");
+  endtask
+
+  // A record is current again once its slice has had a multiple of 65,536 core resets since it
+  // was written, as its epoch then matches. A queue is left DRAINING with nothing in flight and
+  // its reject lost that many resets before, so its capsule is rejected as draining, and the post
+  // that ends the drain brings no acknowledgement, because the drain tracker does not hold the
+  // queue. The run takes about 330,000 cycles, so only make bench-faults runs it.
+  task automatic test_epoch_wrap();
+    int closing;
+    int crowd[$];
+    cycle_limit = 400000;
+    power_up();
+    closing = qid_of(5, 80, 0);
+    for (int set = 81; set < 88; set++) crowd.push_back(qid_of(5, set, 0));
+    drain_cut_before_reset(closing, crowd);
+
+    // resets of two cycles, each cutting the walk of the one before, then a last one of five
+    for (int count = 1; count < 65536; count++) begin
+      #(core_period * 0.3);
+      core_rst_n = 1'b0;
+      cycles(2);
+      #(core_period * 0.4);
+      core_rst_n = 1'b1;
+      cycles(3);
+    end
+    #(core_period * 0.3);
+    core_rst_n = 1'b0;
+    cycles(5);
+    core_reset_model(65536);
+    #(core_period * 0.4);
+    core_rst_n = 1'b1;
+    cqe_block = 1'b0;
+    wait_core_ready();
+
+    drain_other(qid_of(5, 88, 0));
+    send_capsules(closing, 1);
+    for (int waited = 0; waited < 1000 && (queue_rejected[closing] == 0 || store[closing].state != STATE_INVALID); waited += 4) cycles(4);
+    settle(4000);
+    if (queue_rejected[closing] != 1 || store[closing].state != STATE_INVALID)
+      fail($sformatf("capsule of queue %0d, stored DRAINING 65,536 core resets before, gave %0d rejects and left its record in state %0d",
+                     closing, queue_rejected[closing], store[closing].state));
     finish_test();
   endtask
 
@@ -3122,6 +3285,134 @@ module qpc_tb;
     settle(3000);
   endtask
 
+  // A capsule of a full queue is taken a set number of cycles after the be_cpl handshake of the
+  // queue's own completion, which waits behind completions of other queues while every merge
+  // entry is open under MERGE_HOLD 255. The completion's entry must reach tr_cqe before the
+  // reject's. With two completions ahead the queue's completion waits in the slice, and with
+  // eight it waits in the top.
+  task automatic review_reject_behind_completions();
+    int full;
+    int ahead[$];
+    int crowd[$];
+    int counts[$];
+    int gaps[$];
+    int completed;
+    int rejected;
+    longint accepted;
+    longint taken;
+    full = qid_of(6, 10, 5);
+    for (int index = 0; index < 8; index++) ahead.push_back(qid_of(6, 11 + index, 5));
+    for (int index = 0; index < 8; index++) crowd.push_back(qid_of(6, 19 + index, 5));
+    create_queues(one(full), 1);
+    create_queues({ahead, crowd}, 4);
+    reg_write(6, REG_MERGE_HOLD, 32'd255);
+    reg_write(6, REG_MERGE_FOLD_MAX, 32'd4);
+    counts = {2, 8, 8};
+    gaps = {9, 9, 30};
+    foreach (counts[round]) begin
+
+      // one command each in flight, then the crowd's completions open every merge entry
+      queue_hold[full] = 1'b1;
+      send_and_dispatch(full, 1);
+      for (int index = 0; index < counts[round]; index++) begin
+        queue_hold[ahead[index]] = 1'b1;
+        send_and_dispatch(ahead[index], 1);
+      end
+      foreach (crowd[index]) begin
+        queue_hold[crowd[index]] = 1'b1;
+        send_and_dispatch(crowd[index], 1);
+      end
+      foreach (crowd[index]) void'(complete_held_now(crowd[index], 15'd0));
+      for (int waited = 0; waited < 200 && be_script.size() > 0; waited++) cycles(1);
+      cycles(30);
+
+      // the other completions one a cycle, then the full queue's own, then its capsule
+      completed = queue_completed[full];
+      rejected = queue_rejected[full];
+      for (int index = 0; index < counts[round]; index++) void'(complete_held_now(ahead[index], 15'd0));
+      void'(complete_held_now(full, 15'd0));
+      for (int waited = 0; waited < 200 && queue_completed[full] == completed; waited++) cycles(1);
+      accepted = longint'(queue_completions[full][$].accepted);
+      cap_script.push_back('{qid: 14'(full), not_before: 64'(accepted + gaps[round] - 1)});
+      taken = -1;
+      for (int waited = 0; waited < 200 && taken < 0; waited++) begin
+        cycles(1);
+        if (tr_cap_valid && tr_cap_ready && int'(tr_cap_data[29:16]) == full) taken = cycle;
+      end
+      if (taken - accepted != gaps[round])
+        fail($sformatf("capsule of queue %0d taken %0d cycles after its completion, not %0d", full, taken - accepted, gaps[round]));
+      for (int waited = 0; waited < 800 && (queue_rejected[full] == rejected || queue_completions[full].size() > 0); waited += 4) cycles(4);
+      $display("full queue %0d: completion behind %0d others, capsule %0d cycles later: %0d reject, %0d completions without entry",
+               full, counts[round], taken - accepted, queue_rejected[full] - rejected, queue_completions[full].size());
+      if (queue_rejected[full] != rejected + 1)
+        fail($sformatf("capsule of full queue %0d taken %0d cycles after its completion gave %0d rejects", full, taken - accepted, queue_rejected[full] - rejected));
+      queue_hold[full] = 1'b0;
+      foreach (ahead[index]) queue_hold[ahead[index]] = 1'b0;
+      foreach (crowd[index]) queue_hold[crowd[index]] = 1'b0;
+      settle(3000);
+    end
+    reg_write(6, REG_MERGE_HOLD, 32'd16);
+  endtask
+
+  // Four misses of one set wait for their fills. The fabric then sends the fills with beats
+  // that no miss asked for, one beat in every cycle with a credit: the four fills first, or one
+  // or two fills first and the others a few cycles later among the stray beats. Every stray beat
+  // is dropped and counted, and every fill is installed.
+  task automatic review_stray_fill_beats();
+    int slice;
+    int set[$];
+    int cold[$];
+    int dispatched[$];
+    int strays[$];
+    int first[$];
+    int delay[$];
+    logic [127:0] word;
+    slice = 1;
+    for (int tag = 0; tag < 8; tag++) set.push_back(qid_of(slice, 40, tag));
+    create_queues(set, 7);
+    settle(2000);
+    reg_write(slice, REG_CNT_DROPPED, 32'd0);
+    strays = {16, 40, 28};
+    first = {4, 1, 2};
+    delay = {0, 2, 3};
+    foreach (strays[round]) begin
+      cold.delete();
+      dispatched.delete();
+      foreach (set[index])
+        if (!fab_cached[set[index]]) begin
+          cold.push_back(set[index]);
+          dispatched.push_back(queue_dispatched[set[index]]);
+        end
+      if (cold.size() != WAYS) fail($sformatf("slice %0d set 40 holds %0d of its 8 queues", slice, 8 - cold.size()));
+      foreach (cold[index]) begin
+        fab_fill_hold[cold[index]] = 1'b1;
+        send_capsules(cold[index], 1);
+      end
+      for (int waited = 0; waited < 400 && pick_uncached(cold) >= 0; waited += 4) cycles(4);
+      cycles(fab_latency_max + 10);
+
+      fab_fills_first = 1'b1;
+      for (int index = 0; index < strays[round]; index++) begin
+        word = {$urandom, $urandom, $urandom, $urandom};
+        word[15:0] = {qid_of(slice, 41 + index % 16, index / 16), 2'd1};
+        fab_script.push_back(word);
+        cnt_dropped[slice]++;
+      end
+      foreach (cold[index]) begin
+        if (index == first[round]) cycles(delay[round]);
+        fab_fill_hold[cold[index]] = 1'b0;
+      end
+      foreach (cold[index]) begin
+        for (int waited = 0; waited < 600 && queue_dispatched[cold[index]] == dispatched[index]; waited += 4) cycles(4);
+        if (queue_dispatched[cold[index]] == dispatched[index])
+          fail($sformatf("capsule of queue %0d not dispatched after its fill, sent among %0d stray fill beats", cold[index], strays[round]));
+      end
+      fab_fills_first = 1'b0;
+      settle(3000);
+    end
+    expect_reg(slice, REG_CNT_DROPPED, 32'(strays.sum()), "CNT_DROPPED after the stray fill beats");
+  endtask
+
   task automatic test_review();
     cycle_limit = 120000;
     power_up();
@@ -3138,6 +3429,8 @@ module qpc_tb;
     review_capsule_meets_admin();
     review_delete_at_full_count(7);
     review_delete_at_full_count(0);
+    review_reject_behind_completions();
+    review_stray_fill_beats();
     check_slice_counters(1);
     check_slice_counters(3);
     check_slice_counters(2);
@@ -3163,6 +3456,7 @@ module qpc_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "review": test_review();
+      "epoch_wrap": test_epoch_wrap();
       default: begin
         $display("unknown test %s", name);
         $display("BENCH FAIL");

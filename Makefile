@@ -155,10 +155,10 @@ $(SLICE)/route.odb: export FLOW_OUT := $(SLICE)
 $(SLICE)/route.odb: THREADS := $(SLICE_THREADS)
 $(SLICE)/route.odb: export FLOW_SDC := $(SLICE_SDC)
 $(SLICE)/route.odb: $(SLICE)/route.stamp
-	@rm -f $(SLICE)/route.summary
+	@rm -f $(SLICE)/route.summary $(SLICE)/overflow.txt
 	@$(call timed,$(call pnr_run,flow/qpc_slice/route.tcl,$(SLICE)/route.log) > /dev/null,route-slice) \
 		|| { grep -i -A3 "fault\|error" $(SLICE)/route.log | tail -30; cat $(SLICE)/route.summary; exit 1; }
-	@cat $(SLICE)/route.summary
+	@cat $(SLICE)/route.summary $(SLICE)/overflow.txt
 
 # equivalence of the placed netlist with the RTL, scan outputs off and scan_en held low;
 # the checker refuses inputs in its own folder and paths through links, so it runs in the
@@ -928,10 +928,10 @@ $(ECO_SLICE)/route.odb: export FLOW_SDC := $(SLICE_SDC)
 $(ECO_SLICE)/route.odb: export ECO_BASE_DB := $(SLICE)/route.odb
 $(ECO_SLICE)/route.odb: export ECO_EDITS := $(ECO_SLICE)/patch.tcl
 $(ECO_SLICE)/route.odb: $(ECO_SLICE)/route.stamp
-	@rm -f $(ECO_SLICE)/eco.summary $(ECO_SLICE)/route.summary
+	@rm -f $(ECO_SLICE)/eco.summary $(ECO_SLICE)/route.summary $(ECO_SLICE)/overflow.txt
 	@$(call timed,$(call pnr_run,flow/qpc_slice/eco.tcl,$(ECO_SLICE)/eco.log) > /dev/null,eco-slice) \
 		|| { grep -i -A3 "fault\|error" $(ECO_SLICE)/eco.log | tail -30; exit 1; }
-	@cat $(ECO_SLICE)/eco.summary $(ECO_SLICE)/route.summary
+	@cat $(ECO_SLICE)/eco.summary $(ECO_SLICE)/route.summary $(ECO_SLICE)/overflow.txt
 
 # the revision's views, a corner a session, as the base slice's
 $(eval $(call stamp,$(ECO_SLICE)/views.stamp,$(ECO_SLICE)/route.odb $(SLICE_FLOW) flow/qpc_slice/views.tcl tools/tools.mk))
@@ -1130,10 +1130,10 @@ $(SELECT_SLICE)/route.odb: export FLOW_SDC := $(SLICE_SDC)
 $(SELECT_SLICE)/route.odb: export ECO_BASE_DB := $(ECO_SLICE)/route.odb
 $(SELECT_SLICE)/route.odb: export ECO_EDITS := $(SELECT_SLICE)/spare_patch.tcl
 $(SELECT_SLICE)/route.odb: $(SELECT_SLICE)/route.stamp
-	@rm -f $(SELECT_SLICE)/eco.summary $(SELECT_SLICE)/route.summary
+	@rm -f $(SELECT_SLICE)/eco.summary $(SELECT_SLICE)/route.summary $(SELECT_SLICE)/overflow.txt
 	@$(call timed,$(call pnr_run,flow/qpc_slice/eco_metal.tcl,$(SELECT_SLICE)/eco.log) > /dev/null,select-slice) \
 		|| { grep -i -A3 "fault\|error" $(SELECT_SLICE)/eco.log | tail -30; exit 1; }
-	@cat $(SELECT_SLICE)/eco.summary $(SELECT_SLICE)/route.summary
+	@cat $(SELECT_SLICE)/eco.summary $(SELECT_SLICE)/route.summary $(SELECT_SLICE)/overflow.txt
 
 # the select revision's views, a corner a session, as the base slice's
 $(eval $(call stamp,$(SELECT_SLICE)/views.stamp,$(SELECT_SLICE)/route.odb $(SLICE_FLOW) flow/qpc_slice/views.tcl tools/tools.mk))

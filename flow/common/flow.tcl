@@ -453,38 +453,56 @@ proc flow_located_inst {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# routing overflow in the global route's congestion report, by the channels between macros
+# The global route's congestion markers that the database holds, as {x0 y0 x1 y1 tracks} in um.
+# They stay in the database, and a global route that stores none leaves those of the last one.
+proc flow_overflow_markers {} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set markers {}
+  foreach category [$block getMarkerCategories] {
+    if {[$category getName] ne "Global route"} {
+      continue
+    }
+    foreach kind [$category getMarkerCategories] {
+      foreach marker [$kind getMarkers] {
+        if {![regexp {capacity:(\d+) usage:(\d+)} [$marker getComment] -> capacity usage]} {
+          error "congestion marker without capacity and usage: [$marker getComment]"
+        }
+        set box [$marker getBBox]
+        lappend markers [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+          [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}] [expr {$usage - $capacity}]]
+      }
+    }
+  }
+  lsort $markers
+}
+
+# overflow in tracks and gcell edges within a box, and in the whole layout with no box
+proc flow_overflow_in {markers {area {}}} {
+  set tracks 0
+  set edges 0
+  foreach marker $markers {
+    lassign $marker x0 y0 x1 y1 excess
+    if {[llength $area]} {
+      lassign $area ax0 ay0 ax1 ay1
+      if {!($x0 < $ax1 && $ax0 < $x1 && $y0 < $ay1 && $ay0 < $y1)} {
+        continue
+      }
+    }
+    incr tracks $excess
+    incr edges
+  }
+  list $tracks $edges
+}
+
+# global route overflow by macro channel, on the stage's summary line
 proc flow_report_overflow {stage} {
-  set summary "$stage: global route overflow"
-  set report $::flow_out/$stage.congestion.rpt
-  set boxes {}
-  if {[file exists $report]} {
-    set handle [open $report]
-    set excess 1
-    foreach line [split [read $handle] "\n"] {
-      if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
-        set excess [expr {$usage - $capacity}]
-      }
-      if {[regexp {bbox = \(\s*([\d.]+),\s*([\d.]+)\s*\) - \(\s*([\d.]+),\s*([\d.]+)\s*\)} $line -> x0 y0 x1 y1]} {
-        lappend boxes [list $x0 $y0 $x1 $y1 $excess]
-      }
-    }
-    close $handle
-  }
-  set total 0
-  foreach box $boxes {
-    incr total [lindex $box 4]
-  }
-  append summary " $total tracks in [llength $boxes] gcell edges; by macro channel"
-  foreach {name x0 y0 x1 y1} [flow_macro_channels] {
-    set excess 0
-    foreach box $boxes {
-      lassign $box bx0 by0 bx1 by1 over
-      if {$bx0 < $x1 && $x0 < $bx1 && $by0 < $y1 && $y0 < $by1} {
-        incr excess $over
-      }
-    }
-    append summary " $name $excess"
+  set markers [flow_overflow_markers]
+  lassign [flow_overflow_in $markers] tracks edges
+  set summary "$stage: global route overflow $tracks tracks in $edges gcell edges; by macro channel"
+  foreach channel [flow_macro_channels] {
+    lassign $channel name west east x0 y0 x1 y1
+    append summary " $name [lindex [flow_overflow_in $markers [list $x0 $y0 $x1 $y1]] 0]"
   }
   puts $summary
   set handle [open $::flow_out/$stage.summary a]
@@ -492,26 +510,98 @@ proc flow_report_overflow {stage} {
   close $handle
 }
 
-# the gaps between macros that stand side by side in one row, west to east, in um
+# overflow.txt in the build folder: the markers that the database holds, by macro channel, with
+# the global route that wrote them
+proc flow_write_overflow {source} {
+  set markers [flow_overflow_markers]
+  set handle [open $::flow_out/overflow.txt w]
+  puts $handle "Global route overflow of [file tail $::flow_out] by macro channel, in tracks over capacity and in gcell edges."
+  puts $handle "Source: $source."
+  puts $handle ""
+  puts $handle [format "%-14s %-28s %-17s %-17s %6s %6s" channel "between macros" "x (um)" "y (um)" tracks edges]
+  set channel_tracks 0
+  set channel_edges 0
+  foreach channel [flow_macro_channels] {
+    lassign $channel name west east x0 y0 x1 y1
+    lassign [flow_overflow_in $markers [list $x0 $y0 $x1 $y1]] tracks edges
+    puts $handle [format "%-14s %-28s %-17s %-17s %6d %6d" $name "$west $east" \
+      [format "%.3f-%.3f" $x0 $x1] [format "%.3f-%.3f" $y0 $y1] $tracks $edges]
+    incr channel_tracks $tracks
+    incr channel_edges $edges
+  }
+  lassign [flow_overflow_in $markers] tracks edges
+  puts $handle [format "%-79s %6d %6d" "every macro channel" $channel_tracks $channel_edges]
+  puts $handle [format "%-79s %6d %6d" "whole layout" $tracks $edges]
+  close $handle
+}
+
+# overflow.txt of an ECO stage, which routes only the nets whose pins changed, from the markers
+# that it read with the layout it starts from
+proc flow_write_eco_overflow {start_markers rerouted} {
+  if {[flow_overflow_markers] eq $start_markers} {
+    flow_write_overflow "the last whole global route of the layout that this stage starts from, whose congestion markers the database carries; this stage routes only the $rerouted nets whose pins changed, by an incremental global route that left the markers as they were"
+  } else {
+    flow_write_overflow "the layout that this stage starts from and this stage's incremental global route of the $rerouted nets whose pins changed, which changed its congestion markers"
+  }
+}
+
+# The gaps between two macros that face each other with no macro between them, where the gap
+# is narrower than the stretch along which they face, as
+# {name west_or_south east_or_north x0 y0 x1 y1} in um. The open region between macros at
+# opposite edges of the layout is no channel. Names count west to east among the channels
+# with the same south edge, at that edge's height.
 proc flow_macro_channels {} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
-  set rows {}
+  set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+      regsub {\..*$} [$inst getName] {} short
+      lappend macros [list [string map {\\ {}} $short] [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+        [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+    }
+  }
+  set gaps {}
+  foreach first $macros {
+    lassign $first first_name ax0 ay0 ax1 ay1
+    foreach second $macros {
+      lassign $second second_name bx0 by0 bx1 by1
+      if {$bx0 > $ax1 && min($ay1, $by1) > max($ay0, $by0)} {
+        set box [list $ax1 [expr {max($ay0, $by0)}] $bx0 [expr {min($ay1, $by1)}]]
+        set width [expr {$bx0 - $ax1}]
+        set length [expr {min($ay1, $by1) - max($ay0, $by0)}]
+      } elseif {$by0 > $ay1 && min($ax1, $bx1) > max($ax0, $bx0)} {
+        set box [list [expr {max($ax0, $bx0)}] $ay1 [expr {min($ax1, $bx1)}] $by0]
+        set width [expr {$by0 - $ay1}]
+        set length [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+      } else {
+        continue
+      }
+      lassign $box x0 y0 x1 y1
+      set between 0
+      foreach other $macros {
+        lassign $other other_name ox0 oy0 ox1 oy1
+        if {$ox0 < $x1 && $x0 < $ox1 && $oy0 < $y1 && $y0 < $oy1} {
+          set between 1
+        }
+      }
+      if {!$between && $width < $length} {
+        lappend gaps [list $y0 $x0 $first_name $second_name $x0 $y0 $x1 $y1]
+      }
     }
   }
   set channels {}
-  dict for {bottom macros} $rows {
-    set macros [lsort -integer -index 0 $macros]
-    set index 0
-    foreach west [lrange $macros 0 end-1] east [lrange $macros 1 end] {
-      lappend channels "channel[incr index]@[format %.1f [expr {$bottom / $dbu}]]" \
-        [expr {[lindex $west 1] / $dbu}] [expr {$bottom / $dbu}] [expr {[lindex $east 0] / $dbu}] \
-        [expr {min([lindex $west 2], [lindex $east 2]) / $dbu}]
+  set index 0
+  set edge ""
+  foreach gap [lsort -real -index 0 [lsort -real -index 1 $gaps]] {
+    lassign $gap bottom west first_name second_name x0 y0 x1 y1
+    set height [format %.1f $bottom]
+    if {$height ne $edge} {
+      set edge $height
+      set index 0
     }
+    lappend channels [list "channel[incr index]@$height" $first_name $second_name $x0 $y0 $x1 $y1]
   }
   return $channels
 }

@@ -10,6 +10,7 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set start_markers [flow_overflow_markers]
 global_route -start_incremental
 
 # the patch on spare masters, as spare_patch.py writes it
@@ -267,5 +268,6 @@ flow_extract route
 flow_report_timing route
 flow_report_hold route
 flow_report_area route
+flow_write_eco_overflow $start_markers $rerouted
 flow_save route
 flow_finish

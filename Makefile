@@ -54,12 +54,13 @@ timed = { start=$$(date +%s); $(1); status=$$?; \
 # The context macro's view leaves a 0.1 um strip of M4 unobstructed along each side edge,
 # beside its M4 supply bars, and the router's wires into the pins there break end-of-line
 # rules. The layout reads a copy whose M4 obstruction covers the whole macro, as the other
-# two macros' views do.
+# two macros' views do. Make calls that run side by side on an empty build folder each write
+# the copy, so each writes a file of its own and renames it into place.
 $(BUILD)/views/fakeregfile_128x64.lef: $(LEF_DIR)/fakeregfile_128x64.lef
 	@mkdir -p $(@D)
-	@sed 's/^\( *\)RECT 0.1 0 8.260 33.600 ;$$/\1RECT 0 0 8.360 33.600 ;/' $< > $@.next
-	@if cmp -s $< $@.next; then rm $@.next; echo "no M4 obstruction to widen in $<"; exit 1; fi
-	@mv $@.next $@
+	@next=$@.$$$$; sed 's/^\( *\)RECT 0.1 0 8.260 33.600 ;$$/\1RECT 0 0 8.360 33.600 ;/' $< > $$next; \
+		if cmp -s $< $$next; then rm $$next; echo "no M4 obstruction to widen in $<"; exit 1; fi; \
+		mv $$next $@
 
 # synthesis
 

@@ -480,14 +480,16 @@ TOP_FLOW := flow/qpc_top/setup.tcl $(FLOW_COMMON) $(TOP_SDC_ALL)
 ifneq ($(wildcard $(SLICE)/views/qpc_slice.lef),)
 TOP_BLOCK_LEF := $(TOP)/views/qpc_slice.lef
 TOP_BLOCK_LIB := $(SLICE)/views/qpc_slice_SS.lib
+TOP_BLOCK_LIB_TYPICAL := $(SLICE)/views/qpc_slice_TT.lib
 TOP_BLOCK_LIB_FAST := $(SLICE)/views/qpc_slice_FF.lib
 else
 TOP_BLOCK_LEF := $(TOP)/slice/qpc_slice.lef
 TOP_BLOCK_LIB := $(TOP)/slice/qpc_slice_SS.lib
+TOP_BLOCK_LIB_TYPICAL := $(TOP)/slice/qpc_slice_TT.lib
 TOP_BLOCK_LIB_FAST := $(TOP)/slice/qpc_slice_FF.lib
 endif
 
-.PHONY: floorplan-top place-top cts-top gds-top ir-top ir-flat-top picture-top
+.PHONY: floorplan-top place-top early-top cts-top gds-top ir-top ir-flat-top picture-top
 
 # the slice flow's abstract with a notch in its blockage behind each edge pin
 $(TOP)/views/qpc_slice.lef: $(SLICE)/views/qpc_slice.lef flow/qpc_top/notch_lef.py
@@ -509,18 +511,22 @@ $(TOP)/slice/qpc_slice.lef: $(TOP)/slice.stamp
 
 $(TOP)/slice/qpc_slice_SS.lib: $(TOP)/slice/qpc_slice.lef
 
-$(TOP)/slice/qpc_slice_FF.lib: export FLOW_OUT := $(TOP)/slice
-$(TOP)/slice/qpc_slice_FF.lib: export SLICE_DB := $(SLICE)/place.odb
-$(TOP)/slice/qpc_slice_FF.lib: export SLICE_SDC := $(SLICE_SDC)
-$(TOP)/slice/qpc_slice_FF.lib: export QPC_NO_DRIVERS := 1
+INTERIM_LIBS := $(TOP)/slice/qpc_slice_TT.lib $(TOP)/slice/qpc_slice_FF.lib
+
+$(TOP)/slice/qpc_slice_TT.lib: export VIEW_CORNER := typical
 $(TOP)/slice/qpc_slice_FF.lib: export VIEW_CORNER := fast
-$(TOP)/slice/qpc_slice_FF.lib: export BLOCK_LEFS :=
-$(TOP)/slice/qpc_slice_FF.lib: export BLOCK_LIBS_SLOW :=
-$(TOP)/slice/qpc_slice_FF.lib: export BLOCK_LIBS_FAST :=
-$(TOP)/slice/qpc_slice_FF.lib: $(TOP)/slice.stamp
+$(INTERIM_LIBS): export FLOW_OUT := $(TOP)/slice
+$(INTERIM_LIBS): export SLICE_DB := $(SLICE)/place.odb
+$(INTERIM_LIBS): export SLICE_SDC := $(SLICE_SDC)
+$(INTERIM_LIBS): export QPC_NO_DRIVERS := 1
+$(INTERIM_LIBS): export BLOCK_LEFS :=
+$(INTERIM_LIBS): export BLOCK_LIBS_SLOW :=
+$(INTERIM_LIBS): export BLOCK_LIBS_TYPICAL :=
+$(INTERIM_LIBS): export BLOCK_LIBS_FAST :=
+$(INTERIM_LIBS): $(TOP)/slice.stamp
 	@mkdir -p $(TOP)/slice
-	@$(call timed,$(call pnr_run,flow/qpc_top/slice_views.tcl,$(TOP)/slice/views_fast.log) > /dev/null,slice-views-fast-top) \
-		|| { grep -i -A3 "fault\|error" $(TOP)/slice/views_fast.log | tail -30; exit 1; }
+	@$(call timed,$(call pnr_run,flow/qpc_top/slice_views.tcl,$(TOP)/slice/views_$(VIEW_CORNER).log) > /dev/null,slice-views-$(VIEW_CORNER)-top) \
+		|| { grep -i -A3 "fault\|error" $(TOP)/slice/views_$(VIEW_CORNER).log | tail -30; exit 1; }
 
 floorplan-top: $(TOP)/floorplan.odb
 
@@ -553,6 +559,16 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 	@$(call timed,$(call pnr_run,flow/qpc_top/place.tcl,$(TOP)/place.log) > /dev/null,place-top) \
 		|| { grep -i -A3 "fault\|error" $(TOP)/place.log | tail -30; exit 1; }
 	@cat $(TOP)/place.summary
+
+# The early sign-off of the placed top, which CI runs: the placed DEF, with its chains stitched,
+# and the slice's views at every corner as the placement read them, in place of the routed
+# slice's views that a whole run reads.
+EARLY_OUT ?= $(BUILD)/signoff
+
+early-top: $(TOP)/place.odb $(TOP_BLOCK_LIB_TYPICAL) $(TOP_BLOCK_LIB_FAST)
+	@$(call timed,signoff run signoff/qpc_top.toml --early $(TOP)/place.def -D slice_lef=$(TOP_BLOCK_LEF) \
+		-D slice_slow=$(TOP_BLOCK_LIB) -D slice_typical=$(TOP_BLOCK_LIB_TYPICAL) -D slice_fast=$(TOP_BLOCK_LIB_FAST) \
+		-j $(THREADS) --out $(EARLY_OUT)/qpc_top.early,early-top)
 
 cts-top: $(TOP)/cts.odb
 

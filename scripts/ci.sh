@@ -76,7 +76,6 @@ layout() {
     return
   fi
   step early-slice signoff_early qpc_slice build/qpc_slice/place.def &
-  step early-top signoff_early qpc_top build/qpc_top/synth/netlist.v &
   step floorplan-slice floorplan --level slice --def build/qpc_slice/place.def --flow flow/qpc_slice/floorplan.tcl \
     --stage placed --pending signoff/pending &
   step equiv-slice make equiv-slice
@@ -84,16 +83,19 @@ layout() {
   wait
 }
 
-# the top is placed around the slice's own views once they exist, else around interim ones
+# The top is placed around the slice's own views once they exist, else around interim ones, and
+# its early run judges the placed DEF with the views that the placement read.
 top_layout() {
   if ! step place-top make place-top; then
-    not_run "the top did not place" floorplan-top
+    not_run "the top did not place" early-top floorplan-top
     return
   fi
+  step early-top make early-top EARLY_OUT="$logs/signoff" &
   local views=build/qpc_slice/views
   [ -f "$views/qpc_slice.lef" ] || views=build/qpc_top/slice
   step floorplan-top floorplan --level top --def build/qpc_top/place.def --lef "$views/qpc_slice.lef" \
     --flow flow/qpc_top/floorplan.tcl --pending signoff/pending
+  wait
 }
 
 step signoff-slice signoff_sources qpc_slice &

@@ -14,9 +14,9 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc [flow_env SLICE_SDC]
 
-if {$corner eq "fast"} {
+if {$corner ne "slow"} {
   estimate_parasitics -placement
-  write_timing_model -library_name qpc_slice -corner fast $::flow_out/qpc_slice_FF.lib
+  write_timing_model -library_name qpc_slice -corner $corner $::flow_out/qpc_slice_[dict get {typical TT fast FF} $corner].lib
   exit
 }
 

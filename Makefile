@@ -156,10 +156,10 @@ $(SLICE)/route.odb: export FLOW_OUT := $(SLICE)
 $(SLICE)/route.odb: THREADS := $(SLICE_THREADS)
 $(SLICE)/route.odb: export FLOW_SDC := $(SLICE_SDC)
 $(SLICE)/route.odb: $(SLICE)/route.stamp
-	@rm -f $(SLICE)/route.summary
+	@rm -f $(SLICE)/route.summary $(SLICE)/overflow.txt
 	@$(call timed,$(call pnr_run,flow/qpc_slice/route.tcl,$(SLICE)/route.log) > /dev/null,route-slice) \
 		|| { grep -i -A3 "fault\|error" $(SLICE)/route.log | tail -30; cat $(SLICE)/route.summary; exit 1; }
-	@cat $(SLICE)/route.summary
+	@cat $(SLICE)/route.summary $(SLICE)/overflow.txt
 
 # equivalence of the placed netlist with the RTL, scan outputs off and scan_en held low;
 # the checker refuses inputs in its own folder and paths through links, so it runs in the
@@ -480,14 +480,16 @@ TOP_FLOW := flow/qpc_top/setup.tcl $(FLOW_COMMON) $(TOP_SDC_ALL)
 ifneq ($(wildcard $(SLICE)/views/qpc_slice.lef),)
 TOP_BLOCK_LEF := $(TOP)/views/qpc_slice.lef
 TOP_BLOCK_LIB := $(SLICE)/views/qpc_slice_SS.lib
+TOP_BLOCK_LIB_TYPICAL := $(SLICE)/views/qpc_slice_TT.lib
 TOP_BLOCK_LIB_FAST := $(SLICE)/views/qpc_slice_FF.lib
 else
 TOP_BLOCK_LEF := $(TOP)/slice/qpc_slice.lef
 TOP_BLOCK_LIB := $(TOP)/slice/qpc_slice_SS.lib
+TOP_BLOCK_LIB_TYPICAL := $(TOP)/slice/qpc_slice_TT.lib
 TOP_BLOCK_LIB_FAST := $(TOP)/slice/qpc_slice_FF.lib
 endif
 
-.PHONY: floorplan-top place-top cts-top gds-top ir-top ir-flat-top picture-top
+.PHONY: floorplan-top place-top early-top cts-top gds-top ir-top ir-flat-top picture-top
 
 # the slice flow's abstract with a notch in its blockage behind each edge pin
 $(TOP)/views/qpc_slice.lef: $(SLICE)/views/qpc_slice.lef flow/qpc_top/notch_lef.py
@@ -509,18 +511,22 @@ $(TOP)/slice/qpc_slice.lef: $(TOP)/slice.stamp
 
 $(TOP)/slice/qpc_slice_SS.lib: $(TOP)/slice/qpc_slice.lef
 
-$(TOP)/slice/qpc_slice_FF.lib: export FLOW_OUT := $(TOP)/slice
-$(TOP)/slice/qpc_slice_FF.lib: export SLICE_DB := $(SLICE)/place.odb
-$(TOP)/slice/qpc_slice_FF.lib: export SLICE_SDC := $(SLICE_SDC)
-$(TOP)/slice/qpc_slice_FF.lib: export QPC_NO_DRIVERS := 1
+INTERIM_LIBS := $(TOP)/slice/qpc_slice_TT.lib $(TOP)/slice/qpc_slice_FF.lib
+
+$(TOP)/slice/qpc_slice_TT.lib: export VIEW_CORNER := typical
 $(TOP)/slice/qpc_slice_FF.lib: export VIEW_CORNER := fast
-$(TOP)/slice/qpc_slice_FF.lib: export BLOCK_LEFS :=
-$(TOP)/slice/qpc_slice_FF.lib: export BLOCK_LIBS_SLOW :=
-$(TOP)/slice/qpc_slice_FF.lib: export BLOCK_LIBS_FAST :=
-$(TOP)/slice/qpc_slice_FF.lib: $(TOP)/slice.stamp
+$(INTERIM_LIBS): export FLOW_OUT := $(TOP)/slice
+$(INTERIM_LIBS): export SLICE_DB := $(SLICE)/place.odb
+$(INTERIM_LIBS): export SLICE_SDC := $(SLICE_SDC)
+$(INTERIM_LIBS): export QPC_NO_DRIVERS := 1
+$(INTERIM_LIBS): export BLOCK_LEFS :=
+$(INTERIM_LIBS): export BLOCK_LIBS_SLOW :=
+$(INTERIM_LIBS): export BLOCK_LIBS_TYPICAL :=
+$(INTERIM_LIBS): export BLOCK_LIBS_FAST :=
+$(INTERIM_LIBS): $(TOP)/slice.stamp
 	@mkdir -p $(TOP)/slice
-	@$(call timed,$(call pnr_run,flow/qpc_top/slice_views.tcl,$(TOP)/slice/views_fast.log) > /dev/null,slice-views-fast-top) \
-		|| { grep -i -A3 "fault\|error" $(TOP)/slice/views_fast.log | tail -30; exit 1; }
+	@$(call timed,$(call pnr_run,flow/qpc_top/slice_views.tcl,$(TOP)/slice/views_$(VIEW_CORNER).log) > /dev/null,slice-views-$(VIEW_CORNER)-top) \
+		|| { grep -i -A3 "fault\|error" $(TOP)/slice/views_$(VIEW_CORNER).log | tail -30; exit 1; }
 
 floorplan-top: $(TOP)/floorplan.odb
 
@@ -553,6 +559,16 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 	@$(call timed,$(call pnr_run,flow/qpc_top/place.tcl,$(TOP)/place.log) > /dev/null,place-top) \
 		|| { grep -i -A3 "fault\|error" $(TOP)/place.log | tail -30; exit 1; }
 	@cat $(TOP)/place.summary
+
+# The early sign-off of the placed top, which CI runs: the placed DEF, with its chains stitched,
+# and the slice's views at every corner as the placement read them, in place of the routed
+# slice's views that a whole run reads.
+EARLY_OUT ?= $(BUILD)/signoff
+
+early-top: $(TOP)/place.odb $(TOP_BLOCK_LIB_TYPICAL) $(TOP_BLOCK_LIB_FAST)
+	@$(call timed,signoff run signoff/qpc_top.toml --early $(TOP)/place.def -D slice_lef=$(TOP_BLOCK_LEF) \
+		-D slice_slow=$(TOP_BLOCK_LIB) -D slice_typical=$(TOP_BLOCK_LIB_TYPICAL) -D slice_fast=$(TOP_BLOCK_LIB_FAST) \
+		-j $(THREADS) --out $(EARLY_OUT)/qpc_top.early,early-top)
 
 cts-top: $(TOP)/cts.odb
 
@@ -929,10 +945,10 @@ $(ECO_SLICE)/route.odb: export FLOW_SDC := $(SLICE_SDC)
 $(ECO_SLICE)/route.odb: export ECO_BASE_DB := $(SLICE)/route.odb
 $(ECO_SLICE)/route.odb: export ECO_EDITS := $(ECO_SLICE)/patch.tcl
 $(ECO_SLICE)/route.odb: $(ECO_SLICE)/route.stamp
-	@rm -f $(ECO_SLICE)/eco.summary $(ECO_SLICE)/route.summary
+	@rm -f $(ECO_SLICE)/eco.summary $(ECO_SLICE)/route.summary $(ECO_SLICE)/overflow.txt
 	@$(call timed,$(call pnr_run,flow/qpc_slice/eco.tcl,$(ECO_SLICE)/eco.log) > /dev/null,eco-slice) \
 		|| { grep -i -A3 "fault\|error" $(ECO_SLICE)/eco.log | tail -30; exit 1; }
-	@cat $(ECO_SLICE)/eco.summary $(ECO_SLICE)/route.summary
+	@cat $(ECO_SLICE)/eco.summary $(ECO_SLICE)/route.summary $(ECO_SLICE)/overflow.txt
 
 # the revision's views, a corner a session, as the base slice's
 $(eval $(call stamp,$(ECO_SLICE)/views.stamp,$(ECO_SLICE)/route.odb $(SLICE_FLOW) flow/qpc_slice/views.tcl tools/tools.mk))
@@ -1131,10 +1147,10 @@ $(SELECT_SLICE)/route.odb: export FLOW_SDC := $(SLICE_SDC)
 $(SELECT_SLICE)/route.odb: export ECO_BASE_DB := $(ECO_SLICE)/route.odb
 $(SELECT_SLICE)/route.odb: export ECO_EDITS := $(SELECT_SLICE)/spare_patch.tcl
 $(SELECT_SLICE)/route.odb: $(SELECT_SLICE)/route.stamp
-	@rm -f $(SELECT_SLICE)/eco.summary $(SELECT_SLICE)/route.summary
+	@rm -f $(SELECT_SLICE)/eco.summary $(SELECT_SLICE)/route.summary $(SELECT_SLICE)/overflow.txt
 	@$(call timed,$(call pnr_run,flow/qpc_slice/eco_metal.tcl,$(SELECT_SLICE)/eco.log) > /dev/null,select-slice) \
 		|| { grep -i -A3 "fault\|error" $(SELECT_SLICE)/eco.log | tail -30; exit 1; }
-	@cat $(SELECT_SLICE)/eco.summary $(SELECT_SLICE)/route.summary
+	@cat $(SELECT_SLICE)/eco.summary $(SELECT_SLICE)/route.summary $(SELECT_SLICE)/overflow.txt
 
 # the select revision's views, a corner a session, as the base slice's
 $(eval $(call stamp,$(SELECT_SLICE)/views.stamp,$(SELECT_SLICE)/route.odb $(SLICE_FLOW) flow/qpc_slice/views.tcl tools/tools.mk))

@@ -4,7 +4,7 @@ Chestnut-QPC interface
 This manual gives what is seen at the ports and registers of qpc_top and of its
 partition qpc_slice, the formats of every bus, the ordering guarantees, and what
 each reset does. A testbench that follows it needs no other document. The
-design's structure and its reasons are in the specification (doc/spec.rst).
+design's structure and its reasons are in the specification.
 
 Conventions
 -----------

@@ -12,7 +12,7 @@ The block is implemented in ASAP7 at core_clk 890 MHz (1123.5 ps) as two levels:
 the partition qpc_slice, hardened once and placed eight times, and the top
 qpc_top, which holds the port logic, the distribution and merge networks, the
 register ring node and the clocking. What is seen at the ports and registers is
-in the interface manual (doc/interface.rst). This document gives the structure,
+in the interface manual. This document gives the structure,
 the budgets behind it, and where it departs from the architecture plan.
 
 Slices and queue mapping
@@ -113,7 +113,7 @@ Pipeline rules
 * The slot memory is single-port. A capsule writes its slot at issue, and a
   completion reads its slot in S0 only in cycles without that write.
 
-The protocol models (doc/models.rst) added six rules that the plan did not
+The protocol models added six rules that the plan did not
 state. Each closes a counterexample that the models found.
 
 * A post counts as a tag-changing operation while a delete of its queue is
@@ -215,9 +215,9 @@ Capsule distribution        west end of spine  port register, hash, spine
 Completion distribution     east end           port register, slice from the
                                                command tag, spine register,
                                                accepted pulse to the slice
-Fabric port                 spine centre,      request credits, fill buffer
-                            north side         and fill credits, fill
-                                               distribution by hash
+Fabric port                 spine centre,      request credits, fill
+                            north side         credits, fill distribution
+                                               by hash
 Admin port                  spine centre,      event distribution by hash,
                             south side         acknowledgement merge
 Command merge               columns, then      round-robin, registered at

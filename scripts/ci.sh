@@ -102,6 +102,7 @@ step signoff-slice signoff_sources qpc_slice &
 step signoff-top signoff_sources qpc_top &
 step floorplan-selftest floorplan_selftest &
 step bench-select make bench-select &
+step bench-faults make bench-faults &
 layout &
 wait
 

@@ -80,13 +80,10 @@ reason = "the slice number of the command tag, by which the top has already stee
 
 [[allow]]
 what = "unread_input"
-names = ["fill_data[99]", "fill_data[100]", "fill_data[101]", "fill_data[102]", "fill_data[103]",
-         "fill_data[104]", "fill_data[105]", "fill_data[106]", "fill_data[107]", "fill_data[108]",
-         "fill_data[109]", "fill_data[110]", "fill_data[111]", "fill_data[112]", "fill_data[113]",
-         "fill_data[114]", "fill_data[115]", "fill_data[116]", "fill_data[117]", "fill_data[118]",
-         "fill_data[119]", "fill_data[120]", "fill_data[121]", "fill_data[122]", "fill_data[123]",
-         "fill_data[124]", "fill_data[125]", "fill_data[126]", "fill_data[127]"]
-reason = "bits 111 to 83 of the context record, which the interface manual gives as zero"
+names = ["fill_data[115]", "fill_data[116]", "fill_data[117]", "fill_data[118]", "fill_data[119]",
+         "fill_data[120]", "fill_data[121]", "fill_data[122]", "fill_data[123]", "fill_data[124]",
+         "fill_data[125]", "fill_data[126]", "fill_data[127]"]
+reason = "bits 111 to 99 of the context record, which the interface manual gives as zero"
 
 # The supply is fed only where the top's M7 straps cross the slice's M6 straps, so that the drop
 # along the M6 straps between taps counts in the slice's share. The points are those of the

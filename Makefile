@@ -932,7 +932,7 @@ $(ECO_SLICE)/synth/netlist.v: $(ECO_SLICE)/synth.stamp
 # by simulation and checked on fresh patterns before they are written
 $(ECO_SLICE)/patch.tcl: $(SLICE)/route.odb $(ECO_SLICE)/synth/netlist.v flow/qpc_slice/eco_patch.py
 	@$(call timed,python3 flow/qpc_slice/eco_patch.py --base $(SLICE)/route.v --new $(ECO_SLICE)/synth/netlist.v \
-		$(foreach lib,$(LIB_SLOW) $(MACRO_LIBS),--lib $(lib)) --hold scan_en=0 --skip-port 'scan_out.*' \
+		$(foreach lib,$(LIB_SLOW) $(MACRO_LIBS),--lib $(lib)) --hold scan_en=0 --skip-port 'scan_out.*' --copy-cones 'register:.*' \
 		--tcl $@.next --report $(ECO_SLICE)/patch.txt,eco-patch-slice) || { tail -5 $(ECO_SLICE)/patch.txt; exit 1; }
 	@mv $@.next $@
 	@grep "^endpoints\|^patch\|^check" $(ECO_SLICE)/patch.txt

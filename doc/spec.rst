@@ -486,7 +486,7 @@ change to it needs a reason from a report, a review or a failing test, and is
 recorded in its commit. The outline that the slice's 52% utilization gives was
 derived again once, from the routed slice (see Floorplan), and is fixed.
 
-Five changes have been made since. At e78cce0 the top's resets were given a
+Six changes have been made since. At e78cce0 the top's resets were given a
 second flop behind each synchronizer, and the port gates and the ring stop
 were changed to match, because the second review of the plan showed that
 reset assertion reached synchronous resets untimed (item S4 of the design
@@ -524,6 +524,18 @@ most that a slice can count (see Acknowledgement order), because the old figure
 added the pulses on their way to the places that their entries had left. A case
 of test=review reaches 13 in slices 0 and 7. Synthesis of the module gives the
 same netlist, byte for byte, before and after the change.
+
+At 9ed561e four faults found at the ports were mended (design review, "Faults
+found at the ports"): rejects wait in the merge insert for the completions
+announced before them, on the slice's new input cpl_accepted; a drain's end
+acknowledges only a delete that the drain tracker holds; every record carries
+the slice's reset epoch, and one of another epoch is taken as written before a
+core reset; and a fill beat is queued only for a miss entry that waits for it.
+Each has a directed case that fails on the RTL before the change. In synthesis
+with the same settings the slice goes from 46,346 to 46,300 cells (11,103 to
+11,157 flops), and the top from 35,773 to 36,945 cells, most of it the 16 epoch
+bits of the request path in the column and end registers. Both levels were laid
+out again, and the ECO and select revisions were made again on the new layout.
 
 =============  ==========================  =========
 Outline        Width x height              Aspect

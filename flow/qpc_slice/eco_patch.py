@@ -432,6 +432,10 @@ class Patch:
         self.reach_cache = {}
         self.reusable = {}
         self.copied = {}
+        self.sums = False
+        self.copies = []
+        self.cone_nets = {}
+        self.base_registers = {register_key(name): name for name in base.insts if base.kind(name) in ('register', 'macro')}
 
         # base nets that the patch may read as they are: register, port and macro outputs
         self.steady = defaultdict(list)
@@ -468,8 +472,18 @@ class Patch:
         return self.new_value.get(net, 0)
 
     def wrong(self):
-        return sorted(key for key in self.base_points if key in self.new_points
+        return sorted(key for key in self.base_points if key in self.new_points and key not in self.copies
                       and self.value.get(self.base_points[key][2], 0) != self.target(key))
+
+    # A register that no gate brings right reads a copy of its new cone, taken from the new
+    # netlist down to what the base already has, in place of its old input.
+    def copy_cones(self, allowed):
+        for key in self.wrong():
+            name, pin, net = self.base_points[key]
+            if name == 'PORT' or not re.fullmatch(allowed, key):
+                continue
+            self.copies.append(key)
+        return self.wrong()
 
     # the nets that change, and their new values, when one base net takes another function;
     # a net that has a gate in front of its loads already passes through that gate
@@ -490,8 +504,7 @@ class Patch:
             for output, result in self.base_model.evaluate(name, self.value, self.mask, changed):
                 if output == net:
                     continue
-                if output in self.inserted:
-                    kind, product = self.inserted[output]
+                for kind, product in self.inserted.get(output, []):
                     result = result & product if kind == 'AND' else result | product
                 if result != changed.get(output, self.value.get(output, 0)):
                     changed[output] = result
@@ -551,6 +564,27 @@ class Patch:
             value &= best[0]
         return chosen, value
 
+    # one cube for every pattern of on, else two: on is split by each literal in turn until both
+    # halves take a cube of their own
+    def cover(self, on, off, literals):
+        found = self.cube(on, off, literals)
+        if found:
+            return [found[0]], found[1]
+        if not self.sums:
+            return None
+        seen = set()
+        for value, source in literals:
+            if source in seen or not value & on or value & on == on:
+                continue
+            seen.add(source)
+            first = self.cube(on & value, off, literals)
+            if not first:
+                continue
+            second = self.cube(on & ~value, off, literals)
+            if second:
+                return [first[0], second[0]], first[1] | second[1]
+        return None
+
     # The new function of a base net as its value ANDed or ORed with a product of a few
     # registers. The gate goes in front of the net's loads and the old logic stays, so that a
     # path gains one gate rather than a copy of the new cone.
@@ -569,20 +603,24 @@ class Patch:
         choices = []
         if not need_high & ~old & self.mask:
             for negated, on, off in ((False, need_high, need_low & old), (True, need_low & old, need_high)):
-                found = self.cube(on, off, literals)
+                found = self.cover(on, off, literals)
                 if found:
                     choices.append(('AND', negated, found))
         if not need_low & old:
             for negated, on, off in ((False, need_high & ~old & self.mask, need_low), (True, need_low, need_high & ~old & self.mask)):
-                found = self.cube(on, off, literals)
+                found = self.cover(on, off, literals)
                 if found:
                     choices.append(('OR', negated, found))
         if not choices:
             return None
-        kind, negated, (chosen, product) = min(choices, key=lambda choice: (len(choice[2][0]) + choice[1], choice[0]))
+        def cost(choice):
+            cubes = choice[2][0]
+            return (sum(len(chosen) for chosen in cubes) + 2 * (len(cubes) - 1) + choice[1], choice[0])
+
+        kind, negated, (cubes, product) = min(choices, key=cost)
         if negated:
             product = self.mask ^ product
-        return kind, negated, chosen, product
+        return kind, negated, cubes, product
 
     def candidates(self, keys, depth):
         found = set()
@@ -596,6 +634,10 @@ class Patch:
             for net in front:
                 driver = self.base.driver.get(net)
                 if not driver or driver[0] == 'PORT' or self.base.kind(driver[0]) != 'gate':
+                    # a register output takes a gate in front of its loads as well
+                    if (driver and driver[0] != 'PORT' and self.base.kind(driver[0]) == 'register'
+                            and self.value.get(net) not in (0, self.mask)):
+                        found.add(net)
                     continue
                 root = self.root(net)
                 if root not in found and self.value.get(root) not in (0, self.mask):
@@ -636,44 +678,46 @@ class Patch:
     def rectify(self, depth):
         self.changed = set(self.wrong()) | self.new_reach()
         candidates = self.candidates(self.changed, depth)
-        heap = []
-        for net in candidates:
-            result = self.evaluate(net)
-            if result and result[0]:
-                heapq.heappush(heap, (-result[0], net))
-        tried = set()
-        while heap and self.wrong():
-            stale, net = heapq.heappop(heap)
-            result = self.evaluate(net)
-            if not result or not result[0]:
-                continue
-            if heap and -result[0] > heap[0][0]:
-                heapq.heappush(heap, (-result[0], net))
-                continue
-            gain, need_low, need_high, keys = result
-            found = self.form(net, need_low, need_high, keys)
-            if found is None or net in tried:
-                tried.add(net)
-                continue
-            if self.split(net) is None:
-                tried.add(net)
-                continue
-            kind, negated, chosen, product = found
-            old = self.value[net]
-            signature = old & product if kind == 'AND' else old | product
-            changed = self.propagate(net, signature)
-            if not any(self.value.get(point, 0) != changed[point] for point in changed if point in self.points_by_net):
-                tried.add(net)
-                continue
-            broken = [key for point in changed for key in self.points_by_net.get(point, [])
-                      if self.value.get(point, 0) == self.target(key)]
-            if broken:
-                tried.add(net)
-                continue
-            self.value.update(changed)
-            self.inserted[net] = (kind, product)
-            self.points.append((net, kind, negated, chosen))
-            heapq.heappush(heap, (stale, net))
+        # gates of one product first; a sum of two is tried only for what they leave
+        for self.sums in (False, True):
+            heap = []
+            for net in candidates:
+                result = self.evaluate(net)
+                if result and result[0]:
+                    heapq.heappush(heap, (-result[0], net))
+            tried = set()
+            while heap and self.wrong():
+                stale, net = heapq.heappop(heap)
+                result = self.evaluate(net)
+                if not result or not result[0]:
+                    continue
+                if heap and -result[0] > heap[0][0]:
+                    heapq.heappush(heap, (-result[0], net))
+                    continue
+                gain, need_low, need_high, keys = result
+                found = self.form(net, need_low, need_high, keys)
+                if found is None or net in tried:
+                    tried.add(net)
+                    continue
+                if self.split(net) is None:
+                    tried.add(net)
+                    continue
+                kind, negated, cubes, product = found
+                old = self.value[net]
+                signature = old & product if kind == 'AND' else old | product
+                changed = self.propagate(net, signature)
+                if not any(self.value.get(point, 0) != changed[point] for point in changed if point in self.points_by_net):
+                    tried.add(net)
+                    continue
+                broken = [key for point in changed for key in self.points_by_net.get(point, [])
+                          if self.value.get(point, 0) == self.target(key)]
+                if broken:
+                    tried.add(net)
+                    continue
+                self.value.update(changed)
+                self.inserted.setdefault(net, []).append((kind, product))
+                self.points.append((net, kind, negated, cubes))
+                heapq.heappush(heap, (stale, net))
         return self.wrong()
 
     def name(self, kind):
@@ -729,6 +773,40 @@ class Patch:
             connections[input_pin] = self.realize(self.new_value[pins[input_pin]], pins[input_pin])
         self.cells.append((self.name('cell_'), master, connections))
         self.finished.add(signature)
+        return output
+
+    # the new netlist's gates gate for gate, down to registers, macros and ports that the base
+    # shares, so that no function is taken for another that the patterns cannot tell from it
+    def copy_cone(self, net):
+        if net in self.cone_nets:
+            return self.cone_nets[net]
+        driver = self.new.driver.get(net)
+        if not driver or driver[0] == 'PORT':
+            return net
+        name, pin = driver
+        master, pins = self.new.insts[name]
+        if self.new.kind(name) != 'gate':
+            base_name = self.base_registers.get(register_key(name))
+            if base_name is None:
+                return self.realize(self.new_value[net])
+            base_master, base_pins = self.base.insts[base_name]
+            if base_pins.get(pin) is not None:
+                return base_pins[pin]
+            other = {'Q': 'QN', 'QN': 'Q'}.get(pin)
+            if other is None or base_pins.get(other) is None:
+                raise ValueError('the patch needs %s/%s, which the base does not drive' % (base_name, pin))
+            output = self.name('net_')
+            self.cells.append((self.name('inv_'), self.args.inverter, {'A': base_pins[other], 'Y': output}))
+            self.cone_nets[net] = output
+            return output
+        if is_buffer(self.new, name):
+            return self.copy_cone(pins[self.new.cells[master]['inputs'][0]])
+        output = self.name('net_')
+        self.cone_nets[net] = output
+        connections = {pin: output}
+        for input_pin in self.new.cells[master]['inputs']:
+            connections[input_pin] = self.copy_cone(pins[input_pin])
+        self.cells.append((self.name('cell_'), master, connections))
         return output
 
     def copy_net(self, net):
@@ -830,7 +908,7 @@ class Patch:
         if not self.args.reuse_gates:
             return
         changing = set()
-        stack = [load for net, kind, negated, chosen in self.points for load in self.split(net)]
+        stack = [load for net, kind, negated, cubes in self.points for load in self.split(net)]
         while stack:
             name, pin = stack.pop()
             if name == 'PORT' or self.base.kind(name) != 'gate':
@@ -859,21 +937,42 @@ class Patch:
         self.reusable = best
 
     def build(self):
+        self.cells = []
+        self.flops = []
+        self.built = {}
+        self.finished = set()
+        self.count = 0
+        self.cone_nets = {}
+        self.copied = {}
         self.find_reusable()
         for register in self.new_register_nets:
             self.realize(self.new_value[register])
-        for net, kind, negated, chosen in self.points:
-            if negated and len(chosen) in (2, 3):
-                term = self.inverted_product(chosen)
+        # a second gate on one net goes behind the first
+        outputs = {}
+        moves = {}
+        for net, kind, negated, cubes in self.points:
+            if len(cubes) == 2:
+                terms = [self.product(chosen)[0] for chosen in cubes]
+                term = self.name('net_')
+                master = ('NOR2x1' if negated else 'OR2x2') + self.args.cell_suffix
+                self.cells.append((self.name('cell_'), master, {'A': terms[0], 'B': terms[1], 'Y': term}))
+            elif negated and len(cubes[0]) in (2, 3):
+                term = self.inverted_product(cubes[0])
             else:
-                term, value = self.product(chosen)
+                term, value = self.product(cubes[0])
                 if negated:
                     term = self.realize(self.mask ^ value)
             output = self.name('net_')
             master = self.args.and_cell if kind == 'AND' else self.args.or_cell
-            self.cells.append((self.name('cell_'), master, {'A': net, 'B': term, 'Y': output}))
+            self.cells.append((self.name('cell_'), master, {'A': outputs.get(net, net), 'B': term, 'Y': output}))
+            outputs[net] = output
             for load in self.split(net):
-                self.moves.append((load[0], load[1], output))
+                moves[load] = output
+        for key in self.copies:
+            name, pin, net = self.base_points[key]
+            new_net = self.new_points[key][2]
+            moves[(name, pin)] = self.copy_cone(new_net)
+        self.moves = [(name, pin, output) for (name, pin), output in moves.items()]
         for flop in self.flops:
             flop[3] = self.realize(self.new_value[flop[3]], flop[3])
 
@@ -942,6 +1041,26 @@ def dead_gates(netlist, keep):
     return dead
 
 
+def checked(base, patch, args, mask, constants, seed):
+    patched = patched_netlist(base, patch)
+    dead = dead_gates(patched, args.keep) - dead_gates(base, args.keep)
+    for name in dead:
+        del patched.insts[name]
+    patched.index()
+    for port, net in patched.port_nets.items():
+        patched.loads[port].remove(('PORT', port))
+        patched.loads[net].append(('PORT', port))
+    check = Patterns(args.width, seed)
+    patched_value = Model(patched).simulate(mask, constants, check)
+    for port, net in patched.port_nets.items():
+        patched_value[port] = patched_value.get(net, 0)
+    new_value = patch.new_model.simulate(mask, constants, check)
+    patched_points = endpoints(patched, args.skip_port)
+    misses = [key for key in patch.new_points if key not in patched_points
+              or patched_value.get(patched_points[key][2], 0) != new_value.get(patch.new_points[key][2], 0)]
+    return patched, dead, misses
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--base', required=True)
@@ -960,6 +1079,7 @@ def main():
     parser.add_argument('--endpoint-gates', action='store_true')
     parser.add_argument('--width', type=int, default=8192)
     parser.add_argument('--depth', type=int, default=12)
+    parser.add_argument('--copy-cones', default='', help='pattern of register endpoints that may take a copy of their new cone')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
     args = parser.parse_args()
@@ -998,35 +1118,41 @@ def main():
         print('changed %-60s %d' % (group, count), file=report)
 
     left = patch.rectify(args.depth)
+    if args.copy_cones:
+        left = patch.copy_cones(args.copy_cones)
     print('gates in front of base nets: %d' % len(patch.points), file=report)
+    for key in patch.copies:
+        print('cone copied for %s' % key, file=report)
     for key in left:
         print('not reached %s' % key, file=report)
     if left:
         report.close()
         sys.exit('eco: %d endpoints are left without their new function, see %s' % (len(left), args.report))
+    # endpoints whose gates the fresh patterns find wrong take a copy of their cone instead, and
+    # the patch is checked once more on patterns that chose nothing
     patch.build()
-
-    patched = patched_netlist(base, patch)
-    dead = dead_gates(patched, args.keep) - dead_gates(base, args.keep)
-    for name in dead:
-        del patched.insts[name]
-    patched.index()
-    for port, net in patched.port_nets.items():
-        patched.loads[port].remove(('PORT', port))
-        patched.loads[net].append(('PORT', port))
-    check = Patterns(args.width, 7)
-    patched_value = Model(patched).simulate(mask, constants, check)
-    for port, net in patched.port_nets.items():
-        patched_value[port] = patched_value.get(net, 0)
-    new_value = patch.new_model.simulate(mask, constants, check)
-    patched_points = endpoints(patched, args.skip_port)
-    misses = [key for key in patch.new_points if key not in patched_points
-              or patched_value.get(patched_points[key][2], 0) != new_value.get(patch.new_points[key][2], 0)]
+    patched, dead, misses = checked(base, patch, args, mask, constants, 7)
+    if args.copy_cones:
+        while misses:
+            more = [key for key in misses if re.fullmatch(args.copy_cones, key) and key in patch.base_points
+                    and key not in patch.copies]
+            if not more:
+                break
+            patch.copies += more
+            for key in more:
+                print('cone copied for %s, whose gates differ on fresh patterns' % key, file=report)
+            patch.build()
+            patched, dead, misses = checked(base, patch, args, mask, constants, 7)
+        if not misses:
+            patched, dead, misses = checked(base, patch, args, mask, constants, 11)
+    patch.cells = [cell for cell in patch.cells if cell[0] not in dead]
+    dead = {name for name in dead if name in base.insts}
 
     print('patch: %d cells added, %d flops added, %d pins moved, %d cells left without loads'
           % (len(patch.cells), len(patch.flops), len(patch.moves), len(dead)), file=report)
-    for net, kind, negated, chosen in patch.points:
-        print('gate %s %s %s%s' % (net, kind, 'NOT ' if negated else '', ' '.join(source for value, source in chosen)),
+    for net, kind, negated, cubes in patch.points:
+        terms = ' + '.join(' '.join(source for value, source in chosen) for chosen in cubes)
+        print('gate %s %s %s%s' % (net, kind, 'NOT ' if negated else '', terms if len(cubes) == 1 else '(%s)' % terms),
               file=report)
     for name, master, pins in patch.cells:
         print('cell %s %s %s' % (name, master, ' '.join('%s=%s' % item for item in sorted(pins.items()))), file=report)

@@ -6,7 +6,7 @@ import hashlib
 import heapq
 import re
 import sys
-from collections import defaultdict
+from collections import defaultdict, Counter
 
 import numpy
 
@@ -769,11 +769,61 @@ class Patch:
         if self.new.kind(name) != 'gate':
             raise ValueError('the patch needs a copy of %s, which is no gate' % name)
         connections = {pin: output}
+        self.building[signature] += 1
         for input_pin in self.new.cells[master]['inputs']:
-            connections[input_pin] = self.realize(self.new_value[pins[input_pin]], pins[input_pin])
+            connections[input_pin] = self.input_net(pins[input_pin])
+        self.building[signature] -= 1
         self.cells.append((self.name('cell_'), master, connections))
         self.finished.add(signature)
         return output
+
+    # An input whose function the patterns cannot tell from one being built is copied from its
+    # own gate, since its signature would lead back to the gate being built.
+    def input_net(self, net):
+        value = self.new_value[net]
+        if self.building[value]:
+            return self.copy_gate(net)
+        return self.realize(value, net)
+
+    def copy_gate(self, net):
+        if net in self.cone_nets:
+            return self.cone_nets[net]
+        driver = self.new.driver.get(net)
+        if not driver or driver[0] == 'PORT':
+            return net
+        name, pin = driver
+        master, pins = self.new.insts[name]
+        if self.new.kind(name) != 'gate':
+            return self.register_net(name, pin, net)
+        if is_buffer(self.new, name):
+            return self.copy_gate(pins[self.new.cells[master]['inputs'][0]])
+        output = self.name('net_')
+        self.cone_nets[net] = output
+        connections = {pin: output}
+        value = self.new_value[net]
+        self.building[value] += 1
+        for input_pin in self.new.cells[master]['inputs']:
+            connections[input_pin] = self.input_net(pins[input_pin])
+        self.building[value] -= 1
+        self.cells.append((self.name('cell_'), master, connections))
+        return output
+
+    # a register or macro output of the new netlist, as the base drives it
+    def register_net(self, name, pin, net):
+        base_name = self.base_registers.get(register_key(name))
+        if base_name is None:
+            return self.realize(self.new_value[net])
+        base_master, base_pins = self.base.insts[base_name]
+        if base_pins.get(pin) is not None:
+            return base_pins[pin]
+        other = {'Q': 'QN', 'QN': 'Q'}.get(pin)
+        if other is None or base_pins.get(other) is None:
+            raise ValueError('the patch needs %s/%s, which the base does not drive' % (base_name, pin))
+        if net not in self.cone_nets:
+            output = self.name('net_')
+            self.cells.append((self.name('inv_'), self.args.inverter, {'A': base_pins[other], 'Y': output}))
+            self.cone_nets[net] = output
+        return self.cone_nets[net]
 
     # the new netlist's gates gate for gate, down to registers, macros and ports that the base
     # shares, so that no function is taken for another that the patterns cannot tell from it
@@ -786,19 +836,7 @@ class Patch:
         name, pin = driver
         master, pins = self.new.insts[name]
         if self.new.kind(name) != 'gate':
-            base_name = self.base_registers.get(register_key(name))
-            if base_name is None:
-                return self.realize(self.new_value[net])
-            base_master, base_pins = self.base.insts[base_name]
-            if base_pins.get(pin) is not None:
-                return base_pins[pin]
-            other = {'Q': 'QN', 'QN': 'Q'}.get(pin)
-            if other is None or base_pins.get(other) is None:
-                raise ValueError('the patch needs %s/%s, which the base does not drive' % (base_name, pin))
-            output = self.name('net_')
-            self.cells.append((self.name('inv_'), self.args.inverter, {'A': base_pins[other], 'Y': output}))
-            self.cone_nets[net] = output
-            return output
+            return self.register_net(name, pin, net)
         if is_buffer(self.new, name):
             return self.copy_cone(pins[self.new.cells[master]['inputs'][0]])
         output = self.name('net_')
@@ -820,7 +858,7 @@ class Patch:
         self.copied[net] = output
         connections = {driver[1]: output}
         for input_pin in self.new.cells[master]['inputs']:
-            connections[input_pin] = self.realize(self.new_value[pins[input_pin]], pins[input_pin])
+            connections[input_pin] = self.input_net(pins[input_pin])
         self.cells.append((self.name('cell_'), master, connections))
         return output
 
@@ -944,6 +982,7 @@ class Patch:
         self.count = 0
         self.cone_nets = {}
         self.copied = {}
+        self.building = Counter()
         self.find_reusable()
         for register in self.new_register_nets:
             self.realize(self.new_value[register])

@@ -785,9 +785,12 @@ class Patch:
             return self.copy_gate(net)
         return self.realize(value, net)
 
-    def copy_gate(self, net):
-        if net in self.cone_nets:
-            return self.cone_nets[net]
+    # With whole set, the new netlist's gates are copied gate for gate down to registers,
+    # macros and ports that the base shares, so that no function is taken for another that the
+    # patterns cannot tell from it; else only this gate is, and its inputs are found again.
+    def copy_gate(self, net, whole=False):
+        if (net, whole) in self.cone_nets:
+            return self.cone_nets[(net, whole)]
         driver = self.new.driver.get(net)
         if not driver or driver[0] == 'PORT':
             return net
@@ -796,14 +799,14 @@ class Patch:
         if self.new.kind(name) != 'gate':
             return self.register_net(name, pin, net)
         if is_buffer(self.new, name):
-            return self.copy_gate(pins[self.new.cells[master]['inputs'][0]])
+            return self.copy_gate(pins[self.new.cells[master]['inputs'][0]], whole)
         output = self.name('net_')
-        self.cone_nets[net] = output
+        self.cone_nets[(net, whole)] = output
         connections = {pin: output}
         value = self.new_value[net]
         self.building[value] += 1
         for input_pin in self.new.cells[master]['inputs']:
-            connections[input_pin] = self.input_net(pins[input_pin])
+            connections[input_pin] = self.copy_gate(pins[input_pin], True) if whole else self.input_net(pins[input_pin])
         self.building[value] -= 1
         self.cells.append((self.name('cell_'), master, connections))
         return output
@@ -824,28 +827,6 @@ class Patch:
             self.cells.append((self.name('inv_'), self.args.inverter, {'A': base_pins[other], 'Y': output}))
             self.cone_nets[net] = output
         return self.cone_nets[net]
-
-    # the new netlist's gates gate for gate, down to registers, macros and ports that the base
-    # shares, so that no function is taken for another that the patterns cannot tell from it
-    def copy_cone(self, net):
-        if net in self.cone_nets:
-            return self.cone_nets[net]
-        driver = self.new.driver.get(net)
-        if not driver or driver[0] == 'PORT':
-            return net
-        name, pin = driver
-        master, pins = self.new.insts[name]
-        if self.new.kind(name) != 'gate':
-            return self.register_net(name, pin, net)
-        if is_buffer(self.new, name):
-            return self.copy_cone(pins[self.new.cells[master]['inputs'][0]])
-        output = self.name('net_')
-        self.cone_nets[net] = output
-        connections = {pin: output}
-        for input_pin in self.new.cells[master]['inputs']:
-            connections[input_pin] = self.copy_cone(pins[input_pin])
-        self.cells.append((self.name('cell_'), master, connections))
-        return output
 
     def copy_net(self, net):
         if net in self.copied:
@@ -1010,7 +991,7 @@ class Patch:
         for key in self.copies:
             name, pin, net = self.base_points[key]
             new_net = self.new_points[key][2]
-            moves[(name, pin)] = self.copy_cone(new_net)
+            moves[(name, pin)] = self.copy_gate(new_net, whole=True)
         self.moves = [(name, pin, output) for (name, pin), output in moves.items()]
         for flop in self.flops:
             flop[3] = self.realize(self.new_value[flop[3]], flop[3])

@@ -92,8 +92,8 @@ on the closing build; the top's abstract counts its two supply pins as well,
 Item                       qpc_slice                  qpc_top
 =========================  =========================  =========================
 outline                    141.858 x 149.850 um       607.266 x 379.080 um
-signal pins                970                        969
-pins by edge               north 856, west 57,        north 260, south 189,
+signal pins                971                        969
+pins by edge               north 857, west 57,        north 260, south 189,
                            east 57                    west 260, east 260
 signal pin layers          M3 and M5 (north), M4      M5 and M7 (north, south),
                            (west, east)               M4 and M6 (west, east)

@@ -161,8 +161,9 @@ foreach flop $patch_flops {
     odb::dbInst_destroy $tie
   }
   set inst [odb::dbInst_create $block $spare_master $name]
-  $inst setLocation {*}$location
+  # the orientation goes first, since a flip after the location moves the cell off its site
   $inst setOrient $orient
+  $inst setLocation {*}$location
   $inst setPlacementStatus PLACED
   foreach pin {CLK SE SI QN} {
     [$inst findITerm $pin] connect [dict get $nets $pin]

@@ -1098,6 +1098,8 @@ def main():
     parser.add_argument('--reuse-gates', action='store_true')
     parser.add_argument('--endpoint-gates', action='store_true')
     parser.add_argument('--width', type=int, default=8192)
+    parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--tries', type=int, default=4)
     parser.add_argument('--depth', type=int, default=12)
     parser.add_argument('--copy-cones', default='', help='pattern of register endpoints that may take a copy of their new cone')
     parser.add_argument('--tcl', required=True)
@@ -1121,38 +1123,52 @@ def main():
     for hold in args.hold:
         port, level = hold.split('=')
         constants[port] = mask if level == '1' else 0
-    patch = Patch(base, new, args, mask, Patterns(args.width, 1), constants)
-
     report = open(args.report, 'w')
-    shared = set(patch.new_points) & set(patch.base_points)
-    changed = patch.wrong()
-    print('endpoints: %d compared, %d changed, %d only in the new netlist, %d only in the base'
-          % (len(shared), len(changed), len(set(patch.new_points) - shared), len(set(patch.base_points) - shared)),
-          file=report)
-    for key in sorted(set(patch.new_points) - shared):
-        print('new endpoint %s' % key, file=report)
-    groups = defaultdict(int)
-    for key in changed:
-        groups[re.sub(r'\[\d+\]', '[]', key)] += 1
-    for group, count in sorted(groups.items()):
-        print('changed %-60s %d' % (group, count), file=report)
 
-    left = patch.rectify(args.depth)
-    if args.copy_cones:
-        left = patch.copy_cones(args.copy_cones)
-    print('gates in front of base nets: %d' % len(patch.points), file=report)
-    for key in patch.copies:
-        print('cone copied for %s' % key, file=report)
-    for key in left:
-        print('not reached %s' % key, file=report)
-    if left:
-        report.close()
-        sys.exit('eco: %d endpoints are left without their new function, see %s' % (len(left), args.report))
-    # endpoints whose gates the fresh patterns find wrong take a copy of their cone instead, and
-    # the patch is checked once more on patterns that chose nothing
-    patch.build()
-    patched, dead, misses = checked(base, patch, args, mask, constants, 7)
-    if args.copy_cones:
+    # The search reads random patterns, and a gate can fit them by chance: a patch that leaves
+    # endpoints or that fresh patterns find wrong is sought again on the next seed's patterns.
+    for seed in range(args.seed, args.seed + args.tries):
+        patch = Patch(base, new, args, mask, Patterns(args.width, seed), constants)
+        if seed == args.seed:
+            shared = set(patch.new_points) & set(patch.base_points)
+            changed = patch.wrong()
+            print('endpoints: %d compared, %d changed, %d only in the new netlist, %d only in the base'
+                  % (len(shared), len(changed), len(set(patch.new_points) - shared), len(set(patch.base_points) - shared)),
+                  file=report)
+            for key in sorted(set(patch.new_points) - shared):
+                print('new endpoint %s' % key, file=report)
+            groups = defaultdict(int)
+            for key in changed:
+                groups[re.sub(r'\[\d+\]', '[]', key)] += 1
+            for group, count in sorted(groups.items()):
+                print('changed %-60s %d' % (group, count), file=report)
+        left = patch.rectify(args.depth)
+        misses = []
+        if not left:
+            patch.build()
+            patched, dead, misses = checked(base, patch, args, mask, constants, 7)
+            if not misses:
+                patched, dead, misses = checked(base, patch, args, mask, constants, 11)
+            if not misses:
+                print('seed %d: every endpoint reached and equal on fresh patterns' % seed, file=report)
+                break
+        print('seed %d: %d endpoints not reached, %d differ on fresh patterns' % (seed, len(left), len(misses)),
+              file=report)
+
+    # Endpoints that no seed's gates bring right take a copy of their new cone.
+    if left or misses:
+        if args.copy_cones:
+            left = patch.copy_cones(args.copy_cones)
+        print('gates in front of base nets: %d' % len(patch.points), file=report)
+        for key in patch.copies:
+            print('cone copied for %s' % key, file=report)
+        for key in left:
+            print('not reached %s' % key, file=report)
+        if left:
+            report.close()
+            sys.exit('eco: %d endpoints are left without their new function, see %s' % (len(left), args.report))
+        patch.build()
+        patched, dead, misses = checked(base, patch, args, mask, constants, 7)
         while misses:
             more = [key for key in misses if re.fullmatch(args.copy_cones, key) and key in patch.base_points
                     and key not in patch.copies]
@@ -1165,6 +1181,8 @@ def main():
             patched, dead, misses = checked(base, patch, args, mask, constants, 7)
         if not misses:
             patched, dead, misses = checked(base, patch, args, mask, constants, 11)
+    else:
+        print('gates in front of base nets: %d' % len(patch.points), file=report)
     patch.cells = [cell for cell in patch.cells if cell[0] not in dead]
     dead = {name for name in dead if name in base.insts}
 

@@ -483,6 +483,9 @@ proc flow_overflow_in {markers {area {}}} {
   set edges 0
   foreach marker $markers {
     lassign $marker x0 y0 x1 y1 excess
+    if {$excess <= 0} {
+      continue
+    }
     if {[llength $area]} {
       lassign $area ax0 ay0 ax1 ay1
       if {!($x0 < $ax1 && $ax0 < $x1 && $y0 < $ay1 && $ay0 < $y1)} {

@@ -531,11 +531,13 @@ announced before them, on the slice's new input cpl_accepted; a drain's end
 acknowledges only a delete that the drain tracker holds; every record carries
 the slice's reset epoch, and one of another epoch is taken as written before a
 core reset; and a fill beat is queued only for a miss entry that waits for it.
-Each has a directed case that fails on the RTL before the change. In synthesis
-with the same settings the slice goes from 46,346 to 46,300 cells (11,103 to
-11,157 flops), and the top from 35,773 to 36,945 cells, most of it the 16 epoch
-bits of the request path in the column and end registers. Both levels were laid
-out again, and the ECO and select revisions were made again on the new layout.
+Each has a directed case that fails on the RTL before the change. Synthesis with
+the same settings gives the slice 11,157 flops against 11,103 before, and 46,300
+cells in one run and 44,729 in another, against 46,346 (the tool's result varies
+between runs of the same sources); the top goes from 35,773 to 36,945 cells,
+most of it the 16 epoch bits of the request path in the column and end
+registers. Both levels were laid out again, and the ECO and select revisions
+were made again on the new layout.
 
 =============  ==========================  =========
 Outline        Width x height              Aspect

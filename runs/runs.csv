@@ -48,3 +48,12 @@ release-1.0.1-checks-eco,2026-12-21,own checks,0.021,0.000,0.011,,,
 select-1-slice,2026-12-21,sign-off,0.018,0.000,0.010,0,0,8085
 select-1-top,2026-12-21,sign-off,0.070,0.000,0.011,,0,
 select-1-checks,2026-12-21,own checks,0.021,0.000,0.011,,,
+release-1.1-slice,2026-12-22,sign-off,0.033,0.000,0.013,0,0,8129
+release-1.1-slice-eco,2026-12-22,sign-off,0.033,0.000,0.013,0,0,8139
+release-1.1-slice-select,2026-12-22,sign-off,0.024,0.000,0.013,0,0,8139
+release-1.1-top,2026-12-22,sign-off with crossings failed on entry order,0.073,0.000,0.011,,0,
+release-1.1-top-eco,2026-12-22,sign-off,0.073,0.000,0.011,,0,
+release-1.1-checks,2026-12-22,own checks with flat skew missed,0.049,0.000,0.011,,,
+release-1.1-checks-eco,2026-12-22,own checks with flat skew missed,0.027,0.000,0.011,,,
+release-1.1-checks-select,2026-12-22,own checks with flat skew missed,0.027,0.000,0.011,,,
+release-1.1-top-select,2026-12-22,sign-off,0.040,0.000,0.011,,0,

@@ -831,8 +831,10 @@ last column names the testbench run that covers it.
      - high
      - A post that ends a drain acknowledges the delete only when the drain
        tracker holds the queue, and takes the tag from the tracker's entry.
-       The record is written INVALID in either case.
-     - test=core_reset
+       The record is written INVALID in either case. With the epoch of D3 a
+       record from before the reset comes back INVALID, so the guard is
+       reached only by a record whose epoch has wrapped.
+     - test=core_reset; test=epoch_wrap in make bench-faults
    * - D3
      - Queue Q of depth 4 has one command at the backend and is evicted, so
        the store holds it ACTIVE with inflight 1. After a core reset the

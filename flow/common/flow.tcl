@@ -373,40 +373,28 @@ proc flow_detach_macro_clocks {} {
   return $detached
 }
 
-# each macro gets a buffer of its own beside its clock pins, fed from the nearest net of the
-# tree two levels above the register leaves, so that it is clocked ahead of the flops; the
-# clock pins of a context macro load 25 fF each, too much to hang on a branch of the tree
+# Each macro gets a buffer of its own beside its clock pins, since the clock pins of a context
+# macro load 25 fF each. The macros of one clock net are fed from a branch of their own: a
+# buffer at their centre, on the net that they stood on before the tree was built. The branch
+# thus loads that net, the root of the register tree, with one buffer input, which delays every
+# register alike, and it leaves the tree's lower levels as they were balanced. A macro is then
+# clocked some levels ahead of the flops that drive it, so its 50 ps input hold is met by clock
+# arrival rather than by delay cells in the channels.
 proc flow_attach_macro_clocks {detached cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set branches {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [flow_driver $net] eq "" || [flow_clock_level $net] < 2} {
-      continue
-    }
-    lappend branches [flow_located_inst [flow_driver $net]] $net
-  }
   set macros {}
   foreach {iterm original} $detached {
     dict lappend macros [$iterm getInst] $iterm $original
   }
+  set branches {}
   dict for {macro pins} $macros {
     set box [[lindex $pins 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best [lindex $pins 1]
-    set distance ""
-    foreach {place net} $branches {
-      set gap [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
-      if {$distance eq "" || $gap < $distance} {
-        set best $net
-        set distance $gap
-      }
-    }
     set name [regsub -all {[\[\]\\.]} [$macro getName] _]
     set buffer [odb::dbInst_create $block [flow_master $cell] ${name}_clock_buffer]
     set output [flow_net ${name}_clock]
-    [flow_buffer_pin $buffer INPUT] connect $best
     [flow_buffer_pin $buffer OUTPUT] connect $output
     $output setSigType CLOCK
     foreach {iterm original} $pins {
@@ -417,26 +405,30 @@ proc flow_attach_macro_clocks {detached cell} {
     set x [expr {$x <= [$macro_box xMin] + $outward ? [$macro_box xMin] - $outward : [$macro_box xMax] + $outward}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    dict lappend branches [lindex $pins 1] [list $buffer $x $y]
   }
-}
-
-# 0 for a net that drives registers, 1 for one that drives such nets through buffers, and so on
-proc flow_clock_level {net} {
-  set level 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
-      continue
+  dict for {original buffers} $branches {
+    set x 0
+    set y 0
+    foreach entry $buffers {
+      incr x [lindex $entry 1]
+      incr y [lindex $entry 2]
     }
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
-      continue
+    set x [expr {$x / [llength $buffers]}]
+    set y [expr {$y / [llength $buffers]}]
+    set name [regsub -all {[\[\]\\.]} [$original getName] _]
+    set root [odb::dbInst_create $block [flow_master $cell] ${name}_macro_root]
+    set branch [flow_net ${name}_macro_clock]
+    $branch setSigType CLOCK
+    [flow_buffer_pin $root INPUT] connect $original
+    [flow_buffer_pin $root OUTPUT] connect $branch
+    foreach entry $buffers {
+      [flow_buffer_pin [lindex $entry 0] INPUT] connect $branch
     }
-    set next [[flow_buffer_pin $inst OUTPUT] getNet]
-    if {$next ne "NULL" && $next ne $net} {
-      set level [expr {max($level, 1 + [flow_clock_level $next])}]
-    }
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+    puts "cts: [llength $buffers] macros on a branch of [$original getName] from [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]"
   }
-  return $level
 }
 
 proc flow_driver {net} {
@@ -446,11 +438,6 @@ proc flow_driver {net} {
     }
   }
   return ""
-}
-
-proc flow_located_inst {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # The global route's congestion markers that the database holds, as {x0 y0 x1 y1 tracks} in um.

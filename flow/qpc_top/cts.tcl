@@ -24,6 +24,8 @@ set ::clock_tree_built 1
 top_read_constraints
 set balance [top_balance_ring_tree [lindex $clock_buffers 0] -placement]
 puts "cts: ring tree in shift mode, $balance"
+set slice_balance [top_balance_slice_clocks $slice_leaf_buffers -placement]
+puts "cts: $slice_balance"
 
 # port budgets count from the mean arrival of the built tree
 top_read_constraints
@@ -49,6 +51,7 @@ report_worst_slack -min >> $::flow_out/cts.skew.rpt
 set summary [open $::flow_out/cts.summary a]
 puts $summary [format "cts: worst hold slack %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $summary "cts: ring tree in shift mode, $balance"
+puts $summary "cts: $slice_balance"
 close $summary
 flow_report_area cts
 flow_save cts

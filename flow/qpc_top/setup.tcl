@@ -23,6 +23,13 @@ set place_density 0.45
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_skew 40
+# leaf buffers that may drive a slice clock pin, for the balance of the eight pins
+set slice_leaf_buffers {}
+foreach vt {SL L R} {
+  foreach size {x4 x6f x8 x10 x12f x16f} {
+    lappend slice_leaf_buffers BUF${size}_ASAP7_75t_$vt
+  }
+}
 set hold_margin 5
 
 # Input port budgets count from the mean clock arrival. Over both levels that mean lies ahead
@@ -160,4 +167,56 @@ proc top_slices {} {
     }
   }
   return $slices
+}
+
+# late arrival of the func clock at a pin, at the slow corner
+proc top_clock_arrival {pin} {
+  sta::time_sta_ui [[sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max] arrival]
+}
+
+# The tree builder leaves its own skew of some 40 ps among the top's sinks, and the eight slice
+# clock pins came 24 ps apart on one layout. Every register of an early slice then launches early
+# into its neighbours and the top, and captures early from them. Each slice pin has a leaf buffer
+# of its own, so each leaf takes, of the listed buffers, the one that brings its pin nearest the
+# median arrival of the eight pins; the top's own registers and the other slices keep their clock.
+proc top_balance_slice_clocks {cells parasitics} {
+  set_mode func
+  estimate_parasitics $parasitics
+  set block [ord::get_db_block]
+  set pins {}
+  foreach slice [top_slices] {
+    lappend pins [get_pins [$slice getName]/clk]
+  }
+  set arrivals [lmap pin $pins {top_clock_arrival $pin}]
+  set sorted [lsort -real $arrivals]
+  set target [expr {([lindex $sorted 3] + [lindex $sorted 4]) / 2}]
+  set spread_before [expr {[lindex $sorted end] - [lindex $sorted 0]}]
+  set swapped 0
+  foreach pin $pins {
+    set net [[[$block findInst [get_full_name [$pin instance]]] findITerm clk] getNet]
+    set leaf [flow_driver $net]
+    if {$leaf eq "" || [llength [$net getITerms]] != 2} {
+      error "the clock pin [get_full_name $pin] has no leaf buffer of its own"
+    }
+    set original [$leaf getMaster]
+    set best $original
+    set best_gap [expr {abs([top_clock_arrival $pin] - $target)}]
+    foreach cell $cells {
+      $leaf swapMaster [flow_master $cell]
+      estimate_parasitics $parasitics
+      set gap [expr {abs([top_clock_arrival $pin] - $target)}]
+      if {$gap < $best_gap} {
+        set best [flow_master $cell]
+        set best_gap $gap
+      }
+    }
+    $leaf swapMaster $best
+    if {$best ne $original} {
+      incr swapped
+    }
+  }
+  estimate_parasitics $parasitics
+  set arrivals [lsort -real [lmap pin $pins {top_clock_arrival $pin}]]
+  return [format "%d slice leaf buffers swapped, slice clock pins %.1f ps apart (%.1f before), median %.1f ps" \
+    $swapped [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] $spread_before $target]
 }

@@ -798,11 +798,17 @@ The core_clk pin sits at the south end of the centre channel. The top builds a
 trunk along the spine to the eight slice clock pins and its own registers, and
 its leaves are delayed to match the slices' insertion delay (about 550 to
 580 ps at the slow corner), because top and slice registers exchange data on
-every bus. Inside a slice the tree starts at the root clock gate. Each macro
-has a clock buffer of its own two levels above the register leaves, so the
-macro clock pins are clocked ahead of the flops that drive them and the
-macros' 50 ps input hold is met by arrival rather than by delay buffers in the
-channels. Skew through the hierarchy is held to 100 ps.
+every bus. Each slice clock pin has a leaf buffer of its own, and once the tree
+is built each of these takes the size and threshold voltage that brings its
+pin nearest the median arrival of the eight, so that no slice launches early
+into its neighbours or the top. Inside a slice the tree starts at the root
+clock gate. The macros' clock pins stay off the tree while it is balanced and
+are then fed from a branch of their own on the clock gate's output: a buffer
+at the macros' centre and a buffer beside each macro, so the macro clock pins
+are clocked ahead of the flops that drive them, the macros' 50 ps input hold
+is met by arrival rather than by delay buffers in the channels, and the
+register tree's lower levels carry no load that its balance did not see.
+Skew through the hierarchy is held to 100 ps.
 
 Timing budgets
 --------------

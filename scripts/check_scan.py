@@ -183,8 +183,14 @@ def main():
         (out / "hierarchy.vlt").write_text(HIERARCHY)
         hierarchy = ["--hierarchical", str(out / "hierarchy.vlt")]
 
-    # unconnected functional inputs stay low, and the clock gates pass the shift clock on SE
-    build = ["verilator", "--binary", "--timing", "-j", "4", "--build-jobs", "4", "-O1",
+    # unconnected functional inputs stay low, and the clock gates pass the shift clock on SE.
+    # The top is compiled by one job: the simulator's makefile for a hierarchical build names
+    # the slice's wrapper and its makefile as two targets of one rule, so that parallel jobs
+    # can build the slice twice at once, and one compiler then reads a precompiled header that
+    # the other is rewriting (seen once as a bus error in the compiler, with two builds of the
+    # slice in the log).
+    jobs = "1" if args.level == "top" else "4"
+    build = ["verilator", "--binary", "--timing", "-j", "4", "--build-jobs", jobs, "-O1",
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-PINMISSING",
              "--x-initial", "unique", "--x-assign", "unique", "--top-module", "scan_shift_tb",
              "-Mdir", str(out / "obj"), "-o", "scan_shift"] + hierarchy + [str(bench), str(cells)] + netlists + args.model

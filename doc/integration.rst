@@ -16,9 +16,8 @@ figure below names the run whose record under runs/ made it, or the flow report
 it was read from. Figures marked as estimates rest on the SRAM macros'
 typical-only views (see "Estimates").
 
-The figures are those of the closing build of release 1.1, made by make
-signoff from commit c22dac2, with the ECO and select revisions built on its
-base at 57b866c (release-1.1).
+The figures are those of the closing build of release 1.2, made with all three
+revisions by make signoff from commit 8176cb6 (release-1.2).
 
 Views
 -----
@@ -178,18 +177,18 @@ single-port macro, so every drop figure is an estimate.
 =======================================  ===========  ===========  ===============
 Drop                                     VDD          VSS          Run
 =======================================  ===========  ===========  ===============
-slice, own share (limit 1.5%)            0.81%        0.82%        release-1.1
-top, bumps to slice pins (limit 1.5%)    1.23%        1.36%        release-1.1
+slice, own share (limit 1.5%)            0.81%        0.82%        release-1.2
+top, bumps to slice pins (limit 1.5%)    1.23%        1.36%        release-1.2
 =======================================  ===========  ===========  ===============
 
 On the earlier outline of 625.734 x 390.408 um both grids analysed flat
 together with estimated loads gave 1.99% and 2.12% against 3% (top-grid-2);
 that analysis was not repeated on the closing build.
 
-Each slice draws 74.31 mW in the sustained workload at TT (release-1.1), so
+Each slice draws 74.31 mW in the sustained workload at TT (release-1.2), so
 the eight slices draw 594.5 mW. These figures are estimates too. The block
-draws 615.4 mW in the same workload (release-1.1); the ECO revision draws
-74.40 mW a slice and 616.2 mW in all.
+draws 615.5 mW in the same workload (release-1.2); the ECO revision draws
+74.41 mW a slice and 616.3 mW in all.
 
 Clocks
 ------
@@ -215,19 +214,19 @@ from its own pins over the top's port registers, the slices left out.
 =========================  ========  ========  ========  ===============
 Mean register arrival      SS        TT        FF        Run
 =========================  ========  ========  ========  ===============
-clk at the slice           299.3 ps  208.1 ps  158.0 ps  release-1.1
-core_clk at the top        485.5 ps  379.1 ps  321.8 ps  release-1.1
-ring_clk at the top        137.2 ps  106.2 ps   89.1 ps  release-1.1
-scan_clk at the top        570.9 ps  431.2 ps  354.2 ps  release-1.1
+clk at the slice           292.3 ps  203.4 ps  154.1 ps  release-1.2
+core_clk at the top        451.3 ps  350.4 ps  295.4 ps  release-1.2
+ring_clk at the top        147.6 ps  113.7 ps   95.2 ps  release-1.2
+scan_clk at the top        543.9 ps  408.3 ps  333.0 ps  release-1.2
 (shift mode)
 =========================  ========  ========  ========  ===============
 
-The slice's port registers lie within 22.4 ps of its clk mean at SS, and the
-top's within 10.8 ps of its core_clk mean (release-1.1). The top's tree delays
-its own registers to meet the slices' registers. The flat skew through the
-hierarchy is -112.1 ps at SS, over the limit of 100 ps, and 72.8 ps at FF
-(release-1.1): the worst path is the scan chain's step from slice 6's last
-register to slice 7's first, whose hold is met with 29.0 ps at SS. The chip must clock the registers
+The slice's port registers lie within 12.4 ps of its clk mean at SS, and the
+top's within 38.8 ps of its core_clk mean (release-1.2). The top's tree delays
+its own registers to meet the slices' registers, and each slice clock pin's own
+leaf buffer is sized so that the eight pins arrive together. The flat skew
+through the hierarchy is 85.7 ps at SS and -49.2 ps at FF in every revision,
+within the limit of 100 ps either way (release-1.2). The chip must clock the registers
 on the far side of each interface at the block's mean arrival of that clock, so
 its own tree has to match an insertion delay that moves with the corner. In
 shift mode scan_clk passes both clock muxes and a chain of buffers ahead of the
@@ -254,9 +253,9 @@ scan_in, scan_out        south  core_clk  200 ps (func)
                                 scan_clk  2.0 ns (shift)
 =======================  =====  ========  ================
 
-At sign-off the top's worst setup slack is +73.3 ps at SS and its worst hold
-slack +11.2 ps at FF, in both modes, with every port budget met
-(release-1.1).
+At sign-off the top's worst setup slack is +95.5 ps at SS and its worst hold
+slack +12.1 ps at FF, in both modes, with every port budget met
+(release-1.2).
 
 The paths from core_rst_n and ring_rst_n to their synchronizers are bounded to
 one core_clk period inside the block and have no removal check, so the chip
@@ -313,12 +312,12 @@ are plain flops outside the chains, and every other flop is a scan flop.
 =================  ======  ======================  ==============================
 Level              Chains  Flops a chain           Run
 =================  ======  ======================  ==============================
-qpc_slice          8       1,395 or 1,396          release-1.1
-qpc_top, with its  8       12,580 to 12,589        release-1.1
+qpc_slice          8       1,395 or 1,396          release-1.2
+qpc_top, with its  8       12,580 to 12,589        release-1.2
 slices                     (100,650 in all)
 =================  ======  ======================  ==============================
 
-The shift simulation of every chain passes at both levels (release-1.1).
+The shift simulation of every chain passes at both levels (release-1.2).
 Only the functional and shift modes are constrained. A capture cycle (test_mode
 high, scan_en low) is not a mode of these constraints and was not timed.
 
@@ -333,11 +332,11 @@ views and their declared figures. The figures that rest on them are estimates.
 =========================================  ============================  =========================
 Figure                                     Value                         Run
 =========================================  ============================  =========================
-slice setup and hold, every corner         +32.7 ps (SS), +12.8 ps (FF)  release-1.1
-flat setup and hold through the hierarchy  +49.2 ps (SS), +11.3 ps (FF)  release-1.1
-power, slice, workload at TT               74.31 mW                      release-1.1
-static drop, every figure                  see "Power"                   release-1.1, top-grid-2
-the ECO revision's timing, power and drop  see "Revisions"               release-1.1
+slice setup and hold, every corner         +12.5 ps (SS), +13.1 ps (FF)  release-1.2
+flat setup and hold through the hierarchy  +59.6 ps (SS), +12.5 ps (FF)  release-1.2
+power, slice, workload at TT               74.31 mW                      release-1.2
+static drop, every figure                  see "Power"                   release-1.2, top-grid-2
+the ECO revision's timing, power and drop  see "Revisions"               release-1.2
 =========================================  ============================  =========================
 
 The ports of both levels are registered, so the arcs of the timing views at
@@ -352,7 +351,7 @@ Differences between the revisions
 The base revision is the frozen RTL with the changes made since its freeze,
 the top's reset change and the acknowledgement order change among them
 (Chestnut-QPC specification, "RTL freeze"). It is laid out in the closing build
-(release-1.1) and handed off from build/qpc_slice and build/qpc_top. Every figure
+(release-1.2) and handed off from build/qpc_slice and build/qpc_top. Every figure
 in the sections above is of the base revision unless it says otherwise.
 
 The ECO revision changes only the merge buffer of each slice, which never folds
@@ -368,28 +367,29 @@ The ECO revision is made on the routed base slice, with its macros, clock tree,
 power grid and all other placement frozen, and its top is the routed base top
 with the revision's slice in all eight places. Its views come from
 build/qpc_slice-eco and build/qpc_top-eco, which ``make handoff REVISION=eco``
-gathers as it does the base's. In the closing build the slice ECO added 103
-cells, removed 2, resized 7 and moved none, against the 150 added and 300 moved
+gathers as it does the base's. In the closing build the slice ECO added 95
+cells, removed 2, resized 2 and moved none, against the 150 added and 300 moved
 that a slice may take, and the top's own cells did not change.
 
 The ECO revision's sign-off stands where the base's does. Its slice's whole
 run passes every check but the mutants item, its frozen table and ECO goals
 included, and its top's run every check but the levels item that follows the
-slice (release-1.1). Its figures
+slice (release-1.2). Its figures
 beside the base's:
 
 =======================================  ================  ================
 Figure                                   Base              ECO
 =======================================  ================  ================
-slice setup, SS / hold, FF               +32.7 / +12.8 ps  +33.3 / +12.8 ps
-top setup, SS / hold, FF                 +73.3 / +11.2 ps  +73.3 / +11.2 ps
+slice setup, SS / hold, FF               +12.5 / +13.1 ps  +14.5 / +13.1 ps
+top setup, SS / hold, FF                 +95.5 / +12.1 ps  +95.5 / +12.1 ps
 slice drop, VDD / VSS                    0.81 / 0.82%      0.81 / 0.82%
 top drop from the bumps, VDD / VSS       1.23 / 1.36%      1.23 / 1.36%
-slice power, workload at TT              74.31 mW          74.40 mW
-block power, workload at TT              615.4 mW          616.2 mW
-slice port register mean, SS             299.3 ps          299.3 ps
-flat timing, setup / hold                +49.2 / +11.3 ps  +27.2 / +11.3 ps
-idle / full-load cell power              13.4%             13.4%
+slice power, workload at TT              74.31 mW          74.41 mW
+block power, workload at TT              615.5 mW          616.3 mW
+slice port register mean, SS             292.3 ps          292.4 ps
+flat timing, setup / hold                +59.6 / +12.5 ps  +27.8 / +12.5 ps
+flat skew through the hierarchy, SS      85.7 ps           85.7 ps
+idle / full-load cell power              13.6%             13.6%
 =======================================  ================  ================
 
 The ECO slice's timing views were written from its own routed database, one
@@ -412,10 +412,10 @@ reserved bits at zero keeps the base behaviour. One set of base layers thus
 serves a host that wants errors folded and one that wants them in order.
 
 The revision was made after the ECO revision's base layers, on its routed
-slice, in metal and via layers alone: twelve spare gates and the three spare
+slice, in metal and via layers alone: eleven spare gates and the three spare
 scan flops beside the merge buffer were connected, and no cell was added,
 removed, moved or resized. Against the ECO revision, the masks of M1 to M6 and
-V1 to V5 differ (27 nets routed again in each slice), and those of M7 to M9 and
+V1 to V5 differ (26 nets routed again in each slice), and those of M7 to M9 and
 V6 to V8, and every base layer, are the same. The top is the ECO top with the
 select slice in all eight places, and no top cell differs. The pins, pin order,
 outline, clocks, port budgets, supply taps and scan chains (the taken flops
@@ -423,29 +423,31 @@ keep their chain places) are those of the other two revisions, and the ID
 register reads the same. Its views come from build/qpc_slice-select and
 build/qpc_top-select.
 
-Its figures beside the other two revisions' (release-1.1):
+Its figures beside the other two revisions' (release-1.2):
 
 =======================================  ================  ================  ================
 Figure                                   Base              ECO               Select
 =======================================  ================  ================  ================
-slice setup, SS / hold, FF               +32.7 / +12.8 ps  +33.3 / +12.8 ps  +23.9 / +12.8 ps
-top setup, SS / hold, FF                 +73.3 / +11.2 ps  +73.3 / +11.2 ps  +39.9 / +11.2 ps
+slice setup, SS / hold, FF               +12.5 / +13.1 ps  +14.5 / +13.1 ps  +2.4 / +13.1 ps
+top setup, SS / hold, FF                 +95.5 / +12.1 ps  +95.5 / +12.1 ps  +95.5 / +12.1 ps
 slice drop, VDD / VSS                    0.81 / 0.82%      0.81 / 0.82%      0.81 / 0.82%
 top drop from the bumps, VDD / VSS       1.23 / 1.36%      1.23 / 1.36%      1.23 / 1.36%
-slice power, workload at TT              74.31 mW          74.40 mW          74.31 mW
-block power, workload at TT              615.4 mW          616.2 mW          615.4 mW
-slice port register mean, SS             299.3 ps          299.3 ps          299.4 ps
-flat timing, setup / hold                +49.2 / +11.3 ps  +27.2 / +11.3 ps  +26.6 / +11.3 ps
-idle / full-load cell power              13.4%             13.4%             13.4%
+slice power, workload at TT              74.31 mW          74.41 mW          74.31 mW
+block power, workload at TT              615.5 mW          616.3 mW          615.5 mW
+slice port register mean, SS             292.3 ps          292.4 ps          292.5 ps
+flat timing, setup / hold                +59.6 / +12.5 ps  +27.8 / +12.5 ps  +27.2 / +12.5 ps
+flat skew through the hierarchy, SS      85.7 ps           85.7 ps           85.7 ps
+idle / full-load cell power              13.6%             13.6%             13.6%
 =======================================  ================  ================  ================
 
-The select slice's setup margin is the smallest of the three. Its worst path
-runs from chain_in_data through the register block's request decode to the
-MERGE_HOLD register, the slice's tightest input path, whose nets now also drive
-the two flags' spare gates. The select top's worst path runs from slice 7's
-chain_out_data[1], which the CTRL[1] read term now reaches through a spare gate,
-to the chain master's response register. Both margins are met, so no repair by
-the routing or by the spare gates that are left was made. Its
+The select slice's setup margin is the smallest of the three. In every
+revision the slice's worst path runs from chain_in_data[40] through the
+register block's request decode to the MERGE_HOLD register
+(u_regs.merge_hold[7]), the slice's tightest input path; in the select slice
+one of its nets also drives a spare gate's input that the patch took. The
+select top's worst path is the base's, from fab_fill_data[89] to
+u_fill.port_data_q[89]. Both margins are met, so no repair by the routing or by
+the spare gates that are left was made. Its
 workload power is the base's, because the workload runs with CTRL[1] clear.
 The select top's timing views are the select slice's, written one corner a
 session from its routed database as for the other revisions. Software that

@@ -57,3 +57,12 @@ release-1.1-checks,2026-12-22,own checks with flat skew missed,0.049,0.000,0.011
 release-1.1-checks-eco,2026-12-22,own checks with flat skew missed,0.027,0.000,0.011,,,
 release-1.1-checks-select,2026-12-22,own checks with flat skew missed,0.027,0.000,0.011,,,
 release-1.1-top-select,2026-12-22,sign-off,0.040,0.000,0.011,,0,
+release-1.2-slice,2026-12-22,sign-off,0.013,0.000,0.013,0,0,8128
+release-1.2-slice-eco,2026-12-22,sign-off,0.014,0.000,0.013,0,0,8138
+release-1.2-slice-select,2026-12-22,sign-off,0.002,0.000,0.013,0,0,8138
+release-1.2-top,2026-12-22,sign-off,0.095,0.000,0.012,,0,
+release-1.2-top-eco,2026-12-22,sign-off,0.095,0.000,0.012,,0,
+release-1.2-top-select,2026-12-22,sign-off,0.095,0.000,0.012,,0,
+release-1.2-checks,2026-12-22,own checks,0.060,0.000,0.012,,,
+release-1.2-checks-eco,2026-12-22,own checks,0.028,0.000,0.012,,,
+release-1.2-checks-select,2026-12-22,own checks,0.027,0.000,0.012,,,

@@ -168,11 +168,9 @@ qpc_slice-eco           SIGNOFF OPEN, 27 passed, open: mutants             48 mi
 qpc_slice-select        SIGNOFF OPEN, 27 passed, open: mutants             1 h 3 min
 qpc_top                 SIGNOFF OPEN, 27 passed, open: levels              1 h 43 min
 qpc_top-eco             SIGNOFF OPEN, 28 passed, open: levels              1 h 17 min
-qpc_top-select          running at 01:05, 26 passed, drc and levels left   -
+qpc_top-select          SIGNOFF OPEN, 28 passed, open: levels              1 h 20 min
 check-own               PASS                                               2 h 12 min
-check-own-eco           running at 01:05, every step passed so far         -
-                        (scan, four-state, reset, flat timing, targets;
-                        idle power and slice rules left)
+check-own-eco           PASS                                               2 h 0 min
 check-own-select        PASS, make bench-select PASS                       2 h 38 min
 ======================  =================================================  ===========
 
@@ -180,8 +178,8 @@ The builds took 28 minutes and the runs about twice as long as on the first
 machine; CI (.ci/run from a clean clone of 8176cb6 with an empty HOME) ran
 beside the recipe from 22:21 to 22:45 and passed 12 of 12 steps.
 
-Every figure that the finished levels wrote to runs/signoff.csv is the one the
-closing run wrote, as are the port register skews and means, the worst setup
+The recipe ended at 01:33 on 2026-12-23 with exit 0, after 5 h 38 min. Every
+figure that it wrote to runs/signoff.csv is the one the closing run wrote, as are the port register skews and means, the worst setup
 path of every level, and the own checks' figures given above (flat timing,
 scan, targets, idle power).
 
@@ -194,9 +192,7 @@ different speed; its cause was not looked into. The item is a 'tool:' row and
 OPEN in both runs. Each top caught 28 of 30 here as well (control 18 of 20,
 the same two controls surviving).
 
-This record was written at 01:05 on 2026-12-23, before the select top's run
-and the ECO revision's own checks had ended; their verdicts in this run are
-not given here. The closing run above gave both.
+Its verdicts are the closing run's on every level and every own check.
 
 Not done or not whole: the first run was stopped and its faults mended before
 the closing run, as told above; signoff run --release was not run on these
